@@ -1,0 +1,354 @@
+Groutite-ZPE interface
+======================
+
+Groutite-ZPE takes plane records from triangle setup on the primitive port, stores them in two bins of 512, and evaluates depth for quad requests that name a record. Every request gives one position to each of the 16 evaluation tiles, and each tile returns ``SAMPLES`` depth values (``SAMPLES`` is 4). All 16 results of a request leave on the result port in one cycle. Software programs the depth format, the depth range, the bias and the sample offsets through an AHB-Lite register slave.
+
+This note gives what is seen at the ports and registers, and is written to be verified from. The arithmetic is defined in the plan (Groutite-ZPE plan, sections "Lane arithmetic" and "Bias unit"). All numbers below are at ``SAMPLES`` = 4 unless a formula is given.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Compute clock, 1.1 GHz. Every port but the register slave is synchronous to its rising edge.
+   * - ``rst_n``
+     - in
+     - Compute reset, active low. May be asserted and released at any time, but must stay low for at least 3 ``clk`` cycles.
+   * - ``hclk``
+     - in
+     - Fabric clock, 550 MHz, asynchronous to ``clk``. The register slave is synchronous to its rising edge.
+   * - ``hresetn``
+     - in
+     - Fabric reset, active low. It must be asserted and released synchronously to ``hclk``, as AMBA requires.
+
+``rst_n`` is synchronized into the compute domain on both edges, so its assertion also takes effect on a ``clk`` edge. From the cycle in which the synchronized reset is seen, ``prim_ready`` and ``quad_ready`` are 0, and they stay 0 until the logic behind them has left reset. A transfer completed on the edge at which ``prim_ready`` or ``quad_ready`` first falls is taken by the logic and then discarded by the reset.
+
+Primitive port
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``prim_valid``
+     - in
+     - A record is offered.
+   * - ``prim_ready``
+     - out
+     - The block takes the record on an edge at which ``prim_valid`` and ``prim_ready`` are both 1. Driven from a flop.
+   * - ``prim_data[127:0]``
+     - in
+     - The record, in the fields below.
+
+.. list-table:: ``prim_data`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Format
+   * - 31:0
+     - ``dzdx``
+     - signed, 28 fraction bits, depth per pixel
+   * - 63:32
+     - ``dzdy``
+     - signed, 28 fraction bits, depth per pixel
+   * - 103:64
+     - ``z0``
+     - signed, 32 fraction bits, depth at the top-left corner of the 16 x 16 pixel screen tile
+   * - 104
+     - ``end_of_bin``
+     - closes the bin after this record
+   * - 105
+     - ``marker``
+     - closes the bin; the record itself is not stored
+   * - 106
+     - ``bias_en``
+     - apply the depth bias to ``z0``
+   * - 122:107
+     - ``attr[15:0]``
+     - passed to the depth test unit on ``res_attr``
+   * - 127:123
+     - ``zexp``
+     - n, the negated exponent of the largest depth of the whole triangle, clamped to 0 to 31; sets r for D32 bias
+
+A record is stored at the next index of the bin that is filling, starting at index 0. A record that arrives when the bin already holds 512 records is dropped and sets ``STATUS.prim_overflow``. Records with ``marker`` set are never stored. ``end_of_bin`` and ``marker`` always close the bin, also when the record is dropped.
+
+Quad request port
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``quad_valid``
+     - in
+     - A request is offered.
+   * - ``quad_ready``
+     - out
+     - The block takes the request on an edge at which ``quad_valid`` and ``quad_ready`` are both 1. Driven from a flop.
+   * - ``quad_data[338:0]``
+     - in
+     - The request, in the fields below. Its width is 19 + 16 x (16 + ``SAMPLES``).
+
+.. list-table:: ``quad_data`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Description
+   * - 8:0
+     - ``index``
+     - record index within the bin being read
+   * - 9
+     - ``last``
+     - last request of the bin; releases the bin after its record is read
+   * - 10
+     - ``mode``
+     - 0 pixel mode, 1 quad mode; selects the sample offset table
+   * - 18:11
+     - ``tag``
+     - returned on ``res_tag``
+   * - 19 + 20k + 7 : 19 + 20k
+     - ``x[k]``
+     - slot k horizontal position, unsigned, 1/16 pixel, from the screen tile's left edge
+   * - 19 + 20k + 15 : 19 + 20k + 8
+     - ``y[k]``
+     - slot k vertical position, unsigned, 1/16 pixel, from the screen tile's top edge
+   * - 19 + 20k + 19 : 19 + 20k + 16
+     - ``cover[k]``
+     - slot k coverage, one bit a sample
+
+Slot k (0 to 15) is evaluated by the tile in row k / 8 and column k mod 8, and its results go to ``res_depth`` and ``res_mask`` at the same slot position. Sample s of slot k lies at ``(x[k] + off_x[s]) mod 256`` and ``(y[k] + off_y[s]) mod 256``, with the offsets of the table that ``mode`` selects.
+
+A request always reads the bin that is being read, which is the oldest full bin. A request whose index is not below the bin's record count returns zero coverage on every slot, is evaluated as a record of all zeros (zero gradients, ``z0`` of 0 and ``attr`` of 0), and sets ``STATUS.quad_range``.
+
+A request takes one result credit when it is accepted. ``quad_ready`` is 0 when no bin is full or being read, when no credit is left, while a configuration beat waits for the tiles to drain, and during a compute reset.
+
+Result port
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``res_valid``
+     - out
+     - One result beat, for one request, in the cycle after the edge that sets it.
+   * - ``res_tag[7:0]``
+     - out
+     - The request's ``tag``.
+   * - ``res_attr[15:0]``
+     - out
+     - The record's ``attr``.
+   * - ``res_depth[2047:0]``
+     - out
+     - Depth of slot k, sample s, at bits ``32(SAMPLES k + s) + 31 : 32(SAMPLES k + s)``. D16 and D24 values are zero-extended.
+   * - ``res_mask[63:0]``
+     - out
+     - The request's ``cover[k][s]`` at bit ``SAMPLES k + s``.
+   * - ``res_credit``
+     - in
+     - Returns one credit in each cycle in which it is 1.
+   * - ``res_idle``
+     - in
+     - From the depth test unit: its result buffer is empty and it has no credit in flight.
+
+Beats leave in the order in which their requests were accepted, exactly 17 cycles after acceptance: a request accepted at edge t gives ``res_valid`` = 1 from edge t + 17. ``res_tag``, ``res_attr``, ``res_depth`` and ``res_mask`` change only at edges that set ``res_valid``, and hold their values between beats.
+
+Every depth value is computed, also for samples whose coverage is 0.
+
+Result credits
+~~~~~~~~~~~~~~
+
+The depth test unit has 32 result slots. After a compute reset the credit count is 0 and ``quad_ready`` stays 0. On the first edge at which ``res_idle`` is 1 the count is loaded with 32. From then on each accepted request takes a credit and each cycle with ``res_credit`` = 1 returns one. Credits returned beyond 32 are ignored. ``res_credit`` and ``res_idle`` are ignored while the count is waiting to be loaded and during a compute reset.
+
+The depth test unit must keep ``res_idle`` at 0 while it holds a result or owes a credit. Because the depth test unit is not reset by ``rst_n``, this is what keeps the count equal to its free slots across a compute reset.
+
+Register slave
+--------------
+
+The AHB-Lite slave has a 12-bit address space of 32-bit registers. Every access is taken as a full-word access (``ahb_hsize``, ``ahb_hburst`` and ``ahb_hprot`` are not decoded). Reads of unmapped addresses return 0, and writes to them are ignored, both with an OKAY response. Registers in the fabric domain answer without wait states. A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` fetches the compute domain's state through a handshake and takes several wait states. Such a read while the compute domain is in reset ends with a two-cycle ERROR response, and so does one that is waiting when the compute domain enters reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ahb_hsel``
+     - in
+     - slave select
+   * - ``ahb_haddr[11:0]``
+     - in
+     - byte address; bits 1:0 are ignored
+   * - ``ahb_htrans[1:0]``
+     - in
+     - NONSEQ and SEQ start a transfer, IDLE and BUSY do not
+   * - ``ahb_hwrite``
+     - in
+     - 1 for a write
+   * - ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``
+     - in
+     - not decoded
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - the previous transfer on the bus has ended
+   * - ``ahb_hreadyout``
+     - out
+     - this slave's transfer ends
+   * - ``ahb_hresp``
+     - out
+     - 0 OKAY, 1 ERROR
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - read data
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5A50_0004
+     - block code in bits 31:8, ``SAMPLES`` in bits 7:0
+   * - 0x010
+     - ``FORMAT``
+     - RW
+     - 0
+     - bits 1:0: 0 D16, 1 D24, 2 D32; 3 is stored and acts as D32
+   * - 0x014
+     - ``ZMIN``
+     - RW
+     - 0
+     - lower depth bound, unsigned, 31 fraction bits; writes above 0x8000_0000 store 0x8000_0000
+   * - 0x018
+     - ``ZMAX``
+     - RW
+     - 0x8000_0000
+     - upper depth bound, as ``ZMIN``
+   * - 0x01C
+     - ``SLOPE_SCALE``
+     - RW
+     - 0
+     - FP32
+   * - 0x020
+     - ``CONST_BIAS``
+     - RW
+     - 0
+     - FP32
+   * - 0x024
+     - ``BIAS_CLAMP``
+     - RW
+     - 0
+     - FP32
+   * - 0x040 + 4s
+     - ``OFFSET[s]``
+     - RW
+     - see below
+     - sample s: pixel table ``off_x`` bits 3:0, ``off_y`` bits 7:4; quad table ``off_x`` bits 12:8, ``off_y`` bits 20:16; other bits read 0
+   * - 0x080
+     - ``COMMIT``
+     - RW
+     - 0
+     - write bit 0 = 1 to apply the registers; bit 1 = 1 clears the sticky errors; reads give bit 0 = 1 while a commit is in flight
+   * - 0x084
+     - ``STATUS``
+     - RO
+     - (compute)
+     - bit 0 ``config_lost``, bit 1 ``prim_overflow``, bit 2 ``quad_range``, bits 5:4 state of bin 0, bits 7:6 state of bin 1 (0 empty, 1 filling, 2 full, 3 reading)
+   * - 0x088
+     - ``PRIM_COUNT``
+     - RO
+     - (compute)
+     - records stored since the compute reset, wrapping
+   * - 0x08C
+     - ``QUAD_COUNT``
+     - RO
+     - (compute)
+     - requests accepted since the compute reset, wrapping
+
+The default offsets are the 4x pattern (6, 2), (14, 6), (2, 10), (10, 14) for the pixel table and the four pixel centres (8, 8), (24, 8), (8, 24), (24, 24) of the 2 x 2 quad for the quad table, in 1/16 pixel.
+
+The registers from ``FORMAT`` to ``OFFSET[SAMPLES-1]`` are staging registers. A write of ``COMMIT`` with bit 0 set copies them into a commit buffer and sends them to the compute domain, where they become the applied configuration. While the commit is in flight, ``COMMIT`` reads 1, and a further write of ``COMMIT`` is held in wait states until it has landed. ``config_lost`` is set by every compute reset and cleared by the next commit that lands.
+
+Configuration binding
+~~~~~~~~~~~~~~~~~~~~~
+
+A bin takes the applied configuration on the edge that accepts its first record or marker. Every record of that bin is biased with that configuration's format, ``SLOPE_SCALE``, ``CONST_BIAS`` and ``BIAS_CLAMP``, and every request to it is evaluated with its format, ``ZMIN``, ``ZMAX`` and offset tables. So a commit takes effect from the first bin started after ``COMMIT`` reads 0 again.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A record and the last request of the other bin on one edge
+     - Independent. The two bins use different SRAMs.
+   * - A record for a bin whose last request is in flight
+     - ``prim_ready`` stays 0 until the bin is released, one cycle after its last request is accepted.
+   * - A request to a bin whose closing record is still in the bias pipeline
+     - ``quad_ready`` stays 0 until the closing write has landed and the bin is full.
+   * - A commit landing on the edge that starts a bin
+     - The bin takes the configuration that was applied before that edge. The commit applies to the next bin.
+   * - A write to a staging register while a commit is in flight
+     - Allowed. The commit buffer is not touched, so the write joins the next commit.
+   * - A read of ``STATUS`` while a commit is in flight
+     - Independent. The two handshakes do not share state.
+   * - A bin whose configuration differs from the tiles'
+     - ``quad_ready`` goes to 0, the tiles drain, one configuration beat is sent, then requests resume. The drain also happens before the first request after a compute reset.
+   * - ``res_credit`` and an accepted request on one edge
+     - The count is unchanged.
+   * - ``hresetn`` during a commit
+     - The commit buffer is not reset and the compute domain applies it. The fabric side waits for the acknowledge to fall before it accepts the next commit.
+   * - ``rst_n`` during a commit
+     - The applied configuration returns to the defaults, and the commit lands after the reset ends.
+
+Reset of one domain
+-------------------
+
+A compute reset (``rst_n``) empties both bins and the pipelines, clears the result credits, the counters and the sticky errors, sets ``config_lost`` and returns the applied configuration to the register defaults. Results in flight are lost, and no ``res_valid`` is given for them. It does not change the fabric registers. The tiles are reset through the chain's reset bit, and take a configuration beat before the first request after the reset.
+
+A fabric reset (``hresetn``) returns every register to its reset value and ends any access in progress. The compute domain keeps running with the configuration that it has applied. The slave takes a transfer in the first cycle after ``hresetn`` is released.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - 0 in functional mode, 1 while shifting; also enables every clock gate
+   * - ``scan_in[10:0]``
+     - in
+     - chain inputs: 0 to 7 the tile row chains (north row first), 8 and 9 the compute domain's own flops, 10 the fabric domain's
+   * - ``scan_out[10:0]``
+     - out
+     - chain outputs, in the same order

@@ -1,0 +1,257 @@
+Groutite-ZPE plan
+=================
+
+Groutite-ZPE is the depth plane evaluator of one raster partition. Triangle setup writes one plane record per primitive into a double-buffered store of four 256 x 128 SRAMs. Quad requests then name a record and give one position to each of 16 evaluation tiles. Each tile evaluates ``SAMPLES`` samples exactly, clamps them to the viewport depth range and rounds them once into D16, D24 or FP32. All 16 results of a request leave in one cycle towards the depth test unit, 64 samples a cycle at 1.1 GHz. The ports and registers are in the Groutite-ZPE interface note. This plan is the specification of everything behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+   * - top
+     - ``zpe``
+     - 1: register slave, configuration crossing, bias unit, bin control, four SRAMs, request path, chain launch, credits, result sideband
+   * - tile
+     - ``zpe_tile``
+     - 16, ``u_tile_r0_c0`` to ``u_tile_r1_c7``, hardened once
+
+Row 0 is the north row and column 0 the west column. Every tile is identical. The top ties the strap ``tile_column[2:0]`` of each tile to its column number.
+
+``SAMPLES`` is a constant in ``zpe_pkg``. We keep the planned 4 (see "Size" below).
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - ``z0``
+     - signed 40 bits, 32 fraction bits
+   * - ``dzdx``, ``dzdy``
+     - signed 32 bits, 28 fraction bits, depth per pixel
+   * - positions
+     - unsigned 8 bits, 4 fraction bits (1/16 pixel)
+   * - ``zmin``, ``zmax``
+     - unsigned 32 bits, 31 fraction bits, at most 1.0
+   * - ``SLOPE_SCALE``, ``CONST_BIAS``, ``BIAS_CLAMP``
+     - IEEE 754 binary32, subnormals taken at their value
+
+Lane arithmetic
+---------------
+
+For sample s of a slot at ``(x, y)``, with the offsets of the table that the request's mode selects:
+
+* ``sx = (x + off_x[s]) mod 256`` and ``sy = (y + off_y[s]) mod 256``.
+* ``z = z0 + dzdx * sx + dzdy * sy``. Both products have their least significant bit at 2^-32, as ``z0`` has, so the sum is an exact signed integer of 42 bits in units of 2^-32.
+* ``zc = min(max(z, 2 zmin), 2 zmax)``, also in units of 2^-32, so ``0 <= zc <= 2^32``. With ``zmin`` above ``zmax`` the result is ``2 zmax``.
+* The result is rounded once, to nearest with ties to even:
+
+  * D16: ``round(zc * 65535 / 2^32)``, 0 to 65535.
+  * D24: ``round(zc * (2^24 - 1) / 2^32)``, 0 to 2^24 - 1.
+  * FP32: ``zc / 2^32`` rounded to 24 significant bits. Zero gives 0x0000_0000 and 1.0 gives 0x3F80_0000. The smallest nonzero value, 2^-32, is a normal number, so no subnormal occurs.
+
+* D16 and D24 results are zero-extended into the 32-bit field.
+
+The lane is pipelined in six stages from the tile's chain register: sample positions with radix-4 Booth recoding of ``sx`` and ``sy``; one carry-save tree of the ten partial products and ``z0``; the 42-bit final adder; the clamp; the conversion; and the output register, which is the last stage of the deskew line. The multiplicands ``dzdx`` and ``dzdy`` are signed and the multipliers ``sx`` and ``sy`` unsigned, so each Booth recoding has five digits.
+
+Bias unit
+---------
+
+Once per record with ``bias_en`` set, on the write path, the bias unit replaces ``z0`` with ``z0 + o``:
+
+* ``m = max(|dzdx|, |dzdy|)``, in units of 2^-28 (``|-2^31|`` is 2^31).
+* ``r`` is 2^-16 for D16, 2^-24 for D24 and ``2^(-n-23)`` for D32, where n is the record's ``zexp``. The exponent therefore belongs to the whole triangle, and every screen tile of a triangle gets the same bias.
+* ``o = m 2^-28 SLOPE_SCALE + CONST_BIAS r``, formed exactly.
+* With ``BIAS_CLAMP`` above zero, ``o = min(o, BIAS_CLAMP)``. Below zero, ``o = max(o, BIAS_CLAMP)``. At zero of either sign the sum is not clamped.
+* ``b = round(o 2^32)``, to nearest with ties to even, once.
+* ``z0 + b`` is saturated to the signed 40-bit range, -2^39 to 2^39 - 1.
+
+The format is that of the configuration bound to the record's bin. Special register values follow IEEE 754: an infinite product or sum stays infinite and saturates ``z0 + b``, and a NaN in ``SLOPE_SCALE`` or ``CONST_BIAS``, or a product of zero and infinity, or a sum of opposite infinities, gives ``o = 0``. A NaN in ``BIAS_CLAMP`` clamps nothing.
+
+The clamp and the saturation are decided on the exact values. Because rounding to nearest is monotonic, ``round(min(o, K)) = min(round(o), round(K))``, so the hardware may round the sum and the clamp separately and compare the rounded integers. The sum itself must be formed with the larger term kept exact down to at least two bits below the 2^-32 rounding point, and only the smaller term's shifted-out bits may fold into the sticky bit. Taking guard, round and sticky bits relative to the larger term alone gives wrong results (Groutite-ZPE design review, finding R2).
+
+The write path has no latency bound, so the bias unit is pipelined as deep as its timing needs.
+
+Bins
+----
+
+Bin b uses SRAMs 2b and 2b + 1, and bit 8 of the record index selects one of the two. A stored word holds ``dzdx`` in bits 31:0, ``dzdy`` in 63:32, the biased ``z0`` in 103:64, ``attr`` in 119:104 and zeros in 127:120.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+   * - empty
+     - after reset; when a bin closes with no record; one cycle after the edge that accepts a bin's last request
+   * - filling
+     - the edge that accepts a bin's first record or marker; the configuration is bound on that edge
+   * - full
+     - the write of the closing record lands (a closing marker or dropped record lands in order with the writes before it)
+   * - reading
+     - the bin is the oldest full bin and the read side is free
+
+The fill side fills one bin at a time. After a bin closes with records it moves to the other bin, and after a bin closes with none it stays. The read side reads the bins in the order in which they were filled. Reads and writes never meet in one SRAM.
+
+Request pipeline and latency
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E0
+     - request accepted into the west-edge input register
+   * - E1
+     - the SRAM latches the address
+   * - E2
+     - record and slots registered; north chain launched
+   * - E3
+     - north tile of column 0 registers the chain; south chain launched
+   * - E3 + c, E4 + c
+     - north and south tiles of column c register the chain
+   * - E8 + c
+     - north lane results of column c converted
+   * - E16
+     - north tiles' deskewed results registered at their south edge (``own_*``)
+   * - E17
+     - south tiles register their own results and the north results (``pass_*``); ``res_valid``, ``res_tag`` and ``res_attr`` change
+
+Latency is 17 cycles, against the limit of 20. A tile holds a deskew line of eight stages. Its lane results enter the line at stage ``tile_column`` and leave it at stage 7, so every column's results reach the south edge on the same edge. The south chain starts one cycle after the north chain, so the north results reach the south tile in step with its own. The top delays ``res_valid``, ``res_tag`` and ``res_attr`` to the same edge.
+
+Chain and tile
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain bits
+     - Field
+   * - 0
+     - reset
+   * - 1
+     - valid (a request beat)
+   * - 2
+     - config (a configuration beat)
+   * - 3
+     - mode
+   * - 35:4
+     - ``dzdx``
+   * - 67:36
+     - ``dzdy``
+   * - 107:68
+     - ``z0``
+   * - 108 + 20j + 19 : 108 + 20j
+     - slot j (0 to 7): ``x`` in bits 7:0, ``y`` in 15:8, ``cover`` in 19:16
+
+The chain is 268 bits at four samples, 108 + 8 (16 + ``SAMPLES``) in general. Each tile registers ``chain_in`` at its west edge, evaluates slot 0, and drives ``chain_out`` from its east edge with slot j + 1 moved to slot j and slot 0 moved to slot 7. A configuration beat passes every tile unshifted, so all 16 tiles read the same payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration beat bits
+     - Field
+   * - 5:4
+     - format
+   * - 37:6
+     - ``zmin``
+   * - 69:38
+     - ``zmax``
+   * - 70 + 8s + 7 : 70 + 8s
+     - pixel table, sample s: ``off_x`` in 3:0, ``off_y`` in 7:4
+   * - 70 + 8 SAMPLES + 10s + 9 : 70 + 8 SAMPLES + 10s
+     - quad table, sample s: ``off_x`` in 4:0, ``off_y`` in 9:5
+
+The beat needs 66 + 18 ``SAMPLES`` bits (138 at four samples), which fit in the 264 bits that follow the mode bit.
+
+The reset bit is registered in every tile like the rest of the chain. It resets the tile's control flops (the valid bits) and returns the tile's configuration to the register defaults. Data flops have no reset.
+
+.. list-table:: Tile ports
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Width
+   * - ``clk``
+     - west, mid-height
+     - 1
+   * - ``chain_in``
+     - west
+     - 268
+   * - ``chain_out``
+     - east, same order and heights as ``chain_in``
+     - 268
+   * - ``up_depth``, ``up_mask``
+     - north
+     - 128, 4
+   * - ``own_depth``, ``own_mask``
+     - south, below ``up_*``
+     - 128, 4
+   * - ``pass_depth``, ``pass_mask``
+     - south
+     - 128, 4
+   * - ``tile_column``
+     - north
+     - 3
+   * - ``scan_en``, ``scan_in[3:0]``
+     - west
+     - 5
+   * - ``scan_en_out``, ``scan_out[3:0]``
+     - east
+     - 5
+
+The north row's ``up_*`` inputs are tied to 0, and its ``pass_*`` outputs are left open. The south tile of column c drives ``res_depth`` and ``res_mask`` of slot c from ``pass_*`` and of slot 8 + c from ``own_*``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - northeast corner
+     - 909.09 ps
+     - compute: everything but the register slave
+   * - ``hclk``
+     - west edge
+     - 1818.18 ps
+     - fabric: AHB-Lite slave and registers
+
+The clocks are asynchronous. In mode ``func``, ``scan_en`` is 0. In mode ``shift``, ``scan_en`` is 1 and both clocks run at 5 ns.
+
+``rst_n`` is asynchronous at the pin. It passes a two-flop synchronizer built from plain scannable flops, so its assertion and its release both reach the logic on ``clk`` edges, and then two reset stages. The ready flops are reset from the first stage and the rest of the compute logic from the second, so ``prim_ready`` and ``quad_ready`` are 0 at every edge at which the logic behind them is in reset. ``hresetn`` is asserted and released on ``hclk`` edges, and the fabric domain uses it directly as a synchronous reset. Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset.
+
+Crossings
+~~~~~~~~~
+
+* Commit: a four-phase request and acknowledge through ``zpe_sync`` in each direction. The commit buffer is loaded from the staging registers in the fabric domain, has no reset, and is held until the acknowledge rises. The compute domain copies it into the applied configuration when the synchronized request rises.
+* Status read: the same handshake. The compute domain copies ``STATUS``, ``PRIM_COUNT`` and ``QUAD_COUNT`` into a snapshot, which the fabric domain reads after the synchronized acknowledge rises.
+* Compute reset: the second reset stage is synchronized into the fabric domain, where it ends a waiting status read with ERROR.
+
+All crossings are bounded in the constraints by ``set_max_delay`` of one ``clk`` period with ``set_false_path -hold``.
+
+Test and scan
+-------------
+
+Every flop is on a scan chain. Clock gates are ICG cells behind ``zpe_clock_gate``, with ``scan_en`` on their test enable. Synchronizers are behind ``zpe_sync``. The tile has four chains, stitched by placement from west to east. The top joins them row by row into eight chains through the eight tiles of each row, which leave on the east edge. The top's own flops form two chains on ``clk`` and one on ``hclk``. No chain ends on a synchronizer's first stage.
+
+Size
+----
+
+To be completed from the first synthesis.
+
+Floorplan
+---------
+
+To be completed from the first synthesis.
