@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had not written it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second review of the plan added cases C1 to C5 later. Each finding is fixed in the plan and the interface note, and each has a test or a run that covers it. Bench runs are named by their plusargs (Groutite-ZPE verification note).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A configuration beat of 138 bits is shifted with the slots at every tile, so column 7 reads a different beat from column 0.
+     - serious
+     - A configuration beat passes every tile unshifted.
+     - ``test=config``: distinct offsets for every sample, checked at every column
+   * - R2
+     - D16, ``CONST_BIAS`` = 600 plus a slope term of 2^-33 or of 3 x 2^-34. The exact sums round differently, but guard, round and sticky bits taken from the larger term are equal.
+     - serious
+     - The larger term is kept exact to two bits below the rounding point and only the smaller term feeds the sticky bit. Clamp and saturation are decided on exact values.
+     - model tests of both cases; ``test=bias``
+   * - R3
+     - A bin closed by a marker with no record is never released, because no request is sent for it, and the block hangs with ``prim_ready`` low.
+     - serious
+     - A bin closed with no record returns to empty at once and is never read.
+     - ``test=bins``: empty bins between full ones at full rate
+   * - R4
+     - A commit lands while bin B fills in D24 and B is read in D32, so its bias was formed with the wrong r.
+     - serious
+     - The whole applied configuration is bound to a bin at the edge that accepts its first record or marker.
+     - ``test=config``: commits during a fill with the format and bias changed
+   * - R5
+     - With ``hresetn`` behind a synchronizer, the address phase of a transfer in the first cycle after release is lost.
+     - serious
+     - ``hresetn`` is released on an ``hclk`` edge and used directly as the fabric domain's synchronous reset.
+     - ``test=reset_fabric``: a write and a read in the first cycle after release
+   * - R6
+     - ``rst_n`` resets the input register at the edge where ``prim_ready`` is still 1, so triangle setup counts a record as sent that is lost.
+     - serious
+     - Two reset stages: the ready flops from the first, the logic from the second.
+     - ``test=reset_compute``: ``rst_n`` at several phases with both ports valid, handshakes checked
+   * - R7
+     - After ``rst_n`` alone, a commit of the default values sends no configuration beat, and the tiles keep stale offsets.
+     - serious
+     - The top sends a configuration beat before the first request after every compute reset, and the tiles' configuration is reset through the chain.
+     - ``test=reset_compute``: ``rst_n`` after a non-default configuration, then requests with the defaults
+   * - R8
+     - Records 0 to 511 arrive without end of bin and the 513th carries it. It is dropped, and the bin never closes.
+     - serious
+     - End of bin and marker always close the bin once the earlier writes have landed.
+     - ``test=bins``: an overflowing bin followed by normal bins
+   * - R9
+     - Two rows of 108 um tiles and a channel fill the 226 um height, leaving no room for the north ties, the result port buffers or the clock's drop.
+     - serious
+     - Margins of 5 um north and south and about 6 um east; tiles of about 40.6 x 103 um.
+     - floorplan check on the placed top
+   * - R10
+     - 350 ps in the top tree and 200 ps in the tile, with 5% late derate and the port driver, come to about 604 ps, over the limit of 595 ps.
+     - serious
+     - Budgets of 300 ps in the top tree and 240 ps in the tile.
+     - flat timing of the routed block (not run yet)
+   * - C1
+     - A compute reset restores 32 credits while the depth test unit, which is not reset, still holds results, so later beats overflow it.
+     - serious
+     - A new input ``res_idle``. After a compute reset the count stays 0 and ``quad_ready`` low until ``res_idle`` is seen, then 32 are loaded.
+     - ``test=reset_compute``: the depth test unit model keeps its results across the reset
+   * - C2
+     - The plan left open whether a bin binds its configuration when it is taken or at its first record, so a draw could use the defaults.
+     - serious
+     - Binding happens at the edge that accepts the bin's first record or marker. ``COMMIT`` reads 1 until the commit has landed.
+     - ``test=config``: commit, wait for ``COMMIT`` to read 0, then the first record
+   * - C3
+     - In D32 the bias exponent came from the screen tile's corners, so one triangle got different biases in neighbouring screen tiles.
+     - serious
+     - Triangle setup sends the exponent of the triangle's largest depth in ``zexp``, and r uses it for every record of the triangle.
+     - model tests and ``test=bias``: D32 with ``zexp`` 0 and 31
+   * - C4
+     - The asynchronous assertion of ``rst_n`` reached synchronous-reset flops inside their setup window, and the synchronizer could not be scanned.
+     - serious
+     - Both edges of ``rst_n`` pass a synchronizer of plain scannable flops ahead of the two stages. A minimum pulse of 3 cycles is stated, and ``hresetn`` must be asserted on an ``hclk`` edge.
+     - ``test=reset_compute``; the crossing check of the sign-off run
+   * - C5
+     - Port delays had no stated clock reference, so the block could close against a latency that its neighbours do not build.
+     - serious
+     - Port delays count from the mean clock arrival at the port registers, and the integration notes give that arrival at SS and FF as a condition on neighbouring trees.
+     - sign-off ``clocks`` and ``sdc`` checks; figures in the integration notes (after clock tree synthesis)
