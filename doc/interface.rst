@@ -275,12 +275,12 @@ The AHB-Lite slave has a 12-bit address space of 32-bit registers. Every access 
      - ``STATUS``
      - RO
      - (compute)
-     - bit 0 ``config_lost``, bit 1 ``prim_overflow``, bit 2 ``quad_range``, bits 5:4 state of bin 0, bits 7:6 state of bin 1 (0 empty, 1 filling, 2 full, 3 reading)
+     - bit 0 ``config_lost``, bit 1 ``prim_overflow``, bit 2 ``quad_range``, bits 5:4 state of bin 0, bits 7:6 state of bin 1 (0 empty, 1 filling, 2 full, 3 reading; the oldest full bin shows reading as soon as the read side is free)
    * - 0x088
      - ``PRIM_COUNT``
      - RO
      - (compute)
-     - records stored since the compute reset, wrapping
+     - records stored since the compute reset, wrapping (markers and dropped records are not counted)
    * - 0x08C
      - ``QUAD_COUNT``
      - RO
@@ -289,7 +289,7 @@ The AHB-Lite slave has a 12-bit address space of 32-bit registers. Every access 
 
 The default offsets are the 4x pattern (6, 2), (14, 6), (2, 10), (10, 14) for the pixel table and the four pixel centres (8, 8), (24, 8), (8, 24), (24, 24) of the 2 x 2 quad for the quad table, in 1/16 pixel.
 
-The registers from ``FORMAT`` to ``OFFSET[SAMPLES-1]`` are staging registers. A write of ``COMMIT`` with bit 0 set copies them into a commit buffer and sends them to the compute domain, where they become the applied configuration. While the commit is in flight, ``COMMIT`` reads 1, and a further write of ``COMMIT`` is held in wait states until it has landed. ``config_lost`` is set by every compute reset and cleared by the next commit that lands.
+The registers from ``FORMAT`` to ``OFFSET[SAMPLES-1]`` are staging registers. A write of ``COMMIT`` with bit 0 or bit 1 set starts one handshake to the compute domain. With bit 0 set, the staging registers are copied into a commit buffer and become the applied configuration when the handshake lands. With bit 1 set, the sticky errors are cleared on that same edge. While the commit is in flight, ``COMMIT`` reads 1, and a further write of ``COMMIT`` is held in wait states until it has landed. ``config_lost`` is set by every compute reset and cleared by the next commit that lands.
 
 Configuration binding
 ~~~~~~~~~~~~~~~~~~~~~

@@ -72,7 +72,7 @@ Once per record with ``bias_en`` set, on the write path, the bias unit replaces 
 * ``b = round(o 2^32)``, to nearest with ties to even, once.
 * ``z0 + b`` is saturated to the signed 40-bit range, -2^39 to 2^39 - 1.
 
-The format is that of the configuration bound to the record's bin. Special register values follow IEEE 754: an infinite product or sum stays infinite and saturates ``z0 + b``, and a NaN in ``SLOPE_SCALE`` or ``CONST_BIAS``, or a product of zero and infinity, or a sum of opposite infinities, gives ``o = 0``. A NaN in ``BIAS_CLAMP`` clamps nothing.
+The format is that of the configuration bound to the record's bin. Special register values follow IEEE 754: an infinite product or sum stays infinite, is clamped like a finite one, and saturates ``z0 + b`` if it is still infinite, and a NaN in ``SLOPE_SCALE`` or ``CONST_BIAS``, or a product of zero and infinity, or a sum of opposite infinities, gives ``o = 0``. A NaN in ``BIAS_CLAMP`` clamps nothing.
 
 The clamp and the saturation are decided on the exact values. Because rounding to nearest is monotonic, ``round(min(o, K)) = min(round(o), round(K))``, so the hardware may round the sum and the clamp separately and compare the rounded integers. The sum itself must be formed with the larger term kept exact down to at least two bits below the 2^-32 rounding point, and only the smaller term's shifted-out bits may fold into the sticky bit. Taking guard, round and sticky bits relative to the larger term alone gives wrong results (Groutite-ZPE design review, finding R2).
 
