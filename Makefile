@@ -1,0 +1,178 @@
+BUILD ?= build
+THREADS ?= 8
+export BUILD THREADS
+
+include tools/tools.mk
+
+.PHONY: all tile ci-tile clean FORCE
+all: tile
+
+STAMP = python3 scripts/stamp.py
+
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VTS = L R SL
+corner_libs = $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+export PLATFORM_DIR
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export LIBS_SS = $(strip $(call corner_libs,SS))
+export LIBS_FF = $(strip $(call corner_libs,FF))
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+# The platform's bars against crowded small cells, scan flops and clock gates, which only the scan swap and the RTL
+# bring in, and every flop without a scan twin.
+export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+PLATFORM_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEFS PLACE_SITE TAP_CELL TAP_DISTANCE DONT_USE
+
+# TILE
+TILE = $(BUILD)/zpe_tile
+TILE_SDC = constraints/zpe_tile_func.sdc constraints/zpe_tile_abstract.sdc
+COMMON_TCL = $(wildcard flow/common/*.tcl) tools/tools.mk
+
+$(TILE)/%: export DESIGN = zpe_tile
+$(TILE)/%: export SDC_FILE = constraints/zpe_tile_func.sdc
+$(TILE)/%: export MIN_ROUTING_LAYER = M2
+$(TILE)/%: export MAX_ROUTING_LAYER = M6
+$(TILE)/%: export MIN_CLOCK_LAYER = M4
+$(TILE)/%: export SUPPLY_PIN_LAYER = M6
+TILE_SETTINGS = THREADS DESIGN SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER SUPPLY_PIN_LAYER $(PLATFORM_SETTINGS)
+
+# TILE SYNTHESIS
+$(TILE)/%: export RTL_FILES = rtl/zpe_pkg.sv rtl/zpe_tile.sv
+$(TILE)/%: export RTL_DIRS = rtl
+$(TILE)/%: export SYNTH_EFFORT = medium
+TILE_SYNTH_SETTINGS = RTL_FILES RTL_DIRS SYNTH_EFFORT
+
+# TILE FLOORPLAN
+$(TILE)/%: export CORE_UTILIZATION = 60
+$(TILE)/%: export CORE_ASPECT = 2.537
+$(TILE)/%: export CORE_MARGIN = 0.54
+$(TILE)/%: export PIN_LAYER_SIDES = M4
+$(TILE)/%: export PIN_LAYER_CLOCK = M6
+$(TILE)/%: export PIN_LAYER_TOP = M5
+$(TILE)/%: export PIN_CORNER_CLEARANCE = 1.0
+TILE_FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PIN_LAYER_SIDES PIN_LAYER_CLOCK PIN_LAYER_TOP \
+  PIN_CORNER_CLEARANCE PDN_STRAP_PITCH PDN_UPPER_OFFSET
+
+# TILE POWER GRID
+$(TILE)/%: export PDN_STRAP_PITCH = 5.4
+$(TILE)/%: export PDN_UPPER_OFFSET = 0.513
+TILE_PDN_SETTINGS = PDN_STRAP_PITCH PDN_UPPER_OFFSET
+
+# TILE PLACEMENT
+$(TILE)/%: export PLACE_DENSITY = 0.70
+$(TILE)/%: export SCAN_CHAINS = 4
+$(TILE)/%: export SCAN_COLUMN = 2.0
+$(TILE)/%: export SCAN_INVERTER = INVx2_ASAP7_75t_R
+$(TILE)/%: export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+$(TILE)/%: export SETUP_MARGIN = 0
+TILE_PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SCAN_COLUMN SCAN_INVERTER SCAN_ENABLE_BUFFER SETUP_MARGIN
+
+# STAGES
+# Each stage hangs on a stamp that changes only with the content of its inputs, settings and tool version.
+# $(call stamp,FILES,SETTINGS,VERSION_COMMAND)
+stamp = $(STAMP) $@ $(1) $(foreach name,$(2),--set "$(name)=$$$(name)") --set "tool=$$($(3))"
+
+$(TILE)/stamps/synth.stamp: FORCE
+	@$(call stamp,$(RTL_FILES) $(wildcard $(addsuffix /*.sv,$(RTL_DIRS))) tools/synth.tcl tools/tools.mk $(TILE_SDC),$(TILE_SETTINGS) $(TILE_SYNTH_SETTINGS),$(synth_version))
+
+$(TILE)/synth/synth.v: $(TILE)/stamps/synth.stamp
+	mkdir -p $(@D)
+	SYNTH_DIR=$(@D) LIB_FILES="$$LIBS_SS" LEF_FILES="$$TECH_LEF $$SC_LEFS" $(call run_synth,$(@D))
+	python3 scripts/cell_stats.py $(SC_LEFS) --netlist $@ > $(@D)/cell_stats.txt
+
+$(TILE)/stamps/floorplan.stamp: $(TILE)/synth/synth.v FORCE
+	@$(call stamp,$< flow/zpe_tile/floorplan.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS) $(TILE_FLOORPLAN_SETTINGS),$(pnr_version))
+
+$(TILE)/floorplan/floorplan.odb: $(TILE)/stamps/floorplan.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) NETLIST=$(TILE)/synth/synth.v LIB_FILES="$$LIBS_SS" $(call run_pnr,flow/zpe_tile/floorplan.tcl,$(@D),floorplan)
+
+$(TILE)/stamps/pdn.stamp: $(TILE)/floorplan/floorplan.odb FORCE
+	@$(call stamp,$< flow/zpe_tile/pdn.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS) $(TILE_PDN_SETTINGS),$(pnr_version))
+
+$(TILE)/pdn/pdn.odb: $(TILE)/stamps/pdn.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/floorplan/floorplan.odb LIB_FILES="$$LIBS_SS" $(call run_pnr,flow/zpe_tile/pdn.tcl,$(@D),pdn)
+
+$(TILE)/stamps/scan.stamp: $(TILE)/pdn/pdn.odb FORCE
+	@$(call stamp,$< flow/zpe_tile/scan.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS),$(pnr_version))
+
+$(TILE)/scan/scan.odb: $(TILE)/stamps/scan.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/pdn/pdn.odb LIB_FILES="$$LIBS_SS" $(call run_pnr,flow/zpe_tile/scan.tcl,$(@D),scan)
+
+$(TILE)/stamps/gpl.stamp: $(TILE)/scan/scan.odb FORCE
+	@$(call stamp,$< flow/zpe_tile/gpl.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS) $(TILE_PLACE_SETTINGS),$(pnr_version))
+
+$(TILE)/gpl/gpl.odb: $(TILE)/stamps/gpl.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/scan/scan.odb LIB_FILES="$$LIBS_SS" $(call run_pnr,flow/zpe_tile/gpl.tcl,$(@D),gpl)
+
+$(TILE)/stamps/stitch.stamp: $(TILE)/gpl/gpl.odb FORCE
+	@$(call stamp,$< flow/zpe_tile/stitch.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS) $(TILE_PLACE_SETTINGS),$(pnr_version))
+
+$(TILE)/stitch/stitch.odb: $(TILE)/stamps/stitch.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/gpl/gpl.odb LIB_FILES="$$LIBS_SS" $(call run_pnr,flow/zpe_tile/stitch.tcl,$(@D),stitch)
+
+$(TILE)/stamps/place.stamp: $(TILE)/stitch/stitch.odb FORCE
+	@$(call stamp,$< flow/zpe_tile/place.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS) $(TILE_PLACE_SETTINGS),$(pnr_version))
+
+$(TILE)/place/place.odb: $(TILE)/stamps/place.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/stitch/stitch.odb LIB_FILES="$$LIBS_SS" $(call run_pnr,flow/zpe_tile/place.tcl,$(@D),place)
+	python3 scripts/cell_stats.py $(SC_LEFS) --def $(@D)/place.def > $(@D)/cell_stats.txt
+
+$(TILE)/stamps/abstract.stamp: $(TILE)/place/place.odb FORCE
+	@$(call stamp,$< flow/zpe_tile/abstract.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS),$(pnr_version))
+
+# The views are timed without input drivers, from zpe_tile_abstract.sdc.
+$(TILE)/abstract/zpe_tile_ss.lib: $(TILE)/stamps/abstract.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/place/place.odb LIB_FILES="$$LIBS_SS" CORNER=ss SDC_FILE=constraints/zpe_tile_abstract.sdc \
+	  $(call run_pnr,flow/zpe_tile/abstract.tcl,$(@D),abstract_ss)
+
+$(TILE)/abstract/zpe_tile_ff.lib: $(TILE)/stamps/abstract.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/place/place.odb LIB_FILES="$$LIBS_FF" CORNER=ff SDC_FILE=constraints/zpe_tile_abstract.sdc \
+	  $(call run_pnr,flow/zpe_tile/abstract.tcl,$(@D),abstract_ff)
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-stitch tile-place tile-abstract
+tile-synth: $(TILE)/synth/synth.v
+tile-floorplan: $(TILE)/floorplan/floorplan.odb
+tile-pdn: $(TILE)/pdn/pdn.odb
+tile-scan: $(TILE)/scan/scan.odb
+tile-gpl: $(TILE)/gpl/gpl.odb
+tile-stitch: $(TILE)/stitch/stitch.odb
+tile-place: $(TILE)/place/place.odb
+tile-abstract: $(TILE)/abstract/zpe_tile_ss.lib $(TILE)/abstract/zpe_tile_ff.lib
+
+# TILE CHECKS AND PICTURE
+.PHONY: tile-check tile-image
+tile-check: $(TILE)/place/place.odb
+	python3 scripts/check_floorplan.py $(TILE)/place/place.def $(TILE)/floorplan/floorplan.txt $(SC_LEFS)
+
+tile-image: $(TILE)/place/place.odb
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEFS)" DEF_FILE=$(TILE)/place/place.def \
+	  IMAGE=$(TILE)/place/place.png openroad -no_splash -exit scripts/layout_image.tcl > $(TILE)/place/image.log 2>&1
+
+# ALIASES
+tile: tile-place tile-abstract tile-check
+ci-tile: tile-gpl
+
+clean:
+	rm -rf $(BUILD)/zpe_tile
+
+FORCE:
+
+-include flow/zpe.mk
