@@ -1,0 +1,119 @@
+# TRACING
+# The net on the far side of a buffer, an inverter or a clock gate that drives NET, or NULL.
+proc net_behind {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$inst findITerm CLK] getNet]
+    }
+    set inputs [lmap pin [$inst getITerms] {
+      if {![$pin isInputSignal]} continue
+      set pin
+    }]
+    if {[llength $inputs] == 1 && [regexp {^(BUF|INV|HB)} $master]} {
+      return [[lindex $inputs 0] getNet]
+    }
+  }
+  return NULL
+}
+
+# The port or flop that NET comes from, through buffers, inverters and clock gates.
+proc net_origin {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        return [[$iterm getInst] getName]
+      }
+    }
+    set net [net_behind $net]
+  }
+  return ""
+}
+
+# CLOCKS
+set domain [dict create]
+set compute {}
+set fabric {}
+foreach flop [scan_flops] {
+  set inst [lindex $flop 0]
+  set clock [net_origin [[$inst findITerm CLK] getNet]]
+  dict set domain [$inst getName] $clock
+  switch $clock {
+    clk { lappend compute $flop }
+    hclk { lappend fabric $flop }
+    default { error "chains: [$inst getName] is clocked from '$clock'" }
+  }
+}
+
+# SYNCHRONIZERS
+# A first stage takes its data from the other clock or from rst_n. It is followed in its chain by
+# its own second stage, so that no chain ends on it and its output reaches no other flop.
+set second_stage [dict create]
+foreach flop [concat $compute $fabric] {
+  set name [[lindex $flop 0] getName]
+  set from [net_origin [[[lindex $flop 0] findITerm D] getNet]]
+  if {$from eq "rst_n" || ([dict exists $domain $from] && [dict get $domain $from] ne [dict get $domain $name])} {
+    dict set second_stage $name ""
+  }
+}
+foreach flop [concat $compute $fabric] {
+  set from [net_origin [[[lindex $flop 0] findITerm D] getNet]]
+  if {[dict exists $second_stage $from]} {
+    dict set second_stage $from $flop
+  }
+}
+dict for {first second} $second_stage {
+  if {$second eq ""} {
+    error "chains: synchronizer stage $first drives no second stage"
+  }
+}
+set seconds [lmap flop [dict values $second_stage] {[lindex $flop 0] getName}]
+
+proc pair_stages {flops second_stage seconds} {
+  set paired {}
+  foreach flop $flops {
+    set name [[lindex $flop 0] getName]
+    if {$name in $seconds} {
+      continue
+    }
+    lappend paired $flop
+    if {[dict exists $second_stage $name]} {
+      lappend paired [dict get $second_stage $name]
+    }
+  }
+  return $paired
+}
+
+# STITCH
+# The top's own flops form two chains on clk, from scan_in[8] and scan_in[9], cut at the flops'
+# median height, and one on hclk from scan_in[10]. The tile row chains are wired in the netlist.
+set compute [lsort -real -decreasing -index 2 $compute]
+set half [expr {[llength $compute] / 2}]
+set chains [list \
+  8 [lrange $compute 0 [expr {$half - 1}]] \
+  9 [lrange $compute $half end] \
+  10 $fabric]
+set record [open $::env(STAGE_DIR)/scan_chains.txt w]
+foreach {bit flops} $chains {
+  set chain [pair_stages [scan_order $flops $::env(SCAN_COLUMN)] $second_stage $seconds]
+  scan_stitch $chain "scan_in\[$bit\]" "scan_out\[$bit\]" $::env(SCAN_INVERTER) $record
+  puts "chains: chain $bit has [llength $chain] flops"
+}
+close $record
+
+set unstitched 0
+foreach flop [scan_flops] {
+  if {[[[lindex $flop 0] findITerm SI] getNet] eq "NULL"} {
+    incr unstitched
+  }
+}
+if {$unstitched} {
+  error "chains: $unstitched scan flops are left out of the chains"
+}

@@ -1,0 +1,213 @@
+# LIBRARIES
+# The common loader reads the constraints at once, which would drop the exceptions on the flops
+# that the scan swap makes anew. They are read here after the swap.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/common/pins.tcl
+source flow/common/scan.tcl
+
+set block [ord::get_db_block]
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# Snap down to a multiple of the step, in microns.
+proc snap {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+# MACROS
+set tiles [dict create]
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq "zpe_tile"} {
+    if {![regexp {u_tile_r(\d+)_c(\d+)$} [$inst getName] -> row column]} {
+      error "tile instance [$inst getName] is not named u_tile_r<row>_c<column>"
+    }
+    dict set tiles $row,$column $inst
+  } elseif {[$master getName] eq "fakeram_256x128"} {
+    lappend srams $inst
+  } else {
+    error "unexpected macro [$inst getName] of [$master getName]"
+  }
+}
+if {[dict size $tiles] != 16 || [llength $srams] != 4} {
+  error "expected 16 tiles and 4 SRAMs, found [dict size $tiles] and [llength $srams]"
+}
+set srams [lmap name [lsort -dictionary [lmap inst $srams {$inst getName}]] {$block findInst $name}]
+
+set tile_master [[dict get $tiles 0,0] getMaster]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+
+# GEOMETRY
+# Macro origins sit on a 0.192 um grid, a common multiple of the M4, M5, M6 and M7 track
+# pitches, so that the tiles' and SRAMs' pins land on the top's tracks.
+set grid 0.192
+set channel 10.0
+set margin_north 5.0
+set margin_south 5.0
+set margin_east 6.0
+set sram_channel 20.0
+
+set column_pitch [snap [expr {$tile_width + $channel}] $grid]
+set row_pitch [snap [expr {$tile_height + $channel}] $grid]
+set array_south [expr {ceil($margin_south / $grid) * $grid}]
+set die_height [expr {ceil(($array_south + $row_pitch + $tile_height + $margin_north) / 0.27) * 0.27}]
+
+# The strip's width follows from its utilization: cells and SRAMs over the strip's area.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set utilization [expr {$::env(CONTROL_UTILIZATION) / 100.0}]
+set sram_area [expr {4 * $sram_width * $sram_height}]
+set strip_needed [expr {($cell_area + $sram_area) / $utilization / $die_height}]
+set strip_least [expr {$::env(WEST_GAP) + 2 * $sram_width + $sram_channel + $::env(LAUNCH_WIDTH)}]
+set strip_width [expr {ceil(max($strip_needed, $strip_least) / $grid) * $grid}]
+set die_width [expr {$strip_width + 7 * $column_pitch + $tile_width + $margin_east}]
+set die_width [expr {ceil($die_width / 0.054) * 0.054}]
+
+puts "FLOORPLAN cell area [format %.1f $cell_area] um2, strip needs [format %.2f $strip_needed] um, at least [format %.2f $strip_least] um"
+puts "FLOORPLAN strip [format %.3f $strip_width] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
+puts "FLOORPLAN tile pitch [format %.3f $column_pitch] x [format %.3f $row_pitch] um, channels [format %.3f [expr {$column_pitch - $tile_width}]] x [format %.3f [expr {$row_pitch - $tile_height}]] um"
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] \
+  -site $::env(PLACE_SITE)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# TILES
+# Row 0 is the north row, column 0 the west column.
+dict for {key inst} $tiles {
+  lassign [split $key ,] row column
+  set x [expr {$strip_width + $column * $column_pitch}]
+  set y [expr {$array_south + (1 - $row) * $row_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+}
+
+# CHANNELS
+# The channels between the tiles carry only wires, so global placement keeps out of them. The
+# blockages are soft, so that clock and repair buffers can still be placed there.
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+set array_north [expr {$array_south + $row_pitch + $tile_height}]
+for {set column 0} {$column < 7} {incr column} {
+  set west [expr {$strip_width + $column * $column_pitch + $tile_width}]
+  set east [expr {$strip_width + ($column + 1) * $column_pitch}]
+  [odb::dbBlockage_create $block [dbu $west] [dbu $array_south] [dbu $east] [dbu $array_north]] setSoft
+}
+set channel_south [expr {$array_south + $tile_height}]
+set channel_north [expr {$array_south + $row_pitch}]
+set array_east [expr {$strip_width + 7 * $column_pitch + $tile_width}]
+[odb::dbBlockage_create $block [dbu $strip_width] [dbu $channel_south] [dbu $array_east] [dbu $channel_north]] setSoft
+
+# SRAMS
+# Bin 0 in the west column, mirrored so that its pins face the channel, bin 1 in the east column.
+# The west column stands off the edge so that the ports beside it keep their pin slots.
+set stack_south [snap [expr {($die_height - 2 * $sram_height) / 2}] $grid]
+set west_column [expr {ceil($::env(WEST_GAP) / $grid) * $grid}]
+set east_column [expr {ceil(($west_column + $sram_width + $sram_channel) / $grid) * $grid}]
+foreach inst $srams place [list {0 1 MY} {0 0 MY} {1 1 R0} {1 0 R0}] {
+  lassign $place column level orientation
+  set x [expr {$column ? $east_column : $west_column}]
+  set y [expr {$stack_south + $level * $sram_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+foreach inst [concat [dict values $tiles] $srams] {
+  $inst setPlacementStatus FIRM
+}
+
+# TAPS
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL) \
+  -endcap_master $::env(TAP_CELL) \
+  -halo_width_x 2 -halo_width_y 2
+
+# PORTS
+source flow/zpe/ports.tcl
+
+# POWER GRID
+source flow/zpe/grid.tcl
+
+# SCAN FLOPS
+set swapped [scan_swap scan_en]
+puts "scan: $swapped flops swapped for scan flops"
+
+# LAUNCH REGIONS
+# The flops that launch each row's chain stand at the strip's east side, level with the row's
+# chain inputs. They are found from the pins of the row's west tile, through buffers and inverters,
+# once the scan swap has made them anew.
+proc chain_launch_flops {tile} {
+  set flops {}
+  foreach iterm [$tile getITerms] {
+    if {![string match chain_in* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        lappend flops $driver
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+set launch_west [expr {$strip_width - $::env(LAUNCH_WIDTH)}]
+foreach row {0 1} {
+  set tile [dict get $tiles $row,0]
+  set flops [chain_launch_flops $tile]
+  if {![llength $flops]} {
+    error "no flop launches the chain of row $row"
+  }
+  lassign [$tile getLocation] x y
+  set region [odb::dbRegion_create $block launch_r$row]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $launch_west] $y [dbu $strip_width] [expr {$y + [$tile_master getHeight]}]
+  set group [odb::dbGroup_create $region launch_r$row]
+  foreach flop $flops {
+    $group addInst $flop
+  }
+  puts "launch: row $row has [llength $flops] flops"
+}
+
+# The constraints are read once the flops are swapped, which would drop exceptions on the old ones.
+read_sdc $::env(SDC_FILE)
+
+report_design_area
+write_db $::env(STAGE_DIR)/floorplan.odb
