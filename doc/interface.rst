@@ -165,7 +165,7 @@ Result port
      - in
      - From the depth test unit: its result buffer is empty and it has no credit in flight.
 
-Beats leave in the order in which their requests were accepted, exactly 17 cycles after acceptance: a request accepted at edge t gives ``res_valid`` = 1 from edge t + 17. ``res_tag``, ``res_attr``, ``res_depth`` and ``res_mask`` change only at edges that set ``res_valid``, and hold their values between beats.
+Beats leave in the order in which their requests were accepted, exactly 17 cycles after acceptance: a request accepted at edge t gives ``res_valid`` = 1 from edge t + 17. ``res_tag``, ``res_attr``, ``res_depth`` and ``res_mask`` change only at edges that set ``res_valid``, and hold their values between beats. The one exception follows a compute reset. The tiles take the reset from the chain, column by column, so ``res_depth`` and ``res_mask`` can still change without ``res_valid`` during the 16 cycles after ``prim_ready`` and ``quad_ready`` fall. Before the first compute reset their values are unknown.
 
 Every depth value is computed, also for samples whose coverage is 0.
 
@@ -280,7 +280,7 @@ The AHB-Lite slave has a 12-bit address space of 32-bit registers. Every access 
      - ``PRIM_COUNT``
      - RO
      - (compute)
-     - records stored since the compute reset, wrapping (markers and dropped records are not counted)
+     - records written to the SRAMs since the compute reset, wrapping (markers and dropped records are not counted)
    * - 0x08C
      - ``QUAD_COUNT``
      - RO
@@ -316,8 +316,8 @@ Where requests meet
      - Allowed. The commit buffer is not touched, so the write joins the next commit.
    * - A read of ``STATUS`` while a commit is in flight
      - Independent. The two handshakes do not share state.
-   * - A bin whose configuration differs from the tiles'
-     - ``quad_ready`` goes to 0, the tiles drain, one configuration beat is sent, then requests resume. The drain also happens before the first request after a compute reset.
+   * - A bin bound to another commit than the one the tiles hold
+     - ``quad_ready`` goes to 0, the tiles drain, one configuration beat is sent, then requests resume. Commits are told apart by their landing, not by their values, so a commit of unchanged values also costs a drain. The drain also happens before the first request after a compute reset. The beat enters the first tile 17 cycles or more after the last request was accepted, so it never meets a request in a tile.
    * - ``res_credit`` and an accepted request on one edge
      - The count is unchanged.
    * - ``hresetn`` during a commit
