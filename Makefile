@@ -166,9 +166,19 @@ tile-image: $(TILE)/place/place.odb
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEFS)" DEF_FILE=$(TILE)/place/place.def \
 	  IMAGE=$(TILE)/place/place.png openroad -no_splash -exit scripts/layout_image.tcl > $(TILE)/place/image.log 2>&1
 
+# TILE GATE
+# The globally placed and stitched tile must have every endpoint constrained, every constraint matched, legal macros and every
+# supply pin connected.
+$(TILE)/gate/gate.txt: $(TILE)/stitch/stitch.odb flow/common/gate.tcl $(TILE_SDC)
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$< LIB_FILES="$$LIBS_SS" $(call run_pnr,flow/common/gate.tcl,$(@D),gate)
+
+.PHONY: tile-gate
+tile-gate: $(TILE)/gate/gate.txt
+
 # ALIASES
 tile: tile-place tile-abstract tile-check
-ci-tile: tile-gpl
+ci-tile: tile-gate
 
 clean:
 	rm -rf $(BUILD)/zpe_tile

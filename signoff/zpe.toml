@@ -30,3 +30,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# PORT BUDGETS
+# Beside the specification's: the ready outputs take their port's input budget, hresetn the register
+# slave's, and the scan ports a budget of their own in func mode, where they carry no traffic.
+[[timing.port]]
+name = "prim_ready"
+modes = ["func"]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "quad_ready"
+modes = ["func"]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 0.910]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

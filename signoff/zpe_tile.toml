@@ -20,3 +20,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# PORT BUDGETS
+# The tile's budgets are the project's own: each pair of facing ports shares one period between the two tiles.
+[[timing.port]]
+name = "chain_in*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "tile_column*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.459]
+
+[[timing.port]]
+name = "up_*"
+modes = ["func"]
+input_ns = [0.0, 0.309]
+
+[[timing.port]]
+name = "chain_out*"
+modes = ["func"]
+output_ns = [0.0, 0.459]
+
+[[timing.port]]
+name = "own_*"
+modes = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "pass_*"
+modes = ["func"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

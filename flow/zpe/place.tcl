@@ -23,6 +23,10 @@ detailed_placement
 improve_placement
 check_placement -report_file_name $::env(STAGE_DIR)/placement_faults.rpt
 
+# SUPPLIES
+# Inverters and buffers added in this stage join the supply nets.
+global_connect
+
 write_db $::env(STAGE_DIR)/place.odb
 write_def $::env(STAGE_DIR)/place.def
 write_verilog $::env(STAGE_DIR)/place.v

@@ -21,6 +21,10 @@ detailed_placement
 improve_placement
 check_placement -report_file_name $::env(STAGE_DIR)/placement_faults.rpt
 
+# SUPPLIES
+# Inverters and buffers added in this stage join the supply nets.
+global_connect
+
 source flow/common/report.tcl
 
 write_db $::env(STAGE_DIR)/place.odb

@@ -35,4 +35,8 @@ if {$open} {
   error "stitch: $open scan flops are left out of the chains"
 }
 
+# SUPPLIES
+# Inverters and buffers added in this stage join the supply nets.
+global_connect
+
 write_db $::env(STAGE_DIR)/stitch.odb
