@@ -27,7 +27,8 @@ read_rtl -top $top {*}$library {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # SYNTHESIS
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide eqcheck. Unlike hints, they leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # RESULTS
 report_results > $out/results.txt

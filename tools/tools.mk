@@ -11,3 +11,5 @@ run_synth = $(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/
 # $(call run_pnr,SCRIPT,STAGE_DIR,LOG): one stage of the layout flow, log in STAGE_DIR/LOG.log.
 run_pnr = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2)/$(3).log $(1) > /dev/null 2>&1 \
   || { tail -n 30 $(2)/$(3).log; exit 1; }
+
+include tools/eqcheck.mk

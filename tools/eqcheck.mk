@@ -1,0 +1,53 @@
+LEC = eqcheck
+lec_version = $(LEC) --version && $(SYNTH) --version
+
+# TILE EQUIVALENCE
+# The stitched tile against its RTL. This file is read before the Makefile sets TILE, so its rules name the tile's
+# folder in full.
+TILE_LEC = $(BUILD)/zpe_tile/eqcheck
+TILE_LEC_SETTINGS = DESIGN RTL_FILES RTL_DIRS PLATFORM_DIR
+TILE_LEC_BUDGET = 900
+comma = ,
+
+$(BUILD)/zpe_tile/stamps/eqcheck.stamp: $(BUILD)/zpe_tile/stitch/stitch.odb FORCE
+	@$(call stamp,$(BUILD)/zpe_tile/stitch/stitch.v $(wildcard $(BUILD)/zpe_tile/synth/stages/*) $(RTL_FILES) \
+	  $(wildcard $(addsuffix /*.sv,$(RTL_DIRS))) tools/eqcheck.mk scripts/remove_ports.py,$(TILE_LEC_SETTINGS),$(lec_version))
+
+# eqcheck refuses inputs in its working folder and paths through links, so it runs in the real folder with every
+# input copied into in/.
+$(TILE_LEC)/verdict.txt: $(BUILD)/zpe_tile/stamps/eqcheck.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+
+	$(SYNTH) ref --top $(DESIGN) $(foreach lib,$(LIBS_SS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(RTL_FILES) $(foreach dir,$(RTL_DIRS),-y $(dir)) +libext+.sv \
+	  > $(@D)/ref.log 2>&1 || { tail -n 30 $(@D)/ref.log; exit 1; }
+	python3 scripts/remove_ports.py --top $(DESIGN) $(BUILD)/zpe_tile/stitch/stitch.v $(@D)/in/net.v scan_out
+	cp -r $(BUILD)/zpe_tile/synth/stages $(@D)/in/stages
+
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst ' ','$(comma) ',$(patsubst %,'%',$(LIBS_SS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "no_guess: true"; \
+	  echo "budget_wall_s: $(TILE_LEC_BUDGET)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(@D)/job.yaml
+
+	cd $$(realpath $(@D)) && timeout $$(($(TILE_LEC_BUDGET) + 300)) $(LEC) --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; \
+	  grep 'Verdict:' eqcheck.out; \
+	  if [ $$status -ne 0 ]; then echo "tile-eqcheck: exit $$status, no proof"; tail -n 20 eqcheck.out; exit 1; fi
+	grep 'Verdict: EQUIVALENT (exit 0)' $(@D)/eqcheck.out > $@
+
+.PHONY: tile-eqcheck
+tile-eqcheck: $(TILE_LEC)/verdict.txt
