@@ -158,9 +158,12 @@ tile-place: $(TILE)/place/place.odb
 tile-abstract: $(TILE)/abstract/zpe_tile_ss.lib $(TILE)/abstract/zpe_tile_ff.lib
 
 # TILE CHECKS AND PICTURE
-.PHONY: tile-check tile-image
+.PHONY: tile-check tile-check-stitched tile-image
 tile-check: $(TILE)/place/place.odb
 	python3 scripts/check_floorplan.py $(TILE)/place/place.def $(TILE)/floorplan/floorplan.txt $(SC_LEFS)
+
+tile-check-stitched: $(TILE)/stitch/stitch.odb
+	python3 scripts/check_floorplan.py $(TILE)/stitch/stitch.def $(TILE)/floorplan/floorplan.txt $(SC_LEFS)
 
 tile-image: $(TILE)/place/place.odb
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEFS)" DEF_FILE=$(TILE)/place/place.def \
@@ -182,6 +185,24 @@ ci-tile: tile-gate
 
 clean:
 	rm -rf $(BUILD)/zpe_tile
+
+# CI
+# The checks of every landing, each with its log under $(BUILD)/ci. Sign-off runs get folders of their own.
+CI_LOGS = $(BUILD)/ci
+SIGNOFF_OUT = $(BUILD)/signoff
+
+.PHONY: ci
+ci:
+	python3 scripts/run_checks.py --logs $(CI_LOGS) \
+	  "model=python3 -m pytest -q -p no:cacheprovider model" \
+	  "function_tile=signoff run signoff/zpe_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_zpe_tile" \
+	  "function_top=signoff run signoff/zpe.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_zpe" \
+	  "tile_flow=$(MAKE) ci-tile" \
+	  "tile_floorplan=$(MAKE) tile-check-stitched" \
+	  "tile_eqcheck=$(MAKE) tile-eqcheck" \
+	  "tile_early=signoff run signoff/zpe_tile.toml --early $(TILE)/stitch/stitch.def --out $(SIGNOFF_OUT)/ci_zpe_tile_early" \
+	  "top_synth=$(MAKE) top-synth" \
+	  "top_early=signoff run signoff/zpe.toml --early $(BUILD)/zpe/synth/synth.v --out $(SIGNOFF_OUT)/ci_zpe_early"
 
 FORCE:
 

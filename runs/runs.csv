@@ -8,3 +8,4 @@ top-02,2026-12-20,top,place,6.9,0.0,20.3,0.0985,,,,launch regions and soft chann
 top-03,2026-12-20,top,synth,,,,,,16522,2523.3,tile as the macro of its Liberty view with 7.3% SLVT
 top-03,2026-12-20,top,place,62.7,0.0,20.4,0.0984,,25098,3584.6,scan ports at 200 and 400 ps in func mode with ideal clocks and 7.6% SLVT
 tile-03,2026-12-20,tile,place,-38.5,-439.4,10.6,,0,15410,2296.5,same layout scripts run in stock OpenROAD as the router
+tile-eq-01,2026-12-20,tile,stitch,,,,,,14019,2196.7,stitched netlist proved equal to the RTL with scan_en held low and scan_out removed

@@ -40,3 +40,6 @@ if {$open} {
 global_connect
 
 write_db $::env(STAGE_DIR)/stitch.odb
+# The taps are left out of the netlist, which the equivalence check reads, because they have no function.
+write_verilog -remove_cells $::env(TAP_CELL) $::env(STAGE_DIR)/stitch.v
+write_def $::env(STAGE_DIR)/stitch.def
