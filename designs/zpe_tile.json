@@ -46,7 +46,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=formats",
+      "+test=bias",
+      "+test=bins",
+      "+test=config",
+      "+test=reset_compute",
+      "+test=reset_fabric",
+      "+test=ahb"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_r0_c0"

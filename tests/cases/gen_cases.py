@@ -1,0 +1,355 @@
+import random
+import struct
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import zpe_model as zpe  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+COMMAND = "python3 tests/cases/gen_cases.py"
+
+Z0_MAX = (1 << 39) - 1
+Z0_MIN = -(1 << 39)
+GRADIENT_MAX = (1 << 31) - 1
+GRADIENT_MIN = -(1 << 31)
+
+PLUS_INFINITY = 0x7F80_0000
+MINUS_INFINITY = 0xFF80_0000
+QUIET_NAN = 0x7FC0_0000
+NEGATIVE_NAN = 0xFFFF_FFFF
+SIGNALING_NAN = 0x7F80_0001
+MINUS_ZERO = 0x8000_0000
+SMALLEST_SUBNORMAL = 0x0000_0001
+LARGEST_SUBNORMAL = 0x007F_FFFF
+LARGEST_FINITE = 0x7F7F_FFFF
+
+
+def f32(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def power(exponent):
+    """FP32 pattern of 2^exponent, normal or subnormal."""
+    if exponent >= -126:
+        return (exponent + 127) << 23
+    return 1 << (exponent + 149)
+
+
+def hex_field(value, bits):
+    return f"{value & ((1 << bits) - 1):0{(bits + 3) // 4}X}"
+
+
+def write(name, lines, bits):
+    # A line of ones ends every file, so a short or missing file is told apart from a complete one.
+    lines = lines + [hex_field(-1, bits)]
+    text = f"// {COMMAND}\n" + "".join(line + "\n" for line in lines)
+    (CASES / name).write_text(text)
+
+
+# BIAS VECTORS
+# One line: format (8 bits), zexp (8), SLOPE_SCALE, CONST_BIAS, BIAS_CLAMP, dzdx, dzdy (32 each), z0 and the
+# biased z0 (40 each).
+
+def bias_line(fmt, zexp, slope, const, clamp, dzdx, dzdy, z0):
+    biased = zpe.bias(z0, dzdx, dzdy, slope, const, clamp, fmt, zexp)
+    return "".join([hex_field(fmt, 8), hex_field(zexp, 8), hex_field(slope, 32), hex_field(const, 32),
+                    hex_field(clamp, 32), hex_field(dzdx, 32), hex_field(dzdy, 32), hex_field(z0, 40),
+                    hex_field(biased, 40)])
+
+
+def random_fp32(generator, low=-60, high=20):
+    pick = generator.random()
+    if pick < 0.04:
+        return generator.choice([PLUS_INFINITY, MINUS_INFINITY, QUIET_NAN, NEGATIVE_NAN, SIGNALING_NAN])
+    if pick < 0.10:
+        return generator.choice([0, MINUS_ZERO, SMALLEST_SUBNORMAL, LARGEST_SUBNORMAL, LARGEST_FINITE,
+                                 LARGEST_FINITE | 1 << 31, generator.getrandbits(23)])
+    exponent = generator.randint(low, high)
+    return (generator.getrandbits(1) << 31) | ((exponent + 127) << 23) | generator.getrandbits(23)
+
+
+def bias_cases():
+    cases = []
+
+    # R2 in D16 with CONST_BIAS 600. A slope term of half a unit ties to even, three quarters rounds up.
+    for z0 in (0, 12345, -(1 << 20)):
+        cases.append((zpe.FMT_D16, 0, power(-5), f32(600.0), 0, 1, 0, z0))
+        cases.append((zpe.FMT_D16, 0, power(-6), f32(600.0), 0, 3, 0, z0))
+        cases.append((zpe.FMT_D16, 0, power(-5), f32(600.0), 0, 0, -1, z0))
+        cases.append((zpe.FMT_D16, 0, f32(3 * 2.0 ** -6), f32(600.0), 0, 1, 0, z0))
+        cases.append((zpe.FMT_D16, 0, power(-5) | 1 << 31, f32(600.0), 0, 1, 0, z0))
+        cases.append((zpe.FMT_D16, 0, f32(-3 * 2.0 ** -6), f32(600.0), 0, -1, 1, z0))
+        cases.append((zpe.FMT_D16, 0, power(-5), f32(601.0), 0, 1, 0, z0))
+        cases.append((zpe.FMT_D16, 0, power(-6), f32(601.0), 0, 2, 0, z0))
+
+    # the larger term alone decides neither rounding nor sticky
+    for shift in range(1, 40, 3):
+        cases.append((zpe.FMT_D16, 0, power(-4 - shift), f32(600.0), 0, 1, 1, 0))
+        cases.append((zpe.FMT_D16, 0, power(-4 - shift) | 1 << 31, f32(600.0), 0, 1, 1, 0))
+        cases.append((zpe.FMT_D24, 0, f32(1.0e6), power(-shift), 0, 1, 0, 0))
+        cases.append((zpe.FMT_D32, 31, f32(3.0), f32(-1.5), 0, 1 << (shift % 31), 7, 0))
+
+    # ties in the constant term alone (2^-54 times 2^21 is half a unit)
+    for zexp in (0, 9, 30, 31):
+        for const in (power(21), power(22), power(21) | 1 << 31, f32(3 * 2.0 ** 21), f32(5 * 2.0 ** 20)):
+            cases.append((zpe.FMT_D32, zexp, 0, const, 0, 0, 0, 0))
+            cases.append((3, zexp, 0, const, 0, 0, 0, 1))
+
+    # saturation of z0 + b
+    for z0 in (Z0_MAX, Z0_MAX - 1, Z0_MIN, Z0_MIN + 1, 0):
+        cases.append((zpe.FMT_D16, 0, 0, f32(1.0), 0, 0, 0, z0))
+        cases.append((zpe.FMT_D16, 0, 0, f32(-1.0), 0, 0, 0, z0))
+        cases.append((zpe.FMT_D24, 0, LARGEST_FINITE, 0, 0, GRADIENT_MIN, 0, z0))
+        cases.append((zpe.FMT_D24, 0, LARGEST_FINITE | 1 << 31, 0, 0, 0, GRADIENT_MIN, z0))
+        cases.append((zpe.FMT_D32, 31, 0, LARGEST_FINITE, 0, 0, 0, z0))
+        cases.append((zpe.FMT_D16, 0, f32(2.0 ** 20), 0, 0, GRADIENT_MAX, GRADIENT_MIN, z0))
+        cases.append((zpe.FMT_D16, 0, f32(-(2.0 ** 8)), f32(2.0 ** 10), 0, 1 << 28, 0, z0))
+
+    # subnormals at their value
+    for value in (SMALLEST_SUBNORMAL, LARGEST_SUBNORMAL, SMALLEST_SUBNORMAL | 1 << 31, 0x0040_0000):
+        cases.append((zpe.FMT_D16, 0, value, 0, 0, GRADIENT_MIN, 0, 0))
+        cases.append((zpe.FMT_D32, 31, 0, value, 0, 0, 0, 0))
+        cases.append((zpe.FMT_D16, 0, f32(1.0), 0, value, 1 << 20, 0, 5))
+        cases.append((zpe.FMT_D16, 0, f32(-1.0), 0, value | 1 << 31, 1 << 20, 0, 5))
+
+    # infinities and NaNs
+    specials = (PLUS_INFINITY, MINUS_INFINITY, QUIET_NAN, NEGATIVE_NAN, SIGNALING_NAN, 0, MINUS_ZERO, f32(2.5))
+    for slope in specials:
+        for const in specials:
+            for dzdx in (0, 1 << 27):
+                cases.append((zpe.FMT_D24, 0, slope, const, 0, dzdx, 0, 1 << 30))
+                cases.append((zpe.FMT_D24, 0, slope, const, f32(2.0 ** -8), dzdx, 0, 1 << 30))
+                cases.append((zpe.FMT_D24, 0, slope, const, f32(-(2.0 ** -8)), dzdx, 0, 1 << 30))
+
+    # clamps, including zeros, NaNs and infinities
+    for clamp in (0, MINUS_ZERO, QUIET_NAN, NEGATIVE_NAN, PLUS_INFINITY, MINUS_INFINITY, f32(2.0 ** -20),
+                  f32(-(2.0 ** -20)), f32(2.0 ** -33), f32(-(2.0 ** -33)), f32(3 * 2.0 ** -34), power(-140)):
+        for slope, const in ((f32(1.0), f32(100.0)), (f32(-1.0), f32(-100.0)), (PLUS_INFINITY, 0),
+                             (MINUS_INFINITY, 0), (f32(1.0), f32(-100.0)), (f32(2.0 ** -40), 0)):
+            cases.append((zpe.FMT_D16, 0, slope, const, clamp, 1 << 22, -(1 << 24), 1 << 31))
+
+    # gradient magnitudes, |-2^31| included
+    for dzdx, dzdy in ((GRADIENT_MIN, 0), (0, GRADIENT_MIN), (GRADIENT_MAX, GRADIENT_MIN), (-5, 4), (4, -5),
+                       (GRADIENT_MIN, GRADIENT_MIN), (-1, 0)):
+        cases.append((zpe.FMT_D16, 0, f32(1.0), 0, 0, dzdx, dzdy, 0))
+        cases.append((zpe.FMT_D16, 0, f32(1.0 + 2.0 ** -23), 0, 0, dzdx, dzdy, 0))
+
+    # random
+    generator = random.Random(4021)
+    for _ in range(700):
+        fmt = generator.randrange(4)
+        zexp = generator.randrange(32)
+        slope = random_fp32(generator, -40, 8)
+        const = random_fp32(generator, -8, 30)
+        clamp = random_fp32(generator, -40, 2) if generator.random() < 0.6 else 0
+        dzdx = generator.randint(GRADIENT_MIN, GRADIENT_MAX) >> generator.randrange(32)
+        dzdy = generator.randint(GRADIENT_MIN, GRADIENT_MAX) >> generator.randrange(32)
+        z0 = generator.randint(Z0_MIN, Z0_MAX) >> generator.randrange(40)
+        cases.append((fmt, zexp, slope, const, clamp, dzdx, dzdy, z0))
+
+    return [bias_line(*case) for case in cases]
+
+
+# LANE VECTORS
+# One line: format (8 bits), zmin, zmax (32 each), z0 (40), dzdx, dzdy (32 each), sx, sy (8 each) and the depth
+# (32).
+
+def lane_line(fmt, zmin, zmax, z0, dzdx, dzdy, sx, sy):
+    depth = zpe.lane(z0, dzdx, dzdy, sx, sy, 0, 0, zmin, zmax, fmt)
+    return "".join([hex_field(fmt, 8), hex_field(zmin, 32), hex_field(zmax, 32), hex_field(z0, 40),
+                    hex_field(dzdx, 32), hex_field(dzdy, 32), hex_field(sx, 8), hex_field(sy, 8),
+                    hex_field(depth, 32)])
+
+
+def lane_cases():
+    cases = []
+    one = 1 << 32
+    full = zpe.RANGE_LIMIT
+
+    # rounding edges of every format at flat depths
+    flat = [0, 1, 2, 3, (1 << 31) - 1, 1 << 31, (1 << 31) + 1, one - 1, one, one + 1, -1, Z0_MAX, Z0_MIN,
+            (1 << 8) - 1, 1 << 8, (1 << 8) + 1, 0x8080, 0x17F, 0x180, 0x181, one - (1 << 8), one - (1 << 7),
+            one - (3 << 7), 0xFFFF_FF7F, 0xFFFF_FF80, 0xFFFF_FF81, 65537 * 32768, 0x1_0000 * 0x7FFF]
+    for fmt in range(4):
+        for z0 in flat:
+            cases.append((fmt, 0, full, z0, 0, 0, 0, 0))
+
+    # the D16 and D24 conversion near every half step
+    generator = random.Random(817)
+    for _ in range(120):
+        for fmt, scale in ((zpe.FMT_D16, 0xFFFF), (zpe.FMT_D24, 0xFF_FFFF)):
+            step = generator.randrange(scale)
+            z = ((2 * step + 1) << 31) // scale + generator.randint(-2, 2)
+            cases.append((fmt, 0, full, max(0, min(z, one)), 0, 0, 0, 0))
+
+    # FP32 ties at 25 significant bits
+    for top in range(24, 33):
+        for low in (1, 3, 5):
+            z = (1 << top) | (low << (top - 24))
+            cases.append((zpe.FMT_D32, 0, full, min(z, one), 0, 0, 0, 0))
+            cases.append((zpe.FMT_D32, 0, full, min(z - 1, one), 0, 0, 0, 0))
+            cases.append((zpe.FMT_D32, 0, full, min(z + 1, one), 0, 0, 0, 0))
+
+    # depth range edges
+    for zmin, zmax in ((0, 0), (full, full), (full, 0), (0x4000_0000, 0x3FFF_FFFF), (0x1234_5678, 0x1234_5678),
+                       (1, 2), (0x7FFF_FFFF, full), (0, 1)):
+        for z0 in (Z0_MIN, -1, 0, 1, 2 * zmin - 1, 2 * zmin, 2 * zmin + 1, 2 * zmax - 1, 2 * zmax, 2 * zmax + 1,
+                   Z0_MAX):
+            for fmt in range(3):
+                cases.append((fmt, zmin, zmax, z0, 0, 0, 0, 0))
+
+    # extreme planes and the exact 42-bit sum
+    for z0 in (Z0_MIN, Z0_MAX, 0):
+        for dzdx in (GRADIENT_MIN, GRADIENT_MAX, -1, 1):
+            for dzdy in (GRADIENT_MIN, GRADIENT_MAX):
+                for sx, sy in ((255, 255), (0, 255), (255, 0), (1, 1)):
+                    cases.append((zpe.FMT_D32, 0, full, z0, dzdx, dzdy, sx, sy))
+                    cases.append((zpe.FMT_D24, 0x100, 0x7FFF_0000, z0, dzdx, dzdy, sx, sy))
+
+    # random
+    for _ in range(500):
+        fmt = generator.randrange(4)
+        zmin = generator.choice([0, 0, generator.randrange(full + 1)])
+        zmax = generator.choice([full, full, generator.randrange(full + 1)])
+        z0 = generator.randint(-(1 << 33), 1 << 33) if generator.random() < 0.8 else generator.randint(Z0_MIN, Z0_MAX)
+        dzdx = generator.randint(GRADIENT_MIN, GRADIENT_MAX) >> generator.randrange(4, 32)
+        dzdy = generator.randint(GRADIENT_MIN, GRADIENT_MAX) >> generator.randrange(4, 32)
+        cases.append((fmt, zmin, zmax, z0, dzdx, dzdy, generator.randrange(256), generator.randrange(256)))
+
+    return [lane_line(*case) for case in cases]
+
+
+# END-TO-END VECTORS
+# bench_bins.hex has a line for each bin with the group (0 formats and ranges, 1 bias), the record count and the
+# request count (16 bits each), followed by the register values from FORMAT to OFFSET[3] in address order.
+# bench_prim.hex, bench_quad.hex and bench_beats.hex hold the records, the requests and the model's result beats
+# (attr, tag, mask, depth) in order.
+
+FORMATS = 0
+BIAS = 1
+
+REGISTERS = [zpe.REG_FORMAT, zpe.REG_ZMIN, zpe.REG_ZMAX, zpe.REG_SLOPE_SCALE, zpe.REG_CONST_BIAS,
+             zpe.REG_BIAS_CLAMP] + [zpe.REG_OFFSET + 4 * s for s in range(zpe.SAMPLES)]
+
+
+def make_config(values):
+    config = zpe.Config()
+    for address, value in zip(REGISTERS, values):
+        config.write(address, value)
+    return config
+
+
+def default_values():
+    return [zpe.Config().read(address) for address in REGISTERS]
+
+
+def end_to_end_bins(generator):
+    """Each bin: group, register values, then a list of (dzdx, dzdy, z0, bias_en, zexp) records."""
+    bins = []
+
+    def config(fmt=0, zmin=0, zmax=zpe.RANGE_LIMIT, slope=0, const=0, clamp=0, offsets=None):
+        values = [fmt, zmin, zmax, slope, const, clamp]
+        values += offsets if offsets else [zpe.offset_reset(s) for s in range(zpe.SAMPLES)]
+        return values
+
+    def plane(steep=False):
+        z0 = generator.randint(0, 1 << 32)
+        shift = generator.randrange(0, 6) if steep else generator.randrange(8, 24)
+        dzdx = generator.randint(GRADIENT_MIN, GRADIENT_MAX) >> shift
+        dzdy = generator.randint(GRADIENT_MIN, GRADIENT_MAX) >> shift
+        return [dzdx, dzdy, z0, generator.random() < 0.7, generator.randrange(32)]
+
+    # formats with the default range, then odd offsets
+    for fmt in range(4):
+        bins.append((FORMATS, config(fmt=fmt, const=f32(64.0), slope=f32(0.5)), [plane() for _ in range(10)]))
+    bins.append((FORMATS, config(fmt=2, offsets=[0x000A_1F0F, 0x001F_00F0, 0x0011_0E5A, 0x0003_1D01]),
+                 [plane(True) for _ in range(10)]))
+
+    # range edges, including writes above 1.0 that saturate
+    bins.append((FORMATS, config(fmt=0, zmin=0x4000_0000, zmax=0x6000_0000), [plane(True) for _ in range(10)]))
+    bins.append((FORMATS, config(fmt=1, zmin=0x6000_0000, zmax=0x2000_0000), [plane() for _ in range(6)]))
+    bins.append((FORMATS, config(fmt=2, zmin=0xFFFF_FFFF, zmax=0xC000_0000), [plane() for _ in range(6)]))
+    bins.append((FORMATS, config(fmt=2, zmin=0x1234_5678, zmax=0x1234_5678), [plane() for _ in range(6)]))
+
+    # R2 in the datapath, slope terms of 2^-33 and 3 x 2^-34
+    r2 = config(fmt=0, slope=power(-5), const=f32(600.0))
+    bins.append((BIAS, r2, [[1, 0, 0, True, 0], [0, -1, 1 << 20, True, 0], [2, 1, 0, True, 0], [3, 0, 0, True, 0],
+                      [1, 0, 0, False, 0], [GRADIENT_MIN, 0, 1 << 31, True, 0]]))
+    r2_three = config(fmt=0, slope=power(-6), const=f32(600.0))
+    bins.append((BIAS, r2_three, [[3, 0, 0, True, 0], [0, 3, 7, True, 0], [-3, 1, 0, True, 0], [2, 0, 0, True, 0]]))
+
+    # D32 bias with zexp from 0 to 31
+    c3 = config(fmt=2, slope=f32(0.25), const=f32(1000.0))
+    bins.append((BIAS, c3, [[1 << 20, -(1 << 19), 1 << 31, True, zexp] for zexp in (0, 31, 0, 31, 17, 1, 30)]))
+
+    # bias extremes
+    extreme = [[GRADIENT_MIN, GRADIENT_MAX, Z0_MAX, True, 31], [0, 0, Z0_MIN, True, 0],
+               [1 << 27, -(1 << 27), 1 << 31, True, 5], [0, 0, 1 << 31, True, 31], [-1, 0, 0, True, 0]]
+    for slope, const, clamp, fmt in ((LARGEST_FINITE, 0, 0, 0), (0, LARGEST_FINITE | 1 << 31, 0, 1),
+                                     (SMALLEST_SUBNORMAL, LARGEST_SUBNORMAL, 0, 2),
+                                     (PLUS_INFINITY, f32(1.0), 0, 0), (PLUS_INFINITY, MINUS_INFINITY, 0, 0),
+                                     (QUIET_NAN, f32(100.0), 0, 1), (f32(1.0), PLUS_INFINITY, f32(2.0 ** -10), 2),
+                                     (f32(-1.0), f32(-8.0), f32(-(2.0 ** -12)), 0),
+                                     (f32(1.0), f32(8.0), QUIET_NAN, 3), (f32(1.0), f32(8.0), MINUS_ZERO, 1)):
+        bins.append((BIAS, config(fmt=fmt, slope=slope, const=const, clamp=clamp), [list(r) for r in extreme]))
+
+    return bins
+
+
+def end_to_end(generator):
+    model = zpe.ZpeModel()
+    bin_lines = []
+    prim_lines = []
+    quad_lines = []
+    beat_lines = []
+    tag = 0
+    for group, values, records in end_to_end_bins(generator):
+        model.commit(make_config(values))
+
+        # records, the last one closing the bin
+        for number, (dzdx, dzdy, z0, bias_en, zexp) in enumerate(records):
+            prim = zpe.Prim(dzdx=dzdx, dzdy=dzdy, z0=z0, bias_en=bias_en, zexp=zexp,
+                            attr=generator.getrandbits(16), end_of_bin=number == len(records) - 1)
+            model.prim(prim.pack())
+            prim_lines.append(hex_field(prim.pack(), 128))
+
+        # every record in both modes, one index past the count, then a last request
+        requests = []
+        for index in range(len(records)):
+            for mode in (0, 1):
+                requests.append((index, mode))
+        requests.append((len(records) + generator.randrange(512 - len(records)), 0))
+        requests.append((generator.randrange(len(records)), 1))
+        for number, (index, mode) in enumerate(requests):
+            slots = [zpe.Slot(x=generator.randrange(256), y=generator.randrange(256), cover=generator.randrange(16))
+                     for _ in range(zpe.SLOTS)]
+            quad = zpe.Quad(index=index, last=number == len(requests) - 1, mode=mode, tag=tag & 0xFF, slots=slots)
+            tag += 1
+            beat = model.quad(quad.pack())
+            quad_lines.append(hex_field(quad.pack(), 340))
+            word = (beat.attr << 2120) | (beat.tag << 2112) | (beat.mask << 2048) | beat.res_depth
+            beat_lines.append(hex_field(word, 2136))
+
+        header = (group << 352) | (len(records) << 336) | (len(requests) << 320)
+        for number, value in enumerate(values):
+            header |= value << (32 * (9 - number))
+        bin_lines.append(hex_field(header, 368))
+
+    return bin_lines, prim_lines, quad_lines, beat_lines
+
+
+def main():
+    write("bench_bias.hex", bias_cases(), 256)
+    write("bench_lane.hex", lane_cases(), 224)
+    bin_lines, prim_lines, quad_lines, beat_lines = end_to_end(random.Random(2606))
+    write("bench_bins.hex", bin_lines, 368)
+    write("bench_prim.hex", prim_lines, 128)
+    write("bench_quad.hex", quad_lines, 340)
+    write("bench_beats.hex", beat_lines, 2136)
+
+
+if __name__ == "__main__":
+    main()
