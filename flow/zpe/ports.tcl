@@ -11,11 +11,35 @@ proc tile_pin {port tile_master} {
   error "no tile pin is on the net of $port"
 }
 
+# The tile that drives a port.
+proc tile_of {port tile_master} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getMaster] eq $tile_master} {
+      return [$iterm getInst]
+    }
+  }
+  error "no tile drives $port"
+}
+
 # RESULT PORTS
-# Each result bit leaves the south edge straight below the tile pin that drives it.
+# Each result bit leaves the south edge straight below the tile pin that drives it. Bits 31:30 of each
+# depth value are tied to zero at the top and have no tile pin, so they go below the tile that drives
+# the rest of their value.
+set tied_bits [dict create]
 foreach port [bus_bits {res_depth[*]}] {
+  regexp {\[([0-9]+)\]} $port -> bit
+  if {$bit % 32 >= 30} {
+    set tile [tile_of "res_depth\[[expr {$bit - $bit % 32}]\]" $tile_master]
+    dict lappend tied_bits $tile $port
+    continue
+  }
   lassign [tile_pin $port $tile_master] layer x y
   place_edge_pin $port south $layer $x
+}
+dict for {tile ports} $tied_bits {
+  set box [$tile getBBox]
+  set_io_pin_constraint -region bottom:[microns [$box xMin]]-[microns [$box xMax]] -pin_names [get_ports $ports]
 }
 foreach port [bus_bits {res_mask[*]}] {
   lassign [tile_pin $port $tile_master] layer x y
