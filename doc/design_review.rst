@@ -13,7 +13,7 @@ The plan was reviewed before design work by engineers who had not written it and
      - Fix
      - Test or run
    * - R1
-     - A configuration beat of 138 bits is shifted with the slots at every tile, so column 7 reads a different beat from column 0.
+     - A configuration beat of 138 bits at four samples (174 at six) is shifted with the slots at every tile, so column 7 reads a different beat from column 0.
      - serious
      - A configuration beat passes every tile unshifted.
      - ``test=config``: distinct offsets for every sample, checked at every column

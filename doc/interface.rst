@@ -1,9 +1,9 @@
 Groutite-ZPE interface
 ======================
 
-Groutite-ZPE takes plane records from triangle setup on the primitive port, stores them in two bins of 512, and evaluates depth for quad requests that name a record. Every request gives one position to each of the 16 evaluation tiles, and each tile returns ``SAMPLES`` depth values (``SAMPLES`` is 4). All 16 results of a request leave on the result port in one cycle. Software programs the depth format, the depth range, the bias and the sample offsets through an AHB-Lite register slave.
+Groutite-ZPE takes plane records from triangle setup on the primitive port, stores them in two bins of 512, and evaluates depth for quad requests that name a record. Every request gives one position to each of the 16 evaluation tiles, and each tile returns ``SAMPLES`` depth values (``SAMPLES`` is 6). All 16 results of a request leave on the result port in one cycle. Software programs the depth format, the depth range, the bias and the sample offsets through an AHB-Lite register slave.
 
-This note gives what is seen at the ports and registers, and is written to be verified from. The arithmetic is defined in the plan (Groutite-ZPE plan, sections "Lane arithmetic" and "Bias unit"). All numbers below are at ``SAMPLES`` = 4 unless a formula is given.
+This note gives what is seen at the ports and registers, and is written to be verified from. The arithmetic is defined in the plan (Groutite-ZPE plan, sections "Lane arithmetic" and "Bias unit"). All numbers below are at ``SAMPLES`` = 6 unless a formula is given.
 
 Clocks and resets
 -----------------
@@ -96,7 +96,7 @@ Quad request port
    * - ``quad_ready``
      - out
      - The block takes the request on an edge at which ``quad_valid`` and ``quad_ready`` are both 1. Driven from a flop.
-   * - ``quad_data[338:0]``
+   * - ``quad_data[370:0]``
      - in
      - The request, in the fields below. Its width is 19 + 16 x (16 + ``SAMPLES``).
 
@@ -118,13 +118,13 @@ Quad request port
    * - 18:11
      - ``tag``
      - returned on ``res_tag``
-   * - 19 + 20k + 7 : 19 + 20k
+   * - 19 + 22k + 7 : 19 + 22k
      - ``x[k]``
      - slot k horizontal position, unsigned, 1/16 pixel, from the screen tile's left edge
-   * - 19 + 20k + 15 : 19 + 20k + 8
+   * - 19 + 22k + 15 : 19 + 22k + 8
      - ``y[k]``
      - slot k vertical position, unsigned, 1/16 pixel, from the screen tile's top edge
-   * - 19 + 20k + 19 : 19 + 20k + 16
+   * - 19 + 22k + 21 : 19 + 22k + 16
      - ``cover[k]``
      - slot k coverage, one bit a sample
 
@@ -152,10 +152,10 @@ Result port
    * - ``res_attr[15:0]``
      - out
      - The record's ``attr``.
-   * - ``res_depth[2047:0]``
+   * - ``res_depth[3071:0]``
      - out
      - Depth of slot k, sample s, at bits ``32(SAMPLES k + s) + 31 : 32(SAMPLES k + s)``. D16 and D24 values are zero-extended.
-   * - ``res_mask[63:0]``
+   * - ``res_mask[95:0]``
      - out
      - The request's ``cover[k][s]`` at bit ``SAMPLES k + s``.
    * - ``res_credit``
@@ -229,7 +229,7 @@ The AHB-Lite slave has a 12-bit address space of 32-bit registers. Every access 
    * - 0x000
      - ``ID``
      - RO
-     - 0x5A50_0004
+     - 0x5A50_0006
      - block code in bits 31:8, ``SAMPLES`` in bits 7:0
    * - 0x010
      - ``FORMAT``
@@ -287,7 +287,7 @@ The AHB-Lite slave has a 12-bit address space of 32-bit registers. Every access 
      - (compute)
      - requests accepted since the compute reset, wrapping
 
-The default offsets are the 4x pattern (6, 2), (14, 6), (2, 10), (10, 14) for the pixel table and the four pixel centres (8, 8), (24, 8), (8, 24), (24, 24) of the 2 x 2 quad for the quad table, in 1/16 pixel.
+The default offsets, in 1/16 pixel, are (6, 2), (14, 6), (2, 10), (10, 14), (4, 5) and (12, 11) for the pixel table. For the quad table they are the four pixel centres (8, 8), (24, 8), (8, 24), (24, 24) of the 2 x 2 quad, then the midpoints (16, 8) and (16, 24) of its top and bottom pixel pairs.
 
 The registers from ``FORMAT`` to ``OFFSET[SAMPLES-1]`` are staging registers. A write of ``COMMIT`` with bit 0 or bit 1 set starts one handshake to the compute domain. With bit 0 set, the staging registers are copied into a commit buffer and become the applied configuration when the handshake lands. With bit 1 set, the sticky errors are cleared on that same edge. While the commit is in flight, ``COMMIT`` reads 1, and a further write of ``COMMIT`` is held in wait states until it has landed. ``config_lost`` is set by every compute reset and cleared by the next commit that lands.
 

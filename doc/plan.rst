@@ -1,7 +1,7 @@
 Groutite-ZPE plan
 =================
 
-Groutite-ZPE is the depth plane evaluator of one raster partition. Triangle setup writes one plane record per primitive into a double-buffered store of four 256 x 128 SRAMs. Quad requests then name a record and give one position to each of 16 evaluation tiles. Each tile evaluates ``SAMPLES`` samples exactly, clamps them to the viewport depth range and rounds them once into D16, D24 or FP32. All 16 results of a request leave in one cycle towards the depth test unit, 64 samples a cycle at 1.1 GHz. The ports and registers are in the Groutite-ZPE interface note. This plan is the specification of everything behind them.
+Groutite-ZPE is the depth plane evaluator of one raster partition. Triangle setup writes one plane record per primitive into a double-buffered store of four 256 x 128 SRAMs. Quad requests then name a record and give one position to each of 16 evaluation tiles. Each tile evaluates ``SAMPLES`` samples exactly, clamps them to the viewport depth range and rounds them once into D16, D24 or FP32. All 16 results of a request leave in one cycle towards the depth test unit, 96 samples a cycle at 1.1 GHz. The ports and registers are in the Groutite-ZPE interface note. This plan is the specification of everything behind them.
 
 Levels
 ------
@@ -21,7 +21,7 @@ Levels
 
 Row 0 is the north row and column 0 the west column. Every tile is identical. The top ties the strap ``tile_column[2:0]`` of each tile to its column number.
 
-``SAMPLES`` is a constant in ``zpe_pkg``. We keep the planned 4 (see "Size" below).
+``SAMPLES`` is a constant in ``zpe_pkg``. It is 6, chosen from the first synthesis (see "Size" below).
 
 Number formats
 --------------
@@ -151,7 +151,7 @@ Chain and tile
    * - 108 + 20j + 19 : 108 + 20j
      - slot j (0 to 7): ``x`` in bits 7:0, ``y`` in 15:8, ``cover`` in 19:16
 
-The chain is 268 bits at four samples, 108 + 8 (16 + ``SAMPLES``) in general. Each tile registers ``chain_in`` at its west edge, evaluates slot 0, and drives ``chain_out`` from its east edge with slot j + 1 moved to slot j and slot 0 moved to slot 7. A configuration beat passes every tile unshifted, so all 16 tiles read the same payload.
+The chain is 284 bits at six samples, 108 + 8 (16 + ``SAMPLES``) in general. Each tile registers ``chain_in`` at its west edge, evaluates slot 0, and drives ``chain_out`` from its east edge with slot j + 1 moved to slot j and slot 0 moved to slot 7. A configuration beat passes every tile unshifted, so all 16 tiles read the same payload.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,7 @@ The chain is 268 bits at four samples, 108 + 8 (16 + ``SAMPLES``) in general. Ea
    * - 70 + 8 SAMPLES + 10s + 9 : 70 + 8 SAMPLES + 10s
      - quad table, sample s: ``off_x`` in 4:0, ``off_y`` in 9:5
 
-The beat needs 66 + 18 ``SAMPLES`` bits (138 at four samples), which fit in the 264 bits that follow the mode bit.
+The beat needs 66 + 18 ``SAMPLES`` bits (174 at six samples), which fit in the 280 bits that follow the mode bit.
 
 The reset bit is registered in every tile like the rest of the chain. It resets the tile's control flops (the valid bits) and returns the tile's configuration to the register defaults. Data flops have no reset.
 
@@ -184,19 +184,19 @@ The reset bit is registered in every tile like the rest of the chain. It resets 
      - 1
    * - ``chain_in``
      - west
-     - 268
+     - 284
    * - ``chain_out``
      - east, same order and heights as ``chain_in``
-     - 268
+     - 284
    * - ``up_depth``, ``up_mask``
      - north
-     - 128, 4
+     - 180, 6
    * - ``own_depth``, ``own_mask``
      - south, below ``up_*``
-     - 128, 4
+     - 180, 6
    * - ``pass_depth``, ``pass_mask``
      - south
-     - 128, 4
+     - 180, 6
    * - ``tile_column``
      - north
      - 3
@@ -207,7 +207,7 @@ The reset bit is registered in every tile like the rest of the chain. It resets 
      - east
      - 5
 
-The north row's ``up_*`` inputs are tied to 0, and its ``pass_*`` outputs are left open. The south tile of column c drives ``res_depth`` and ``res_mask`` of slot c from ``pass_*`` and of slot 8 + c from ``own_*``.
+Bits 31:30 of a depth value are zero in every format (D16 and D24 are zero-extended, and FP32 values lie in [0, 1]), so the tiles carry 30 bits of each value, and the top adds the two zero bits at the result port. The north row's ``up_*`` inputs are tied to 0, and its ``pass_*`` outputs are left open. The south tile of column c drives ``res_depth`` and ``res_mask`` of slot c from ``pass_*`` and of slot 8 + c from ``own_*``.
 
 Clocks and resets
 -----------------

@@ -405,32 +405,32 @@ def test_record_word():
 
 
 def test_quad_fields():
-    assert zpe.QUAD_BITS == 339
-    slots = [zpe.Slot(x=k, y=255 - k, cover=k % 16) for k in range(16)]
+    assert zpe.QUAD_BITS == 371
+    slots = [zpe.Slot(x=k, y=255 - k, cover=k % 64) for k in range(16)]
     quad = zpe.Quad(index=511, last=True, mode=1, tag=0xA5, slots=slots)
     word = quad.pack()
     assert word & 0x7FF == 511 | 1 << 9 | 1 << 10
     assert (word >> 11) & 0xFF == 0xA5
-    # slot 15 at 19 + 300: x = 15, y = 240, cover = 15
-    assert word >> 319 == 15 | 240 << 8 | 15 << 16
+    # slot 15 at 19 + 15 22 = 349: x = 15, y = 240, cover = 15
+    assert word >> 349 == 15 | 240 << 8 | 15 << 16
     assert zpe.Quad.unpack(word) == quad
 
 
 def test_beat_ports():
-    depth = list(range(64))
+    depth = list(range(96))
     beat = zpe.Beat(tag=1, attr=2, depth=depth, mask=0)
     word = beat.res_depth
-    assert word.bit_length() <= 2048
-    # slot 3 sample 2 at bits 32 14 + 31 : 32 14
-    assert (word >> (32 * 14)) & 0xFFFF_FFFF == 14
+    assert word.bit_length() <= 3072
+    # slot 3 sample 2 at bits 32 20 + 31 : 32 20
+    assert (word >> (32 * 20)) & 0xFFFF_FFFF == 20
     assert zpe.Beat.from_ports(1, 2, word, 0) == beat
 
 
 def test_offset_defaults():
     config = zpe.Config()
-    assert config.offsets == [0x0008_0826, 0x0008_186E, 0x0018_08A2, 0x0018_18EA]
-    assert [config.sample_offset(0, s) for s in range(4)] == [(6, 2), (14, 6), (2, 10), (10, 14)]
-    assert [config.sample_offset(1, s) for s in range(4)] == [(8, 8), (24, 8), (8, 24), (24, 24)]
+    assert config.offsets == [0x0008_0826, 0x0008_186E, 0x0018_08A2, 0x0018_18EA, 0x0008_1054, 0x0018_10BC]
+    assert [config.sample_offset(0, s) for s in range(6)] == [(6, 2), (14, 6), (2, 10), (10, 14), (4, 5), (12, 11)]
+    assert [config.sample_offset(1, s) for s in range(6)] == [(8, 8), (24, 8), (8, 24), (24, 24), (16, 8), (16, 24)]
 
 
 def test_register_writes():
@@ -453,9 +453,11 @@ def test_config_beat():
     assert (beat >> 38) & 0xFFFF_FFFF == 0x8000_0000
     # pixel table sample 1 at 78: off_x 14, off_y 6
     assert (beat >> 78) & 0xFF == 14 | 6 << 4
-    # quad table sample 3 at 102 + 30: off_x 24, off_y 24
-    assert (beat >> 132) & 0x3FF == 24 | 24 << 5
-    assert beat >> 142 == 0
+    # quad table at 70 + 8 6 = 118, sample 3 at 118 + 30: off_x 24, off_y 24
+    assert (beat >> 148) & 0x3FF == 24 | 24 << 5
+    # sample 5 at 118 + 50: off_x 16, off_y 24, the last field
+    assert (beat >> 168) & 0x3FF == 16 | 24 << 5
+    assert beat >> 178 == 0
 
 
 # BINS
@@ -464,7 +466,7 @@ def record_word(attr=0, end_of_bin=False, marker=False, **fields):
     return zpe.Prim(attr=attr, end_of_bin=end_of_bin, marker=marker, **fields).pack()
 
 
-def request_word(index=0, last=False, tag=0, mode=0, cover=0xF):
+def request_word(index=0, last=False, tag=0, mode=0, cover=2**zpe.SAMPLES - 1):
     slots = [zpe.Slot(x=8 * k, y=4 * k, cover=cover) for k in range(16)]
     return zpe.Quad(index=index, last=last, mode=mode, tag=tag, slots=slots).pack()
 
@@ -556,13 +558,13 @@ def test_request_beyond_count():
     # index 3 reads zeros: mask 0, attr 0, and z0 = 0 clamped up to 0.25
     beat = model.quad(request_word(index=3, tag=9))
     assert (beat.tag, beat.attr, beat.mask) == (9, 0, 0)
-    assert beat.depth == [0x3E80_0000] * 64
+    assert beat.depth == [0x3E80_0000] * 96
     assert model.quad_range
 
     # index 2 is in range and gives 0.5
     beat = model.quad(request_word(index=2, tag=10))
-    assert (beat.tag, beat.attr, beat.mask) == (10, 7, 2**64 - 1)
-    assert beat.depth == [0x3F00_0000] * 64
+    assert (beat.tag, beat.attr, beat.mask) == (10, 7, 2**96 - 1)
+    assert beat.depth == [0x3F00_0000] * 96
 
     model.clear_errors()
     model.quad(request_word(index=511, last=True))
@@ -606,17 +608,18 @@ def test_offsets_and_mask():
     config.write(zpe.REG_OFFSET, 0x0000_0000)
     model.commit(config)
     model.prim(record_word(dzdx=1 << 24, end_of_bin=True))
-    slots = [zpe.Slot(x=16 * k, y=0, cover=1 << (k % 4)) for k in range(16)]
+    slots = [zpe.Slot(x=16 * k, y=0, cover=1 << (k % 6)) for k in range(16)]
     beat = model.quad(zpe.Quad(mode=0, slots=slots).pack())
 
     # slot k sample 0 at sx = 16 k: k 2^-4; sample 1 at 16 k + 14
-    assert beat.depth[4 * 3] == f32(3 / 16)
-    assert beat.depth[4 * 3 + 1] == f32((48 + 14) / 256)
-    assert beat.mask == sum(1 << (4 * k + k % 4) for k in range(16))
+    assert beat.depth[6 * 3] == f32(3 / 16)
+    assert beat.depth[6 * 3 + 1] == f32((48 + 14) / 256)
+    assert beat.mask == sum(1 << (6 * k + k % 6) for k in range(16))
 
-    # quad mode, sample 3 of slot 15 at (240 + 24) mod 256 = 8
+    # quad mode, sample 3 of slot 15 at (240 + 24) mod 256 = 8; sample 5 at 240 + 16 = 0
     beat = model.quad(zpe.Quad(mode=1, slots=slots, last=True).pack())
-    assert beat.depth[63] == f32(8 / 256)
+    assert beat.depth[6 * 15 + 3] == f32(8 / 256)
+    assert beat.depth[6 * 15 + 5] == 0
 
 
 def test_compute_reset():

@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 from fractions import Fraction
 
 # SIZING
-SAMPLES = 4
+SAMPLES = 6
 TILE_ROWS = 2
 TILE_COLS = 8
 SLOTS = TILE_ROWS * TILE_COLS
@@ -412,13 +412,11 @@ class Beat:
 # CONFIGURATION
 
 def pixel_offset_reset(sample):
-    return [(6, 2), (14, 6), (2, 10), (10, 14)][sample % 4]
+    return [(6, 2), (14, 6), (2, 10), (10, 14), (4, 5), (12, 11)][sample]
 
 
 def quad_offset_reset(sample):
-    x = 8 if sample % 2 == 0 else 24
-    y = 8 if (sample // 2) % 2 == 0 else 24
-    return x, y
+    return [(8, 8), (24, 8), (8, 24), (24, 24), (16, 8), (16, 24)][sample]
 
 
 def offset_register(pixel, quad):

@@ -22,7 +22,7 @@ module zpe
   output logic                          res_valid,
   output logic [TAG_W-1:0]              res_tag,
   output logic [ATTR_W-1:0]             res_attr,
-  output logic [SLOTS*TILE_DEPTH_W-1:0] res_depth,
+  output logic [RES_DEPTH_W-1:0]        res_depth,
   output logic [SLOTS*SAMPLES-1:0]      res_mask,
   input  logic                          res_credit,
   input  logic                          res_idle,
@@ -379,6 +379,8 @@ module zpe
   // TILE ARRAY
 
   // Row r joins the four chains of its tiles into scan chains 4r to 4r + 3
+  // The north row's pass outputs and the chain and scan enable beyond the east column are left open
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0][TILE_COLS:0][CHAIN_W-1:0]      chain;
   logic [1:0][TILE_COLS:0]                   tile_scan_en;
   logic [1:0][TILE_COLS:0][3:0]              tile_scan;
@@ -386,7 +388,8 @@ module zpe
   logic [TILE_COLS-1:0][SAMPLES-1:0]         north_mask;
   logic [TILE_COLS-1:0][TILE_DEPTH_W-1:0]    north_pass_depth;
   logic [TILE_COLS-1:0][SAMPLES-1:0]         north_pass_mask;
-  logic                                      unused_tiles;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SLOTS-1:0][TILE_DEPTH_W-1:0]        slot_depth;
 
   assign chain[0][0] = north_chain;
   assign chain[1][0] = south_chain;
@@ -398,8 +401,12 @@ module zpe
   assign scan_out[7:4] = tile_scan[1][TILE_COLS];
   assign scan_out[10:8] = '0;
 
-  // The north row passes nothing, and the chains end at the east column
-  assign unused_tiles = ^{north_pass_depth, north_pass_mask, chain[0][TILE_COLS], chain[1][TILE_COLS], tile_scan_en[0][TILE_COLS], tile_scan_en[1][TILE_COLS]};
+  // Bits 31:30 of every depth value are zero in every format
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    for (genvar s = 0; s < SAMPLES; s++) begin : g_sample
+      assign res_depth[(k*SAMPLES+s)*DEPTH_W +: DEPTH_W] = {2'b00, slot_depth[k][s*RESULT_W +: RESULT_W]};
+    end
+  end
 
   // NORTH ROW
 
@@ -547,9 +554,9 @@ module zpe
     .chain_out   (chain[1][1]),
     .up_depth    (north_depth[0]),
     .up_mask     (north_mask[0]),
-    .own_depth   (res_depth[8 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .own_depth   (slot_depth[8]),
     .own_mask    (res_mask[8 * SAMPLES +: SAMPLES]),
-    .pass_depth  (res_depth[0 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .pass_depth  (slot_depth[0]),
     .pass_mask   (res_mask[0 * SAMPLES +: SAMPLES]),
     .tile_column (3'd0),
     .scan_en     (tile_scan_en[1][0]),
@@ -564,9 +571,9 @@ module zpe
     .chain_out   (chain[1][2]),
     .up_depth    (north_depth[1]),
     .up_mask     (north_mask[1]),
-    .own_depth   (res_depth[9 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .own_depth   (slot_depth[9]),
     .own_mask    (res_mask[9 * SAMPLES +: SAMPLES]),
-    .pass_depth  (res_depth[1 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .pass_depth  (slot_depth[1]),
     .pass_mask   (res_mask[1 * SAMPLES +: SAMPLES]),
     .tile_column (3'd1),
     .scan_en     (tile_scan_en[1][1]),
@@ -581,9 +588,9 @@ module zpe
     .chain_out   (chain[1][3]),
     .up_depth    (north_depth[2]),
     .up_mask     (north_mask[2]),
-    .own_depth   (res_depth[10 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .own_depth   (slot_depth[10]),
     .own_mask    (res_mask[10 * SAMPLES +: SAMPLES]),
-    .pass_depth  (res_depth[2 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .pass_depth  (slot_depth[2]),
     .pass_mask   (res_mask[2 * SAMPLES +: SAMPLES]),
     .tile_column (3'd2),
     .scan_en     (tile_scan_en[1][2]),
@@ -598,9 +605,9 @@ module zpe
     .chain_out   (chain[1][4]),
     .up_depth    (north_depth[3]),
     .up_mask     (north_mask[3]),
-    .own_depth   (res_depth[11 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .own_depth   (slot_depth[11]),
     .own_mask    (res_mask[11 * SAMPLES +: SAMPLES]),
-    .pass_depth  (res_depth[3 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .pass_depth  (slot_depth[3]),
     .pass_mask   (res_mask[3 * SAMPLES +: SAMPLES]),
     .tile_column (3'd3),
     .scan_en     (tile_scan_en[1][3]),
@@ -615,9 +622,9 @@ module zpe
     .chain_out   (chain[1][5]),
     .up_depth    (north_depth[4]),
     .up_mask     (north_mask[4]),
-    .own_depth   (res_depth[12 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .own_depth   (slot_depth[12]),
     .own_mask    (res_mask[12 * SAMPLES +: SAMPLES]),
-    .pass_depth  (res_depth[4 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .pass_depth  (slot_depth[4]),
     .pass_mask   (res_mask[4 * SAMPLES +: SAMPLES]),
     .tile_column (3'd4),
     .scan_en     (tile_scan_en[1][4]),
@@ -632,9 +639,9 @@ module zpe
     .chain_out   (chain[1][6]),
     .up_depth    (north_depth[5]),
     .up_mask     (north_mask[5]),
-    .own_depth   (res_depth[13 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .own_depth   (slot_depth[13]),
     .own_mask    (res_mask[13 * SAMPLES +: SAMPLES]),
-    .pass_depth  (res_depth[5 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .pass_depth  (slot_depth[5]),
     .pass_mask   (res_mask[5 * SAMPLES +: SAMPLES]),
     .tile_column (3'd5),
     .scan_en     (tile_scan_en[1][5]),
@@ -649,9 +656,9 @@ module zpe
     .chain_out   (chain[1][7]),
     .up_depth    (north_depth[6]),
     .up_mask     (north_mask[6]),
-    .own_depth   (res_depth[14 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .own_depth   (slot_depth[14]),
     .own_mask    (res_mask[14 * SAMPLES +: SAMPLES]),
-    .pass_depth  (res_depth[6 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .pass_depth  (slot_depth[6]),
     .pass_mask   (res_mask[6 * SAMPLES +: SAMPLES]),
     .tile_column (3'd6),
     .scan_en     (tile_scan_en[1][6]),
@@ -666,9 +673,9 @@ module zpe
     .chain_out   (chain[1][8]),
     .up_depth    (north_depth[7]),
     .up_mask     (north_mask[7]),
-    .own_depth   (res_depth[15 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .own_depth   (slot_depth[15]),
     .own_mask    (res_mask[15 * SAMPLES +: SAMPLES]),
-    .pass_depth  (res_depth[7 * TILE_DEPTH_W +: TILE_DEPTH_W]),
+    .pass_depth  (slot_depth[7]),
     .pass_mask   (res_mask[7 * SAMPLES +: SAMPLES]),
     .tile_column (3'd7),
     .scan_en     (tile_scan_en[1][7]),

@@ -25,13 +25,12 @@ module zpe_lane
   input  logic [4:0]          lower_zeros,     // leading zeros of 2 zmin, bits 31:0
   input  logic [4:0]          upper_zeros,     // leading zeros of 2 zmax, bits 31:0
 
-  output logic [DEPTH_W-3:0]  depth,           // bits 31:30 of every format are zero
+  output logic [RESULT_W-1:0] depth,
   output logic                covered
 );
 
   localparam int PRODUCT_W = GRAD_W + 2;
   localparam int DIGITS = 5;
-  localparam int RESULT_W = DEPTH_W - 2;
 
   // The rows carry their sign bits inverted, which adds 2^33 at the top of every
   // product row and 2^39 for z0. This constant takes those weights off again, so

@@ -2,7 +2,7 @@
 package zpe_pkg;
 
   // SIZING
-  localparam int SAMPLES = 4;                          // samples per tile
+  localparam int SAMPLES = 6;                          // samples per tile
   localparam int TILE_ROWS = 2;
   localparam int TILE_COLS = 8;
   localparam int SLOTS = TILE_ROWS * TILE_COLS;
@@ -66,7 +66,10 @@ package zpe_pkg;
   localparam int CB_END = CB_QUAD_LSB + 10 * SAMPLES;
 
   // TILE RESULT
-  localparam int TILE_DEPTH_W = SAMPLES * DEPTH_W;
+  // Bits 31:30 of a depth value are zero in every format, so the tiles carry 30 bits of each.
+  localparam int RESULT_W = DEPTH_W - 2;
+  localparam int TILE_DEPTH_W = SAMPLES * RESULT_W;
+  localparam int RES_DEPTH_W = SLOTS * SAMPLES * DEPTH_W;
 
   // TIMING
   localparam int LATENCY = 17;                         // accept edge to res_valid edge
@@ -78,29 +81,46 @@ package zpe_pkg;
   localparam logic [31:0] ID_VALUE = 32'h5A50_0000 | SAMPLES;
 
   function automatic logic [3:0] pixel_x_reset(int s);
-    case (s % 4)
+    case (s)
       0: return 4'd6;
       1: return 4'd14;
       2: return 4'd2;
-      default: return 4'd10;
+      3: return 4'd10;
+      4: return 4'd4;
+      default: return 4'd12;
     endcase
   endfunction
 
   function automatic logic [3:0] pixel_y_reset(int s);
-    case (s % 4)
+    case (s)
       0: return 4'd2;
       1: return 4'd6;
       2: return 4'd10;
-      default: return 4'd14;
+      3: return 4'd14;
+      4: return 4'd5;
+      default: return 4'd11;
     endcase
   endfunction
 
   function automatic logic [4:0] quad_x_reset(int s);
-    return (s % 2 == 0) ? 5'd8 : 5'd24;
+    case (s)
+      0: return 5'd8;
+      1: return 5'd24;
+      2: return 5'd8;
+      3: return 5'd24;
+      default: return 5'd16;
+    endcase
   endfunction
 
   function automatic logic [4:0] quad_y_reset(int s);
-    return ((s / 2) % 2 == 0) ? 5'd8 : 5'd24;
+    case (s)
+      0: return 5'd8;
+      1: return 5'd8;
+      2: return 5'd24;
+      3: return 5'd24;
+      4: return 5'd8;
+      default: return 5'd24;
+    endcase
   endfunction
 
 endpackage

@@ -24,7 +24,6 @@ module zpe_tile
   output logic [3:0]               scan_out
 );
 
-  localparam int RESULT_W = DEPTH_W - 2;
   localparam int DESKEW_STAGES = TILE_COLS;
   localparam int SLOTS_W = CHAIN_SLOTS * SLOT_W;
 
@@ -314,14 +313,7 @@ module zpe_tile
     pass_mask_q <= up_mask;
   end
 
-  logic [SAMPLES*RESULT_W-1:0] own_results;
-
-  assign own_results = deskew_depth[DESKEW_STAGES-1];
-
-  for (genvar s = 0; s < SAMPLES; s++) begin : g_own
-    assign own_depth[s*DEPTH_W +: DEPTH_W] = DEPTH_W'(own_results[s*RESULT_W +: RESULT_W]);
-  end
-
+  assign own_depth = deskew_depth[DESKEW_STAGES-1];
   assign own_mask = deskew_mask[DESKEW_STAGES-1];
   assign pass_depth = pass_depth_q;
   assign pass_mask = pass_mask_q;

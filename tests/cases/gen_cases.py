@@ -11,6 +11,11 @@ import zpe_model as zpe  # noqa: E402
 CASES = ROOT / "tests" / "cases"
 COMMAND = "python3 tests/cases/gen_cases.py"
 
+# Vector widths, rounded up to whole hex digits
+QUAD_HEX_BITS = (zpe.QUAD_BITS + 3) // 4 * 4
+BEAT_BITS = 16 + 8 + zpe.RES_MASK_BITS + zpe.RES_DEPTH_BITS
+HEADER_BITS = 48 + 32 * (6 + zpe.SAMPLES)
+
 Z0_MAX = (1 << 39) - 1
 Z0_MIN = -(1 << 39)
 GRADIENT_MAX = (1 << 31) - 1
@@ -252,7 +257,9 @@ def end_to_end_bins(generator):
 
     def config(fmt=0, zmin=0, zmax=zpe.RANGE_LIMIT, slope=0, const=0, clamp=0, offsets=None):
         values = [fmt, zmin, zmax, slope, const, clamp]
-        values += offsets if offsets else [zpe.offset_reset(s) for s in range(zpe.SAMPLES)]
+        values += offsets[:zpe.SAMPLES] if offsets else [zpe.offset_reset(s) for s in range(zpe.SAMPLES)]
+        if len(values) != 6 + zpe.SAMPLES:
+            raise ValueError(f"a configuration needs {zpe.SAMPLES} offsets")
         return values
 
     def plane(steep=False):
@@ -265,7 +272,7 @@ def end_to_end_bins(generator):
     # formats with the default range, then odd offsets
     for fmt in range(4):
         bins.append((FORMATS, config(fmt=fmt, const=f32(64.0), slope=f32(0.5)), [plane() for _ in range(10)]))
-    bins.append((FORMATS, config(fmt=2, offsets=[0x000A_1F0F, 0x001F_00F0, 0x0011_0E5A, 0x0003_1D01]),
+    bins.append((FORMATS, config(fmt=2, offsets=[0x000A_1F0F, 0x001F_00F0, 0x0011_0E5A, 0x0003_1D01, 0x0015_0C37, 0x0009_17A4]),
                  [plane(True) for _ in range(10)]))
 
     # range edges, including writes above 1.0 that saturate
@@ -324,19 +331,21 @@ def end_to_end(generator):
         requests.append((len(records) + generator.randrange(512 - len(records)), 0))
         requests.append((generator.randrange(len(records)), 1))
         for number, (index, mode) in enumerate(requests):
-            slots = [zpe.Slot(x=generator.randrange(256), y=generator.randrange(256), cover=generator.randrange(16))
+            slots = [zpe.Slot(x=generator.randrange(256), y=generator.randrange(256), cover=generator.randrange(2**zpe.SAMPLES))
                      for _ in range(zpe.SLOTS)]
             quad = zpe.Quad(index=index, last=number == len(requests) - 1, mode=mode, tag=tag & 0xFF, slots=slots)
             tag += 1
             beat = model.quad(quad.pack())
-            quad_lines.append(hex_field(quad.pack(), 340))
-            word = (beat.attr << 2120) | (beat.tag << 2112) | (beat.mask << 2048) | beat.res_depth
-            beat_lines.append(hex_field(word, 2136))
+            quad_lines.append(hex_field(quad.pack(), QUAD_HEX_BITS))
+            word = (beat.attr << (BEAT_BITS - 16)) | (beat.tag << (BEAT_BITS - 24)) \
+                | (beat.mask << zpe.RES_DEPTH_BITS) | beat.res_depth
+            beat_lines.append(hex_field(word, BEAT_BITS))
 
-        header = (group << 352) | (len(records) << 336) | (len(requests) << 320)
+        header = (group << (HEADER_BITS - 16)) | (len(records) << (HEADER_BITS - 32)) \
+            | (len(requests) << (HEADER_BITS - 48))
         for number, value in enumerate(values):
-            header |= value << (32 * (9 - number))
-        bin_lines.append(hex_field(header, 368))
+            header |= value << (32 * (len(values) - 1 - number))
+        bin_lines.append(hex_field(header, HEADER_BITS))
 
     return bin_lines, prim_lines, quad_lines, beat_lines
 
@@ -345,10 +354,10 @@ def main():
     write("bench_bias.hex", bias_cases(), 256)
     write("bench_lane.hex", lane_cases(), 224)
     bin_lines, prim_lines, quad_lines, beat_lines = end_to_end(random.Random(2606))
-    write("bench_bins.hex", bin_lines, 368)
+    write("bench_bins.hex", bin_lines, HEADER_BITS)
     write("bench_prim.hex", prim_lines, 128)
-    write("bench_quad.hex", quad_lines, 340)
-    write("bench_beats.hex", beat_lines, 2136)
+    write("bench_quad.hex", quad_lines, QUAD_HEX_BITS)
+    write("bench_beats.hex", beat_lines, BEAT_BITS)
 
 
 if __name__ == "__main__":
