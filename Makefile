@@ -25,6 +25,7 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export LIBS_SS = $(strip $(call corner_libs,SS))
 export LIBS_FF = $(strip $(call corner_libs,FF))
+export LIBS_TT = $(strip $(call corner_libs,TT))
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
@@ -147,6 +148,11 @@ $(TILE)/abstract/zpe_tile_ff.lib: $(TILE)/stamps/abstract.stamp
 	STAGE_DIR=$(@D) DB_IN=$(TILE)/place/place.odb LIB_FILES="$$LIBS_FF" CORNER=ff SDC_FILE=constraints/zpe_tile_abstract.sdc \
 	  $(call run_pnr,flow/zpe_tile/abstract.tcl,$(@D),abstract_ff)
 
+$(TILE)/abstract/zpe_tile_tt.lib: $(TILE)/stamps/abstract.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/place/place.odb LIB_FILES="$$LIBS_TT" CORNER=tt SDC_FILE=constraints/zpe_tile_abstract.sdc \
+	  $(call run_pnr,flow/zpe_tile/abstract.tcl,$(@D),abstract_tt)
+
 .PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-stitch tile-place tile-abstract
 tile-synth: $(TILE)/synth/synth.v
 tile-floorplan: $(TILE)/floorplan/floorplan.odb
@@ -155,7 +161,7 @@ tile-scan: $(TILE)/scan/scan.odb
 tile-gpl: $(TILE)/gpl/gpl.odb
 tile-stitch: $(TILE)/stitch/stitch.odb
 tile-place: $(TILE)/place/place.odb
-tile-abstract: $(TILE)/abstract/zpe_tile_ss.lib $(TILE)/abstract/zpe_tile_ff.lib
+tile-abstract: $(TILE)/abstract/zpe_tile_ss.lib $(TILE)/abstract/zpe_tile_ff.lib $(TILE)/abstract/zpe_tile_tt.lib
 
 # TILE CHECKS AND PICTURE
 .PHONY: tile-check tile-check-stitched tile-image

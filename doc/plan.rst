@@ -249,9 +249,52 @@ Every flop is on a scan chain. Clock gates are ICG cells behind ``zpe_clock_gate
 Size
 ----
 
-To be completed from the first synthesis.
+The requirements estimate 25,000 cells per tile and let ``SAMPLES`` range from 3 to 6 once trial synthesis is in. We synthesized the tile at the planned four samples and at six, with the flow's synthesis script at the slow corner (runs tile-02 and tile-04).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SAMPLES``
+     - Cells
+     - Flops
+     - Area (um2)
+   * - 4
+     - 13,202
+     - 2,519
+     - 1,934.5
+   * - 6
+     - 19,387
+     - 3,587
+     - 2,835.3
+
+Each sample adds about 3,100 cells (its lane and its share of the deskew line and result registers), so five samples would give about 16,300 and six come nearest 25,000. We set ``SAMPLES`` to 6. Throughput is 96 samples a cycle, against the 64 that the partition needs. The top synthesizes to 17,383 cells of its own (run top-04), so the block holds about 327,600 cells at synthesis.
 
 Floorplan
 ---------
 
-To be completed from the first synthesis.
+The tile's core holds the synthesized cells at 60% utilization, in the aspect 103 / 40.6 = 2.537 of the first floorplan. At six samples (run tile-04):
+
+* core area 2,835.3 / 0.60 = 4,725.5 um2, width sqrt(4,725.5 / 2.537) = 43.16 um;
+* rounded up to 800 sites of 0.054 um and 406 rows of 0.27 um, a core of 43.200 x 109.620 um;
+* a margin of 0.54 um on every side, a die of 44.280 x 110.700 um.
+
+After the scan swap, the port buffers and repair, cells and taps fill about 70% of the core. The tile's chain pins sit on M4 at the same heights on its west and east edges, bit for bit, so a chain net crosses the channel straight. ``up_*`` on the north edge and ``own_*`` on the south edge share their x positions, ``pass_*`` take the slots between them, and ``clk`` enters on M6 at the middle of the west edge.
+
+The top follows the data flow from west to east (run top-04):
+
+* Two rows of 110.700 um tiles with a 9.876 um channel, and margins of 5.184 um south and 5.220 um north, give a die height of 241.650 um.
+* The control strip holds the top's cells and the four SRAMs at 54%: (2,623.8 + 4 x 1,404.5) / (0.54 x 241.65) = 63.16 um, so the strip is 63.168 um wide. Its floor is 60.44 um, two SRAM columns of 16.72 um with a channel of about 20 um between them.
+* Eight columns of 44.280 um tiles at a pitch of 54.144 um (channels of 9.864 um) and an east margin of 6.048 um give a die width of 492.480 um, so the block is 492.480 x 241.650 um, 2.04 to 1.
+* The SRAMs stand in two columns of two in the strip. The west column is mirrored so that both columns' pins face the channel between them, where the request path and bin control sit. Port flops, the register slave and the bias unit fill the strip's north and south ends.
+* The chain launch flops are held in regions at the strip's east side, level with each row's ``chain_in`` pins.
+* The result ports leave the south edge straight below the tile pin that drives each bit, and ``res_valid``, ``res_tag``, ``res_attr``, ``res_credit`` and ``res_idle`` at the south end of the strip. The register slave, primitive and request ports are on the west edge, ``clk`` at the northeast corner and the scan outputs on the east edge.
+
+Power grid
+----------
+
+The tile has M1 and M2 rails under every row, M5 and M6 straps at a pitch of 5.4 um, and its supply pins on the M6 straps, so it uses no layer above M6. The top adds M7 straps at 10.8 um that join the tiles' M6 pins, and a mesh of 1.6 um straps on M8 and M9 at 21.6 um. M5 straps reach the SRAMs' supply pins on M4. The static drop limit of 2% is shared as 0.5% inside the tile and 1.5% at the top, since the drops add.
+
+Clock
+-----
+
+The compute clock enters at the northeast corner. Its trunk runs down the east margin to the horizontal channel between the rows and west along it, and taps in the vertical channels reach each tile's clock pin at mid-height, so both rows lie at the same distance from the trunk. The control strip gets a branch balanced to the tiles. We budget at most 300 ps of insertion in the top tree and 240 ps inside the tile, so that the late arrival with 5% OCV stays within the limit of 595 ps, with skew within 100 ps (design review finding R10). The trial runs use ideal clocks. The trees are not built yet.

@@ -69,6 +69,6 @@ The floorplan follows from the synthesized area at 60% utilization over the core
 * rounded up to 661 sites of 0.054 um and 335 rows of 0.27 um, a core of 35.694 x 90.450 um (3228.5 um2, 59.9%);
 * a margin of 0.54 um on every side, giving a die of 36.774 x 91.530 um.
 
-After the scan swap, the port buffers and repair, the cells and taps fill 70.1% of the core. Clock tree, routing, shift-mode timing and hold repair were not run. The picture of the placed tile is ``tile-02-placed.png``.
+After the scan swap, the port buffers and repair, the cells and taps fill 70.1% of the core. Clock tree, routing, shift-mode timing and hold repair were not run. The picture of this run was replaced by that of tile-04.
 
 The run's command was ``make BUILD=/var/cache/zpe/flow-tile/build tile tile-image``.

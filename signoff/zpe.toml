@@ -20,9 +20,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "zpe_tile"
-lef = "build/zpe_tile/views/zpe_tile.lef"
+lef = "build/zpe_tile/abstract/zpe_tile.lef"
 gds = "build/zpe_tile/final/final.gds"
-lib = { slow = "build/zpe_tile/views/zpe_tile_ss.lib", fast = "build/zpe_tile/views/zpe_tile_ff.lib" }
+lib = { slow = "build/zpe_tile/abstract/zpe_tile_ss.lib", typical = "build/zpe_tile/abstract/zpe_tile_tt.lib", fast = "build/zpe_tile/abstract/zpe_tile_ff.lib" }
 report = "build/signoff/zpe_tile/report.json"
 
 [[inserted]]

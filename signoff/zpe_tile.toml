@@ -15,6 +15,10 @@ sdc = ["constraints/zpe_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/zpe_tile_shift.sdc"]
 
+# The tile's bench is the top's, which holds the SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
