@@ -65,3 +65,30 @@ output_ns = [0.0, 2.5]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the compute reset is asynchronous at the pin and passes the two-flop synchronizer u_reset.u_sync on both edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit.request", "u_ahb.status_request"]
+reason = "four-phase requests from the fabric domain, each held until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apply.acknowledge", "u_status.acknowledge", "u_reset.rst"]
+reason = "acknowledges of the two handshakes and the compute reset state, back into the fabric domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_commit.buffer"]
+reason = "the commit buffer is loaded before the request rises and held until the acknowledge, and the compute domain copies it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.snapshot"]
+reason = "the snapshot is loaded before the acknowledge rises and held until the request falls, and the fabric domain reads it after the synchronized acknowledge"
