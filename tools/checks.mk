@@ -1,0 +1,164 @@
+SIM = poppy
+
+# CHECKS
+# The project's own checks beside sign-off. Each reads the layouts that the flow has written and builds none of them,
+# so a missing input fails the check. This file is read before the Makefile sets TILE and TOP, so targets and
+# prerequisites name the folders in full.
+CHECKS = $(BUILD)/checks
+CHECK_TIMEOUT = 1800
+CHECK_PYTHON = timeout $(CHECK_TIMEOUT) python3
+
+# The final views by default. CHECK_STAGE=place times the placed databases instead, with netlists and estimated
+# parasitics written from them into $(CHECKS)/views, and reads the placed DEFs.
+CHECK_STAGE ?= final
+ifeq ($(CHECK_STAGE),final)
+TILE_NETLIST ?= $(BUILD)/zpe_tile/final/final.v
+TOP_NETLIST ?= $(BUILD)/zpe/final/final.v
+TILE_SPEF_SS ?= $(BUILD)/zpe_tile/final/final_ss.spef
+TILE_SPEF_FF ?= $(BUILD)/zpe_tile/final/final_ff.spef
+TOP_SPEF_SS ?= $(BUILD)/zpe/final/final_ss.spef
+TOP_SPEF_FF ?= $(BUILD)/zpe/final/final_ff.spef
+TILE_DEF ?= $(BUILD)/zpe_tile/final/final.def
+TOP_DEF ?= $(BUILD)/zpe/final/final.def
+# Fill takes the final tile's cells and taps to the whole core (100.0% after rounding), so only the synthesized
+# share is bound there.
+TILE_MOST_PCT = 100.5
+else
+TILE_NETLIST ?= $(CHECKS)/views/zpe_tile.v
+TOP_NETLIST ?= $(CHECKS)/views/zpe.v
+TILE_SPEF_SS ?= $(CHECKS)/views/zpe_tile.spef
+TILE_SPEF_FF ?= $(CHECKS)/views/zpe_tile.spef
+TOP_SPEF_SS ?= $(CHECKS)/views/zpe.spef
+TOP_SPEF_FF ?= $(CHECKS)/views/zpe.spef
+TILE_DEF ?= $(BUILD)/zpe_tile/$(CHECK_STAGE)/$(CHECK_STAGE).def
+TOP_DEF ?= $(BUILD)/zpe/$(CHECK_STAGE)/$(CHECK_STAGE).def
+TILE_MOST_PCT = 85
+CHECK_VIEWS = check-views
+endif
+TILE_CHECK_LEF ?= $(BUILD)/zpe_tile/abstract/zpe_tile.lef
+TILE_PRE_CTS_DEF ?= $(BUILD)/zpe_tile/place/place.def
+TILE_FLOORPLAN_TXT ?= $(BUILD)/zpe_tile/floorplan/floorplan.txt
+TOP_SYNTH_NETLIST ?= $(BUILD)/zpe/synth/synth.v
+TILE_SCAN_RECORD ?= $(BUILD)/zpe_tile/stitch/scan_chains.txt
+TOP_SCAN_RECORD ?= $(BUILD)/zpe/place/scan_chains.txt
+
+# $(call check_pnr,SCRIPT,LOG): a layout tool session under the checks' time limit, log in LOG.
+check_pnr = timeout $(CHECK_TIMEOUT) $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
+
+# PLACED VIEWS
+.PHONY: check-views
+check-views:
+	mkdir -p $(CHECKS)/views
+	DB_IN=$(BUILD)/zpe_tile/place/place.odb LEF_FILES="$(SC_LEFS)" LIB_FILES="$(LIBS_SS)" \
+	  SPEF_OUT=$(CHECKS)/views/zpe_tile.spef NETLIST_OUT=$(CHECKS)/views/zpe_tile.v \
+	  $(call check_pnr,scripts/placed_views.tcl,$(CHECKS)/views/zpe_tile.log) \
+	  || { tail -n 20 $(CHECKS)/views/zpe_tile.log; exit 1; }
+	DB_IN=$(BUILD)/zpe/place/place.odb LEF_FILES="$(SC_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
+	  LIB_FILES="$(LIBS_SS) $(TILE_LIB_SS) $(SRAM_LIB)" \
+	  SPEF_OUT=$(CHECKS)/views/zpe.spef NETLIST_OUT=$(CHECKS)/views/zpe.v \
+	  $(call check_pnr,scripts/placed_views.tcl,$(CHECKS)/views/zpe.log) \
+	  || { tail -n 20 $(CHECKS)/views/zpe.log; exit 1; }
+
+# FLAT TIMING
+# Both modes at both corners, each in a session of its own. Every session is run, and the check fails if any does.
+FLAT_RUNS = func:SS func:FF shift:SS shift:FF
+CHECK_CLOCKS ?= propagated
+
+.PHONY: check-timing
+check-timing:
+	rm -rf $(CHECKS)/timing
+	status=0; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; dir=$(CHECKS)/timing/$${mode}_$${corner}; mkdir -p $$dir; \
+	  if [ $$corner = SS ]; then \
+	    libs="$(LIBS_SS) $(SRAM_LIB)"; tile_spef=$(TILE_SPEF_SS); top_spef=$(TOP_SPEF_SS); \
+	  else \
+	    libs="$(LIBS_FF) $(SRAM_LIB)"; tile_spef=$(TILE_SPEF_FF); top_spef=$(TOP_SPEF_FF); \
+	  fi; \
+	  MODE=$$mode CORNER=$$corner REPORT_DIR=$$dir SDC_FILE=constraints/zpe_$$mode.sdc LIB_FILES="$$libs" \
+	    TILE_NETLIST=$(TILE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) TILE_SPEF=$$tile_spef TOP_SPEF=$$top_spef \
+	    CLOCKS=$(CHECK_CLOCKS) INSERTION_LIMIT_PS=595 SKEW_LIMIT_PS=100 \
+	    $(call check_pnr,scripts/flat_timing.tcl,$$dir/flat_timing.log); \
+	  result=$$?; \
+	  cat $$dir/metrics.txt 2>/dev/null | tr '\n' ' '; echo; \
+	  grep -h -e '^FAULT' -e '^Error' -e '^\[ERROR' -e 'flat_timing:' $$dir/flat_timing.log; \
+	  if [ $$result -ne 0 ]; then echo "check-timing: $$mode $$corner exit $$result"; status=1; fi; \
+	done; \
+	exit $$status
+
+# SCAN SHIFT
+# The kit's cell models are RVT only. Copies renamed for LVT and SLVT are written at run time into $(CHECKS)/models.
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+SCAN_SEED ?= 1
+
+# $(call check_sim,FILE_LIST,TOP,LOG,PASS_LINE,OPTIONS): a four-state simulation, which passes only on exit 0 with
+# PASS_LINE in its log.
+check_sim = timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(1) --top $(2) --seed $(SCAN_SEED) $(5) > $(3) 2>&1; \
+  status=$$?; grep -i -e 'error' -e 'scan:' -e 'reset_x:' $(3) | head -n 40; \
+  if [ $$status -ne 0 ] || ! grep -q '$(4)' $(3); then echo "$(2): exit $$status"; exit 1; fi
+
+.PHONY: check-models check-scan-tile check-scan-top
+check-models:
+	rm -rf $(CHECKS)/models
+	$(CHECK_PYTHON) scripts/cell_models.py $(CHECKS)/models $(CELL_MODELS) > /dev/null
+
+check-scan-tile: check-models
+	mkdir -p $(CHECKS)/scan
+	$(CHECK_PYTHON) scripts/scan_chains.py $(TILE_SCAN_RECORD) -o $(CHECKS)/scan/tile_chains.txt
+	{ echo rtl/zpe_pkg.sv; ls $(CHECKS)/models/*.v; echo $(TILE_NETLIST); \
+	  echo tb/zpe_scan_checker.sv; echo tb/zpe_tile_scan_tb.sv; } > $(CHECKS)/scan/tile.f
+	$(call check_sim,$(CHECKS)/scan/tile.f,zpe_tile_scan_tb,$(CHECKS)/scan/tile.log,scan: PASS,\
+	  -nospecify +chains=$(CHECKS)/scan/tile_chains.txt)
+
+check-scan-top: check-models
+	mkdir -p $(CHECKS)/scan
+	$(CHECK_PYTHON) scripts/scan_chains.py $(TILE_SCAN_RECORD) --top $(TOP_SCAN_RECORD) -o $(CHECKS)/scan/top_chains.txt
+	{ echo rtl/zpe_pkg.sv; ls $(CHECKS)/models/*.v; echo tb/models/fakeram_256x128.sv; echo $(TILE_NETLIST); \
+	  echo $(TOP_NETLIST); echo tb/zpe_scan_checker.sv; echo tb/zpe_scan_tb.sv; } > $(CHECKS)/scan/top.f
+	$(call check_sim,$(CHECKS)/scan/top.f,zpe_scan_tb,$(CHECKS)/scan/top.log,scan: PASS,\
+	  -nospecify +chains=$(CHECKS)/scan/top_chains.txt)
+
+# RESET FROM X
+# The top's RTL from power-up X through both resets, with the bench's models of the clock gate and the SRAM, and then
+# the synthesized netlists of both levels with the kit's cell models.
+TILE_SYNTH_NETLIST ?= $(BUILD)/zpe_tile/synth/synth.v
+
+.PHONY: check-reset-x check-reset-x-netlist
+check-reset-x:
+	mkdir -p $(CHECKS)/reset_x
+	python3 -c "import json; print('\n'.join(json.load(open('designs/zpe.json'))['files']))" > $(CHECKS)/reset_x/rtl.f
+	printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/zpe_reset_x_tb.sv >> $(CHECKS)/reset_x/rtl.f
+	$(call check_sim,$(CHECKS)/reset_x/rtl.f,zpe_reset_x_tb,$(CHECKS)/reset_x/rtl.log,reset_x: PASS,)
+
+check-reset-x-netlist: check-models
+	mkdir -p $(CHECKS)/reset_x
+	{ echo rtl/zpe_pkg.sv; ls $(CHECKS)/models/*.v; echo tb/models/fakeram_256x128.sv; echo $(TILE_SYNTH_NETLIST); \
+	  echo $(TOP_SYNTH_NETLIST); echo tb/zpe_reset_x_tb.sv; } > $(CHECKS)/reset_x/netlist.f
+	$(call check_sim,$(CHECKS)/reset_x/netlist.f,zpe_reset_x_tb,$(CHECKS)/reset_x/netlist.log,reset_x: PASS,-nospecify)
+
+# LAYOUT FIGURES
+.PHONY: check-hold-buffers check-vt check-utilization check-tile-links
+check-hold-buffers:
+	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(TILE_DEF) $(TILE_PRE_CTS_DEF) $(SC_LEFS)
+
+# Each level's own cells, the tiles and SRAMs aside.
+check-vt:
+	$(CHECK_PYTHON) scripts/cell_stats.py $(SC_LEFS) --netlist $(TILE_NETLIST)
+	$(CHECK_PYTHON) scripts/cell_stats.py $(SC_LEFS) --netlist $(TOP_NETLIST)
+
+check-utilization:
+	$(CHECK_PYTHON) scripts/check_floorplan.py $(TILE_DEF) $(TILE_FLOORPLAN_TXT) $(SC_LEFS) --most $(TILE_MOST_PCT)
+	$(CHECK_PYTHON) scripts/check_top_floorplan.py $(TOP_DEF) $(TOP_SYNTH_NETLIST) $(SC_LEFS) --macro-lef $(TILE_CHECK_LEF) $(SRAM_LEF)
+
+check-tile-links:
+	$(CHECK_PYTHON) scripts/check_tile_links.py $(TOP_DEF) $(TILE_CHECK_LEF)
+
+# ALL CHECKS
+# One pass or fail line each, and every log under $(CHECKS)/logs.
+CHECK_NAMES = timing hold-buffers vt utilization tile-links scan-tile scan-top reset-x reset-x-netlist
+
+.PHONY: checks
+checks: $(CHECK_VIEWS)
+	python3 scripts/run_checks.py --logs $(CHECKS)/logs $(foreach name,$(CHECK_NAMES),"$(name)=$(MAKE) -s check-$(name)")
