@@ -148,8 +148,8 @@ Chain and tile
      - ``dzdy``
    * - 107:68
      - ``z0``
-   * - 108 + 20j + 19 : 108 + 20j
-     - slot j (0 to 7): ``x`` in bits 7:0, ``y`` in 15:8, ``cover`` in 19:16
+   * - 108 + 22j + 21 : 108 + 22j
+     - slot j (0 to 7): ``x`` in bits 7:0, ``y`` in 15:8, ``cover`` in 21:16
 
 The chain is 284 bits at six samples, 108 + 8 (16 + ``SAMPLES``) in general. Each tile registers ``chain_in`` at its west edge, evaluates slot 0, and drives ``chain_out`` from its east edge with slot j + 1 moved to slot j and slot 0 moved to slot 7. A configuration beat passes every tile unshifted, so all 16 tiles read the same payload.
 

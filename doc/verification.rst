@@ -21,7 +21,7 @@ The bench carries its own copy of the lane and bias arithmetic (64-bit integers 
    * - ``test=random +seed=1``, ``+seed=2``
      - Gaps on both ports, credit holds and stalls, spare credits, empty and marker-closed bins, 10% of requests past the count, and random configurations committed at random times.
    * - ``test=formats``
-     - Lane vectors from the model, and model-written bins for D16, D24, D32 and format 3, with ``ZMIN`` and ``ZMAX`` edges and saturating writes.
+     - Lane vectors from the model, and model-written bins for D16, D24, D32 and format 3, with ``ZMIN`` and ``ZMAX`` edges and saturating writes. Flat planes give every sample of every slot the same depth: FP32 depths at every exponent from 2^-32 to 1.0, FP32 bins with ``ZMIN`` from 1 to 15 and six bit patterns and depths from 8 units of 2^-32 below 2 ``ZMIN`` to 8 above, and depth ranges in D16, D24 and FP32 whose bounds set and clear every fraction bit, each in both bins, with depths clamped at both bounds. Two offset tables, which together set and clear every bit of every entry in both tables, are each used in both bins on steep planes in both modes.
    * - ``test=bias``
      - Bias vectors from the model covering R2, ties, saturation, subnormals, infinities, NaN, clamps and ``zexp`` from 0 to 31 (R2, C3), and the same cases through the block.
    * - ``test=bins``

@@ -229,12 +229,15 @@ def lane_cases():
 
 # END-TO-END VECTORS
 # bench_bins.hex has a line for each bin with the group (0 formats and ranges, 1 bias), the record count and the
-# request count (16 bits each), followed by the register values from FORMAT to OFFSET[3] in address order.
+# request count (16 bits each), followed by the register values from FORMAT to OFFSET[SAMPLES-1] in address order.
 # bench_prim.hex, bench_quad.hex and bench_beats.hex hold the records, the requests and the model's result beats
 # (attr, tag, mask, depth) in order.
 
 FORMATS = 0
 BIAS = 1
+
+# Request style of a bin of flat planes, which needs one request for each record, in alternate modes
+ONE_EACH = 1
 
 REGISTERS = [zpe.REG_FORMAT, zpe.REG_ZMIN, zpe.REG_ZMAX, zpe.REG_SLOPE_SCALE, zpe.REG_CONST_BIAS,
              zpe.REG_BIAS_CLAMP] + [zpe.REG_OFFSET + 4 * s for s in range(zpe.SAMPLES)]
@@ -252,7 +255,8 @@ def default_values():
 
 
 def end_to_end_bins(generator):
-    """Each bin: group, register values, then a list of (dzdx, dzdy, z0, bias_en, zexp) records."""
+    """Each bin: group, register values, a list of (dzdx, dzdy, z0, bias_en, zexp) records, and optionally the
+    request style."""
     bins = []
 
     def config(fmt=0, zmin=0, zmax=zpe.RANGE_LIMIT, slope=0, const=0, clamp=0, offsets=None):
@@ -268,6 +272,13 @@ def end_to_end_bins(generator):
         dzdx = generator.randint(GRADIENT_MIN, GRADIENT_MAX) >> shift
         dzdy = generator.randint(GRADIENT_MIN, GRADIENT_MAX) >> shift
         return [dzdx, dzdy, z0, generator.random() < 0.7, generator.randrange(32)]
+
+    # A flat plane gives every sample of every slot the same depth.
+    def flat(z0):
+        return [0, 0, z0, False, 0]
+
+    def table(pixel, quad):
+        return [zpe.offset_register(pixel[s], quad[s]) for s in range(zpe.SAMPLES)]
 
     # formats with the default range, then odd offsets
     for fmt in range(4):
@@ -303,6 +314,40 @@ def end_to_end_bins(generator):
                                      (f32(1.0), f32(8.0), QUIET_NAN, 3), (f32(1.0), f32(8.0), MINUS_ZERO, 1)):
         bins.append((BIAS, config(fmt=fmt, slope=slope, const=const, clamp=clamp), [list(r) for r in extreme]))
 
+    # FP32 at every exponent from 2^-32 to 1.0, each power of two and the value just below the next
+    fp32_depths = [0, 1 << 32] + [1 << k for k in range(32)] + [(2 << k) - 1 for k in range(1, 32)]
+    bins.append((FORMATS, config(fmt=2), [flat(z0) for z0 in fp32_depths], ONE_EACH))
+
+    # Small ZMIN in FP32, where one unit of 2^-32 is still resolved, with depths around the lower bound
+    for zmin in list(range(1, 16)) + [0x55, 0xAA, 0x5555, 0xAAAA, 0x2A_AAAA, 0x55_5555]:
+        records = [flat(2 * zmin + step) for step in (-8, -3, -1, 0, 1, 3, 8)]
+        bins.append((FORMATS, config(fmt=2, zmin=zmin), records, ONE_EACH))
+
+    # Depth ranges whose bounds together set and clear every fraction bit, each range in both bins, with depths
+    # clamped at both bounds and one plane that crosses them
+    ranges = [(0x5555_5555, 0x7FFF_FFFF, (0, 1, 2)), (0x2AAA_AAAA, 0x5555_5555, (0, 1, 2)),
+              (0x1555_5555, 0x2AAA_AAAA, (0, 1, 2)), (0x15_5555, 0x2A_AAAA, (2,)), (0x2A_AAAA, 0x55_5555, (2,)),
+              (0, 0x7F_FFFF, (2,))]
+    for zmin, zmax, fmts in ranges:
+        records = [flat(2 * zmin - 1), flat(-1), flat(2 * zmin + 1), flat(zmin + zmax), flat(2 * zmax - 1),
+                   flat(2 * zmax + 1), flat(2 * zmax + (1 << 21)), flat(Z0_MAX),
+                   [1 << 24, 1 << 26, 2 * zmin - (1 << 32), False, 0]]
+        for fmt in fmts:
+            for _ in range(2):
+                bins.append((FORMATS, config(fmt=fmt, zmin=zmin, zmax=zmax), records, ONE_EACH))
+
+    # Pixel and quad tables whose entries differ per sample and, with the second table, set and clear every bit,
+    # each table in both bins, on planes steep enough to resolve a sixteenth of a pixel in x and in y
+    pixel = [(0, 15), (15, 0), (5, 10), (10, 5), (3, 12), (12, 3)]
+    quad = [(0, 31), (31, 0), (10, 21), (21, 10), (3, 28), (28, 3)]
+    swapped_pixel = [(y, x) for x, y in pixel]
+    swapped_quad = [(y, x) for x, y in quad]
+    steep = [[(1 << 20) + 1, (1 << 22) + 3, 1 << 30, False, 0], [-(1 << 20) - 5, (1 << 22) + 7, 1 << 31, False, 0],
+             [(1 << 22) + 9, -(1 << 20) - 1, 1 << 30, False, 0], [-(1 << 22) - 3, -(1 << 20) - 3, 3 << 30, False, 0]]
+    for offsets in (table(pixel, quad), table(swapped_pixel, swapped_quad)):
+        for fmt in (2, 1):
+            bins.append((FORMATS, config(fmt=fmt, offsets=offsets), steep))
+
     return bins
 
 
@@ -313,7 +358,7 @@ def end_to_end(generator):
     quad_lines = []
     beat_lines = []
     tag = 0
-    for group, values, records in end_to_end_bins(generator):
+    for group, values, records, *style in end_to_end_bins(generator):
         model.commit(make_config(values))
 
         # records, the last one closing the bin
@@ -323,13 +368,16 @@ def end_to_end(generator):
             model.prim(prim.pack())
             prim_lines.append(hex_field(prim.pack(), 128))
 
-        # every record in both modes, one index past the count, then a last request
+        # one request for each flat plane, or every record in both modes, one index past the count, then a last request
         requests = []
-        for index in range(len(records)):
-            for mode in (0, 1):
-                requests.append((index, mode))
-        requests.append((len(records) + generator.randrange(512 - len(records)), 0))
-        requests.append((generator.randrange(len(records)), 1))
+        if style == [ONE_EACH]:
+            requests = [(index, index % 2) for index in range(len(records))]
+        else:
+            for index in range(len(records)):
+                for mode in (0, 1):
+                    requests.append((index, mode))
+            requests.append((len(records) + generator.randrange(512 - len(records)), 0))
+            requests.append((generator.randrange(len(records)), 1))
         for number, (index, mode) in enumerate(requests):
             slots = [zpe.Slot(x=generator.randrange(256), y=generator.randrange(256), cover=generator.randrange(2**zpe.SAMPLES))
                      for _ in range(zpe.SLOTS)]
