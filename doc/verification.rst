@@ -44,6 +44,17 @@ Known limits of the bench:
 * After ``hresetn`` cuts off a commit, the bench waits 60 ``hclk`` cycles and then takes the commit as landed.
 * A ``STATUS`` read that is already waiting when a compute reset arrives may end OKAY or ERROR. The bench accepts either, as long as the bus transfer completes.
 
+Surviving mutants
+-----------------
+
+With the default draw the tile's benches catch 29 of 30 mutants and 16 of 20 in control logic, and the top's 29 of 30 and 20 of 20 (``signoff run --only mutants`` at commit b6a9651). Each survivor was given a better test first. Those that remain change nothing that the ports show, as far as we can tell:
+
+* Tile 6 and 108 change a reset default of the tiles' configuration. The top sends a configuration beat before the first request after every compute reset, and the beat rewrites every field, so a default is never used.
+* Tile 104 changes the quad-table load. The same statement stuck at 0 is caught, so this one most likely shows only between a reset beat and the next configuration beat, like the two above. This is inferred from the runs, not proved.
+* Tile 102 holds the tiles' chain reset at 0. Requests already in a tile then finish, which the interface allows in the 16 cycles after a compute reset.
+* Tile 93 adds an entry into deskew stage 0 in every column. The tile's own entry stage takes its input from the lanes, so the extra copy never reaches the output.
+* Top 0 marks a Booth digit of magnitude 0 as negative. Negating zero gives zero in the 42-bit sum, so the mutant is exact. 44 more random runs did not catch it.
+
 Sign-off checks
 ---------------
 
