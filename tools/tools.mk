@@ -12,4 +12,9 @@ run_synth = $(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/
 run_pnr = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2)/$(3).log $(1) > /dev/null 2>&1 \
   || { tail -n 30 $(2)/$(3).log; exit 1; }
 
+# Options of the router's own, which the layout scripts take from the environment.
+# The tree builder spends skew on timing unless a limit bounds it.
+cts_options = -max_skew $(CTS_MAX_SKEW)
+
 include tools/eqcheck.mk
+include tools/checks.mk
