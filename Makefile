@@ -78,6 +78,19 @@ $(TILE)/%: export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 $(TILE)/%: export SETUP_MARGIN = 0
 TILE_PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SCAN_COLUMN SCAN_INVERTER SCAN_ENABLE_BUFFER SETUP_MARGIN
 
+# TILE CLOCK TREE AND ROUTING
+# The tree and every repair after it see the slow and the fast corner.
+$(TILE)/%: export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+$(TILE)/%: export CTS_MAX_SKEW = 30
+$(TILE)/%: export HOLD_MARGIN = 5
+$(TILE)/%: export HOLD_AREA_LIMIT = 8
+TILE_CTS_SETTINGS = CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN HOLD_AREA_LIMIT
+# Each threshold voltage needs its own fillers, since a gap takes the implant of its neighbours.
+$(TILE)/%: export FILL_CELLS = $(foreach vt,$(VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+$(TILE)/%: export ROUTE_ADJUSTMENT = 0.25
+TILE_ROUTE_SETTINGS = $(TILE_CTS_SETTINGS) FILL_CELLS ROUTE_ADJUSTMENT
+TILE_CORNERS = CORNERS="ss ff"
+
 # STAGES
 # Each stage hangs on a stamp that changes only with the content of its inputs, settings and tool version.
 # $(call stamp,FILES,SETTINGS,VERSION_COMMAND)
@@ -134,26 +147,64 @@ $(TILE)/place/place.odb: $(TILE)/stamps/place.stamp
 	STAGE_DIR=$(@D) DB_IN=$(TILE)/stitch/stitch.odb LIB_FILES="$$LIBS_SS" $(call run_pnr,flow/zpe_tile/place.tcl,$(@D),place)
 	python3 scripts/cell_stats.py $(SC_LEFS) --def $(@D)/place.def > $(@D)/cell_stats.txt
 
-$(TILE)/stamps/abstract.stamp: $(TILE)/place/place.odb FORCE
+$(TILE)/stamps/cts.stamp: $(TILE)/place/place.odb FORCE
+	@$(call stamp,$< flow/zpe_tile/cts.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS) $(TILE_PLACE_SETTINGS) $(TILE_CTS_SETTINGS),$(pnr_version))
+
+$(TILE)/cts/cts.odb: $(TILE)/stamps/cts.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/place/place.odb $(TILE_CORNERS) CTS_OPTIONS="$(cts_options)" \
+	  $(call run_pnr,flow/zpe_tile/cts.tcl,$(@D),cts)
+
+$(TILE)/stamps/route.stamp: $(TILE)/cts/cts.odb FORCE
+	@$(call stamp,$< flow/zpe_tile/route.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS) $(TILE_PLACE_SETTINGS) $(TILE_ROUTE_SETTINGS),$(pnr_version))
+
+$(TILE)/route/route.odb: $(TILE)/stamps/route.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/cts/cts.odb $(TILE_CORNERS) $(call run_pnr,flow/zpe_tile/route.tcl,$(@D),route)
+
+$(TILE)/stamps/eco.stamp: $(TILE)/route/route.odb FORCE
+	@$(call stamp,$< flow/zpe_tile/eco.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS) $(TILE_PLACE_SETTINGS) $(TILE_ROUTE_SETTINGS),$(pnr_version))
+
+$(TILE)/eco/eco.odb: $(TILE)/stamps/eco.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/route/route.odb $(TILE_CORNERS) $(call run_pnr,flow/zpe_tile/eco.tcl,$(@D),eco)
+
+# FINAL
+$(TILE)/stamps/final.stamp: $(TILE)/eco/eco.odb FORCE
+	@$(call stamp,$< flow/zpe_tile/final.tcl flow/common/gds.py $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS) $(TILE_ROUTE_SETTINGS),$(pnr_version))
+
+$(TILE)/final/final.odb: $(TILE)/stamps/final.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/eco/eco.odb CORNERS="ss tt ff" $(call run_pnr,flow/zpe_tile/final.tcl,$(@D),final)
+	python3 flow/common/gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(SC_LEFS) \
+	  --cells $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) --def $(@D)/final.def --out $(@D)/final.gds \
+	  > $(@D)/gds.log 2>&1 || { tail -n 30 $(@D)/gds.log; exit 1; }
+
+$(addprefix $(TILE)/final/final,.def .gds .v _ss.spef _tt.spef _ff.spef): $(TILE)/final/final.odb
+
+# VIEWS
+# The views come from the routed tile with its extracted parasitics, one corner a session, and are timed without input
+# drivers, from zpe_tile_abstract.sdc.
+$(TILE)/stamps/abstract.stamp: $(TILE)/final/final.odb FORCE
 	@$(call stamp,$< flow/zpe_tile/abstract.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS),$(pnr_version))
 
-# The views are timed without input drivers, from zpe_tile_abstract.sdc.
 $(TILE)/abstract/zpe_tile_ss.lib: $(TILE)/stamps/abstract.stamp
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) DB_IN=$(TILE)/place/place.odb LIB_FILES="$$LIBS_SS" CORNER=ss SDC_FILE=constraints/zpe_tile_abstract.sdc \
-	  $(call run_pnr,flow/zpe_tile/abstract.tcl,$(@D),abstract_ss)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/final/final.odb SPEF=$(TILE)/final/final_ss.spef LIB_FILES="$$LIBS_SS" CORNER=ss \
+	  SDC_FILE=constraints/zpe_tile_abstract.sdc $(call run_pnr,flow/zpe_tile/abstract.tcl,$(@D),abstract_ss)
 
 $(TILE)/abstract/zpe_tile_ff.lib: $(TILE)/stamps/abstract.stamp
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) DB_IN=$(TILE)/place/place.odb LIB_FILES="$$LIBS_FF" CORNER=ff SDC_FILE=constraints/zpe_tile_abstract.sdc \
-	  $(call run_pnr,flow/zpe_tile/abstract.tcl,$(@D),abstract_ff)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/final/final.odb SPEF=$(TILE)/final/final_ff.spef LIB_FILES="$$LIBS_FF" CORNER=ff \
+	  SDC_FILE=constraints/zpe_tile_abstract.sdc $(call run_pnr,flow/zpe_tile/abstract.tcl,$(@D),abstract_ff)
 
 $(TILE)/abstract/zpe_tile_tt.lib: $(TILE)/stamps/abstract.stamp
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) DB_IN=$(TILE)/place/place.odb LIB_FILES="$$LIBS_TT" CORNER=tt SDC_FILE=constraints/zpe_tile_abstract.sdc \
-	  $(call run_pnr,flow/zpe_tile/abstract.tcl,$(@D),abstract_tt)
+	STAGE_DIR=$(@D) DB_IN=$(TILE)/final/final.odb SPEF=$(TILE)/final/final_tt.spef LIB_FILES="$$LIBS_TT" CORNER=tt \
+	  SDC_FILE=constraints/zpe_tile_abstract.sdc $(call run_pnr,flow/zpe_tile/abstract.tcl,$(@D),abstract_tt)
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-stitch tile-place tile-abstract
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-gpl tile-stitch tile-place tile-cts tile-route tile-eco tile-final
+.PHONY: tile-abstract
 tile-synth: $(TILE)/synth/synth.v
 tile-floorplan: $(TILE)/floorplan/floorplan.odb
 tile-pdn: $(TILE)/pdn/pdn.odb
@@ -161,19 +212,24 @@ tile-scan: $(TILE)/scan/scan.odb
 tile-gpl: $(TILE)/gpl/gpl.odb
 tile-stitch: $(TILE)/stitch/stitch.odb
 tile-place: $(TILE)/place/place.odb
+tile-cts: $(TILE)/cts/cts.odb
+tile-route: $(TILE)/route/route.odb
+tile-eco: $(TILE)/eco/eco.odb
+tile-final: $(TILE)/final/final.odb
 tile-abstract: $(TILE)/abstract/zpe_tile_ss.lib $(TILE)/abstract/zpe_tile_ff.lib $(TILE)/abstract/zpe_tile_tt.lib
 
 # TILE CHECKS AND PICTURE
+# The floorplan check reads the last placement without fillers, which it would count as cells.
 .PHONY: tile-check tile-check-stitched tile-image
-tile-check: $(TILE)/place/place.odb
-	python3 scripts/check_floorplan.py $(TILE)/place/place.def $(TILE)/floorplan/floorplan.txt $(SC_LEFS)
+tile-check: $(TILE)/cts/cts.odb
+	python3 scripts/check_floorplan.py $(TILE)/cts/cts.def $(TILE)/floorplan/floorplan.txt $(SC_LEFS)
 
 tile-check-stitched: $(TILE)/stitch/stitch.odb
 	python3 scripts/check_floorplan.py $(TILE)/stitch/stitch.def $(TILE)/floorplan/floorplan.txt $(SC_LEFS)
 
-tile-image: $(TILE)/place/place.odb
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEFS)" DEF_FILE=$(TILE)/place/place.def \
-	  IMAGE=$(TILE)/place/place.png openroad -no_splash -exit scripts/layout_image.tcl > $(TILE)/place/image.log 2>&1
+tile-image: $(TILE)/final/final.odb
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEFS)" DEF_FILE=$(TILE)/final/final.def \
+	  IMAGE=$(TILE)/final/final.png openroad -no_splash -exit scripts/layout_image.tcl > $(TILE)/final/image.log 2>&1
 
 # TILE GATE
 # The globally placed and stitched tile must have every endpoint constrained, every constraint matched, legal macros and every
@@ -186,7 +242,7 @@ $(TILE)/gate/gate.txt: $(TILE)/stitch/stitch.odb flow/common/gate.tcl $(TILE_SDC
 tile-gate: $(TILE)/gate/gate.txt
 
 # ALIASES
-tile: tile-place tile-abstract tile-check
+tile: tile-final tile-abstract tile-check tile-image
 ci-tile: tile-gate
 
 clean:

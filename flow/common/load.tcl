@@ -3,8 +3,18 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# With CORNERS set, each corner gets its own libraries from LIBS_<CORNER>, macros' views in every corner.
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env(LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 if {[info exists ::env(MACRO_LEFS)]} {
   foreach lef $::env(MACRO_LEFS) {
@@ -13,7 +23,13 @@ if {[info exists ::env(MACRO_LEFS)]} {
 }
 if {[info exists ::env(MACRO_LIBS)]} {
   foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
+    if {[info exists ::env(CORNERS)]} {
+      foreach corner $::env(CORNERS) {
+        read_liberty -corner $corner $lib
+      }
+    } else {
+      read_liberty $lib
+    }
   }
 }
 

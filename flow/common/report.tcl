@@ -1,5 +1,11 @@
 set reports $::env(STAGE_DIR)
-estimate_parasitics -placement
+# A stage sets report_parasitics to global_routing, or to extracted once it has read its own parasitics.
+if {![info exists report_parasitics]} {
+  set report_parasitics placement
+}
+if {$report_parasitics ne "extracted"} {
+  estimate_parasitics -$report_parasitics
+}
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 > $reports/setup.rpt
