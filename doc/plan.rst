@@ -278,7 +278,7 @@ The tile's core holds the synthesized cells at 60% utilization, in the aspect 10
 * rounded up to 800 sites of 0.054 um and 406 rows of 0.27 um, a core of 43.200 x 109.620 um;
 * a margin of 0.54 um on every side, a die of 44.280 x 110.700 um.
 
-After the scan swap, the port buffers and repair, cells and taps fill about 70% of the core. The tile's chain pins sit on M4 at the same heights on its west and east edges, bit for bit, so a chain net crosses the channel straight. ``up_*`` on the north edge and ``own_*`` on the south edge share their x positions, ``pass_*`` take the slots between them, and ``clk`` enters on M6 at the middle of the west edge.
+After the scan swap, the port buffers, the clock tree and repair, cells and taps fill 72.2% of the core (run tile-06). The tile's chain pins sit on M4 at the same heights on its west and east edges, bit for bit, so a chain net crosses the channel straight. ``up_*`` on the north edge and ``own_*`` on the south edge share their x positions, ``pass_*`` take the slots between them, and ``clk`` enters on M6 at the middle of the west edge.
 
 The top follows the data flow from west to east (run top-04):
 
@@ -297,4 +297,6 @@ The tile has M1 and M2 rails under every row, M5 and M6 straps at a pitch of 5.4
 Clock
 -----
 
-The compute clock enters at the northeast corner. Its trunk runs down the east margin to the horizontal channel between the rows and west along it, and taps in the vertical channels reach each tile's clock pin at mid-height, so both rows lie at the same distance from the trunk. The control strip gets a branch balanced to the tiles. We budget at most 300 ps of insertion in the top tree and 240 ps inside the tile, so that the late arrival with 5% OCV stays within the limit of 595 ps, with skew within 100 ps (design review finding R10). The trial runs use ideal clocks. The trees are not built yet.
+The compute clock enters at the northeast corner. Its trunk runs down the east margin to the horizontal channel between the rows and west along it, and taps in the vertical channels reach each tile's clock pin at mid-height, so both rows lie at the same distance from the trunk. The control strip gets a branch balanced to the tiles. We budget at most 300 ps of insertion in the top tree and 240 ps inside the tile, so that the late arrival with 5% OCV stays within the limit of 595 ps, with skew within 100 ps (design review finding R10).
+
+Inside the tile the tree starts at the west-edge pin and is built from SLVT buffers of BUFx12f to BUFx24 only, in six levels. The tree builder's own choice of RVT cells gave 267 ps of late insertion at SS, over the budget, and twice the hold buffers. The SLVT tree gives 173 ps at SS with OCV (run tile-05), and after routing the mean arrival at the tile's port registers is 148 ps (run tile-06).

@@ -143,12 +143,14 @@ proc scan_stitch {flops in_port out_port inverter record} {
   $out_bterm disconnect
   sweep_unloaded $old_net
   if {[llength $flops] % 2} {
+    # The names leave out the port's brackets, which parasitics files would take for a bus index.
+    set base [string map {"\[" "" "\]" ""} $out_port]
     set last [lindex $flops end 0]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $inverter] "${out_port}_scan_inverter"]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $inverter] "${base}_scan_inverter"]
     $cell setLocation {*}[$last getLocation]
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
-    set net [odb::dbNet_create $block "${out_port}_scan"]
+    set net [odb::dbNet_create $block "${base}_scan"]
     [$cell findITerm Y] connect $net
     puts $record "out inverted"
   }
