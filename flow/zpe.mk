@@ -1,4 +1,4 @@
-.PHONY: top top-synth top-floorplan top-place top-clean
+.PHONY: top top-synth top-floorplan top-place top-cts top-repair top-route top-eco top-final top-image top-clean
 
 TOP = $(BUILD)/zpe
 TOP_SDC = constraints/zpe_func.sdc constraints/zpe_shift.sdc
@@ -6,6 +6,9 @@ TOP_SDC = constraints/zpe_func.sdc constraints/zpe_shift.sdc
 # The tiles' views come from the tile flow. Other views can be given on make's command line.
 TILE_LEF ?= $(TILE)/abstract/zpe_tile.lef
 TILE_LIB_SS ?= $(TILE)/abstract/zpe_tile_ss.lib
+TILE_LIB_FF ?= $(TILE)/abstract/zpe_tile_ff.lib
+TILE_LIB_TT ?= $(TILE)/abstract/zpe_tile_tt.lib
+TILE_GDS ?= $(TILE)/final/final.gds
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 SRAM_LIB = $(LIB_DIR)/fakeram_256x128.lib
 
@@ -40,7 +43,31 @@ $(TOP)/%: export PLACE_DENSITY = 0.60
 $(TOP)/%: export SCAN_COLUMN = 5.0
 $(TOP)/%: export SCAN_INVERTER = INVx2_ASAP7_75t_R
 $(TOP)/%: export SETUP_MARGIN = 10
-TOP_PLACE_SETTINGS = PLACE_DENSITY SCAN_COLUMN SCAN_INVERTER SETUP_MARGIN
+$(TOP)/%: export PORT_BUFFER = BUFx2_ASAP7_75t_R
+TOP_PLACE_SETTINGS = PLACE_DENSITY SCAN_COLUMN SCAN_INVERTER SETUP_MARGIN PORT_BUFFER
+
+# Clock tree
+$(TOP)/%: export CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+$(TOP)/%: export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+$(TOP)/%: export CLOCK_BUFFER_SPACING = 60
+$(TOP)/%: export CLOCK_MAX_SKEW = 30
+$(TOP)/%: export CLOCK_GATE = ICGx4_ASAP7_75t_SL
+$(TOP)/%: export CLOCK_TREE_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+# The tile's own tree, from its clock tree report, stands in until its view carries it.
+$(TOP)/%: export TILE_CLOCK_ESTIMATE = 165
+TOP_CTS_SETTINGS = CLOCK_BUFFER CLOCK_DELAY_BUFFER CLOCK_BUFFER_SPACING CLOCK_MAX_SKEW CLOCK_GATE CLOCK_TREE_BUFFERS TILE_CLOCK_ESTIMATE
+
+# Repair behind the tree
+# Sign-off's timer read scan shifts at FF up to 11 ps worse than the flow's, so hold is repaired
+# to 15 ps. The SRAMs' clock pins get a margin of their own on top.
+$(TOP)/%: export HOLD_MARGIN = 15
+$(TOP)/%: export SRAM_HOLD_MARGIN = 20
+TOP_REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN PORT_BUFFER
+
+# Routing
+$(TOP)/%: export ROUTE_ADJUSTMENT = 0.25
+$(TOP)/%: export FILL_CELLS = $(foreach vt,$(VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+TOP_ROUTE_SETTINGS = ROUTE_ADJUSTMENT FILL_CELLS
 
 $(TOP)/stamps/synth.stamp: $(TILE_LIB_SS) FORCE
 	@$(call stamp,$(RTL_FILES) tools/synth.tcl $(TOP_SDC) $(TILE_LIB_SS),$(TOP_SETTINGS) $(TOP_SYNTH_SETTINGS),$(synth_version))
@@ -59,7 +86,7 @@ $(TOP)/floorplan/floorplan.odb: $(TOP)/stamps/floorplan.stamp
 	  $(call run_pnr,flow/zpe/floorplan.tcl,$(@D),floorplan)
 
 $(TOP)/stamps/place.stamp: $(TOP)/floorplan/floorplan.odb FORCE
-	@$(call stamp,$< flow/zpe/place.tcl flow/zpe/chains.tcl flow/zpe/report.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_PLACE_SETTINGS),$(pnr_version))
+	@$(call stamp,$< flow/zpe/place.tcl flow/zpe/chains.tcl flow/zpe/port_buffers.tcl flow/zpe/report.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_PLACE_SETTINGS),$(pnr_version))
 
 # Placed timing is reported in both modes, each in a session of its own.
 $(TOP)/place/place.odb: $(TOP)/stamps/place.stamp
@@ -72,10 +99,84 @@ $(TOP)/place/place.odb: $(TOP)/stamps/place.stamp
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/top_image.tcl > $(@D)/image.log 2>&1 \
 	  || { tail -n 30 $(@D)/image.log; exit 1; }
 
+$(TOP)/stamps/cts.stamp: $(TOP)/place/place.odb FORCE
+	@$(call stamp,$< $(TILE_LIB_SS) flow/zpe/cts.tcl flow/zpe/clock_report.tcl flow/zpe/tile_clock.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_CTS_SETTINGS),$(pnr_version))
+
+# The tree is built and balanced at the slow corner alone.
+$(TOP)/cts/cts.odb: $(TOP)/stamps/cts.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TOP)/place/place.odb TILE_LIB_SS=$(TILE_LIB_SS) LIB_FILES="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" \
+	  $(call run_pnr,flow/zpe/cts.tcl,$(@D),cts)
+	STAGE_DIR=$(@D) DB_IN=$@ TILE_LIB_SS=$(TILE_LIB_SS) LIB_FILES="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" \
+	  $(call run_pnr,flow/zpe/clock_report.tcl,$(@D),clock_report)
+
+# Later stages see the slow and fast corners, each with its own views of the tiles.
+TOP_CORNERS = CORNERS="ss ff" LIBS_SS="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" LIBS_FF="$$LIBS_FF $(TILE_LIB_FF) $(SRAM_LIB)"
+TOP_VIEWS = $(TILE_LIB_SS) $(TILE_LIB_FF)
+
+$(TOP)/stamps/repair.stamp: $(TOP)/cts/cts.odb $(TILE_LIB_FF) FORCE
+	@$(call stamp,$< $(TOP_VIEWS) flow/zpe/repair.tcl flow/zpe/port_buffers.tcl flow/zpe/report.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_REPAIR_SETTINGS),$(pnr_version))
+
+$(TOP)/repair/repair.odb: $(TOP)/stamps/repair.stamp
+	mkdir -p $(@D)/func $(@D)/shift
+	STAGE_DIR=$(@D) DB_IN=$(TOP)/cts/cts.odb $(TOP_CORNERS) $(call run_pnr,flow/zpe/repair.tcl,$(@D),repair)
+	STAGE_DIR=$(@D)/func DB_IN=$@ CLOCK_TREE=1 SDC_FILE=constraints/zpe_func.sdc $(TOP_CORNERS) $(call run_pnr,flow/zpe/report.tcl,$(@D)/func,report)
+	STAGE_DIR=$(@D)/shift DB_IN=$@ CLOCK_TREE=1 SDC_FILE=constraints/zpe_shift.sdc $(TOP_CORNERS) $(call run_pnr,flow/zpe/report.tcl,$(@D)/shift,report)
+
+$(TOP)/stamps/route.stamp: $(TOP)/repair/repair.odb FORCE
+	@$(call stamp,$< $(TOP_VIEWS) flow/zpe/route.tcl flow/zpe/port_buffers.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
+
+$(TOP)/route/route.odb: $(TOP)/stamps/route.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TOP)/repair/repair.odb $(TOP_CORNERS) $(call run_pnr,flow/zpe/route.tcl,$(@D),route)
+
+$(TOP)/stamps/eco.stamp: $(TOP)/route/route.odb FORCE
+	@$(call stamp,$< $(TOP_VIEWS) flow/zpe/eco.tcl flow/zpe/tile_clock.tcl flow/zpe/port_buffers.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
+
+# The ECO stage also trims the tile columns' clock on extracted wires.
+$(TOP)/eco/eco.odb: $(TOP)/stamps/eco.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TOP)/route/route.odb TILE_LIB_SS=$(TILE_LIB_SS) $(TOP_CORNERS) $(call run_pnr,flow/zpe/eco.tcl,$(@D),eco)
+
+$(TOP)/stamps/final.stamp: $(TOP)/eco/eco.odb $(TILE_LIB_TT) FORCE
+	@$(call stamp,$< $(TOP_VIEWS) $(TILE_LIB_TT) flow/zpe/final.tcl flow/zpe/report.tcl flow/zpe/clock_report.tcl flow/zpe/tile_clock.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
+
+# The final layout is timed at every corner, the clock report at the slow one, and shift mode in a
+# session of its own.
+$(TOP)/final/final.odb: $(TOP)/stamps/final.stamp
+	mkdir -p $(@D)/shift
+	STAGE_DIR=$(@D) DB_IN=$(TOP)/eco/eco.odb CORNERS="ss tt ff" LIBS_SS="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" \
+	  LIBS_TT="$$LIBS_TT $(TILE_LIB_TT) $(SRAM_LIB)" LIBS_FF="$$LIBS_FF $(TILE_LIB_FF) $(SRAM_LIB)" \
+	  $(call run_pnr,flow/zpe/final.tcl,$(@D),final)
+	STAGE_DIR=$(@D) DB_IN=$@ SPEF=$(@D)/final_ss.spef TILE_LIB_SS=$(TILE_LIB_SS) LIB_FILES="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" \
+	  $(call run_pnr,flow/zpe/clock_report.tcl,$(@D),clock_report)
+	STAGE_DIR=$(@D)/shift DB_IN=$@ CLOCK_TREE=1 SDC_FILE=constraints/zpe_shift.sdc SPEF_FILES="ss $(@D)/final_ss.spef ff $(@D)/final_ff.spef" \
+	  $(TOP_CORNERS) $(call run_pnr,flow/zpe/report.tcl,$(@D)/shift,report)
+	python3 scripts/cell_stats.py $(SC_LEFS) $(TILE_LEF) $(SRAM_LEF) --def $(@D)/final.def > $(@D)/cell_stats.txt
+
+$(TOP)/final/final.def $(TOP)/final/final.v $(TOP)/final/final_ss.spef $(TOP)/final/final_tt.spef $(TOP)/final/final_ff.spef: $(TOP)/final/final.odb
+
+# The SRAMs have no layout and stay empty cells.
+$(TOP)/final/final.gds: $(TOP)/final/final.odb $(TILE_GDS) scripts/top_gds.py
+	$(PYTHON_EXE) scripts/top_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(SC_LEFS) $(TILE_LEF) $(SRAM_LEF) \
+	  --cells $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds) --blocks $(TILE_GDS) --black-boxes fakeram_256x128 \
+	  --def $(TOP)/final/final.def --out $@ > $(TOP)/final/gds.log 2>&1 || { tail -n 30 $(TOP)/final/gds.log; exit 1; }
+
+$(TOP)/final/final.png: $(TOP)/final/final.odb scripts/top_image.tcl
+	TOP_LEFS="$(TECH_LEF) $(SC_LEFS) $(TILE_LEF) $(SRAM_LEF)" TOP_DEF=$(TOP)/final/final.def TOP_IMAGE=$@ TOP_LAYERS="M5 M6 M7" TOP_WIDTH=1200 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/top_image.tcl > $(TOP)/final/image.log 2>&1 \
+	  || { tail -n 30 $(TOP)/final/image.log; exit 1; }
+
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/floorplan/floorplan.odb
 top-place: $(TOP)/place/place.odb
-top: top-place
+top-cts: $(TOP)/cts/cts.odb
+top-repair: $(TOP)/repair/repair.odb
+top-route: $(TOP)/route/route.odb
+top-eco: $(TOP)/eco/eco.odb
+top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds
+top-image: $(TOP)/final/final.png
+top: top-final top-image
 
 top-clean:
 	rm -rf $(TOP)

@@ -13,3 +13,15 @@ tile-04,2026-12-20,tile,synth,,,,,,19387,2835.3,six samples and 30-bit result po
 tile-04,2026-12-20,tile,place,31.1,0.0,18.0,,0,22412,3288.5,six samples with ideal clocks; gate passes after stitching
 top-04,2026-12-20,top,synth,,,,,,17383,2623.8,six-sample tile views with 6.6% SLVT
 top-04,2026-12-20,top,place,72.9,0.0,20.0,,,27963,3896.7,six-sample tiles with tied result bits placed by tile span and ideal clocks
+tile-05,2026-12-20,tile,cts,16.3,0.0,6.5,,,24622,3488.6,tree of the tree builder's own RVT buffers with 267 ps late insertion at SS and 1955 hold buffers
+tile-05,2026-12-20,tile,cts,16.0,0.0,5.3,,,23485,3393.9,SLVT tree of BUFx12f to BUFx24 with 173 ps late insertion at SS and 946 hold buffers
+tile-06,2026-12-20,tile,route,23.8,0.0,5.4,0,0,23689,3420.5,extracted at SS and FF after detailed route with cells counted without fillers and no miss left for the ECO stage
+tile-06,2026-12-20,tile,final,32.6,0.0,5.2,,0,22673,3390.9,sign-off slack at SS and hold at FF with placement routing slack clocks electrical drc and lvs passing but for their pending rows
+top-05,2026-12-20,top,cts,,,,,,,,own trunk and column taps with 32 groups balanced by 137 delay buffers on stand-in tile views and 569.9 ps latest arrival with 113.5 ps skew at SS on global routes
+top-06,2026-12-20,top,repair,19.7,0.0,6.2,,,,,stand-in tile views with the tile tree as ideal latency of 165 130 and 110 ps and SLVT clock cells with 6380 hold buffers
+top-07,2026-12-20,top,route,41.5,0.0,10.2,0,0,41527,5036.9,grid before ports and SRAMs 1.92 um apart on stand-in tile views with cells and area counted without macros
+top-08,2026-12-20,top,cts,,,,,,,,routed tile views with 119 delay buffers and 539.1 ps latest arrival with 103.4 ps skew at SS on global routes
+top-08,2026-12-20,top,repair,17.0,0.0,10.8,,,,,hold repaired to 15 ps at SS and FF on placement estimates with 5301 hold buffers
+top-08,2026-12-20,top,route,38.2,0.0,9.1,0,0,,,extracted at SS and FF after detailed route
+top-08,2026-12-20,top,final,38.0,0.0,14.5,0,0,36991,4629.0,ECO took one delay buffer from six tile columns and clk reached 491.0 ps with 96.3 ps skew at SS extracted
+tile-07,2026-12-20,tile,signoff,32.6,0.0,5.2,0,0,22673,3390.9,first whole sign-off run; parasitics missing on six scan-output nets named with brackets

@@ -123,15 +123,22 @@ set array_east [expr {$strip_width + 7 * $column_pitch + $tile_width}]
 
 # SRAMS
 # Bin 0 in the west column, mirrored so that its pins face the channel, bin 1 in the east column.
-# The west column stands off the edge so that the ports beside it keep their pin slots.
-set stack_south [snap [expr {($die_height - 2 * $sram_height) / 2}] $grid]
+# The west column stands off the edge so that the ports beside it keep their pin slots. The two
+# SRAMs of a column stand apart, since the router could not keep the spacing to the corner of one
+# from a wire into a pin near the edge of the other, and no cell is placed between them.
+set sram_gap 1.92
+set stack_south [snap [expr {($die_height - 2 * $sram_height - $sram_gap) / 2}] $grid]
 set west_column [expr {ceil($::env(WEST_GAP) / $grid) * $grid}]
 set east_column [expr {ceil(($west_column + $sram_width + $sram_channel) / $grid) * $grid}]
 foreach inst $srams place [list {0 1 MY} {0 0 MY} {1 1 R0} {1 0 R0}] {
   lassign $place column level orientation
   set x [expr {$column ? $east_column : $west_column}]
-  set y [expr {$stack_south + $level * $sram_height}]
+  set y [expr {$stack_south + $level * ($sram_height + $sram_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+foreach x [list $west_column $east_column] {
+  set y [expr {$stack_south + $sram_height}]
+  odb::dbBlockage_create $block [dbu $x] [dbu $y] [dbu [expr {$x + $sram_width}]] [dbu [expr {$y + $sram_gap}]]
 }
 foreach inst [concat [dict values $tiles] $srams] {
   $inst setPlacementStatus FIRM
@@ -143,11 +150,12 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -endcap_master $::env(TAP_CELL) \
   -halo_width_x 2 -halo_width_y 2
 
+# POWER GRID
+# The grid comes before the ports, so that the pin placer keeps them off the straps.
+source flow/zpe/grid.tcl
+
 # PORTS
 source flow/zpe/ports.tcl
-
-# POWER GRID
-source flow/zpe/grid.tcl
 
 # SCAN FLOPS
 set swapped [scan_swap scan_en]

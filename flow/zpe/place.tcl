@@ -19,6 +19,8 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+source flow/zpe/port_buffers.tcl
+buffer_bare_ports $::env(PORT_BUFFER)
 detailed_placement
 improve_placement
 check_placement -report_file_name $::env(STAGE_DIR)/placement_faults.rpt

@@ -1,0 +1,300 @@
+source flow/common/load.tcl
+
+set block [ord::get_db_block]
+set reports $::env(STAGE_DIR)
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc centre {box} {
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# A clock buffer of CELL named NAME at X Y, driven from net INPUT, driving a new net of the same name.
+proc clock_buffer {cell name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Late arrival of the rising clock edge at a pin, in ps, derates included.
+proc late_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# TILE CLOCK INSERTION
+source flow/zpe/tile_clock.tcl
+set tile_clock [tile_clock_table $::env(TILE_LIB_SS) $::env(TILE_CLOCK_ESTIMATE)]
+puts "cts: tile clock insertion [join [lindex $tile_clock 1] {, }] ps at slews of [join [lindex $tile_clock 0] {, }] ps"
+
+# TILES AND CHANNELS
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {u_tile_r(\d+)_c(\d+)$} [$inst getName] -> row column]} {
+    dict set tiles $row,$column $inst
+  }
+}
+set columns [expr {[dict size $tiles] / 2}]
+set north [[dict get $tiles 0,0] getBBox]
+set south [[dict get $tiles 1,0] getBBox]
+set second [[dict get $tiles 0,1] getBBox]
+set channel [microns [expr {[$second xMin] - [$north xMax]}]]
+set channel_y [microns [expr {([$south yMax] + [$north yMin]) / 2}]]
+set east_tile [[dict get $tiles 0,[expr {$columns - 1}]] getBBox]
+set die [$block getDieArea]
+set margin_x [microns [expr {([$east_tile xMax] + [$die xMax]) / 2}]]
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops.
+# Their clock pins are taken off here and joined to the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set pin [$inst findITerm clk]
+    lappend srams $inst
+    $pin disconnect
+  }
+}
+
+# TRUNK
+# The trunk runs from the clock pin at the northeast corner down the east margin to the channel
+# between the tile rows, then west along it with a buffer at the mouth of every vertical channel.
+set clock_net [[$block findBTerm clk] getNet]
+set sinks [$clock_net getITerms]
+lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x port_y
+set cell $::env(CLOCK_BUFFER)
+
+set trunk_points [list [list $margin_x [expr {$port_y - 3.0}]]]
+set drop [expr {$port_y - 3.0 - $channel_y}]
+set steps [expr {int(ceil($drop / $::env(CLOCK_BUFFER_SPACING)))}]
+for {set step 1} {$step <= $steps} {incr step} {
+  lappend trunk_points [list $margin_x [expr {$port_y - 3.0 - $drop * $step / $steps}]]
+}
+set net $clock_net
+set index 0
+foreach point $trunk_points {
+  set net [clock_buffer $cell clk_trunk_$index {*}$point $net]
+  incr index
+}
+
+# TAPS
+# One tap a column drives the clock pins of both its tiles, which lie at the same distance north
+# and south of the channel.
+set taps [dict create]
+for {set column [expr {$columns - 1}]} {$column >= 0} {incr column -1} {
+  set tile_x [microns [[[dict get $tiles 0,$column] getBBox] xMin]]
+  set x [expr {$tile_x - $channel / 2}]
+  set net [clock_buffer $cell clk_trunk_$index $x [expr {$channel_y - 1.5}] $net]
+  incr index
+  set tap_net [clock_buffer $cell clk_tap_$column $x [expr {$channel_y + 1.5}] $net]
+  dict set taps $column [$block findInst clk_tap_$column]
+  foreach row {0 1} {
+    set pin [[dict get $tiles $row,$column] findITerm clk]
+    $pin disconnect
+    $pin connect $tap_net
+  }
+}
+
+# CONTROL STRIP BRANCH
+# The strip's root between the SRAM columns drives the clock gates and one buffer for the free
+# flops, so that each group of flops has a root of its own that can be delayed.
+set sram_boxes [lmap inst $srams {$inst getBBox}]
+set strip_x [microns [expr {([lindex [lsort -integer [lmap box $sram_boxes {$box xMax}]] 0] + [lindex [lsort -integer [lmap box $sram_boxes {$box xMin}]] end]) / 2}]]
+set strip_net [clock_buffer $cell clk_strip_root $strip_x $channel_y $net]
+set free_net [clock_buffer $cell clk_strip_free $strip_x [expr {$channel_y + 3.0}] $strip_net]
+set gate_index 0
+foreach pin $sinks {
+  if {[$pin getNet] ne $clock_net || [[[$pin getInst] getMaster] isBlock]} {
+    continue
+  }
+  $pin disconnect
+  set inst [$pin getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $pin connect $strip_net
+    # The gates stand beside the root, so that each gated tree starts where the free one does.
+    set x [expr {$strip_x - 4.0 + ($gate_index % 3) * 4.0}]
+    set y [expr {$channel_y - 3.0 - ($gate_index / 3) * 1.08}]
+    $inst setLocation [dbu $x] [dbu $y]
+    incr gate_index
+  } else {
+    $pin connect $free_net
+  }
+}
+foreach pin [$clock_net getITerms] {
+  set inst [$pin getInst]
+  if {![string match clk_trunk_* [$inst getName]]} {
+    error "cts: [$inst getName]/[[$pin getMTerm] getName] is left on the clock port's net"
+  }
+}
+
+# STRIP TREES
+# Trees are built below the free flops' root and below each clock gate, so the trunk stays as
+# placed. hclk gets a tree of its own from its port.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gated [lmap inst $gates {[[$inst findITerm GCLK] getNet] getName}]
+
+# Each gate drives the root of a tree of up to 460 flops, so it takes a strong gate, and one of the
+# clock buffers' threshold voltage, so that all branches scale alike between corners.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE)]
+foreach inst $gates {
+  $inst swapMaster $gate_master
+}
+set hclk_net [[[$block findBTerm hclk] getNet] getName]
+global_connect
+detailed_placement
+clock_tree_synthesis -clk_nets [concat [$free_net getName] $gated $hclk_net] -max_skew $::env(CLOCK_MAX_SKEW) \
+  -buf_list $::env(CLOCK_TREE_BUFFERS)
+
+# SRAM CLOCK PINS
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the root of the free flops' tree,
+# and is balanced with the flops below.
+set sram_buffers {}
+foreach inst $srams {
+  set pin [$inst findITerm clk]
+  lassign [centre [$pin getBBox]] x y
+  set name clk_sram_[lsearch $srams $inst]
+  set net [clock_buffer $::env(CLOCK_DELAY_BUFFER) $name $x $y $free_net]
+  $pin connect $net
+  lappend sram_buffers $name
+}
+detailed_placement
+
+# BALANCE
+# Each column's tap meets the trunk one junction later than the column east of it, and each gate's
+# tree has a depth of its own. Delay buffers ahead of each group's root bring every group's mean
+# arrival to that of the latest, within half a buffer. A tile's flops are clocked the tile's own
+# insertion after its clock pin, derated like the rest of the path.
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# The net at the root of the tree that drives NET, through buffers and inverters.
+proc clock_source {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || [string match clk_* [$driver getName]] || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Groups as {root_pin {clock pins} tile}, where tile is 1 for a group of tile clock pins.
+set groups {}
+for {set column 0} {$column < $columns} {incr column} {
+  set tap [dict get $taps $column]
+  lappend groups [list [$tap getName]/A [list [[dict get $tiles 0,$column] getName]/clk [[dict get $tiles 1,$column] getName]/clk] 1]
+}
+set flop_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict lappend flop_pins [[clock_source [[$inst findITerm CLK] getNet]] getName] "[$inst getName]/CLK"
+  }
+}
+lappend groups [list clk_strip_free/A [dict get $flop_pins [$free_net getName]] 0]
+foreach inst $gates net $gated {
+  if {[dict exists $flop_pins $net] && [[[$inst findITerm CLK] getNet] getName] eq [$strip_net getName]} {
+    lappend groups [list [$inst getName]/CLK [dict get $flop_pins $net] 0]
+  }
+}
+foreach inst $srams name $sram_buffers {
+  lappend groups [list $name/A [list [$inst getName]/clk] 0]
+}
+
+proc group_arrival {group} {
+  lassign $group root pins tile
+  if {!$tile} {
+    return [mean [lmap pin $pins {late_arrival $pin}]]
+  }
+  set arrivals {}
+  foreach pin $pins {
+    set slew [get_property [get_pins $pin] slew_max_rise]
+    lappend arrivals [expr {[late_arrival $pin] + 1.05 * [tile_insertion $::tile_clock $slew]}]
+  }
+  return [mean $arrivals]
+}
+
+# Arrivals are read from global routes, which come nearer the routed clock than placement does.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set arrivals [lmap group $groups {group_arrival $group}]
+set target [tcl::mathfunc::max {*}$arrivals]
+puts "cts: group arrivals [join [lmap group $groups arrival $arrivals {format %s:%.1f [lindex $group 0] $arrival}]]"
+set pads 0
+set pad_delay 0
+set settled {}
+for {set round 0} {$round < 400} {incr round} {
+  set arrivals [lmap group $groups {group_arrival $group}]
+  set worst -1
+  set worst_gap 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index in $settled} {
+      continue
+    }
+    set gap [expr {$target - [lindex $arrivals $index]}]
+    if {$gap > $worst_gap} {
+      set worst_gap $gap
+      set worst $index
+    }
+  }
+  if {$worst < 0 || $worst_gap < max($pad_delay / 2, 5.0)} {
+    break
+  }
+  set root [lindex $groups $worst 0]
+  set before [lindex $arrivals $worst]
+  set inst [$block findInst [file dirname $root]]
+  lassign [centre [$inst getBBox]] x y
+  global_route -start_incremental
+  insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [get_pins $root] -location [list $x $y] \
+    -buffer_name clk_pad_$pads -net_name clk_pad_$pads
+  global_route -end_incremental
+  incr pads
+  estimate_parasitics -global_routing
+  lset arrivals $worst [group_arrival [lindex $groups $worst]]
+  set step [expr {[lindex $arrivals $worst] - $before}]
+  if {$step < 1.0} {
+    puts "cts: a delay buffer ahead of $root made its group no later, so the group is left as it is"
+    lappend settled $worst
+    continue
+  }
+  if {$step >= 5.0 && ($pad_delay == 0 || $step < $pad_delay)} {
+    set pad_delay $step
+  }
+}
+set arrivals [lmap group $groups {group_arrival $group}]
+puts "cts: group arrivals [join [lmap group $groups arrival $arrivals {format %s:%.1f [lindex $group 0] $arrival}]]"
+puts "cts: $pads delay buffers of [format %.1f $pad_delay] ps balance [llength $groups] groups to [format %.1f $target] ps"
+
+# The trunk, taps, SRAM buffers and delay buffers are kept as built.
+set_dont_touch [lmap inst [$block getInsts] {
+  if {![regexp {^clk_(trunk|tap|pad|strip|sram)} [$inst getName]]} continue
+  $inst getName
+}]
+global_connect
+detailed_placement
+check_placement -report_file_name $reports/placement_faults.rpt
+
+write_db $reports/cts.odb
+write_def $reports/cts.def
