@@ -300,3 +300,5 @@ Clock
 The compute clock enters at the northeast corner. Its trunk runs down the east margin to the horizontal channel between the rows and west along it, and taps in the vertical channels reach each tile's clock pin at mid-height, so both rows lie at the same distance from the trunk. The control strip gets a branch balanced to the tiles. We budget at most 300 ps of insertion in the top tree and 240 ps inside the tile, so that the late arrival with 5% OCV stays within the limit of 595 ps, with skew within 100 ps (design review finding R10).
 
 Inside the tile the tree starts at the west-edge pin and is built from SLVT buffers of BUFx12f to BUFx24 only, in six levels. The tree builder's own choice of RVT cells gave 267 ps of late insertion at SS, over the budget, and twice the hold buffers. The SLVT tree gives 173 ps at SS with OCV (run tile-05), and after routing the mean arrival at the tile's port registers is 148 ps (run tile-06).
+
+At the top the trunk is built by the flow's own script from SLVT BUFx12f buffers, one at the mouth of every vertical channel, and one tap a column drives both tiles of the column. The tree builder works only below the strip's root and on ``hclk``. It does not balance gated branches against free ones, so every column, every clock gate, the free flops and each SRAM form a group with a root of its own, and delay buffers ahead of the roots bring each group's mean arrival to that of the latest. The SRAMs' clock pins are taken off before the tree is built and get a buffer each, fed from the free flops' root. Routed and extracted at SS with OCV, the latest arrival at any flop, the tiles' own included, is 491.0 ps against the limit of 595 ps, and the latest against the earliest arrival differ by 96.3 ps (run top-08). The tile clock pins are reached at about 310 to 340 ps, over the 300 ps budget of the top tree, which the tile's 148 ps leave room for.
