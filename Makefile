@@ -266,6 +266,18 @@ ci:
 	  "top_synth=$(MAKE) top-synth" \
 	  "top_early=signoff run signoff/zpe.toml --early $(BUILD)/zpe/synth/synth.v --out $(SIGNOFF_OUT)/ci_zpe_early"
 
+# SIGN-OFF
+# Every level from the sources to GDS, then one whole sign-off run at a time, tile first, and the project's own
+# checks. Sign-off reads the build under build/, so this target runs only with the default BUILD.
+.PHONY: signoff
+signoff:
+	test "$(BUILD)" = build
+	$(MAKE) tile top
+	python3 scripts/run_checks.py --logs $(BUILD)/signoff_logs \
+	  "signoff_tile=signoff run signoff/zpe_tile.toml" \
+	  "signoff_top=signoff run signoff/zpe.toml" \
+	  "checks=$(MAKE) checks"
+
 FORCE:
 
 -include flow/zpe.mk

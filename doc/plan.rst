@@ -289,6 +289,13 @@ The top follows the data flow from west to east (run top-04):
 * The chain launch flops are held in regions at the strip's east side, level with each row's ``chain_in`` pins.
 * The result ports leave the south edge straight below the tile pin that drives each bit, and ``res_valid``, ``res_tag``, ``res_attr``, ``res_credit`` and ``res_idle`` at the south end of the strip. The register slave, primitive and request ports are on the west edge, ``clk`` at the northeast corner and the scan outputs on the east edge.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit dbb6e71, the last change to ``rtl/`` (six samples and 30-bit tile results). The runs that followed called for no RTL change: the tile signs off on it, and the top's misses lie in the layout. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+The outlines at the freeze follow from the synthesized areas at the target utilizations (section Floorplan): the tile is 44.280 x 110.700 um, from 2,835.3 um2 of cells at 60% of its core, and the block is 492.480 x 241.650 um, with a control strip of 63.168 um that holds 2,623.8 um2 of cells and four SRAMs of 1,404.5 um2 at 54%.
+
 Power grid
 ----------
 
