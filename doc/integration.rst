@@ -21,7 +21,25 @@ Depth test unit
 Port timing
 -----------
 
-The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the registers of that port, not from the clock pin. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals at SS and FF are given here once the block's clock trees are built. They are not built yet.
+The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the registers of that port, not from the clock pin. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured by sign-off's timing on the routed top of run top-08, with parasitics extracted and 5% derates. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, from the northeast corner pin
+     - 339.7 ps
+     - 261.0 ps
+     - 219.6 ps
+   * - ``hclk``, from its west-edge pin
+     - 113.4 ps
+     - 84.7 ps
+     - 69.5 ps
+
+The registers on port paths lie within 42 ps of these means (sign-off's port skew).
 
 The ready outputs come straight from flops and take the budget of their port's inputs.
 
@@ -40,4 +58,4 @@ Scan
 Hand-off views
 --------------
 
-The hand-off is built by ``make``: the GDS of the tile and of the top, the tile's LEF and its Liberty models at SS and FF, the netlists, the SPEF of each level, and the constraints in ``constraints/``. The flow is built through placement today. The views for integration are not written yet.
+The hand-off is built by ``make``: the GDS of the tile and of the top (``build/zpe_tile/final/final.gds``, ``build/zpe/final/final.gds``), the tile's LEF and its Liberty models at SS, TT and FF (``build/zpe_tile/abstract/``), the netlists and the SPEF of each level at each corner (``build/*/final/``), and the constraints in ``constraints/``. The tile's views come from the routed tile, each corner written in a session of its own from constraints without input drivers.
