@@ -46,8 +46,8 @@ $(TILE_LEC)/verdict.txt: $(BUILD)/zpe_tile/stamps/eqcheck.stamp
 	cd $$(realpath $(@D)) && timeout $$(($(TILE_LEC_BUDGET) + 300)) $(LEC) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; \
 	  grep 'Verdict:' eqcheck.out; \
-	  if [ $$status -ne 0 ]; then echo "tile-eqcheck: exit $$status, no proof"; tail -n 20 eqcheck.out; exit 1; fi
+	  if [ $$status -ne 0 ]; then echo "tile-equivalence: exit $$status, no proof"; tail -n 20 eqcheck.out; exit 1; fi
 	grep 'Verdict: EQUIVALENT (exit 0)' $(@D)/eqcheck.out > $@
 
-.PHONY: tile-eqcheck
-tile-eqcheck: $(TILE_LEC)/verdict.txt
+.PHONY: tile-equivalence
+tile-equivalence: $(TILE_LEC)/verdict.txt
