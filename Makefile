@@ -261,7 +261,7 @@ ci:
 	  "function_top=signoff run signoff/zpe.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_zpe" \
 	  "tile_flow=$(MAKE) ci-tile" \
 	  "tile_floorplan=$(MAKE) tile-check-stitched" \
-	  "tile_eqcheck=$(MAKE) tile-eqcheck" \
+	  "tile_equivalence=$(MAKE) tile-equivalence" \
 	  "tile_early=signoff run signoff/zpe_tile.toml --early $(TILE)/stitch/stitch.def --out $(SIGNOFF_OUT)/ci_zpe_tile_early" \
 	  "top_synth=$(MAKE) top-synth" \
 	  "top_early=signoff run signoff/zpe.toml --early $(BUILD)/zpe/synth/synth.v --out $(SIGNOFF_OUT)/ci_zpe_early"

@@ -1,7 +1,7 @@
 Tile, equivalence of the stitched netlist
 =========================================
 
-The netlist of the stitch stage, the tile after the scan swap, global placement and scan stitching, was proved equal to the tile's RTL. It holds 14,019 cells, with 2,539 scan flops in four chains and 15 clock gates. The reference is written from the seven sources of the tile, and the new target ``tile-eqcheck`` passes only on a proof. Any other end of the check fails it, including no answer and a time-out. Registers are matched by behaviour rather than by name, and every power-up state of the netlist must act as one of the RTL.
+The netlist of the stitch stage, the tile after the scan swap, global placement and scan stitching, was proved equal to the tile's RTL. It holds 14,019 cells, with 2,539 scan flops in four chains and 15 clock gates. The reference is written from the seven sources of the tile, and the new target ``tile-equivalence`` passes only on a proof. Any other end of the check fails it, including no answer and a time-out. Registers are matched by behaviour rather than by name, and every power-up state of the netlist must act as one of the RTL.
 
 The check runs under these conditions:
 
@@ -44,4 +44,4 @@ The proof took 6 to 8 s on 4 threads in 0.5 GB, and the whole target 12 s. To sh
 
 Only the stitched netlist was checked. Repair, detailed placement, the clock tree and routing come later in the flow and are not covered, and neither is scan shift, where the chains are only checked by the floorplan check. The check covers the one clock, so no clock crossing is signed off. It ran with four samples per tile. The job's settings and the checker's messages are in the tools folder (``README.rst`` and ``logs/tile-eq-01.txt``).
 
-The run's command was ``make BUILD=/var/cache/zpe/eqcheck/build THREADS=4 tile-eqcheck``.
+The run's command was ``make BUILD=/var/cache/zpe/eqcheck/build THREADS=4 tile-equivalence``.
