@@ -15,14 +15,15 @@ proc centre {box} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# A clock buffer of CELL named NAME at X Y, driven from net INPUT, driving a new net of the same name.
+# A clock buffer of CELL named NAME at X Y, driven from net INPUT, driving a new net NAME_out. A net must not share
+# its instance's name, which the written netlist would declare twice.
 proc clock_buffer {cell name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -268,7 +269,7 @@ for {set round 0} {$round < 400} {incr round} {
   lassign [centre [$inst getBBox]] x y
   global_route -start_incremental
   insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [get_pins $root] -location [list $x $y] \
-    -buffer_name clk_pad_$pads -net_name clk_pad_$pads
+    -buffer_name clk_pad_$pads -net_name clk_pad_${pads}_out
   global_route -end_incremental
   incr pads
   estimate_parasitics -global_routing

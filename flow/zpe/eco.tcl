@@ -182,7 +182,7 @@ dict for {tap edit} $edits {
     set pin [$tap_inst findITerm A]
     set input [$pin getNet]
     $pin disconnect
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$pad findITerm A] connect $input
     [$pad findITerm Y] connect $output

@@ -29,7 +29,7 @@ proc buffer_bare_ports {cell} {
         continue
       }
     }
-    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_buffer_net
     incr added
   }
   puts "ports: $added ports got their buffer back"
