@@ -1,4 +1,18 @@
 name,figure,value
+zpe,bench_latency_cycles,17
+zpe,bench_samples_per_cycle,96
+zpe,cell_area_um2,4629.02
+zpe,core_area_um2,119008
+zpe,die_area_um2,119008
+zpe,excepted_endpoints,1260
+zpe,exceptions,22
+zpe,hold_slack_ns,0.001612
+zpe,max_delays_ns,15.2282
+zpe,period_ns,0.9091
+zpe,setup_slack_ns,0.03533
+zpe,synth_cells,17262
+zpe,timed_endpoints,40600
+zpe,wire_length_um,327030
 zpe_tile,bench_latency_cycles,17
 zpe_tile,bench_samples_per_cycle,96
 zpe_tile,cell_area_um2,3390.89
