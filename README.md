@@ -4,14 +4,14 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 
 <img src="runs/top-08-routed.png" width="640" alt="Routed top: the control strip with its four SRAMs on the west edge, the 2 by 8 tile array, the clock taps in the row channel and the result buffers on the south edge">
 
-**Status: not signed off.** The tile signs off (SIGNOFF PASS in run tile-09). The top is routed to GDS and its sign-off run is recorded in runs/, with its open items in `signoff/pending`. The RTL is frozen at dbb6e71.
+**Status: not signed off.** The tile signs off (SIGNOFF PASS, run tile-09). The top is routed to GDS and was run through every sign-off check but DRC (run top-09): timing, clocks, routing, LVS and the levels check pass, while the checks that read its final netlist stopped on a naming fault of the clock tree script, now fixed in the flow but not run again, and its DRC was not run. The open items stand in `signoff/pending`. The RTL is frozen at dbb6e71.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Compute clock, setup at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | tile +32.6 ps; top +35.3 ps; flat +23.8 ps | tile-08, top-08, checks-02 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.2 ps; top +1.6 ps; flat +5.4 ps | tile-08, top-08, checks-02 |
+| Compute clock, setup at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | tile +32.6 ps; top +35.3 ps; flat +23.8 ps | tile-09, top-09, checks-02 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.2 ps; top +1.6 ps; flat +5.4 ps | tile-09, top-09, checks-02 |
 | Shift mode at 200 MHz, SS and FF | slack >= 0 | flat setup +1484.6 ps, hold +5.4 ps | checks-02 |
 | Clock insertion from the corner pin to any flop | <= 595 ps | 491.0 ps at SS | checks-02 |
 | Clock skew across the block | <= 100 ps | 38.0 ps (late arrivals), 96.3 ps (late against early) | checks-02, top-08 |
@@ -20,12 +20,12 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 | Utilization | tile 60%, top 54% of the control strip | tile 60% at the floorplan (72.2% routed); strip 53.9% | tile-08, checks-02 |
 | Channels between tiles | <= 10 um | 9.864 um and 9.876 um | checks-02 |
 | Nets between neighbouring tiles | straight, within 2 um | 5,534 nets, at most 0.030 um over | checks-02 |
-| Static IR drop | tile 0.5%, top 1.5% | tile 0.43% | tile-08 |
-| Throughput | >= 64 samples a cycle | 96.00 samples a cycle | bench `test=workload`, tile-08 |
-| Latency, request to result | <= 20 cycles | 17 cycles | bench `test=workload`, tile-08 |
-| Bit-exact against the reference model | every beat | every beat of 10 runs | tile-08 |
-| Coverage of lines and branches | >= 90% | 100% and 100% | tile-08 |
-| Mutants caught, all and control | >= 85% and 70% | tile 96.7% and 80%; top 96.7% and 100% | tile-08, b6a9651 |
+| Static IR drop | tile 0.5%, top 1.5% | tile 0.43%; top not measured (open) | tile-09, top-09 |
+| Throughput | >= 64 samples a cycle | 96.00 samples a cycle | bench `test=workload`, tile-09 |
+| Latency, request to result | <= 20 cycles | 17 cycles | bench `test=workload`, tile-09 |
+| Bit-exact against the reference model | every beat | every beat of 10 runs | tile-09, top-09 |
+| Coverage of lines and branches | >= 90% | tile 100% and 100%; top 99.7% and 98.2% | tile-09, top-09 |
+| Mutants caught, all and control | >= 85% and 70% | tile 96.7% and 80%; top 96.7% and 100% | tile-09, top-09 |
 | Cells | about 415,000 placed | 16 x 22,673 + 36,991 = 399,800 placed; 327,600 at synthesis | tile-08, top-08 |
 
 The block is 492.480 x 241.650 um and each tile 44.280 x 110.700 um. The plan (`doc/plan.rst`) derives these sizes and records why ``SAMPLES`` is 6.
@@ -42,7 +42,7 @@ Everything is built by `make` from this checkout and the installed tools. `build
 | `make signoff` | both levels from the sources, then one whole sign-off run at a time, tile first, and `make checks` |
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 
-`make ci` runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the tile flow through global placement and scan stitching with a gate that fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply pin, the floorplan and scan check, the equivalence proof of the stitched tile against the RTL, `signoff run --early` at both levels, and prints one line per check and a count of passed and failed checks. It takes about 20 minutes.
+`make ci` runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the tile flow through global placement and scan stitching with a gate that fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply pin, the floorplan and scan check, the equivalence proof of the stitched tile against the RTL, `signoff run --early` at both levels, and prints one line per check and a count of passed and failed checks. It took 18.4 minutes on this machine at commit 68a51e3, with a sign-off run of the top beside it.
 
 The project needs these installed tools: the `signoff` command, which is the project's sign-off (only `SIGNOFF PASS` is signed off), and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The flow scripts are plain OpenROAD Tcl. Python 3 with pytest runs the model's tests.
 
