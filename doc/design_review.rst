@@ -56,12 +56,12 @@ The plan was reviewed before design work by engineers who had not written it and
      - Two rows of 108 um tiles and a channel fill the 226 um height, leaving no room for the north ties, the result port buffers or the clock's drop.
      - serious
      - Margins of 5 um north and south and about 6 um east; tiles of about 40.6 x 103 um.
-     - floorplan check on the placed top
+     - floorplan check of the top: channels of 9.864 and 9.876 um, strip at 53.9% (run checks-02); sign-off's electrical check finds a buffer at every port (run top-09)
    * - R10
      - 350 ps in the top tree and 200 ps in the tile, with 5% late derate and the port driver, come to about 604 ps, over the limit of 595 ps.
      - serious
      - Budgets of 300 ps in the top tree and 240 ps in the tile.
-     - flat timing of the routed block (not run yet)
+     - flat timing of the routed block: 491.0 ps from the corner pin at SS (run checks-02)
    * - C1
      - A compute reset restores 32 credits while the depth test unit, which is not reset, still holds results, so later beats overflow it.
      - serious
@@ -86,4 +86,4 @@ The plan was reviewed before design work by engineers who had not written it and
      - Port delays had no stated clock reference, so the block could close against a latency that its neighbours do not build.
      - serious
      - Port delays count from the mean clock arrival at the port registers, and the integration notes give that arrival at SS and FF as a condition on neighbouring trees.
-     - sign-off ``clocks`` and ``sdc`` checks; figures in the integration notes (after clock tree synthesis)
+     - sign-off ``clocks`` and ``sdc`` checks (run top-09); the mean arrivals at SS, TT and FF in the integration notes
