@@ -4,14 +4,14 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 
 <img src="runs/top-08-routed.png" width="640" alt="Routed top: the control strip with its four SRAMs on the west edge, the 2 by 8 tile array, the clock taps in the row channel and the result buffers on the south edge">
 
-**Status: not signed off.** The tile signs off (SIGNOFF PASS, run tile-09). The top is routed to GDS and was run through every sign-off check but DRC (run top-09): timing, clocks, routing, LVS and the levels check pass, while the checks that read its final netlist stopped on a naming fault of the clock tree script, now fixed in the flow but not run again, and its DRC was not run. The open items stand in `signoff/pending`. The RTL is frozen at dbb6e71.
+**Status: not signed off.** The tile signs off (SIGNOFF PASS, run tile-09). The top is routed to GDS, and every sign-off check but DRC has run on it (runs top-09 and top-10): all pass but the structure check, whose findings are the tied result bits and the undecoded AHB inputs that the specification calls for, now listed for the next run. The top's DRC has not run. The open items stand in `signoff/pending`. The RTL is frozen at dbb6e71.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Compute clock, setup at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | tile +32.6 ps; top +35.3 ps; flat +23.8 ps | tile-09, top-09, checks-02 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.2 ps; top +1.6 ps; flat +5.4 ps | tile-09, top-09, checks-02 |
+| Compute clock, setup at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | tile +32.6 ps; top +39.9 ps; flat +23.8 ps | tile-09, top-10, checks-02 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.2 ps; top +12.4 ps; flat +5.4 ps | tile-09, top-10, checks-02 |
 | Shift mode at 200 MHz, SS and FF | slack >= 0 | flat setup +1484.6 ps, hold +5.4 ps | checks-02 |
 | Clock insertion from the corner pin to any flop | <= 595 ps | 491.0 ps at SS | checks-02 |
 | Clock skew across the block | <= 100 ps | 38.0 ps (late arrivals), 96.3 ps (late against early) | checks-02, top-08 |
@@ -20,7 +20,7 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 | Utilization | tile 60%, top 54% of the control strip | tile 60% at the floorplan (72.2% routed); strip 53.9% | tile-08, checks-02 |
 | Channels between tiles | <= 10 um | 9.864 um and 9.876 um | checks-02 |
 | Nets between neighbouring tiles | straight, within 2 um | 5,534 nets, at most 0.030 um over | checks-02 |
-| Static IR drop | tile 0.5%, top 1.5% | tile 0.43%; top not measured (open) | tile-09, top-09 |
+| Static IR drop | tile 0.5%, top 1.5% | tile 0.43%; top 1.17% | tile-09, top-10 |
 | Throughput | >= 64 samples a cycle | 96.00 samples a cycle | bench `test=workload`, tile-09 |
 | Latency, request to result | <= 20 cycles | 17 cycles | bench `test=workload`, tile-09 |
 | Bit-exact against the reference model | every beat | every beat of 10 runs | tile-09, top-09 |
