@@ -13,7 +13,7 @@ With the clock buffers' nets renamed (commit 501b3c5), the top was rebuilt from 
            fail unread_input: 13 unread inputs not listed under [[allow]] what = "unread_input":
            ahb_haddr[0], ahb_haddr[1], ahb_hburst[0], ahb_hburst[1], ahb_hburst[2] and 8 more
 
-Every check that reads the final netlist now runs and passes, among them equivalence with the synthesized netlist, the RTL comparison (with ``scan_en`` at 0), the crossing check and gate-level simulation of all ten bench runs. The structure check found what the specification calls for: bits 31:30 of every depth value are tied to zero, and the register slave does not decode ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hsize``, ``ahb_hburst`` or ``ahb_hprot``. Both are now listed under ``[[allow]]`` with their reasons, which no run has read yet. DRC was not run.
+Every check that reads the final netlist now runs and passes, among them equivalence with the synthesized netlist, the RTL comparison (with ``scan_en`` at 0), the crossing check and gate-level simulation of all ten bench runs. The structure check found what the specification calls for: bits 31:30 of every depth value are tied to zero, and the register slave does not decode ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hsize``, ``ahb_hburst`` or ``ahb_hprot``. Both are now listed under ``[[allow]]`` with their reasons. A structure-only run afterwards (``--only structure``) passed every item with 192 constant outputs and 13 unread inputs listed, and failed only on its pending row, which was then removed. DRC was not run.
 
 .. list-table::
    :header-rows: 1

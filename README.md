@@ -4,7 +4,7 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 
 <img src="runs/top-08-routed.png" width="640" alt="Routed top: the control strip with its four SRAMs on the west edge, the 2 by 8 tile array, the clock taps in the row channel and the result buffers on the south edge">
 
-**Status: not signed off.** The tile signs off (SIGNOFF PASS, run tile-09). The top is routed to GDS, and every sign-off check but DRC has run on it (runs top-09 and top-10): all pass but the structure check, whose findings are the tied result bits and the undecoded AHB inputs that the specification calls for, now listed for the next run. The top's DRC has not run. The open items stand in `signoff/pending`. The RTL is frozen at dbb6e71.
+**Status: not signed off.** The tile signs off (SIGNOFF PASS, run tile-09). The top is routed to GDS, and every sign-off check but DRC has run on it (runs top-09 and top-10): all pass, the structure check once the tied result bits and the undecoded AHB inputs that the specification calls for were listed. The top's DRC has not run, so the top has had no whole sign-off run. The open items stand in `signoff/pending`. The RTL is frozen at dbb6e71.
 
 ## Targets and results
 
