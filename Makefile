@@ -263,7 +263,7 @@ ci:
 	  "tile_floorplan=$(MAKE) tile-check-stitched" \
 	  "tile_equivalence=$(MAKE) tile-equivalence" \
 	  "tile_early=signoff run signoff/zpe_tile.toml --early $(TILE)/stitch/stitch.def --out $(SIGNOFF_OUT)/ci_zpe_tile_early" \
-	  "top_synth=$(MAKE) top-synth" \
+	  "top_synth=$(MAKE) tile-abstract top-synth" \
 	  "top_early=signoff run signoff/zpe.toml --early $(BUILD)/zpe/synth/synth.v --out $(SIGNOFF_OUT)/ci_zpe_early"
 
 # SIGN-OFF
