@@ -268,14 +268,15 @@ ci:
 
 # SIGN-OFF
 # Every level from the sources to GDS, then one whole sign-off run at a time, tile first, and the project's own
-# checks. Sign-off reads the build under build/, so this target runs only with the default BUILD.
+# checks. Sign-off reads the build under build/, so this target runs only with the default BUILD. Its runs use THREADS
+# cores, like the flow's stages, and add their figures to runs/signoff.csv.
 .PHONY: signoff
 signoff:
 	test "$(BUILD)" = build
 	$(MAKE) tile top
 	python3 scripts/run_checks.py --logs $(BUILD)/signoff_logs \
-	  "signoff_tile=signoff run signoff/zpe_tile.toml" \
-	  "signoff_top=signoff run signoff/zpe.toml" \
+	  "signoff_tile=signoff run signoff/zpe_tile.toml -j $(THREADS) --record" \
+	  "signoff_top=signoff run signoff/zpe.toml -j $(THREADS) --record" \
 	  "checks=$(MAKE) checks"
 
 FORCE:
