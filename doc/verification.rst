@@ -59,3 +59,17 @@ Sign-off checks
 ---------------
 
 The project's sign-off is the installed ``signoff`` command, configured in ``signoff/zpe.toml`` and ``signoff/zpe_tile.toml``. The tile has no bench of its own. It is tested where it stands, through all 16 instances in the top's bench. CI runs ``lock``, ``design``, ``bench`` and ``mutants`` at both levels. The figures of each run are in ``runs/``.
+
+In the whole runs of ``make signoff`` (run signoff-01) every check passed at both levels. What those checks leave out,
+as they print it:
+
+* The top's ``rtl`` comparison settles 27,306 of its 27,376 compare points by proof. The other 70, the high bits of
+  the bias unit's product register (``u_prim.u_bias.s3_product_high``), rest on 20,000 random cycles. The bench's
+  ``test=bias`` checks every beat of the bias unit against the reference model at RTL and on the netlists, but
+  neither is a proof of those 70 points.
+* Both ``equiv`` and ``rtl`` compare with ``scan_en`` at 0, and leave out the scan outputs; the chains are flushed
+  by ``make checks`` instead.
+* The top's timing reads the tiles through their Liberty views, and the SRAMs through a typical-only view. Flat
+  timing in ``make checks`` reads each tile's netlist and SPEF instead.
+* DRC reads a fifth of the top's 10 um windows (250 of 1,250), chosen by the check, and 36 of the tile's 60.
+

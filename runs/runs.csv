@@ -32,3 +32,6 @@ top-09,2026-12-20,top,signoff,35.3,0.0,1.6,0,0,36971,4629.0,every check but DRC;
 ci-03,2026-12-20,block,ci,,,,,,,,make ci from an empty build: 9 passed and 0 failed in 18.4 minutes beside the top's sign-off run
 top-10,2026-12-20,top,signoff,39.9,0.0,12.4,0,0,36971,4629.0,rebuilt top; netlist checks pass; IR 1.17%; structure lists the tied result bits and undecoded AHB inputs
 top-11,2026-12-20,top,drc,,,,,0,,,DRC alone on the final GDS: 250 of 1250 windows; 0 markers outside the stock rules; 49.6 minutes at 7 cores
+signoff-01,2026-12-20,tile,signoff,32.6,0.0,5.2,0,0,22673,3390.9,make signoff from a clean checkout: SIGNOFF PASS; 1444 s at 8 cores
+signoff-01,2026-12-20,top,signoff,39.9,0.0,12.4,0,0,36971,4629.0,make signoff from a clean checkout: SIGNOFF PASS with DRC; 3192 s at 8 cores
+signoff-01,2026-12-20,block,final,23.8,0.0,5.4,,,,,make checks after both sign-off runs: 9 passed; make signoff took 1:25:12 in all

@@ -6,10 +6,11 @@ zpe,core_area_um2,119008
 zpe,die_area_um2,119008
 zpe,excepted_endpoints,1260
 zpe,exceptions,22
-zpe,hold_slack_ns,0.001612
+zpe,hold_slack_ns,0.012398
 zpe,max_delays_ns,15.2282
 zpe,period_ns,0.9091
-zpe,setup_slack_ns,0.03533
+zpe,power_mw,283.906
+zpe,setup_slack_ns,0.039914
 zpe,synth_cells,17262
 zpe,timed_endpoints,40600
 zpe,wire_length_um,327030

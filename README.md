@@ -2,31 +2,32 @@
 
 Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop GPU, built from RTL to GDS on ASAP7 at 1.1 GHz. Triangle setup writes one plane record per primitive into a double-buffered store of four 256 x 128 SRAMs, with a depth bias applied on the way in. Quad requests then name a record and give a position to each of 16 hardened evaluation tiles in a 2 by 8 array. Each tile evaluates six samples exactly, clamps them to the viewport depth range and rounds them once into D16, D24 or FP32. All 16 results of a request leave in one cycle, 96 samples a cycle, 17 cycles after the request enters.
 
-<img src="runs/top-08-routed.png" width="640" alt="Routed top: the control strip with its four SRAMs on the west edge, the 2 by 8 tile array, the clock taps in the row channel and the result buffers on the south edge">
+<img src="runs/signoff-01-top.png" width="640" alt="Routed top: the control strip with its four SRAMs on the west edge, the 2 by 8 tile array, the clock taps in the row channel and the result buffers on the south edge">
 
-**Status: not signed off.** The tile signs off (SIGNOFF PASS, run tile-09). The top is routed to GDS, and every sign-off check but DRC has run on it (runs top-09 and top-10): all pass, the structure check once the tied result bits and the undecoded AHB inputs that the specification calls for were listed. The top's DRC has not run, so the top has had no whole sign-off run. The open items stand in `signoff/pending`. The RTL is frozen at dbb6e71.
+**Status: signed off at both levels.** `make signoff` at commit 961ec11, from a clean checkout with an empty build, rebuilt both levels to GDS and gave SIGNOFF PASS for the tile and then for the top, DRC included, and the project's nine own checks passed (run signoff-01, 1 hour 25 minutes at 8 cores). No item is open in `signoff/pending`. That checkout had no specification lock beside it, so its runs printed the lock as not applicable; `signoff run --only lock` passed at both levels in a checkout with the lock. The RTL is frozen at dbb6e71.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Compute clock, setup at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | tile +32.6 ps; top +39.9 ps; flat +23.8 ps | tile-09, top-10, checks-02 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.2 ps; top +12.4 ps; flat +5.4 ps | tile-09, top-10, checks-02 |
-| Shift mode at 200 MHz, SS and FF | slack >= 0 | flat setup +1484.6 ps, hold +5.4 ps | checks-02 |
-| Clock insertion from the corner pin to any flop | <= 595 ps | 491.0 ps at SS | checks-02 |
-| Clock skew across the block | <= 100 ps | 38.0 ps (late arrivals), 96.3 ps (late against early) | checks-02, top-08 |
-| Hold buffers | < 8% of tile cell area | 2.96% (1,146 buffers) | tile-06, checks-02 |
-| SLVT share at each level | <= 35% of cells | tile 10.4%, top 6.6% | checks-02 |
-| Utilization | tile 60%, top 54% of the control strip | tile 60% at the floorplan (72.2% routed); strip 53.9% | tile-08, checks-02 |
-| Channels between tiles | <= 10 um | 9.864 um and 9.876 um | checks-02 |
-| Nets between neighbouring tiles | straight, within 2 um | 5,534 nets, at most 0.030 um over | checks-02 |
-| Static IR drop | tile 0.5%, top 1.5% | tile 0.43%; top 1.17% | tile-09, top-10 |
-| Throughput | >= 64 samples a cycle | 96.00 samples a cycle | bench `test=workload`, tile-09 |
-| Latency, request to result | <= 20 cycles | 17 cycles | bench `test=workload`, tile-09 |
-| Bit-exact against the reference model | every beat | every beat of 10 runs | tile-09, top-09 |
-| Coverage of lines and branches | >= 90% | tile 100% and 100%; top 99.7% and 98.2% | tile-09, top-09 |
-| Mutants caught, all and control | >= 85% and 70% | tile 96.7% and 80%; top 96.7% and 100% | tile-09, top-09 |
-| Cells | about 415,000 placed | 16 x 22,673 + 36,991 = 399,800 placed; 327,600 at synthesis | tile-08, top-08 |
+| Compute clock, setup at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | tile +32.6 ps; top +39.9 ps; flat +23.8 ps | signoff-01 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.2 ps; top +12.4 ps; flat +5.4 ps | signoff-01 |
+| Shift mode at 200 MHz, SS and FF | slack >= 0 | flat setup +1484.6 ps, hold +5.4 ps | signoff-01 |
+| Clock insertion from the corner pin to any flop | <= 595 ps | 491.0 ps at SS | signoff-01 |
+| Clock skew across the block | <= 100 ps | 38.0 ps (late arrivals), 96.3 ps (late against early) | signoff-01, top-08 |
+| Hold buffers | < 8% of tile cell area | 2.96% (1,146 buffers) | tile-06, signoff-01 |
+| SLVT share at each level | <= 35% of cells | tile 10.4%, top 6.6% | checks-02, signoff-01 |
+| Utilization | tile 60%, top 54% of the control strip | tile 60% at the floorplan (72.2% routed); strip 53.9% | tile-08, signoff-01 |
+| Channels between tiles | <= 10 um | 9.864 um and 9.876 um | signoff-01 |
+| Nets between neighbouring tiles | straight, within 2 um | 5,534 nets, at most 0.030 um over | signoff-01 |
+| Static IR drop | tile 0.5%, top 1.5% | tile 0.43%; top 1.17% | signoff-01 |
+| Throughput | >= 64 samples a cycle | 96.00 samples a cycle | bench `test=workload`, signoff-01 |
+| Latency, request to result | <= 20 cycles | 17 cycles | bench `test=workload`, signoff-01 |
+| Bit-exact against the reference model | every beat | every beat of 10 runs, at RTL and on both levels' netlists | signoff-01 |
+| Coverage of lines and branches | >= 90% | tile 100% and 100%; top 99.7% and 98.2% | signoff-01 |
+| Mutants caught, all and control | >= 85% and 70% | tile 96.7% and 80%; top 96.7% and 100% | signoff-01 |
+| DRC, LVS and routing | clean | 0 markers outside the rules that stock blocks break (tile 36 windows, top 250); LVS passes; 0 router violations | signoff-01, top-11 |
+| Cells | about 415,000 placed | 16 x 22,673 + 36,971 = 399,739 placed; 327,454 at synthesis | signoff-01 |
 
 The block is 492.480 x 241.650 um and each tile 44.280 x 110.700 um. The plan (`doc/plan.rst`) derives these sizes and records why ``SAMPLES`` is 6.
 
