@@ -35,3 +35,6 @@ top-11,2026-12-20,top,drc,,,,,0,,,DRC alone on the final GDS: 250 of 1250 window
 signoff-01,2026-12-20,tile,signoff,32.6,0.0,5.2,0,0,22673,3390.9,make signoff from a clean checkout: SIGNOFF PASS; 1444 s at 8 cores
 signoff-01,2026-12-20,top,signoff,39.9,0.0,12.4,0,0,36971,4629.0,make signoff from a clean checkout: SIGNOFF PASS with DRC; 3192 s at 8 cores
 signoff-01,2026-12-20,block,final,23.8,0.0,5.4,,,,,make checks after both sign-off runs: 9 passed; make signoff took 1:25:12 in all
+signoff-02,2026-12-21,tile,signoff,32.6,0.0,5.2,0,0,22673,3390.9,make signoff from a clean checkout with the lock compared: SIGNOFF PASS; 1401 s at 8 cores
+signoff-02,2026-12-21,top,signoff,39.9,0.0,12.4,0,0,36971,4629.0,make signoff from a clean checkout with the lock compared: SIGNOFF PASS with DRC; 3619 s at 8 cores
+signoff-02,2026-12-21,block,final,23.8,0.0,5.4,,,,,make checks after both sign-off runs: 9 passed; make signoff took 1:34:14 in all

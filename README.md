@@ -4,7 +4,7 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 
 <img src="runs/signoff-01-top.png" width="640" alt="Routed top: the control strip with its four SRAMs on the west edge, the 2 by 8 tile array, the clock taps in the row channel and the result buffers on the south edge">
 
-**Status: signed off at both levels.** `make signoff` at commit 961ec11, from a clean checkout with an empty build, rebuilt both levels to GDS and gave SIGNOFF PASS for the tile and then for the top, DRC included, and the project's nine own checks passed (run signoff-01, 1 hour 25 minutes at 8 cores). No item is open in `signoff/pending`. That checkout had no specification lock beside it, so its runs printed the lock as not applicable; `signoff run --only lock` passed at both levels in a checkout with the lock. The RTL is frozen at dbb6e71.
+**Status: signed off at both levels.** `make signoff` from a clean checkout with an empty build rebuilt both levels to GDS and gave SIGNOFF PASS for the tile and then for the top, DRC and the comparison with the specification's lock included, and the project's nine own checks passed (run signoff-02 at commit 68028bc, 1 hour 34 minutes at 8 cores; run signoff-01 at 961ec11 gave the same figures). No item is open in `signoff/pending`. The RTL is frozen at dbb6e71.
 
 ## Targets and results
 
