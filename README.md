@@ -43,7 +43,7 @@ Everything is built by `make` from this checkout and the installed tools. `build
 | `make signoff` | both levels from the sources, then one whole sign-off run at a time, tile first, and `make checks` |
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 
-`make ci` runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the tile flow through global placement and scan stitching with a gate that fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply pin, the floorplan and scan check, the equivalence proof of the stitched tile against the RTL, `signoff run --early` at both levels, and prints one line per check and a count of passed and failed checks. It took 18.4 minutes on this machine at commit 68a51e3, with a sign-off run of the top beside it.
+`make ci` runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the tile flow through global placement and scan stitching with a gate that fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply pin, the floorplan and scan check, the equivalence proof of the stitched tile against the RTL, `signoff run --early` at both levels, and prints one line per check and a count of passed and failed checks. `.ci/run` in a fresh clone at commit 019d21b, with an empty build and an empty home folder, passed all nine checks in 15.1 minutes on this machine, with nothing beside it.
 
 The project needs these installed tools: the `signoff` command, which is the project's sign-off (only `SIGNOFF PASS` is signed off), and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The flow scripts are plain OpenROAD Tcl. Python 3 with pytest runs the model's tests.
 
