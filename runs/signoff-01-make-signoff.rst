@@ -4,7 +4,7 @@ make signoff from a clean checkout
 ``make signoff`` at commit 961ec11, in a fresh clone with an empty ``build/`` (a link to an empty folder),
 ``THREADS=8``, on 15 cores. It rebuilt both levels from the RTL to GDS, ran ``signoff run`` on the tile and then on
 the top, each whole and at 8 cores, and then ``make checks``. Nothing else ran beside it but a DRC-only run of the top
-at 7 cores (top-11) during its first 45 minutes.
+at 7 cores (top-11) during its first 40 minutes.
 
 Run time: 1:25:12 (5,113 s) from start to end.
 
