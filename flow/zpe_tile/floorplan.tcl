@@ -2,7 +2,8 @@ source flow/common/load.tcl
 source flow/common/pins.tcl
 
 # CORE AND DIE
-# The core holds the synthesized cells at the target utilization, in the given aspect.
+# Utilization counts the routed cells and taps, so the synthesized area is scaled by the growth that an earlier
+# routed tile showed over its own synthesized netlist.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -19,7 +20,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
+set layout_area [expr {$cell_area * $::env(LAYOUT_GROWTH)}]
+set core_target [expr {$layout_area * 100.0 / $::env(CORE_UTILIZATION)}]
 set width [expr {sqrt($core_target / $::env(CORE_ASPECT))}]
 set sites [expr {int(ceil($width / $site_width))}]
 set rows [expr {int(ceil($width * $::env(CORE_ASPECT) / $row_height))}]
@@ -36,6 +38,8 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set record [open $::env(STAGE_DIR)/floorplan.txt w]
 puts $record [format "cell_area_um2 %.3f" $cell_area]
+puts $record "layout_growth $::env(LAYOUT_GROWTH)"
+puts $record [format "layout_area_um2 %.3f" $layout_area]
 puts $record "utilization_pct $::env(CORE_UTILIZATION)"
 puts $record "aspect $::env(CORE_ASPECT)"
 puts $record [format "core_um %.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -43,8 +47,8 @@ puts $record [format "die_um 0 0 %.3f %.3f" $die_width $die_height]
 puts $record "routing_layers $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)"
 puts $record "supply_pin_layer $::env(SUPPLY_PIN_LAYER)"
 close $record
-puts [format "floorplan: cells %.1f um2 at %s%% over a core of %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $::env(CORE_UTILIZATION) $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, %.1f um2 laid out, at %s%% over a core of %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $layout_area $::env(CORE_UTILIZATION) $core_width $core_height $die_width $die_height]
 
 # TAPS
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
