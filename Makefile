@@ -221,13 +221,11 @@ tile-final: $(TILE)/final/final.odb
 tile-abstract: $(TILE)/abstract/zpe_tile_ss.lib $(TILE)/abstract/zpe_tile_ff.lib $(TILE)/abstract/zpe_tile_tt.lib
 
 # TILE CHECKS AND PICTURE
-# The floorplan check reads the last placement without fillers, which it would count as cells.
-.PHONY: tile-check tile-check-stitched tile-image
+# The floorplan check reads the last placement before routing, with the tree and hold buffers, since the utilization
+# target counts them. make checks reads the routed tile.
+.PHONY: tile-check tile-image
 tile-check: $(TILE)/cts/cts.odb
 	python3 scripts/check_floorplan.py $(TILE)/cts/cts.def $(TILE)/floorplan/floorplan.txt $(SC_LEFS)
-
-tile-check-stitched: $(TILE)/stitch/stitch.odb
-	python3 scripts/check_floorplan.py $(TILE)/stitch/stitch.def $(TILE)/floorplan/floorplan.txt $(SC_LEFS)
 
 tile-image: $(TILE)/final/final.odb
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEFS)" DEF_FILE=$(TILE)/final/final.def \
@@ -262,7 +260,7 @@ ci:
 	  "function_tile=signoff run signoff/zpe_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_zpe_tile" \
 	  "function_top=signoff run signoff/zpe.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_zpe" \
 	  "tile_flow=$(MAKE) ci-tile" \
-	  "tile_floorplan=$(MAKE) tile-check-stitched" \
+	  "tile_floorplan=$(MAKE) tile-check" \
 	  "tile_equivalence=$(MAKE) tile-equivalence" \
 	  "tile_early=signoff run signoff/zpe_tile.toml --early $(TILE)/stitch/stitch.def --out $(SIGNOFF_OUT)/ci_zpe_tile_early" \
 	  "top_synth=$(MAKE) tile-abstract top-synth" \

@@ -1,4 +1,4 @@
-.PHONY: top top-synth top-floorplan top-place top-cts top-repair top-route top-eco top-final top-image top-clean
+.PHONY: top top-check top-synth top-floorplan top-place top-cts top-repair top-route top-eco top-final top-image top-clean
 
 TOP = $(BUILD)/zpe
 TOP_SDC = constraints/zpe_func.sdc constraints/zpe_shift.sdc
@@ -167,6 +167,11 @@ $(TOP)/final/final.png: $(TOP)/final/final.odb scripts/top_image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/top_image.tcl > $(TOP)/final/image.log 2>&1 \
 	  || { tail -n 30 $(TOP)/final/image.log; exit 1; }
 
+# The strip check reads the last placement before routing, with the tree and hold buffers. make checks reads the
+# routed top.
+top-check: $(TOP)/repair/repair.odb $(TILE_LEF)
+	python3 scripts/check_top_floorplan.py $(TOP)/repair/repair.def $(TOP)/synth/synth.v $(SC_LEFS) --macro-lef $(TILE_LEF) $(SRAM_LEF)
+
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/floorplan/floorplan.odb
 top-place: $(TOP)/place/place.odb
@@ -176,7 +181,7 @@ top-route: $(TOP)/route/route.odb
 top-eco: $(TOP)/eco/eco.odb
 top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds
 top-image: $(TOP)/final/final.png
-top: top-final top-image
+top: top-final top-image top-check
 
 top-clean:
 	rm -rf $(TOP)

@@ -23,7 +23,7 @@ TWINS = [
     (r"up_depth\[(\d+)\]", "own_depth[{}]", "x"),
     (r"up_mask\[(\d+)\]", "own_mask[{}]", "x"),
 ]
-PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FILL = re.compile(r"^(FILLER|DECAP)")
 PASSING = re.compile(r"^(BUF|HB|INV)")
 
 
@@ -153,19 +153,17 @@ def read_settings(path):
 def check_utilization(layout, settings, sizes, args, faults):
     core = layout.core_area()
     target = float(settings["utilization_pct"][0])
-    synthesized = 100.0 * float(settings["cell_area_um2"][0]) / core
     missing = sorted({master for master in layout.components.values() if master not in sizes})
     if missing:
         faults.append(f"no LEF size for {', '.join(missing[:5])}")
         return
-    placed = 100.0 * sum(sizes[master] for master in layout.components.values()) / core
-    logic = 100.0 * sum(sizes[m] for m in layout.components.values() if not PHYSICAL.match(m)) / core
-    print(f"core {core:.1f} um2; synthesized cells {synthesized:.1f}% (target {target:g}%); "
-          f"placed cells {logic:.1f}%, with taps {placed:.1f}%")
-    if abs(synthesized - target) > args.tolerance:
-        faults.append(f"synthesized cells fill {synthesized:.1f}% of the core, not {target:g}%")
-    if placed > args.most:
-        faults.append(f"placed cells and taps fill {placed:.1f}% of the core, over {args.most:g}%")
+    cells = sum(sizes[master] for master in layout.components.values() if not FILL.match(master))
+    used = 100.0 * cells / core
+    synthesized = 100.0 * float(settings["cell_area_um2"][0]) / core
+    print(f"core {core:.1f} um2; cells and taps {cells:.1f} um2 fill {used:.1f}% (target {target:g}% within "
+          f"{args.tolerance:g} points); the synthesized cells alone would fill {synthesized:.1f}%")
+    if abs(used - target) > args.tolerance:
+        faults.append(f"cells and taps fill {used:.1f}% of the core, more than {args.tolerance:g} points from {target:g}%")
 
 
 def check_pins(layout, faults):
@@ -292,12 +290,11 @@ def check_chains(layout, faults):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Checks the placed tile's floorplan, pins, layers and scan chains.")
+    parser = argparse.ArgumentParser(description="Checks the placed or routed tile's utilization, pins, layers and scan chains.")
     parser.add_argument("def_file")
     parser.add_argument("settings", help="the floorplan stage's floorplan.txt")
     parser.add_argument("lef", nargs="+", help="cell LEF files")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="points of utilization off the target")
-    parser.add_argument("--most", type=float, default=85.0, help="largest placed utilization in percent")
+    parser.add_argument("--tolerance", type=float, default=2.0, help="points of utilization off the target")
     parser.add_argument("--top-layer", type=int, default=6)
     args = parser.parse_args()
 

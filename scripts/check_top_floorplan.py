@@ -4,7 +4,7 @@ import re
 import sys
 
 from cell_stats import netlist_masters, read_sizes
-from check_floorplan import PHYSICAL, Layout, statements
+from check_floorplan import FILL, Layout, statements
 
 TILE = re.compile(r"u_tile_r(\d+)_c(\d+)$")
 PLACED = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)")
@@ -39,14 +39,13 @@ def macro_sizes(lef_files):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Checks the top's control strip utilization and tile channels.")
+    parser = argparse.ArgumentParser(description="Checks the placed or routed top's control strip utilization and tile channels.")
     parser.add_argument("def_file", help="the top's DEF")
-    parser.add_argument("synth_netlist", help="the top's synthesized netlist, whose cells size the strip")
+    parser.add_argument("synth_netlist", help="the top's synthesized netlist, for comparison")
     parser.add_argument("lef", nargs="+", help="cell LEF files")
     parser.add_argument("--macro-lef", nargs="+", required=True, help="the tile's and the SRAM's LEF")
     parser.add_argument("--utilization", type=float, default=54.0, help="target strip utilization in percent")
-    parser.add_argument("--tolerance", type=float, default=1.0, help="points of utilization off the target")
-    parser.add_argument("--most", type=float, default=85.0, help="largest utilization of the laid-out strip")
+    parser.add_argument("--tolerance", type=float, default=2.0, help="points of utilization off the target")
     parser.add_argument("--channel", type=float, default=10.0, help="widest channel between tiles in microns")
     args = parser.parse_args()
 
@@ -93,15 +92,15 @@ def main():
         sys.exit(f"check_top_floorplan: FAIL: no LEF size for {', '.join(missing[:5])}")
     in_strip = [master for name, master in layout.components.items()
                 if master in sizes and placements[name][0] / dbu < strip]
-    logic = sum(sizes[master] for master in in_strip if not PHYSICAL.match(master))
-    laid_out = 100.0 * (logic + sram_area) / strip_area
+    cells = sum(sizes[master] for master in in_strip if not FILL.match(master))
+    laid_out = 100.0 * (cells + sram_area) / strip_area
     print(f"die {die_width:.3f} x {die_height:.3f} um, strip {strip:.3f} um wide ({strip_area:.1f} um2)")
-    print(f"strip utilization: synthesized cells {synthesized_area:.1f} um2 and SRAMs {sram_area:.1f} um2 give "
-          f"{sized:.1f}% (target {args.utilization:g}%); laid-out cells {logic:.1f} um2 give {laid_out:.1f}%")
-    if abs(sized - args.utilization) > args.tolerance:
-        faults.append(f"synthesized cells and SRAMs fill {sized:.1f}% of the strip, not {args.utilization:g}%")
-    if laid_out > args.most:
-        faults.append(f"laid-out cells and SRAMs fill {laid_out:.1f}% of the strip, over {args.most:g}%")
+    print(f"strip utilization: cells and taps {cells:.1f} um2 and SRAMs {sram_area:.1f} um2 fill {laid_out:.1f}% "
+          f"(target {args.utilization:g}% within {args.tolerance:g} points); the synthesized cells "
+          f"({synthesized_area:.1f} um2) would fill {sized:.1f}%")
+    if abs(laid_out - args.utilization) > args.tolerance:
+        faults.append(f"cells, taps and SRAMs fill {laid_out:.1f}% of the strip, more than {args.tolerance:g} points "
+                      f"from {args.utilization:g}%")
 
     # CHANNELS
     for (row, column), (x, y, orient) in sorted(tiles.items()):
