@@ -4,10 +4,11 @@ import re
 import sys
 
 from cell_stats import read_sizes
-from check_floorplan import PHYSICAL, statements
+from check_floorplan import statements
 
 # Hold repair names every buffer it adds holdN. Other added cells are named by the clock tree and the other repairs.
 HOLD = re.compile(r"^hold\d+$")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFER = re.compile(r"^(BUF|HB)")
 
 
@@ -26,11 +27,13 @@ def components(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Checks the area of the tile's hold buffers against its cell area.")
-    parser.add_argument("def_file", help="the final tile DEF")
-    parser.add_argument("before", help="the tile DEF before the clock tree, to tell added cells from the netlist's")
+    parser = argparse.ArgumentParser(description="Checks the area of a level's hold buffers against its cell area.")
+    parser.add_argument("def_file", help="the level's final DEF")
+    parser.add_argument("before", help="the level's DEF before the clock tree, to tell added cells from the netlist's")
     parser.add_argument("lef", nargs="+", help="cell LEF files")
-    parser.add_argument("--limit", type=float, default=8.0, help="hold buffer area must stay under this percent")
+    parser.add_argument("--level", default="tile", help="name of the level in the report")
+    parser.add_argument("--macros", nargs="*", default=[], help="masters of macros, which are left out")
+    parser.add_argument("--limit", type=float, help="hold buffer area must stay under this percent; none to report")
     args = parser.parse_args()
 
     try:
@@ -39,6 +42,7 @@ def main():
         sizes = read_sizes(args.lef)
     except (OSError, ValueError) as error:
         sys.exit(f"check_hold_buffers: FAIL: {error}")
+    final = {name: master for name, master in final.items() if master not in args.macros}
     missing = sorted({master for master in final.values() if master not in sizes})
     if missing:
         sys.exit(f"check_hold_buffers: FAIL: no LEF size for {', '.join(missing[:5])}")
@@ -52,17 +56,18 @@ def main():
     hold_area = sum(sizes[master] for master in hold.values())
     share = 100.0 * hold_area / area
 
-    print(f"tile cells {len(logic)}, {area:.1f} um2; {len(added)} added after placement")
-    print(f"hold buffers {len(hold)}, {hold_area:.1f} um2, {share:.2f}% of the cell area (under {args.limit:g}%)")
+    bound = f" (under {args.limit:g}%)" if args.limit is not None else ""
+    print(f"{args.level} cells {len(logic)}, {area:.1f} um2; {len(added)} added after placement")
+    print(f"hold buffers {len(hold)}, {hold_area:.1f} um2, {share:.2f}% of the cell area{bound}")
     print(f"other added buffers {len(other)}, {sum(sizes[master] for master in other.values()):.1f} um2")
 
     faults = []
     if named_before:
         faults.append(f"{len(named_before)} cells before the clock tree already carry hold names, such as {named_before[0]}")
     if not set(before) & set(logic):
-        faults.append("the two DEFs share no cell, so they are not of one tile")
-    if share >= args.limit:
-        faults.append(f"hold buffers take {share:.2f}% of the tile's cell area")
+        faults.append(f"the two DEFs share no cell, so they are not of one {args.level}")
+    if args.limit is not None and share >= args.limit:
+        faults.append(f"hold buffers take {share:.2f}% of the {args.level}'s cell area")
     for fault in faults:
         print(f"FAULT: {fault}")
     if faults:
