@@ -33,18 +33,18 @@ $(TOP)/%: export SYNTH_EFFORT = medium
 TOP_SYNTH_SETTINGS = RTL_FILES RTL_DIRS SYNTH_EFFORT
 
 # Floorplan
+# Routed cells and taps in the strip over synthesized cells, 3,883.6 over 2,616.1 um2 in run top-13.
+$(TOP)/%: export CONTROL_GROWTH = 1.4845
 $(TOP)/%: export CONTROL_UTILIZATION = 54
 $(TOP)/%: export WEST_GAP = 1.0
 $(TOP)/%: export LAUNCH_WIDTH = 6.0
-TOP_FLOORPLAN_SETTINGS = CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDTH
+TOP_FLOORPLAN_SETTINGS = CONTROL_GROWTH CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDTH
 
 # Placement
 $(TOP)/%: export PLACE_DENSITY = 0.60
-$(TOP)/%: export SCAN_COLUMN = 5.0
-$(TOP)/%: export SCAN_INVERTER = INVx2_ASAP7_75t_R
 $(TOP)/%: export SETUP_MARGIN = 10
 $(TOP)/%: export PORT_BUFFER = BUFx2_ASAP7_75t_R
-TOP_PLACE_SETTINGS = PLACE_DENSITY SCAN_COLUMN SCAN_INVERTER SETUP_MARGIN PORT_BUFFER
+TOP_PLACE_SETTINGS = PLACE_DENSITY SETUP_MARGIN PORT_BUFFER
 
 # Clock tree
 $(TOP)/%: export CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
@@ -53,15 +53,20 @@ $(TOP)/%: export CLOCK_BUFFER_SPACING = 60
 $(TOP)/%: export CLOCK_MAX_SKEW = 30
 $(TOP)/%: export CLOCK_GATE = ICGx4_ASAP7_75t_SL
 $(TOP)/%: export CLOCK_TREE_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+# The strip's chains are stitched behind the tree, leaf by leaf from the latest to the earliest.
+$(TOP)/%: export SCAN_LEAF_STEP = 5
+$(TOP)/%: export SCAN_COLUMN = 5.0
+$(TOP)/%: export SCAN_INVERTER = INVx2_ASAP7_75t_R
 # The tile's own tree, from its clock tree report, stands in until its view carries it.
 $(TOP)/%: export TILE_CLOCK_ESTIMATE = 165
-TOP_CTS_SETTINGS = CLOCK_BUFFER CLOCK_DELAY_BUFFER CLOCK_BUFFER_SPACING CLOCK_MAX_SKEW CLOCK_GATE CLOCK_TREE_BUFFERS TILE_CLOCK_ESTIMATE
+TOP_CTS_SETTINGS = SCAN_LEAF_STEP SCAN_COLUMN SCAN_INVERTER CLOCK_BUFFER CLOCK_DELAY_BUFFER CLOCK_BUFFER_SPACING CLOCK_MAX_SKEW CLOCK_GATE CLOCK_TREE_BUFFERS TILE_CLOCK_ESTIMATE
 
 # Repair behind the tree
-# Sign-off's timer read scan shifts at FF up to 11 ps worse than the flow's, so hold is repaired
-# to 15 ps. The SRAMs' clock pins get a margin of their own on top.
-$(TOP)/%: export HOLD_MARGIN = 15
-$(TOP)/%: export SRAM_HOLD_MARGIN = 20
+# On the routed top of run signoff-01, sign-off's hold slack at FF lay within 3.5 ps under the flow's for every
+# endpoint whose launch and capture share a clock group, and above it at every input port and SRAM pin. Only
+# launches from the free flops' group read up to 16.5 ps worse, which the SRAM root now takes off their net.
+$(TOP)/%: export HOLD_MARGIN = 5
+$(TOP)/%: export SRAM_HOLD_MARGIN = 0
 TOP_REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN PORT_BUFFER
 
 # Routing
@@ -86,7 +91,7 @@ $(TOP)/floorplan/floorplan.odb: $(TOP)/stamps/floorplan.stamp
 	  $(call run_pnr,flow/zpe/floorplan.tcl,$(@D),floorplan)
 
 $(TOP)/stamps/place.stamp: $(TOP)/floorplan/floorplan.odb FORCE
-	@$(call stamp,$< flow/zpe/place.tcl flow/zpe/chains.tcl flow/zpe/port_buffers.tcl flow/zpe/report.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_PLACE_SETTINGS),$(pnr_version))
+	@$(call stamp,$< flow/zpe/place.tcl flow/zpe/port_buffers.tcl flow/zpe/report.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_PLACE_SETTINGS),$(pnr_version))
 
 # Placed timing is reported in both modes, each in a session of its own.
 $(TOP)/place/place.odb: $(TOP)/stamps/place.stamp
@@ -100,7 +105,7 @@ $(TOP)/place/place.odb: $(TOP)/stamps/place.stamp
 	  || { tail -n 30 $(@D)/image.log; exit 1; }
 
 $(TOP)/stamps/cts.stamp: $(TOP)/place/place.odb FORCE
-	@$(call stamp,$< $(TILE_LIB_SS) flow/zpe/cts.tcl flow/zpe/clock_report.tcl flow/zpe/tile_clock.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_CTS_SETTINGS),$(pnr_version))
+	@$(call stamp,$< $(TILE_LIB_SS) flow/zpe/cts.tcl flow/zpe/chains.tcl flow/zpe/clock_report.tcl flow/zpe/tile_clock.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_CTS_SETTINGS),$(pnr_version))
 
 # The tree is built and balanced at the slow corner alone.
 $(TOP)/cts/cts.odb: $(TOP)/stamps/cts.stamp

@@ -91,6 +91,55 @@ proc pair_stages {flops second_stage seconds} {
   return $paired
 }
 
+# LEAF ORDER
+# The chains are stitched once the tree is built, so that a shift crosses from one clock leaf to
+# another only where the launching leaf is no earlier than the capturing one, up to STEP ps. The
+# leaves are taken from the latest mean arrival to the earliest in steps of STEP ps, the leaves of
+# one step nearest first, and the flops of one leaf in columns.
+proc leaf_order {flops step column} {
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[lindex $flop 0] findITerm CLK] getNet] $flop
+  }
+  set ranked {}
+  dict for {net members} $leaves {
+    set arrivals [lmap flop $members {late_arrival [[lindex $flop 0] getName]/CLK}]
+    set count [llength $members]
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / $count}]
+    lappend ranked [list [expr {[tcl::mathop::+ {*}$arrivals] / $count}] $x $y $members]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap leaf $ranked {lindex $leaf 0}]]
+  set steps [dict create]
+  foreach leaf $ranked {
+    dict lappend steps [expr {int(($latest - [lindex $leaf 0]) / $step)}] $leaf
+  }
+
+  set ordered {}
+  set here_x 0.0
+  set here_y 0.0
+  foreach index [lsort -integer [dict keys $steps]] {
+    set left [dict get $steps $index]
+    while {[llength $left]} {
+      set nearest 0
+      set best -1
+      for {set leaf 0} {$leaf < [llength $left]} {incr leaf} {
+        set distance [expr {abs([lindex $left $leaf 1] - $here_x) + abs([lindex $left $leaf 2] - $here_y)}]
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+          set nearest $leaf
+        }
+      }
+      set members [scan_order [lindex $left $nearest 3] $column]
+      lappend ordered {*}$members
+      set here_x [lindex $members end 1]
+      set here_y [lindex $members end 2]
+      set left [lreplace $left $nearest $nearest]
+    }
+  }
+  return $ordered
+}
+
 # STITCH
 # The top's own flops form two chains on clk, from scan_in[8] and scan_in[9], cut at the flops'
 # median height, and one on hclk from scan_in[10]. The tile row chains are wired in the netlist.
@@ -102,7 +151,7 @@ set chains [list \
   10 $fabric]
 set record [open $::env(STAGE_DIR)/scan_chains.txt w]
 foreach {bit flops} $chains {
-  set chain [pair_stages [scan_order $flops $::env(SCAN_COLUMN)] $second_stage $seconds]
+  set chain [pair_stages [leaf_order $flops $::env(SCAN_LEAF_STEP) $::env(SCAN_COLUMN)] $second_stage $seconds]
   scan_stitch $chain "scan_in\[$bit\]" "scan_out\[$bit\]" $::env(SCAN_INVERTER) $record
   puts "chains: chain $bit has [llength $chain] flops"
 }

@@ -139,9 +139,36 @@ foreach pin [$clock_net getITerms] {
   }
 }
 
+# FABRIC BRANCH
+# hclk is built like the strip's branch, from a root at the middle of its flops that drives its clock gates and one
+# buffer for its free flops. Without it the gated commit buffer was clocked 50 ps after the register slave at FF.
+set hclk_port_net [[$block findBTerm hclk] getNet]
+set fabric_sinks [$hclk_port_net getITerms]
+set fabric_flops [lmap pin $fabric_sinks {
+  if {![string match SDF* [[[$pin getInst] getMaster] getName]]} continue
+  centre [[$pin getInst] getBBox]
+}]
+set fabric_x [expr {[tcl::mathop::+ {*}[lmap point $fabric_flops {lindex $point 0}]] / [llength $fabric_flops]}]
+set fabric_y [expr {[tcl::mathop::+ {*}[lmap point $fabric_flops {lindex $point 1}]] / [llength $fabric_flops]}]
+set fabric_net [clock_buffer $cell clk_fabric_root $fabric_x $fabric_y $hclk_port_net]
+set fabric_free_net [clock_buffer $cell clk_fabric_free $fabric_x [expr {$fabric_y + 3.0}] $fabric_net]
+set gate_index 0
+foreach pin $fabric_sinks {
+  $pin disconnect
+  set inst [$pin getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $pin connect $fabric_net
+    set x [expr {$fabric_x - 4.0 + ($gate_index % 3) * 4.0}]
+    set y [expr {$fabric_y - 3.0 - ($gate_index / 3) * 1.08}]
+    $inst setLocation [dbu $x] [dbu $y]
+    incr gate_index
+  } else {
+    $pin connect $fabric_free_net
+  }
+}
+
 # STRIP TREES
-# Trees are built below the free flops' root and below each clock gate, so the trunk stays as
-# placed. hclk gets a tree of its own from its port.
+# Trees are built below the free flops' roots of both clocks and below each clock gate, so the trunk stays as placed.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -156,21 +183,22 @@ set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE)]
 foreach inst $gates {
   $inst swapMaster $gate_master
 }
-set hclk_net [[[$block findBTerm hclk] getNet] getName]
 global_connect
 detailed_placement
-clock_tree_synthesis -clk_nets [concat [$free_net getName] $gated $hclk_net] -max_skew $::env(CLOCK_MAX_SKEW) \
+clock_tree_synthesis -clk_nets [concat [$free_net getName] $gated [$fabric_free_net getName]] -max_skew $::env(CLOCK_MAX_SKEW) \
   -buf_list $::env(CLOCK_TREE_BUFFERS)
 
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the root of the free flops' tree,
-# and is balanced with the flops below.
+# Each SRAM gets a buffer of its own beside its clock pin, and is balanced with the flops below. The four
+# buffers hang on a root of their own beside the strip's root. On the free flops' root net their long wires had
+# put the free flops 14 ps (FF) to 21 ps (SS) earlier at sign-off than the flow's timing read them.
+set sram_net [clock_buffer $cell clk_sram_root $strip_x [expr {$channel_y + 6.0}] $strip_net]
 set sram_buffers {}
 foreach inst $srams {
   set pin [$inst findITerm clk]
   lassign [centre [$pin getBBox]] x y
   set name clk_sram_[lsearch $srams $inst]
-  set net [clock_buffer $::env(CLOCK_DELAY_BUFFER) $name $x $y $free_net]
+  set net [clock_buffer $::env(CLOCK_DELAY_BUFFER) $name $x $y $sram_net]
   $pin connect $net
   lappend sram_buffers $name
 }
@@ -202,11 +230,12 @@ proc clock_source {net} {
   return $net
 }
 
-# Groups as {root_pin {clock pins} tile}, where tile is 1 for a group of tile clock pins.
+# Groups as {root_pin {clock pins} tile clock}, where tile is 1 for a group of tile clock pins. Each clock's groups
+# are balanced to its own latest.
 set groups {}
 for {set column 0} {$column < $columns} {incr column} {
   set tap [dict get $taps $column]
-  lappend groups [list [$tap getName]/A [list [[dict get $tiles 0,$column] getName]/clk [[dict get $tiles 1,$column] getName]/clk] 1]
+  lappend groups [list [$tap getName]/A [list [[dict get $tiles 0,$column] getName]/clk [[dict get $tiles 1,$column] getName]/clk] 1 clk]
 }
 set flop_pins [dict create]
 foreach inst [$block getInsts] {
@@ -214,18 +243,25 @@ foreach inst [$block getInsts] {
     dict lappend flop_pins [[clock_source [[$inst findITerm CLK] getNet]] getName] "[$inst getName]/CLK"
   }
 }
-lappend groups [list clk_strip_free/A [dict get $flop_pins [$free_net getName]] 0]
+lappend groups [list clk_strip_free/A [dict get $flop_pins [$free_net getName]] 0 clk]
+lappend groups [list clk_fabric_free/A [dict get $flop_pins [$fabric_free_net getName]] 0 hclk]
 foreach inst $gates net $gated {
-  if {[dict exists $flop_pins $net] && [[[$inst findITerm CLK] getNet] getName] eq [$strip_net getName]} {
-    lappend groups [list [$inst getName]/CLK [dict get $flop_pins $net] 0]
+  if {![dict exists $flop_pins $net]} {
+    continue
+  }
+  set root_net [[[$inst findITerm CLK] getNet] getName]
+  if {$root_net eq [$strip_net getName]} {
+    lappend groups [list [$inst getName]/CLK [dict get $flop_pins $net] 0 clk]
+  } elseif {$root_net eq [$fabric_net getName]} {
+    lappend groups [list [$inst getName]/CLK [dict get $flop_pins $net] 0 hclk]
   }
 }
 foreach inst $srams name $sram_buffers {
-  lappend groups [list $name/A [list [$inst getName]/clk] 0]
+  lappend groups [list $name/A [list [$inst getName]/clk] 0 clk]
 }
 
 proc group_arrival {group} {
-  lassign $group root pins tile
+  lassign $group root pins tile clock
   if {!$tile} {
     return [mean [lmap pin $pins {late_arrival $pin}]]
   }
@@ -241,7 +277,13 @@ proc group_arrival {group} {
 global_route -allow_congestion
 estimate_parasitics -global_routing
 set arrivals [lmap group $groups {group_arrival $group}]
-set target [tcl::mathfunc::max {*}$arrivals]
+set targets [dict create]
+foreach group $groups arrival $arrivals {
+  set clock [lindex $group 3]
+  if {![dict exists $targets $clock] || $arrival > [dict get $targets $clock]} {
+    dict set targets $clock $arrival
+  }
+}
 puts "cts: group arrivals [join [lmap group $groups arrival $arrivals {format %s:%.1f [lindex $group 0] $arrival}]]"
 set pads 0
 set pad_delay 0
@@ -254,7 +296,7 @@ for {set round 0} {$round < 400} {incr round} {
     if {$index in $settled} {
       continue
     }
-    set gap [expr {$target - [lindex $arrivals $index]}]
+    set gap [expr {[dict get $targets [lindex $groups $index 3]] - [lindex $arrivals $index]}]
     if {$gap > $worst_gap} {
       set worst_gap $gap
       set worst $index
@@ -286,11 +328,15 @@ for {set round 0} {$round < 400} {incr round} {
 }
 set arrivals [lmap group $groups {group_arrival $group}]
 puts "cts: group arrivals [join [lmap group $groups arrival $arrivals {format %s:%.1f [lindex $group 0] $arrival}]]"
-puts "cts: $pads delay buffers of [format %.1f $pad_delay] ps balance [llength $groups] groups to [format %.1f $target] ps"
+puts "cts: $pads delay buffers of [format %.1f $pad_delay] ps balance [llength $groups] groups to [join [lmap {clock target} $targets {format {%s %.1f ps} $clock $target}] {, }]"
+
+# SCAN CHAINS
+source flow/common/scan.tcl
+source flow/zpe/chains.tcl
 
 # The trunk, taps, SRAM buffers and delay buffers are kept as built.
 set_dont_touch [lmap inst [$block getInsts] {
-  if {![regexp {^clk_(trunk|tap|pad|strip|sram)} [$inst getName]]} continue
+  if {![regexp {^clk_(trunk|tap|pad|strip|sram|fabric)} [$inst getName]]} continue
   $inst getName
 }]
 global_connect

@@ -70,7 +70,8 @@ set row_pitch [snap [expr {$tile_height + $channel}] $grid]
 set array_south [expr {ceil($margin_south / $grid) * $grid}]
 set die_height [expr {ceil(($array_south + $row_pitch + $tile_height + $margin_north) / 0.27) * 0.27}]
 
-# The strip's width follows from its utilization: cells and SRAMs over the strip's area.
+# The strip's width follows from its utilization: routed cells and taps and the SRAMs over the strip's area. The
+# synthesized cells are scaled by the growth that an earlier routed strip showed.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -80,13 +81,14 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$::env(CONTROL_UTILIZATION) / 100.0}]
 set sram_area [expr {4 * $sram_width * $sram_height}]
-set strip_needed [expr {($cell_area + $sram_area) / $utilization / $die_height}]
+set layout_area [expr {$cell_area * $::env(CONTROL_GROWTH)}]
+set strip_needed [expr {($layout_area + $sram_area) / $utilization / $die_height}]
 set strip_least [expr {$::env(WEST_GAP) + 2 * $sram_width + $sram_channel + $::env(LAUNCH_WIDTH)}]
 set strip_width [expr {ceil(max($strip_needed, $strip_least) / $grid) * $grid}]
 set die_width [expr {$strip_width + 7 * $column_pitch + $tile_width + $margin_east}]
 set die_width [expr {ceil($die_width / 0.054) * 0.054}]
 
-puts "FLOORPLAN cell area [format %.1f $cell_area] um2, strip needs [format %.2f $strip_needed] um, at least [format %.2f $strip_least] um"
+puts "FLOORPLAN cell area [format %.1f $cell_area] um2, [format %.1f $layout_area] um2 laid out, strip needs [format %.2f $strip_needed] um, at least [format %.2f $strip_least] um"
 puts "FLOORPLAN strip [format %.3f $strip_width] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
 puts "FLOORPLAN tile pitch [format %.3f $column_pitch] x [format %.3f $row_pitch] um, channels [format %.3f [expr {$column_pitch - $tile_width}]] x [format %.3f [expr {$row_pitch - $tile_height}]] um"
 

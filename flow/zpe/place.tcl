@@ -1,5 +1,4 @@
 source flow/common/load.tcl
-source flow/common/scan.tcl
 
 # The scan enable is left free while the layout is built, so that it gets a buffer tree and the
 # shift paths are repaired. The reports hold it at 0 again, as functional mode requires.
@@ -7,9 +6,6 @@ unset_case_analysis [get_ports scan_en]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
-
-# SCAN CHAINS
-source flow/zpe/chains.tcl
 
 # REPAIR
 estimate_parasitics -placement
