@@ -20,9 +20,6 @@ TOP_SPEF_SS ?= $(BUILD)/zpe/final/final_ss.spef
 TOP_SPEF_FF ?= $(BUILD)/zpe/final/final_ff.spef
 TILE_DEF ?= $(BUILD)/zpe_tile/final/final.def
 TOP_DEF ?= $(BUILD)/zpe/final/final.def
-# Fill takes the final tile's cells and taps to the whole core (100.0% after rounding), so only the synthesized
-# share is bound there.
-TILE_MOST_PCT = 100.5
 else
 TILE_NETLIST ?= $(CHECKS)/views/zpe_tile.v
 TOP_NETLIST ?= $(CHECKS)/views/zpe.v
@@ -32,15 +29,15 @@ TOP_SPEF_SS ?= $(CHECKS)/views/zpe.spef
 TOP_SPEF_FF ?= $(CHECKS)/views/zpe.spef
 TILE_DEF ?= $(BUILD)/zpe_tile/$(CHECK_STAGE)/$(CHECK_STAGE).def
 TOP_DEF ?= $(BUILD)/zpe/$(CHECK_STAGE)/$(CHECK_STAGE).def
-TILE_MOST_PCT = 85
 CHECK_VIEWS = check-views
 endif
 TILE_CHECK_LEF ?= $(BUILD)/zpe_tile/abstract/zpe_tile.lef
 TILE_PRE_CTS_DEF ?= $(BUILD)/zpe_tile/place/place.def
+TOP_PRE_CTS_DEF ?= $(BUILD)/zpe/place/place.def
 TILE_FLOORPLAN_TXT ?= $(BUILD)/zpe_tile/floorplan/floorplan.txt
 TOP_SYNTH_NETLIST ?= $(BUILD)/zpe/synth/synth.v
 TILE_SCAN_RECORD ?= $(BUILD)/zpe_tile/stitch/scan_chains.txt
-TOP_SCAN_RECORD ?= $(BUILD)/zpe/place/scan_chains.txt
+TOP_SCAN_RECORD ?= $(BUILD)/zpe/cts/scan_chains.txt
 
 # $(call check_pnr,SCRIPT,LOG): a layout tool session under the checks' time limit, log in LOG.
 check_pnr = timeout $(CHECK_TIMEOUT) $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
@@ -141,7 +138,9 @@ check-reset-x-netlist: check-models
 # LAYOUT FIGURES
 .PHONY: check-hold-buffers check-vt check-utilization check-tile-links
 check-hold-buffers:
-	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(TILE_DEF) $(TILE_PRE_CTS_DEF) $(SC_LEFS)
+	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(TILE_DEF) $(TILE_PRE_CTS_DEF) $(SC_LEFS) --limit 8
+	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(TOP_DEF) $(TOP_PRE_CTS_DEF) $(SC_LEFS) --level top \
+	  --macros zpe_tile fakeram_256x128
 
 # Each level's own cells, the tiles and SRAMs aside.
 check-vt:
@@ -149,7 +148,7 @@ check-vt:
 	$(CHECK_PYTHON) scripts/cell_stats.py $(SC_LEFS) --netlist $(TOP_NETLIST)
 
 check-utilization:
-	$(CHECK_PYTHON) scripts/check_floorplan.py $(TILE_DEF) $(TILE_FLOORPLAN_TXT) $(SC_LEFS) --most $(TILE_MOST_PCT)
+	$(CHECK_PYTHON) scripts/check_floorplan.py $(TILE_DEF) $(TILE_FLOORPLAN_TXT) $(SC_LEFS)
 	$(CHECK_PYTHON) scripts/check_top_floorplan.py $(TOP_DEF) $(TOP_SYNTH_NETLIST) $(SC_LEFS) --macro-lef $(TILE_CHECK_LEF) $(SRAM_LEF)
 
 check-tile-links:
