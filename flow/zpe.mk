@@ -162,10 +162,11 @@ $(TOP)/final/final.gds: $(TOP)/final/final.odb $(TILE_GDS) scripts/top_gds.py
 	  --cells $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds) --blocks $(TILE_GDS) --black-boxes fakeram_256x128 \
 	  --def $(TOP)/final/final.def --out $@ > $(TOP)/final/gds.log 2>&1 || { tail -n 30 $(TOP)/final/gds.log; exit 1; }
 
-$(TOP)/final/final.png: $(TOP)/final/final.odb scripts/top_image.tcl
-	TOP_LEFS="$(TECH_LEF) $(SC_LEFS) $(TILE_LEF) $(SRAM_LEF)" TOP_DEF=$(TOP)/final/final.def TOP_IMAGE=$@ TOP_LAYERS="M5 M6 M7" TOP_WIDTH=1200 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/top_image.tcl > $(TOP)/final/image.log 2>&1 \
-	  || { tail -n 30 $(TOP)/final/image.log; exit 1; }
+# The picture shows the cells, the macros, the clock trunk with its taps and strip buffers, and the ports, but no signal
+# wire, which would hide the strip.
+$(TOP)/final/final.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
+	  --width 1200 --out $@ > $(TOP)/final/image.log 2>&1 || { tail -n 30 $(TOP)/final/image.log; exit 1; }
 
 top-synth: $(TOP)/synth/synth.v
 top-floorplan: $(TOP)/floorplan/floorplan.odb

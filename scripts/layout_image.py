@@ -1,0 +1,200 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# ASAP7 GDS layers
+METALS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
+PIN_DATATYPE = 251
+DIE_LAYER = (235, 0)
+NAME = 1  # property key of net and instance names
+
+STANDARD_CELL = re.compile(r"_ASAP7_75t_[LRS]+$")
+PHYSICAL_CELL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SUPPLY_NETS = {"VDD", "VSS"}
+
+# colour, stipple, frame width in pixels
+CELLS = (0x686868, 0, 0)
+BLOCK = (0xe0e0e0, 1, 1)
+BLACK_BOX = (0x3070ff, 2, 2)
+CLOCK = (0xffc000, 0, 2)
+PORTS = (0xff40c0, 0, 0)
+WIRES = {"M2": 0x4f81bd, "M3": 0xc06040, "M4": 0x9370db, "M5": 0x3cb371, "M6": 0x1e90ff, "M7": 0xc05a80}
+TEXT = (0xe0e0e0, 1, 0)
+
+
+def fail(message):
+    sys.exit(f"layout_image: {message}")
+
+
+def macro_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif words[:1] == ["SIZE"] and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Draws a routed GDS as a PNG with its cells, macros, clock nets and ports.")
+    parser.add_argument("--gds", required=True, help="merged GDS whose shapes carry net and instance names")
+    parser.add_argument("--lefs", nargs="*", default=[], help="LEFs of the placed macros, whose outlines are drawn")
+    parser.add_argument("--clock", required=True, help="pattern of the clock nets and buffers to draw")
+    parser.add_argument("--wires", nargs="*", default=[], choices=WIRES, help="metal layers whose signal wires are drawn")
+    parser.add_argument("--width", type=int, required=True, help="width of the picture in pixels")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    for path in [args.gds, *args.lefs]:
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    if len(layout.top_cells()) != 1:
+        fail(f"expected one top cell in {args.gds}, found {len(layout.top_cells())}")
+    top = layout.top_cell()
+    die_layer = layout.find_layer(*DIE_LAYER)
+    if die_layer is None:
+        fail(f"{args.gds} has no die area")
+    die = top.dbbox_per_layer(die_layer)
+    pixel = die.width() / args.width
+
+    # Each picture layer has a style and, but for the die and the labels, an entry in the legend. They are
+    # numbered from 1000, above every layer of the platform.
+    styles = {}
+
+    def picture_layer(label, style):
+        styles[label] = (1000 + len(styles), style)
+        return layout.layer(styles[label][0], 0)
+
+    def shapes(number, datatype=0):
+        layer = layout.find_layer(number, datatype)
+        return top.shapes(layer).each() if layer is not None else []
+
+    die_outline = top.shapes(picture_layer("die", BLOCK))
+    die_outline.insert(die)
+    labels = top.shapes(picture_layer("labels", TEXT))
+
+    # LOGIC CELLS OF EVERY LEVEL
+    sizes = macro_sizes(args.lefs)
+    cells = picture_layer("logic cells", CELLS)
+    parents = [top] + [layout.cell(index) for index in top.each_child_cell() if layout.cell(index).name in sizes]
+    for parent in parents:
+        for instance in parent.each_inst():
+            master = instance.cell.name
+            if STANDARD_CELL.search(master) and not PHYSICAL_CELL.match(master):
+                parent.shapes(cells).insert(instance.bbox())
+    if all(parent.shapes(cells).is_empty() for parent in parents):
+        fail(f"{top.name} holds no logic cells")
+
+    # SIGNAL WIRES
+    clock = re.compile(args.clock)
+    for name in args.wires:
+        wires = top.shapes(picture_layer(f"{name} signal wires", (WIRES[name], 0, 0)))
+        for shape in shapes(METALS[name]):
+            net = str(shape.property(NAME))
+            if net not in SUPPLY_NETS and not clock.search(net):
+                wires.insert(shape.bbox())
+        if wires.is_empty():
+            fail(f"{top.name} has no signal wires on {name}")
+
+    # MACRO OUTLINES
+    # A black box has no layout, so every outline comes from the macro's LEF size.
+    for master, (width, height) in sizes.items():
+        instances = [instance for instance in top.each_inst() if instance.cell.name == master]
+        if not instances:
+            fail(f"macro {master} is not placed in {top.name}")
+        black_box = instances[0].cell.is_empty()
+        label = f"{master} (no layout)" if black_box else master
+        outlines = top.shapes(picture_layer(label, BLACK_BOX if black_box else BLOCK))
+        for instance in instances:
+            outline = db.DBox(0, 0, width, height).transformed(instance.dcplx_trans)
+            outlines.insert(outline)
+            if black_box:
+                name = str(instance.property(NAME)).split(".")[0]
+                text = db.DText(name, db.DTrans(db.DTrans.R90, outline.center()))
+                text.halign, text.valign = db.HAlign.HAlignCenter, db.VAlign.VAlignCenter
+                labels.insert(text)
+
+    # CLOCK NETS AND BUFFERS
+    clock_shapes = top.shapes(picture_layer("clock nets and buffers", CLOCK))
+    for number in METALS.values():
+        for shape in shapes(number):
+            if clock.search(str(shape.property(NAME))):
+                clock_shapes.insert(shape.bbox())
+    if clock_shapes.is_empty():
+        fail(f"no net of {top.name} matches {args.clock}")
+    buffers = [instance for instance in top.each_inst() if clock.search(str(instance.property(NAME)))]
+    if not buffers:
+        fail(f"no instance of {top.name} matches {args.clock}")
+    for instance in buffers:
+        clock_shapes.insert(instance.dbbox().enlarged(pixel))
+
+    # PORTS
+    # A pin is a few nanometres wide, so each is grown to about three pixels to show its row.
+    ports = top.shapes(picture_layer("ports", PORTS))
+    for number in METALS.values():
+        for shape in shapes(number, PIN_DATATYPE):
+            if str(shape.property(NAME)) not in SUPPLY_NETS:
+                ports.insert(shape.dbbox().enlarged(1.5 * pixel))
+    if ports.is_empty():
+        fail(f"{top.name} has no signal pins")
+
+    # LEGEND AND SCALE BELOW THE DIE
+    # A character of the legend's font is about 0.9 of the text size wide.
+    size = 12 * pixel
+    scale = min((factor * 10 ** power for power in range(-1, 4) for factor in (1, 2, 5)),
+                key=lambda length: abs(length - die.width() / 8))
+    entries = [(label, styles[label][0], db.DBox(0, 0, size, size)) for label in styles if label not in ("die", "labels")]
+    entries.append((f"{scale:g} um", styles["die"][0], db.DBox(0, 0.3 * size, scale, 0.6 * size)))
+    x, y = die.left, die.bottom - 2.5 * size
+    for label, number, swatch in entries:
+        width = swatch.width() + size * (0.5 + 0.9 * len(label))
+        if x + width > die.right:
+            x, y = die.left, y - 1.8 * size
+        top.shapes(layout.layer(number, 0)).insert(swatch.moved(x, y))
+        labels.insert(db.DText(label, db.DTrans(db.DVector(x + swatch.width() + 0.5 * size, y))))
+        x += width + 2 * size
+
+    # DRAWING
+    view = lay.LayoutView()
+    view.set_config("background-color", "#000000")
+    view.set_config("drawing-workers", "2")
+    view.set_config("inst-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
+    view.set_config("grid-visible", "false")
+    view.set_config("grid-show-ruler", "false")
+    view.set_config("text-font", "2")
+    view.set_config("default-text-size", str(size))
+    view.show_layout(layout, False)
+    view.max_hier()
+    view.clear_layers()
+    for number, (colour, stipple, frame) in styles.values():
+        node = lay.LayerPropertiesNode()
+        node.source = f"{number}/0"
+        node.fill_color = colour
+        node.frame_color = colour
+        node.dither_pattern = stipple
+        node.width = frame
+        view.insert_layer(view.end_layers(), node)
+    area = die.enlarged(4 * pixel, 4 * pixel)
+    area += db.DPoint(die.left, y - size)
+    view.zoom_box(area)
+    height = round(args.width * area.height() / area.width())
+    view.save_image(args.out, args.width, height)
+    print(f"layout_image: {top.name} to {args.out}, {args.width} x {height} pixels")
+
+
+if __name__ == "__main__":
+    main()
