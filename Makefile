@@ -227,9 +227,12 @@ tile-check: $(TILE)/cts/cts.odb
 tile-check-stitched: $(TILE)/stitch/stitch.odb
 	python3 scripts/check_floorplan.py $(TILE)/stitch/stitch.def $(TILE)/floorplan/floorplan.txt $(SC_LEFS)
 
-tile-image: $(TILE)/final/final.odb
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEFS)" DEF_FILE=$(TILE)/final/final.def \
-	  IMAGE=$(TILE)/final/final.png openroad -no_splash -exit scripts/layout_image.tcl > $(TILE)/final/image.log 2>&1
+tile-image: $(TILE)/final/final.png
+
+# The tile's clock is drawn down to its leaf buffers, whose nets reach every flop and would hide the rest.
+$(TILE)/final/final.png: $(TILE)/final/final.gds scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py --gds $< --clock '^clk($$|net_[0-9]|buf_)' --wires M5 M6 --width 600 --out $@ \
+	  > $(TILE)/final/image.log 2>&1 || { tail -n 30 $(TILE)/final/image.log; exit 1; }
 
 # TILE GATE
 # The globally placed and stitched tile must have every endpoint constrained, every constraint matched, legal macros and every
