@@ -244,7 +244,7 @@ All crossings are bounded in the constraints by ``set_max_delay`` of one ``clk``
 Test and scan
 -------------
 
-Every flop is on a scan chain. Clock gates are ICG cells behind ``zpe_clock_gate``, with ``scan_en`` on their test enable. Synchronizers are behind ``zpe_sync``. The tile has four chains, stitched by placement from west to east. The top joins them row by row into eight chains through the eight tiles of each row, which leave on the east edge. The top's own flops form two chains on ``clk`` and one on ``hclk``. No chain ends on a synchronizer's first stage.
+Every flop is on a scan chain. Clock gates are ICG cells behind ``zpe_clock_gate``, with ``scan_en`` on their test enable. Synchronizers are behind ``zpe_sync``. The tile has four chains, stitched by placement from west to east. The top joins them row by row into eight chains through the eight tiles of each row, which leave on the east edge. The top's own flops form two chains on ``clk`` and one on ``hclk``, stitched once the clock tree is built. Each chain takes the flops of one clock leaf together and the leaves from the latest mean arrival to the earliest, in steps of 5 ps at SS, so that a shift from one leaf to the next is never launched more than a step before it is captured. No chain ends on a synchronizer's first stage.
 
 Size
 ----
@@ -272,19 +272,22 @@ Each sample adds about 3,100 cells (its lane and its share of the deskew line an
 Floorplan
 ---------
 
-The tile's core holds the synthesized cells at 60% utilization, in the aspect 103 / 40.6 = 2.537 of the first floorplan. At six samples (run tile-04):
+Utilization is counted on the routed layout. For the tile it is the area of the standard cells that the layout holds (scan flops, clock tree, repair and hold buffers, taps and endcaps included, fillers excluded) over the core. For the top it is the cells placed in the control strip plus the four SRAMs over the strip, since the channels and margins hold only buffers and wires. Each must lie within 2 points of its target, 60% and 54%. The flow sizes both outlines from the synthesized areas, scaled by the growth that a routed layout showed over its own netlist.
 
-* core area 2,835.3 / 0.60 = 4,725.5 um2, width sqrt(4,725.5 / 2.537) = 43.16 um;
-* rounded up to 800 sites of 0.054 um and 406 rows of 0.27 um, a core of 43.200 x 109.620 um;
-* a margin of 0.54 um on every side, a die of 44.280 x 110.700 um.
+The tile keeps the aspect 103 / 40.6 = 2.537 of the first floorplan:
 
-After the scan swap, the port buffers, the clock tree and repair, cells and taps fill 72.2% of the core (run tile-06). The tile's chain pins sit on M4 at the same heights on its west and east edges, bit for bit, so a chain net crosses the channel straight. ``up_*`` on the north edge and ``own_*`` on the south edge share their x positions, ``pass_*`` take the slots between them, and ``clk`` enters on M6 at the middle of the west edge.
+* The routed tile of run signoff-01 held 3,420.5 um2 of cells and taps for 2,835.3 um2 synthesized, a growth of 1.2064.
+* Core area 3,420.5 / 0.60 = 5,700.8 um2, width sqrt(5,700.8 / 2.537) = 47.40 um.
+* Rounded up to 878 sites of 0.054 um and 446 rows of 0.27 um, a core of 47.412 x 120.420 um.
+* A margin of 0.54 um on every side gives a die of 48.492 x 121.500 um, 5,891.8 um2.
 
-The top follows the data flow from west to east (run top-04):
+Routed, the tile's cells and taps fill 60.4% of its core (run tile-10). The clock tree stage, which CI checks, holds 60.2%, and the stitched tile 56.3%, before repair, tree and hold cells. The tile's chain pins sit on M4 at the same heights on its west and east edges, bit for bit, so a chain net crosses the channel straight. ``up_*`` on the north edge and ``own_*`` on the south edge share their x positions, ``pass_*`` take the slots between them, and ``clk`` enters on M6 at the middle of the west edge. The west and east edges carry 289 pins each on M4 at a pitch of 0.384 um, over 110.6 um of the 121.5 um edge, with ``clk`` on M6 besides. Every pin that crosses to a neighbouring tile (``chain_*``, ``scan_in`` and ``scan_out``, ``scan_en`` and ``scan_en_out``) sits at the height of its twin. The south edge carries 372 pins on M5 at 0.096 um and the north edge 189, over 35.6 um of the 48.5 um edge.
 
-* Two rows of 110.700 um tiles with a 9.876 um channel, and margins of 5.184 um south and 5.220 um north, give a die height of 241.650 um.
-* The control strip holds the top's cells and the four SRAMs at 54%: (2,623.8 + 4 x 1,404.5) / (0.54 x 241.65) = 63.16 um, so the strip is 63.168 um wide. Its floor is 60.44 um, two SRAM columns of 16.72 um with a channel of about 20 um between them.
-* Eight columns of 44.280 um tiles at a pitch of 54.144 um (channels of 9.864 um) and an east margin of 6.048 um give a die width of 492.480 um, so the block is 492.480 x 241.650 um, 2.04 to 1.
+The top follows the data flow from west to east (run top-14):
+
+* Two rows of 121.500 um tiles with a 9.828 um channel, and margins of 5.184 um south and 5.238 um north, give a die height of 263.250 um.
+* The control strip holds the top's routed cells and the four SRAMs at 54%. In run top-13 the strip's routed cells and taps came to 3,883.6 um2 for 2,616.1 um2 synthesized, a growth of 1.4845, so (3,883.6 + 4 x 1,404.5) / (0.54 x 263.25) = 66.84 um, and the strip is 67.008 um wide. Its floor is 60.44 um, two SRAM columns of 16.72 um with a channel of about 20 um between them. Routed, the strip holds 3,926.1 um2 of cells and taps, 54.1% with the SRAMs.
+* Eight columns of 48.492 um tiles at a pitch of 58.368 um (channels of 9.876 um) and an east margin of 6.042 um give a die width of 530.118 um, so the block is 530.118 x 263.250 um, 139,553.6 um2 and 2.01 to 1.
 * The SRAMs stand in two columns of two in the strip. The west column is mirrored so that both columns' pins face the channel between them, where the request path and bin control sit. Port flops, the register slave and the bias unit fill the strip's north and south ends.
 * The chain launch flops are held in regions at the strip's east side, level with each row's ``chain_in`` pins.
 * The result ports leave the south edge straight below the tile pin that drives each bit, and ``res_valid``, ``res_tag``, ``res_attr``, ``res_credit`` and ``res_idle`` at the south end of the strip. The register slave, primitive and request ports are on the west edge, ``clk`` at the northeast corner and the scan outputs on the east edge.
@@ -294,18 +297,20 @@ RTL freeze
 
 The RTL is frozen at commit dbb6e71, the last change to ``rtl/`` (six samples and 30-bit tile results). The runs that followed called for no RTL change: the tile signs off on it, and the top's misses lie in the layout. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-The outlines at the freeze follow from the synthesized areas at the target utilizations (section Floorplan): the tile is 44.280 x 110.700 um, from 2,835.3 um2 of cells at 60% of its core, and the block is 492.480 x 241.650 um, with a control strip of 63.168 um that holds 2,623.8 um2 of cells and four SRAMs of 1,404.5 um2 at 54%.
+The outlines are derived from routed areas (section Floorplan), which needs no RTL change: the tile is 48.492 x 121.500 um and the block 530.118 x 263.250 um. At the freeze they were 44.280 x 110.700 um and 492.480 x 241.650 um, sized from the synthesized netlists, at which the routed tile held 72.2% and the strip 65.0%.
 
 Power grid
 ----------
 
-The tile has M1 and M2 rails under every row, M5 and M6 straps at a pitch of 5.4 um, and its supply pins on the M6 straps, so it uses no layer above M6. The top adds M7 straps at 10.8 um that join the tiles' M6 pins, and a mesh of 1.6 um straps on M8 and M9 at 21.6 um. M5 straps reach the SRAMs' supply pins on M4. The static drop limit of 2% is shared as 0.5% inside the tile and 1.5% at the top, since the drops add.
+The tile has M1 and M2 rails under every row, M5 and M6 straps at a pitch of 5.4 um, and its supply pins on the M6 straps, so it uses no layer above M6. The top has the same rails and M5 and M6 straps over the control strip and the channels, M7 straps at 10.8 um that join its own M6 straps and the tiles' M6 pins, and a mesh of 1.6 um straps on M8 and M9 at 21.6 um. The M5 straps reach the SRAMs' supply pins on M4 and are joined to M6 at every crossing, every 5.4 um. The tile pitch of 58.368 um is not a multiple of the M7 pitch, so the M7 straps fall at a different offset over each column, and the top's drop is taken from the sign-off analysis of the whole block rather than from one tile. The static drop limit of 2% is shared as 0.5% inside the tile and 1.5% at the top, since the drops add.
 
 Clock
 -----
 
-The compute clock enters at the northeast corner. Its trunk runs down the east margin to the horizontal channel between the rows and west along it, and taps in the vertical channels reach each tile's clock pin at mid-height, so both rows lie at the same distance from the trunk. The control strip gets a branch balanced to the tiles. We budget at most 300 ps of insertion in the top tree and 240 ps inside the tile, so that the late arrival with 5% OCV stays within the limit of 595 ps, with skew within 100 ps (design review finding R10).
+The compute clock enters at the northeast corner. Its trunk runs down the east margin to the horizontal channel between the rows and west along it, with a buffer 3 um from the pin and then at most every 60 um, and taps in the vertical channels reach each tile's clock pin at mid-height, so both rows lie at the same distance from the trunk. Column 0 abuts the strip, so its tap stands in the strip's east side, 4.9 um west of the tiles. The control strip gets a branch balanced to the tiles. We budget at most 300 ps of insertion in the top tree and 240 ps inside the tile, so that the late arrival with 5% OCV stays within the limit of 595 ps, with skew within 100 ps (design review finding R10).
 
 Inside the tile the tree starts at the west-edge pin and is built from SLVT buffers of BUFx12f to BUFx24 only, in six levels. The tree builder's own choice of RVT cells gave 267 ps of late insertion at SS, over the budget, and twice the hold buffers. The SLVT tree gives 173 ps at SS with OCV (run tile-05), and after routing the mean arrival at the tile's port registers is 148 ps (run tile-06).
 
-At the top the trunk is built by the flow's own script from SLVT BUFx12f buffers, one at the mouth of every vertical channel, and one tap a column drives both tiles of the column. The tree builder works only below the strip's root and on ``hclk``. It does not balance gated branches against free ones, so every column, every clock gate, the free flops and each SRAM form a group with a root of its own, and delay buffers ahead of the roots bring each group's mean arrival to that of the latest. The SRAMs' clock pins are taken off before the tree is built and get a buffer each, fed from the free flops' root. Routed and extracted at SS with OCV, the latest arrival at any flop, the tiles' own included, is 491.0 ps against the limit of 595 ps, and the latest against the earliest arrival differ by 96.3 ps (run top-08). The tile clock pins are reached at about 310 to 340 ps, over the 300 ps budget of the top tree, which the tile's 148 ps leave room for.
+At the top the trunk is built by the flow's own script from SLVT BUFx12f buffers, one at the mouth of every vertical channel, and one tap a column drives both tiles of the column. The tree builder works only below the roots of the strip's groups. It does not balance gated branches against free ones, so every column, every clock gate, the free flops and each SRAM form a group with a root of its own, and delay buffers ahead of the roots bring each group's mean arrival to that of the latest. ``hclk`` is built the same way from a root at the middle of its flops, with its free flops and its clock gate as groups of their own. The SRAMs' clock pins are taken off before the tree is built and get a buffer each, fed from a root of their own beside the strip's root, so that their long wires load no flop group's root net.
+
+Port budgets count from the mean arrival at the level's registers, with the launching register taken at its early arrival and the capturing one at its late arrival. An input path therefore needs about 5% of the clock's latency on each side as minimum delay, some 30 ps at FF, even at a register clocked exactly at the mean, and these paths take hold buffers by design.

@@ -39,3 +39,10 @@ signoff-02,2026-12-21,tile,signoff,32.6,0.0,5.2,0,0,22673,3390.9,make signoff fr
 signoff-02,2026-12-21,top,signoff,39.9,0.0,12.4,0,0,36971,4629.0,make signoff from a clean checkout with the lock compared: SIGNOFF PASS with DRC; 3619 s at 8 cores
 signoff-02,2026-12-21,block,final,23.8,0.0,5.4,,,,,make checks after both sign-off runs: 9 passed; make signoff took 1:34:14 in all
 ci-04,2026-12-21,block,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME at 019d21b: 9 passed and 0 failed in 15.1 minutes
+tile-10,2026-12-21,tile,final,22.7,0.0,7.3,0,0,22917,3415.9,tile on the outline sized from its routed cells: 48.492 x 121.500 um; 60.4% routed
+tile-10,2026-12-21,tile,signoff,36.3,0.0,6.6,,,22917,3415.9,signoff --only slack and clocks on the new tile: passed
+top-12,2026-12-21,top,final,20.5,0.0,15.1,0,0,33913,4371.1,new outlines; strip chains stitched after the tree by clock leaf; 4865 hold buffers
+top-13,2026-12-21,top,final,48.6,0.0,5.2,0,0,30310,4091.4,hclk groups balanced; SRAM clock root; hold margin 5 ps from the correlation; 1772 hold buffers
+top-13,2026-12-21,top,signoff,56.4,0.0,2.8,,,30310,4091.4,signoff --only slack and clocks: passed; worst hold gap to the flow 4.7 ps
+top-14,2026-12-21,top,final,34.7,0.0,5.1,0,0,31337,4164.2,strip sized from the routed cells of top-13: 530.118 x 263.250 um; strip 54.1%; 2649 hold buffers
+top-14,2026-12-21,top,signoff,38.3,0.0,3.7,,,31337,4164.2,signoff --only slack and clocks: passed; worst hold gap to the flow 4.1 ps

@@ -1,0 +1,87 @@
+Top hold buffers at their causes
+================================
+
+The routed top of run signoff-01 held 6,641 hold buffers, 534.3 um2 or 11.54% of the top's cell area (repair 5,301, routing 1,252, ECO 122 in run top-08). We timed its clock tree database at FF on placement estimates and sorted the endpoints under the hold margin into classes, and compared the flow's extracted hold slack at FF with sign-off's on every endpoint of the routed top. Runs top-12 to top-14 then fixed the classes one at a time on the new outlines (runs tile-10 and the strip sized from routed cells).
+
+Causes and fixes
+----------------
+
+* Scan shifts. The strip's chains were stitched by position before the clock tree, so about half of the hops crossed between clock leaves against the skew. They are now stitched after the tree, one leaf after another from the latest mean arrival to the earliest in 5 ps steps at SS, so a shift between leaves is launched no earlier than it is captured (run top-12).
+* ``hclk``. Its tree was built from the port, with the clock gate of the commit buffer one level down, so the commit buffer was clocked 50 ps after the register slave at FF and 270 paths from the slave into it failed. ``hclk`` now has a root at the middle of its flops, and its free flops and its gate are balanced as groups, like those of ``clk`` (run top-13).
+* The free flops' group. Sign-off read every path launched by the strip's free flops into a gated group 13 to 16.5 ps worse than the flow did, and every other pair of groups within 3.5 ps. The free group's root net also fed the four SRAM clock buffers, whose long wires the two timers delay differently (flow 24.2 ps, sign-off 11.5 ps into the first tree buffer). The SRAM buffers now hang on a root of their own beside the strip's root (run top-13). Afterwards the worst gap on any endpoint was 4.7 ps.
+* Margins. The hold margin had been 15 ps on every endpoint and 35 ps at the SRAMs, to cover that gap. It is now 5 ps, from the measured gap, and the SRAMs get no extra, since sign-off read every SRAM input at most 3.6 ps under the flow.
+* Input ports. These stay. A port budget counts from the mean arrival, with the launching reference at its early arrival and the capturing register at its late one, so with 5% derates an input path needs about 30 to 45 ps of minimum delay at FF even when its register sits at the mean. The port registers of the primitive and request ports are 3 to 6 ps after the mean on their own gated branches. Their 515 endpoints now take most of the top's hold buffers.
+
+Endpoints under the margin at the clock tree stage, at FF on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - signoff-01 layout, 15 ps
+     - top-14, 15 ps
+     - top-14, 5 ps (its margin)
+   * - scan shift between strip flops
+     - 1,324
+     - 38
+     - 4
+   * - input port
+     - 520
+     - 555
+     - 515
+   * - register slave to commit buffer (``hclk``)
+     - 270
+     - 0
+     - 0
+   * - other flop to flop
+     - 411
+     - 451
+     - 26
+   * - SRAM input (margin 35 ps in signoff-01)
+     - 187
+     - 95
+     - 39
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-01
+     - top-12
+     - top-13
+     - top-14
+   * - fixes in place
+     - none
+     - chains after the tree
+     - and ``hclk`` groups, SRAM root, 5 ps margin
+     - and strip from top-13's routed cells
+   * - hold buffers added by repair, routing and ECO
+     - 5,301, 1,252, 122
+     - 3,840, 984, 44
+     - 1,689, 74, 9
+     - 2,051, 588, 10
+   * - hold buffers in the routed top, share of its cell area
+     - 6,641, 11.54%
+     - 4,865, 9.18%
+     - 1,772, 3.69%
+     - 2,649, 5.19%
+   * - strip utilization, routed
+     - 65.0%
+     - 54.6%
+     - 53.3%
+     - 54.1%
+   * - worst setup slack at SS, sign-off
+     - +39.9 ps
+     - not run
+     - +56.4 ps
+     - +38.3 ps
+   * - worst hold slack at FF, sign-off
+     - +12.4 ps
+     - not run
+     - +2.8 ps
+     - +3.7 ps
+
+Top-14 rebuilt the top from its floorplan on the narrower strip, and its routing stage added 588 hold buffers where top-13's added 74. Most of them are on the input ports again. The sign-off figures are those of ``signoff run signoff/zpe.toml --only slack,clocks``. The layouts were built with ``make THREADS=8 top``, 7.4 to 9.1 minutes each.
