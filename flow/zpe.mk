@@ -62,9 +62,8 @@ $(TOP)/%: export TILE_CLOCK_ESTIMATE = 165
 TOP_CTS_SETTINGS = SCAN_LEAF_STEP SCAN_COLUMN SCAN_INVERTER CLOCK_BUFFER CLOCK_DELAY_BUFFER CLOCK_BUFFER_SPACING CLOCK_MAX_SKEW CLOCK_GATE CLOCK_TREE_BUFFERS TILE_CLOCK_ESTIMATE
 
 # Repair behind the tree
-# On the routed top of run signoff-01, sign-off's hold slack at FF lay within 3.5 ps under the flow's for every
-# endpoint whose launch and capture share a clock group, and above it at every input port and SRAM pin. Only
-# launches from the free flops' group read up to 16.5 ps worse, which the SRAM root now takes off their net.
+# Sign-off's hold slack at FF lay at most 6.1 ps under the flow's extracted figure on any endpoint of signoff-01's
+# top, and at most 4.7 and 4.1 ps on those of runs top-13 and top-14, SRAM inputs included.
 $(TOP)/%: export HOLD_MARGIN = 5
 $(TOP)/%: export SRAM_HOLD_MARGIN = 0
 TOP_REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN PORT_BUFFER

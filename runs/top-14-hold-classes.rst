@@ -1,15 +1,15 @@
 Top hold buffers at their causes
 ================================
 
-The routed top of run signoff-01 held 6,641 hold buffers, 534.3 um2 or 11.54% of the top's cell area (repair 5,301, routing 1,252, ECO 122 in run top-08). We timed its clock tree database at FF on placement estimates and sorted the endpoints under the hold margin into classes, and compared the flow's extracted hold slack at FF with sign-off's on every endpoint of the routed top. Runs top-12 to top-14 then fixed the classes one at a time on the new outlines (runs tile-10 and the strip sized from routed cells).
+The routed top of run signoff-01 held 6,641 hold buffers, 534.3 um2 or 11.54% of the top's cell area (repair 5,301, routing 1,252, ECO 122 in run top-08). We timed its clock tree database at FF on placement estimates and sorted the endpoints under the hold margin into classes, and compared the flow's extracted hold slack at FF with sign-off's on every endpoint of the routed top. Runs top-12 to top-14 then fixed the classes one at a time on the new outlines (run tile-10 and the strip sized from routed cells).
 
 Causes and fixes
 ----------------
 
 * Scan shifts. The strip's chains were stitched by position before the clock tree, so about half of the hops crossed between clock leaves against the skew. They are now stitched after the tree, one leaf after another from the latest mean arrival to the earliest in 5 ps steps at SS, so a shift between leaves is launched no earlier than it is captured (run top-12).
 * ``hclk``. Its tree was built from the port, with the clock gate of the commit buffer one level down, so the commit buffer was clocked 50 ps after the register slave at FF and 270 paths from the slave into it failed. ``hclk`` now has a root at the middle of its flops, and its free flops and its gate are balanced as groups, like those of ``clk`` (run top-13).
-* The free flops' group. Sign-off read every path launched by the strip's free flops into a gated group 13 to 16.5 ps worse than the flow did, and every other pair of groups within 3.5 ps. The free group's root net also fed the four SRAM clock buffers, whose long wires the two timers delay differently (flow 24.2 ps, sign-off 11.5 ps into the first tree buffer). The SRAM buffers now hang on a root of their own beside the strip's root (run top-13). Afterwards the worst gap on any endpoint was 4.7 ps.
-* Margins. The hold margin had been 15 ps on every endpoint and 35 ps at the SRAMs, to cover that gap. It is now 5 ps, from the measured gap, and the SRAMs get no extra, since sign-off read every SRAM input at most 3.6 ps under the flow.
+* Margins. The hold margin had been 15 ps on every endpoint and 35 ps at the SRAMs' clock pins, after the partial sign-off of top-08 had read scan shifts up to 11 ps worse than the flow. That was the layout before 501b3c5 renamed 25 clock nets that had been named after their buffers, and sign-off's report of it (top-09) has those nets without parasitics. Against the whole sign-off of signoff-01, sign-off's hold slack at FF lay at most 6.1 ps under the flow's on any endpoint (4.7 ps at SRAM inputs), and on top-13 and top-14 at most 4.7 and 4.1 ps. The margin is now 5 ps everywhere.
+* SRAM clock root. The four SRAM clock buffers now hang on a root of their own beside the strip's root instead of the free flops' root net (run top-13). A first comparison had shown launches from the free flops 13 to 16.5 ps worse at sign-off, but it had been made against a sign-off report of the top-09 layout, in which the free flops' root net was one of the 25 read without parasitics. With signoff-01's report there is no such class, so we credit this change with no hold figure.
 * Input ports. These stay. A port budget counts from the mean arrival, with the launching reference at its early arrival and the capturing register at its late one, so with 5% derates an input path needs about 30 to 45 ps of minimum delay at FF even when its register sits at the mean. The port registers of the primitive and request ports are 3 to 6 ps after the mean on their own gated branches. Their 515 endpoints now take most of the top's hold buffers.
 
 Endpoints under the margin at the clock tree stage, at FF on placement estimates:

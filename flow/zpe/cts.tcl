@@ -190,8 +190,8 @@ clock_tree_synthesis -clk_nets [concat [$free_net getName] $gated [$fabric_free_
 
 # SRAM CLOCK PINS
 # Each SRAM gets a buffer of its own beside its clock pin, and is balanced with the flops below. The four
-# buffers hang on a root of their own beside the strip's root. On the free flops' root net their long wires had
-# put the free flops 14 ps (FF) to 21 ps (SS) earlier at sign-off than the flow's timing read them.
+# buffers hang on a root of their own beside the strip's root, so that their long wires stay off the free flops'
+# root net.
 set sram_net [clock_buffer $cell clk_sram_root $strip_x [expr {$channel_y + 6.0}] $strip_net]
 set sram_buffers {}
 foreach inst $srams {
