@@ -282,3 +282,4 @@ signoff:
 FORCE:
 
 -include flow/zpe.mk
+-include flow/handoff.mk

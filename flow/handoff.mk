@@ -1,0 +1,90 @@
+.PHONY: handoff handoff-views handoff-sdc handoff-manifest
+
+# HAND-OFF
+# Everything that chip integration takes, gathered from the final databases into one folder. Nothing here builds a
+# layout, so a missing view fails the target, and the flat timing of make check-timing must have run on the same
+# final views.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_TIMEOUT = 1800
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_FLAT_RUNS = func_SS func_FF shift_SS shift_FF
+HANDOFF_LEVELS = zpe_tile zpe
+
+# $(call lower,CORNER)
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+# $(call handoff_sta,SCRIPT,LOG): one OpenSTA session under the time limit, log in LOG.
+handoff_sta = timeout $(HANDOFF_TIMEOUT) sta -no_splash -exit -threads $(THREADS) $(1) > $(2) 2>&1
+
+# VIEWS
+# Each entry is FILE:SOURCE:CORNER:TARGET, with the make target that writes the source.
+HANDOFF_VIEWS = \
+  gds/zpe_tile.gds:$(TILE)/final/final.gds:all:tile-final \
+  gds/zpe.gds:$(TOP)/final/final.gds:all:top-final \
+  lef/zpe_tile.lef:$(TILE)/abstract/zpe_tile.lef:all:tile-abstract \
+  netlist/zpe_tile.v:$(TILE)/final/final.v:all:tile-final \
+  netlist/zpe.v:$(TOP)/final/final.v:all:top-final \
+  $(foreach corner,$(HANDOFF_CORNERS), \
+    lib/zpe_tile_$(corner).lib:$(TILE)/abstract/zpe_tile_$(corner).lib:$(corner):tile-abstract \
+    spef/zpe_tile_$(corner).spef:$(TILE)/final/final_$(corner).spef:$(corner):tile-final \
+    spef/zpe_$(corner).spef:$(TOP)/final/final_$(corner).spef:$(corner):top-final) \
+  $(foreach run,$(HANDOFF_FLAT_RUNS),$(foreach report,setup.rpt hold.rpt metrics.txt, \
+    timing/zpe_flat_$(call lower,$(run))_$(report):$(CHECKS)/timing/$(run)/$(report):$(call lower,$(lastword $(subst _, ,$(run)))):check-timing))
+
+HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+  sdc/$(level)_$(mode)_$(corner).sdc:constraints/$(level)_$(mode).sdc:$(corner):handoff-sdc)))
+
+# The flat reports count only if they passed and are newer than every final view that they read.
+HANDOFF_FLAT_INPUTS = $(TILE)/final/final.v $(TOP)/final/final.v \
+  $(foreach corner,ss ff,$(TILE)/final/final_$(corner).spef $(TOP)/final/final_$(corner).spef)
+
+handoff-views:
+	rm -rf $(addprefix $(HANDOFF)/,gds lef lib netlist spef timing manifest.tsv)
+	for run in $(HANDOFF_FLAT_RUNS); do \
+	  dir=$(CHECKS)/timing/$$run; \
+	  grep -q "^flat_timing: $${run%_*} $${run#*_}: PASS" $$dir/flat_timing.log 2>/dev/null \
+	    || { echo "handoff: no passing flat timing in $$dir, from make check-timing"; exit 1; }; \
+	  for input in $(HANDOFF_FLAT_INPUTS); do \
+	    test -f $$input || { echo "handoff: $$input is missing"; exit 1; }; \
+	    test $$dir/flat_timing.log -nt $$input || { echo "handoff: $$dir is older than $$input; run make check-timing"; exit 1; }; \
+	  done; \
+	done
+	for view in $(HANDOFF_VIEWS); do \
+	  file=$${view%%:*}; rest=$${view#*:}; source=$${rest%%:*}; \
+	  test -s $$source || { echo "handoff: $$source is missing or empty"; exit 1; }; \
+	  mkdir -p $(HANDOFF)/$$(dirname $$file) && cp $$source $(HANDOFF)/$$file || exit 1; \
+	done
+
+# CONSTRAINTS
+# The mean clock arrivals are measured once a level and corner, in func mode, on the hand-off netlist and parasitics,
+# and both modes' constraints take them.
+handoff-sdc: handoff-views
+	rm -rf $(HANDOFF)/sdc $(HANDOFF_WORK)/sdc
+	mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)/sdc
+	for level in $(HANDOFF_LEVELS); do \
+	  python3 scripts/handoff_sdc.py head constraints/$${level}_func.sdc -o $(HANDOFF_WORK)/sdc/$${level}_head.sdc || exit 1; \
+	  if [ $$level = zpe ]; then database=$(TOP)/final/final.odb; else database=$(TILE)/final/final.odb; fi; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    case $$corner in ss) libs="$(LIBS_SS)";; tt) libs="$(LIBS_TT)";; ff) libs="$(LIBS_FF)";; esac; \
+	    if [ $$level = zpe ]; then libs="$$libs $(HANDOFF)/lib/zpe_tile_$$corner.lib $(SRAM_LIB)"; fi; \
+	    log=$(HANDOFF_WORK)/sdc/$${level}_$$corner.log; \
+	    LIB_FILES="$$libs" DESIGN=$$level NETLIST=$(HANDOFF)/netlist/$$level.v SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef \
+	      SDC_HEAD=$(HANDOFF_WORK)/sdc/$${level}_head.sdc ARRIVALS=$(HANDOFF_WORK)/sdc/$${level}_$$corner.arrivals \
+	      $(call handoff_sta,scripts/mean_arrival.tcl,$$log) \
+	      || { grep -v '^Warning 1212' $$log | tail -n 20; echo "handoff: $$level $$corner: arrivals not measured"; exit 1; }; \
+	    for mode in func shift; do \
+	      python3 scripts/handoff_sdc.py write constraints/$${level}_$$mode.sdc --arrivals $(HANDOFF_WORK)/sdc/$${level}_$$corner.arrivals \
+	        --design $$level --mode $$mode --corner $$(echo $$corner | tr a-z A-Z) --database $$database \
+	        --netlist $(HANDOFF)/netlist/$$level.v --netlist-name netlist/$$level.v \
+	        --spef $(HANDOFF)/spef/$${level}_$$corner.spef --spef-name spef/$${level}_$$corner.spef \
+	        -o $(HANDOFF)/sdc/$${level}_$${mode}_$$corner.sdc || exit 1; \
+	    done; \
+	  done; \
+	done
+
+# MANIFEST
+handoff-manifest: handoff-views handoff-sdc
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_VIEWS) $(HANDOFF_SDC) --generated handoff-sdc
+
+handoff: handoff-manifest
