@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-views handoff-sdc handoff-manifest
+.PHONY: handoff handoff-views handoff-sdc handoff-manifest handoff-timing
 
 # HAND-OFF
 # Everything that chip integration takes, gathered from the final databases into one folder. Nothing here builds a
@@ -88,3 +88,34 @@ handoff-manifest: handoff-views handoff-sdc
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_VIEWS) $(HANDOFF_SDC) --generated handoff-sdc
 
 handoff: handoff-manifest
+
+# HAND-OFF TIMING
+# Each level alone, from its hand-off netlist, parasitics and constraints, at SS and FF in both modes, each in a session
+# of its own. Every session is run, and the target fails if any fails. Sign-off's figures stand beside them where
+# $(HANDOFF_SIGNOFF) holds its reports.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_DEFS ?= zpe_tile=$(TILE)/final/final.def zpe=$(TOP)/final/final.def
+HANDOFF_TIMING_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,ss ff,$(level):$(mode):$(corner))))
+
+handoff-timing:
+	rm -rf $(HANDOFF_WORK)/timing
+	status=0; \
+	for run in $(HANDOFF_TIMING_RUNS); do \
+	  level=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; corner=$${rest#*:}; \
+	  dir=$(HANDOFF_WORK)/timing/$${level}_$${mode}_$$corner; mkdir -p $$dir; \
+	  case $$corner in ss) libs="$(LIBS_SS)";; ff) libs="$(LIBS_FF)";; esac; \
+	  if [ $$level = zpe ]; then libs="$$libs $(HANDOFF)/lib/zpe_tile_$$corner.lib $(SRAM_LIB)"; fi; \
+	  for input in $(HANDOFF)/netlist/$$level.v $(HANDOFF)/spef/$${level}_$$corner.spef $(HANDOFF)/sdc/$${level}_$${mode}_$$corner.sdc; do \
+	    test -s $$input || { echo "handoff-timing: $$input is missing, from make handoff"; status=1; continue 2; }; \
+	  done; \
+	  LIB_FILES="$$libs" DESIGN=$$level NETLIST=$(HANDOFF)/netlist/$$level.v SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef \
+	    SDC_FILE=$(HANDOFF)/sdc/$${level}_$${mode}_$$corner.sdc REPORT_DIR=$$dir \
+	    $(call handoff_sta,scripts/handoff_timing.tcl,$$dir/timing.log); \
+	  result=$$?; \
+	  if [ $$result -ne 0 ]; then grep -v '^Warning 1212' $$dir/timing.log | tail -n 10; echo "handoff-timing: $$run exit $$result"; status=1; fi; \
+	done; \
+	python3 scripts/handoff_timing.py $(HANDOFF_WORK)/timing $(HANDOFF_TIMING_RUNS) --signoff $(HANDOFF_SIGNOFF) \
+	  $(addprefix --layout ,$(HANDOFF_DEFS)) > $(HANDOFF_WORK)/timing/slack.txt \
+	  || status=1; \
+	cat $(HANDOFF_WORK)/timing/slack.txt; \
+	exit $$status
