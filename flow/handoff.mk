@@ -119,3 +119,9 @@ handoff-timing:
 	  || status=1; \
 	cat $(HANDOFF_WORK)/timing/slack.txt; \
 	exit $$status
+
+# PIN MAP
+# The integration notes include the pin map, which is written from the final views and committed.
+.PHONY: pin-map
+pin-map:
+	python3 scripts/pin_map.py --tile-lef $(TILE)/abstract/zpe_tile.lef --block-def $(TOP)/final/final.def -o doc/pin_map.rst
