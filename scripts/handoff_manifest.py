@@ -47,10 +47,12 @@ def main():
                         help="a target whose files are written from their source, not copied")
     args = parser.parse_args()
 
+    # A failed run leaves no manifest behind, so an old one can't pass for the new content.
     folder = Path(args.folder)
     try:
         if not folder.is_dir():
             raise ManifestError(f"{folder} is not a folder")
+        (folder / MANIFEST).unlink(missing_ok=True)
         entries = [parse_entry(entry) for entry in args.entries]
         names = [entry[0] for entry in entries]
         twice = sorted({name for name in names if names.count(name) > 1})
