@@ -1,7 +1,58 @@
 Groutite-ZPE integration notes
 ==============================
 
-Groutite-ZPE is one hard block of 492.480 x 241.650 um for each raster partition. It is placed with its long side along the partition's depth test unit, which takes the results on the block's south edge. These notes give what the block needs from the partition around it. The ports and registers are in the interface note, and the sizes are derived in the plan.
+Groutite-ZPE is one hard block of 492.480 x 241.650 um for each raster partition. It is placed with its long side along the partition's depth test unit, which takes the results on the block's south edge. Inside, a control strip with the four SRAMs lies along the west edge, and a 2 by 8 array of evaluation tiles fills the rest. These notes give what the partition must provide around the block. The ports and registers are in the interface note, and the sizes are derived in the plan.
+
+Outline and pins
+----------------
+
+Every pin lies on the outline. The register slave, the primitive port, the request port, ``hclk``, both resets and the scan inputs are on the west edge, on M6. The result ports are on the south edge, on M5, each depth and mask bit below the tile that produces it, with ``res_valid``, ``res_tag``, ``res_attr``, ``res_credit`` and ``res_idle`` at the south end of the control strip. ``clk`` is on M5 at the northeast corner, and the scan outputs are on the east edge. The tile's pins are listed as well, for the flat views and the tile's own GDS.
+
+.. include:: pin_map.rst
+
+Keep-outs and channels
+----------------------
+
+* The block's wiring and grid take every layer from M1 to M9 inside its outline. Signals run on M1 to M7, and M8 and M9 carry power only. The partition places no cell and routes no wire inside the outline.
+* The block's rows reach the outline on every edge, so its cells can stand right at it. The partition must keep its own cells far enough from the outline to meet the kit's spacing rules across the edge, since the block's own DRC does not check them.
+* Every pin is reached from outside on its own layer, in that layer's direction: M6 westwards, M5 southwards, M4 and M6 eastwards, and M5 northwards for ``clk``. The west pins stand at least two M6 tracks apart (0.128 um), and the result bits on neighbouring M5 tracks (0.048 um), so the result wires must leave the edge straight, one track each.
+* The result bits on the south edge lie below the tiles that drive them, from x 67.5 to 482.1 um. The depth test unit takes them straight south, so the partition keeps its M5 tracks below that span free of other wiring.
+
+Supply
+------
+
+The block has one supply, ``VDD``, with ``VSS`` as its ground, at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. The partition connects both on the block's M9 straps, which run the full height of the block at the pitch and positions given in the pin map. The shapes on M1, M2, M6 and M8 at the edges are the ends of the block's own grid and need no connection. Inside, the top's M8 and M9 mesh feeds M7 straps at 10.8 um, which join each tile's M6 pins.
+
+.. list-table:: Power on the workload at TT (``test=workload``, run FIGURE(closure_run))
+   :header-rows: 1
+
+   * - Part
+     - ``VDD`` power
+   * - Whole block
+     - FIGURE(power_block_mw) mW
+   * - 16 tiles
+     - FIGURE(power_tiles_mw) mW
+   * - Four SRAMs
+     - FIGURE(power_srams_mw) mW
+   * - Top's own cells
+     - FIGURE(power_top_cells_mw) mW
+
+Each SRAM is modelled at 6 mW.
+
+The static IR-drop limit of 2% is shared as 1.5% at the top and 0.5% inside each tile. Sign-off measures the top's drop from ideal supplies on the M9 straps, so the partition's own drop up to the straps is not part of these figures and must be budgeted by the partition.
+
+.. list-table:: Static IR drop (run FIGURE(closure_run))
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Drop
+   * - Top, from the M9 straps to the tiles' pins and the top's cells
+     - 1.5%
+     - FIGURE(ir_drop_top_pct)%
+   * - Tile, from its M6 pins to its cells
+     - 0.5%
+     - FIGURE(ir_drop_tile_pct)%
 
 Clocks and resets
 -----------------
@@ -11,17 +62,10 @@ Clocks and resets
 * ``hresetn`` must be asserted and released synchronously to ``hclk``, as AMBA requires. The block uses it as it arrives.
 * Either domain can be reset alone. The interface note says what each reset does.
 
-Depth test unit
----------------
-
-* The depth test unit must have 32 result slots. Each beat that it frees returns one pulse on ``res_credit``.
-* ``res_idle`` must be 1 only while its result buffer is empty and it owes no credit. The block is not able to tell how many slots are free after its own compute reset, so it waits for ``res_idle`` before it sends again.
-* ``res_depth`` and ``res_mask`` are meaningful only with ``res_valid``. For 16 cycles after a compute reset they may change without ``res_valid``.
-
 Port timing
 -----------
 
-The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the registers of that port, not from the clock pin. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured by sign-off's timing on the routed top of run top-08, with parasitics extracted and 5% derates. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
+The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the block's own registers, not from the clock pin. Each register counts at the middle of its early and late arrival, and the tiles and SRAMs are left out. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured by sign-off's timing on the routed top of run top-08, with parasitics extracted and 5% derates. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -39,23 +83,96 @@ The port budgets are taken from the requirements: 410 ps on the primitive port, 
      - 84.7 ps
      - 69.5 ps
 
-The registers on port paths lie within 42 ps of these means (sign-off's port skew).
+The registers on port paths lie within 42 ps of these means (sign-off's port skew). Note that run top-09 read 25 of the top's clock nets without parasitics, which run top-10 mended by renaming them, so the ``clk`` means above are low for the rebuilt top. The hand-off constraints carry the means of the handed-off layout itself, measured when the hand-off is built, and these are the ones to match.
 
 The ready outputs come straight from flops and take the budget of their port's inputs.
 
-Physical
---------
+Depth test unit
+---------------
 
-* Signals use M1 to M7. M8 and M9 carry power only, and the partition's supply connects on the block's M9 straps.
-* The register slave, the primitive port, the request port, ``hclk``, both resets and the scan inputs are on the west edge. The result ports are on the south edge, each depth and mask bit below the tile that produces it, with ``res_valid``, ``res_tag``, ``res_attr``, ``res_credit`` and ``res_idle`` at the south end of the control strip. ``clk`` is at the northeast corner and the scan outputs are on the east edge.
-* The static IR-drop limit of 2% is shared as 1.5% at the top and 0.5% inside each tile. Each SRAM is modelled at 6 mW.
+* The depth test unit must have 32 result slots. Each beat that it frees returns one pulse on ``res_credit``.
+* ``res_idle`` must be 1 only while its result buffer is empty and it owes no credit. The block is not able to tell how many slots are free after its own compute reset, so it waits for ``res_idle`` before it sends again.
+* ``res_depth`` and ``res_mask`` are meaningful only with ``res_valid``. For 16 cycles after a compute reset they may change without ``res_valid``.
 
 Scan
 ----
 
-``scan_en`` is 1 while shifting, with both clocks at 200 MHz. Chains 0 to 7 run through the eight tiles of a row (0 to 3 the north row, 4 to 7 the south row), chains 8 and 9 hold the top's ``clk`` flops and chain 10 its ``hclk`` flops. ASAP7's scan flop has only an inverted output, so a chain may invert its data. The inversion of each chain is recorded by the stitching step of the flow.
+``scan_en`` is 1 while shifting, with both clocks at 200 MHz, and it also opens every clock gate. Chains 0 to 7 run through the eight tiles of a row, each chain through the same tile chain of every tile, chains 8 and 9 hold the top's ``clk`` flops, and chain 10 its ``hclk`` flops. ASAP7's scan flop has only an inverted output, so a chain may invert its data. The inversion of each chain is recorded by the stitching step of the flow, and ``make checks`` flushes every chain on both levels' netlists.
+
+.. list-table:: Scan chains (run FIGURE(closure_run))
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Clock
+     - Length (flops)
+     - Output against input
+   * - 0 to 3
+     - the north row of tiles
+     - ``clk``
+     - FIGURE(scan_length_0_3)
+     - FIGURE(scan_inversion_0_3)
+   * - 4 to 7
+     - the south row of tiles
+     - ``clk``
+     - FIGURE(scan_length_4_7)
+     - FIGURE(scan_inversion_4_7)
+   * - 8 and 9
+     - the top's compute domain
+     - ``clk``
+     - FIGURE(scan_length_8_9)
+     - FIGURE(scan_inversion_8_9)
+   * - 10
+     - the top's fabric domain
+     - ``hclk``
+     - FIGURE(scan_length_10)
+     - FIGURE(scan_inversion_10)
 
 Hand-off views
 --------------
 
-The hand-off is built by ``make``: the GDS of the tile and of the top (``build/zpe_tile/final/final.gds``, ``build/zpe/final/final.gds``), the tile's LEF and its Liberty models at SS, TT and FF (``build/zpe_tile/abstract/``), the netlists and the SPEF of each level at each corner (``build/*/final/``), and the constraints in ``constraints/``. The tile's views come from the routed tile, each corner written in a session of its own from constraints without input drivers.
+``make handoff`` gathers the views from the final databases into ``build/handoff/`` and builds nothing else. It fails if a view is missing, or if the flat timing of ``make checks`` has not passed on the same final views. A manifest (``manifest.tsv``) lists each file with its size, SHA-256, corner and the make target that wrote it, and the commit of the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Corner
+     - How it is made
+   * - GDS of the tile and of the block
+     - ``gds/zpe_tile.gds``, ``gds/zpe.gds``
+     - all
+     - The routed DEF merged with the cells' layouts, and at the top with the tile's GDS, by KLayout. The SRAMs have no layout and stay empty cells, to be filled from the memory's own GDS.
+   * - LEF of the tile
+     - ``lef/zpe_tile.lef``
+     - all
+     - Abstract of the routed tile.
+   * - Liberty of the tile
+     - ``lib/zpe_tile_{ss,tt,ff}.lib``
+     - each
+     - Timing model of the routed tile with its extracted parasitics, one corner a session, from constraints without input drivers.
+   * - Netlists
+     - ``netlist/zpe_tile.v``, ``netlist/zpe.v``
+     - all
+     - Written from each level's final database.
+   * - Parasitics
+     - ``spef/zpe_tile_{ss,tt,ff}.spef``, ``spef/zpe_{ss,tt,ff}.spef``
+     - each
+     - Extracted from each level's final database. ASAP7 has one set of RC rules, so the three corners' files are the same.
+   * - Constraints
+     - ``sdc/{zpe_tile,zpe}_{func,shift}_{ss,tt,ff}.sdc``
+     - each
+     - Written from the committed constraints with the mean clock arrivals as numbers (see below).
+   * - Flat timing
+     - ``timing/zpe_flat_{func,shift}_{ss,ff}_{setup.rpt,hold.rpt,metrics.txt}``
+     - SS, FF
+     - ``make checks``: both netlists, each tile's SPEF read at its instance, both modes.
+
+The SRAM's LEF and Liberty (``fakeram_256x128``) are the kit's own and are not copied. Its Liberty is typical only, so every figure that rests on it is an estimate: the block's power, and the timing of every path into and out of the SRAMs, which carries a doubled derate (10%) at every corner to cover the missing corners.
+
+The committed constraints place the port budgets through a helper of the sign-off install, which an integrator does not have. The hand-off constraints stand alone. For each level and corner, the mean clock arrivals are measured in OpenSTA on the hand-off netlist and SPEF, with the level's clocks, drivers, loads and derates in func mode, and written into each mode's constraints as plain input and output delays against the clock. A ``-max`` delay counts from the late mean and a ``-min`` delay from the early mean, so an input delay is the budget plus the arrival and an output delay the budget less it. Each file names, in its header, the database and the SHA-256 of the netlist and SPEF it was measured on, and the arrivals it holds.
+
+``make handoff-timing`` reads each level's hand-off constraints with its hand-off netlist and SPEF in OpenSTA, at SS and FF in both modes, and prints the worst setup and hold slack beside sign-off's. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode the session moves that constant from ``scan_en`` to the pins that it reaches, the gates' own aside.
+
+Read on sign-off's own netlists and parasitics, the hand-off constraints gave sign-off's slacks within 0.3 ps, but for setup into the ``hclk`` outputs in shift mode, which came out 40 ps better at SS (run handoff-01). Sign-off counts the budgets from one reference register, and the one that it takes for ``hclk``, a flop of the register slave, is clocked about 40 ps before the mean, which the later flops of the gated commit buffer pull up. On the hand-off views the slacks differ further by the parasitics, because sign-off extracts its own.
