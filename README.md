@@ -41,6 +41,9 @@ Everything is built by `make` from this checkout and the installed tools. `build
 | `make top` | the top on the tile's views, through the same stages to the merged GDS |
 | `make checks` | the project's own checks: flat timing, clock insertion and skew, hold buffers, Vt mix, utilization, straight tile links, scan shift and reset from X |
 | `make signoff` | both levels from the sources, then one whole sign-off run at a time, tile first, and `make checks` |
+| `make handoff` | the views for chip integration in `build/handoff/`, with constraints that stand alone and a manifest, from the final layouts and the flat timing of `make checks` |
+| `make handoff-timing` | each level timed alone from its hand-off netlist, SPEF and constraints, at SS and FF in both modes, beside sign-off's slacks |
+| `make pin-map` | the pin map of the integration notes, from the final LEF and DEF |
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 
 `make ci` runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the tile flow through global placement and scan stitching with a gate that fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply pin, the floorplan and scan check, the equivalence proof of the stitched tile against the RTL, `signoff run --early` at both levels, and prints one line per check and a count of passed and failed checks. `.ci/run` in a fresh clone at commit 019d21b, with an empty build and an empty home folder, passed all nine checks in 15.1 minutes on this machine, with nothing beside it.
