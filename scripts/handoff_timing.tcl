@@ -11,6 +11,8 @@ read_spef $::env(SPEF)
 # CONSTRAINTS
 read_sdc $::env(SDC_FILE)
 set_cmd_units -time ps
+
+# The constants are known after the first update.
 worst_slack -max
 
 # OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so in shift mode the gated
