@@ -39,3 +39,5 @@ signoff-02,2026-12-21,tile,signoff,32.6,0.0,5.2,0,0,22673,3390.9,make signoff fr
 signoff-02,2026-12-21,top,signoff,39.9,0.0,12.4,0,0,36971,4629.0,make signoff from a clean checkout with the lock compared: SIGNOFF PASS with DRC; 3619 s at 8 cores
 signoff-02,2026-12-21,block,final,23.8,0.0,5.4,,,,,make checks after both sign-off runs: 9 passed; make signoff took 1:34:14 in all
 ci-04,2026-12-21,block,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME at 019d21b: 9 passed and 0 failed in 15.1 minutes
+handoff-01,2026-12-21,tile,handoff,23.9,,5.5,,,,,hand-off constraints read in OpenSTA on the hand-off netlist and SPEF; clk mean 148.9 ps at SS; sign-off's own extraction gives +32.6 ps
+handoff-01,2026-12-21,top,handoff,38.8,,14.6,,,,,hand-off constraints read in OpenSTA on the hand-off netlist and SPEF; clk mean 442.1 ps and hclk 113.9 ps at SS
