@@ -171,7 +171,7 @@ Hand-off views
 
 The SRAM's LEF and Liberty (``fakeram_256x128``) are the kit's own and are not copied. Its Liberty is typical only, so every figure that rests on it is an estimate: the block's power, and the timing of every path into and out of the SRAMs, which carries a doubled derate (10%) at every corner to cover the missing corners.
 
-The committed constraints place the port budgets through a helper of the sign-off install, which an integrator does not have. The hand-off constraints stand alone. For each level and corner, the mean clock arrivals are measured in OpenSTA on the hand-off netlist and SPEF, with the level's clocks, drivers, loads and derates in func mode, and written into each mode's constraints as plain input and output delays against the clock. A ``-max`` delay counts from the late mean and a ``-min`` delay from the early mean, so an input delay is the budget plus the arrival and an output delay the budget less it. Each file names, in its header, the database and the SHA-256 of the netlist and SPEF it was measured on, and the arrivals it holds.
+The committed constraints place the port budgets through a procedure of the sign-off install, which an integrator does not have. The hand-off constraints stand alone. For each level and corner, the mean clock arrivals are measured in OpenSTA on the hand-off netlist and SPEF, with the level's clocks, drivers, loads and derates in func mode, and written into each mode's constraints as plain input and output delays against the clock. A ``-max`` delay counts from the late mean and a ``-min`` delay from the early mean, so an input delay is the budget plus the arrival and an output delay the budget less it. Each file names, in its header, the database and the SHA-256 of the netlist and SPEF it was measured on, and the arrivals it holds.
 
 ``make handoff-timing`` reads each level's hand-off constraints with its hand-off netlist and SPEF in OpenSTA, at SS and FF in both modes, and prints the worst setup and hold slack beside sign-off's. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode the session moves that constant from ``scan_en`` to the pins that it reaches, the gates' own aside.
 

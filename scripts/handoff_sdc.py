@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 SIBLING = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$")
-HELPER = re.compile(r"^\s*source\s+\S*/signoff/sdc\.tcl\s*$")
+INSTALLED = re.compile(r"^\s*source\s+\S*/signoff/sdc\.tcl\s*$")
 BINDING = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(.*)$")
 NUMBER = re.compile(r"-?\d+(\.\d+)?$")
@@ -36,7 +36,7 @@ def inlined(path, seen=()):
         match = SIBLING.match(line)
         if match:
             lines.extend(inlined(path.parent / match.group(1), seen + (path,)))
-        elif re.match(r"^\s*source\b", line) and not HELPER.match(line):
+        elif re.match(r"^\s*source\b", line) and not INSTALLED.match(line):
             raise SdcError(f"{path}:{number}: sources a file that the hand-off does not carry: {line.strip()}")
         else:
             lines.append((path, number, line))
@@ -44,9 +44,9 @@ def inlined(path, seen=()):
 
 
 def split_head(lines):
-    """Lines ahead of the helper, and the rest from the helper on."""
+    """Lines ahead of the sign-off install's procedures, and the rest from there on."""
     for index, (_, _, line) in enumerate(lines):
-        if HELPER.match(line):
+        if INSTALLED.match(line):
             return lines[:index], lines[index:]
     return lines, []
 
@@ -107,7 +107,7 @@ def write(args):
     body = []
     for path, number, line in rest:
         where = f"{path}:{number}"
-        if HELPER.match(line):
+        if INSTALLED.match(line):
             continue
         binding = BINDING.match(line)
         if binding:
