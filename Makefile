@@ -285,3 +285,4 @@ signoff:
 FORCE:
 
 -include flow/zpe.mk
+-include flow/handoff.mk

@@ -46,3 +46,5 @@ top-13,2026-12-21,top,final,48.6,0.0,5.2,0,0,30310,4091.4,hclk groups balanced; 
 top-13,2026-12-21,top,signoff,56.4,0.0,2.8,,,30310,4091.4,signoff --only slack and clocks: passed; worst hold gap to the flow 4.7 ps
 top-14,2026-12-21,top,final,34.7,0.0,5.1,0,0,31337,4164.2,strip sized from the routed cells of top-13: 530.118 x 263.250 um; strip 54.1%; 2649 hold buffers
 top-14,2026-12-21,top,signoff,38.3,0.0,3.7,,,31337,4164.2,signoff --only slack and clocks: passed; worst hold gap to the flow 4.1 ps
+handoff-01,2026-12-21,tile,handoff,23.9,,5.5,,,,,hand-off constraints read in OpenSTA on the hand-off netlist and SPEF; clk mean 148.9 ps at SS; sign-off's own extraction gives +32.6 ps
+handoff-01,2026-12-21,top,handoff,38.8,,14.6,,,,,hand-off constraints read in OpenSTA on the hand-off netlist and SPEF; clk mean 442.1 ps and hclk 113.9 ps at SS
