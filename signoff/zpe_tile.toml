@@ -19,6 +19,14 @@ sdc = ["constraints/zpe_tile_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The tile's own bench drives the chain directly. It sends what the top never does, a request right after a reset
+# beat, so the register defaults of the tile's configuration are seen at its ports.
+[[extra_bench]]
+top = "zpe_tile_tb"
+files = ["tb/zpe_tb_pkg.sv", "tb/zpe_tile_tb.sv"]
+plusargs = ["+test=reset +column=0", "+test=reset +column=4 +seed=2", "+test=reset +column=7 +seed=3"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
