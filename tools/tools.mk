@@ -18,3 +18,4 @@ cts_options = -max_skew $(CTS_MAX_SKEW)
 
 include tools/eqcheck.mk
 include tools/checks.mk
+include tools/mutants.mk
