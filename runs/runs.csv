@@ -39,3 +39,6 @@ signoff-02,2026-12-21,tile,signoff,32.6,0.0,5.2,0,0,22673,3390.9,make signoff fr
 signoff-02,2026-12-21,top,signoff,39.9,0.0,12.4,0,0,36971,4629.0,make signoff from a clean checkout with the lock compared: SIGNOFF PASS with DRC; 3619 s at 8 cores
 signoff-02,2026-12-21,block,final,23.8,0.0,5.4,,,,,make checks after both sign-off runs: 9 passed; make signoff took 1:34:14 in all
 ci-04,2026-12-21,block,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME at 019d21b: 9 passed and 0 failed in 15.1 minutes
+mutants-01,2026-12-21,tile,mutants,,,,,,,,lock design bench and mutants at 8ffa9cc: 30 of 30 and 19 of 20 mutants caught with the tile's own testbench; 193 s at 3 cores against 199 s at bdded63
+mutants-01,2026-12-21,top,mutants,,,,,,,,lock design bench and mutants at 8ffa9cc: 29 of 30 and 20 of 20 mutants caught; 707 s at 3 cores
+mutants-01,2026-12-21,tile,proof,,,,,,,,make mutant-equivalence at 8ffa9cc: tile mutant 93 equal to the RTL in 9 of 9 proofs; 193 s at 3 threads
