@@ -44,21 +44,91 @@ Known limits of the bench:
 * After ``hresetn`` cuts off a commit, the bench waits 60 ``hclk`` cycles and then takes the commit as landed.
 * A ``STATUS`` read that is already waiting when a compute reset arrives may end OKAY or ERROR. The bench accepts either, as long as the bus transfer completes.
 
+Tile testbench
+~~~~~~~~~~~~~~
+
+The top always sends a configuration beat before the first request after a compute reset, so the register defaults that a reset beat loads into the tiles never reach a result at the block's ports (Groutite-ZPE interface, section "Reset of one domain"). The plan specifies them at the tile's ports, and ``tb/zpe_tile_tb.sv`` tests them there. It drives one tile as ``dut``, builds its beats from the chain and configuration beat layouts (Groutite-ZPE plan, section "Chain and tile"), and holds the strap ``tile_column`` at the column that ``+column`` names. It reuses the lane arithmetic of ``tb/zpe_tb_pkg.sv``.
+
+For every request it checks the six depths and the mask on ``own_*`` exactly 13 - ``tile_column`` cycles after the edge that registers the beat (E3 + c to E16, Groutite-ZPE plan, section "Request pipeline and latency"), with ``pass_*`` equal to ``up_*`` on the same edge. Both must hold between results. ``chain_out`` must give the registered control bits every cycle, and the registered payload of request and configuration beats, with the slots rotated for a request.
+
+``+test=reset`` sends reset beats of one to four cycles with random payload. After each, requests in both modes must meet the register defaults, and configuration beats with random values are sent between them, which the next reset must undo. As at the top, a reset or configuration beat never meets a request in the tile. The runs take columns 0, 4 and 7, each with its own seed.
+
+The tile's testbench is listed as an extra bench in ``signoff/zpe_tile.toml``, so it counts for the tile's coverage and mutants checks. The ``bench`` check of both levels runs the top's testbench alone.
+
 Surviving mutants
 -----------------
 
-With the default draw the tile's benches catch 29 of 30 mutants and 16 of 20 in control logic, and the top's 29 of 30 and 20 of 20 (``signoff run --only mutants`` at commit b6a9651). Each survivor was given a better test first. Those that remain change nothing that the ports show, as far as we can tell:
+The mutants check draws 30 mutants over all modules and 20 in control logic at each level. A mutant is caught when a run of the testbenches fails or hangs, and the bars are 85% and 70%. The figures below are for the default draw, from ``signoff run CONFIG --only mutants -j 3`` at bdded63 and from the CI set ``--only lock,design,bench,mutants -j 3`` at 8ffa9cc (run mutants-01).
 
-* Tile 6 and 108 change a reset default of the tiles' configuration. The top sends a configuration beat before the first request after every compute reset, and the beat rewrites every field, so a default is never used.
-* Tile 104 changes the quad-table load. The same statement stuck at 0 is caught, so this one most likely shows only between a reset beat and the next configuration beat, like the two above. This is inferred from the runs, not proved.
-* Tile 102 holds the tiles' chain reset at 0. Requests already in a tile then finish, which the interface allows in the 16 cycles after a compute reset.
-* Tile 93 adds an entry into deskew stage 0 in every column. The tile's own entry stage takes its input from the lanes, so the extra copy never reaches the output.
-* Top 0 marks a Booth digit of magnitude 0 as negative. Negating zero gives zero in the 42-bit sum, so the mutant is exact. 44 more random runs did not catch it.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - All
+     - Control
+     - Benches
+   * - tile
+     - bdded63
+     - 29 of 30
+     - 16 of 20
+     - top's
+   * - tile
+     - 8ffa9cc
+     - 30 of 30
+     - 19 of 20
+     - top's and tile's
+   * - top
+     - bdded63
+     - 29 of 30
+     - 20 of 20
+     - top's
+   * - top
+     - 8ffa9cc
+     - 29 of 30
+     - 20 of 20
+     - top's
+
+An extra bench does not count at a release. There the tile is judged by the top's testbench alone, which catches 29 of 30 and 16 of 20, still above the bars.
+
+The draw at bdded63 left six survivors. Four are now caught, one is proved equal to the RTL, and one is a miss. The check stops at the first run that fails, which was ``column=4,seed=2`` for all four at 8ffa9cc. Each of the three runs also failed on hand-made copies of the four changes, simulated outside the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - tile 6
+     - bit 3 of a reset default of ``quad_y_q`` inverted
+     - Caught by the tile's ``+test=reset``. A quad-mode request after a reset beat meets the wrong default offset.
+   * - tile 104
+     - ``quad_x_q`` loaded from the chain payload also on a reset beat
+     - Caught by ``+test=reset``. The reset beat's random payload replaces the default quad table.
+   * - tile 108
+     - ``pixel_y_q`` loaded from the chain payload also on a reset beat
+     - Caught by ``+test=reset``, through the pixel table.
+   * - tile 102
+     - ``chain_reset_q`` stuck at 0
+     - Caught by ``+test=reset``. ``chain_out`` loses the reset bit, and the configuration is not returned to the defaults.
+   * - tile 93
+     - deskew stage 0 entered by the lane results in every column
+     - Equivalent, proved by ``make THREADS=3 mutant-equivalence`` at 8ffa9cc. All nine proofs end EQUIVALENT (exit 0), in 3.2 minutes.
+   * - top 0
+     - ``middle & low`` stuck at 0 in ``digit_neg`` of one Booth recoder (``u_tile_r0_c5``, lane 5, ``u_recoder_x``)
+     - Missed. No test can see it and the proof gave no answer (see below).
+
+At the block's ports the first four cannot be seen, which is why they survived the top's testbench. The defaults are overwritten by the configuration beat that follows every compute reset, and the requests that mutant 102 lets finish were accepted at least two edges before the ready outputs fall. Their results reach ``res_depth`` and ``res_mask`` within the 16 cycles after the fall, where the interface lets these outputs change without ``res_valid`` (Groutite-ZPE interface, section "Result port").
+
+Mutant 93 makes stage 0 of the deskew line load the lane results in every column, not only in column 0. In column c the results enter again at stage c, which takes the lanes and not stage c - 1, so the extra copy stops there. It would show only if ``tile_column`` changed while results were in the line, and the top ties the strap to the column number (Groutite-ZPE plan, section "Levels"). The proof applies ``tests/cases/mutants/tile_93.patch`` to a copy of ``rtl/`` and synthesizes the copy's tile, because the equivalence checker reads the RTL only as the golden design. It then proves that netlist equal to the patched RTL with the strap free, and to the original RTL with the strap held at each column from 0 to 7. With the strap free the same comparison fails (exit 1), as it should. The target was seen to fail on a patch of the caught mutant 105 (stage 1 entered in every column), which stops it at column 0 with exit 1. The proofs are not part of CI, since the RTL is frozen.
+
+Mutant 0 of the top sets the negative flag of a Booth digit whose three bits are all 1, a digit of -0. Its partial product then becomes all ones, -1 in the row's sign convention, instead of 0, and the +1 that a negative digit places below the next row brings the sum back. Every depth is exact, so no test can catch it. The same proof on ``tests/cases/mutants/top_0.patch``, which changes every recoder of the tile, gives no answer: ``make THREADS=3 build/mutants/top_0/verdict.txt`` proves the netlist equal to the patched RTL and then stops at column 0 with INCONCLUSIVE (exit 2) when its 600 s budget runs out. The checker pairs registers by their behaviour, and here the position and tree stages hold different values in the two designs while their sums agree, so it finds no relation between them. An induction with Yosys's ``sat`` command on a miter of the original and the patched lane, with the five stage clocks taken as one, timed out after 600 s as well. That script was not kept. The mutant stays a survivor, and an undecided proof is no pass.
 
 Sign-off checks
 ---------------
 
-The project's sign-off is the installed ``signoff`` command, configured in ``signoff/zpe.toml`` and ``signoff/zpe_tile.toml``. The tile has no bench of its own. It is tested where it stands, through all 16 instances in the top's bench. CI runs ``lock``, ``design``, ``bench`` and ``mutants`` at both levels. The figures of each run are in ``runs/``.
+The project's sign-off is the installed ``signoff`` command, configured in ``signoff/zpe.toml`` and ``signoff/zpe_tile.toml``. The tile's ``bench`` check runs the top's testbench, which tests all 16 instances where they stand. The tile's own testbench adds to its coverage and mutants checks. CI runs ``lock``, ``design``, ``bench`` and ``mutants`` at both levels. The tile's testbench adds no time there that could be measured: the tile's set took 193 s at 8ffa9cc and 199 s at bdded63, run back to back at 3 cores (run mutants-01). The figures of each run are in ``runs/``.
 
 In the whole runs of ``make signoff`` (run signoff-01) every check passed at both levels. What those checks leave out,
 as they print it:

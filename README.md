@@ -25,7 +25,7 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 | Latency, request to result | <= 20 cycles | 17 cycles | bench `test=workload`, signoff-01 |
 | Bit-exact against the reference model | every beat | every beat of 10 runs, at RTL and on both levels' netlists | signoff-01 |
 | Coverage of lines and branches | >= 90% | tile 100% and 100%; top 99.7% and 98.2% | signoff-01 |
-| Mutants caught, all and control | >= 85% and 70% | tile 96.7% and 80%; top 96.7% and 100% | signoff-01 |
+| Mutants caught, all and control | >= 85% and 70% | tile 100% and 95% (93 proved equal to the RTL); top 96.7% and 100% | mutants-01 at 8ffa9cc |
 | DRC, LVS and routing | clean | 0 markers outside the rules that stock blocks break (tile 36 windows, top 250); LVS passes; 0 router violations | signoff-01, top-11 |
 | Cells | about 415,000 placed | 16 x 22,673 + 36,971 = 399,739 placed; 327,454 at synthesis | signoff-01 |
 
@@ -40,6 +40,7 @@ Everything is built by `make` from this checkout and the installed tools. `build
 | `make tile` | the tile through synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO stage, GDS and its views |
 | `make top` | the top on the tile's views, through the same stages to the merged GDS |
 | `make checks` | the project's own checks: flat timing, clock insertion and skew, hold buffers, Vt mix, utilization, straight tile links, scan shift and reset from X |
+| `make mutant-equivalence` | the equivalence proofs of the tile's surviving mutants, from their patches in `tests/cases/mutants/` (not part of `make ci`) |
 | `make signoff` | both levels from the sources, then one whole sign-off run at a time, tile first, and `make checks` |
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 
@@ -54,7 +55,7 @@ The project needs these installed tools: the `signoff` command, which is the pro
 | `doc/` | the plan (specification), the interface note, the design review, verification and integration notes |
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `model/` | the bit-exact reference model and its tests |
-| `tb/`, `tests/cases/` | the self-checking testbench and the vectors that the model writes for it |
+| `tb/`, `tests/cases/` | the self-checking testbenches of the block and of the tile, the vectors that the model writes for the block's, and the patches of surviving mutants |
 | `constraints/` | the constraints of each level and mode |
 | `flow/`, `scripts/`, `Makefile` | the layout scripts, one per stage, and the project's own checks |
 | `tools/` | the tool layer: synthesis script, make include and tool notes |
