@@ -48,3 +48,6 @@ top-14,2026-12-21,top,final,34.7,0.0,5.1,0,0,31337,4164.2,strip sized from the r
 top-14,2026-12-21,top,signoff,38.3,0.0,3.7,,,31337,4164.2,signoff --only slack and clocks: passed; worst hold gap to the flow 4.1 ps
 handoff-01,2026-12-21,tile,handoff,23.9,,5.5,,,,,hand-off constraints read in OpenSTA on the hand-off netlist and SPEF; clk mean 148.9 ps at SS; sign-off's own extraction gives +32.6 ps
 handoff-01,2026-12-21,top,handoff,38.8,,14.6,,,,,hand-off constraints read in OpenSTA on the hand-off netlist and SPEF; clk mean 442.1 ps and hclk 113.9 ps at SS
+mutants-01,2026-12-21,tile,mutants,,,,,,,,lock design bench and mutants at 8ffa9cc: 30 of 30 and 19 of 20 mutants caught with the tile's own testbench; 193 s at 3 cores against 199 s at bdded63
+mutants-01,2026-12-21,top,mutants,,,,,,,,lock design bench and mutants at 8ffa9cc: 29 of 30 and 20 of 20 mutants caught; 707 s at 3 cores
+mutants-01,2026-12-21,tile,proof,,,,,,,,make mutant-equivalence at 8ffa9cc: tile mutant 93 equal to the RTL in 9 of 9 proofs; 193 s at 3 threads
