@@ -53,7 +53,7 @@ For every request it checks the six depths and the mask on ``own_*`` exactly 13 
 
 ``+test=reset`` sends reset beats of one to four cycles with random payload. After each, requests in both modes must meet the register defaults, and configuration beats with random values are sent between them, which the next reset must undo. As at the top, a reset or configuration beat never meets a request in the tile. The runs take columns 0, 4 and 7, each with its own seed.
 
-The tile's testbench is listed as an extra bench in ``signoff/zpe_tile.toml``, so it counts for the tile's coverage and mutants checks. The ``bench`` check of both levels runs the top's testbench alone.
+The tile's testbench is listed as an extra bench in ``signoff/zpe_tile.toml``, so it counts for the tile's coverage and mutants checks. The ``bench`` and ``gatesim`` checks of both levels run the top's testbench alone (``--only coverage,gatesim`` on the tile at cda5f18 passed, with the tile at 100% of lines and branches).
 
 Surviving mutants
 -----------------
