@@ -66,7 +66,9 @@ TOP_CTS_SETTINGS = SCAN_LEAF_STEP SCAN_COLUMN SCAN_INVERTER CLOCK_BUFFER CLOCK_D
 # top, and at most 4.7 and 4.1 ps on those of runs top-13 and top-14, SRAM inputs included.
 $(TOP)/%: export HOLD_MARGIN = 5
 $(TOP)/%: export SRAM_HOLD_MARGIN = 0
-TOP_REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN PORT_BUFFER
+# Flat timing read the request port's registers of run top-14 at -3.8 ps, where the top's own timing read +5.1 ps.
+$(TOP)/%: export INPUT_HOLD_MARGIN = 12
+TOP_REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN INPUT_HOLD_MARGIN PORT_BUFFER
 
 # Routing
 $(TOP)/%: export ROUTE_ADJUSTMENT = 0.25
@@ -119,7 +121,7 @@ TOP_CORNERS = CORNERS="ss ff" LIBS_SS="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" LIB
 TOP_VIEWS = $(TILE_LIB_SS) $(TILE_LIB_FF)
 
 $(TOP)/stamps/repair.stamp: $(TOP)/cts/cts.odb $(TILE_LIB_FF) FORCE
-	@$(call stamp,$< $(TOP_VIEWS) flow/zpe/repair.tcl flow/zpe/port_buffers.tcl flow/zpe/report.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_REPAIR_SETTINGS),$(pnr_version))
+	@$(call stamp,$< $(TOP_VIEWS) flow/zpe/repair.tcl flow/zpe/hold_margins.tcl flow/zpe/port_buffers.tcl flow/zpe/report.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_REPAIR_SETTINGS),$(pnr_version))
 
 $(TOP)/repair/repair.odb: $(TOP)/stamps/repair.stamp
 	mkdir -p $(@D)/func $(@D)/shift
@@ -128,14 +130,14 @@ $(TOP)/repair/repair.odb: $(TOP)/stamps/repair.stamp
 	STAGE_DIR=$(@D)/shift DB_IN=$@ CLOCK_TREE=1 SDC_FILE=constraints/zpe_shift.sdc $(TOP_CORNERS) $(call run_pnr,flow/zpe/report.tcl,$(@D)/shift,report)
 
 $(TOP)/stamps/route.stamp: $(TOP)/repair/repair.odb FORCE
-	@$(call stamp,$< $(TOP_VIEWS) flow/zpe/route.tcl flow/zpe/port_buffers.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
+	@$(call stamp,$< $(TOP_VIEWS) flow/zpe/route.tcl flow/zpe/hold_margins.tcl flow/zpe/port_buffers.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
 
 $(TOP)/route/route.odb: $(TOP)/stamps/route.stamp
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) DB_IN=$(TOP)/repair/repair.odb $(TOP_CORNERS) $(call run_pnr,flow/zpe/route.tcl,$(@D),route)
 
 $(TOP)/stamps/eco.stamp: $(TOP)/route/route.odb FORCE
-	@$(call stamp,$< $(TOP_VIEWS) flow/zpe/eco.tcl flow/zpe/tile_clock.tcl flow/zpe/port_buffers.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
+	@$(call stamp,$< $(TOP_VIEWS) flow/zpe/eco.tcl flow/zpe/hold_margins.tcl flow/zpe/tile_clock.tcl flow/zpe/port_buffers.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_CTS_SETTINGS) $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
 
 # The ECO stage also trims the tile columns' clock on extracted wires.
 $(TOP)/eco/eco.odb: $(TOP)/stamps/eco.stamp

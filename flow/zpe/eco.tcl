@@ -12,8 +12,7 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
-set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] -filter "name == clk"]
-set_clock_uncertainty -hold [expr {8 + $::env(SRAM_HOLD_MARGIN)}] $sram_clocks
+source flow/zpe/hold_margins.tcl
 
 proc misses {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -11,10 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 
-# The SRAMs need more hold than their views give, so their clock pins get a larger hold
-# uncertainty while the repairs run.
-set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] -filter "name == clk"]
-set_clock_uncertainty -hold [expr {8 + $::env(SRAM_HOLD_MARGIN)}] $sram_clocks
+source flow/zpe/hold_margins.tcl
 
 # REPAIR
 repair_design

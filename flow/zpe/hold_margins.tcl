@@ -1,0 +1,13 @@
+# HOLD MARGINS
+# The SRAMs' clock pins, and the registers that capture the compute clock's input ports, get margins of their own
+# on top of the hold uncertainty while the repairs run. Flat timing counts the port budgets from the mean arrival
+# over every register of the block, tiles included, and reaches the request port's registers up to 9 ps shorter
+# than the top's own timing does.
+set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] -filter "name == clk"]
+set_clock_uncertainty -hold [expr {8 + $::env(SRAM_HOLD_MARGIN)}] $sram_clocks
+
+set compute_inputs [get_ports {prim_valid prim_data[*] quad_valid quad_data[*] res_credit res_idle}]
+set input_registers [get_cells -of_objects [get_fanout -from $compute_inputs -endpoints_only] -filter "ref_name =~ SDF*"]
+set input_clocks [get_pins -of_objects $input_registers -filter "name == CLK"]
+set_clock_uncertainty -hold [expr {8 + $::env(INPUT_HOLD_MARGIN)}] $input_clocks
+puts "hold margins: [llength $sram_clocks] SRAM clock pins, [llength $input_clocks] input register clock pins"
