@@ -286,7 +286,7 @@ Routed, the tile's cells and taps fill 60.4% of its core (run tile-10). The cloc
 The top follows the data flow from west to east (run top-14):
 
 * Two rows of 121.500 um tiles with a 9.828 um channel, and margins of 5.184 um south and 5.238 um north, give a die height of 263.250 um.
-* The control strip holds the top's routed cells and the four SRAMs at 54%. In run top-13 the strip's routed cells and taps came to 3,883.6 um2 for 2,616.1 um2 synthesized, a growth of 1.4845, so (3,883.6 + 4 x 1,404.5) / (0.54 x 263.25) = 66.84 um, and the strip is 67.008 um wide. Its floor is 60.44 um, two SRAM columns of 16.72 um with a channel of about 20 um between them. Routed, the strip holds 3,926.1 um2 of cells and taps, 54.1% with the SRAMs.
+* The control strip holds the top's routed cells and the four SRAMs at 54%. In run top-13 the strip's routed cells and taps came to 3,883.6 um2 for 2,616.1 um2 synthesized, a growth of 1.4845, so (3,883.6 + 4 x 1,404.5) / (0.54 x 263.25) = 66.84 um, and the strip is 67.008 um wide. Its floor is 60.44 um, two SRAM columns of 16.72 um with a channel of about 20 um between them. Routed, the strip holds 3,874.7 um2 of cells and taps, 53.8% with the SRAMs (run top-15).
 * Eight columns of 48.492 um tiles at a pitch of 58.368 um (channels of 9.876 um) and an east margin of 6.042 um give a die width of 530.118 um, so the block is 530.118 x 263.250 um, 139,553.6 um2 and 2.01 to 1.
 * The SRAMs stand in two columns of two in the strip. The west column is mirrored so that both columns' pins face the channel between them, where the request path and bin control sit. Port flops, the register slave and the bias unit fill the strip's north and south ends.
 * The chain launch flops are held in regions at the strip's east side, level with each row's ``chain_in`` pins.
@@ -313,4 +313,4 @@ Inside the tile the tree starts at the west-edge pin and is built from SLVT buff
 
 At the top the trunk is built by the flow's own script from SLVT BUFx12f buffers, one at the mouth of every vertical channel, and one tap a column drives both tiles of the column. The tree builder works only below the roots of the strip's groups. It does not balance gated branches against free ones, so every column, every clock gate, the free flops and each SRAM form a group with a root of its own, and delay buffers ahead of the roots bring each group's mean arrival to that of the latest. ``hclk`` is built the same way from a root at the middle of its flops, with its free flops and its clock gate as groups of their own. The SRAMs' clock pins are taken off before the tree is built and get a buffer each, fed from a root of their own beside the strip's root, so that their long wires load no flop group's root net.
 
-Port budgets count from the mean arrival at the level's registers, with the launching register taken at its early arrival and the capturing one at its late arrival. An input path therefore needs about 5% of the clock's latency on each side as minimum delay, some 30 ps at FF, even at a register clocked exactly at the mean, and these paths take hold buffers by design.
+Port budgets count from the mean arrival at the level's registers, with the launching register taken at its early arrival and the capturing one at its late arrival. An input path therefore needs about 5% of the clock's latency on each side as minimum delay, some 30 ps at FF, even at a register clocked exactly at the mean, and these paths take hold buffers by design. Flat timing takes the mean over the tiles' registers as well, and its reference register reaches the request port's registers up to 9 ps shorter than the top's own, so the repairs give the registers of the compute clock's input ports 12 ps more hold margin (run top-15).

@@ -84,4 +84,6 @@ Results
      - +2.8 ps
      - +3.7 ps
 
+Flat timing of top-14 then missed hold at FF on the request port's inputs, which run top-15 mended with 12 ps more margin on the registers of the compute clock's input ports. That took the top to 3,157 hold buffers, 6.13% of its cell area (run top-15).
+
 Top-14 rebuilt the top from its floorplan on the narrower strip, and its routing stage added 588 hold buffers where top-13's added 74. Most of them are on the input ports again. The sign-off figures are those of ``signoff run signoff/zpe.toml --only slack,clocks``. The layouts were built with ``make THREADS=8 top``, 7.4 to 9.1 minutes each.
