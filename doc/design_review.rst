@@ -106,12 +106,12 @@ The outlines were sized again from routed areas (plan, sections Floorplan and Po
      - The plan named no top-level M6, so the M5 straps over the SRAMs would join the mesh only every 21.6 um, for an 8.5 mV drop in one span against the top's 9.45 mV.
      - serious
      - None to the layout: the top's grid already has M6 straps of 0.288 um at 5.4 um, joined to M5 and M7. The plan now says so.
-     - sign-off ``ir`` of the top, with each SRAM at 6 mW (run signoff-03)
+     - sign-off ``ir`` of the top, with each SRAM at 6 mW (run signoff-04)
    * - F2
      - With the trunk's buffers placed only at the channel mouths, the corner segment and the trunk to column 0 would exceed the 300 ps budget of the top tree, or the 595 ps limit with the flow's clock wire RC.
      - serious
      - None to the layout: the trunk has a buffer 3 um from the pin and then one at most every 60 um. The plan now says so.
-     - flat timing of the routed block: insertion from the corner pin against 595 ps (``make checks``, run signoff-03)
+     - flat timing of the routed block: insertion from the corner pin against 595 ps (``make checks``, run signoff-04)
    * - F3
      - CI checks utilization at the stitched tile, which holds 56.3% against a window of 58% to 62%, since repair, tree and hold cells come later.
      - serious
@@ -121,12 +121,12 @@ The outlines were sized again from routed areas (plan, sections Floorplan and Po
      - The tile pitch of 58.368 um is no multiple of the M7 pitch of 10.8 um, so the unfed end of a tile's M6 straps differs by column and one tile's analysis is not representative.
      - minor
      - None: the top's drop is taken from the sign-off analysis of the whole block, and the plan now says so.
-     - sign-off ``ir`` of the top (run signoff-03)
+     - sign-off ``ir`` of the top (run signoff-04)
    * - F5
      - The clock figures and the tile's sign-off cited in the plan came from the old outline.
      - minor
      - The plan's clock and utilization figures come from the runs on the new outlines.
-     - runs tile-10, top-14 and signoff-03
+     - runs tile-10, top-14 and signoff-04
    * - F6
      - The west edge was said to carry 290 pins on M4, where 289 are on M4 and ``clk`` on M6, and the heights of the scan pins were not stated.
      - minor
@@ -136,7 +136,7 @@ The outlines were sized again from routed areas (plan, sections Floorplan and Po
      - Column 0 abuts the strip, so its tap cannot stand in a vertical channel.
      - minor
      - The plan says that column 0's tap stands in the strip's east side.
-     - routing and DRC of the top (run signoff-03)
+     - routing and DRC of the top (run signoff-04)
    * - held
      - Tile core 47.412 x 120.420 um and die 48.492 x 121.500 um from 5,700.8 um2; block width and height add up; channels of 9.876 and 9.828 um; every tile pin lands on the top's M4, M5 and M6 tracks; 289 side pins at 0.384 um; 372 south pins at 0.096 um inside the core; chain hops of about 58 um and pass hops of at most 131 um with about 700 ps of setup slack; about 33 ps of input hold delay at FF.
      -

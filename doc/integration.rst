@@ -1,7 +1,7 @@
 Groutite-ZPE integration notes
 ==============================
 
-Groutite-ZPE is one hard block of 492.480 x 241.650 um for each raster partition. It is placed with its long side along the partition's depth test unit, which takes the results on the block's south edge. Inside, a control strip with the four SRAMs lies along the west edge, and a 2 by 8 array of evaluation tiles fills the rest. These notes give what the partition must provide around the block. The ports and registers are in the interface note, and the sizes are derived in the plan.
+Groutite-ZPE is one hard block of 530.118 x 263.250 um for each raster partition. It is placed with its long side along the partition's depth test unit, which takes the results on the block's south edge. Inside, a control strip with the four SRAMs lies along the west edge, and a 2 by 8 array of evaluation tiles fills the rest. These notes give what the partition must provide around the block. The ports and registers are in the interface note, and the sizes are derived in the plan.
 
 Outline and pins
 ----------------
@@ -16,32 +16,32 @@ Keep-outs and channels
 * The block's wiring and grid take every layer from M1 to M9 inside its outline. Signals run on M1 to M7, and M8 and M9 carry power only. The partition places no cell and routes no wire inside the outline.
 * The block's rows reach the outline on every edge, so its cells can stand right at it. The partition must keep its own cells far enough from the outline to meet the kit's spacing rules across the edge, since the block's own DRC does not check them.
 * Every pin is reached from outside on its own layer, in that layer's direction: M6 westwards, M5 southwards, M4 and M6 eastwards, and M5 northwards for ``clk``. The west pins stand at least two M6 tracks apart (0.128 um), and the result bits on neighbouring M5 tracks (0.048 um), so the result wires must leave the edge straight, one track each.
-* The result bits on the south edge lie below the tiles that drive them, from x 67.5 to 482.1 um. The depth test unit takes them straight south, so the partition keeps its M5 tracks below that span free of other wiring.
+* The result bits on the south edge lie below the tiles that drive them, from x 73.5 to 517.6 um. The depth test unit takes them straight south, so the partition keeps its M5 tracks below that span free of other wiring.
 
 Supply
 ------
 
 The block has one supply, ``VDD``, with ``VSS`` as its ground, at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. The partition connects both on the block's M9 straps, which run the full height of the block at the pitch and positions given in the pin map. The shapes on M1, M2, M6 and M8 at the edges are the ends of the block's own grid and need no connection. Inside, the top's M8 and M9 mesh feeds M7 straps at 10.8 um, which join each tile's M6 pins.
 
-.. list-table:: Power on the workload at TT (``test=workload``, run FIGURE(closure_run))
+.. list-table:: Power on the workload at TT (``test=workload``, run signoff-04)
    :header-rows: 1
 
    * - Part
      - ``VDD`` power
    * - Whole block
-     - FIGURE(power_block_mw) mW
+     - 283.7 mW
    * - 16 tiles
-     - FIGURE(power_tiles_mw) mW
+     - 233.3 mW (14.58 mW each, from the tile's own run)
    * - Four SRAMs
-     - FIGURE(power_srams_mw) mW
+     - 36.4 mW
    * - Top's own cells
-     - FIGURE(power_top_cells_mw) mW
+     - 14.0 mW
 
-Each SRAM is modelled at 6 mW.
+The SRAMs' power comes from their typical-only Liberty and is an estimate. The IR-drop analysis takes each SRAM at 6 mW, as the requirements state.
 
 The static IR-drop limit of 2% is shared as 1.5% at the top and 0.5% inside each tile. Sign-off measures the top's drop from ideal supplies on the M9 straps, so the partition's own drop up to the straps is not part of these figures and must be budgeted by the partition.
 
-.. list-table:: Static IR drop (run FIGURE(closure_run))
+.. list-table:: Static IR drop (run signoff-04)
    :header-rows: 1
 
    * - Level
@@ -49,10 +49,10 @@ The static IR-drop limit of 2% is shared as 1.5% at the top and 0.5% inside each
      - Drop
    * - Top, from the M9 straps to the tiles' pins and the top's cells
      - 1.5%
-     - FIGURE(ir_drop_top_pct)%
+     - 1.08%
    * - Tile, from its M6 pins to its cells
      - 0.5%
-     - FIGURE(ir_drop_tile_pct)%
+     - 0.39%
 
 Clocks and resets
 -----------------
@@ -65,7 +65,7 @@ Clocks and resets
 Port timing
 -----------
 
-The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the block's own registers, not from the clock pin. Each register counts at the middle of its early and late arrival, and the tiles and SRAMs are left out. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured by sign-off's timing on the routed top of run top-08, with parasitics extracted and 5% derates. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
+The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the block's own registers, not from the clock pin. Each register counts at the middle of its early and late arrival, and the tiles and SRAMs are left out. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured by sign-off's timing on the routed top of run signoff-04, with its own extraction and 5% derates. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -75,15 +75,15 @@ The port budgets are taken from the requirements: 410 ps on the primitive port, 
      - TT
      - FF
    * - ``clk``, from the northeast corner pin
-     - 339.7 ps
-     - 261.0 ps
-     - 219.6 ps
+     - 456.3 ps
+     - 358.4 ps
+     - 306.2 ps
    * - ``hclk``, from its west-edge pin
-     - 113.4 ps
-     - 84.7 ps
-     - 69.5 ps
+     - 109.7 ps
+     - 82.3 ps
+     - 68.2 ps
 
-The registers on port paths lie within 42 ps of these means (sign-off's port skew). Note that run top-09 read 25 of the top's clock nets without parasitics, which run top-10 mended by renaming them, so the ``clk`` means above are low for the rebuilt top. The hand-off constraints carry the means of the handed-off layout itself, measured when the hand-off is built, and these are the ones to match.
+The registers on port paths lie within 13.2 ps of these means (sign-off's port skew). The hand-off constraints carry the means of the handed-off layout measured on the hand-off netlist and SPEF, which come out higher than sign-off's because sign-off extracts its own parasitics (section Hand-off views).
 
 The ready outputs come straight from flops and take the budget of their port's inputs.
 
@@ -99,7 +99,7 @@ Scan
 
 ``scan_en`` is 1 while shifting, with both clocks at 200 MHz, and it also opens every clock gate. Chains 0 to 7 run through the eight tiles of a row, each chain through the same tile chain of every tile, chains 8 and 9 hold the top's ``clk`` flops, and chain 10 its ``hclk`` flops. ASAP7's scan flop has only an inverted output, so a chain may invert its data. The inversion of each chain is recorded by the stitching step of the flow, and ``make checks`` flushes every chain on both levels' netlists.
 
-.. list-table:: Scan chains (run FIGURE(closure_run))
+.. list-table:: Scan chains (run signoff-04)
    :header-rows: 1
 
    * - Chains
@@ -110,23 +110,23 @@ Scan
    * - 0 to 3
      - the north row of tiles
      - ``clk``
-     - FIGURE(scan_length_0_3)
-     - FIGURE(scan_inversion_0_3)
+     - 7,168 (chain 0) and 7,176
+     - not inverted
    * - 4 to 7
      - the south row of tiles
      - ``clk``
-     - FIGURE(scan_length_4_7)
-     - FIGURE(scan_inversion_4_7)
+     - 7,168 (chain 4) and 7,176
+     - not inverted
    * - 8 and 9
      - the top's compute domain
      - ``clk``
-     - FIGURE(scan_length_8_9)
-     - FIGURE(scan_inversion_8_9)
+     - 2,372 and 2,373
+     - not inverted
    * - 10
      - the top's fabric domain
      - ``hclk``
-     - FIGURE(scan_length_10)
-     - FIGURE(scan_inversion_10)
+     - 564
+     - not inverted
 
 Hand-off views
 --------------

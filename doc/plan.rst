@@ -286,7 +286,7 @@ Routed, the tile's cells and taps fill 60.4% of its core (run tile-10). The cloc
 The top follows the data flow from west to east (run top-14):
 
 * Two rows of 121.500 um tiles with a 9.828 um channel, and margins of 5.184 um south and 5.238 um north, give a die height of 263.250 um.
-* The control strip holds the top's routed cells and the four SRAMs at 54%. In run top-13 the strip's routed cells and taps came to 3,883.6 um2 for 2,616.1 um2 synthesized, a growth of 1.4845, so (3,883.6 + 4 x 1,404.5) / (0.54 x 263.25) = 66.84 um, and the strip is 67.008 um wide. Its floor is 60.44 um, two SRAM columns of 16.72 um with a channel of about 20 um between them. Routed, the strip holds 3,874.7 um2 of cells and taps, 53.8% with the SRAMs (run top-15).
+* The control strip holds the top's routed cells and the four SRAMs at 54%. In run top-13 the strip's routed cells and taps came to 3,883.6 um2 for 2,616.1 um2 synthesized, a growth of 1.4845, so (3,883.6 + 4 x 1,404.5) / (0.54 x 263.25) = 66.84 um, and the strip is 67.008 um wide. Its floor is 60.44 um, two SRAM columns of 16.72 um with a channel of about 20 um between them. Routed, the strip holds 3,954.4 um2 of cells and taps, 54.3% with the SRAMs, and 53.8% at the repair stage, which ``make top`` checks (run top-15).
 * Eight columns of 48.492 um tiles at a pitch of 58.368 um (channels of 9.876 um) and an east margin of 6.042 um give a die width of 530.118 um, so the block is 530.118 x 263.250 um, 139,553.6 um2 and 2.01 to 1.
 * The SRAMs stand in two columns of two in the strip. The west column is mirrored so that both columns' pins face the channel between them, where the request path and bin control sit. Port flops, the register slave and the bias unit fill the strip's north and south ends.
 * The chain launch flops are held in regions at the strip's east side, level with each row's ``chain_in`` pins.
@@ -309,8 +309,10 @@ Clock
 
 The compute clock enters at the northeast corner. Its trunk runs down the east margin to the horizontal channel between the rows and west along it, with a buffer 3 um from the pin and then at most every 60 um, and taps in the vertical channels reach each tile's clock pin at mid-height, so both rows lie at the same distance from the trunk. Column 0 abuts the strip, so its tap stands in the strip's east side, 4.9 um west of the tiles. The control strip gets a branch balanced to the tiles. We budget at most 300 ps of insertion in the top tree and 240 ps inside the tile, so that the late arrival with 5% OCV stays within the limit of 595 ps, with skew within 100 ps (design review finding R10).
 
-Inside the tile the tree starts at the west-edge pin and is built from SLVT buffers of BUFx12f to BUFx24 only, in six levels. The tree builder's own choice of RVT cells gave 267 ps of late insertion at SS, over the budget, and twice the hold buffers. The SLVT tree gives 173 ps at SS with OCV (run tile-05), and after routing the mean arrival at the tile's port registers is 148 ps (run tile-06).
+Inside the tile the tree starts at the west-edge pin and is built from SLVT buffers of BUFx12f to BUFx24 only, in six levels. The tree builder's own choice of RVT cells gave 267 ps of late insertion at SS, over the budget, and twice the hold buffers. The SLVT tree gives 173 ps at SS with OCV (run tile-05). On the resized tile, sign-off measures a mean arrival of 160.3 ps at SS over the tile's registers, with 14.7 ps of skew (run signoff-04).
 
 At the top the trunk is built by the flow's own script from SLVT BUFx12f buffers, one at the mouth of every vertical channel, and one tap a column drives both tiles of the column. The tree builder works only below the roots of the strip's groups. It does not balance gated branches against free ones, so every column, every clock gate, the free flops and each SRAM form a group with a root of its own, and delay buffers ahead of the roots bring each group's mean arrival to that of the latest. ``hclk`` is built the same way from a root at the middle of its flops, with its free flops and its clock gate as groups of their own. The SRAMs' clock pins are taken off before the tree is built and get a buffer each, fed from a root of their own beside the strip's root, so that their long wires load no flop group's root net.
 
 Port budgets count from the mean arrival at the level's registers, with the launching register taken at its early arrival and the capturing one at its late arrival. An input path therefore needs about 5% of the clock's latency on each side as minimum delay, some 30 ps at FF, even at a register clocked exactly at the mean, and these paths take hold buffers by design. Flat timing takes the mean over the tiles' registers as well, and its reference register reaches the request port's registers up to 9 ps shorter than the top's own, so the repairs give the registers of the compute clock's input ports 12 ps more hold margin (run top-15).
+
+Routed and extracted, flat timing reaches the flops from the corner pin in 400.1 to 500.8 ps at SS, the tiles' flops included, against the limit of 595 ps, with 37.2 ps between the late arrivals (run signoff-04). The top tree thus takes about 340 ps, over its budget of 300 ps, which the tile's 160 ps leave room for. Sign-off measures mean arrivals at the top's own registers of 456.3 ps for ``clk`` and 109.7 ps for ``hclk`` at SS.

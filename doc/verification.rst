@@ -130,7 +130,7 @@ Sign-off checks
 
 The project's sign-off is the installed ``signoff`` command, configured in ``signoff/zpe.toml`` and ``signoff/zpe_tile.toml``. The tile's ``bench`` check runs the top's testbench, which tests all 16 instances where they stand. The tile's own testbench adds to its coverage and mutants checks. CI runs ``lock``, ``design``, ``bench`` and ``mutants`` at both levels. The tile's testbench adds no time there that could be measured: the tile's set took 193 s at 8ffa9cc and 199 s at bdded63, run back to back at 3 cores (run mutants-01). The figures of each run are in ``runs/``.
 
-In the whole runs of ``make signoff`` (run signoff-01) every check passed at both levels. What those checks leave out,
+In the whole run of ``make signoff`` of release 1.0 (run signoff-04) every check passed at both levels. What those checks leave out,
 as they print it:
 
 * The top's ``rtl`` comparison settles 27,306 of its 27,376 compare points by proof. The other 70, the high bits of
@@ -141,5 +141,5 @@ as they print it:
   by ``make checks`` instead.
 * The top's timing reads the tiles through their Liberty views, and the SRAMs through a typical-only view. Flat
   timing in ``make checks`` reads each tile's netlist and SPEF instead.
-* DRC reads a fifth of the top's 10 um windows (250 of 1,250), chosen by the check, and 36 of the tile's 60.
+* DRC reads a fifth of the top's 10 um windows (292 of 1,458), chosen by the check, and 36 of the tile's 65.
 

@@ -51,5 +51,10 @@ handoff-01,2026-12-21,top,handoff,38.8,,14.6,,,,,hand-off constraints read in Op
 mutants-01,2026-12-21,tile,mutants,,,,,,,,lock design bench and mutants at 8ffa9cc: 30 of 30 and 19 of 20 mutants caught with the tile's own testbench; 193 s at 3 cores against 199 s at bdded63
 mutants-01,2026-12-21,top,mutants,,,,,,,,lock design bench and mutants at 8ffa9cc: 29 of 30 and 20 of 20 mutants caught; 707 s at 3 cores
 mutants-01,2026-12-21,tile,proof,,,,,,,,make mutant-equivalence at 8ffa9cc: tile mutant 93 equal to the RTL in 9 of 9 proofs; 193 s at 3 threads
-top-15,2026-12-21,top,final,26.4,0.0,5.1,0,0,31853,4194.1,12 ps more hold margin on the compute input ports' registers; 3157 hold buffers; strip 53.8%
+top-15,2026-12-21,top,final,26.4,0.0,5.1,0,0,31853,4194.1,12 ps more hold margin on the compute input ports' registers; 3157 hold buffers; strip 54.3% routed
 top-15,2026-12-21,block,final,22.7,0.0,5.2,,,,,make checks: flat hold at FF +5.2 ps in both modes; 9 of 9 passed
+signoff-03,2026-12-21,block,signoff,,,,,,,,make signoff at b968f35 stopped in the tile's sign-off once make checks on the same layouts had failed flat hold at FF (top-15)
+signoff-04,2026-12-21,tile,signoff,36.3,0.0,6.6,0,0,22917,3415.9,make signoff at 68dc4b6 from a clean checkout with the lock compared: SIGNOFF PASS; 1340 s at 8 cores
+signoff-04,2026-12-21,top,signoff,28.4,0.0,3.5,0,0,31853,4194.1,make signoff at 68dc4b6: SIGNOFF PASS with DRC and goals; 3643 s at 8 cores
+signoff-04,2026-12-21,block,final,22.7,0.0,5.2,,,,,make checks after both sign-off runs: 9 passed; make signoff took 1:33:57 in all
+ci-05,2026-12-21,block,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4a218ac: 9 passed and 0 failed in 14.4 minutes beside the top's DRC

@@ -34,7 +34,7 @@ The port budgets stay as they are. The repair stages now give every register tha
      - 3,157, 6.13%
    * - strip utilization, routed
      - 54.1%
-     - 53.8%
+     - 54.3%
    * - make checks
      - 8 of 9
      - 9 of 9

@@ -2,34 +2,35 @@
 
 Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop GPU, built from RTL to GDS on ASAP7 at 1.1 GHz. Triangle setup writes one plane record per primitive into a double-buffered store of four 256 x 128 SRAMs, with a depth bias applied on the way in. Quad requests then name a record and give a position to each of 16 hardened evaluation tiles in a 2 by 8 array. Each tile evaluates six samples exactly, clamps them to the viewport depth range and rounds them once into D16, D24 or FP32. All 16 results of a request leave in one cycle, 96 samples a cycle, 17 cycles after the request enters.
 
-<img src="runs/signoff-01-top.png" width="640" alt="Routed top: the control strip with its four SRAMs on the west edge, the 2 by 8 tile array, the clock taps in the row channel and the result buffers on the south edge">
+<img src="runs/signoff-04-block.png" width="640" alt="The block drawn from its merged GDS: the control strip with its four SRAMs on the west edge, the 2 by 8 tile array with its channels, the clock trunk from the northeast corner with a tap in each vertical channel, and the port rows on the edges">
 
-**Status: signed off at both levels.** `make signoff` from a clean checkout with an empty build rebuilt both levels to GDS and gave SIGNOFF PASS for the tile and then for the top, DRC and the comparison with the specification's lock included, and the project's nine own checks passed (run signoff-02 at commit 68028bc, 1 hour 34 minutes at 8 cores; run signoff-01 at 961ec11 gave the same figures). No item is open in `signoff/pending`. The RTL is frozen at dbb6e71.
+**Release 1.0.** Both levels are signed off. `make signoff` from a clean checkout with an empty build rebuilt both levels to GDS and gave SIGNOFF PASS for the tile and then for the top, DRC and the comparison with the specification's lock included, and the project's nine own checks passed (run signoff-04 at commit 68dc4b6, 1 hour 34 minutes at 8 cores). `make handoff` then built every view for chip integration. The figures below come from that run unless the table says otherwise. What is open and what was not run is listed in the release notes (`doc/release.rst`). The RTL is frozen at dbb6e71.
 
 ## Targets and results
 
-| Target | Limit | Result | Run, commit |
+| Target | Limit | Result | Run |
 |---|---|---|---|
-| Compute clock, setup at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | tile +32.6 ps; top +39.9 ps; flat +23.8 ps | signoff-01 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.2 ps; top +12.4 ps; flat +5.4 ps | signoff-01 |
-| Shift mode at 200 MHz, SS and FF | slack >= 0 | flat setup +1484.6 ps, hold +5.4 ps | signoff-01 |
-| Clock insertion from the corner pin to any flop | <= 595 ps | 491.0 ps at SS | signoff-01 |
-| Clock skew across the block | <= 100 ps | 38.0 ps (late arrivals), 96.3 ps (late against early) | signoff-01, top-08 |
-| Hold buffers | < 8% of tile cell area | 2.96% (1,146 buffers) | tile-06, signoff-01 |
-| SLVT share at each level | <= 35% of cells | tile 10.4%, top 6.6% | checks-02, signoff-01 |
-| Utilization | tile 60%, top 54% of the control strip | tile 60% at the floorplan (72.2% routed); strip 53.9% | tile-08, signoff-01 |
-| Channels between tiles | <= 10 um | 9.864 um and 9.876 um | signoff-01 |
-| Nets between neighbouring tiles | straight, within 2 um | 5,534 nets, at most 0.030 um over | signoff-01 |
-| Static IR drop | tile 0.5%, top 1.5% | tile 0.43%; top 1.17% | signoff-01 |
-| Throughput | >= 64 samples a cycle | 96.00 samples a cycle | bench `test=workload`, signoff-01 |
-| Latency, request to result | <= 20 cycles | 17 cycles | bench `test=workload`, signoff-01 |
-| Bit-exact against the reference model | every beat | every beat of 10 runs, at RTL and on both levels' netlists | signoff-01 |
-| Coverage of lines and branches | >= 90% | tile 100% and 100%; top 99.7% and 98.2% | signoff-01 |
-| Mutants caught, all and control | >= 85% and 70% | tile 100% and 95% (93 proved equal to the RTL); top 96.7% and 100% | mutants-01 at 8ffa9cc |
-| DRC, LVS and routing | clean | 0 markers outside the rules that stock blocks break (tile 36 windows, top 250); LVS passes; 0 router violations | signoff-01, top-11 |
-| Cells | about 415,000 placed | 16 x 22,673 + 36,971 = 399,739 placed; 327,454 at synthesis | signoff-01 |
+| Compute clock, setup at SS, 5% OCV, 27 ps uncertainty | 909 ps, slack >= 0 | tile +36.3 ps; top +28.4 ps; flat +22.7 ps | signoff-04 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | tile +6.6 ps; top +3.5 ps; flat +5.2 ps | signoff-04 |
+| Shift mode at 200 MHz, SS and FF | slack >= 0 | flat setup +1885.1 ps, hold +5.2 ps | signoff-04 |
+| Clock insertion from the corner pin to any flop | <= 595 ps | 500.8 ps at SS | signoff-04 |
+| Clock skew across the block | <= 100 ps | 37.2 ps (late arrivals) | signoff-04 |
+| Hold buffers | < 8% of tile cell area | tile 3.01% (1,151 buffers); top, which has no limit, 3,157 buffers and 6.13% of its cell area (6,641 and 11.54% at signoff-01) | signoff-04 |
+| SLVT share at each level | <= 35% of cells | tile 9.7%, top 6.5% | signoff-04 |
+| Utilization, routed | tile 60% of its core, top 54% of the control strip, within 2 points | tile 60.4% (60.2% at the clock tree stage); strip 54.3% (53.8% at the repair stage) | signoff-04 |
+| Outline | tile at most 6,150 um2, block at most 147,000 um2 | tile 48.492 x 121.500 um (5,891.8 um2); block 530.118 x 263.250 um (139,553.6 um2, 2.01 to 1) | signoff-04 |
+| Channels between tiles | <= 10 um | 9.876 um and 9.828 um | signoff-04 |
+| Nets between neighbouring tiles | straight, within 2 um | 5,534 nets, at most 0.057 um over | signoff-04 |
+| Static IR drop | tile 0.5%, top 1.5% | tile 0.39%; top 1.08% | signoff-04 |
+| Throughput | >= 64 samples a cycle | 96.00 samples a cycle | bench `test=workload`, signoff-04 |
+| Latency, request to result | <= 20 cycles | 17 cycles | bench `test=workload`, signoff-04 |
+| Bit-exact against the reference model | every beat | every beat of every run, at RTL and on both levels' netlists | signoff-04 |
+| Coverage of lines and branches | >= 90% | tile 100% and 100%; top 99.7% and 98.2% | signoff-04 |
+| Mutants caught, all and control | >= 85% and 70% | tile 96.7% and 80% by the top's bench alone, which binds at a release (100% and 95% with the tile's own bench); top 96.7% and 100% | signoff-04 |
+| DRC, LVS and routing | clean | 0 markers outside the rules that stock blocks break (tile 36 of 65 windows, top 292 of 1,458); LVS passes; 0 router violations | signoff-04 |
+| Cells | about 415,000 placed | 16 x 22,917 + 31,853 = 398,525 placed; 16 x 19,387 + 17,275 = 327,467 at synthesis | signoff-04 |
 
-The block is 492.480 x 241.650 um and each tile 44.280 x 110.700 um. The plan (`doc/plan.rst`) derives these sizes and records why ``SAMPLES`` is 6.
+Power (283.7 mW for the block on the workload at TT), the timing of every path into and out of the SRAMs, and the IR drop, which models each SRAM at 6 mW, rest on the SRAM's typical-only model, so they are estimates. The plan (`doc/plan.rst`) derives the sizes from routed areas, and the release notes give what each check left out.
 
 ## Building
 
@@ -47,7 +48,7 @@ Everything is built by `make` from this checkout and the installed tools. `build
 | `make pin-map` | the pin map of the integration notes, from the final LEF and DEF |
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 
-`make ci` runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the tile flow through global placement and scan stitching with a gate that fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply pin, the floorplan and scan check, the equivalence proof of the stitched tile against the RTL, `signoff run --early` at both levels, and prints one line per check and a count of passed and failed checks. `.ci/run` in a fresh clone at commit 019d21b, with an empty build and an empty home folder, passed all nine checks in 15.1 minutes on this machine, with nothing beside it.
+`make ci` runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at both levels, the tile flow through global placement and scan stitching with a gate that fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply pin, the tile's clock tree stage with the floorplan, utilization and scan check, the equivalence proof of the stitched tile against the RTL, `signoff run --early` at both levels, and prints one line per check and a count of passed and failed checks. `.ci/run` in a fresh clone at commit 4a218ac, with an empty build and an empty home folder, passed all nine checks in 14.4 minutes on this machine, while the top's DRC of signoff-04 ran beside it on 8 cores (run ci-05).
 
 The project needs these installed tools: the `signoff` command, which is the project's sign-off (only `SIGNOFF PASS` is signed off), and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The flow scripts are plain OpenROAD Tcl. Python 3 with pytest runs the model's tests.
 
