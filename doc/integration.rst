@@ -83,7 +83,7 @@ The port budgets are taken from the requirements: 410 ps on the primitive port, 
      - 82.3 ps
      - 68.2 ps
 
-The registers on port paths lie within 13.2 ps of these means (sign-off's port skew). The hand-off constraints carry the means of the handed-off layout measured on the hand-off netlist and SPEF, which come out higher than sign-off's because sign-off extracts its own parasitics (section Hand-off views).
+The registers on port paths lie within 13.2 ps of these means (sign-off's port skew). The hand-off constraints carry the means measured on the hand-off netlist and SPEF, which lie within 1.2 ps of sign-off's (run handoff-02, section Hand-off views).
 
 The ready outputs come straight from flops and take the budget of their port's inputs.
 
@@ -175,4 +175,35 @@ The committed constraints place the port budgets through a procedure of the sign
 
 ``make handoff-timing`` reads each level's hand-off constraints with its hand-off netlist and SPEF in OpenSTA, at SS and FF in both modes, and prints the worst setup and hold slack beside sign-off's. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode the session moves that constant from ``scan_en`` to the pins that it reaches, the gates' own aside.
 
-Read on sign-off's own netlists and parasitics, the hand-off constraints gave sign-off's slacks within 0.3 ps, but for setup into the ``hclk`` outputs in shift mode, which came out 40 ps better at SS (run handoff-01). Sign-off counts the budgets from one reference register, and the one that it takes for ``hclk``, a flop of the register slave, is clocked about 40 ps before the mean, which the later flops of the gated commit buffer pull up. On the hand-off views the slacks differ further by the parasitics, because sign-off extracts its own.
+Read on sign-off's own netlists and parasitics, the hand-off constraints gave sign-off's slacks within 0.3 ps, but for setup into the ``hclk`` outputs in shift mode, which came out 40 ps better at SS (run handoff-01). Sign-off counts the budgets from one reference register, and the one that it takes for ``hclk``, a flop of the register slave, is clocked about 40 ps before the mean, which the later flops of the gated commit buffer pull up. On the hand-off views the slacks differ further by the parasitics, because sign-off extracts its own. On the layout of release 1.0 the hand-off views give these worst slacks beside sign-off's, whose layouts they are (run handoff-02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup SS / FF
+     - Hold SS / FF
+     - Sign-off setup SS / FF
+     - Sign-off hold SS / FF
+   * - tile, func
+     - +27.1 / +152.4
+     - +23.6 / +7.2
+     - +36.3 / +154.3
+     - +22.2 / +6.6
+   * - tile, shift
+     - +2097.3 / +2260.9
+     - +23.6 / +7.2
+     - +2101.1 / +2262.5
+     - +22.2 / +6.6
+   * - top, func
+     - +29.7 / +204.0
+     - +31.9 / +5.2
+     - +28.4 / +202.8
+     - +31.0 / +3.5
+   * - top, shift
+     - +1898.2 / +2193.4
+     - +31.9 / +5.2
+     - +1905.5 / +2197.5
+     - +31.0 / +3.5
+
+The mean arrivals written into the hand-off constraints at SS, TT and FF were 456.3, 357.9 and 305.5 ps for ``clk`` and 110.9, 83.1 and 68.7 ps for ``hclk`` at the top, and sign-off's 456.3, 358.4 and 306.2 ps and 109.7, 82.3 and 68.2 ps.

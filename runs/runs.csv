@@ -58,3 +58,5 @@ signoff-04,2026-12-21,tile,signoff,36.3,0.0,6.6,0,0,22917,3415.9,make signoff at
 signoff-04,2026-12-21,top,signoff,28.4,0.0,3.5,0,0,31853,4194.1,make signoff at 68dc4b6: SIGNOFF PASS with DRC and goals; 3643 s at 8 cores
 signoff-04,2026-12-21,block,final,22.7,0.0,5.2,,,,,make checks after both sign-off runs: 9 passed; make signoff took 1:33:57 in all
 ci-05,2026-12-21,block,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4a218ac: 9 passed and 0 failed in 14.4 minutes beside the top's DRC
+handoff-02,2026-12-21,tile,handoff,27.1,,7.2,,,,,make handoff and handoff-timing on the layouts of signoff-04: 38 views; sign-off +36.3 and +6.6 ps
+handoff-02,2026-12-21,top,handoff,29.7,,5.2,,,,,make handoff and handoff-timing on the layouts of signoff-04: clk mean 456.3 ps at SS as at sign-off; sign-off +28.4 and +3.5 ps
