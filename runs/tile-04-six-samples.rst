@@ -43,4 +43,4 @@ The worst path is still a lane's carry-save tree, five full adders in a row:
 
 The new gate stage ran on the stitched tile. Its first run failed on two faults that it was written to find: 3,587 unconstrained endpoints, because it ran before the scan inputs were stitched, and the scan inverters that the stitch stage adds, whose supply pins were on no net. The gate now runs after stitching, and the stitch and place stages run global_connect. It was also seen to fail on a constraints file with one line that matches no port. It then passed: no unconstrained endpoint, no unmatched constraint, no macro fault and no floating supply pin.
 
-Clock tree, routing and hold repair were not run. The picture is ``tile-04-placed.png``. The run's command was ``make BUILD=/var/cache/zpe/lead/b6 THREADS=4 tile tile-image tile-gate``.
+Clock tree, routing and hold repair were not run. The picture is ``tile-04-placed.png``. The run's command was ``make BUILD=DIR THREADS=4 tile tile-image tile-gate``, with a build folder outside the checkout.

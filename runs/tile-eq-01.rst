@@ -44,4 +44,4 @@ The proof took 6 to 8 s on 4 threads in 0.5 GB, and the whole target 12 s. To sh
 
 Only the stitched netlist was checked. Repair, detailed placement, the clock tree and routing come later in the flow and are not covered, and neither is scan shift, where the chains are only checked by the floorplan check. The check covers the one clock, so no clock crossing is signed off. It ran with four samples per tile. The job's settings and the checker's messages are in the tools folder (``README.rst`` and ``logs/tile-eq-01.txt``).
 
-The run's command was ``make BUILD=/var/cache/zpe/eqcheck/build THREADS=4 tile-equivalence``.
+The run's command was ``make BUILD=DIR THREADS=4 tile-equivalence``, with a build folder outside the checkout.

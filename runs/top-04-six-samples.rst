@@ -28,4 +28,4 @@ With six samples the tile grows to 44.280 x 110.700 um, and the top's result por
      - 25,098
      - 27,963
 
-The strip is narrower than at four samples because the die is taller, and the same cells and SRAMs reach 54% in fewer microns. Clock tree, routing and hold repair were not run, and clocks are ideal. The picture is ``top-04-placed.png``. The run's command was ``make BUILD=/var/cache/zpe/lead/b6 THREADS=4 top``.
+The strip is narrower than at four samples because the die is taller, and the same cells and SRAMs reach 54% in fewer microns. Clock tree, routing and hold repair were not run, and clocks are ideal. The picture is ``top-04-placed.png``. The run's command was ``make BUILD=DIR THREADS=4 top``, with a build folder outside the checkout.
