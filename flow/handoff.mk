@@ -90,12 +90,12 @@ handoff-manifest: handoff-views handoff-sdc
 handoff: handoff-manifest
 
 # HAND-OFF TIMING
-# Each level alone, from its hand-off netlist, parasitics and constraints, at SS and FF in both modes, each in a session
-# of its own. Every session is run, and the target fails if any fails. Sign-off's figures stand beside them where
+# Each level alone, from its hand-off netlist, parasitics and constraints, at SS, TT and FF in both modes, each in a
+# session of its own. Every session is run, and the target fails if any fails. Sign-off's figures stand beside them where
 # $(HANDOFF_SIGNOFF) holds its reports.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_DEFS ?= zpe_tile=$(TILE)/final/final.def zpe=$(TOP)/final/final.def
-HANDOFF_TIMING_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,ss ff,$(level):$(mode):$(corner))))
+HANDOFF_TIMING_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level):$(mode):$(corner))))
 
 handoff-timing:
 	rm -rf $(HANDOFF_WORK)/timing
@@ -103,7 +103,8 @@ handoff-timing:
 	for run in $(HANDOFF_TIMING_RUNS); do \
 	  level=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; corner=$${rest#*:}; \
 	  dir=$(HANDOFF_WORK)/timing/$${level}_$${mode}_$$corner; mkdir -p $$dir; \
-	  case $$corner in ss) libs="$(LIBS_SS)";; ff) libs="$(LIBS_FF)";; esac; \
+	  case $$corner in ss) libs="$(LIBS_SS)";; tt) libs="$(LIBS_TT)";; ff) libs="$(LIBS_FF)";; \
+	    *) echo "handoff-timing: no libraries for corner $$corner"; status=1; continue;; esac; \
 	  if [ $$level = zpe ]; then libs="$$libs $(HANDOFF)/lib/zpe_tile_$$corner.lib $(SRAM_LIB)"; fi; \
 	  for input in $(HANDOFF)/netlist/$$level.v $(HANDOFF)/spef/$${level}_$$corner.spef $(HANDOFF)/sdc/$${level}_$${mode}_$$corner.sdc; do \
 	    test -s $$input || { echo "handoff-timing: $$input is missing, from make handoff"; status=1; continue 2; }; \

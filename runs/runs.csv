@@ -60,3 +60,5 @@ signoff-04,2026-12-21,block,final,22.7,0.0,5.2,,,,,make checks after both sign-o
 ci-05,2026-12-21,block,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME at 4a218ac: 9 passed and 0 failed in 14.4 minutes beside the top's DRC
 handoff-02,2026-12-21,tile,handoff,27.1,,7.2,,,,,make handoff and handoff-timing on the layouts of signoff-04: 38 views; sign-off +36.3 and +6.6 ps
 handoff-02,2026-12-21,top,handoff,29.7,,5.2,,,,,make handoff and handoff-timing on the layouts of signoff-04: clk mean 456.3 ps at SS as at sign-off; sign-off +28.4 and +3.5 ps
+handoff-03,2026-12-21,tile,handoff,27.1,,7.2,,,,,make handoff-timing at SS TT and FF on the layouts of signoff-04: TT func +124.5 and +14.2 ps beside sign-off +126.7 and +13.4 ps; the tile GDS repeats the release bytes
+handoff-03,2026-12-21,top,handoff,29.7,,5.2,,,,,top GDS without time stamps: two builds give f04d3a83d127 and match the release's layout; TT func +144.5 and +15.6 ps beside sign-off +143.6 and +15.1 ps

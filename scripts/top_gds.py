@@ -84,7 +84,11 @@ def main():
         if name in used and not layout.cell(name).is_empty():
             sys.exit(f"top_gds: black box {name} has shapes")
 
-    layout.write(args.out)
+    # Time stamps would change the file's bytes at every build, so they are written as zeros.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"top_gds: {args.out} with {len(used)} cells, black boxes {' '.join(args.black_boxes) or 'none'}")
 
 
