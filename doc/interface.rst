@@ -179,7 +179,7 @@ The depth test unit must keep ``res_idle`` at 0 while it holds a result or owes 
 Register slave
 --------------
 
-The AHB-Lite slave has a 12-bit address space of 32-bit registers. Every access is taken as a full-word access (``ahb_hsize``, ``ahb_hburst`` and ``ahb_hprot`` are not decoded). Reads of unmapped addresses return 0, and writes to them are ignored, both with an OKAY response. Registers in the fabric domain answer without wait states. A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` fetches the compute domain's state through a handshake and takes several wait states. Such a read while the compute domain is in reset ends with a two-cycle ERROR response, and so does one that is waiting when the compute domain enters reset.
+The AHB-Lite slave has a 12-bit address space of 32-bit registers. Byte, halfword and word writes are taken, and a write updates only the byte lanes that its size and address select (see "Byte lanes" below). A read returns the whole word, whatever its size and address bits 1:0. ``ahb_hburst`` and ``ahb_hprot`` are not decoded. Reads of unmapped addresses return 0, and writes to them are ignored, both with an OKAY response. Registers in the fabric domain answer without wait states. A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` fetches the compute domain's state through a handshake and takes several wait states. Such a read while the compute domain is in reset ends with a two-cycle ERROR response, and so does one that is waiting when the compute domain enters reset.
 
 .. list-table::
    :header-rows: 1
@@ -192,14 +192,17 @@ The AHB-Lite slave has a 12-bit address space of 32-bit registers. Every access 
      - slave select
    * - ``ahb_haddr[11:0]``
      - in
-     - byte address; bits 1:0 are ignored
+     - byte address; bits 11:2 select the register, bits 1:0 the byte lanes of a byte or halfword write
    * - ``ahb_htrans[1:0]``
      - in
      - NONSEQ and SEQ start a transfer, IDLE and BUSY do not
    * - ``ahb_hwrite``
      - in
      - 1 for a write
-   * - ``ahb_hsize[2:0]``, ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``
+   * - ``ahb_hsize[2:0]``
+     - in
+     - 0 byte, 1 halfword, 2 word; a larger value is taken as a word
+   * - ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``
      - in
      - not decoded
    * - ``ahb_hwdata[31:0]``
@@ -291,6 +294,59 @@ The default offsets, in 1/16 pixel, are (6, 2), (14, 6), (2, 10), (10, 14), (4, 
 
 The registers from ``FORMAT`` to ``OFFSET[SAMPLES-1]`` are staging registers. A write of ``COMMIT`` with bit 0 or bit 1 set starts one handshake to the compute domain. With bit 0 set, the staging registers are copied into a commit buffer and become the applied configuration when the handshake lands. With bit 1 set, the sticky errors are cleared on that same edge. While the commit is in flight, ``COMMIT`` reads 1, and a further write of ``COMMIT`` is held in wait states until it has landed. ``config_lost`` is set by every compute reset and cleared by the next commit that lands.
 
+Byte lanes
+~~~~~~~~~~
+
+Byte lanes are little-endian: lane n is ``ahb_hwdata[8n+7:8n]`` and belongs to the byte at address 4a + n of the register at word address a. The lanes of a write are fixed in its address phase, from ``ahb_hsize`` and ``ahb_haddr[1:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ahb_hsize``
+     - ``ahb_haddr[1:0]``
+     - Lanes written
+   * - 0 (byte)
+     - n
+     - lane n
+   * - 1 (halfword)
+     - 0 or 1
+     - lanes 1:0
+   * - 1 (halfword)
+     - 2 or 3
+     - lanes 3:2
+   * - 2 (word)
+     - any
+     - lanes 3:0
+   * - 3 to 7 (wider than the bus)
+     - any
+     - lanes 3:0
+
+AHB-Lite forbids a halfword at an odd address and a size wider than the bus. The slave still takes both, as the table shows: address bit 0 of a halfword is ignored, and a wider size writes the whole word. Neither gets an ERROR response.
+
+A write merges the active lanes of ``ahb_hwdata`` into the register and keeps the other bytes. The data on the inactive lanes is never used. Bits that a register does not implement are dropped as in a word write. For each register this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Outcome of a byte or halfword write
+   * - ``FORMAT``
+     - bits 1:0 are written when lane 0 is active, else the register is unchanged
+   * - ``ZMIN``, ``ZMAX``
+     - the active lanes are merged into the stored value, and the bound then applies to the merged word: a merged value above 0x8000_0000 stores 0x8000_0000
+   * - ``SLOPE_SCALE``, ``CONST_BIAS``, ``BIAS_CLAMP``
+     - the active lanes are merged into the stored value
+   * - ``OFFSET[s]``
+     - lane 0 writes the pixel table's ``off_x`` and ``off_y``, lane 1 the quad table's ``off_x``, lane 2 the quad table's ``off_y``; lane 3 holds nothing
+   * - ``COMMIT``
+     - a write with lane 0 active acts as a word write with the same bits 1:0. A write without lane 0 starts no commit and clears no error, and gets no wait state, also while a commit is in flight
+   * - ``ID``, ``STATUS``, ``PRIM_COUNT``, ``QUAD_COUNT``
+     - ignored, with an OKAY response and no wait state
+   * - unmapped addresses
+     - ignored, with an OKAY response
+
+A write with lane 0 of ``COMMIT`` active while a commit is in flight is held in wait states until the commit has landed, as a word write is, and then starts its own commit if bit 0 or bit 1 is set. Two writes in a row to one register are applied in bus order, so the second merges into the result of the first, and a read that follows a write returns the merged value. The size and lanes of a transfer have no other effect, and none that outlasts the transfer: in the first cycle after ``hresetn`` or ``rst_n`` is released a byte or halfword write has the same outcome as at any other time (after ``hresetn``, on the reset values).
+
 Configuration binding
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -313,7 +369,9 @@ Where requests meet
    * - A commit landing on the edge that starts a bin
      - The bin takes the configuration that was applied before that edge. The commit applies to the next bin.
    * - A write to a staging register while a commit is in flight
-     - Allowed. The commit buffer is not touched, so the write joins the next commit.
+     - Allowed. The commit buffer is not touched, so the write joins the next commit. This holds for byte and halfword writes too.
+   * - Byte or halfword writes to one register on consecutive transfers
+     - Applied in bus order. Each merges into the value that the one before left.
    * - A read of ``STATUS`` while a commit is in flight
      - Independent. The two handshakes do not share state.
    * - A bin bound to another commit than the one the tiles hold
