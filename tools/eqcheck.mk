@@ -51,3 +51,8 @@ $(TILE_LEC)/verdict.txt: $(BUILD)/zpe_tile/stamps/eqcheck.stamp
 
 .PHONY: tile-equivalence
 tile-equivalence: $(TILE_LEC)/verdict.txt
+
+# NETLIST COMPARISON
+# $(call compare_netlists,points|prove,GOLDEN,CANDIDATE,FOLDER,LIBERTY): two netlists of the top, register by
+# register. points lists the differing registers in FOLDER/report.json, prove passes only on a proof.
+compare_netlists = THREADS=$(THREADS) bash tools/compare_netlists.sh $(1) $(2) $(3) $(4) $(5)
