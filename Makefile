@@ -286,3 +286,4 @@ FORCE:
 
 -include flow/zpe.mk
 -include flow/handoff.mk
+-include flow/zpe_eco.mk

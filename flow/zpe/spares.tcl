@@ -1,0 +1,58 @@
+# SPARE CELLS
+# Groups of spare cells beside the register slave, the bias unit and the request logic, so that a later change of
+# the top can be made in metal alone. Every input is tied low, the flops' clocks too, and the outputs are left open.
+# AO22 serves as a multiplexer with one inverter.
+set spare_groups {ahb u_ahb. bias u_prim.u_bias. request u_request.}
+set spare_kinds {
+  flop SDFHx1_ASAP7_75t_R 2
+  nand NAND2x1_ASAP7_75t_R 2
+  nor NOR2x1_ASAP7_75t_R 2
+  inv INVx2_ASAP7_75t_R 2
+  mux AO22x1_ASAP7_75t_R 2
+  buf BUFx2_ASAP7_75t_R 2
+  tiehi TIEHIx1_ASAP7_75t_R 1
+}
+
+set spares {}
+foreach {group prefix} $spare_groups {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[string match "$prefix*" [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+      lassign [center $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    error "spares: no register matches $prefix"
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${group}_tielo]
+  set low [odb::dbNet_create $block spare_${group}_low]
+  [$tie findITerm L] connect $low
+  lappend spares $tie
+  foreach {kind master count} $spare_kinds {
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_${kind}_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+      lappend spares $inst
+    }
+  }
+  foreach inst $spares {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+  puts $record [format "spares %s: %d cells at %.1f %.1f um" $group [llength [lsearch -all -glob [lmap inst $spares {$inst getName}] spare_${group}_*]] [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+foreach inst $spares {
+  set_dont_touch [get_cells [$inst getName]]
+}
