@@ -70,19 +70,33 @@ $(ECO)/patch/patch.tcl: $(ECO)/stamps/patch.stamp
 
 eco-patch: $(ECO)/patch/patch.tcl
 
+# Start
+# The rebuilt release must be release 1.0 itself: the top's routed DEF and the tile's layout and views carry the
+# SHA-256 sums of the build of run signoff-04 at commit 68dc4b6. Another thread count or tool version would give
+# another layout, and the ECO stops there.
+$(ECO)/start/start.txt: eco/release-1.0.sha256 $(TOP)/final/final.def $(TILE)/final/final.gds $(TILE)/abstract/zpe_tile_tt.lib
+	mkdir -p $(@D)
+	cd $(BUILD) && sha256sum -c $(CURDIR)/eco/release-1.0.sha256 > $(abspath $@).new || { cat $(abspath $@).new; exit 1; }
+	mv $@.new $@
+
+eco-start: $(ECO)/start/start.txt
+.PHONY: eco-start
+
 # Layout change
 # The released routed top is the start. The stage adds the changed logic, the new registers and the spare cells in
 # free sites of the strip, repairs the new nets by sizing and buffering, and routes the touched nets again.
 ECO_CORNERS = CORNERS="ss ff" LIBS_SS="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" LIBS_FF="$$LIBS_FF $(TILE_LIB_FF) $(SRAM_LIB)"
 
-$(ECO)/stamps/change.stamp: $(ECO)/patch/patch.tcl $(TOP)/final/final.odb FORCE
-	@$(call stamp,$< $(TOP)/final/final.odb $(TOP)/final/final_ss.spef $(TOP)/final/final_ff.spef $(TOP_VIEWS) \
+$(ECO)/stamps/change.stamp: $(ECO)/patch/patch.tcl $(TOP)/final/final.odb $(ECO)/start/start.txt FORCE
+	@$(call stamp,$< $(TOP)/final/final.odb $(TOP)/cts/scan_chains.txt $(TOP)/final/final_ss.spef $(TOP)/final/final_ff.spef $(TOP_VIEWS) \
 	  flow/zpe/eco_change.tcl flow/zpe/spares.tcl flow/zpe/hold_margins.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_REPAIR_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
 
 $(ECO)/change/change.odb: $(ECO)/stamps/change.stamp
 	mkdir -p $(@D)
-	STAGE_DIR=$(@D) DB_IN=$(TOP)/final/final.odb ECO_PATCH=$(ECO)/patch/patch.tcl SPEF_SS=$(TOP)/final/final_ss.spef \
+	STAGE_DIR=$(@D) DB_IN=$(TOP)/final/final.odb ECO_PATCH=$(ECO)/patch/patch.tcl SCAN_RECORD=$(TOP)/cts/scan_chains.txt \
+	  SPEF_SS=$(TOP)/final/final_ss.spef \
 	  SPEF_FF=$(TOP)/final/final_ff.spef $(ECO_CORNERS) $(call run_pnr,flow/zpe/eco_change.tcl,$(@D),change)
+	python3 scripts/check_frozen_list.py signoff/zpe.toml $(@D)/removed.txt
 
 eco-change: $(ECO)/change/change.odb
 .PHONY: eco-patch eco-change
@@ -113,3 +127,22 @@ $(ECO)/final/final.gds: $(ECO)/final/final.odb $(TILE_GDS) scripts/top_gds.py
 
 eco-final: $(ECO)/final/final.odb $(ECO)/final/final.gds
 .PHONY: eco-final
+
+# Pictures
+# The block as the released one is drawn, and the strip with the ECO's cells and the spares marked.
+$(ECO)/final/final.png: $(ECO)/final/final.gds $(TILE_LEF) $(SRAM_LEF) scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
+	  --width 1200 --out $@ > $(ECO)/final/image.log 2>&1 || { tail -n 30 $(ECO)/final/image.log; exit 1; }
+
+$(ECO)/final/strip.png: $(ECO)/final/final.gds $(TOP)/final/final.def $(SRAM_LEF) scripts/eco_image.py
+	$(PYTHON_EXE) scripts/eco_image.py --gds $< --released-def $(TOP)/final/final.def --sram-lef $(SRAM_LEF) --width 400 \
+	  --out $@ > $(ECO)/final/strip.log 2>&1 || { tail -n 30 $(ECO)/final/strip.log; exit 1; }
+
+eco-image: $(ECO)/final/final.png $(ECO)/final/strip.png
+eco: eco-final eco-image
+.PHONY: eco eco-image
+
+# The spare cells' table of the integration notes.
+spare-map: $(ECO)/final/final.def scripts/spare_map.py
+	python3 scripts/spare_map.py $< -o doc/spares.rst
+.PHONY: spare-map

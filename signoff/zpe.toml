@@ -54,7 +54,7 @@ except = [
   "rebuffer6119", "rebuffer6205", "rebuffer6341", "rebuffer7", "rebuffer8", "rebuffer9", "remap14241", "remap14242", "remap14243", "remap14244", "remap14245", "remap14246",
   "remap14247", "remap14248", "remap14249", "remap14250", "remap14251", "remap14252", "remap14255", "remap14256"
 ]
-reason = "the ECO of release 1.1 removes the 488 released cells that drove only the register slave's replaced write logic, as the change stage lists them in removed.txt"
+reason = "the ECO of release 1.1 removes the 488 released cells of the register slave's replaced write logic, its multiplexers, range comparators and address decode and the buffers that fed only them, as the change stage lists them in removed.txt"
 
 [[mode]]
 name = "func"

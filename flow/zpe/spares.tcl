@@ -1,6 +1,7 @@
 # SPARE CELLS
 # Groups of spare cells beside the register slave, the bias unit and the request logic, so that a later change of
-# the top can be made in metal alone. Every input is tied low, the flops' clocks too, and the outputs are left open.
+# the top can be made in metal alone. Every logic input is tied low and the outputs are left open. The flops are
+# clocked and on a scan chain, so that one can be used without a new clock wire.
 # AO22 serves as a multiplexer with one inverter.
 set spare_groups {ahb u_ahb. bias u_prim.u_bias. request u_request.}
 set spare_kinds {
@@ -17,8 +18,11 @@ set spares {}
 foreach {group prefix} $spare_groups {
   set xs {}
   set ys {}
+  set unit_flops {}
   foreach inst [$block getInsts] {
-    if {[string match "$prefix*" [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match "$prefix*" [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]
+        && [dict exists $released_names [$inst getName]]} {
+      lappend unit_flops $inst
       lassign [center $inst] x y
       lappend xs $x
       lappend ys $y
@@ -51,8 +55,30 @@ foreach {group prefix} $spare_groups {
       $inst setPlacementStatus PLACED
     }
   }
+
+  # The flops take the clock leaf and scan enable of the unit's flop nearest to the group, and both follow that
+  # flop in its chain, so that the chain keeps its polarity at scan_out. Their data input stays tied low.
+  set peer {}
+  set best {}
+  foreach inst $unit_flops {
+    lassign [center $inst] fx fy
+    set gap [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+      set peer $inst
+    }
+  }
+  foreach index {0 1} {
+    set flop [$block findInst spare_${group}_flop_$index]
+    foreach pin {CLK SE SI} {
+      [$flop findITerm $pin] disconnect
+    }
+    join_chain $flop $peer
+  }
   puts $record [format "spares %s: %d cells at %.1f %.1f um" $group [llength [lsearch -all -glob [lmap inst $spares {$inst getName}] spare_${group}_*]] [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
 }
 foreach inst $spares {
-  set_dont_touch [get_cells [$inst getName]]
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
 }
