@@ -142,3 +142,53 @@ The outlines were sized again from routed areas (plan, sections Floorplan and Po
      -
      -
      -
+
+Release 1.1
+-----------
+
+The byte-lane change of the register slave and its ECO plan were reviewed by an engineer who had no part in them and read only the requirements, the interface note's section Register slave and the plan's section Release 1.1 ECO. The review stopped at five serious findings. Each is entered below with its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - ``ZMAX`` holds 0x8000_0000 after reset. Halfwords 0xFFFF to 0x018 and then 0x7FFF to 0x01A merge first into 0x8000_FFFF, which is bounded back to 0x8000_0000, and then into 0x7FFF_0000, so the committed bound is 0x7FFF_0000 and not 0x7FFF_FFFF.
+     - serious
+     - None in the RTL: the bound on the merged word is what the change asks for. The interface note now says that narrow writes to a bound at 1.0 must write lane 3 first or use a word, with this example.
+     - ``test=byte_lanes``: both orders, checked against the model
+   * - E2
+     - The ECO repaired new nets on placement estimates only, and 51 pins missed the slew limit once routed (an INVx1 on 33 loads at 350 ps, a lane register's output at 320.5 ps against 320 ps). Sign-off's electrical check failed.
+     - serious
+     - Repair keeps a fifth of each limit in hand before routing. The routed nets are extracted, a net that still misses a limit gets one more repair alone and is routed again, and the stage fails on any miss that is left.
+     - change stage of run eco-01; sign-off ``electrical`` of the top
+   * - E3
+     - The spare flops had their clock, scan enable and scan input tied low, so timing listed six unclocked registers and the top had flops on no scan chain.
+     - serious
+     - The two flops of each spare group take the clock leaf and scan enable of the unit's nearest flop and follow it in its chain. Their data inputs stay tied low.
+     - scan shift check in ``make checks``; sign-off ``clocks`` and ``constrained``
+   * - E4
+     - Nothing checked that the rebuilt start was release 1.0. A build at 4 threads changes every stage's stamp and gives another layout, and the exceptions of the ``[frozen]`` table would then name cells of another run.
+     - serious
+     - ``make eco-start`` compares the rebuilt top's DEF and the tile's DEF, GDS, LEF and Liberty views with the SHA-256 sums of release 1.0 in ``eco/release-1.0.sha256``, and the ECO waits for it. It was seen to fail on a changed sum.
+     - ``make eco-start`` in the clean build of run signoff-05
+   * - E5
+     - The note gave no wait-state rule for byte writes to unmapped addresses, so a check could not be exact there.
+     - minor
+     - The note states that byte and halfword writes get no wait state but a write of ``COMMIT`` with lane 0 while a commit is in flight.
+     - ``test=byte_lanes``
+   * - E6
+     - The ``hclk`` leaf and scan enable nets that take the new flops are routed again whole, and the latest ``hclk`` launch moved from 120.6 to 125.9 ps.
+     - minor
+     - None: the router takes a net whole. The ECO layout's clocks and slack are judged again at sign-off, and the scan shift check runs on its chains.
+     - sign-off ``clocks`` and ``slack`` of the top; run eco-01
+   * - E7
+     - The 488 exceptions of the ``[frozen]`` table were pasted from one run, and their reason left out the comparator and decode gates.
+     - minor
+     - The change stage fails unless its list of removed cells equals the exceptions (``scripts/check_frozen_list.py``, seen to fail on a list with one name missing), and the reason names all three kinds.
+     - change stage; sign-off ``frozen``

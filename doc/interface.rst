@@ -343,7 +343,11 @@ A write merges the active lanes of ``ahb_hwdata`` into the register and keeps th
    * - ``ID``, ``STATUS``, ``PRIM_COUNT``, ``QUAD_COUNT``
      - ignored, with an OKAY response and no wait state
    * - unmapped addresses
-     - ignored, with an OKAY response
+     - ignored, with an OKAY response and no wait state
+
+Note that the bound applies after every write. While ``ZMIN`` or ``ZMAX`` holds 0x8000_0000, a byte or halfword write to its lower lanes alone merges into a value above the bound and stores 0x8000_0000 again, so the write is lost. Software that lowers a bound from 1.0 with narrow writes must write lane 3 first, or use a word write. For example, halfwords of 0xFFFF to 0x018 and then 0x7FFF to 0x01A leave ``ZMAX`` at 0x7FFF_0000, and the same halfwords in the other order give 0x7FFF_FFFF.
+
+Byte and halfword writes get no wait state, except a write of ``COMMIT`` with lane 0 active while a commit is in flight.
 
 A write with lane 0 of ``COMMIT`` active while a commit is in flight is held in wait states until the commit has landed, as a word write is, and then starts its own commit if bit 0 or bit 1 is set. Two writes in a row to one register are applied in bus order, so the second merges into the result of the first, and a read that follows a write returns the merged value. The size and lanes of a transfer have no other effect, and none that outlasts the transfer: in the first cycle after ``hresetn`` or ``rst_n`` is released a byte or halfword write has the same outcome as at any other time (after ``hresetn``, on the reset values).
 

@@ -316,3 +316,25 @@ At the top the trunk is built by the flow's own script from SLVT BUFx12f buffers
 Port budgets count from the mean arrival at the level's registers, with the launching register taken at its early arrival and the capturing one at its late arrival. An input path therefore needs about 5% of the clock's latency on each side as minimum delay, some 30 ps at FF, even at a register clocked exactly at the mean, and these paths take hold buffers by design. Flat timing takes the mean over the tiles' registers as well, and its reference register reaches the request port's registers up to 9 ps shorter than the top's own, so the repairs give the registers of the compute clock's input ports 12 ps more hold margin (run top-15).
 
 Routed and extracted, flat timing reaches the flops from the corner pin in 400.1 to 500.8 ps at SS, the tiles' flops included, against the limit of 595 ps, with 37.2 ps between the late arrivals (run signoff-04). The top tree thus takes about 340 ps, over its budget of 300 ps, which the tile's 160 ps leave room for. Sign-off measures mean arrivals at the top's own registers of 456.3 ps for ``clk`` and 109.7 ps for ``hclk`` at SS.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds byte and halfword writes to the register slave (interface note, section Byte lanes). The change is made as a functional ECO on the routed top of release 1.0. The tile is not touched.
+
+The start database is rebuilt, not kept. ``rtl/`` still holds the released RTL and the flow scripts are the released ones, so ``make top`` rebuilds the released top through the same stages. ``eco/release-1.0.sha256`` holds the SHA-256 sums of the top's routed DEF and of the tile's DEF, GDS, LEF and Liberty views from the build of run signoff-04 at commit 68dc4b6, written there by ``sha256sum``. The ECO starts only after ``make eco-start`` has found the rebuilt files equal to them. A build at another thread count than the default of 8 gives another layout and stops there. The RTL change stands in ``eco/register_byte_lanes.patch``, which make applies to a copy of ``rtl/`` in ``build/zpe_eco/src``. The benches, the reset check and the sign-off configurations read that copy for the register slave and the top.
+
+The ECO runs in these stages, each with its own folder under ``build/zpe_eco``:
+
+- ``eco-synth`` synthesizes the patched RTL with the released synthesis script and settings.
+- ``eco-patch`` finds the changed logic. The equivalence tool compares the released and the new netlist register by register and lists the registers whose next state differs. In this change they are 279: every staging register bit, the three flops of the data phase that depend on the commit write, the commit request and the enable of the commit buffer's clock gate. ``flow/zpe/eco_patch.py`` copies the fan-in cone of each of them from the new netlist, with four new registers for the byte lanes. A cone reuses every released net of the same structure, and every released net with the same values on 65,536 random patterns of its leaves. The released netlist with the patch applied must then be proved equal to the new netlist. Where a net reused by its values fails that proof, the cones of the failing points are copied again with structural reuse only, and the proof is repeated.
+- ``eco-change`` applies the patch to the released routed database. Fill is taken out, and each new cell is placed at the mean place of the cells that it connects to and then legalized into the nearest free sites, with every released cell locked. A new register takes the ``hclk`` leaf net and scan enable of the nearest register slave flop and follows that flop in the ``hclk`` chain. Released cells that now drive nothing are removed. The byte address and size inputs, unread in release 1.0, get port buffers like every other input. Repair sizes and buffers the new cells and the nets that touch them, with a fifth of each slew and capacitance limit in hand, while every released cell and net is marked dont-touch. The nets that gained, lost or moved a pin are then routed again incrementally. The routed nets are extracted, and a net that still misses a limit on its extracted wires gets one more repair, alone, and is routed again. The stage fails if a limit is still missed or the router leaves a violation. Fill goes back in.
+- ``eco-final`` extracts the changed top, times it at SS, TT and FF in both modes and merges its GDS with the tile's, as ``top-final`` does for the released top.
+
+The new registers join the ``hclk`` chain of ``scan_in[10]``, which grows from 564 to 570 flops with the two spare flops of the ``ahb`` group. An even count keeps the chain's output polarity, so the chain needs no new inverter at ``scan_out[10]``, and the stage fails on an odd count. The stage writes the chain record with the new flops in place, and the scan shift check reads it.
+
+The change stage also places three groups of spare cells, beside the register slave, the bias unit and the request logic, at the mean place of each unit's flops. Each group has two scan flops, two NAND2, two NOR2, two inverters, two AO22 (used as a multiplexer with an inverter), two buffers, a TIEHI and a TIELO. The logic cells' inputs and the flops' data inputs are tied to the group's TIELO, and the outputs are open. The two flops of a group take the clock leaf and scan enable of the unit's flop nearest to the group and follow it in its chain, so the ``ahb`` group's flops are on ``hclk`` and chain 10, and the others on ``clk`` and chains 8 or 9. A used spare flop then needs no new clock wire, and no flop of the top is left out of the scan chains. Two flops keep each chain's output polarity. The next change of the top can then be made in metal alone. The integration notes list the places.
+
+The top's sign-off configuration carries a ``[frozen]`` table with the released final DEF as its start. It keeps placement, pins, pin order and outline. The 488 released cells that the change removes are listed as exceptions: 270 AO32 multiplexers of the old write logic, 161 buffers and inverters, and 57 gates of the old range comparators and address decode. The change stage writes the cells it removed to ``removed.txt``, and ``scripts/check_frozen_list.py`` fails the stage unless that list equals the exceptions. ``equiv`` compares the changed layout with the resynthesized netlist, and ``rtl`` compares it with the patched RTL.
+
+The change adds 612 cells, 56 repair buffers and 42 spare cells, and the strip's routed utilization goes from 54.3% to 54.4%. Run eco-01 records the figures.
