@@ -447,6 +447,124 @@ def test_register_writes():
     assert config.read(zpe.REG_ZMIN) == 0x7FFF_FFFF
 
 
+# BYTE LANES
+
+@pytest.mark.parametrize("size, low, lanes", [
+    (0, 0, 0b0001), (0, 1, 0b0010), (0, 2, 0b0100), (0, 3, 0b1000),
+    # a halfword at an odd address drops bit 0
+    (1, 0, 0b0011), (1, 1, 0b0011), (1, 2, 0b1100), (1, 3, 0b1100),
+    (2, 0, 0b1111), (2, 3, 0b1111),
+    # sizes wider than the bus write the whole word
+    (3, 1, 0b1111), (4, 2, 0b1111), (5, 3, 0b1111), (6, 0, 0b1111), (7, 1, 0b1111),
+])
+def test_write_lanes(size, low, lanes):
+    assert zpe.write_lanes(0x040 | low, size) == lanes
+
+
+def test_write_lanes_rejects_bad_size():
+    with pytest.raises(zpe.ModelError):
+        zpe.write_lanes(0, 8)
+
+
+def test_byte_writes_keep_other_bytes():
+    config = zpe.Config()
+    for address in (zpe.REG_SLOPE_SCALE, zpe.REG_CONST_BIAS, zpe.REG_BIAS_CLAMP):
+        config.write(address, 0x1122_3344)
+        config.write(address + 2, 0xA55A_A5A5, size=0)
+        assert config.read(address) == 0x115A_3344
+        config.write(address + 1, 0xDEAD_BEEF, size=1)
+        assert config.read(address) == 0x115A_BEEF
+        config.write(address + 3, 0x0F00_0000, size=1)
+        assert config.read(address) == 0x0F00_BEEF
+        config.write(address + 3, 0xCAFE_F00D, size=7)
+        assert config.read(address) == 0xCAFE_F00D
+
+
+def test_range_bound_on_the_merged_word():
+    config = zpe.Config()
+    # 0x8000_0000 with 0x01 in lane 0 is above the bound
+    config.write(zpe.REG_ZMAX, 0xFFFF_FF01, size=0)
+    assert config.zmax == 0x8000_0000
+    # the upper halfword alone brings it down, and lane 0 alone then keeps it there
+    config.write(zpe.REG_ZMAX + 2, 0x7FFF_0000, size=1)
+    assert config.zmax == 0x7FFF_0000
+    config.write(zpe.REG_ZMAX, 0x0000_00FF, size=0)
+    assert config.zmax == 0x7FFF_00FF
+    # 0x80 in lane 3 over low bytes of 0 is exactly the bound, over 0x01 it is above
+    config.write(zpe.REG_ZMIN + 3, 0x8000_0000, size=0)
+    assert config.zmin == 0x8000_0000
+    config.write(zpe.REG_ZMIN, 0x0000_0001, size=0)
+    assert config.zmin == 0x8000_0000
+    config.write(zpe.REG_ZMIN, 0x0000_0001, size=2)
+    config.write(zpe.REG_ZMIN + 3, 0x8000_0000, size=0)
+    assert config.zmin == 0x8000_0000
+    # the stored value, not the written data, gives the other bytes
+    config.write(zpe.REG_ZMIN + 1, 0x0000_0000, size=1)
+    assert config.zmin == 0x8000_0000
+    config.write(zpe.REG_ZMIN + 2, 0x0000_0000, size=1)
+    assert config.zmin == 0
+
+
+def test_format_takes_lane_zero_only():
+    config = zpe.Config()
+    for low in (1, 2, 3):
+        config.write(zpe.REG_FORMAT + low, 0xFFFF_FFFF, size=0)
+        assert config.format == 0
+    config.write(zpe.REG_FORMAT + 2, 0xFFFF_FFFF, size=1)
+    assert config.format == 0
+    config.write(zpe.REG_FORMAT + 1, 0xFFFF_FF02, size=1)
+    assert config.format == 2
+    config.write(zpe.REG_FORMAT, 0x0000_00FF, size=0)
+    assert config.format == 3
+
+
+def test_offset_lanes():
+    config = zpe.Config()
+    address = zpe.REG_OFFSET + 8
+    default = zpe.offset_reset(2)
+    config.write(address + 3, 0xFFFF_FFFF, size=0)
+    assert config.read(address) == default
+    config.write(address + 1, 0xFFFF_FFFF, size=0)
+    assert config.read(address) == (default & ~0x1F00) | 0x1F00
+    assert config.sample_offset(1, 2) == (31, 24)
+    config.write(address + 2, 0x0003_0000, size=0)
+    assert config.sample_offset(1, 2) == (31, 3)
+    config.write(address, 0x0000_0071, size=0)
+    assert config.sample_offset(0, 2) == (1, 7)
+    assert config.read(address) == 0x0003_1F71
+    config.write(address + 2, 0xFFFF_FFFF, size=1)
+    assert config.read(address) == 0x001F_1F71
+
+
+def test_commit_lanes():
+    registers = zpe.Registers()
+    assert registers.write(zpe.REG_COMMIT, 0xFFFF_FF01, size=0) == 1
+    assert registers.write(zpe.REG_COMMIT + 1, 0x0000_0003, size=1) == 3
+    assert registers.write(zpe.REG_COMMIT + 3, 0x0000_0002, size=4) == 2
+    assert registers.write(zpe.REG_COMMIT, 0xFFFF_FF00, size=0) == 0
+    for low, size in ((1, 0), (2, 0), (3, 0), (2, 1), (3, 1)):
+        assert registers.write(zpe.REG_COMMIT + low, 0xFFFF_FFFF, size=size) == 0
+    assert registers.staging == zpe.Config()
+
+
+def test_read_only_and_unmapped_writes():
+    registers = zpe.Registers()
+    for address in (zpe.REG_ID, zpe.REG_STATUS, zpe.REG_PRIM_COUNT, zpe.REG_QUAD_COUNT, 0x004, 0x03C, 0x058, 0xFFC):
+        for low, size in ((0, 0), (3, 0), (1, 1), (2, 1), (0, 2), (1, 6)):
+            assert registers.write(address + low, 0xFFFF_FFFF, size=size) == 0
+    assert registers.staging == zpe.Config()
+    assert registers.read(zpe.REG_ID + 3) == zpe.ID_VALUE
+    assert registers.read(0x05B) == 0
+    assert registers.read(zpe.REG_STATUS) is None
+
+
+def test_writes_in_bus_order():
+    registers = zpe.Registers()
+    for low, data in ((0, 0x11), (1, 0x2200), (2, 0x33_0000), (3, 0x4400_0000)):
+        registers.write(zpe.REG_CONST_BIAS + low, data | 0x5A5A_5A5A & ~(0xFF << 8 * low), size=0)
+    assert registers.read(zpe.REG_CONST_BIAS) == 0x4433_2211
+
+
 def test_config_beat():
     beat = zpe.Config().beat()
     assert beat & 0xF == 0b0100
@@ -650,3 +768,12 @@ def test_vectors_match_files(tmp_path):
     subprocess.run([sys.executable, str(HERE / "vectors.py"), str(tmp_path)], check=True)
     for name in ("lane_vectors.hex", "bias_vectors.hex"):
         assert (tmp_path / name).read_text() == (CASES / name).read_text()
+
+
+def test_byte_lane_vectors_match_file():
+    sys.path.insert(0, str(CASES))
+    import gen_cases
+    lines = gen_cases.byte_lane_cases(random.Random(gen_cases.LANE_SEED))
+    text = (CASES / "bench_byte_lanes.hex").read_text().splitlines()
+    assert text[1:-1] == lines
+    assert text[-1] == "F" * (gen_cases.LANE_BITS // 4)

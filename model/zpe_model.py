@@ -427,6 +427,33 @@ def offset_reset(sample):
     return offset_register(pixel_offset_reset(sample), quad_offset_reset(sample))
 
 
+# BYTE LANES
+
+def write_lanes(address, size):
+    """Lanes that a write of ahb_hsize = size takes, bit n for lane n."""
+    check_range(size, 0, 7, "ahb_hsize")
+    low = address & 3
+    if size == 0:
+        return 1 << low
+    if size == 1:
+        return 0b0011 if low < 2 else 0b1100
+    return 0b1111
+
+
+def lane_mask(lanes):
+    return sum(0xFF << (8 * lane) for lane in range(4) if lanes >> lane & 1)
+
+
+def merge_lanes(old, value, address, size):
+    mask = lane_mask(write_lanes(address, size))
+    return (old & ~mask) | (value & mask)
+
+
+def is_staging(address):
+    address &= 0xFFC
+    return REG_FORMAT <= address <= REG_BIAS_CLAMP or REG_OFFSET <= address < REG_OFFSET + 4 * SAMPLES
+
+
 @dataclass
 class Config:
     format: int = FMT_D16
@@ -440,9 +467,9 @@ class Config:
     def copy(self):
         return copy.deepcopy(self)
 
-    def write(self, address, value):
+    def write(self, address, value, size=2):
+        value = merge_lanes(self.read(address), value & 0xFFFF_FFFF, address, size)
         address &= 0xFFC
-        value &= 0xFFFF_FFFF
         if address == REG_FORMAT:
             self.format = value & 3
         elif address == REG_ZMIN:
@@ -497,6 +524,35 @@ class Config:
             word |= put_bits(pixel_x | pixel_y << 4, 70 + 8 * sample, 8)
             word |= put_bits(quad_x | quad_y << 5, quad_lsb + 10 * sample, 10)
         return word
+
+
+class Registers:
+    """Fabric side of the register slave: the staging registers and the commits that writes start."""
+
+    def __init__(self):
+        self.staging = Config()
+
+    def write(self, address, value, size=2):
+        """Bits 1:0 of the commit that the write starts, 0 for none."""
+        if is_staging(address):
+            self.staging.write(address, value, size)
+            return 0
+
+        # COMMIT acts on lane 0 alone, and read-only or unmapped addresses ignore the write
+        if address & 0xFFC == REG_COMMIT and write_lanes(address, size) & 1:
+            return value & 3
+        return 0
+
+    def read(self, address):
+        """Value of a fabric register, None for COMMIT and the compute registers."""
+        address &= 0xFFC
+        if is_staging(address):
+            return self.staging.read(address)
+        if address == REG_ID:
+            return ID_VALUE
+        if REG_COMMIT <= address <= REG_QUAD_COUNT:
+            return None
+        return 0
 
 
 # BLOCK

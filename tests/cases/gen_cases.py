@@ -398,6 +398,82 @@ def end_to_end(generator):
     return bin_lines, prim_lines, quad_lines, beat_lines
 
 
+# BYTE LANE VECTORS
+# One line for each write, in bus order from the reset values: ahb_hsize (4 bits), the byte address (12), the write
+# data (32) and the outcome (32). The outcome is the register's value after the write, or for COMMIT bits 1:0 of the
+# commit that the write starts. STATUS, PRIM_COUNT and QUAD_COUNT have 0 there and are not read back.
+
+LANE_BITS = 80
+LANE_SEED = 3115
+
+READ_ONLY = [zpe.REG_ID, zpe.REG_STATUS, zpe.REG_PRIM_COUNT, zpe.REG_QUAD_COUNT]
+UNMAPPED = [0x004, 0x00C, 0x028, 0x03C, zpe.REG_OFFSET + 4 * zpe.SAMPLES, 0x07C, 0x090, 0x800, 0xFFC]
+
+
+def byte_lane_writes(generator):
+    """(size, address, data) of every write, in bus order."""
+    writes = []
+
+    def word():
+        return generator.getrandbits(32)
+
+    # visible merges into the reset values first: a halfword at an odd address and a byte of the upper lanes
+    writes.append((1, zpe.REG_OFFSET + 1, word()))
+    writes.append((0, zpe.REG_ZMAX + 3, 0x1200_0000 | generator.getrandbits(24)))
+
+    # every byte and halfword of every staging register, odd halfwords and one wider size, in random order
+    for address in REGISTERS:
+        group = [(0, address + low, word()) for low in range(4)]
+        group += [(1, address + low, word()) for low in range(4)]
+        group.append((generator.randint(3, 7), address + generator.randrange(4), word()))
+        generator.shuffle(group)
+        writes += group
+
+    # the bound on the merged word, crossed in both directions, with random data on the inactive lanes
+    def lanes(size, low, active):
+        mask = zpe.lane_mask(zpe.write_lanes(low, size))
+        return (active & mask) | (word() & ~mask & 0xFFFF_FFFF)
+
+    for address in (zpe.REG_ZMIN, zpe.REG_ZMAX):
+        writes.append((2, address, 0x7FFF_FFFF))
+        writes.append((0, address + 3, lanes(0, 3, 0x8000_0000)))
+        writes.append((0, address, lanes(0, 0, 0x0000_0000)))
+        writes.append((0, address, lanes(0, 0, 0x0000_0001)))
+        writes.append((1, address + 3, lanes(1, 3, 0x7FFF_0000)))
+        writes.append((1, address + 1, lanes(1, 1, 0x0000_FFFF)))
+        writes.append((1, address + 3, lanes(1, 2, 0x8000_0000)))
+        writes.append((0, address + 2, lanes(0, 2, 0x0000_0000)))
+        writes.append((0, address + 3, lanes(0, 3, 0x8000_0000)))
+        writes.append((0, address + 3, lanes(0, 3, 0x0000_0000)))
+
+    # COMMIT without lane 0 and all ones on it, then with lane 0 and each value of bits 1:0
+    for size, low in ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3)):
+        writes.append((size, zpe.REG_COMMIT + low, lanes(size, low, 0xFFFF_FFFF)))
+    for size, low, bits in ((0, 0, 1), (1, 1, 3), (generator.randint(3, 7), 2, 2), (0, 0, 0), (1, 0, 1)):
+        writes.append((size, zpe.REG_COMMIT + low, (word() & ~3) | bits))
+
+    # read-only and unmapped addresses
+    for address in READ_ONLY + UNMAPPED:
+        writes.append((0, address + generator.randrange(4), word()))
+        writes.append((1, address + generator.randrange(4), word()))
+    return writes
+
+
+def byte_lane_cases(generator):
+    registers = zpe.Registers()
+    lines = []
+    for size, address, data in byte_lane_writes(generator):
+        started = registers.write(address, data, size)
+        outcome = registers.read(address)
+        if address & 0xFFC == zpe.REG_COMMIT:
+            outcome = started
+        elif outcome is None:
+            outcome = 0
+        lines.append("".join([hex_field(size, 4), hex_field(address, 12), hex_field(data, 32),
+                              hex_field(outcome, 32)]))
+    return lines
+
+
 def main():
     write("bench_bias.hex", bias_cases(), 256)
     write("bench_lane.hex", lane_cases(), 224)
@@ -406,6 +482,7 @@ def main():
     write("bench_prim.hex", prim_lines, 128)
     write("bench_quad.hex", quad_lines, QUAD_HEX_BITS)
     write("bench_beats.hex", beat_lines, BEAT_BITS)
+    write("bench_byte_lanes.hex", byte_lane_cases(random.Random(LANE_SEED)), LANE_BITS)
 
 
 if __name__ == "__main__":
