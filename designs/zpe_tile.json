@@ -24,7 +24,7 @@
       "rtl/zpe_sync.sv",
       "rtl/zpe_sram.sv",
       "rtl/zpe_reset.sv",
-      "rtl/zpe_ahb.sv",
+      "build/zpe_eco/src/rtl/zpe_ahb.sv",
       "rtl/zpe_commit.sv",
       "rtl/zpe_apply.sv",
       "rtl/zpe_status.sv",
@@ -36,7 +36,7 @@
       "rtl/zpe_launch.sv",
       "rtl/zpe_credit.sv",
       "rtl/zpe_sideband.sv",
-      "rtl/zpe.sv",
+      "build/zpe_eco/src/rtl/zpe.sv",
       "tb/zpe_tb_pkg.sv",
       "tb/zpe_tb.sv"
     ],
@@ -55,7 +55,8 @@
       "+test=config",
       "+test=reset_compute",
       "+test=reset_fabric",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=byte_lanes"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_r0_c0"

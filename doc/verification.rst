@@ -1,7 +1,7 @@
 Groutite-ZPE verification
 =========================
 
-The design is checked against a bit-exact reference model in Python (``model/zpe_model.py``), written from the plan and the interface note before the RTL. The model covers the lane, the bias unit and the bins at transaction level, with exact rational arithmetic for the bias. Its own tests (``python3 -m pytest model``) hold hand-worked cases at the rounding ties, the clamp edges, the saturation limits, FP32 subnormals, zero, infinities and NaN in the bias registers, and the two cases of design review finding R2.
+The design is checked against a bit-exact reference model in Python (``model/zpe_model.py``), written from the plan and the interface note before the RTL. The model covers the lane, the bias unit and the bins at transaction level, with exact rational arithmetic for the bias, and the register slave's byte lanes. Its own tests (``python3 -m pytest model``) hold hand-worked cases at the rounding ties, the clamp edges, the saturation limits, FP32 subnormals, zero, infinities and NaN in the bias registers, and the two cases of design review finding R2.
 
 Testbench
 ---------
@@ -34,6 +34,10 @@ The bench carries its own copy of the lane and bias arithmetic (64-bit integers 
      - ``hresetn`` in mid-traffic with a write and reads in the first cycles after release (R5), ``hresetn`` during a commit and during a waiting ``STATUS`` read, and ERROR for compute reads during a compute reset.
    * - ``test=ahb``
      - Reset values, eight patterns on every writable register, ``ZMIN`` and ``ZMAX`` saturation, unmapped addresses and ``ID``, ``HSEL`` low, IDLE, BUSY and SEQ transfers, transfers behind another slave's wait states, ``COMMIT`` busy, and wait states on the compute registers.
+   * - ``test=byte_lanes``
+     - Every byte and halfword of every staging register and of ``COMMIT``, halfwords at odd addresses, sizes 3 to 7, ``ZMIN`` and ``ZMAX`` crossing 0x8000_0000 in both directions, and byte and halfword writes of the read-only registers and of unmapped addresses, all from model-written vectors. ``COMMIT`` without lane 0 at rest and on the edge that starts a commit, and with lane 0 while one is in flight. ``hresetn`` alone and ``rst_n`` alone, each followed by a byte or halfword write in its first cycle. All of it runs in mid-traffic.
+
+``test=byte_lanes`` checks byte and halfword writes against the model (Groutite-ZPE interface, section "Byte lanes"). ``tests/cases/gen_cases.py`` lists 166 writes in bus order from the reset values, each with the register's value after it, in ``tests/cases/bench_byte_lanes.hex``. Every byte carries random data on its inactive lanes. The test releases ``hresetn`` in mid-traffic and drives them back to back from the first cycle after the release, reads each register back in the next cycle at the same byte address, and checks its own merge against the model's outcome. After each register's writes it reads every fabric register, and each commit is checked through the beats of the bins that take it. The other runs give a write a random size from 2 to 7 and a read any size, so their writes stay whole words.
 
 The bench's cycle bounds for a compute reset come from the plan's synchronizer and two reset stages. Transfers and old results are allowed up to the 4th ``clk`` edge after ``rst_n`` is first sampled low. Both ready outputs must be 0 from the 5th edge until the 3rd edge after ``rst_n`` is sampled high.
 
@@ -43,6 +47,8 @@ Known limits of the bench:
 * ``COMMIT`` bit 1 alone is tested only while ``config_lost`` is already 0.
 * After ``hresetn`` cuts off a commit, the bench waits 60 ``hclk`` cycles and then takes the commit as landed.
 * A ``STATUS`` read that is already waiting when a compute reset arrives may end OKAY or ERROR. The bench accepts either, as long as the bus transfer completes.
+* A byte or halfword write to an unmapped address may take wait states, because the interface note promises none there. It must answer OKAY and change nothing.
+* Byte and halfword writes are not combined with ``HSEL`` low, IDLE, BUSY or SEQ transfers, another slave's wait states, or a reset that falls during their data phase. No compute reset falls while a commit that a byte or halfword write started is in flight.
 
 Tile testbench
 ~~~~~~~~~~~~~~
