@@ -1,7 +1,7 @@
 Groutite-ZPE verification
 =========================
 
-The design is checked against a bit-exact reference model in Python (``model/zpe_model.py``), written from the plan and the interface note before the RTL. The model covers the lane, the bias unit and the bins at transaction level, with exact rational arithmetic for the bias, and the register slave's byte lanes. Its own tests (``python3 -m pytest model``) hold hand-worked cases at the rounding ties, the clamp edges, the saturation limits, FP32 subnormals, zero, infinities and NaN in the bias registers, and the two cases of design review finding R2.
+The design is checked against a bit-exact reference model in Python (``model/zpe_model.py``), written from the plan and the interface note before the RTL. The model covers the lane, the bias unit and the bins at transaction level, with exact rational arithmetic for the bias, and the register slave's byte lanes. Its own tests (``python3 -m pytest model``) hold hand-worked cases at the rounding ties, the clamp edges, the saturation limits, FP32 subnormals, zero, infinities and NaN in the bias registers, the two cases of design review finding R2, and the three orders of narrow writes that lower a bound from 1.0 (E1).
 
 Testbench
 ---------
@@ -35,9 +35,13 @@ The bench carries its own copy of the lane and bias arithmetic (64-bit integers 
    * - ``test=ahb``
      - Reset values, eight patterns on every writable register, ``ZMIN`` and ``ZMAX`` saturation, unmapped addresses and ``ID``, ``HSEL`` low, IDLE, BUSY and SEQ transfers, transfers behind another slave's wait states, ``COMMIT`` busy, and wait states on the compute registers.
    * - ``test=byte_lanes``
-     - Every byte and halfword of every staging register and of ``COMMIT``, halfwords at odd addresses, sizes 3 to 7, ``ZMIN`` and ``ZMAX`` crossing 0x8000_0000 in both directions, and byte and halfword writes of the read-only registers and of unmapped addresses, all from model-written vectors. ``COMMIT`` without lane 0 at rest and on the edge that starts a commit, and with lane 0 while one is in flight. ``hresetn`` alone and ``rst_n`` alone, each followed by a byte or halfword write in its first cycle. All of it runs in mid-traffic.
+     - Every byte and halfword of every staging register and of ``COMMIT``, halfwords at odd addresses, sizes 3 to 7, ``ZMIN`` and ``ZMAX`` crossing 0x8000_0000 in both directions, each bound lowered from 0x8000_0000 in three orders and committed (E1), and byte and halfword writes of the read-only registers and of unmapped addresses, all from model-written vectors. ``COMMIT`` without lane 0 at rest and on the edge that starts a commit, and with lane 0 while one is in flight. No wait state on any other byte or halfword write (E5). ``hresetn`` alone and ``rst_n`` alone, each followed by a byte or halfword write in its first cycle. All of it runs in mid-traffic.
 
-``test=byte_lanes`` checks byte and halfword writes against the model (Groutite-ZPE interface, section "Byte lanes"). ``tests/cases/gen_cases.py`` lists 166 writes in bus order from the reset values, each with the register's value after it, in ``tests/cases/bench_byte_lanes.hex``. Every byte carries random data on its inactive lanes. The test releases ``hresetn`` in mid-traffic and drives them back to back from the first cycle after the release, reads each register back in the next cycle at the same byte address, and checks its own merge against the model's outcome. After each register's writes it reads every fabric register, and each commit is checked through the beats of the bins that take it. The other runs give a write a random size from 2 to 7 and a read any size, so their writes stay whole words.
+``test=byte_lanes`` checks byte and halfword writes against the model (Groutite-ZPE interface, section "Byte lanes"). ``tests/cases/gen_cases.py`` lists 197 writes in bus order from the reset values, each with the register's value after it, in ``tests/cases/bench_byte_lanes.hex``. Every byte carries random data on its inactive lanes. The test releases ``hresetn`` in mid-traffic and drives them back to back from the first cycle after the release, reads each register back in the next cycle at the same byte address, and checks its own merge against the model's outcome. After each register's writes it reads every fabric register, and each commit is checked through the beats of the bins that take it. The other runs give a write a random size from 2 to 7 and a read any size, so their writes stay whole words.
+
+Among the writes, each bound is lowered from 0x8000_0000 in three orders, and ``ZMAX`` once more soon after the release, from its reset value. The other sequences start from a word write of 0x8000_0000, and each ends with a byte write of ``COMMIT``. Halfwords with the low address first leave 0x7FFF_0000, because the first merge is above the bound and is lost. Halfwords with the high address first leave 0x7FFF_FFFF, and four bytes upwards leave 0x7F00_0000. ``ZMAX`` is left at 0x7FFF_FFFF before the ``ZMIN`` sequences, because a ``ZMIN`` above ``ZMAX`` does not show in the depths. After each commit that applies, the test holds back its random bins and sends a bin of five flat planes at depths from 0 to 2.0, which binds that commit alone.
+
+The bus driver fails a byte or halfword write whose data phase samples ``ahb_hreadyout`` at anything but 1, whatever its address. The exception is a write with lane 0 of ``COMMIT`` while a commit is in flight. The test marks each such transfer and requires wait states on it. One of them is preceded by byte and halfword writes of ``FORMAT``, ``STATUS`` and an unmapped address during the same commit, which must go at once.
 
 The bench's cycle bounds for a compute reset come from the plan's synchronizer and two reset stages. Transfers and old results are allowed up to the 4th ``clk`` edge after ``rst_n`` is first sampled low. Both ready outputs must be 0 from the 5th edge until the 3rd edge after ``rst_n`` is sampled high.
 
@@ -47,7 +51,7 @@ Known limits of the bench:
 * ``COMMIT`` bit 1 alone is tested only while ``config_lost`` is already 0.
 * After ``hresetn`` cuts off a commit, the bench waits 60 ``hclk`` cycles and then takes the commit as landed.
 * A ``STATUS`` read that is already waiting when a compute reset arrives may end OKAY or ERROR. The bench accepts either, as long as the bus transfer completes.
-* A byte or halfword write to an unmapped address may take wait states, because the interface note promises none there. It must answer OKAY and change nothing.
+* An applied bound of 0x7FFF_FFFF gives the same depths as 0x8000_0000 in every format. For the halfwords with the high address first, the bins show only that the applied bound is within the format's last unit below 1.0, and the read-back alone shows the exact value.
 * Byte and halfword writes are not combined with ``HSEL`` low, IDLE, BUSY or SEQ transfers, another slave's wait states, or a reset that falls during their data phase. No compute reset falls while a commit that a byte or halfword write started is in flight.
 
 Tile testbench

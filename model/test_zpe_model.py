@@ -505,6 +505,21 @@ def test_range_bound_on_the_merged_word():
     assert config.zmin == 0
 
 
+# from 1.0, a write that leaves 0x80 in lane 3 and anything above it in the lower lanes is lost
+@pytest.mark.parametrize("address", [zpe.REG_ZMIN, zpe.REG_ZMAX])
+@pytest.mark.parametrize("writes, expected", [
+    ([(0, 0x1234_FFFF, 1), (2, 0x7FFF_5678, 1)], 0x7FFF_0000),
+    ([(2, 0x7FFF_5678, 1), (0, 0x1234_FFFF, 1)], 0x7FFF_FFFF),
+    ([(low, 0x7FFF_FFFF, 0) for low in range(4)], 0x7F00_0000),
+])
+def test_bound_lowered_from_one(address, writes, expected):
+    config = zpe.Config()
+    config.write(address, 0x8000_0000)
+    for low, data, size in writes:
+        config.write(address + low, data, size=size)
+    assert config.read(address) == expected
+
+
 def test_format_takes_lane_zero_only():
     config = zpe.Config()
     for low in (1, 2, 3):

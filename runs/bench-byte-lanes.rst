@@ -90,6 +90,61 @@ Both draws and the coverage run below were made on the bench before its last edi
 
 ``python3 -m pytest -q -p no:cacheprovider model`` gave 158 passed, of which 24 are the new tests of byte lanes and of the vector file.
 
+Review findings E1 and E5
+-------------------------
+
+The interface note now gives the outcome of lowering a bound from 1.0 with narrow writes, and states that byte and halfword writes get no wait state except a write of ``COMMIT`` with lane 0 while a commit is in flight. The generator lists 197 writes. ``ZMAX`` is lowered once from its reset value and three times from a word write of 0x8000_0000, and ``ZMIN`` three times, by halfwords with the low address first (0x7FFF_0000), by halfwords with the high address first (0x7FFF_FFFF) and by four bytes upwards (0x7F00_0000). A byte write of ``COMMIT`` ends each sequence. After every commit that applies, the test holds back its random bins and sends five flat planes at depths from 0 to 2.0 in a bin of their own. The bus driver now fails a byte or halfword write whose data phase samples ``ahb_hreadyout`` at anything but 1, unless the test marked it as lane 0 of ``COMMIT`` with a commit in flight. One marked write follows byte and halfword writes of ``FORMAT``, ``STATUS`` and an unmapped address during the same commit.
+
+To see that the bins judge the applied bounds, we ran a scratch copy of the bench that put a wrong bound in its commit image, one case at a time: 0x7FFF_FFFF for 0x7FFF_0000 in each register, 0x7FFF_FFFF or 0x8000_0000 for 0x7F00_0000, and 0x7FFF_0000 for 0x7FFF_FFFF. Each failed on the beats. Without the mark on the waiting ``COMMIT`` byte it failed in the bus driver (``hreadyout 0 in the data phase of a write of 080, size 0``). An applied 0x7FFF_FFFF gives the same depths as 0x8000_0000 in every format, so the high-address-first order is checked exactly only by its read-back.
+
+.. code-block:: text
+
+   signoff run signoff/zpe.toml --only design,bench --out <scratch>/so_bench
+   PASS  design       14 of 14 items passed, 40 s
+   PASS  bench        15 of 15 items passed, 88 s
+   figures: bench_samples_per_cycle=96 bench_latency_cycles=17
+
+   test byte_lanes seed 1: 4219 records, 4838 requests, 4838 beats checked, 2 compute resets, 8022 clk cycles
+
+   signoff run <scratch>/zpe.toml --only design,bench --out <scratch>/so_rel10
+   PASS  design       14 of 14 items passed, 44 s
+   FAIL  bench        0 of 1 items passed, 91 s
+         fail run/test=byte_lanes: BENCH FAIL, after: ERROR at 125.398 ns, clk edge 138: byte lane vector 0: 041 reads 0002096b after a write of size 1, model 0008096b
+
+   ERROR at 207.298 ns, clk edge 228: byte lane vector 2: 01a reads 7fffb414 after a write of size 1, model 7fff0000
+
+Release 1.0 still fails at the first write. Its third error is the note's example, where the halfword at 0x01A, written as a whole word, leaves ``ZMAX`` at 0x7FFF_B414 instead of 0x7FFF_0000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Writes in ``bench_byte_lanes.hex``
+     - 166
+     - 197
+   * - ``test=byte_lanes`` simulated
+     - 5 us, 5454 clk cycles
+     - 7 us, 8022 clk cycles
+   * - ``test=byte_lanes`` Verilator wall time
+     - 0.74 s
+     - 1.12 s
+   * - All 11 runs, Verilator wall time
+     - 3.4 s
+     - 3.8 s
+   * - ``--only coverage``, lines and branches
+     - 591 of 591, 238 of 241
+     - 591 of 591, 238 of 241
+   * - ``--only mutants -j 4``, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - Model tests
+     - 158 passed
+     - 164 passed
+
+The after figures come from the runs above and from ``signoff run signoff/zpe.toml --only coverage,mutants -j 4``, which took 10:18 (coverage 118 s, mutants 614 s). It drew the same mutants as the default draw above, and the seven in the register slave were all caught, three of them first by ``test=byte_lanes``. The survivor is again top mutant 0, and the three branches not reached are the same as before, ``zpe_ahb.sv`` line 138 of the ECO, ``rtl/zpe_bias.sv:397`` and ``rtl/zpe_bins.sv:206``. The six new model tests cover the three orders on each bound. The tile's list passed 13 of 13 items in 86 s. In the four-state simulator all 11 runs passed, ``test=byte_lanes`` passed with seeds 1 to 12 and failed on release 1.0 at the same writes. In a Verilator build of our own it passed with seeds 1 to 16. The draw with ``--seed 2`` was not repeated.
+
 Not run
 -------
 

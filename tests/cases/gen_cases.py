@@ -410,6 +410,15 @@ READ_ONLY = [zpe.REG_ID, zpe.REG_STATUS, zpe.REG_PRIM_COUNT, zpe.REG_QUAD_COUNT]
 UNMAPPED = [0x004, 0x00C, 0x028, 0x03C, zpe.REG_OFFSET + 4 * zpe.SAMPLES, 0x07C, 0x090, 0x800, 0xFFC]
 
 
+# Ways to lower a bound from 1.0 with narrow writes, as (size, address bits 1:0, value on the active lanes). From
+# 0x8000_0000 they leave 0x7FFF_0000, 0x7FFF_FFFF and 0x7F00_0000.
+LOWERING = {
+    "halfwords, low address first": [(1, 0, 0x0000_FFFF), (1, 2, 0x7FFF_0000)],
+    "halfwords, high address first": [(1, 2, 0x7FFF_0000), (1, 0, 0x0000_FFFF)],
+    "bytes upwards": [(0, low, 0x7FFF_FFFF & (0xFF << 8 * low)) for low in range(4)],
+}
+
+
 def byte_lane_writes(generator):
     """(size, address, data) of every write, in bus order."""
     writes = []
@@ -417,8 +426,22 @@ def byte_lane_writes(generator):
     def word():
         return generator.getrandbits(32)
 
-    # visible merges into the reset values first: a halfword at an odd address and a byte of the upper lanes
+    # random data on the inactive lanes
+    def lanes(size, low, active):
+        mask = zpe.lane_mask(zpe.write_lanes(low, size))
+        return (active & mask) | (word() & ~mask & 0xFFFF_FFFF)
+
+    # a bound lowered from 1.0, from the word 0x8000_0000 unless the register already holds it, and committed
+    def lowered(address, order, from_reset=False):
+        steps = [] if from_reset else [(2, address, zpe.RANGE_LIMIT)]
+        steps += [(size, address + low, lanes(size, low, value)) for size, low, value in LOWERING[order]]
+        steps.append((0, zpe.REG_COMMIT, (word() & ~3) | 1))
+        return steps
+
+    # visible merges first: a halfword at an odd address of OFFSET[0], ZMAX lowered from its reset value, then a
+    # byte of its upper lane
     writes.append((1, zpe.REG_OFFSET + 1, word()))
+    writes += lowered(zpe.REG_ZMAX, "halfwords, low address first", from_reset=True)
     writes.append((0, zpe.REG_ZMAX + 3, 0x1200_0000 | generator.getrandbits(24)))
 
     # every byte and halfword of every staging register, odd halfwords and one wider size, in random order
@@ -429,11 +452,7 @@ def byte_lane_writes(generator):
         generator.shuffle(group)
         writes += group
 
-    # the bound on the merged word, crossed in both directions, with random data on the inactive lanes
-    def lanes(size, low, active):
-        mask = zpe.lane_mask(zpe.write_lanes(low, size))
-        return (active & mask) | (word() & ~mask & 0xFFFF_FFFF)
-
+    # the bound on the merged word, crossed in both directions
     for address in (zpe.REG_ZMIN, zpe.REG_ZMAX):
         writes.append((2, address, 0x7FFF_FFFF))
         writes.append((0, address + 3, lanes(0, 3, 0x8000_0000)))
@@ -456,6 +475,13 @@ def byte_lane_writes(generator):
     for address in READ_ONLY + UNMAPPED:
         writes.append((0, address + generator.randrange(4), word()))
         writes.append((1, address + generator.randrange(4), word()))
+
+    # every way of lowering each bound. ZMAX goes first and ends at 0x7FFF_FFFF, so that no ZMIN below lies above it
+    # and each applied ZMIN still shows in the depths.
+    for order in ("halfwords, low address first", "bytes upwards", "halfwords, high address first"):
+        writes += lowered(zpe.REG_ZMAX, order)
+    for order in LOWERING:
+        writes += lowered(zpe.REG_ZMIN, order)
     return writes
 
 
