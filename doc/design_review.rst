@@ -170,7 +170,7 @@ The byte-lane change of the register slave and its ECO plan were reviewed by an 
    * - E3
      - The spare flops had their clock, scan enable and scan input tied low, so timing listed six unclocked registers and the top had flops on no scan chain.
      - serious
-     - The two flops of each spare group take the clock leaf and scan enable of the unit's nearest flop and follow it in its chain. Their data inputs stay tied low.
+     - The two flops of each spare group take the free-running clock leaf and scan enable of the nearest flop on one and follow it in its chain. Their data inputs stay tied low.
      - scan shift check in ``make checks``; sign-off ``clocks`` and ``constrained``
    * - E4
      - Nothing checked that the rebuilt start was release 1.0. A build at 4 threads changes every stage's stamp and gives another layout, and the exceptions of the ``[frozen]`` table would then name cells of another run.

@@ -99,7 +99,7 @@ Scan
 
 ``scan_en`` is 1 while shifting, with both clocks at 200 MHz, and it also opens every clock gate. Chains 0 to 7 run through the eight tiles of a row, each chain through the same tile chain of every tile, chains 8 and 9 hold the top's ``clk`` flops, and chain 10 its ``hclk`` flops. ASAP7's scan flop has only an inverted output, so a chain may invert its data. The inversion of each chain is recorded by the stitching step of the flow, and ``make checks`` flushes every chain on both levels' netlists.
 
-.. list-table:: Scan chains (run signoff-04)
+.. list-table:: Scan chains (run eco-01)
    :header-rows: 1
 
    * - Chains
@@ -120,13 +120,25 @@ Scan
    * - 8 and 9
      - the top's compute domain
      - ``clk``
-     - 2,372 and 2,373
+     - 2,372 and 2,377 (2,372 and 2,373 in release 1.0)
      - not inverted
    * - 10
      - the top's fabric domain
      - ``hclk``
-     - 564
+     - 570 (564 in release 1.0)
      - not inverted
+
+Register slave
+--------------
+
+From release 1.1 the register slave takes byte and halfword writes and merges only the byte lanes that the transfer's size and address select. Release 1.0 took every write as a full word, so software that used byte or halfword stores there overwrote the other bytes of the register with whatever the master drove on the inactive lanes of ``ahb_hwdata``. Word accesses and all reads behave as before. The interface note (section Byte lanes) gives the outcome for each register and for the transfers that AHB-Lite does not allow.
+
+Spare cells
+-----------
+
+The control strip holds three groups of spare cells from release 1.1 on, so that the next change of the top can be made in metal alone. They stand beside the register slave (group ``ahb``), the bias unit (``bias``) and the request logic (``request``). Each group has two scan flops (``SDFHx1``), two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, two ``AO22x1``, which serve as multiplexers with one of the inverters, two ``BUFx2``, a ``TIEHIx1`` and a ``TIELOx1``. The logic cells' inputs and the flops' data inputs are tied to the group's ``TIELOx1`` output (net ``spare_GROUP_low``), and the logic outputs are open. The two flops of a group are clocked from the free-running leaf of the nearest flop on one, and sit in that flop's scan chain: the ``ahb`` group on an ``hclk`` leaf in chain 10, the ``bias`` and ``request`` groups on ``clk`` leaves of the strip, both in chain 9. A spare flop that is used therefore needs no new clock wire, only its data input and output in metal, and keeps its place in its chain.
+
+.. include:: spares.rst
 
 Hand-off views
 --------------

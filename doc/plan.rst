@@ -333,7 +333,7 @@ The ECO runs in these stages, each with its own folder under ``build/zpe_eco``:
 
 The new registers join the ``hclk`` chain of ``scan_in[10]``, which grows from 564 to 570 flops with the two spare flops of the ``ahb`` group. An even count keeps the chain's output polarity, so the chain needs no new inverter at ``scan_out[10]``, and the stage fails on an odd count. The stage writes the chain record with the new flops in place, and the scan shift check reads it.
 
-The change stage also places three groups of spare cells, beside the register slave, the bias unit and the request logic, at the mean place of each unit's flops. Each group has two scan flops, two NAND2, two NOR2, two inverters, two AO22 (used as a multiplexer with an inverter), two buffers, a TIEHI and a TIELO. The logic cells' inputs and the flops' data inputs are tied to the group's TIELO, and the outputs are open. The two flops of a group take the clock leaf and scan enable of the unit's flop nearest to the group and follow it in its chain, so the ``ahb`` group's flops are on ``hclk`` and chain 10, and the others on ``clk`` and chains 8 or 9. A used spare flop then needs no new clock wire, and no flop of the top is left out of the scan chains. Two flops keep each chain's output polarity. The next change of the top can then be made in metal alone. The integration notes list the places.
+The change stage also places three groups of spare cells, beside the register slave, the bias unit and the request logic, at the mean place of each unit's flops. Each group has two scan flops, two NAND2, two NOR2, two inverters, two AO22 (used as a multiplexer with an inverter), two buffers, a TIEHI and a TIELO. The logic cells' inputs and the flops' data inputs are tied to the group's TIELO, and the outputs are open. The two flops of a group take the clock leaf and scan enable of the flop nearest to the group among those on a free-running leaf of the unit's clock, and follow it in its chain, so the ``ahb`` group's flops are on ``hclk`` and chain 10, and the others on ``clk`` and chain 9. A flop on a gated leaf would keep its power-up value until its gate first opened, and equivalence could not decide its next state. A used spare flop then needs no new clock wire, and no flop of the top is left out of the scan chains. Two flops keep each chain's output polarity. The next change of the top can then be made in metal alone. The integration notes list the places.
 
 The top's sign-off configuration carries a ``[frozen]`` table with the released final DEF as its start. It keeps placement, pins, pin order and outline. The 488 released cells that the change removes are listed as exceptions: 270 AO32 multiplexers of the old write logic, 161 buffers and inverters, and 57 gates of the old range comparators and address decode. The change stage writes the cells it removed to ``removed.txt``, and ``scripts/check_frozen_list.py`` fails the stage unless that list equals the exceptions. ``equiv`` compares the changed layout with the resynthesized netlist, and ``rtl`` compares it with the patched RTL.
 

@@ -3,7 +3,13 @@
 # the top can be made in metal alone. Every logic input is tied low and the outputs are left open. The flops are
 # clocked and on a scan chain, so that one can be used without a new clock wire.
 # AO22 serves as a multiplexer with one inverter.
-set spare_groups {ahb u_ahb. bias u_prim.u_bias. request u_request.}
+# Each group names its unit and the free-running leaves that clock its flops. A flop on a gated leaf would hold
+# whatever it powered up with until its gate first opens.
+set spare_groups {
+  ahb u_ahb. *_clk_fabric_free_out
+  bias u_prim.u_bias. *_clk_strip_free_out
+  request u_request. *_clk_strip_free_out
+}
 set spare_kinds {
   flop SDFHx1_ASAP7_75t_R 2
   nand NAND2x1_ASAP7_75t_R 2
@@ -15,14 +21,19 @@ set spare_kinds {
 }
 
 set spares {}
-foreach {group prefix} $spare_groups {
+foreach {group prefix leaves} $spare_groups {
   set xs {}
   set ys {}
-  set unit_flops {}
+  set free_flops {}
   foreach inst [$block getInsts] {
-    if {[string match "$prefix*" [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]
-        && [dict exists $released_names [$inst getName]]} {
-      lappend unit_flops $inst
+    if {![string match SDF* [[$inst getMaster] getName]] || ![dict exists $released_names [$inst getName]]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && [string match $leaves [$clock getName]]} {
+      lappend free_flops $inst
+    }
+    if {[string match "$prefix*" [$inst getName]]} {
       lassign [center $inst] x y
       lappend xs $x
       lappend ys $y
@@ -56,11 +67,14 @@ foreach {group prefix} $spare_groups {
     }
   }
 
-  # The flops take the clock leaf and scan enable of the unit's flop nearest to the group, and both follow that
-  # flop in its chain, so that the chain keeps its polarity at scan_out. Their data input stays tied low.
+  # The flops take the clock leaf and scan enable of the free-running flop nearest to the group, and both follow
+  # that flop in its chain, so that the chain keeps its polarity at scan_out. Their data input stays tied low.
+  if {![llength $free_flops]} {
+    error "spares: no flop is clocked from a leaf $leaves"
+  }
   set peer {}
   set best {}
-  foreach inst $unit_flops {
+  foreach inst $free_flops {
     lassign [center $inst] fx fy
     set gap [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best eq "" || $gap < $best} {
