@@ -62,3 +62,7 @@ handoff-02,2026-12-21,tile,handoff,27.1,,7.2,,,,,make handoff and handoff-timing
 handoff-02,2026-12-21,top,handoff,29.7,,5.2,,,,,make handoff and handoff-timing on the layouts of signoff-04: clk mean 456.3 ps at SS as at sign-off; sign-off +28.4 and +3.5 ps
 handoff-03,2026-12-21,tile,handoff,27.1,,7.2,,,,,make handoff-timing at SS TT and FF on the layouts of signoff-04: TT func +124.5 and +14.2 ps beside sign-off +126.7 and +13.4 ps; the tile GDS repeats the release bytes
 handoff-03,2026-12-21,top,handoff,29.7,,5.2,,,,,top GDS without time stamps: two builds give f04d3a83d127 and match the release's layout; TT func +144.5 and +15.6 ps beside sign-off +143.6 and +15.1 ps
+eco-01,2026-12-21,top,eco,25.1,0.0,4.1,,0,32049,4215.0,make eco on the rebuilt release 1.0: 279 changed registers; 612 cells and 4 lane registers added with 5 port buffers 42 spares and 25 repair cells; 488 removed; 0 router violations; strip 54.4%
+eco-try1,2026-12-21,top,signoff,29.7,0.0,3.5,,0,32075,4218.2,first ECO layout: 29 passed; electrical failed on 32 slew misses of new nets (worst 332.5 ps against 320 ps) and record on wire length; DRC clean on 292 windows
+eco-try2,2026-12-21,top,signoff,27.7,0.0,3.5,,,,,logic timing and layout groups with LVS: 21 passed; equiv could not decide two spare flops on gated leaves
+eco-try3,2026-12-21,top,signoff,28.0,0.0,3.5,,,,,spare flops on free leaves: structure equiv frozen electrical slack clocks and constrained passed; frozen 681 added 488 removed 0 moved 2097 nets rerouted
