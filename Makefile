@@ -273,15 +273,16 @@ ci:
 
 # SIGN-OFF
 # Every level from the sources to GDS, the top's ECO included, then one whole sign-off run at a time with the release
-# bars, tile first, and the project's own checks. Sign-off reads the build under build/, so this target runs only with the default BUILD. Its runs use THREADS
-# cores, like the flow's stages, and add their figures to runs/signoff.csv.
+# bars, tile first, and the project's own checks. Sign-off reads the build under build/, so this target runs only with
+# the default BUILD. Its runs use THREADS cores, like the flow's stages. The release bars compare the main figures with
+# runs/signoff.csv, which only a run of its own writes (signoff run ... --record) after a change that moves them.
 .PHONY: signoff
 signoff:
 	test "$(BUILD)" = build
 	$(MAKE) tile top eco
 	python3 scripts/run_checks.py --logs $(BUILD)/signoff_logs \
-	  "signoff_tile=signoff run signoff/zpe_tile.toml -j $(THREADS) --release --record" \
-	  "signoff_top=signoff run signoff/zpe.toml -j $(THREADS) --release --record" \
+	  "signoff_tile=signoff run signoff/zpe_tile.toml -j $(THREADS) --release" \
+	  "signoff_top=signoff run signoff/zpe.toml -j $(THREADS) --release" \
 	  "checks=$(MAKE) checks"
 
 FORCE:
