@@ -1,19 +1,19 @@
 name,figure,value
 zpe,bench_latency_cycles,17
 zpe,bench_samples_per_cycle,96
-zpe,cell_area_um2,4194.11
+zpe,cell_area_um2,4214.99
 zpe,core_area_um2,139554
 zpe,die_area_um2,139554
 zpe,excepted_endpoints,1260
 zpe,exceptions,22
-zpe,hold_slack_ns,0.003517
+zpe,hold_slack_ns,0.003527
 zpe,max_delays_ns,15.2282
 zpe,period_ns,0.9091
 zpe,power_mw,283.74
-zpe,setup_slack_ns,0.028446
-zpe,synth_cells,17275
-zpe,timed_endpoints,40600
-zpe,wire_length_um,287631
+zpe,setup_slack_ns,0.027995
+zpe,synth_cells,17358
+zpe,timed_endpoints,40628
+zpe,wire_length_um,302880
 zpe_tile,bench_latency_cycles,17
 zpe_tile,bench_samples_per_cycle,96
 zpe_tile,cell_area_um2,3415.93
