@@ -4,6 +4,7 @@ import hashlib
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 KEYS = ("setup_wns_ps", "hold_wns_ps", "registers", "unclocked_registers", "clock_gates_freed")
@@ -58,13 +59,18 @@ def signoff_figures(folder, level, layout):
         return None, f"{level}: no sign-off report at {report_path}"
     report = json.loads(report_path.read_text())
     figures = report.get("figures", {})
-    recorded = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(f"{level}/final/final.def")]
-    if not recorded:
-        note = f"{level}: {report_path} records no final.def, so its layout is not known"
-    elif layout and Path(layout).is_file() and recorded[0] == sha256(layout):
-        note = f"{level}: sign-off judged this layout ({layout}, sha256 {recorded[0][:12]})"
+    # A report may read several DEFs, such as the start of a [frozen] table, so the judged one is the configuration's
+    # files.def.
+    config = Path("signoff") / f"{level}.toml"
+    judged = tomllib.loads(config.read_text()).get("files", {}).get("def") if config.is_file() else None
+    recorded = report.get("inputs", {}).get(judged) if judged else None
+    digest = sha256(layout) if layout and Path(layout).is_file() else None
+    if recorded is None:
+        note = f"{level}: {report_path} records no digest of the configuration's files.def, so its layout is not known"
+    elif digest == recorded:
+        note = f"{level}: sign-off judged this layout ({layout}, sha256 {digest[:12]})"
     else:
-        note = f"{level}: sign-off judged another layout (final.def sha256 {recorded[0][:12]}), not {layout}"
+        note = f"{level}: sign-off judged another layout ({judged}, sha256 {recorded[:12]}), not {layout}"
     return figures, note
 
 
