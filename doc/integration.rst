@@ -23,25 +23,25 @@ Supply
 
 The block has one supply, ``VDD``, with ``VSS`` as its ground, at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. The partition connects both on the block's M9 straps, which run the full height of the block at the pitch and positions given in the pin map. The shapes on M1, M2, M6 and M8 at the edges are the ends of the block's own grid and need no connection. Inside, the top's M8 and M9 mesh feeds M7 straps at 10.8 um, which join each tile's M6 pins.
 
-.. list-table:: Power on the workload at TT (``test=workload``, run signoff-04)
+.. list-table:: Power on the workload at TT (``test=workload``, run signoff-05)
    :header-rows: 1
 
    * - Part
      - ``VDD`` power
    * - Whole block
-     - 283.7 mW
+     - 284.5 mW
    * - 16 tiles
-     - 233.3 mW (14.58 mW each, from the tile's own run)
+     - 234.0 mW (14.62 mW each, from the tile's own run)
    * - Four SRAMs
      - 36.4 mW
    * - Top's own cells
-     - 14.0 mW
+     - 14.1 mW
 
 The SRAMs' power comes from their typical-only Liberty and is an estimate. The IR-drop analysis takes each SRAM at 6 mW, as the requirements state.
 
 The static IR-drop limit of 2% is shared as 1.5% at the top and 0.5% inside each tile. Sign-off measures the top's drop from ideal supplies on the M9 straps, so the partition's own drop up to the straps is not part of these figures and must be budgeted by the partition.
 
-.. list-table:: Static IR drop (run signoff-04)
+.. list-table:: Static IR drop (run signoff-05)
    :header-rows: 1
 
    * - Level
@@ -65,7 +65,7 @@ Clocks and resets
 Port timing
 -----------
 
-The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the block's own registers, not from the clock pin. Each register counts at the middle of its early and late arrival, and the tiles and SRAMs are left out. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured by sign-off's timing on the routed top of run signoff-04, with its own extraction and 5% derates. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
+The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the block's own registers, not from the clock pin. Each register counts at the middle of its early and late arrival, and the tiles and SRAMs are left out. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured by sign-off's timing on the routed top of run signoff-05, release 1.1, with its own extraction and 5% derates. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -75,15 +75,15 @@ The port budgets are taken from the requirements: 410 ps on the primitive port, 
      - TT
      - FF
    * - ``clk``, from the northeast corner pin
-     - 456.3 ps
-     - 358.4 ps
-     - 306.2 ps
+     - 457.1 ps (456.3 ps in release 1.0)
+     - 359.0 ps (358.4 ps)
+     - 306.7 ps (306.2 ps)
    * - ``hclk``, from its west-edge pin
-     - 109.7 ps
-     - 82.3 ps
-     - 68.2 ps
+     - 113.9 ps (109.7 ps)
+     - 85.2 ps (82.3 ps)
+     - 70.4 ps (68.2 ps)
 
-The registers on port paths lie within 13.2 ps of these means (sign-off's port skew). The hand-off constraints carry the means measured on the hand-off netlist and SPEF, which lie within 1.2 ps of sign-off's (run handoff-02, section Hand-off views).
+The ECO of release 1.1 added loads to two ``hclk`` leaves and routed them again, which moved the mean ``hclk`` arrival by 4.2 ps at SS. The registers on port paths lie within 13.4 ps of these means (sign-off's port skew). The hand-off constraints carry the means measured on the hand-off netlist and SPEF, which lie within 1.2 ps of sign-off's (run handoff-02, section Hand-off views).
 
 The ready outputs come straight from flops and take the budget of their port's inputs.
 
@@ -185,37 +185,37 @@ The SRAM's LEF and Liberty (``fakeram_256x128``) are the kit's own and are not c
 
 The committed constraints place the port budgets through a procedure of the sign-off install, which an integrator does not have. The hand-off constraints stand alone. For each level and corner, the mean clock arrivals are measured in OpenSTA on the hand-off netlist and SPEF, with the level's clocks, drivers, loads and derates in func mode, and written into each mode's constraints as plain input and output delays against the clock. A ``-max`` delay counts from the late mean and a ``-min`` delay from the early mean, so an input delay is the budget plus the arrival and an output delay the budget less it. Each file names, in its header, the database and the SHA-256 of the netlist and SPEF it was measured on, and the arrivals it holds.
 
-``make handoff-timing`` reads each level's hand-off constraints with its hand-off netlist and SPEF in OpenSTA, at SS and FF in both modes, and prints the worst setup and hold slack beside sign-off's. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode the session moves that constant from ``scan_en`` to the pins that it reaches, the gates' own aside.
+``make handoff-timing`` reads each level's hand-off constraints with its hand-off netlist and SPEF in OpenSTA, at SS, TT and FF in both modes, and prints the worst setup and hold slack beside sign-off's. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode the session moves that constant from ``scan_en`` to the pins that it reaches, the gates' own aside.
 
-Read on sign-off's own netlists and parasitics, the hand-off constraints gave sign-off's slacks within 0.3 ps, but for setup into the ``hclk`` outputs in shift mode, which came out 40 ps better at SS (run handoff-01). Sign-off counts the budgets from one reference register, and the one that it takes for ``hclk``, a flop of the register slave, is clocked about 40 ps before the mean, which the later flops of the gated commit buffer pull up. On the hand-off views the slacks differ further by the parasitics, because sign-off extracts its own. On the layout of release 1.0 the hand-off views give these worst slacks beside sign-off's, whose layouts they are (run handoff-02):
+Read on sign-off's own netlists and parasitics, the hand-off constraints gave sign-off's slacks within 0.3 ps, but for setup into the ``hclk`` outputs in shift mode, which came out 40 ps better at SS (run handoff-01). Sign-off counts the budgets from one reference register, and the one that it takes for ``hclk``, a flop of the register slave, is clocked about 40 ps before the mean, which the later flops of the gated commit buffer pull up. On the hand-off views the slacks differ further by the parasitics, because sign-off extracts its own. On the layout of release 1.1 the hand-off views give these worst slacks beside sign-off's, whose layouts they are (run handoff-04):
 
 .. list-table::
    :header-rows: 1
 
    * - Level, mode
-     - Setup SS / FF
-     - Hold SS / FF
-     - Sign-off setup SS / FF
-     - Sign-off hold SS / FF
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+     - Sign-off setup SS / TT / FF
+     - Sign-off hold SS / TT / FF
    * - tile, func
-     - +27.1 / +152.4
-     - +23.6 / +7.2
-     - +36.3 / +154.3
-     - +22.2 / +6.6
+     - +27.1 / +124.5 / +152.4
+     - +23.6 / +14.2 / +7.2
+     - +36.3 / +126.7 / +154.3
+     - +22.2 / +13.4 / +6.6
    * - tile, shift
-     - +2097.3 / +2260.9
-     - +23.6 / +7.2
-     - +2101.1 / +2262.5
-     - +22.2 / +6.6
+     - +2097.3 / +2202.2 / +2260.9
+     - +23.6 / +14.2 / +7.2
+     - +2101.1 / +2204.1 / +2262.5
+     - +22.2 / +13.4 / +6.6
    * - top, func
-     - +29.7 / +204.0
-     - +31.9 / +5.2
-     - +28.4 / +202.8
-     - +31.0 / +3.5
+     - +28.9 / +144.0 / +203.8
+     - +30.2 / +14.4 / +4.0
+     - +28.0 / +142.8 / +202.7
+     - +29.2 / +14.0 / +3.5
    * - top, shift
-     - +1898.2 / +2193.4
-     - +31.9 / +5.2
-     - +1905.5 / +2197.5
-     - +31.0 / +3.5
+     - +1702.5 / +1967.1 / +2114.2
+     - +30.2 / +14.4 / +4.0
+     - +1719.9 / +1978.6 / +2121.9
+     - +29.2 / +14.0 / +3.5
 
-The mean arrivals written into the hand-off constraints at SS, TT and FF were 456.3, 357.9 and 305.5 ps for ``clk`` and 110.9, 83.1 and 68.7 ps for ``hclk`` at the top, and sign-off's 456.3, 358.4 and 306.2 ps and 109.7, 82.3 and 68.2 ps.
+The mean arrivals written into the hand-off constraints at SS, TT and FF were 457.1, 358.5 and 306.0 ps for ``clk`` and 115.5, 86.2 and 71.1 ps for ``hclk`` at the top, and sign-off's 457.1, 359.0 and 306.7 ps and 113.9, 85.2 and 70.4 ps (runs handoff-04 and signoff-05).

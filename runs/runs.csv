@@ -66,3 +66,9 @@ eco-01,2026-12-21,top,eco,25.1,0.0,4.1,,0,32049,4215.0,make eco on the rebuilt r
 eco-try1,2026-12-21,top,signoff,29.7,0.0,3.5,,0,32075,4218.2,first ECO layout: 29 passed; electrical failed on 32 slew misses of new nets (worst 332.5 ps against 320 ps) and record on wire length; DRC clean on 292 windows
 eco-try2,2026-12-21,top,signoff,27.7,0.0,3.5,,,,,logic timing and layout groups with LVS: 21 passed; equiv could not decide two spare flops on gated leaves
 eco-try3,2026-12-21,top,signoff,28.0,0.0,3.5,,,,,spare flops on free leaves: structure equiv frozen electrical slack clocks and constrained passed; frozen 681 added 488 removed 0 moved 2097 nets rerouted
+ci-06,2026-12-21,block,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME at 9fb0fe4: 10 passed and 0 failed in 15.7 minutes beside a partial sign-off run
+signoff-05,2026-12-21,tile,final,36.3,0.0,6.6,,0,22917,3415.9,make signoff of release 1.1 at 211db97 with --release: SIGNOFF PASS 28 passed in 1432 s; tile views byte for byte those of release 1.0
+signoff-05,2026-12-21,top,final,28.0,0.0,3.5,,0,32049,4215.0,make signoff of release 1.1 at 211db97 with --release: SIGNOFF PASS 31 passed in 3622 s; frozen 681 added 488 removed 0 moved; DRC 292 windows clean
+signoff-05,2026-12-21,block,final,22.7,0.0,4.0,,,,,make checks after both sign-off runs: 9 passed in 92 s; flat clk insertion 400.1 to 502.4 ps and skew 38.8 ps at SS
+handoff-04,2026-12-21,tile,handoff,27.1,,7.2,,,,,make handoff and handoff-timing on the layouts of signoff-05 at SS TT and FF: 38 views; tile GDS 8c689a224cba as in release 1.0
+handoff-04,2026-12-21,top,handoff,28.9,,4.0,,,,,make handoff and handoff-timing on the ECO top of signoff-05: GDS d6ffb3c4a8b8; sign-off +28.0 and +3.5 ps; shift setup at SS +1702.5 against sign-off +1719.9 ps
