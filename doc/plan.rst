@@ -337,4 +337,4 @@ The change stage also places three groups of spare cells, beside the register sl
 
 The top's sign-off configuration carries a ``[frozen]`` table with the released final DEF as its start. It keeps placement, pins, pin order and outline. The 488 released cells that the change removes are listed as exceptions: 270 AO32 multiplexers of the old write logic, 161 buffers and inverters, and 57 gates of the old range comparators and address decode. The change stage writes the cells it removed to ``removed.txt``, and ``scripts/check_frozen_list.py`` fails the stage unless that list equals the exceptions. ``equiv`` compares the changed layout with the resynthesized netlist, and ``rtl`` compares it with the patched RTL.
 
-The change adds 612 cells, 56 repair buffers and 42 spare cells, and the strip's routed utilization goes from 54.3% to 54.4%. Run eco-01 records the figures.
+The change adds 612 cells, 5 port buffers, 25 repair cells and 42 spare cells, and removes 488, and the strip's routed utilization goes from 54.3% to 54.4%. Runs eco-01 and signoff-05 record the figures.

@@ -140,10 +140,9 @@ Sign-off checks
 
 The project's sign-off is the installed ``signoff`` command, configured in ``signoff/zpe.toml`` and ``signoff/zpe_tile.toml``. The tile's ``bench`` check runs the top's testbench, which tests all 16 instances where they stand. The tile's own testbench adds to its coverage and mutants checks. CI runs ``lock``, ``design``, ``bench`` and ``mutants`` at both levels. The tile's testbench adds no time there that could be measured: the tile's set took 193 s at 8ffa9cc and 199 s at bdded63, run back to back at 3 cores (run mutants-01). The figures of each run are in ``runs/``.
 
-In the whole run of ``make signoff`` of release 1.0 (run signoff-04) every check passed at both levels. What those checks leave out,
-as they print it:
+In the whole run of ``make signoff`` of release 1.0 (run signoff-04) every check passed at both levels, and so did every check of release 1.1 under the release bars (run signoff-05). There the top's ``equiv`` compares the ECO's layout with the resynthesized patched RTL, and its ``frozen`` check compares it with the released layout. What those checks leave out, as they print it:
 
-* The top's ``rtl`` comparison settles 27,306 of its 27,376 compare points by proof. The other 70, the high bits of
+* The top's ``rtl`` comparison settles 27,321 of its 27,391 compare points by proof in release 1.1 (27,306 of 27,376 in release 1.0). The other 70, the high bits of
   the bias unit's product register (``u_prim.u_bias.s3_product_high``), rest on 20,000 random cycles. The bench's
   ``test=bias`` checks every beat of the bias unit against the reference model at RTL and on the netlists, but
   neither is a proof of those 70 points.

@@ -56,22 +56,25 @@ Figures
 
    * - Figure
      - release 1.0 (signoff-04)
-     - ECO (eco-try3 and make checks)
+     - ECO (signoff-05, the same layout as eco-try3)
    * - cells added, removed, resized and moved (frozen check)
      -
      - 681, 488, 0, 0
    * - nets routed again (frozen check)
      -
      - 2,097
-   * - setup at SS, func and shift
-     - +28.4 ps, +1,905.5 ps
-     - +28.0 ps, +1,719.9 ps
-   * - hold at FF, func and shift
-     - +3.5 ps, +3.5 ps
-     - +3.5 ps, +3.5 ps
-   * - setup at FF, func; hold at SS, func
-     - +202.8 ps; +31.0 ps
-     - +202.7 ps; +29.2 ps
+   * - setup, func, SS / TT / FF
+     - +28.4 / +143.6 / +202.8 ps
+     - +28.0 / +142.8 / +202.7 ps
+   * - hold, func, SS / TT / FF
+     - +31.0 / +15.1 / +3.5 ps
+     - +29.2 / +14.0 / +3.5 ps
+   * - setup, shift, SS / TT / FF
+     - +1,905.5 / +2,095.8 / +2,197.5 ps
+     - +1,719.9 / +1,978.6 / +2,121.9 ps
+   * - hold, shift, SS / TT / FF
+     - as func
+     - as func
    * - slew, capacitance and fanout misses
      - 0
      - 0
