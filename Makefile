@@ -252,8 +252,7 @@ clean:
 	rm -rf $(BUILD)/zpe_tile
 
 # CI
-# The checks of every landing, each with its log under $(BUILD)/ci. Sign-off runs get folders of their own. The RTL
-# that the benches read is the released RTL with the ECO's patches, so the patched copy is made first.
+# The checks of every landing, each with its log under $(BUILD)/ci. Sign-off runs get folders of their own.
 CI_LOGS = $(BUILD)/ci
 SIGNOFF_OUT = $(BUILD)/signoff
 
@@ -261,25 +260,24 @@ SIGNOFF_OUT = $(BUILD)/signoff
 ci:
 	python3 scripts/run_checks.py --logs $(CI_LOGS) \
 	  "model=python3 -m pytest -q -p no:cacheprovider model" \
-	  "eco_rtl=$(MAKE) eco-rtl" \
 	  "function_tile=signoff run signoff/zpe_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_zpe_tile" \
 	  "function_top=signoff run signoff/zpe.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_zpe" \
 	  "tile_flow=$(MAKE) ci-tile" \
 	  "tile_floorplan=$(MAKE) tile-check" \
 	  "tile_equivalence=$(MAKE) tile-equivalence" \
 	  "tile_early=signoff run signoff/zpe_tile.toml --early $(TILE)/stitch/stitch.def --out $(SIGNOFF_OUT)/ci_zpe_tile_early" \
-	  "top_synth=$(MAKE) tile-abstract eco-synth" \
-	  "top_early=signoff run signoff/zpe.toml --early $(BUILD)/zpe_eco/synth/synth.v --out $(SIGNOFF_OUT)/ci_zpe_early"
+	  "top_synth=$(MAKE) tile-abstract top-synth" \
+	  "top_early=signoff run signoff/zpe.toml --early $(BUILD)/zpe/synth/synth.v --out $(SIGNOFF_OUT)/ci_zpe_early"
 
 # SIGN-OFF
-# Every level from the sources to GDS, the top's ECO included, then one whole sign-off run at a time with the release
+# Every level from the sources to GDS, then one whole sign-off run at a time with the release
 # bars, tile first, and the project's own checks. Sign-off reads the build under build/, so this target runs only with
 # the default BUILD. Its runs use THREADS cores, like the flow's stages. The release bars compare the main figures with
 # runs/signoff.csv, which only a run of its own writes (signoff run ... --record) after a change that moves them.
 .PHONY: signoff
 signoff:
 	test "$(BUILD)" = build
-	$(MAKE) tile top eco
+	$(MAKE) tile top
 	python3 scripts/run_checks.py --logs $(BUILD)/signoff_logs \
 	  "signoff_tile=signoff run signoff/zpe_tile.toml -j $(THREADS) --release" \
 	  "signoff_top=signoff run signoff/zpe.toml -j $(THREADS) --release" \
@@ -289,4 +287,3 @@ FORCE:
 
 -include flow/zpe.mk
 -include flow/handoff.mk
--include flow/zpe_eco.mk

@@ -24,7 +24,7 @@
       "rtl/zpe_sync.sv",
       "rtl/zpe_sram.sv",
       "rtl/zpe_reset.sv",
-      "build/zpe_eco/src/rtl/zpe_ahb.sv",
+      "rtl/zpe_ahb.sv",
       "rtl/zpe_commit.sv",
       "rtl/zpe_apply.sv",
       "rtl/zpe_status.sv",
@@ -36,7 +36,7 @@
       "rtl/zpe_launch.sv",
       "rtl/zpe_credit.sv",
       "rtl/zpe_sideband.sv",
-      "build/zpe_eco/src/rtl/zpe.sv",
+      "rtl/zpe.sv",
       "tb/zpe_tb_pkg.sv",
       "tb/zpe_tb.sv"
     ],

@@ -21,14 +21,14 @@ handoff_sta = timeout $(HANDOFF_TIMEOUT) sta -no_splash -exit -threads $(THREADS
 # Each entry is FILE:SOURCE:CORNER:TARGET, with the make target that writes the source.
 HANDOFF_VIEWS = \
   gds/zpe_tile.gds:$(TILE)/final/final.gds:all:tile-final \
-  gds/zpe.gds:$(ECO)/final/final.gds:all:eco-final \
+  gds/zpe.gds:$(TOP)/final/final.gds:all:top-final \
   lef/zpe_tile.lef:$(TILE)/abstract/zpe_tile.lef:all:tile-abstract \
   netlist/zpe_tile.v:$(TILE)/final/final.v:all:tile-final \
-  netlist/zpe.v:$(ECO)/final/final.v:all:eco-final \
+  netlist/zpe.v:$(TOP)/final/final.v:all:top-final \
   $(foreach corner,$(HANDOFF_CORNERS), \
     lib/zpe_tile_$(corner).lib:$(TILE)/abstract/zpe_tile_$(corner).lib:$(corner):tile-abstract \
     spef/zpe_tile_$(corner).spef:$(TILE)/final/final_$(corner).spef:$(corner):tile-final \
-    spef/zpe_$(corner).spef:$(ECO)/final/final_$(corner).spef:$(corner):eco-final) \
+    spef/zpe_$(corner).spef:$(TOP)/final/final_$(corner).spef:$(corner):top-final) \
   $(foreach run,$(HANDOFF_FLAT_RUNS),$(foreach report,setup.rpt hold.rpt metrics.txt, \
     timing/zpe_flat_$(call lower,$(run))_$(report):$(CHECKS)/timing/$(run)/$(report):$(call lower,$(lastword $(subst _, ,$(run)))):check-timing))
 
@@ -36,8 +36,8 @@ HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(fore
   sdc/$(level)_$(mode)_$(corner).sdc:constraints/$(level)_$(mode).sdc:$(corner):handoff-sdc)))
 
 # The flat reports count only if they passed and are newer than every final view that they read.
-HANDOFF_FLAT_INPUTS = $(TILE)/final/final.v $(ECO)/final/final.v \
-  $(foreach corner,ss ff,$(TILE)/final/final_$(corner).spef $(ECO)/final/final_$(corner).spef)
+HANDOFF_FLAT_INPUTS = $(TILE)/final/final.v $(TOP)/final/final.v \
+  $(foreach corner,ss ff,$(TILE)/final/final_$(corner).spef $(TOP)/final/final_$(corner).spef)
 
 handoff-views:
 	rm -rf $(addprefix $(HANDOFF)/,gds lef lib netlist spef timing manifest.tsv)
@@ -64,7 +64,7 @@ handoff-sdc: handoff-views
 	mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)/sdc
 	for level in $(HANDOFF_LEVELS); do \
 	  python3 scripts/handoff_sdc.py head constraints/$${level}_func.sdc -o $(HANDOFF_WORK)/sdc/$${level}_head.sdc || exit 1; \
-	  if [ $$level = zpe ]; then database=$(ECO)/final/final.odb; else database=$(TILE)/final/final.odb; fi; \
+	  if [ $$level = zpe ]; then database=$(TOP)/final/final.odb; else database=$(TILE)/final/final.odb; fi; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    case $$corner in ss) libs="$(LIBS_SS)";; tt) libs="$(LIBS_TT)";; ff) libs="$(LIBS_FF)";; esac; \
 	    if [ $$level = zpe ]; then libs="$$libs $(HANDOFF)/lib/zpe_tile_$$corner.lib $(SRAM_LIB)"; fi; \
@@ -94,7 +94,7 @@ handoff: handoff-manifest
 # session of its own. Every session is run, and the target fails if any fails. Sign-off's figures stand beside them where
 # $(HANDOFF_SIGNOFF) holds its reports.
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_DEFS ?= zpe_tile=$(TILE)/final/final.def zpe=$(ECO)/final/final.def
+HANDOFF_DEFS ?= zpe_tile=$(TILE)/final/final.def zpe=$(TOP)/final/final.def
 HANDOFF_TIMING_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level):$(mode):$(corner))))
 
 handoff-timing:
@@ -125,4 +125,4 @@ handoff-timing:
 # The integration notes include the pin map, which is written from the final views and committed.
 .PHONY: pin-map
 pin-map:
-	python3 scripts/pin_map.py --tile-lef $(TILE)/abstract/zpe_tile.lef --block-def $(ECO)/final/final.def -o doc/pin_map.rst
+	python3 scripts/pin_map.py --tile-lef $(TILE)/abstract/zpe_tile.lef --block-def $(TOP)/final/final.def -o doc/pin_map.rst

@@ -1,7 +1,6 @@
 .PHONY: top top-check top-synth top-floorplan top-place top-cts top-repair top-route top-eco top-final top-image top-clean
 
 TOP = $(BUILD)/zpe
-ECO = $(BUILD)/zpe_eco
 TOP_SDC = constraints/zpe_func.sdc constraints/zpe_shift.sdc
 
 # The tiles' views come from the tile flow. Other views can be given on make's command line.
@@ -43,37 +42,37 @@ TOP_FLOORPLAN_SETTINGS = CONTROL_GROWTH CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDT
 
 # Placement
 $(TOP)/%: export PLACE_DENSITY = 0.60
-$(TOP)/% $(ECO)/%: export SETUP_MARGIN = 10
-$(TOP)/% $(ECO)/%: export PORT_BUFFER = BUFx2_ASAP7_75t_R
+$(TOP)/%: export SETUP_MARGIN = 10
+$(TOP)/%: export PORT_BUFFER = BUFx2_ASAP7_75t_R
 TOP_PLACE_SETTINGS = PLACE_DENSITY SETUP_MARGIN PORT_BUFFER
 
 # Clock tree
-$(TOP)/% $(ECO)/%: export CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
-$(TOP)/% $(ECO)/%: export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
-$(TOP)/% $(ECO)/%: export CLOCK_BUFFER_SPACING = 60
-$(TOP)/% $(ECO)/%: export CLOCK_MAX_SKEW = 30
-$(TOP)/% $(ECO)/%: export CLOCK_GATE = ICGx4_ASAP7_75t_SL
-$(TOP)/% $(ECO)/%: export CLOCK_TREE_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+$(TOP)/%: export CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+$(TOP)/%: export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
+$(TOP)/%: export CLOCK_BUFFER_SPACING = 60
+$(TOP)/%: export CLOCK_MAX_SKEW = 30
+$(TOP)/%: export CLOCK_GATE = ICGx4_ASAP7_75t_SL
+$(TOP)/%: export CLOCK_TREE_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 # The strip's chains are stitched behind the tree, leaf by leaf from the latest to the earliest.
-$(TOP)/% $(ECO)/%: export SCAN_LEAF_STEP = 5
-$(TOP)/% $(ECO)/%: export SCAN_COLUMN = 5.0
-$(TOP)/% $(ECO)/%: export SCAN_INVERTER = INVx2_ASAP7_75t_R
+$(TOP)/%: export SCAN_LEAF_STEP = 5
+$(TOP)/%: export SCAN_COLUMN = 5.0
+$(TOP)/%: export SCAN_INVERTER = INVx2_ASAP7_75t_R
 # The tile's own tree, from its clock tree report, stands in until its view carries it.
-$(TOP)/% $(ECO)/%: export TILE_CLOCK_ESTIMATE = 165
+$(TOP)/%: export TILE_CLOCK_ESTIMATE = 165
 TOP_CTS_SETTINGS = SCAN_LEAF_STEP SCAN_COLUMN SCAN_INVERTER CLOCK_BUFFER CLOCK_DELAY_BUFFER CLOCK_BUFFER_SPACING CLOCK_MAX_SKEW CLOCK_GATE CLOCK_TREE_BUFFERS TILE_CLOCK_ESTIMATE
 
 # Repair behind the tree
 # Sign-off's hold slack at FF lay at most 6.1 ps under the flow's extracted figure on any endpoint of signoff-01's
 # top, and at most 4.7 and 4.1 ps on those of runs top-13 and top-14, SRAM inputs included.
-$(TOP)/% $(ECO)/%: export HOLD_MARGIN = 5
-$(TOP)/% $(ECO)/%: export SRAM_HOLD_MARGIN = 0
+$(TOP)/%: export HOLD_MARGIN = 5
+$(TOP)/%: export SRAM_HOLD_MARGIN = 0
 # Flat timing read the request port's registers of run top-14 at -3.8 ps, where the top's own timing read +5.1 ps.
-$(TOP)/% $(ECO)/%: export INPUT_HOLD_MARGIN = 12
+$(TOP)/%: export INPUT_HOLD_MARGIN = 12
 TOP_REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN INPUT_HOLD_MARGIN PORT_BUFFER
 
 # Routing
-$(TOP)/% $(ECO)/%: export ROUTE_ADJUSTMENT = 0.25
-$(TOP)/% $(ECO)/%: export FILL_CELLS = $(foreach vt,$(VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+$(TOP)/%: export ROUTE_ADJUSTMENT = 0.25
+$(TOP)/%: export FILL_CELLS = $(foreach vt,$(VTS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 TOP_ROUTE_SETTINGS = ROUTE_ADJUSTMENT FILL_CELLS
 
 $(TOP)/stamps/synth.stamp: $(TILE_LIB_SS) FORCE

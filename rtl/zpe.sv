@@ -51,10 +51,10 @@ module zpe
   localparam int CONFIG_W = BEAT_W + 3 * 32;
   localparam int SNAPSHOT_W = 7 + 2 * 32;
 
-  // Size, burst, protection and byte lane are not decoded, and the top's own scan chains are stitched in layout
+  // Burst and protection are not decoded, and the top's own scan chains are stitched in layout
   logic unused_inputs;
 
-  assign unused_inputs = ^{ahb_hsize, ahb_hburst, ahb_hprot, ahb_haddr[1:0], scan_in[10:8]};
+  assign unused_inputs = ^{ahb_hburst, ahb_hprot, scan_in[10:8]};
 
   // COMPUTE RESET
 
@@ -86,9 +86,10 @@ module zpe
     .hclk               (hclk),
     .hresetn            (hresetn),
     .ahb_hsel           (ahb_hsel),
-    .ahb_haddr          (ahb_haddr[11:2]),
+    .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),
     .ahb_hwrite         (ahb_hwrite),
+    .ahb_hsize          (ahb_hsize),
     .ahb_hwdata         (ahb_hwdata),
     .ahb_hready         (ahb_hready),
     .ahb_hreadyout      (ahb_hreadyout),

@@ -8,18 +8,18 @@ CHECKS = $(BUILD)/checks
 CHECK_TIMEOUT = 1800
 CHECK_PYTHON = timeout $(CHECK_TIMEOUT) python3
 
-# The final views by default, with the top's from the ECO of release 1.1 on the released layout. CHECK_STAGE=place times the placed databases instead, with netlists and estimated
+# The final views by default. CHECK_STAGE=place times the placed databases instead, with netlists and estimated
 # parasitics written from them into $(CHECKS)/views, and reads the placed DEFs.
 CHECK_STAGE ?= final
 ifeq ($(CHECK_STAGE),final)
 TILE_NETLIST ?= $(BUILD)/zpe_tile/final/final.v
-TOP_NETLIST ?= $(BUILD)/zpe_eco/final/final.v
+TOP_NETLIST ?= $(BUILD)/zpe/final/final.v
 TILE_SPEF_SS ?= $(BUILD)/zpe_tile/final/final_ss.spef
 TILE_SPEF_FF ?= $(BUILD)/zpe_tile/final/final_ff.spef
-TOP_SPEF_SS ?= $(BUILD)/zpe_eco/final/final_ss.spef
-TOP_SPEF_FF ?= $(BUILD)/zpe_eco/final/final_ff.spef
+TOP_SPEF_SS ?= $(BUILD)/zpe/final/final_ss.spef
+TOP_SPEF_FF ?= $(BUILD)/zpe/final/final_ff.spef
 TILE_DEF ?= $(BUILD)/zpe_tile/final/final.def
-TOP_DEF ?= $(BUILD)/zpe_eco/final/final.def
+TOP_DEF ?= $(BUILD)/zpe/final/final.def
 else
 TILE_NETLIST ?= $(CHECKS)/views/zpe_tile.v
 TOP_NETLIST ?= $(CHECKS)/views/zpe.v
@@ -35,9 +35,9 @@ TILE_CHECK_LEF ?= $(BUILD)/zpe_tile/abstract/zpe_tile.lef
 TILE_PRE_CTS_DEF ?= $(BUILD)/zpe_tile/place/place.def
 TOP_PRE_CTS_DEF ?= $(BUILD)/zpe/place/place.def
 TILE_FLOORPLAN_TXT ?= $(BUILD)/zpe_tile/floorplan/floorplan.txt
-TOP_SYNTH_NETLIST ?= $(BUILD)/zpe_eco/synth/synth.v
+TOP_SYNTH_NETLIST ?= $(BUILD)/zpe/synth/synth.v
 TILE_SCAN_RECORD ?= $(BUILD)/zpe_tile/stitch/scan_chains.txt
-TOP_SCAN_RECORD ?= $(BUILD)/zpe_eco/change/scan_chains.txt
+TOP_SCAN_RECORD ?= $(BUILD)/zpe/cts/scan_chains.txt
 
 # $(call check_pnr,SCRIPT,LOG): a layout tool session under the checks' time limit, log in LOG.
 check_pnr = timeout $(CHECK_TIMEOUT) $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
