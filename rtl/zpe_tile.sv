@@ -250,56 +250,94 @@ module zpe_tile
   end
 
   // DESKEW LINE
-  // Results enter at stage tile_column and leave at stage 7, so that every
-  // column reaches the south edge on the same edge.
+  // A column's results wait 7 - tile_column cycles and then load the output stage, so that every column reaches
+  // the south edge on the same edge. They wait in a ring of entries that is written once and read once per
+  // beat, rather than in a shift line, so that one entry is clocked a beat instead of every stage.
 
-  logic [DESKEW_STAGES-1:0]    deskew_valid_in;
-  logic [DESKEW_STAGES-2:0]    deskew_valid_q;   // the last stage holds its result
-  logic [DESKEW_STAGES-1:0]    deskew_clk;
-  logic [SAMPLES*RESULT_W-1:0] deskew_depth [DESKEW_STAGES];
-  logic [SAMPLES-1:0]          deskew_mask [DESKEW_STAGES];
+  localparam int WAIT_ENTRIES = DESKEW_STAGES - 1;
+  localparam int DEPTH_BITS = SAMPLES * RESULT_W;
 
-  for (genvar k = 0; k < DESKEW_STAGES; k++) begin : g_deskew
-    logic                        entry;
-    logic [SAMPLES*RESULT_W-1:0] depth_in;
-    logic [SAMPLES-1:0]          mask_in;
-    logic [SAMPLES*RESULT_W-1:0] depth_q;
-    logic [SAMPLES-1:0]          mask_q;
+  logic [2:0]                 wait_cycles;
+  logic                       bypass;
+  logic [2:0]                 write_entry;
+  logic [2:0]                 read_entry;
+  logic [WAIT_ENTRIES-1:0]    wait_valid_q;     // convert_valid_q delayed by 1 to 7 cycles
+  logic [DEPTH_BITS-1:0]      entry_depth [WAIT_ENTRIES];
+  logic [SAMPLES-1:0]         entry_mask [WAIT_ENTRIES];
+  logic [WAIT_ENTRIES-1:0]    entry_clk;
 
-    assign entry = tile_column == 3'(k);
+  assign wait_cycles = 3'(DESKEW_STAGES - 1) - tile_column;
+  assign bypass = wait_cycles == 3'd0;
 
-    if (k == 0) begin : g_first
-      assign deskew_valid_in[k] = entry & convert_valid_q;
-      assign depth_in = lane_depth;
-      assign mask_in = lane_mask;
-    end else begin : g_next
-      assign deskew_valid_in[k] = entry ? convert_valid_q : deskew_valid_q[k-1];
-      assign depth_in = entry ? lane_depth : deskew_depth[k-1];
-      assign mask_in = entry ? lane_mask : deskew_mask[k-1];
+  // The write pointer counts every cycle, so an entry is read exactly wait_cycles cycles after it was written
+  always_ff @(posedge clk) begin
+    if (chain_reset_q) begin
+      write_entry <= '0;
+      wait_valid_q <= '0;
+    end else begin
+      write_entry <= (write_entry == 3'(WAIT_ENTRIES - 1)) ? 3'd0 : write_entry + 3'd1;
+      wait_valid_q <= {wait_valid_q[WAIT_ENTRIES-2:0], convert_valid_q};
     end
+  end
+
+  assign read_entry = (write_entry >= wait_cycles) ? write_entry - wait_cycles : write_entry + 3'(WAIT_ENTRIES) - wait_cycles;
+
+  for (genvar k = 0; k < WAIT_ENTRIES; k++) begin : g_entry
+    logic [DEPTH_BITS-1:0] depth_q;
+    logic [SAMPLES-1:0]    mask_q;
 
     zpe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (deskew_valid_in[k]),
+      .enable    (convert_valid_q & !bypass & (write_entry == 3'(k))),
       .scan_en   (scan_en),
-      .gated_clk (deskew_clk[k])
+      .gated_clk (entry_clk[k])
     );
 
-    always_ff @(posedge deskew_clk[k]) begin
-      depth_q <= depth_in;
-      mask_q <= mask_in;
+    always_ff @(posedge entry_clk[k]) begin
+      depth_q <= lane_depth;
+      mask_q <= lane_mask;
     end
 
-    assign deskew_depth[k] = depth_q;
-    assign deskew_mask[k] = mask_q;
+    assign entry_depth[k] = depth_q;
+    assign entry_mask[k] = mask_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (chain_reset_q) begin
-      deskew_valid_q <= '0;
-    end else begin
-      deskew_valid_q <= deskew_valid_in[DESKEW_STAGES-2:0];
+  // OUTPUT STAGE
+
+  logic                  output_load;
+  logic                  output_clk;
+  logic [DEPTH_BITS-1:0] output_depth_d;
+  logic [SAMPLES-1:0]    output_mask_d;
+  logic [DEPTH_BITS-1:0] output_depth_q;
+  logic [SAMPLES-1:0]    output_mask_q;
+
+  always_comb begin
+    output_load = convert_valid_q;
+    output_depth_d = lane_depth;
+    output_mask_d = lane_mask;
+    if (!bypass) begin
+      output_load = wait_valid_q[wait_cycles - 3'd1];
+      output_depth_d = '0;
+      output_mask_d = '0;
+      for (int k = 0; k < WAIT_ENTRIES; k++) begin
+        if (read_entry == 3'(k)) begin
+          output_depth_d = entry_depth[k];
+          output_mask_d = entry_mask[k];
+        end
+      end
     end
+  end
+
+  zpe_clock_gate u_gate_output (
+    .clk       (clk),
+    .enable    (output_load),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_depth_q <= output_depth_d;
+    output_mask_q <= output_mask_d;
   end
 
   // SOUTH EDGE
@@ -308,13 +346,13 @@ module zpe_tile
   logic [TILE_DEPTH_W-1:0] pass_depth_q;
   logic [SAMPLES-1:0]      pass_mask_q;
 
-  always_ff @(posedge deskew_clk[DESKEW_STAGES-1]) begin
+  always_ff @(posedge output_clk) begin
     pass_depth_q <= up_depth;
     pass_mask_q <= up_mask;
   end
 
-  assign own_depth = deskew_depth[DESKEW_STAGES-1];
-  assign own_mask = deskew_mask[DESKEW_STAGES-1];
+  assign own_depth = output_depth_q;
+  assign own_mask = output_mask_q;
   assign pass_depth = pass_depth_q;
   assign pass_mask = pass_mask_q;
 
