@@ -308,6 +308,7 @@ module zpe
 
   zpe_sram u_sram_0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (write_enable[0] | read_enable[0]),
     .write_enable (write_enable[0]),
     .address      (write_enable[0] ? write_address : read_address),
@@ -317,6 +318,7 @@ module zpe
 
   zpe_sram u_sram_1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (write_enable[1] | read_enable[1]),
     .write_enable (write_enable[1]),
     .address      (write_enable[1] ? write_address : read_address),
@@ -326,6 +328,7 @@ module zpe
 
   zpe_sram u_sram_2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (write_enable[2] | read_enable[2]),
     .write_enable (write_enable[2]),
     .address      (write_enable[2] ? write_address : read_address),
@@ -335,6 +338,7 @@ module zpe
 
   zpe_sram u_sram_3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (write_enable[3] | read_enable[3]),
     .write_enable (write_enable[3]),
     .address      (write_enable[3] ? write_address : read_address),

@@ -56,15 +56,28 @@ set east_tile [[dict get $tiles 0,[expr {$columns - 1}]] getBBox]
 set die [$block getDieArea]
 set margin_x [microns [expr {([$east_tile xMax] + [$die xMax]) / 2}]]
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops.
-# Their clock pins are taken off here and joined to the register tree once it is built.
+# SRAM CLOCK GATES
+# Each SRAM is clocked through a gate of its own, which the tree builder would take for the root of a macro tree,
+# clocked well before the flops. The gates stand beside their SRAMs' clock pins, hang on a root of their own and
+# get no tree. Each gets a buffer at the pin once the register tree is built.
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
     set pin [$inst findITerm clk]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "cts: [$inst getName] is not clocked through a clock gate"
+    }
+    lassign [centre [$pin getBBox]] x y
+    $gate setLocation [dbu $x] [dbu $y]
     lappend srams $inst
-    $pin disconnect
+    lappend sram_gates $gate
   }
 }
 
@@ -114,6 +127,7 @@ set sram_boxes [lmap inst $srams {$inst getBBox}]
 set strip_x [microns [expr {([lindex [lsort -integer [lmap box $sram_boxes {$box xMax}]] 0] + [lindex [lsort -integer [lmap box $sram_boxes {$box xMin}]] end]) / 2}]]
 set strip_net [clock_buffer $cell clk_strip_root $strip_x $channel_y $net]
 set free_net [clock_buffer $cell clk_strip_free $strip_x [expr {$channel_y + 3.0}] $strip_net]
+set sram_net [clock_buffer $cell clk_sram_root $strip_x [expr {$channel_y + 6.0}] $strip_net]
 set gate_index 0
 foreach pin $sinks {
   if {[$pin getNet] ne $clock_net || [[[$pin getInst] getMaster] isBlock]} {
@@ -121,7 +135,9 @@ foreach pin $sinks {
   }
   $pin disconnect
   set inst [$pin getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {$inst in $sram_gates} {
+    $pin connect $sram_net
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     $pin connect $strip_net
     # The gates stand beside the root, so that each gated tree starts where the free one does.
     set x [expr {$strip_x - 4.0 + ($gate_index % 3) * 4.0}]
@@ -171,7 +187,7 @@ foreach pin $fabric_sinks {
 # Trees are built below the free flops' roots of both clocks and below each clock gate, so the trunk stays as placed.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
     lappend gates $inst
   }
 }
@@ -180,7 +196,7 @@ set gated [lmap inst $gates {[[$inst findITerm GCLK] getNet] getName}]
 # Each gate drives the root of a tree of up to 460 flops, so it takes a strong gate, and one of the
 # clock buffers' threshold voltage, so that all branches scale alike between corners.
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE)]
-foreach inst $gates {
+foreach inst [concat $gates $sram_gates] {
   $inst swapMaster $gate_master
 }
 global_connect
@@ -189,18 +205,16 @@ clock_tree_synthesis -clk_nets [concat [$free_net getName] $gated [$fabric_free_
   -buf_list $::env(CLOCK_TREE_BUFFERS)
 
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own beside its clock pin, and is balanced with the flops below. The four
-# buffers hang on a root of their own beside the strip's root, so that their long wires stay off the free flops'
-# root net.
-set sram_net [clock_buffer $cell clk_sram_root $strip_x [expr {$channel_y + 6.0}] $strip_net]
-set sram_buffers {}
-foreach inst $srams {
+# Each SRAM gets a buffer of its own beside its clock pin, behind its gate, and is balanced with the flops below.
+# The four gates hang on a root of their own beside the strip's root, so that their long wires stay off the free
+# flops' root net.
+foreach inst $srams gate $sram_gates {
   set pin [$inst findITerm clk]
+  set gated_net [$pin getNet]
+  $pin disconnect
   lassign [centre [$pin getBBox]] x y
-  set name clk_sram_[lsearch $srams $inst]
-  set net [clock_buffer $::env(CLOCK_DELAY_BUFFER) $name $x $y $sram_net]
+  set net [clock_buffer $::env(CLOCK_DELAY_BUFFER) clk_sram_[lsearch $srams $inst] $x $y $gated_net]
   $pin connect $net
-  lappend sram_buffers $name
 }
 detailed_placement
 
@@ -256,8 +270,8 @@ foreach inst $gates net $gated {
     lappend groups [list [$inst getName]/CLK [dict get $flop_pins $net] 0 hclk]
   }
 }
-foreach inst $srams name $sram_buffers {
-  lappend groups [list $name/A [list [$inst getName]/clk] 0 clk]
+foreach inst $srams gate $sram_gates {
+  lappend groups [list [$gate getName]/CLK [list [$inst getName]/clk] 0 clk]
 }
 
 proc group_arrival {group} {
