@@ -287,3 +287,4 @@ FORCE:
 
 -include flow/zpe.mk
 -include flow/handoff.mk
+-include tools/power.mk
