@@ -32,6 +32,8 @@ UNITS = {
 }
 CLOCK_UNIT = {"zpe_tile": "clock tree", "zpe": "clock trunk and strip tree"}
 HOLD_UNIT = "hold buffers"
+# Buffers whose walks end only at ports and macros, such as those from the tiles' results to the result port.
+LINK_UNIT = "ports and tile links"
 GROUPS = ["clock network", "registers", "combinational", "hold buffers", "macros"]
 
 
@@ -60,7 +62,8 @@ def read_lefs(paths):
             elif macro and words[0] == "PIN":
                 pin = words[1]
             elif macro and pin and words[0] == "DIRECTION":
-                pins[macro][pin] = words[1].lower()
+                # A bus pin of a macro is listed bit by bit and connected as a whole.
+                pins[macro][pin] = pins[macro][pin.split("[")[0]] = words[1].lower()
             elif macro and words[0] == "END" and words[1:2] == [pin]:
                 pin = None
             elif macro and words[0] == "END" and words[1:2] == [macro]:
@@ -234,7 +237,8 @@ class Breakdown:
         if group == "clock network":
             return CLOCK_UNIT[self.level]
         if group == "macros":
-            return "SRAM macros" if self.netlist.master[name].startswith("fakeram") else "tiles"
+            # A tile's view has no power of its own, so what it gets is the switching of the top's nets that it drives.
+            return "SRAM macros" if self.netlist.master[name].startswith("fakeram") else "tile output nets"
         if group == "hold buffers":
             return HOLD_UNIT
         for unit, pattern in self.patterns:
@@ -277,7 +281,19 @@ class Breakdown:
         unit = self.named_unit(name)
         if unit:
             return {unit: 1.0}
-        return self.reach(name, True) or self.reach(name, False) or {"unattributed": 1.0}
+        if self.reach(name, True) or self.reach(name, False):
+            return self.reach(name, True) or self.reach(name, False)
+        if self.ends_at_ports_or_macros(name):
+            return {LINK_UNIT: 1.0}
+        return {"unattributed": 1.0}
+
+    def ends_at_ports_or_macros(self, name):
+        nets = self.netlist.output_nets(name, self.directions) + self.netlist.input_nets(name, self.directions)
+        for net in nets:
+            for other, _ in self.netlist.loads.get(net, []) + [self.netlist.drivers.get(net, ("", ""))]:
+                if other == "<port>" or (other in self.group and self.group[other] == "macros"):
+                    return True
+        return False
 
     def registers_behind(self, gate):
         registers = []

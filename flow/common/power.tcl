@@ -10,6 +10,10 @@ foreach lib $::env(LIB_FILES) {
 # DESIGN
 read_db $::env(DB_IN)
 read_sdc $::env(SDC_FILE)
+# Once the tree is built, its cells and the registers see the tree's own slews, not those of an ideal clock.
+if {$::env(CLOCK_TREE)} {
+  set_propagated_clock [all_clocks]
+}
 set reports $::env(REPORT_DIR)
 
 # PARASITICS
