@@ -18,6 +18,7 @@ POWER_DB ?= $(POWER_LAYOUT)/$(POWER_STAGE).odb
 POWER_SPEF ?= $(firstword $(wildcard $(POWER_LAYOUT)/$(POWER_STAGE)_tt.spef $(POWER_LAYOUT)/$(POWER_STAGE).spef))
 POWER_TILE_LEF ?= $(POWER_BUILD)/zpe_tile/abstract/zpe_tile.lef
 POWER_TILE_LIB ?= $(POWER_BUILD)/zpe_tile/abstract/zpe_tile_tt.lib
+POWER_CLOCK_TREE = $(if $(filter floorplan place,$(POWER_STAGE)),0,1)
 POWER_OUT = $(BUILD)/power/$(POWER_NAME)
 POWER_MODELS = $(POWER_OUT)/models
 
@@ -69,7 +70,7 @@ $(POWER_OUT)/activity.saif: $(POWER_OUT)/netlist.v $(POWER_RTL) $(POWER_BENCH) s
 	mv $@.part $@
 
 $(POWER_OUT)/instances.json: $(POWER_OUT)/activity.saif flow/common/power.tcl $(POWER_SDC) $(POWER_SPEF)
-	DB_IN=$(POWER_DB) SPEF="$(POWER_SPEF)" SDC_FILE=$(POWER_SDC) LIB_FILES="$(POWER_LIBS)" MACRO_LEFS="$(POWER_MACRO_LEFS)" \
+	DB_IN=$(POWER_DB) SPEF="$(POWER_SPEF)" CLOCK_TREE=$(POWER_CLOCK_TREE) SDC_FILE=$(POWER_SDC) LIB_FILES="$(POWER_LIBS)" MACRO_LEFS="$(POWER_MACRO_LEFS)" \
 	  SAIF=$< SAIF_SCOPE=$(POWER_SCOPE) REPORT_DIR=$(@D) $(call power_pnr,flow/common/power.tcl,$(@D)/power.log)
 
 $(POWER_OUT)/breakdown.txt: $(POWER_OUT)/instances.json scripts/power_breakdown.py
