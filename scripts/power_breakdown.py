@@ -445,9 +445,15 @@ def main():
         register_power = sum(power[register][3] for register in registers)
         gate_rows.append([name, str(len(registers)), ", ".join(f"{unit} {count}" for unit, count in sorted(behind.items())),
                           f"{100 * open_share:.1f}%", f"{100 * enable_duty:.1f}%", milliwatts(register_power)])
-    gated_registers = sum(int(row[1]) for row in gate_rows)
+    gated = {register for name in netlist.master if CLOCK_GATE.match(netlist.master[name])
+             for register in breakdown.registers_behind(name)}
+    free = defaultdict(int)
+    for name, group in breakdown.group.items():
+        if group == "registers" and name not in gated:
+            free[breakdown.named_unit(name) or "other"] += 1
     all_registers = sum(1 for group in breakdown.group.values() if group == "registers")
-    text.append(f"{gated_registers} of {all_registers} registers are behind a clock gate\n\n")
+    text.append(f"{len(gated)} of {all_registers} registers are behind a clock gate, and those that are not belong to "
+                f"{', '.join(f'{unit} {count}' for unit, count in sorted(free.items())) or 'no unit'}\n\n")
     text.append(table("CLOCK GATES", ["gate", "registers", "units", "open cycles", "enable high", "registers mW"],
                       gate_rows))
     Path(args.out).write_text("".join(text))
