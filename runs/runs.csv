@@ -72,3 +72,7 @@ signoff-05,2026-12-21,top,final,28.0,0.0,3.5,,0,32049,4215.0,make signoff of rel
 signoff-05,2026-12-21,block,final,22.7,0.0,4.0,,,,,make checks after both sign-off runs: 9 passed in 92 s; flat clk insertion 400.1 to 502.4 ps and skew 38.8 ps at SS
 handoff-04,2026-12-21,tile,handoff,27.1,,7.2,,,,,make handoff and handoff-timing on the layouts of signoff-05 at SS TT and FF: 38 views; tile GDS 8c689a224cba as in release 1.0
 handoff-04,2026-12-21,top,handoff,28.9,,4.0,,,,,make handoff and handoff-timing on the ECO top of signoff-05: GDS d6ffb3c4a8b8; sign-off +28.0 and +3.5 ps; shift setup at SS +1702.5 against sign-off +1719.9 ps
+power-01,2026-12-21,tile,cts,,,,,,22709,,power estimate at TT on the workload of release 1.1's tile: 14.81 mW with propagated clocks and placement parasitics
+power-01,2026-12-21,tile,final,,,,,,22917,,power estimate at TT on the workload: 14.89 mW against sign-off's 14.62 mW (+1.8%)
+power-01,2026-12-21,top,cts,,,,,,27609,,power estimate at TT of release 1.0's top at its clock tree stage: 27.91 mW with the SRAMs from their Liberty
+power-01,2026-12-21,top,final,,,,,,32069,,power estimate at TT of release 1.1's top: 28.30 mW of which SRAMs 12.47 mW from their Liberty
