@@ -50,6 +50,7 @@ Everything is built by `make` from this checkout and the installed tools. `build
 | `make handoff` | the views for chip integration in `build/handoff/`, with constraints that stand alone and a manifest, from the final layouts and the flat timing of `make checks` |
 | `make handoff-timing` | each level timed alone from its hand-off netlist, SPEF and constraints, at SS, TT and FF in both modes, beside sign-off's slacks |
 | `make pin-map` | the pin map of the integration notes, from the final LEF and DEF |
+| `make power-estimate` | the power at TT of one level at one stage (`POWER_LEVEL=zpe_tile` or `zpe`, `POWER_STAGE=place`, `cts`, `route` or `final`) on the bench's workload, by group, unit, net and clock gate, in `build/power/` |
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 
 `make ci` runs the reference model's tests, makes the patched RTL, runs `signoff run --only lock,design,bench,mutants` at both levels, the tile flow through global placement and scan stitching with a gate that fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply pin, the tile's clock tree stage with the floorplan, utilization and scan check, the equivalence proof of the stitched tile against the RTL, `signoff run --early` at both levels (the top's on the resynthesized netlist of the ECO), and prints one line per check and a count of passed and failed checks. `.ci/run` in a fresh clone at commit 9fb0fe4, with an empty build and an empty home folder, passed all ten checks in 15.7 minutes on this machine, beside a partial sign-off run on 8 cores (run ci-06).
