@@ -56,3 +56,30 @@ tile-equivalence: $(TILE_LEC)/verdict.txt
 # $(call compare_netlists,points|prove,GOLDEN,CANDIDATE,FOLDER,LIBERTY): two netlists of the top, register by
 # register. points lists the differing registers in FOLDER/report.json, prove passes only on a proof.
 compare_netlists = THREADS=$(THREADS) bash tools/compare_netlists.sh $(1) $(2) $(3) $(4) $(5)
+
+# UNIT EQUIVALENCE WITH RELEASE 1.1
+# Each unit that the re-spin changes is compared with release 1.1's. The tile's registers do not pair, so it is
+# compared from its chain reset on. The top pairs register by register with release 1.1's synthesized netlist,
+# with the tiles and SRAMs compared at their pins.
+RELEASE_REVISION ?= 1e7b22a
+RELEASE_TOP_NETLIST ?= $(BUILD)/release/zpe_synth.v
+
+# The tile is proved once for each column, with its strap held, since the strap is tied at the top and the two
+# designs need not agree while it moves.
+TILE_COLUMNS = 0 1 2 3 4 5 6 7
+column_constants = $(foreach bit,0 1 2,, 'tile_column[$(bit)]': $(shell echo $$(( ($(1) >> $(bit)) & 1 ))))
+
+$(BUILD)/unit_equivalence/zpe_tile/column_%/verdict.txt: $(BUILD)/zpe_tile/synth/synth.v tools/unit_equivalence.sh
+	THREADS=$(THREADS) bash tools/unit_equivalence.sh zpe_tile $(RELEASE_REVISION) $< $(@D) 'chain_in[0]' \
+	  "$(call column_constants,$*)"
+	echo "zpe_tile column $* equivalent to $(RELEASE_REVISION)" > $@
+
+$(BUILD)/unit_equivalence/zpe_tile/verdict.txt: $(foreach column,$(TILE_COLUMNS),$(BUILD)/unit_equivalence/zpe_tile/column_$(column)/verdict.txt)
+	cat $^ > $@
+
+$(BUILD)/unit_equivalence/zpe/verdict.txt: $(BUILD)/zpe/synth/synth.v $(RELEASE_TOP_NETLIST) tools/compare_netlists.sh
+	$(call compare_netlists,prove,$(RELEASE_TOP_NETLIST),$<,$(@D),$(LIBS_SS) $(TILE_LIB_SS) $(SRAM_LIB))
+	echo "zpe equivalent to $(RELEASE_TOP_NETLIST)" > $@
+
+.PHONY: unit-equivalence
+unit-equivalence: $(BUILD)/unit_equivalence/zpe_tile/verdict.txt $(BUILD)/unit_equivalence/zpe/verdict.txt

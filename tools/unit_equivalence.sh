@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# usage: unit_equivalence.sh UNIT REVISION NETLIST FOLDER RESET_PORT [CONSTANTS]
+set -euo pipefail
+
+unit=$1
+revision=$2
+netlist=$3
+dir=$4
+reset_port=$5
+constants=${6:-}
+budget=${UNIT_LEC_BUDGET:-1200}
+
+rm -rf "$dir"
+mkdir -p "$dir/golden_rtl" "$dir/in"
+
+# GOLDEN
+# The unit as the given revision has it, read from git, so the reference needs no checkout of its own.
+for file in $(git ls-tree --name-only "$revision" rtl/ | grep '\.sv$'); do
+  git show "$revision:$file" > "$dir/golden_rtl/$(basename "$file")"
+done
+
+lib_options=()
+lib_list=()
+for lib in $LIBS_SS; do
+  lib_options+=(--lib "$lib")
+  lib_list+=("'$lib'")
+done
+libraries=$(IFS=,; echo "${lib_list[*]}")
+
+gatesyn ref --top "$unit" "${lib_options[@]}" --remove-port scan_out -o "$dir/in/golden.v" \
+  "$dir/golden_rtl/zpe_pkg.sv" "$dir/golden_rtl/$unit.sv" -y "$dir/golden_rtl" +libext+.sv > "$dir/golden_ref.log" 2>&1 \
+  || { tail -n 30 "$dir/golden_ref.log"; exit 1; }
+python3 scripts/remove_ports.py --top "$unit" "$netlist" "$dir/in/net.v" scan_out
+
+# PROOF
+# The registers of the two designs need not pair, so both are compared from the reset on: the chain's reset bit is
+# held for two cycles, the first registering it and the second resetting the control flops.
+{
+  echo "input_paths:"
+  echo "  - ['in/golden.v', 'in/golden.v.boxes']"
+  echo "  - ['in/net.v', 'in/golden.v.boxes']"
+  echo "verilog_design1_top: '$unit'"
+  echo "verilog_design2_top: '$unit'"
+  echo "liberty_files: [$libraries]"
+  echo "mode: reset"
+  echo "reset: {'$reset_port': 1}"
+  echo "reset_cycles: 2"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: ['clk']"
+  echo "constants: {scan_en: 0$constants}"
+  echo "budget_wall_s: $budget"
+  echo "threads: ${THREADS:-4}"
+  echo "report_json: report.json"
+  echo "log_file: eqcheck.log"
+} > "$dir/job.yaml"
+
+# eqcheck refuses inputs in its working folder and paths through links.
+cd "$(realpath "$dir")"
+status=0
+timeout $((budget + 300)) eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
+grep 'Verdict:' eqcheck.out || true
+if [ $status -eq 0 ] && grep -q 'Verdict: EQUIVALENT (exit 0)' eqcheck.out; then
+  exit 0
+fi
+echo "unit_equivalence: $unit against $revision, exit $status, not proved"
+tail -n 20 eqcheck.out
+exit 1
