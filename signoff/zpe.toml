@@ -7,6 +7,12 @@ synth = "build/zpe/synth/synth.v"
 def = "build/zpe/final/final.def"
 gds = "build/zpe/final/final.gds"
 
+# POWER
+# The block's power on the workload at TT, the tiles' own runs included: 10% under release 1.1's 284.5 mW.
+[[goal]]
+figure = "power_mw"
+max = 256.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zpe_func.sdc"]
