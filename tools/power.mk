@@ -52,9 +52,9 @@ power_pnr = timeout $(POWER_TIMEOUT) $(PNR) -threads $(POWER_THREADS) -no_splash
 .PHONY: power-estimate
 power-estimate: $(POWER_OUT)/breakdown.txt
 
-$(POWER_OUT)/netlist.v: $(POWER_DB) flow/common/power_netlist.tcl
+$(POWER_OUT)/netlist.v: $(POWER_DB) flow/power/power_netlist.tcl
 	mkdir -p $(@D)
-	DB_IN=$(POWER_DB) NETLIST_OUT=$@ $(call power_pnr,flow/common/power_netlist.tcl,$(@D)/netlist.log)
+	DB_IN=$(POWER_DB) NETLIST_OUT=$@ $(call power_pnr,flow/power/power_netlist.tcl,$(@D)/netlist.log)
 
 $(POWER_OUT)/activity.saif: $(POWER_OUT)/netlist.v $(POWER_RTL) $(POWER_BENCH) scripts/cell_models.py
 	rm -rf $(POWER_MODELS)
@@ -69,9 +69,9 @@ $(POWER_OUT)/activity.saif: $(POWER_OUT)/netlist.v $(POWER_RTL) $(POWER_BENCH) s
 	grep -q '^BENCH PASS' $(POWER_OUT)/sim.log || { tail -n 30 $(POWER_OUT)/sim.log; exit 1; }
 	mv $@.part $@
 
-$(POWER_OUT)/instances.json: $(POWER_OUT)/activity.saif flow/common/power.tcl $(POWER_SDC) $(POWER_SPEF)
+$(POWER_OUT)/instances.json: $(POWER_OUT)/activity.saif flow/power/power.tcl $(POWER_SDC) $(POWER_SPEF)
 	DB_IN=$(POWER_DB) SPEF="$(POWER_SPEF)" CLOCK_TREE=$(POWER_CLOCK_TREE) SDC_FILE=$(POWER_SDC) LIB_FILES="$(POWER_LIBS)" MACRO_LEFS="$(POWER_MACRO_LEFS)" \
-	  SAIF=$< SAIF_SCOPE=$(POWER_SCOPE) REPORT_DIR=$(@D) $(call power_pnr,flow/common/power.tcl,$(@D)/power.log)
+	  SAIF=$< SAIF_SCOPE=$(POWER_SCOPE) REPORT_DIR=$(@D) $(call power_pnr,flow/power/power.tcl,$(@D)/power.log)
 
 $(POWER_OUT)/breakdown.txt: $(POWER_OUT)/instances.json scripts/power_breakdown.py
 	python3 scripts/power_breakdown.py --level $(POWER_LEVEL) --reports $(@D) --netlist $(@D)/netlist.v \
