@@ -71,6 +71,14 @@ $(TILE)/%: export PDN_STRAP_PITCH = 5.4
 $(TILE)/%: export PDN_UPPER_OFFSET = 0.513
 TILE_PDN_SETTINGS = PDN_STRAP_PITCH PDN_UPPER_OFFSET
 
+# TILE SPARE CELLS
+# About 1% of the tile's routed cells and taps, 3,420.5 um2 in run signoff-01, is 34.2 um2, or 21 groups of 1.604 um2
+# (flow/common/spares.tcl). A grid of 3 columns by 7 rows over the core of 47.412 x 120.420 um takes 21 points at
+# pitches of 15.804 and 17.203 um, near square, so that no point of the core lies more than about 8 um across and
+# 9 um up from a group.
+$(TILE)/%: export SPARE_GRID = 3 7
+TILE_SPARE_SETTINGS = SPARE_GRID
+
 # TILE PLACEMENT
 $(TILE)/%: export PLACE_DENSITY = 0.70
 $(TILE)/%: export SCAN_CHAINS = 4
@@ -121,7 +129,7 @@ $(TILE)/pdn/pdn.odb: $(TILE)/stamps/pdn.stamp
 	STAGE_DIR=$(@D) DB_IN=$(TILE)/floorplan/floorplan.odb LIB_FILES="$$LIBS_SS" $(call run_pnr,flow/zpe_tile/pdn.tcl,$(@D),pdn)
 
 $(TILE)/stamps/scan.stamp: $(TILE)/pdn/pdn.odb FORCE
-	@$(call stamp,$< flow/zpe_tile/scan.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS),$(pnr_version))
+	@$(call stamp,$< flow/zpe_tile/scan.tcl $(COMMON_TCL) $(TILE_SDC),$(TILE_SETTINGS) $(TILE_SPARE_SETTINGS),$(pnr_version))
 
 $(TILE)/scan/scan.odb: $(TILE)/stamps/scan.stamp
 	mkdir -p $(@D)

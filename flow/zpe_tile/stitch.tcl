@@ -1,10 +1,12 @@
 source flow/common/load.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 # CHAINS
 # The flops are cut into equal bands from south to north, one for each chain in the order of the scan ports, and
-# each band is stitched from its west scan input to its east scan output.
+# each band is stitched from its west scan input to its east scan output. Spare flops are stitched where they stand,
+# but none ends a chain, whose scan output would then hold the tied data input in functional mode.
 set scan_in [bus_bits {scan_in[*]}]
 set scan_out [bus_bits {scan_out[*]}]
 set chains [llength $scan_in]
@@ -18,7 +20,7 @@ set record [open $::env(STAGE_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
-  set band [scan_order [lrange $flops $first $last] $::env(SCAN_COLUMN)]
+  set band [spares_inside [scan_order [lrange $flops $first $last] $::env(SCAN_COLUMN)]]
   scan_stitch $band [lindex $scan_in $chain] [lindex $scan_out $chain] $::env(SCAN_INVERTER) $record
   puts "stitch: chain $chain has [llength $band] flops"
 }
