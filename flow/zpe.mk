@@ -38,13 +38,24 @@ $(TOP)/%: export CONTROL_GROWTH = 1.4845
 $(TOP)/%: export CONTROL_UTILIZATION = 54
 $(TOP)/%: export WEST_GAP = 1.0
 $(TOP)/%: export LAUNCH_WIDTH = 6.0
-TOP_FLOORPLAN_SETTINGS = CONTROL_GROWTH CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDTH
+# Spare cells
+# About 1% of the strip's own routed cells, some 4,200 um2, is 42 um2, or 26 groups of 1.604 um2
+# (flow/common/spares.tcl). The strip's free rows, outside the SRAMs' halos, the blockage between them and the launch
+# regions, cover about 9,080 um2, some 350 um2 or 18.7 um square a group. Four columns at 16.752 um put one in each
+# lane of the strip: the west SRAM column, the channel between the columns, the east SRAM column and the band east of
+# it, and the SRAM columns take groups only in the strip's north and south ends. Ten rows at 26.325 um then give 28
+# groups, 44.9 um2, one for each 324 um2 of free rows, and no point at mid-height, where the strip's clock root stands.
+$(TOP)/%: export SPARE_GRID = 4 10
+TOP_FLOORPLAN_SETTINGS = CONTROL_GROWTH CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDTH SPARE_GRID
 
 # Placement
 $(TOP)/%: export PLACE_DENSITY = 0.60
 $(TOP)/%: export SETUP_MARGIN = 10
 $(TOP)/%: export PORT_BUFFER = BUFx2_ASAP7_75t_R
-TOP_PLACE_SETTINGS = PLACE_DENSITY SETUP_MARGIN PORT_BUFFER
+# A spare group takes the clock of most of its 32 nearest flops, those of a square of some 7 um of the strip, which
+# gives hclk to the groups among the register slave's flops.
+$(TOP)/%: export SPARE_NEIGHBOURS = 32
+TOP_PLACE_SETTINGS = PLACE_DENSITY SETUP_MARGIN PORT_BUFFER SPARE_NEIGHBOURS
 
 # Clock tree
 $(TOP)/%: export CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL

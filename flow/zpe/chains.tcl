@@ -142,7 +142,9 @@ proc leaf_order {flops step column} {
 
 # STITCH
 # The top's own flops form two chains on clk, from scan_in[8] and scan_in[9], cut at the flops'
-# median height, and one on hclk from scan_in[10]. The tile row chains are wired in the netlist.
+# median height, and one on hclk from scan_in[10]. The tile row chains are wired in the netlist. The spare flops
+# are stitched on their leaves like the others, but none ends a chain, whose scan output would then hold the tied
+# data input in functional mode.
 set compute [lsort -real -decreasing -index 2 $compute]
 set half [expr {[llength $compute] / 2}]
 set chains [list \
@@ -152,6 +154,7 @@ set chains [list \
 set record [open $::env(STAGE_DIR)/scan_chains.txt w]
 foreach {bit flops} $chains {
   set chain [pair_stages [leaf_order $flops $::env(SCAN_LEAF_STEP) $::env(SCAN_COLUMN)] $second_stage $seconds]
+  set chain [spares_inside $chain $seconds]
   scan_stitch $chain "scan_in\[$bit\]" "scan_out\[$bit\]" $::env(SCAN_INVERTER) $record
   puts "chains: chain $bit has [llength $chain] flops"
 }

@@ -332,6 +332,7 @@ puts "cts: $pads delay buffers of [format %.1f $pad_delay] ps balance [llength $
 
 # SCAN CHAINS
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/zpe/chains.tcl
 
 # The trunk, taps, SRAM buffers and delay buffers are kept as built.

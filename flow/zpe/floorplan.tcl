@@ -216,6 +216,21 @@ foreach row {0 1} {
   puts "launch: row $row has [llength $flops] flops"
 }
 
+# SPARE CELLS
+# The groups stand on a grid over the control strip, which holds the top's own cells, ahead of placement, which works
+# around them. Points inside the SRAMs and their halos, the blockage between them and the launch regions get no
+# group. The flops start on the compute clock's port net, and the placement stage gives each group the clock of the
+# flops around it, on that clock's free-running port net.
+source flow/common/spares.tcl
+set record [open $::env(STAGE_DIR)/spares.txt w]
+set strip_spares [spare_groups [list 0 0 $strip_width $die_height] {*}$::env(SPARE_GRID) \
+  [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet] $record]
+close $record
+puts "spares: [llength $strip_spares] groups of spare cells in the strip, as listed in spares.txt"
+if {![llength $strip_spares]} {
+  error "floorplan: no group of spare cells found room"
+}
+
 # The constraints are read once the flops are swapped, which would drop exceptions on the old ones.
 read_sdc $::env(SDC_FILE)
 

@@ -7,6 +7,15 @@ unset_case_analysis [get_ports scan_en]
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# SPARE CLOCKS
+# Each group of spare cells takes the clock that most of its SPARE_NEIGHBOURS nearest flops are on, gated or not, on
+# that clock port's own net, which is free-running: the groups among the register slave's flops get hclk, the others
+# clk. The tree builder then reaches them like the other free flops.
+source flow/common/spares.tcl
+set record [open $::env(STAGE_DIR)/spare_clocks.txt w]
+spare_clocks_nearest $::env(SPARE_NEIGHBOURS) $record
+close $record
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
