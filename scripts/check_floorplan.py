@@ -24,6 +24,7 @@ TWINS = [
     (r"up_mask\[(\d+)\]", "own_mask[{}]", "x"),
 ]
 FILL = re.compile(r"^(FILLER|DECAP)")
+SPARE = re.compile(r"^spare_")
 PASSING = re.compile(r"^(BUF|HB|INV)")
 
 
@@ -162,6 +163,11 @@ def check_utilization(layout, settings, sizes, args, faults):
     synthesized = 100.0 * float(settings["cell_area_um2"][0]) / core
     print(f"core {core:.1f} um2; cells and taps {cells:.1f} um2 fill {used:.1f}% (target {target:g}% within "
           f"{args.tolerance:g} points); the synthesized cells alone would fill {synthesized:.1f}%")
+    # Spare cells are cells like any other, and count in the figures above.
+    spares = [master for name, master in layout.components.items() if SPARE.match(name)]
+    spare_area = sum(sizes[master] for master in spares)
+    print(f"spare cells: {len(spares)}, {spare_area:.1f} um2, {100.0 * spare_area / cells:.2f}% of the cells and taps "
+          f"and {100.0 * spare_area / core:.2f} points of the utilization, counted above")
     if abs(used - target) > args.tolerance:
         faults.append(f"cells and taps fill {used:.1f}% of the core, more than {args.tolerance:g} points from {target:g}%")
 

@@ -4,7 +4,7 @@ import re
 import sys
 
 from cell_stats import netlist_masters, read_sizes
-from check_floorplan import FILL, Layout, statements
+from check_floorplan import FILL, SPARE, Layout, statements
 
 TILE = re.compile(r"u_tile_r(\d+)_c(\d+)$")
 PLACED = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)")
@@ -90,14 +90,23 @@ def main():
                       if master not in sizes and master not in macros})
     if missing:
         sys.exit(f"check_top_floorplan: FAIL: no LEF size for {', '.join(missing[:5])}")
-    in_strip = [master for name, master in layout.components.items()
+    in_strip = [(name, master) for name, master in layout.components.items()
                 if master in sizes and placements[name][0] / dbu < strip]
-    cells = sum(sizes[master] for master in in_strip if not FILL.match(master))
+    cells = sum(sizes[master] for _, master in in_strip if not FILL.match(master))
     laid_out = 100.0 * (cells + sram_area) / strip_area
     print(f"die {die_width:.3f} x {die_height:.3f} um, strip {strip:.3f} um wide ({strip_area:.1f} um2)")
     print(f"strip utilization: cells and taps {cells:.1f} um2 and SRAMs {sram_area:.1f} um2 fill {laid_out:.1f}% "
           f"(target {args.utilization:g}% within {args.tolerance:g} points); the synthesized cells "
           f"({synthesized_area:.1f} um2) would fill {sized:.1f}%")
+    # Spare cells are cells like any other, and count in the figures above. All of them must stand in the strip.
+    spares = [master for name, master in in_strip if SPARE.match(name)]
+    spare_area = sum(sizes[master] for master in spares)
+    outside = [name for name, master in layout.components.items() if SPARE.match(name) and master in sizes
+               and placements[name][0] / dbu >= strip]
+    print(f"spare cells: {len(spares)} in the strip, {spare_area:.1f} um2, {100.0 * spare_area / cells:.2f}% of its "
+          f"cells and taps and {100.0 * spare_area / strip_area:.2f} points of its utilization, counted above")
+    if outside:
+        faults.append(f"{len(outside)} spare cells stand outside the strip, such as {sorted(outside)[0]}")
     if abs(laid_out - args.utilization) > args.tolerance:
         faults.append(f"cells, taps and SRAMs fill {laid_out:.1f}% of the strip, more than {args.tolerance:g} points "
                       f"from {args.utilization:g}%")
