@@ -185,6 +185,11 @@ $(TOP)/final/final.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) scripts/l
 	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
 	  --width 1200 --out $@ > $(TOP)/final/image.log 2>&1 || { tail -n 30 $(TOP)/final/image.log; exit 1; }
 
+# The spare cells' tables of the integration notes, from the final DEFs of both levels, which it does not build.
+.PHONY: spare-map
+spare-map:
+	python3 scripts/spare_map.py --tile $(TILE)/final/final.def --top $(TOP)/final/final.def --lefs $(SC_LEFS) -o doc/spares.rst
+
 # The strip check reads the last placement before routing, with the tree and hold buffers. make checks reads the
 # routed top.
 top-check: $(TOP)/repair/repair.odb $(TILE_LEF)
