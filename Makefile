@@ -237,9 +237,11 @@ tile-check: $(TILE)/cts/cts.odb
 
 tile-image: $(TILE)/final/final.png
 
-# The tile's clock is drawn down to its leaf buffers, whose nets reach every flop and would hide the rest.
+# The tile's clock is drawn down to its leaf buffers, whose nets reach every flop and would hide the rest. The spare
+# cells are marked.
 $(TILE)/final/final.png: $(TILE)/final/final.gds scripts/layout_image.py
-	$(PYTHON_EXE) scripts/layout_image.py --gds $< --clock '^clk($$|net_[0-9]|buf_)' --wires M5 M6 --width 600 --out $@ \
+	$(PYTHON_EXE) scripts/layout_image.py --gds $< --clock '^clk($$|net_[0-9]|buf_)' --wires M5 M6 --spares '^spare_' \
+	  --width 600 --out $@ \
 	  > $(TILE)/final/image.log 2>&1 || { tail -n 30 $(TILE)/final/image.log; exit 1; }
 
 # TILE GATE

@@ -180,10 +180,10 @@ $(TOP)/final/final.gds: $(TOP)/final/final.odb $(TILE_GDS) scripts/top_gds.py
 	  --def $(TOP)/final/final.def --out $@ > $(TOP)/final/gds.log 2>&1 || { tail -n 30 $(TOP)/final/gds.log; exit 1; }
 
 # The picture shows the cells, the macros, the clock trunk with its taps and strip buffers, and the ports, but no signal
-# wire, which would hide the strip.
+# wire, which would hide the strip. The spare cells of the strip and of every tile are marked.
 $(TOP)/final/final.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
-	  --width 1200 --out $@ > $(TOP)/final/image.log 2>&1 || { tail -n 30 $(TOP)/final/image.log; exit 1; }
+	  --spares '^spare_' --width 1200 --out $@ > $(TOP)/final/image.log 2>&1 || { tail -n 30 $(TOP)/final/image.log; exit 1; }
 
 # The spare cells' tables of the integration notes, from the final DEFs of both levels, which it does not build.
 .PHONY: spare-map

@@ -22,6 +22,7 @@ CELLS = (0x686868, 0, 0)
 BLOCK = (0xe0e0e0, 1, 1)
 BLACK_BOX = (0x3070ff, 2, 2)
 CLOCK = (0xffc000, 0, 2)
+SPARES = (0xff2020, 0, 2)
 PORTS = (0xff40c0, 0, 0)
 WIRES = {"M2": 0x4f81bd, "M3": 0xc06040, "M4": 0x9370db, "M5": 0x3cb371, "M6": 0x1e90ff, "M7": 0xc05a80}
 TEXT = (0xe0e0e0, 1, 0)
@@ -51,6 +52,8 @@ def main():
     parser.add_argument("--lefs", nargs="*", default=[], help="LEFs of the placed macros, whose outlines are drawn")
     parser.add_argument("--clock", required=True, help="pattern of the clock nets and buffers to draw")
     parser.add_argument("--wires", nargs="*", default=[], choices=WIRES, help="metal layers whose signal wires are drawn")
+    parser.add_argument("--spares", help="pattern of the spare cells' instance names, whose outlines are marked at "
+                        "every level drawn")
     parser.add_argument("--width", type=int, required=True, help="width of the picture in pixels")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -126,6 +129,21 @@ def main():
                 text = db.DText(name, db.DTrans(db.DTrans.R90, outline.center()))
                 text.halign, text.valign = db.HAlign.HAlignCenter, db.VAlign.VAlignCenter
                 labels.insert(text)
+
+    # SPARE CELLS
+    # Each spare cell of every level is marked by its outline, grown by a pixel so that a group shows at any width.
+    if args.spares:
+        spare = re.compile(args.spares)
+        marks = picture_layer("spare cells", SPARES)
+        counts = {}
+        for parent in parents:
+            for instance in parent.each_inst():
+                if spare.search(str(instance.property(NAME)).replace("\\", "")):
+                    parent.shapes(marks).insert(instance.dbbox().enlarged(pixel))
+                    counts[parent.name] = counts.get(parent.name, 0) + 1
+        if not counts:
+            fail(f"no instance of {top.name} matches {args.spares}")
+        print("layout_image: spare cells marked: " + ", ".join(f"{count} in {name}" for name, count in counts.items()))
 
     # CLOCK NETS AND BUFFERS
     clock_shapes = top.shapes(picture_layer("clock nets and buffers", CLOCK))
