@@ -99,7 +99,7 @@ Scan
 
 ``scan_en`` is 1 while shifting, with both clocks at 200 MHz, and it also opens every clock gate. Chains 0 to 7 run through the eight tiles of a row, each chain through the same tile chain of every tile, chains 8 and 9 hold the top's ``clk`` flops, and chain 10 its ``hclk`` flops. ASAP7's scan flop has only an inverted output, so a chain may invert its data. The inversion of each chain is recorded by the stitching step of the flow, and ``make checks`` flushes every chain on both levels' netlists.
 
-.. list-table:: Scan chains (run eco-01)
+.. list-table:: Scan chains, with the spare flops (make tile and make top with the spare cells)
    :header-rows: 1
 
    * - Chains
@@ -110,22 +110,22 @@ Scan
    * - 0 to 3
      - the north row of tiles
      - ``clk``
-     - 7,168 (chain 0) and 7,176
+     - 7,256 (chains 0 to 2) and 7,264 (chain 3), 7,168 and 7,176 in release 1.1
      - not inverted
    * - 4 to 7
      - the south row of tiles
      - ``clk``
-     - 7,168 (chain 4) and 7,176
+     - 7,256 (chains 4 to 6) and 7,264 (chain 7), 7,168 and 7,176 in release 1.1
      - not inverted
    * - 8 and 9
      - the top's compute domain
      - ``clk``
-     - 2,372 and 2,377 (2,372 and 2,373 in release 1.0)
+     - 2,398 and 2,399 (2,372 and 2,377 in release 1.1)
      - not inverted
    * - 10
      - the top's fabric domain
      - ``hclk``
-     - 570 (564 in release 1.0)
+     - 572 (570 in release 1.1)
      - not inverted
 
 Register slave
@@ -136,7 +136,7 @@ From release 1.1 the register slave takes byte and halfword writes and merges on
 Spare cells
 -----------
 
-The control strip holds three groups of spare cells from release 1.1 on, so that the next change of the top can be made in metal alone. They stand beside the register slave (group ``ahb``), the bias unit (``bias``) and the request logic (``request``). Each group has two scan flops (``SDFHx1``), two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, two ``AO22x1``, which serve as multiplexers with one of the inverters, two ``BUFx2``, a ``TIEHIx1`` and a ``TIELOx1``. The logic cells' inputs and the flops' data inputs are tied to the group's ``TIELOx1`` output (net ``spare_GROUP_low``), and the logic outputs are open. The two flops of a group are clocked from the free-running leaf of the nearest flop on one, and sit in that flop's scan chain: the ``ahb`` group on an ``hclk`` leaf in chain 10, the ``bias`` and ``request`` groups on ``clk`` leaves of the strip, both in chain 9. A spare flop that is used therefore needs no new clock wire, only its data input and output in metal, and keeps its place in its chain.
+Both levels hold spare cells, so that a fault in a tile, or in the top's own logic, can be mended in metal alone. The main flow places them in groups on a regular grid, fixed before placement: 21 groups over the whole core of the tile, in 3 columns and 7 rows at pitches of 15.804 and 17.203 um, in each of the 16 tiles, and 28 groups over the control strip, in 4 columns and 10 rows at 16.752 and 26.325 um, where the SRAMs and the launch regions leave rows. Each group has two scan flops (``SDFHx1``), a ``NAND2x1``, a ``NOR2x1``, two ``INVx2``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1``, which serves as a multiplexer with one of the inverters, a ``BUFx2``, a ``TIEHIx1`` and a ``TIELOx1``, all RVT, 1.604 um2. The logic cells' inputs and the flops' data inputs are tied to the group's ``TIELOx1`` output (net ``spare_GROUP_low``), the outputs are open, and every cell but the flops is dont_touch. The flops are clocked from a free-running net and sit on the scan chains, stitched by place like every other flop: in the tile on ``clk`` ahead of its clock gates, in the tile's chains, and at the top on ``clk``, in chains 8 and 9, or, in the two groups among the register slave's flops (``c1r3`` and ``c1r4``), on ``hclk``, in chain 10. No chain ends on a spare flop. A spare flop that is used therefore needs no new clock wire, only its data input and output in metal, and keeps its place in its chain. The tile holds 252 spare cells, 33.7 um2 or 0.98% of its cells, and the strip 336, 44.9 um2 or 1.1%. ``make spare-map`` writes the tables below from both levels' final DEFs, and the pictures of ``make tile-image`` and ``make top-image`` mark the spare cells in red.
 
 .. include:: spares.rst
 

@@ -292,6 +292,13 @@ The top follows the data flow from west to east (run top-14):
 * The chain launch flops are held in regions at the strip's east side, level with each row's ``chain_in`` pins.
 * The result ports leave the south edge straight below the tile pin that drives each bit, and ``res_valid``, ``res_tag``, ``res_attr``, ``res_credit`` and ``res_idle`` at the south end of the strip. The register slave, primitive and request ports are on the west edge, ``clk`` at the northeast corner and the scan outputs on the east edge.
 
+Both levels carry spare cells, so that a fault in a tile or in the top's own logic can be mended in metal alone. The main flow places them ahead of global placement (``flow/common/spares.tcl``), the tile's at its scan stage and the top's at its floorplan, in groups on a regular grid, fixed, so that placement and repair work around them. A group holds what a typical metal fix takes, all RVT: two scan flops (``SDFHx1``, as the scan swap gives), a ``NAND2x1``, a ``NOR2x1``, two ``INVx2``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1``, which serves with an inverter as the multiplexer that the kit lacks (its LEFs hold no MUX2), a ``BUFx2``, a ``TIEHIx1`` and the ``TIELOx1`` that holds every logic input of the group low. That is 110 sites, 5.94 um of row, 1.604 um2, laid out in two neighbouring rows. The budget is about 1% of each level's cell area, and the grid follows from it:
+
+* Tile: 1% of the 3,420.5 um2 of routed cells and taps is 34.2 um2, 21 groups. A grid of 3 columns by 7 rows over the whole core of 47.412 x 120.420 um has pitches of 15.804 and 17.203 um, near square, and gives 21 groups, 252 cells and 33.7 um2 (0.98%), so that every point of the core lies within 7.9 um across and 8.6 um up of a group's grid point.
+* Top: 1% of the strip's own 4,200 um2 is 42 um2, 26 groups. The strip's free rows, outside the SRAMs' halos, the blockage between them and the launch regions, cover about 9,080 um2, some 350 um2 or 18.7 um square a group. Four columns at a pitch of 16.752 um put one in each lane of the strip: the west SRAM column, the channel between the columns, the east SRAM column and the band east of it, and the SRAM columns take groups only at the strip's north and south ends. Ten rows at 26.325 um then give 28 groups, 336 cells and 44.9 um2 (1.07%), one for each 324 um2 of free rows, and no grid point at mid-height, where the strip's clock root stands.
+
+The logic cells, the ties and the tie nets are dont_touch, so that repair neither uses nor removes them. The flops are left free, since the tree builder must connect their clock pins. They are clocked from a free-running net, since a flop on a gated leaf would hold its power-up value until its gate first opened: in the tile the clock port's net, ahead of every clock gate, and at the top the port net of the clock that most of the group's 32 nearest flops are on after global placement, which gives ``hclk`` to the two groups among the register slave's flops and ``clk`` to the rest. They take the scan enable and join the chains like any other flop, the tile's stitched by place after global placement and the top's leaf by leaf behind the tree. No chain ends on a spare flop, whose tied data input would hold its scan output in functional mode. The utilization figures count the spare cells like any other: they take 0.59 points of the tile's core and 0.25 points of the strip. With them the tile holds 60.2% at the clock tree stage and 60.7% routed, and the strip 54.3% at the repair stage and 54.7% routed, all within 2 points of the targets, so the outlines stay as they are. The integration notes list every spare cell.
+
 RTL freeze
 ----------
 
@@ -333,7 +340,7 @@ The ECO runs in these stages, each with its own folder under ``build/zpe_eco``:
 
 The new registers join the ``hclk`` chain of ``scan_in[10]``, which grows from 564 to 570 flops with the two spare flops of the ``ahb`` group. An even count keeps the chain's output polarity, so the chain needs no new inverter at ``scan_out[10]``, and the stage fails on an odd count. The stage writes the chain record with the new flops in place, and the scan shift check reads it.
 
-The change stage also places three groups of spare cells, beside the register slave, the bias unit and the request logic, at the mean place of each unit's flops. Each group has two scan flops, two NAND2, two NOR2, two inverters, two AO22 (used as a multiplexer with an inverter), two buffers, a TIEHI and a TIELO. The logic cells' inputs and the flops' data inputs are tied to the group's TIELO, and the outputs are open. The two flops of a group take the clock leaf and scan enable of the flop nearest to the group among those on a free-running leaf of the unit's clock, and follow it in its chain, so the ``ahb`` group's flops are on ``hclk`` and chain 10, and the others on ``clk`` and chain 9. A flop on a gated leaf would keep its power-up value until its gate first opened, and equivalence could not decide its next state. A used spare flop then needs no new clock wire, and no flop of the top is left out of the scan chains. Two flops keep each chain's output polarity. The next change of the top can then be made in metal alone. The integration notes list the places.
+The change stage also places three groups of spare cells, beside the register slave, the bias unit and the request logic, at the mean place of each unit's flops. Each group has two scan flops, two NAND2, two NOR2, two inverters, two AO22 (used as a multiplexer with an inverter), two buffers, a TIEHI and a TIELO. The logic cells' inputs and the flops' data inputs are tied to the group's TIELO, and the outputs are open. The two flops of a group take the clock leaf and scan enable of the flop nearest to the group among those on a free-running leaf of the unit's clock, and follow it in its chain, so the ``ahb`` group's flops are on ``hclk`` and chain 10, and the others on ``clk`` and chain 9. A flop on a gated leaf would keep its power-up value until its gate first opened, and equivalence could not decide its next state. A used spare flop then needs no new clock wire, and no flop of the top is left out of the scan chains. Two flops keep each chain's output polarity. The next change of the top can then be made in metal alone. The integration notes list the places. The ECO flow is removed, and the main flow's spare cells at both levels (section Floorplan) take the place of these three groups.
 
 The top's sign-off configuration carries a ``[frozen]`` table with the released final DEF as its start. It keeps placement, pins, pin order and outline. The 488 released cells that the change removes are listed as exceptions: 270 AO32 multiplexers of the old write logic, 161 buffers and inverters, and 57 gates of the old range comparators and address decode. The change stage writes the cells it removed to ``removed.txt``, and ``scripts/check_frozen_list.py`` fails the stage unless that list equals the exceptions. ``equiv`` compares the changed layout with the resynthesized netlist, and ``rtl`` compares it with the patched RTL.
 

@@ -40,10 +40,10 @@ Everything is built by `make` from this checkout and the installed tools. `build
 
 | Command | What it does |
 |---|---|
-| `make tile` | the tile through synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO stage, GDS and its views |
+| `make tile` | the tile through synthesis, floorplan, power grid, scan and spare cells, placement, clock tree, routing, ECO stage, GDS and its views |
 | `make top` | the released top of release 1.0 on the tile's views, through the same stages to the merged GDS |
 | `make eco` | the ECO of release 1.1 on the released top: the start check against release 1.0's SHA-256 sums (`make eco-start`), the patched RTL and its synthesis, the changed cones and their proof, the layout change with spare cells, the final views, GDS and pictures |
-| `make spare-map` | the spare cells' table of the integration notes, from the final DEF |
+| `make spare-map` | the spare cells' tables of the integration notes (`doc/spares.rst`), from the final DEFs of both levels |
 | `make checks` | the project's own checks: flat timing, clock insertion and skew, hold buffers, Vt mix, utilization, straight tile links, scan shift and reset from X |
 | `make mutant-equivalence` | the equivalence proofs of the tile's surviving mutants, from their patches in `tests/cases/mutants/` (not part of `make ci`) |
 | `make signoff` | both levels and the ECO from the sources, then one whole sign-off run at a time with the release bars (`--release`), tile first, and `make checks` |
