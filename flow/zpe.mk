@@ -38,13 +38,24 @@ $(TOP)/%: export CONTROL_GROWTH = 1.4845
 $(TOP)/%: export CONTROL_UTILIZATION = 54
 $(TOP)/%: export WEST_GAP = 1.0
 $(TOP)/%: export LAUNCH_WIDTH = 6.0
-TOP_FLOORPLAN_SETTINGS = CONTROL_GROWTH CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDTH
+# Spare cells
+# About 1% of the strip's own routed cells, some 4,200 um2, is 42 um2, or 26 groups of 1.604 um2
+# (flow/common/spares.tcl). The strip's free rows, outside the SRAMs' halos, the blockage between them and the launch
+# regions, cover about 9,080 um2, some 350 um2 or 18.7 um square a group. Four columns at 16.752 um put one in each
+# lane of the strip: the west SRAM column, the channel between the columns, the east SRAM column and the band east of
+# it, and the SRAM columns take groups only in the strip's north and south ends. Ten rows at 26.325 um then give 28
+# groups, 44.9 um2, one for each 324 um2 of free rows, and no point at mid-height, where the strip's clock root stands.
+$(TOP)/%: export SPARE_GRID = 4 10
+TOP_FLOORPLAN_SETTINGS = CONTROL_GROWTH CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDTH SPARE_GRID
 
 # Placement
 $(TOP)/%: export PLACE_DENSITY = 0.60
 $(TOP)/%: export SETUP_MARGIN = 10
 $(TOP)/%: export PORT_BUFFER = BUFx2_ASAP7_75t_R
-TOP_PLACE_SETTINGS = PLACE_DENSITY SETUP_MARGIN PORT_BUFFER
+# A spare group takes the clock of most of its 32 nearest flops, those of a square of some 7 um of the strip, which
+# gives hclk to the groups among the register slave's flops.
+$(TOP)/%: export SPARE_NEIGHBOURS = 32
+TOP_PLACE_SETTINGS = PLACE_DENSITY SETUP_MARGIN PORT_BUFFER SPARE_NEIGHBOURS
 
 # Clock tree
 $(TOP)/%: export CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
@@ -169,10 +180,15 @@ $(TOP)/final/final.gds: $(TOP)/final/final.odb $(TILE_GDS) scripts/top_gds.py
 	  --def $(TOP)/final/final.def --out $@ > $(TOP)/final/gds.log 2>&1 || { tail -n 30 $(TOP)/final/gds.log; exit 1; }
 
 # The picture shows the cells, the macros, the clock trunk with its taps and strip buffers, and the ports, but no signal
-# wire, which would hide the strip.
+# wire, which would hide the strip. The spare cells of the strip and of every tile are marked.
 $(TOP)/final/final.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
-	  --width 1200 --out $@ > $(TOP)/final/image.log 2>&1 || { tail -n 30 $(TOP)/final/image.log; exit 1; }
+	  --spares '^spare_' --width 1200 --out $@ > $(TOP)/final/image.log 2>&1 || { tail -n 30 $(TOP)/final/image.log; exit 1; }
+
+# The spare cells' tables of the integration notes, from the final DEFs of both levels, which it does not build.
+.PHONY: spare-map
+spare-map:
+	python3 scripts/spare_map.py --tile $(TILE)/final/final.def --top $(TOP)/final/final.def --lefs $(SC_LEFS) -o doc/spares.rst
 
 # The strip check reads the last placement before routing, with the tree and hold buffers. make checks reads the
 # routed top.
