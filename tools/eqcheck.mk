@@ -58,11 +58,10 @@ tile-equivalence: $(TILE_LEC)/verdict.txt
 compare_netlists = THREADS=$(THREADS) bash tools/compare_netlists.sh $(1) $(2) $(3) $(4) $(5)
 
 # UNIT EQUIVALENCE WITH RELEASE 1.1
-# Each unit that the re-spin changes is compared with release 1.1's. The tile's registers do not pair, so it is
-# compared from its chain reset on. The top pairs register by register with release 1.1's synthesized netlist,
-# with the tiles and SRAMs compared at their pins.
+# Each unit that the re-spin changes is compared with release 1.1's RTL, read from git. The tile's registers do not
+# pair, so it is compared from its chain reset on. The top pairs register by register, with the tiles and SRAMs
+# compared at their pins.
 RELEASE_REVISION ?= 1e7b22a
-RELEASE_TOP_NETLIST ?= $(BUILD)/release/zpe_synth.v
 
 # The tile is proved once for each column, with its strap held, since the strap is tied at the top and the two
 # designs need not agree while it moves.
@@ -77,9 +76,9 @@ $(BUILD)/unit_equivalence/zpe_tile/column_%/verdict.txt: $(BUILD)/zpe_tile/synth
 $(BUILD)/unit_equivalence/zpe_tile/verdict.txt: $(foreach column,$(TILE_COLUMNS),$(BUILD)/unit_equivalence/zpe_tile/column_$(column)/verdict.txt)
 	cat $^ > $@
 
-$(BUILD)/unit_equivalence/zpe/verdict.txt: $(BUILD)/zpe/synth/synth.v $(RELEASE_TOP_NETLIST) tools/compare_netlists.sh
-	$(call compare_netlists,prove,$(RELEASE_TOP_NETLIST),$<,$(@D),$(LIBS_SS) $(TILE_LIB_SS) $(SRAM_LIB))
-	echo "zpe equivalent to $(RELEASE_TOP_NETLIST)" > $@
+$(BUILD)/unit_equivalence/zpe/verdict.txt: $(BUILD)/zpe/synth/synth.v tools/unit_equivalence.sh
+	THREADS=$(THREADS) bash tools/unit_equivalence.sh zpe $(RELEASE_REVISION) $< $(@D) paired
+	echo "zpe equivalent to $(RELEASE_REVISION)" > $@
 
 .PHONY: unit-equivalence
 unit-equivalence: $(BUILD)/unit_equivalence/zpe_tile/verdict.txt $(BUILD)/unit_equivalence/zpe/verdict.txt

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: unit_equivalence.sh UNIT REVISION NETLIST FOLDER RESET_PORT [CONSTANTS]
+# usage: unit_equivalence.sh UNIT REVISION NETLIST FOLDER RESET_PORT|paired [CONSTANTS]
 set -euo pipefail
 
 unit=$1
@@ -27,14 +27,22 @@ for lib in $LIBS_SS; do
 done
 libraries=$(IFS=,; echo "${lib_list[*]}")
 
-gatesyn ref --top "$unit" "${lib_options[@]}" --remove-port scan_out -o "$dir/in/golden.v" \
+# At the top the tiles and SRAMs stay boxes, compared at their pins.
+box_options=()
+clocks="'clk'"
+if [ "$unit" = zpe ]; then
+  box_options=(--blackbox zpe_tile --blackbox fakeram_256x128)
+  clocks="'clk', 'hclk'"
+fi
+gatesyn ref --top "$unit" "${lib_options[@]}" "${box_options[@]}" --remove-port scan_out -o "$dir/in/golden.v" \
   "$dir/golden_rtl/zpe_pkg.sv" "$dir/golden_rtl/$unit.sv" -y "$dir/golden_rtl" +libext+.sv > "$dir/golden_ref.log" 2>&1 \
   || { tail -n 30 "$dir/golden_ref.log"; exit 1; }
 python3 scripts/remove_ports.py --top "$unit" "$netlist" "$dir/in/net.v" scan_out
 
 # PROOF
-# The registers of the two designs need not pair, so both are compared from the reset on: the chain's reset bit is
-# held for two cycles, the first registering it and the second resetting the control flops.
+# Where the registers of the two designs need not pair, both are compared from the reset on: the tile's chain reset
+# bit is held for two cycles, the first registering it and the second resetting the control flops. Paired
+# registers are compared as the synthesis check compares them, with both clocks' crossings left unchecked.
 {
   echo "input_paths:"
   echo "  - ['in/golden.v', 'in/golden.v.boxes']"
@@ -42,12 +50,17 @@ python3 scripts/remove_ports.py --top "$unit" "$netlist" "$dir/in/net.v" scan_ou
   echo "verilog_design1_top: '$unit'"
   echo "verilog_design2_top: '$unit'"
   echo "liberty_files: [$libraries]"
-  echo "mode: reset"
-  echo "reset: {'$reset_port': 1}"
-  echo "reset_cycles: 2"
+  if [ "$reset_port" = paired ]; then
+    echo "mode: replace"
+    echo "control_rule: off"
+  else
+    echo "mode: reset"
+    echo "reset: {'$reset_port': 1}"
+    echo "reset_cycles: 2"
+  fi
   echo "golden_x: free"
   echo "coarse_cells: true"
-  echo "clock: ['clk']"
+  echo "clock: [$clocks]"
   echo "constants: {scan_en: 0$constants}"
   echo "budget_wall_s: $budget"
   echo "threads: ${THREADS:-4}"
