@@ -58,7 +58,7 @@ For sample s of a slot at ``(x, y)``, with the offsets of the table that the req
 
 * D16 and D24 results are zero-extended into the 32-bit field.
 
-The lane is pipelined in six stages from the tile's chain register: sample positions with radix-4 Booth recoding of ``sx`` and ``sy``; one carry-save tree of the ten partial products and ``z0``; the 42-bit final adder; the clamp; the conversion; and the output register, which is the last stage of the deskew line. The multiplicands ``dzdx`` and ``dzdy`` are signed and the multipliers ``sx`` and ``sy`` unsigned, so each Booth recoding has five digits.
+The lane is pipelined in six stages from the tile's chain register: sample positions with radix-4 Booth recoding of ``sx`` and ``sy``; one carry-save tree of the ten partial products and ``z0``; the 42-bit final adder; the clamp; the conversion; and the output register at the tile's south edge, which loads after the deskew delay. The multiplicands ``dzdx`` and ``dzdy`` are signed and the multipliers ``sx`` and ``sy`` unsigned, so each Booth recoding has five digits.
 
 Bias unit
 ---------
@@ -81,7 +81,7 @@ The write path has no latency bound, so the bias unit is pipelined as deep as it
 Bins
 ----
 
-Bin b uses SRAMs 2b and 2b + 1, and bit 8 of the record index selects one of the two. A stored word holds ``dzdx`` in bits 31:0, ``dzdy`` in 63:32, the biased ``z0`` in 103:64, ``attr`` in 119:104 and zeros in 127:120.
+Bin b uses SRAMs 2b and 2b + 1, and bit 8 of the record index selects one of the two. A stored word holds ``dzdx`` in bits 31:0, ``dzdy`` in 63:32, the biased ``z0`` in 103:64, ``attr`` in 119:104 and zeros in 127:120. The wrapper clocks each macro through a clock gate on its enable, so an SRAM takes no clock edge in a cycle in which it is neither read nor written. Its read data then holds, and the request path uses it only in the cycle after an enabled edge.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ Request pipeline and latency
    * - E17
      - south tiles register their own results and the north results (``pass_*``); ``res_valid``, ``res_tag`` and ``res_attr`` change
 
-Latency is 17 cycles, against the limit of 20. A tile holds a deskew line of eight stages. Its lane results enter the line at stage ``tile_column`` and leave it at stage 7, so every column's results reach the south edge on the same edge. The south chain starts one cycle after the north chain, so the north results reach the south tile in step with its own. The top delays ``res_valid``, ``res_tag`` and ``res_attr`` to the same edge.
+Latency is 17 cycles, against the limit of 20. A tile delays its lane results by ``7 - tile_column`` cycles before its output stage, so every column's results reach the south edge on the same edge. The delay is a ring of seven entries, each behind a clock gate of its own. A free-running write pointer counts 0 to 6 and back from the chain reset on, a converted result is written into the entry under the pointer, and the output stage loads the entry that was written ``7 - tile_column`` cycles earlier, with a valid bit delayed alike. Column 7 loads its output stage from the lane directly. Each result is thus clocked into one entry and the output stage, where release 1.1's shift line of eight stages clocked every stage between its entry and the output (2.28 of the tile's 14.62 mW in column 0, run power-02). The south chain starts one cycle after the north chain, so the north results reach the south tile in step with its own. The top delays ``res_valid``, ``res_tag`` and ``res_attr`` to the same edge.
 
 Chain and tile
 --------------
@@ -318,7 +318,7 @@ The compute clock enters at the northeast corner. Its trunk runs down the east m
 
 Inside the tile the tree starts at the west-edge pin and is built from SLVT buffers of BUFx12f to BUFx24 only, in six levels. The tree builder's own choice of RVT cells gave 267 ps of late insertion at SS, over the budget, and twice the hold buffers. The SLVT tree gives 173 ps at SS with OCV (run tile-05). On the resized tile, sign-off measures a mean arrival of 160.3 ps at SS over the tile's registers, with 14.7 ps of skew (run signoff-04).
 
-At the top the trunk is built by the flow's own script from SLVT BUFx12f buffers, one at the mouth of every vertical channel, and one tap a column drives both tiles of the column. The tree builder works only below the roots of the strip's groups. It does not balance gated branches against free ones, so every column, every clock gate, the free flops and each SRAM form a group with a root of its own, and delay buffers ahead of the roots bring each group's mean arrival to that of the latest. ``hclk`` is built the same way from a root at the middle of its flops, with its free flops and its clock gate as groups of their own. The SRAMs' clock pins are taken off before the tree is built and get a buffer each, fed from a root of their own beside the strip's root, so that their long wires load no flop group's root net.
+At the top the trunk is built by the flow's own script from SLVT BUFx12f buffers, one at the mouth of every vertical channel, and one tap a column drives both tiles of the column. The tree builder works only below the roots of the strip's groups. It does not balance gated branches against free ones, so every column, every clock gate, the free flops and each SRAM form a group with a root of its own, and delay buffers ahead of the roots bring each group's mean arrival to that of the latest. ``hclk`` is built the same way from a root at the middle of its flops, with its free flops and its clock gate as groups of their own. Each SRAM is clocked through a clock gate of its own on its enable, because the macro's Liberty charges 1.35 pJ on every clock edge, enabled or not. The tree stage places each gate beside its SRAM's clock pin, feeds the four from a root of their own beside the strip's root, so that their long wires load no flop group's root net, builds no tree below them and puts one buffer between each gate and its pin. Each SRAM is balanced as a group from its gate's clock pin.
 
 Port budgets count from the mean arrival at the level's registers, with the launching register taken at its early arrival and the capturing one at its late arrival. An input path therefore needs about 5% of the clock's latency on each side as minimum delay, some 30 ps at FF, even at a register clocked exactly at the mean, and these paths take hold buffers by design. Flat timing takes the mean over the tiles' registers as well, and its reference register reaches the request port's registers up to 9 ps shorter than the top's own, so the repairs give the registers of the compute clock's input ports 12 ps more hold margin (run top-15).
 

@@ -123,7 +123,7 @@ Per unit, with each cell given whole to its largest unit for both estimates, the
 
 The first version of the estimate kept the clocks ideal and gave 14.907 mW at the final stage and 14.402 mW at the clock tree stage. Its clock network's internal power was 0.700 mW against sign-off's 0.801 mW, because the tree's cells saw ideal slews. With propagated clocks it is 0.800 mW, and the clock tree stage moved to within 0.5% of the final stage, so the estimate can judge a change before routing.
 
-Sign-off gives the block 284.5 mW, which leaves about 50.5 mW beside 16 x 14.624 mW of tiles. Our top is 28.3 mW. The difference is most likely the SRAMs. Run top-10 records sign-off's block figure as built from "tiles 16 x 14.5 mW, SRAMs 4 x 6 mW", and 6 mW is a fixed allowance from the requirements, not a Liberty figure. Our 28.3 mW plus 4 x 6 mW is 52.3 mW, within 1.8 mW of sign-off. This holds only if sign-off adds the allowance to the SRAMs' Liberty power rather than replacing it, and we have not seen sign-off's top power run that would show it.
+Sign-off's power check of release 1.1's top (``signoff run signoff/zpe.toml --only power``, run on the build of that release) gave 50.51 mW, in which the tiles count nothing, since a partial run has no tile report to take their power from. Its per-instance figures add up to 26.51 mW: 14.07 mW in the top's own cells and 12.44 mW in the four SRAMs from their Liberty. The other 24.00 mW is the specification's allowance of 6 mW for each SRAM, which sign-off adds to the Liberty figure. Our 28.30 mW is 1.79 mW above the per-instance sum, and 1.50 mW of that is the tile output nets, which sign-off books on the tiles. Release 1.1's notes gave the top's own logic as 36.4 mW and the SRAMs as 14.1 mW. The two figures were swapped: the SRAMs take 36.44 mW with the allowance and the top's own cells 14.07 mW.
 
 Run times
 ---------
@@ -136,6 +136,5 @@ At 4 threads, one run at a time:
 Not run or not checked
 ----------------------
 
-* Sign-off's power check of the top, so the top has no per-instance comparison and the SRAM accounting above is inferred.
 * The place and route stages. The tile's route stage has its own SPEF. The top's has none, so the estimate falls back to the placement estimate there.
 * The activity of the steady window alone. Every figure here is an average over the whole run, reset and drain included.
