@@ -257,7 +257,7 @@ module zpe_tile
   localparam int WAIT_ENTRIES = DESKEW_STAGES - 1;
   localparam int DEPTH_BITS = SAMPLES * RESULT_W;
 
-  logic [2:0]                 wait_cycles;
+  logic [2:0]                 wait_cycles;      // the strap's wait, registered
   logic                       bypass;
   logic [2:0]                 write_entry;
   logic [2:0]                 read_entry;
@@ -266,7 +266,12 @@ module zpe_tile
   logic [SAMPLES-1:0]         entry_mask [WAIT_ENTRIES];
   logic [WAIT_ENTRIES-1:0]    entry_clk;
 
-  assign wait_cycles = 3'(DESKEW_STAGES - 1) - tile_column;
+  // The strap is tied at the top, so its wait is taken through a register, and no path runs from the strap's pin to
+  // the output stage.
+  always_ff @(posedge clk) begin
+    wait_cycles <= 3'(DESKEW_STAGES - 1) - tile_column;
+  end
+
   assign bypass = wait_cycles == 3'd0;
 
   // The write pointer counts every cycle, so an entry is read exactly wait_cycles cycles after it was written
