@@ -17,8 +17,9 @@ UNITS = {
         ("lanes", r"^g_lane\[|^(dzdx|dzdy|z0)_q|^(position|tree|sum|clamp|convert)_valid_q"),
         ("chain register", r"^chain_"),
         ("configuration", r"^(format|zmin|zmax|range_inverted|pixel_x|pixel_y|quad_x|quad_y)_q"),
-        ("deskew and result path", r"^g_deskew\[|^deskew_"),
+        ("deskew and result path", r"^g_deskew\[|^deskew_|^g_entry\[|^(write_entry|wait_valid|output_depth|output_mask)"),
         ("pass-through registers", r"^pass_"),
+        ("spare cells", r"^spare_"),
     ],
     "zpe": [
         ("register slave", r"^u_(ahb|commit|apply|status|reset)\."),
@@ -28,6 +29,7 @@ UNITS = {
         ("SRAM interface", r"^u_prim\.|^u_sram_\d+\."),
         ("credits", r"^u_credit\."),
         ("launch and sideband", r"^u_(launch|sideband)\."),
+        ("spare cells", r"^spare_"),
     ],
 }
 CLOCK_UNIT = {"zpe_tile": "clock tree", "zpe": "clock trunk and strip tree"}
