@@ -76,3 +76,8 @@ power-01,2026-12-21,tile,cts,,,,,,22709,,power estimate at TT on the workload of
 power-01,2026-12-21,tile,final,,,,,,22917,,power estimate at TT on the workload: 14.89 mW against sign-off's 14.62 mW (+1.8%)
 power-01,2026-12-21,top,cts,,,,,,27609,,power estimate at TT of release 1.0's top at its clock tree stage: 27.91 mW with the SRAMs from their Liberty
 power-01,2026-12-21,top,final,,,,,,32069,,power estimate at TT of release 1.1's top: 28.30 mW of which SRAMs 12.47 mW from their Liberty
+power-02,2026-12-21,tile,cts,,,,,,21551,,power estimate of the tile with the deskew ring and spares: 12.71 mW against 14.80 mW for the re-spin baseline
+power-02,2026-12-21,tile,final,25.8,0.0,5.3,,,,,sign-off power 12.48 mW against 14.62 mW in release 1.1; setup +25.8 ps from the tile_column pin
+power-03,2026-12-21,top,cts,,,,,,28110,,power estimate of the top with the SRAM clock gates: 20.18 mW against 28.58 mW for the re-spin baseline
+power-03,2026-12-21,top,final,,,,,,,,sign-off power of the top alone 42.08 mW against 50.51 mW in release 1.1
+power-04,2026-12-21,tile,cts,13.8,0.0,6.4,,,22459,3362.4,LVT x4f to x8 clock tree: 215 buffers and 36 ps more insertion for 7% of the tree's power; not kept
