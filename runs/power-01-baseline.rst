@@ -123,7 +123,7 @@ Per unit, with each cell given whole to its largest unit for both estimates, the
 
 The first version of the estimate kept the clocks ideal and gave 14.907 mW at the final stage and 14.402 mW at the clock tree stage. Its clock network's internal power was 0.700 mW against sign-off's 0.801 mW, because the tree's cells saw ideal slews. With propagated clocks it is 0.800 mW, and the clock tree stage moved to within 0.5% of the final stage, so the estimate can judge a change before routing.
 
-Sign-off's power check of release 1.1's top (``signoff run signoff/zpe.toml --only power``, run on the build of that release) gave 50.51 mW, in which the tiles count nothing, since a partial run has no tile report to take their power from. Its per-instance figures add up to 26.51 mW: 14.07 mW in the top's own cells and 12.44 mW in the four SRAMs from their Liberty. The other 24.00 mW is the specification's allowance of 6 mW for each SRAM, which sign-off adds to the Liberty figure. Our 28.30 mW is 1.79 mW above the per-instance sum, and 1.50 mW of that is the tile output nets, which sign-off books on the tiles. Release 1.1's notes gave the top's own logic as 36.4 mW and the SRAMs as 14.1 mW. The two figures were swapped: the SRAMs take 36.44 mW with the allowance and the top's own cells 14.07 mW.
+Sign-off's power check of release 1.1's top (``signoff run signoff/zpe.toml --only power``, run on the build of that release) gave 50.51 mW, in which the tiles count nothing, since a partial run has no tile report to take their power from. Its per-instance figures add up to 26.51 mW: 14.07 mW in the top's own cells and 12.44 mW in the four SRAMs from their Liberty. The other 24.00 mW is the specification's allowance of 6 mW for each SRAM, which sign-off adds to the Liberty figure. Our 28.30 mW is 1.79 mW above the per-instance sum, and 1.50 mW of that is the tile output nets, which sign-off books on the tiles. The SRAMs thus take 36.44 mW with the allowance and the top's own cells 14.07 mW, as release 1.1's integration notes give them.
 
 Run times
 ---------
