@@ -9,3 +9,7 @@ $(BUILD)/mutants/%/verdict.txt: tests/cases/mutants/%.patch $(wildcard rtl/*.sv)
 
 .PHONY: mutant-equivalence
 mutant-equivalence: $(foreach mutant,$(TILE_MUTANTS),$(BUILD)/mutants/$(mutant)/verdict.txt)
+ifeq ($(TILE_MUTANTS),)
+	@echo "mutant-equivalence: no tile_*.patch is proved equal to the RTL; the survivors of this RTL are kept as survivor_*.patch, run only by name"
+	@exit 1
+endif
