@@ -85,7 +85,9 @@ $(TILE)/%: export SCAN_CHAINS = 4
 $(TILE)/%: export SCAN_COLUMN = 2.0
 $(TILE)/%: export SCAN_INVERTER = INVx2_ASAP7_75t_R
 $(TILE)/%: export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
-$(TILE)/%: export SETUP_MARGIN = 0
+# Flat timing reads the tile's worst setup path 14 to 16 ps below the tile's own sign-off figure (runs signoff-05 and
+# power-05), so the tile's repairs keep a margin that leaves the flat figure above 20 ps.
+$(TILE)/%: export SETUP_MARGIN = 25
 TILE_PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SCAN_COLUMN SCAN_INVERTER SCAN_ENABLE_BUFFER SETUP_MARGIN
 
 # TILE CLOCK TREE AND ROUTING

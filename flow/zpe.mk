@@ -50,7 +50,9 @@ TOP_FLOORPLAN_SETTINGS = CONTROL_GROWTH CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDT
 
 # Placement
 $(TOP)/%: export PLACE_DENSITY = 0.60
-$(TOP)/%: export SETUP_MARGIN = 10
+# The request and primitive ports' paths into the bin control read +21.4 ps at sign-off with a margin of 10 ps (run
+# power-05), against the 20 ps that a release keeps.
+$(TOP)/%: export SETUP_MARGIN = 20
 $(TOP)/%: export PORT_BUFFER = BUFx2_ASAP7_75t_R
 # A spare group takes the clock of most of its 32 nearest flops, those of a square of some 7 um of the strip, which
 # gives hclk to the groups among the register slave's flops.
@@ -74,8 +76,9 @@ TOP_CTS_SETTINGS = SCAN_LEAF_STEP SCAN_COLUMN SCAN_INVERTER CLOCK_BUFFER CLOCK_D
 
 # Repair behind the tree
 # Sign-off's hold slack at FF lay at most 6.1 ps under the flow's extracted figure on any endpoint of signoff-01's
-# top, and at most 4.7 and 4.1 ps on those of runs top-13 and top-14, SRAM inputs included.
-$(TOP)/%: export HOLD_MARGIN = 5
+# top, and at most 4.7 and 4.1 ps on those of runs top-13 and top-14, SRAM inputs included. With a margin of 5 ps the
+# re-spin's top read +2.8 ps at FF and flat timing +1.0 ps (run power-05), so the margin is 8 ps.
+$(TOP)/%: export HOLD_MARGIN = 8
 $(TOP)/%: export SRAM_HOLD_MARGIN = 0
 # Flat timing read the request port's registers of run top-14 at -3.8 ps, where the top's own timing read +5.1 ps.
 $(TOP)/%: export INPUT_HOLD_MARGIN = 12
