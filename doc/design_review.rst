@@ -192,3 +192,50 @@ The byte-lane change of the register slave and its ECO plan were reviewed by an 
      - minor
      - The change stage fails unless its list of removed cells equals the exceptions (``scripts/check_frozen_list.py``, seen to fail on a list with one name missing), and the reason names all three kinds.
      - change stage; sign-off ``frozen``
+
+Release 1.2
+-----------
+
+The re-spin's RTL and flow changes were reviewed by an engineer who had no part in them: the tile's deskew ring and the registered column strap, the SRAMs' clock gates and their handling in the top's tree stage, the fold of the byte-lane change into ``rtl/``, and the spare cells of both levels. The review worked cases at limits, resets and mode changes: every column from 0 to 7, the write pointer's wrap, a beat in every cycle against gaps, a chain reset with results in flight, the first cycle after each reset, the clock gates' enables across ``rst_n`` and ``hresetn``, scan shift through the gated registers, and an SRAM enabled in consecutive cycles or after idle ones. It found one minor fault and no serious one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The verification notes still described tile mutant 93 as a change of the deskew shift line, proved by ``make mutant-equivalence`` from ``tile_93.patch``. That patch no longer applies to the ring, and the target had no mutant left to prove.
+     - minor
+     - The notes now give the ring's draws and survivors. The old patch is kept as ``r11_tile_93.patch``, for release 1.1's RTL, and the target fails while it has no mutant to prove.
+     - verification notes, section Surviving mutants
+   * - G2
+     - Ring against release 1.1's line, every column: release 1.1's tile and the new one side by side on the same random chain input, checked port by port every cycle from the chain reset on, and a proof on the two deskew sections with the lane outputs as free inputs.
+     - no fault
+     - None. 1.6 million cycles at each of two commits with no mismatch, and the proof (SymbiYosys, ``abc pdr``, data narrowed to 2 bits and the mask to 1, since the section is uniform bit for bit) passed for every column. A pointer that wraps at 8 fails both at once. The scripts stayed in the review's scratch folder and are not part of the project.
+     - the bench and ``gatesim`` of both levels; ``make unit-equivalence`` for the tile is undecided (run power-02)
+   * - G3
+     - SRAM read data after idle cycles: the top's testbench with a probe that inverts an SRAM's read data in every cycle that does not directly follow an enabled edge.
+     - no fault
+     - None. All 11 runs pass, and a control that corrupts the cycle after the edge fails the workload run.
+     - run power-03
+   * - G4
+     - The SRAM gates in the tree stage: each gate beside its SRAM's buffer, each SRAM padded to the flops' arrival (507.8 to 513.8 ps against 489.9 to 516.1 ps), worst hold into an SRAM pin +7.4 ps at FF, and every SRAM clocked in every cycle in shift mode.
+     - no fault
+     - None.
+     - sign-off ``slack`` and ``clocks`` of the top
+   * - G5
+     - Spare cells: every logic and flop data input on its group's TIELO, no spare output driving a load, every spare flop clocked from ``clk`` or ``hclk`` through buffers alone and on a chain, and no chain ending on a spare.
+     - no fault
+     - None.
+     - scan shift check in ``make checks``
+   * - G6
+     - The fold: release 1.1's patch applied to release 1.1's RTL equals ``rtl/zpe_ahb.sv`` and ``rtl/zpe.sv`` of the fold.
+     - no fault
+     - None.
+     - ``test=byte_lanes``
+
+Two observations were not faults. The top's spare flops are joined to the chains by leaf, and a spare on the earliest leaf could stand ahead of a later leaf, which did not happen in the built chains. In four-state RTL the ring's read multiplexer gives 0 instead of X before the first chain reset, where release 1.1 gave X, and the interface calls these outputs unknown then. Not reviewed: the layouts' timing, extraction, gate-level simulation and sign-off, and any power figure.

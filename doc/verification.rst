@@ -135,6 +135,47 @@ Mutant 93 makes stage 0 of the deskew line load the lane results in every column
 
 Mutant 0 of the top sets the negative flag of a Booth digit whose three bits are all 1, a digit of -0. Its partial product then becomes all ones, -1 in the row's sign convention, instead of 0, and the +1 that a negative digit places below the next row brings the sum back. Every depth is exact, so no test can catch it. The same proof on ``tests/cases/mutants/top_0.patch``, which changes every recoder of the tile, gives no answer: ``make THREADS=3 build/mutants/top_0/verdict.txt`` proves the netlist equal to the patched RTL and then stops at column 0 with INCONCLUSIVE (exit 2) when its 600 s budget runs out. The checker pairs registers by their behaviour, and here the position and tree stages hold different values in the two designs while their sums agree, so it finds no relation between them. An induction with Yosys's ``sat`` command on a miter of the original and the patched lane, with the five stage clocks taken as one, timed out after 600 s as well. That script was not kept. The mutant stays a survivor, and an undecided proof is no pass.
 
+Release 1.2 draws
+~~~~~~~~~~~~~~~~~
+
+The ring replaces release 1.1's deskew line, so mutant 93 of the tile and its patch (kept as ``tests/cases/mutants/r11_tile_93.patch``, for release 1.1's RTL) no longer apply. The default draw and a second draw (``--seed 2``) were run on the re-spin's RTL at both levels, with the locked benches (``signoff run CONFIG --only mutants -j 3``, runs power-05). The release bars bind the default draw and the design's own bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - All
+     - Control
+     - Survivors
+   * - tile
+     - default
+     - 30 of 30
+     - 18 of 20
+     - 102, 109
+   * - tile
+     - seed 2
+     - 28 of 30
+     - 16 of 20
+     - 4, 27, 97, 105, 106, 107
+   * - top
+     - default
+     - 29 of 30
+     - 20 of 20
+     - 0
+   * - top
+     - seed 2
+     - 28 of 30
+     - 18 of 20 (one proved equivalent by the check)
+     - 1, 15, 104, 112
+
+The tile's figures count both its benches. The top's testbench alone catches 96.7% and 80% of the tile's default draw and 83.3% and 60% of the second, so the second draw would miss the bar for all mutants at a release.
+
+* Tile 102 and 97 write a ring entry in every cycle in which the pointer stands at it, valid beat or not, and tile 109, 106 and 107 write the entries in column 7, which reads none. An entry is read only with its delayed valid bit, and the read of column 0 happens on the edge that rewrites the entry, so no output changes. The check's own proof was undecided within its minute. A bounded-width proof of the two enable changes passed in the review of the re-spin (design review, finding G2). The patches of 102 and 109 are kept as ``survivor_tile_102.patch`` and ``survivor_tile_109.patch``. The equivalence tool has not been run on them.
+* Tile 4 and 27 make a Booth digit of -0 negative, as top mutant 0 does (below). No test can see them.
+* Top 104 keeps the south launch register's gate open in every cycle. An idle beat's payload reaches the tiles, whose chain registers load it only with a valid, configuration or reset bit, so no output of the block changes.
+* Tile 105 leaves ``clamp_valid_q`` out of the chain reset, so a beat in the clamp stage at a reset still reaches ``own_*``. Top 1 inverts a bit of the bias unit's normalizing shift for subnormal slope scales, top 112 returns a bin that was closed without records to empty even when it has taken a new record meanwhile, and top 15 holds bit 16 of the primitive counter. Each needs a test that the locked benches lack, and each stands in ``tb/pending`` with its case.
+
 Sign-off checks
 ---------------
 
