@@ -1,7 +1,7 @@
 Groutite-ZPE integration notes
 ==============================
 
-Groutite-ZPE is one hard block of 530.118 x 263.250 um for each raster partition. It is placed with its long side along the partition's depth test unit, which takes the results on the block's south edge. Inside, a control strip with the four SRAMs lies along the west edge, and a 2 by 8 array of evaluation tiles fills the rest. These notes give what the partition must provide around the block. The ports and registers are in the interface note, and the sizes are derived in the plan.
+Groutite-ZPE is one hard block of 525.150 x 259.470 um for each raster partition (530.118 x 263.250 um in releases 1.0 and 1.1). It is placed with its long side along the partition's depth test unit, which takes the results on the block's south edge. Inside, a control strip with the four SRAMs lies along the west edge, and a 2 by 8 array of evaluation tiles fills the rest. These notes give what the partition must provide around the block. The ports and registers are in the interface note, and the sizes are derived in the plan.
 
 Outline and pins
 ----------------
@@ -23,19 +23,21 @@ Supply
 
 The block has one supply, ``VDD``, with ``VSS`` as its ground, at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF. The partition connects both on the block's M9 straps, which run the full height of the block at the pitch and positions given in the pin map. The shapes on M1, M2, M6 and M8 at the edges are the ends of the block's own grid and need no connection. Inside, the top's M8 and M9 mesh feeds M7 straps at 10.8 um, which join each tile's M6 pins.
 
-.. list-table:: Power on the workload at TT (``test=workload``, run signoff-05)
+.. list-table:: Power on the workload at TT (``test=workload``, run signoff-06; release 1.1 in brackets)
    :header-rows: 1
 
    * - Part
      - ``VDD`` power
    * - Whole block
-     - 284.5 mW
+     - 243.4 mW (284.5 mW)
    * - 16 tiles
-     - 234.0 mW (14.62 mW each, from the tile's own run)
+     - 201.1 mW (234.0 mW), 12.57 mW each, from the tile's own run of ``u_tile_r0_c0``
    * - Four SRAMs
-     - 36.4 mW
+     - 28.1 mW (36.4 mW), of which 24 mW is the requirements' allowance of 6 mW a macro
    * - Top's own cells
-     - 14.1 mW
+     - 14.2 mW (14.1 mW)
+
+The tiles count at the power of column 0, whose results wait longest before the output stage, so the sum over the 16 tiles is somewhat lower than their row in the table. From release 1.2 each SRAM is clocked through a clock gate on its enable, so a macro that is neither read nor written in a cycle takes no clock edge and holds its read data.
 
 The SRAMs' power comes from their typical-only Liberty and is an estimate. The IR-drop analysis takes each SRAM at 6 mW, as the requirements state.
 
@@ -65,7 +67,7 @@ Clocks and resets
 Port timing
 -----------
 
-The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the block's own registers, not from the clock pin. Each register counts at the middle of its early and late arrival, and the tiles and SRAMs are left out. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured by sign-off's timing on the routed top of run signoff-05, release 1.1, with its own extraction and 5% derates. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
+The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the block's own registers, not from the clock pin. Each register counts at the middle of its early and late arrival, and the tiles and SRAMs are left out. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured by sign-off's timing on the routed top of release 1.2 (run signoff-06), with its own extraction and 5% derates. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -75,15 +77,15 @@ The port budgets are taken from the requirements: 410 ps on the primitive port, 
      - TT
      - FF
    * - ``clk``, from the northeast corner pin
-     - 457.1 ps (456.3 ps in release 1.0)
-     - 359.0 ps (358.4 ps)
-     - 306.7 ps (306.2 ps)
+     - 441.0 ps (457.1 ps in release 1.1)
+     - 346.6 ps (359.0 ps)
+     - 296.4 ps (306.7 ps)
    * - ``hclk``, from its west-edge pin
-     - 113.9 ps (109.7 ps)
-     - 85.2 ps (82.3 ps)
-     - 70.4 ps (68.2 ps)
+     - 122.9 ps (113.9 ps)
+     - 92.2 ps (85.2 ps)
+     - 75.9 ps (70.4 ps)
 
-The ECO of release 1.1 added loads to two ``hclk`` leaves and routed them again, which moved the mean ``hclk`` arrival by 4.2 ps at SS. The registers on port paths lie within 13.4 ps of these means (sign-off's port skew). The hand-off constraints carry the means measured on the hand-off netlist and SPEF, which lie within 1.2 ps of sign-off's (run handoff-02, section Hand-off views).
+The re-spin's top is a new layout with its own tree, so both means moved. The registers on port paths lie within 12.3 ps of these means (sign-off's port skew). The hand-off constraints carry the means measured on the hand-off netlist and SPEF (section Hand-off views).
 
 The ready outputs come straight from flops and take the budget of their port's inputs.
 
@@ -99,7 +101,7 @@ Scan
 
 ``scan_en`` is 1 while shifting, with both clocks at 200 MHz, and it also opens every clock gate. Chains 0 to 7 run through the eight tiles of a row, each chain through the same tile chain of every tile, chains 8 and 9 hold the top's ``clk`` flops, and chain 10 its ``hclk`` flops. ASAP7's scan flop has only an inverted output, so a chain may invert its data. The inversion of each chain is recorded by the stitching step of the flow, and ``make checks`` flushes every chain on both levels' netlists.
 
-.. list-table:: Scan chains, with the spare flops (make tile and make top with the spare cells)
+.. list-table:: Scan chains, with the spare flops (run signoff-06)
    :header-rows: 1
 
    * - Chains
@@ -110,22 +112,22 @@ Scan
    * - 0 to 3
      - the north row of tiles
      - ``clk``
-     - 7,256 (chains 0 to 2) and 7,264 (chain 3), 7,168 and 7,176 in release 1.1
+     - 7,264 (chain 0) and 7,272 (chains 1 to 3), 7,168 and 7,176 in release 1.1
      - not inverted
    * - 4 to 7
      - the south row of tiles
      - ``clk``
-     - 7,256 (chains 4 to 6) and 7,264 (chain 7), 7,168 and 7,176 in release 1.1
+     - 7,264 (chain 4) and 7,272 (chains 5 to 7), 7,168 and 7,176 in release 1.1
      - not inverted
    * - 8 and 9
      - the top's compute domain
      - ``clk``
-     - 2,398 and 2,399 (2,372 and 2,377 in release 1.1)
+     - 2,397 and 2,398 (2,372 and 2,377 in release 1.1)
      - not inverted
    * - 10
      - the top's fabric domain
      - ``hclk``
-     - 572 (570 in release 1.1)
+     - 574 (570 in release 1.1)
      - not inverted
 
 Register slave
