@@ -283,11 +283,14 @@ The tile keeps the aspect 103 / 40.6 = 2.537 of the first floorplan:
 
 Routed, the tile's cells and taps fill 60.4% of its core (run tile-10). The clock tree stage, which CI checks, holds 60.2%, and the stitched tile 56.3%, before repair, tree and hold cells. The tile's chain pins sit on M4 at the same heights on its west and east edges, bit for bit, so a chain net crosses the channel straight. ``up_*`` on the north edge and ``own_*`` on the south edge share their x positions, ``pass_*`` take the slots between them, and ``clk`` enters on M6 at the middle of the west edge. The west and east edges carry 289 pins each on M4 at a pitch of 0.384 um, over 110.6 um of the 121.5 um edge, with ``clk`` on M6 besides. Every pin that crosses to a neighbouring tile (``chain_*``, ``scan_in`` and ``scan_out``, ``scan_en`` and ``scan_en_out``) sits at the height of its twin. The south edge carries 372 pins on M5 at 0.096 um and the north edge 189, over 35.6 um of the 48.5 um edge.
 
+In release 1.2 the deskew ring takes the tile's synthesized area to 2,751.1 um2, and the same rule gives a core of 46.710 x 118.530 um and a die of 47.790 x 119.610 um, 5,716.2 um2. Routed, its cells and taps fill 61.1% of the core, and 60.7% at the clock tree stage (run signoff-06).
+
 The top follows the data flow from west to east (run top-14):
 
 * Two rows of 121.500 um tiles with a 9.828 um channel, and margins of 5.184 um south and 5.238 um north, give a die height of 263.250 um.
 * The control strip holds the top's routed cells and the four SRAMs at 54%. In run top-13 the strip's routed cells and taps came to 3,883.6 um2 for 2,616.1 um2 synthesized, a growth of 1.4845, so (3,883.6 + 4 x 1,404.5) / (0.54 x 263.25) = 66.84 um, and the strip is 67.008 um wide. Its floor is 60.44 um, two SRAM columns of 16.72 um with a channel of about 20 um between them. Routed, the strip holds 3,954.4 um2 of cells and taps, 54.3% with the SRAMs, and 53.8% at the repair stage, which ``make top`` checks (run top-15).
 * Eight columns of 48.492 um tiles at a pitch of 58.368 um (channels of 9.876 um) and an east margin of 6.042 um give a die width of 530.118 um, so the block is 530.118 x 263.250 um, 139,553.6 um2 and 2.01 to 1.
+* With the release 1.2 tile the same steps give a block of 525.150 x 259.470 um, 136,261 um2 and 2.02 to 1, with channels of 9.810 and 9.990 um. The strip holds 54.1% at the repair stage and 54.7% routed (run signoff-06).
 * The SRAMs stand in two columns of two in the strip. The west column is mirrored so that both columns' pins face the channel between them, where the request path and bin control sit. Port flops, the register slave and the bias unit fill the strip's north and south ends.
 * The chain launch flops are held in regions at the strip's east side, level with each row's ``chain_in`` pins.
 * The result ports leave the south edge straight below the tile pin that drives each bit, and ``res_valid``, ``res_tag``, ``res_attr``, ``res_credit`` and ``res_idle`` at the south end of the strip. The register slave, primitive and request ports are on the west edge, ``clk`` at the northeast corner and the scan outputs on the east edge.
@@ -297,14 +300,14 @@ Both levels carry spare cells, so that a fault in a tile or in the top's own log
 * Tile: 1% of the 3,420.5 um2 of routed cells and taps is 34.2 um2, 21 groups. A grid of 3 columns by 7 rows over the whole core of 47.412 x 120.420 um has pitches of 15.804 and 17.203 um, near square, and gives 21 groups, 252 cells and 33.7 um2 (0.98%), so that every point of the core lies within 7.9 um across and 8.6 um up of a group's grid point.
 * Top: 1% of the strip's own 4,200 um2 is 42 um2, 26 groups. The strip's free rows, outside the SRAMs' halos, the blockage between them and the launch regions, cover about 9,080 um2, some 350 um2 or 18.7 um square a group. Four columns at a pitch of 16.752 um put one in each lane of the strip: the west SRAM column, the channel between the columns, the east SRAM column and the band east of it, and the SRAM columns take groups only at the strip's north and south ends. Ten rows at 26.325 um then give 28 groups, 336 cells and 44.9 um2 (1.07%), one for each 324 um2 of free rows, and no grid point at mid-height, where the strip's clock root stands.
 
-The logic cells, the ties and the tie nets are dont_touch, so that repair neither uses nor removes them. The flops are left free, since the tree builder must connect their clock pins. They are clocked from a free-running net, since a flop on a gated leaf would hold its power-up value until its gate first opened: in the tile the clock port's net, ahead of every clock gate, and at the top the port net of the clock that most of the group's 32 nearest flops are on after global placement, which gives ``hclk`` to the two groups among the register slave's flops and ``clk`` to the rest. They take the scan enable and join the chains like any other flop, the tile's stitched by place after global placement and the top's leaf by leaf behind the tree. No chain ends on a spare flop, whose tied data input would hold its scan output in functional mode. The utilization figures count the spare cells like any other: they take 0.59 points of the tile's core and 0.25 points of the strip. With them the tile holds 60.2% at the clock tree stage and 60.7% routed, and the strip 54.3% at the repair stage and 54.7% routed, all within 2 points of the targets, so the outlines stay as they are. The integration notes list every spare cell.
+The logic cells, the ties and the tie nets are dont_touch, so that repair neither uses nor removes them. The flops are left free, since the tree builder must connect their clock pins. They are clocked from a free-running net, since a flop on a gated leaf would hold its power-up value until its gate first opened: in the tile the clock port's net, ahead of every clock gate, and at the top the port net of the clock that most of the group's 32 nearest flops are on after global placement, which gives ``hclk`` to the two groups among the register slave's flops and ``clk`` to the rest. They take the scan enable and join the chains like any other flop, the tile's stitched by place after global placement and the top's leaf by leaf behind the tree. No chain ends on a spare flop, whose tied data input would hold its scan output in functional mode. The utilization figures count the spare cells like any other: they take 0.59 points of the tile's core and 0.25 points of the strip. With them the release 1.2 tile holds 60.7% at the clock tree stage and 61.1% routed, and the strip 54.1% at the repair stage and 54.7% routed, all within 2 points of the targets (run signoff-06). The integration notes list every spare cell.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit dbb6e71, the last change to ``rtl/`` (six samples and 30-bit tile results). The runs that followed called for no RTL change: the tile signs off on it, and the top's misses lie in the layout. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit dbb6e71, the last change to ``rtl/`` (six samples and 30-bit tile results). The runs that followed called for no RTL change: the tile signs off on it, and the top's misses lie in the layout. From here an RTL change needs a reason from a report, a review or a failing test, named in its commit. Release 1.2 changed ``rtl/`` three times on such reasons: the byte-lane change of release 1.1 folded in (review of release 1.1), the deskew ring and the SRAMs' clock gates (release 1.1's power breakdown, run power-01), and the registered column strap (sign-off's slack check, run power-02).
 
-The outlines are derived from routed areas (section Floorplan), which needs no RTL change: the tile is 48.492 x 121.500 um and the block 530.118 x 263.250 um. At the freeze they were 44.280 x 110.700 um and 492.480 x 241.650 um, sized from the synthesized netlists, at which the routed tile held 72.2% and the strip 65.0%.
+The outlines are derived from routed areas (section Floorplan), which needs no RTL change: the tile was 48.492 x 121.500 um and the block 530.118 x 263.250 um in releases 1.0 and 1.1. At the freeze they were 44.280 x 110.700 um and 492.480 x 241.650 um, sized from the synthesized netlists, at which the routed tile held 72.2% and the strip 65.0%.
 
 Power grid
 ----------

@@ -81,3 +81,8 @@ power-02,2026-12-21,tile,final,25.8,0.0,5.3,,,,,sign-off power 12.48 mW against 
 power-03,2026-12-21,top,cts,,,,,,28110,,power estimate of the top with the SRAM clock gates: 20.18 mW against 28.58 mW for the re-spin baseline
 power-03,2026-12-21,top,final,,,,,,,,sign-off power of the top alone 42.08 mW against 50.51 mW in release 1.1
 power-04,2026-12-21,tile,cts,13.8,0.0,6.4,,,22459,3362.4,LVT x4f to x8 clock tree: 215 buffers and 36 ps more insertion for 7% of the tree's power; not kept
+power-05,2026-12-21,tile,final,52.9,0.0,4.0,,0,21401,3348.2,setup margin 25 ps in the tile's repairs: sign-off +52.9 ps at SS (was +23.3) and 12.57 mW
+power-05,2026-12-21,top,final,29.0,0.0,6.9,,,,4294.4,setup margin 20 ps and hold margin 8 ps at the top: sign-off +29.0 ps at SS and +6.9 ps at FF (were +21.4 and +2.8); flat +32.8 and +6.4 ps
+power-06,2026-12-21,tile,final,,,,,,21401,,power estimate of release 1.2's tile: 12.81 mW against sign-off's 12.57 mW
+power-06,2026-12-21,top,final,,,,,,32799,,power estimate of release 1.2's top: 20.22 mW with the SRAMs at 4.10 mW from their Liberty
+ci-07,2026-12-21,all,ci,,,,,,,,.ci/run in a fresh clone at 527824e with an empty home folder: 9 of 9 checks in 12.7 minutes
