@@ -330,7 +330,7 @@ Routed and extracted, flat timing reaches the flops from the corner pin in 400.1
 Release 1.1 ECO
 ---------------
 
-Release 1.1 adds byte and halfword writes to the register slave (interface note, section Byte lanes). The change is made as a functional ECO on the routed top of release 1.0. The tile is not touched.
+Release 1.1 adds byte and halfword writes to the register slave (interface note, section Byte lanes). The change is made as a functional ECO on the routed top of release 1.0. The tile is not touched. This section describes that ECO as release 1.1 built it, from commit 1e7b22a. Release 1.2 folded the change into ``rtl/`` and removed the ECO flow, its patch and its start sums, and builds the top from the RTL through the main flow.
 
 The start database is rebuilt, not kept. ``rtl/`` still holds the released RTL and the flow scripts are the released ones, so ``make top`` rebuilds the released top through the same stages. ``eco/release-1.0.sha256`` holds the SHA-256 sums of the top's routed DEF and of the tile's DEF, GDS, LEF and Liberty views from the build of run signoff-04 at commit 68dc4b6, written there by ``sha256sum``. The ECO starts only after ``make eco-start`` has found the rebuilt files equal to them. A build at another thread count than the default of 8 gives another layout and stops there. The RTL change stands in ``eco/register_byte_lanes.patch``, which make applies to a copy of ``rtl/`` in ``build/zpe_eco/src``. The benches, the reset check and the sign-off configurations read that copy for the register slave and the top.
 
