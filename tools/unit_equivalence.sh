@@ -15,8 +15,12 @@ mkdir -p "$dir/golden_rtl" "$dir/in"
 
 # GOLDEN
 # The unit as the given revision has it, read from git, so the reference needs no checkout of its own.
+# Release 1.1 kept its change as patches under eco/, which make applied to a copy of rtl/, so they are applied here too.
 for file in $(git ls-tree --name-only "$revision" rtl/ | grep '\.sv$'); do
   git show "$revision:$file" > "$dir/golden_rtl/$(basename "$file")"
+done
+for file in $(git ls-tree --name-only "$revision" eco/ | grep '\.patch$'); do
+  git show "$revision:$file" | patch -s -p2 -d "$dir/golden_rtl" || { echo "unit_equivalence: $file does not apply"; exit 1; }
 done
 
 lib_options=()
