@@ -176,12 +176,22 @@ The tile's figures count both its benches. The top's testbench alone catches 96.
 * Top 104 keeps the south launch register's gate open in every cycle. An idle beat's payload reaches the tiles, whose chain registers load it only with a valid, configuration or reset bit, so no output of the block changes.
 * Tile 105 leaves ``clamp_valid_q`` out of the chain reset, so a beat in the clamp stage at a reset still reaches ``own_*``. Top 1 inverts a bit of the bias unit's normalizing shift for subnormal slope scales, top 112 returns a bin that was closed without records to empty even when it has taken a new record meanwhile, and top 15 holds bit 16 of the primitive counter. Each needs a test that the locked benches lack, and each stands in ``tb/pending`` with its case.
 
+Comparison with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make unit-equivalence`` compares each unit that release 1.2 changes with release 1.1's RTL in the equivalence tool (tool notes, section Unit equivalence with release 1.1). Neither comparison is a proof:
+
+* The tile, from its chain reset on with the strap held at column 0, ended INCONCLUSIVE (exit 2) when its 1,200 s budget ran out, with "no relation between the registers was found", since the ring's entries do not pair with the deskew stages. The other columns were not run, since the target stops at the first. A first run with the strap free found a difference at ``own_depth[0]`` in frame 20 by moving the strap mid-run, which the top never does.
+* The top, register by register with the tiles and SRAMs at their pins, ended NOT-EQUIVALENT (exit 1) at ``u_sram_1.u_macro.clk`` in frame 1: the SRAM's clock is now gated, as intended. The tool stops at that first difference, so it proves no other point of the top.
+
+The review of the re-spin ran release 1.1's tile and the new one side by side for 1.6 million cycles without a mismatch, and proved the two deskew sections equal at reduced width, outside the project (design review, finding G2). The register slave of the fold is release 1.1's patched RTL, line for line (finding G6).
+
 Sign-off checks
 ---------------
 
 The project's sign-off is the installed ``signoff`` command, configured in ``signoff/zpe.toml`` and ``signoff/zpe_tile.toml``. The tile's ``bench`` check runs the top's testbench, which tests all 16 instances where they stand. The tile's own testbench adds to its coverage and mutants checks. CI runs ``lock``, ``design``, ``bench`` and ``mutants`` at both levels. The tile's testbench adds no time there that could be measured: the tile's set took 193 s at 8ffa9cc and 199 s at bdded63, run back to back at 3 cores (run mutants-01). The figures of each run are in ``runs/``.
 
-In the whole run of ``make signoff`` of release 1.0 (run signoff-04) every check passed at both levels, and so did every check of release 1.1 under the release bars (run signoff-05). There the top's ``equiv`` compares the ECO's layout with the resynthesized patched RTL, and its ``frozen`` check compares it with the released layout. What those checks leave out, as they print it:
+In the whole run of ``make signoff`` of release 1.0 (run signoff-04) every check passed at both levels, and so did every check of release 1.1 and of release 1.2 under the release bars (runs signoff-05 and signoff-06). There the top's ``equiv`` compares the ECO's layout with the resynthesized patched RTL, and its ``frozen`` check compares it with the released layout. What those checks leave out, as they print it:
 
 * The top's ``rtl`` comparison settles 27,321 of its 27,391 compare points by proof in release 1.1 (27,306 of 27,376 in release 1.0). The other 70, the high bits of
   the bias unit's product register (``u_prim.u_bias.s3_product_high``), rest on 20,000 random cycles. The bench's
