@@ -171,7 +171,7 @@ The ring replaces release 1.1's deskew line, so mutant 93 of the tile and its pa
 
 The tile's figures count both its benches. The top's testbench alone catches 96.7% and 80% of the tile's default draw and 83.3% and 60% of the second, so the second draw would miss the bar for all mutants at a release.
 
-* Tile 102 and 97 write a ring entry in every cycle in which the pointer stands at it, valid beat or not, and tile 109, 106 and 107 write the entries in column 7, which reads none. An entry is read only with its delayed valid bit, and the read of column 0 happens on the edge that rewrites the entry, so no output changes. The check's own proof was undecided within its minute. A bounded-width proof of the two enable changes passed in the review of the re-spin (design review, finding G2). The patches of 102 and 109 are kept as ``survivor_tile_102.patch`` and ``survivor_tile_109.patch``. The equivalence tool has not been run on them.
+* Tile 102 and 97 write a ring entry in every cycle in which the pointer stands at it, valid beat or not, and tile 109, 106 and 107 write the entries in column 7, which reads none. An entry is read only with its delayed valid bit, and the read of column 0 happens on the edge that rewrites the entry, so no output changes. The check's own proof was undecided within its minute. A bounded-width proof of the two enable changes passed in the review of the re-spin (design review, finding G2). The patches of 102 and 109 are kept as ``survivor_tile_102.patch`` and ``survivor_tile_109.patch``. ``make THREADS=3 build/mutants/survivor_tile_102/verdict.txt`` proved the patched tile's netlist equal to the patched RTL and then ended INCONCLUSIVE (exit 2) at column 0, with no relation found between the registers, since the mutant's entries hold other values than the original's. Mutant 109 was not run.
 * Tile 4 and 27 make a Booth digit of -0 negative, as top mutant 0 does (below). No test can see them.
 * Top 104 keeps the south launch register's gate open in every cycle. An idle beat's payload reaches the tiles, whose chain registers load it only with a valid, configuration or reset bit, so no output of the block changes.
 * Tile 105 leaves ``clamp_valid_q`` out of the chain reset, so a beat in the clamp stage at a reset still reaches ``own_*``. Top 1 inverts a bit of the bias unit's normalizing shift for subnormal slope scales, top 112 returns a bin that was closed without records to empty even when it has taken a new record meanwhile, and top 15 holds bit 16 of the primitive counter. Each needs a test that the locked benches lack, and each stands in ``tb/pending`` with its case.
