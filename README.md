@@ -4,7 +4,7 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 
 <img src="runs/signoff-06-block.png" width="640" alt="The block drawn from its merged GDS: the control strip with its four SRAMs on the west edge, the 2 by 8 tile array with its channels, the clock trunk from the northeast corner with a tap in each vertical channel, the port rows on the edges, and the spare cells of both levels in red">
 
-**Release 1.2.** Release 1.2 is a re-spin of both levels from the RTL through the main flow. It has release 1.1's function, with the register slave's byte and halfword writes folded into `rtl/`, and draws 243.4 mW on the workload at TT, 14.4% under release 1.1's 284.5 mW. The tile's deskew line became a ring of entries written once a beat, each SRAM is clocked through a gate on its enable, and both levels carry spare cells on a grid. `make signoff` in a fresh clone with an empty build and the specification's lock beside it gave SIGNOFF PASS for the tile and then for the top with the release bars (`signoff run --release`), the power goal of 256 mW included, and the project's nine own checks passed (run signoff-06 at commit @COMMIT@, @DURATION@ at 8 cores). `make handoff` then built every view for chip integration. The figures below come from that run unless the table says otherwise. The release notes (`doc/release.rst`) give the power breakdown before and after, each fix and what is open. Release 1.1 and its ECO flow build from commit 1e7b22a.
+**Release 1.2.** Release 1.2 is a re-spin of both levels from the RTL through the main flow. It has release 1.1's function, with the register slave's byte and halfword writes folded into `rtl/`, and draws 243.4 mW on the workload at TT, 14.4% under release 1.1's 284.5 mW. The tile's deskew line became a ring of entries written once a beat, each SRAM is clocked through a gate on its enable, and both levels carry spare cells on a grid. `make signoff` in a fresh clone with an empty build and the specification's lock beside it gave SIGNOFF PASS for the tile and then for the top with the release bars (`signoff run --release`), the power goal of 256 mW included, and the project's nine own checks passed (run signoff-06 at commit 5219e65, 1 hour 9 minutes at 8 cores). `make handoff` then built every view for chip integration. The figures below come from that run unless the table says otherwise. The release notes (`doc/release.rst`) give the power breakdown before and after, each fix and what is open. Release 1.1 and its ECO flow build from commit 1e7b22a.
 
 ## Targets and results
 
@@ -21,16 +21,16 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 | Utilization, routed | tile 60% of its core, top 54% of the control strip, within 2 points | tile 61.1%; strip 54.7%, spare cells included | signoff-06 |
 | Outline | tile at most 6,150 um2, block at most 147,000 um2 | tile 47.790 x 119.610 um (5,716.2 um2); block 525.150 x 259.470 um (136,261 um2, 2.02 to 1) | signoff-06 |
 | Channels between tiles | <= 10 um | 9.810 um and 9.990 um | signoff-06 |
-| Nets between neighbouring tiles | straight, within 2 um | @TILELINKS@ | signoff-06 |
-| Static IR drop | tile 0.5%, top 1.5% | tile 0.41%; top @TOPIR@ | signoff-06 |
+| Nets between neighbouring tiles | straight, within 2 um | 5,534 nets, at most 0.036 um over | signoff-06 |
+| Static IR drop | tile 0.5%, top 1.5% | tile 0.41%; top 0.93% | signoff-06 |
 | Throughput | >= 64 samples a cycle | 96.00 samples a cycle | bench `test=workload`, signoff-06 |
 | Latency, request to result | <= 20 cycles | 17 cycles | bench `test=workload`, signoff-06 |
 | Bit-exact against the reference model | every beat | every beat of every run, at RTL and on both levels' netlists | signoff-06 |
-| Coverage of lines and branches | >= 90% | tile 100% and 100%; top @TOPCOV@ | signoff-06 |
-| Mutants caught, all and control | >= 85% and 70% | tile 96.7% and 80% by the top's bench alone, which binds at a release; top @TOPMUT@ | signoff-06 |
-| DRC, LVS and routing | clean | 0 markers outside the rules that stock blocks break; LVS passes; 0 router violations | signoff-06 |
+| Coverage of lines and branches | >= 90% | tile 100% and 100%; top 100% and 98.8% | signoff-06 |
+| Mutants caught, all and control | >= 85% and 70% | tile 96.7% and 80% by the top's bench alone, which binds at a release; top 96.7% and 100% | signoff-06 |
+| DRC, LVS and routing | clean | 0 markers outside the rules that stock blocks break (top 276 of 1,378 windows); LVS passes; 0 router violations | signoff-06 |
 | Spare cells | about 1% of each level's cell area | tile 252 cells in 21 groups (1.00%); strip 336 cells in 28 groups (1.11%) | signoff-06 |
-| Cells | about 415,000 placed | 16 x 21,401 + @TOPPLACED@ placed; 16 x 17,708 + @TOPSYNTH@ at synthesis | signoff-06 |
+| Cells | about 415,000 placed | 16 x 21,401 + 32,779 = 375,195 placed; 16 x 17,708 + 17,473 = 300,801 at synthesis | signoff-06 |
 
 Power, the timing of every path into and out of the SRAMs, and the IR drop, which models each SRAM at 6 mW, rest on the SRAM's typical-only model, so they are estimates. The plan (`doc/plan.rst`) derives the sizes from routed areas, and the release notes give what each check left out.
 
