@@ -43,7 +43,7 @@ The SRAMs' power comes from their typical-only Liberty and is an estimate. The I
 
 The static IR-drop limit of 2% is shared as 1.5% at the top and 0.5% inside each tile. Sign-off measures the top's drop from ideal supplies on the M9 straps, so the partition's own drop up to the straps is not part of these figures and must be budgeted by the partition.
 
-.. list-table:: Static IR drop (run signoff-05)
+.. list-table:: Static IR drop (run signoff-06)
    :header-rows: 1
 
    * - Level
@@ -51,10 +51,10 @@ The static IR-drop limit of 2% is shared as 1.5% at the top and 0.5% inside each
      - Drop
    * - Top, from the M9 straps to the tiles' pins and the top's cells
      - 1.5%
-     - 1.08%
+     - 0.93% (1.08% in release 1.1)
    * - Tile, from its M6 pins to its cells
      - 0.5%
-     - 0.39%
+     - 0.41% (0.39%)
 
 Clocks and resets
 -----------------
@@ -189,7 +189,7 @@ The committed constraints place the port budgets through a procedure of the sign
 
 ``make handoff-timing`` reads each level's hand-off constraints with its hand-off netlist and SPEF in OpenSTA, at SS, TT and FF in both modes, and prints the worst setup and hold slack beside sign-off's. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode the session moves that constant from ``scan_en`` to the pins that it reaches, the gates' own aside.
 
-Read on sign-off's own netlists and parasitics, the hand-off constraints gave sign-off's slacks within 0.3 ps, but for setup into the ``hclk`` outputs in shift mode, which came out 40 ps better at SS (run handoff-01). Sign-off counts the budgets from one reference register, and the one that it takes for ``hclk``, a flop of the register slave, is clocked about 40 ps before the mean, which the later flops of the gated commit buffer pull up. On the hand-off views the slacks differ further by the parasitics, because sign-off extracts its own. On the layout of release 1.1 the hand-off views give these worst slacks beside sign-off's, whose layouts they are (run handoff-04):
+Read on sign-off's own netlists and parasitics, the hand-off constraints gave sign-off's slacks within 0.3 ps, but for setup into the ``hclk`` outputs in shift mode, which came out 40 ps better at SS (run handoff-01). Sign-off counts the budgets from one reference register, and the one that it takes for ``hclk``, a flop of the register slave, is clocked about 40 ps before the mean, which the later flops of the gated commit buffer pull up. On the hand-off views the slacks differ further by the parasitics, because sign-off extracts its own. On the layout of release 1.2 the hand-off views give these worst slacks beside sign-off's, whose layouts they are (run handoff-05):
 
 .. list-table::
    :header-rows: 1
@@ -200,24 +200,26 @@ Read on sign-off's own netlists and parasitics, the hand-off constraints gave si
      - Sign-off setup SS / TT / FF
      - Sign-off hold SS / TT / FF
    * - tile, func
-     - +27.1 / +124.5 / +152.4
-     - +23.6 / +14.2 / +7.2
-     - +36.3 / +126.7 / +154.3
-     - +22.2 / +13.4 / +6.6
+     - +46.4 / +145.9 / +171.0
+     - +19.8 / +12.7 / +5.2
+     - +52.9 / +147.7 / +172.0
+     - +18.3 / +12.1 / +4.0
    * - tile, shift
-     - +2097.3 / +2202.2 / +2260.9
-     - +23.6 / +14.2 / +7.2
-     - +2101.1 / +2204.1 / +2262.5
-     - +22.2 / +13.4 / +6.6
+     - +2161.8 / +2252.8 / +2301.6
+     - +19.8 / +12.7 / +5.2
+     - +2165.0 / +2254.5 / +2302.6
+     - +18.3 / +12.1 / +4.0
    * - top, func
-     - +28.9 / +144.0 / +203.8
-     - +30.2 / +14.4 / +4.0
-     - +28.0 / +142.8 / +202.7
-     - +29.2 / +14.0 / +3.5
+     - +28.9 / +152.3 / +211.9
+     - +22.3 / +13.7 / +7.1
+     - +29.0 / +152.7 / +212.0
+     - +24.0 / +15.0 / +6.9
    * - top, shift
-     - +1702.5 / +1967.1 / +2114.2
-     - +30.2 / +14.4 / +4.0
-     - +1719.9 / +1978.6 / +2121.9
-     - +29.2 / +14.0 / +3.5
+     - +1831.9 / +2041.2 / +2159.0
+     - +22.3 / +13.7 / +7.1
+     - +1851.1 / +2053.7 / +2166.8
+     - +24.0 / +15.0 / +6.9
 
-The mean arrivals written into the hand-off constraints at SS, TT and FF were 457.1, 358.5 and 306.0 ps for ``clk`` and 115.5, 86.2 and 71.1 ps for ``hclk`` at the top, and sign-off's 457.1, 359.0 and 306.7 ps and 113.9, 85.2 and 70.4 ps (runs handoff-04 and signoff-05).
+The mean arrivals written into the hand-off constraints at SS, TT and FF were 442.5, 346.9 and 296.3 ps for ``clk`` and 123.6, 92.6 and 76.2 ps for ``hclk`` at the top, and sign-off's 441.0, 346.6 and 296.4 ps and 122.9, 92.2 and 75.9 ps (runs handoff-05 and signoff-06).
+
+Release 1.2 changes every view against release 1.1. The tile's outline is 47.790 x 119.610 um (48.492 x 121.500 um before), so its LEF, its pin places, its Liberty views and the block's outline of 525.150 x 259.470 um differ, and the pin map above is regenerated from the new LEF and DEF. The netlists hold the spare cells, the deskew ring and the SRAMs' clock gates. The GDS of the tile has SHA-256 ``0cef50fa624c...`` and that of the block ``0084d8839409...``, equal in the development build and in the clean build of run signoff-06.

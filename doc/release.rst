@@ -1,6 +1,244 @@
 Groutite-ZPE releases
 =====================
 
+Release 1.2
+-----------
+
+Release 1.2 is a re-spin of both levels for the next tape-out. It has release 1.1's function, now in ``rtl/`` itself, and is rebuilt from the RTL through the main flow with less power and with spare cells at both levels. Release 1.1 and its ECO flow stay buildable from commit 1e7b22a.
+
+The change
+~~~~~~~~~~
+
+* The register slave's byte and halfword writes, which release 1.1 applied as a patch to a copy, are folded into ``rtl/zpe_ahb.sv`` and ``rtl/zpe.sv``, and ``designs/zpe.json`` lists only files under ``rtl/``. The ECO flow, its patch, its start sums and its frozen exception list are removed, and ``make top`` builds the top from the RTL again.
+* The tile's deskew line is a ring of seven entries, written once and read once a beat, in place of a shift line of eight stages (plan, section Request pipeline and latency). The tile's ports see the same values on the same edges.
+* Each SRAM is clocked through a clock gate on its enable (plan, section Bins and SRAMs).
+* The flow places spare cells at both levels on a grid over each core (plan, section Floorplan), and the integration notes list them.
+* The function does not change. The bench, its vectors, the model and the interface note are those of release 1.1, and the bench passes at RTL and on both levels' netlists.
+
+Power
+~~~~~
+
+The target is 256 mW for the block on the workload at TT, 10% under release 1.1's 284.5 mW, set as a goal on the top's ``power_mw`` in ``signoff/zpe.toml``, which counts each tile with its own run's power. The breakdown of release 1.1 is in run power-01. Each fix was judged on the clock tree stage's database with the workload's activity (``make power-estimate``), against a re-spin of release 1.1's function with the spare cells through the main flow, and kept only with its measured gain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cause in the breakdown
+     - Gain at the clock tree stage
+     - Run
+   * - Deskew ring in the tile
+     - column 0's deskew line clocks all 1,488 of its flops every beat, 2.99 of the tile's 14.81 mW
+     - 14.80 to 12.71 mW a tile, 33 mW for the block
+     - power-02
+   * - Clock gates for the SRAMs
+     - each SRAM's clock pin takes 2.96 mW whether enabled or not, and two of the four are never enabled on the workload
+     - 28.58 to 20.18 mW for the top's own power
+     - power-03
+   * - LVT clock buffers of x4f to x8 in the tile
+     - the tree's 121 SLVT buffers take 1.99 mW
+     - 7% of the tree's power for 36 ps more insertion; not kept
+     - power-04
+   * - Power recovery by sizing
+     - cells sized above their paths' need
+     - no cell resized; not kept, and no sizing stage was added
+     - power-04
+
+Sign-off's power check gives the block's figure: each tile counts with its own run's power, taken at ``u_tile_r0_c0``, the SRAMs with their Liberty power and the specification's 6 mW allowance each, and the top's own cells with theirs.
+
+.. list-table:: The block's power on the workload at TT, sign-off (runs signoff-05 and signoff-06)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1
+     - Release 1.2
+   * - 16 tiles
+     - 234.0 mW (14.62 each)
+     - 201.1 mW (12.57 each)
+   * - Four SRAMs, of which 24 mW allowance
+     - 36.4 mW
+     - 28.1 mW
+   * - Top's own cells
+     - 14.1 mW
+     - 14.2 mW
+   * - Block
+     - 284.5 mW
+     - 243.4 mW, 14.4% less
+
+By group and unit, from ``make power-estimate`` on each release's final layouts (runs power-01 and power-06). The estimate reads the flow's own parasitics and runs 1.8% above sign-off on the tile.
+
+.. list-table:: Tile, mW
+   :header-rows: 1
+
+   * - Group or unit
+     - Release 1.1
+     - Release 1.2
+   * - clock network
+     - 2.054
+     - 1.547
+   * - registers
+     - 5.831
+     - 4.467
+   * - combinational
+     - 6.761
+     - 6.565
+   * - hold buffers
+     - 0.239
+     - 0.234
+   * - of it leakage
+     - 0.033
+     - 0.040
+   * - lanes
+     - 8.117
+     - 8.110
+   * - deskew and result path
+     - 2.990
+     - 1.341
+   * - chain register
+     - 1.036
+     - 1.046
+   * - configuration
+     - 0.242
+     - 0.240
+   * - pass-through registers
+     - 0.208
+     - 0.238
+   * - spare cells
+     - none
+     - 0.057
+   * - total
+     - 14.885
+     - 12.813
+
+.. list-table:: Top's own cells and SRAMs, without the allowance, mW
+   :header-rows: 1
+
+   * - Group or unit
+     - Release 1.1
+     - Release 1.2
+   * - clock network (trunk and strip tree)
+     - 3.032
+     - 3.111
+   * - registers
+     - 5.157
+     - 5.234
+   * - combinational
+     - 5.152
+     - 5.012
+   * - hold buffers
+     - 0.988
+     - 1.091
+   * - macros (SRAMs and the nets that the tiles drive)
+     - 13.973
+     - 5.773
+   * - of it leakage
+     - 0.554
+     - 0.553
+   * - SRAMs
+     - 12.472
+     - 4.095
+   * - launch and sideband
+     - 3.899
+     - 3.843
+   * - bias
+     - 2.596
+     - 2.561
+   * - request
+     - 1.777
+     - 1.758
+   * - register slave
+     - 0.347
+     - 0.338
+   * - SRAM interface, bins, credits
+     - 0.242
+     - 0.243
+   * - spare cells
+     - none
+     - 0.073
+   * - total
+     - 28.302
+     - 20.220
+
+The tile's 16 x 2.05 mW and the SRAMs' 8.4 mW make the cut. The tile's registers and clock network carry its gain, since the ring clocks two of the deskew's registers a beat where the line clocked eight in column 0. The top's hold buffers rose by 0.10 mW with the hold margin of 8 ps that the re-spin needed (run power-05), and the spare cells cost 0.06 mW a tile and 0.07 mW at the top, their flops' clock pins.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The re-spin's first complete layout read +7.4 ps of setup at SS in flat timing, inside the tiles, on the lanes' conversion paths from the format register, and +1.0 ps of hold at FF. The tile's repairs now keep 25 ps of setup margin and the top's 20 ps, and the top's hold margin is 8 ps (run power-05). Setup at SS stays above +20 ps at each level and flat, and hold at FF stays positive with its 8 ps uncertainty.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds spare groups on a grid over its core, 21 in each tile and 28 in the control strip, each of two scan flops, NAND2, NOR2, two inverters, AOI22, OAI22, AO22 as a multiplexer with an inverter, a buffer and both tie cells, all RVT. Inputs are tied low, the flops are clocked from free-running nets and sit on the scan chains. They come to 252 cells and 33.7 um2 in the tile (1.00% of its cells and taps) and 336 cells and 44.9 um2 in the strip (1.11%), and count in the utilization (plan, section Floorplan; integration notes, section Spare cells).
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` at 5219e65 ran in a fresh clone with an empty build and the specification's lock beside it, and judged both levels with the release bars (run signoff-06). The main figures were recorded beforehand in runs of their own: a whole run of the tile with ``--record``, which gave SIGNOFF PASS, and a run of the top's checks that give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+   * - ``signoff run signoff/zpe_tile.toml --release``
+     - SIGNOFF PASS, 28 checks passed, in 949 s
+   * - ``signoff run signoff/zpe.toml --release``
+     - SIGNOFF PASS, 30 checks passed, DRC, LVS, levels, the goals (power 243.4 mW against at most 256 mW), the lock and the record among them, in 2,754 s
+   * - ``make checks``
+     - 9 of 9 passed in 91 s: flat timing, hold buffers, Vt mix, utilization, tile links, scan shift at both levels, reset from X at RTL and on the netlists
+   * - ``make handoff`` and ``make handoff-timing``
+     - 38 views and their manifest in 144 s; hand-off timing at SS, TT and FF in both modes in 320 s, every slack positive and within 19.2 ps of sign-off's (run handoff-05)
+   * - ``.ci/run`` in a fresh clone at 527824e with an empty home folder
+     - 9 of 9 passed in 12.7 minutes (run ci-07)
+
+Slack in ps at SS, TT and FF, TNS 0 everywhere (signoff-06; release 1.1 in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup
+     - Hold
+   * - tile, func
+     - +52.9, +147.7, +172.0 (+36.3, +126.7, +154.3)
+     - +18.3, +12.1, +4.0 (+22.2, +13.4, +6.6)
+   * - tile, shift
+     - +2165.0, +2254.5, +2302.6
+     - as func
+   * - top, func
+     - +29.0, +152.7, +212.0 (+28.0, +142.8, +202.7)
+     - +24.0, +15.0, +6.9 (+29.2, +14.0, +3.5)
+   * - top, shift
+     - +1851.1, +2053.7, +2166.8 (+1719.9, +1978.6, +2121.9)
+     - as func
+   * - flat (``make checks``), func, SS and FF only
+     - +32.8 at SS, +221.3 at FF (+22.7, +211.0)
+     - +20.6 at SS, +6.4 at FF (+23.7, +4.0)
+   * - flat, shift, SS and FF only
+     - +1820.0 at SS, +2151.8 at FF (+1702.8, +2114.2)
+     - +20.6 at SS, +6.4 at FF (+23.7, +4.0)
+
+Closed since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The register slave's byte lanes stand in ``rtl/`` and ``designs/zpe.json`` lists only ``rtl/`` files (review of release 1.1).
+* The block draws 243.4 mW on the workload, under the goal of 256 mW.
+* Spare cells at both levels, from the main flow, listed by a generator in the integration notes.
+* A second draw of the mutants at both levels (verification notes, section Release 1.2 draws).
+
+Open
+~~~~
+
+* The SRAM's typical-only model makes power, IR drop and the SRAM paths' timing estimates, and sign-off counts every tile at the power of column 0, whose results wait longest.
+* The equivalence tool left the tile's ring undecided against release 1.1's line, and found the top different at the SRAMs' gated clock pins, as intended, without proving the rest (verification notes, section Comparison with release 1.1).
+* The second mutant draw left tile 105 and top 1, 15 and 112 as survivors that need tests which the locked benches lack. They stand in ``tb/pending`` as the project's own items, since no release check fails on them. By the top's testbench alone the tile's second draw catches 83.3% of all mutants, under the bar of 85% that binds the default draw. The other survivors of both draws change no output by reasoning, and tile 102 and 109 were proved so at reduced width outside the project. The equivalence tool left mutant 102 undecided at column 0.
+* Top mutant 0 survives, and its proof is undecided (carried from release 1.0).
+* ``equiv`` and ``rtl`` compare with ``scan_en`` at 0, the top's ``rtl`` check settles 70 of 27,414 compare points on random cycles, and DRC reads sampled windows.
+* Input ports take hold buffers by design, and the tile's hold at FF is +4.0 ps, down from +6.6 ps.
+* Not run: sign-off on the hand-off constraints.
+
+
 Release 1.1
 -----------
 

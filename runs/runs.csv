@@ -88,3 +88,5 @@ power-06,2026-12-21,top,final,,,,,,32799,,power estimate of release 1.2's top: 2
 ci-07,2026-12-21,all,ci,,,,,,,,.ci/run in a fresh clone at 527824e with an empty home folder: 9 of 9 checks in 12.7 minutes
 signoff-06,2026-12-21,tile,final,52.9,0.0,4.0,,0,21401,3348.2,make signoff at 5219e65 in a fresh clone: SIGNOFF PASS with the release bars in 949 s; 12.57 mW
 signoff-06,2026-12-21,top,final,29.0,0.0,6.9,,0,32779,4294.4,SIGNOFF PASS with the release bars in 2754 s; block 243.39 mW against the goal of 256 mW; make checks 9 of 9
+handoff-05,2026-12-21,tile,handoff,46.4,,5.2,,,,,make handoff and handoff-timing on the layouts of signoff-06 at SS TT and FF: 38 views; tile GDS 0cef50fa624c
+handoff-05,2026-12-21,top,handoff,28.9,,7.1,,,,,make handoff-timing on the top of signoff-06: GDS 0084d8839409; every slack within 19.2 ps of sign-off's
