@@ -11,13 +11,13 @@ The SRAM wrapper now clocks its macro through a clock gate on the macro's enable
 Results
 -------
 
-=====================================  ====================  ==========
-Figure                                 re-spin baseline      with gates
-=====================================  ====================  ==========
-top at the clock tree stage, estimate  28.584 mW             20.178 mW
-SRAM macros, estimate                  12.488 mW             4.162 mW
-SRAM gates open, SRAMs 0 to 3          (none)                58.6%, 0.1%, 58.6%, 0.0%
+=====================================  ======================  ========================
+Figure                                 re-spin baseline        with gates
+=====================================  ======================  ========================
+top at the clock tree stage, estimate  28.584 mW               20.178 mW
+SRAM macros, estimate                  12.488 mW               4.162 mW
+SRAM gates open, SRAMs 0 to 3          (none)                  58.6%, 0.1%, 58.6%, 0.0%
 top after routing, sign-off            50.51 mW (release 1.1)  42.08 mW
-=====================================  ====================  ==========
+=====================================  ======================  ========================
 
 The gain is 8.4 mW at the clock tree stage and 8.4 mW at sign-off. Sign-off's figures are those of ``signoff run signoff/zpe.toml --only power``, which counts no tile power and includes the 24 mW allowance. The sign-off column with gates is the top's layout before the spare cells. The SRAM model is typical-only, so these are estimates, like every SRAM figure.

@@ -6,16 +6,16 @@ Smaller clock buffers in the tile
 
 The tile's tree is built from SLVT BUFx12f to BUFx24 (plan, section Clock), and its 121 buffers took 1.99 mW at sign-off in release 1.1. We built the tree of the ring tile's placed database again with LVT BUFx4f, BUFx6f and BUFx8, from the same placement, and compared the two with OpenROAD's own estimate, without the workload's activity:
 
-=============================  ==========  ==================
-Figure                         SLVT tree   LVT x4f to x8 tree
-=============================  ==========  ==================
-tree buffers                   120         215
-insertion at SS, early/late    136.3/173.8 ps  171.6/212.5 ps
-mean arrival at SS             154.8 ps    191.1 ps
-worst setup slack, flow        +18.9 ps    +13.8 ps
-hold buffers                   1,066       1,095
-clock power, estimate          0.866 mW    0.803 mW
-=============================  ==========  ==================
+===========================  ==============  ==================
+Figure                       SLVT tree       LVT x4f to x8 tree
+===========================  ==============  ==================
+tree buffers                 120             215
+insertion at SS, early/late  136.3/173.8 ps  171.6/212.5 ps
+mean arrival at SS           154.8 ps        191.1 ps
+worst setup slack, flow      +18.9 ps        +13.8 ps
+hold buffers                 1,066           1,095
+clock power, estimate        0.866 mW        0.803 mW
+===========================  ==============  ==================
 
 The smaller buffers need almost twice as many cells and save 7% of the tree's power, about 0.1 mW a tile, for 36 ps more insertion, which the top's tree and the flat insertion limit would have to absorb, and 5 ps of setup. Not kept.
 

@@ -20,18 +20,18 @@ Fix
 
 The tile's repairs keep 25 ps of setup margin (``SETUP_MARGIN``), the top's 20 ps, and the top's hold repair 8 ps (``HOLD_MARGIN``).
 
-=====================================  ==========  =========
-Figure                                 before      after
-=====================================  ==========  =========
-tile setup at SS, sign-off             +23.3 ps    +52.9 ps
-tile hold at FF, sign-off              +5.5 ps     +4.0 ps
-top setup at SS, sign-off              +21.4 ps    +29.0 ps
-top hold at FF, sign-off               +2.8 ps     +6.9 ps
-flat setup at SS                       +7.4 ps     +32.8 ps
-flat hold at FF                        +1.0 ps     +6.4 ps
-tile power, sign-off                   12.48 mW    12.57 mW
-top hold buffers                       2,473       3,343
-tile hold buffers                      1,304       1,280
-=====================================  ==========  =========
+==========================  ========  ========
+Figure                      before    after
+==========================  ========  ========
+tile setup at SS, sign-off  +23.3 ps  +52.9 ps
+tile hold at FF, sign-off   +5.5 ps   +4.0 ps
+top setup at SS, sign-off   +21.4 ps  +29.0 ps
+top hold at FF, sign-off    +2.8 ps   +6.9 ps
+flat setup at SS            +7.4 ps   +32.8 ps
+flat hold at FF             +1.0 ps   +6.4 ps
+tile power, sign-off        12.48 mW  12.57 mW
+top hold buffers            2,473     3,343
+tile hold buffers           1,304     1,280
+==========================  ========  ========
 
 The "before" tile power is that of the ring tile without the spare cells and the strap register (run power-02). The margins cost the tile 0.09 mW, of which the spare cells take 0.06 mW.

@@ -40,19 +40,19 @@ The whole call took 4,127 s.
 
 Figures, release 1.1's in brackets:
 
-=====================================  ==========================  ==========================
-Figure                                 tile                        top
-=====================================  ==========================  ==========================
-power on the workload at TT            12.571 mW (14.624)          243.39 mW for the block (284.5)
-setup slack at SS, func                +52.9 ps (+36.3)            +29.0 ps (+28.0)
-hold slack at FF, func                 +4.0 ps (+6.6)              +6.9 ps (+3.5)
-static IR drop                         0.41% (0.39%)               0.93% (1.08%)
-utilization, routed                    61.1% (60.4%)               54.7% of the strip (54.4%)
-placed cells                           21,401 (22,917)             32,779 (32,049)
-synthesized cells                      17,708 (19,387)             17,473 (17,358)
-die                                    47.790 x 119.610 um         525.150 x 259.470 um
-coverage, lines and branches           100%, 100%                  100%, 98.8%
-mutants, all and control, own bench    96.7%, 80%                  96.7%, 100%
-=====================================  ==========================  ==========================
+===================================  ===================  ===============================
+Figure                               tile                 top
+===================================  ===================  ===============================
+power on the workload at TT          12.571 mW (14.624)   243.39 mW for the block (284.5)
+setup slack at SS, func              +52.9 ps (+36.3)     +29.0 ps (+28.0)
+hold slack at FF, func               +4.0 ps (+6.6)       +6.9 ps (+3.5)
+static IR drop                       0.41% (0.39%)        0.93% (1.08%)
+utilization, routed                  61.1% (60.4%)        54.7% of the strip (54.4%)
+placed cells                         21,401 (22,917)      32,779 (32,049)
+synthesized cells                    17,708 (19,387)      17,473 (17,358)
+die                                  47.790 x 119.610 um  525.150 x 259.470 um
+coverage, lines and branches         100%, 100%           100%, 98.8%
+mutants, all and control, own bench  96.7%, 80%           96.7%, 100%
+===================================  ===================  ===============================
 
 Flat timing (``make checks``): setup +32.8 ps at SS and +221.3 ps at FF, hold +20.6 and +6.4 ps, shift setup +1820.0 and +2151.8 ps. Clock insertion from the corner pin 390.8 to 489.9 ps at SS (limit 595 ps), 36.4 ps between the late arrivals. Hold buffers: tile 1,280 (3.27%), top 3,343 (6.36%). SLVT: tile 11.1%, top 5.8%. Tile links: 5,534 nets, at most 0.036 um over their pin distance.
