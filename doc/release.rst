@@ -174,7 +174,7 @@ Each level holds spare groups on a grid over its core, 21 in each tile and 28 in
 Sign-off
 ~~~~~~~~
 
-``make signoff`` at 5219e65 ran in a fresh clone with an empty build and the specification's lock beside it, and judged both levels with the release bars (run signoff-06). The main figures were recorded beforehand in runs of their own: a whole run of the tile with ``--record``, which gave SIGNOFF PASS, and a run of the top's checks that give them.
+``make signoff`` at 5219e65 ran in a fresh clone with an empty build and the specification's lock beside it, and judged both levels with the release bars (run signoff-06). Every later commit changes only documents, run records, the generated pin and spare tables, and the unit comparison's script, which ``make signoff`` does not run. The main figures were recorded beforehand in runs of their own: a whole run of the tile with ``--record``, which gave SIGNOFF PASS, and a run of the top's checks that give them.
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 
 <img src="runs/signoff-06-block.png" width="640" alt="The block drawn from its merged GDS: the control strip with its four SRAMs on the west edge, the 2 by 8 tile array with its channels, the clock trunk from the northeast corner with a tap in each vertical channel, the port rows on the edges, and the spare cells of both levels in red">
 
-**Release 1.2.** Release 1.2 is a re-spin of both levels from the RTL through the main flow. It has release 1.1's function, with the register slave's byte and halfword writes folded into `rtl/`, and draws 243.4 mW on the workload at TT, 14.4% under release 1.1's 284.5 mW. The tile's deskew line became a ring of entries written once a beat, each SRAM is clocked through a gate on its enable, and both levels carry spare cells on a grid. `make signoff` in a fresh clone with an empty build and the specification's lock beside it gave SIGNOFF PASS for the tile and then for the top with the release bars (`signoff run --release`), the power goal of 256 mW included, and the project's nine own checks passed (run signoff-06 at commit 5219e65, 1 hour 9 minutes at 8 cores). `make handoff` then built every view for chip integration. The figures below come from that run unless the table says otherwise. The release notes (`doc/release.rst`) give the power breakdown before and after, each fix and what is open. Release 1.1 and its ECO flow build from commit 1e7b22a.
+**Release 1.2.** Release 1.2 is a re-spin of both levels from the RTL through the main flow. It has release 1.1's function, with the register slave's byte and halfword writes folded into `rtl/`, and draws 243.4 mW on the workload at TT, 14.4% under release 1.1's 284.5 mW. The tile's deskew line became a ring of entries written once a beat, each SRAM is clocked through a gate on its enable, and both levels carry spare cells on a grid. `make signoff` in a fresh clone with an empty build and the specification's lock beside it gave SIGNOFF PASS for the tile and then for the top with the release bars (`signoff run --release`), the power goal of 256 mW included, and the project's nine own checks passed (run signoff-06 at commit 5219e65, 1 hour 9 minutes at 8 cores). `make handoff` then built every view for chip integration. The figures below come from that run unless the table says otherwise. Later commits change only documents, run records, generated tables and the unit comparison's script. The release notes (`doc/release.rst`) give the power breakdown before and after, each fix and what is open. Release 1.1 and its ECO flow build from commit 1e7b22a.
 
 ## Targets and results
 
