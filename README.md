@@ -30,7 +30,7 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 | Mutants caught, all and control | >= 85% and 70% | tile 96.7% and 80% by the top's bench alone, which binds at a release; top 96.7% and 100% | signoff-06 |
 | DRC, LVS and routing | clean | 0 markers outside the rules that stock blocks break (top 276 of 1,378 windows); LVS passes; 0 router violations | signoff-06 |
 | Spare cells | about 1% of each level's cell area | tile 252 cells in 21 groups (1.00%); strip 336 cells in 28 groups (1.11%) | signoff-06 |
-| Cells | about 415,000 placed | 16 x 21,401 + 32,779 = 375,195 placed; 16 x 17,708 + 17,473 = 300,801 at synthesis | signoff-06 |
+| Cells | about 415,000 placed | 16 x 21,401 + 32,779 = 375,195 placed (398,721 in release 1.1; the deskew ring takes 1,516 placed cells less a tile); 16 x 17,708 + 17,473 = 300,801 at synthesis | signoff-06 |
 
 Power, the timing of every path into and out of the SRAMs, and the IR drop, which models each SRAM at 6 mW, rest on the SRAM's typical-only model, so they are estimates. The plan (`doc/plan.rst`) derives the sizes from routed areas, and the release notes give what each check left out.
 
