@@ -1,7 +1,8 @@
 set_cmd_units -time ps -capacitance fF
 
 # CLOCKS
-create_clock -name clk -period 909.1 [get_ports clk]
+set clk_period 800.0
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 1818.2 [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
@@ -70,7 +71,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[10]}]
 # CROSSINGS
 # Each crossing is bounded by one clk period, so its bits arrive together. Hold is not checked
 # across the clocks, which are asynchronous.
-set crossing 909.1
+set crossing $clk_period
 
 # rst_n is asynchronous at the pin and enters through the compute reset synchronizer.
 set reset_sync [get_pins {u_reset.u_sync.capture_q*/D}]

@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.9091,
-      "target_ns": 0.9091
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "hclk",

@@ -8,10 +8,11 @@ def = "build/zpe/final/final.def"
 gds = "build/zpe/final/final.gds"
 
 # POWER
-# The block's power on the workload at TT, the tiles' own runs included: 10% under release 1.1's 284.5 mW.
+# The block's power on the workload at TT and 1.25 GHz, the tiles' own runs included: release 1.2's 2.30 pJ a sample
+# plus 5%. The 1.1 GHz grade stays under 256 mW, as make power-estimate shows on the same layouts.
 [[goal]]
 figure = "power_mw"
-max = 256.0
+max = 290.0
 
 [[mode]]
 name = "func"

@@ -38,38 +38,38 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 [[timing.port]]
 name = "chain_in*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.396]
 
 [[timing.port]]
 name = "tile_column*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.396]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.459]
+input_ns = [0.0, 0.396]
+output_ns = [0.0, 0.404]
 
 [[timing.port]]
 name = "up_*"
 modes = ["func"]
-input_ns = [0.0, 0.309]
+input_ns = [0.0, 0.272]
 
 [[timing.port]]
 name = "chain_out*"
 modes = ["func"]
-output_ns = [0.0, 0.459]
+output_ns = [0.0, 0.404]
 
 [[timing.port]]
 name = "own_*"
 modes = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.528]
 
 [[timing.port]]
 name = "pass_*"
 modes = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.528]
 
 [[timing.port]]
 name = "*"
