@@ -59,11 +59,14 @@ $(TILE)/%: export LAYOUT_GROWTH = 1.2064
 $(TILE)/%: export CORE_UTILIZATION = 60
 $(TILE)/%: export CORE_ASPECT = 2.537
 $(TILE)/%: export CORE_MARGIN = 0.54
+# Both speed grades keep release 1.2's outline of 47.790 x 119.610 um, a core of 865 sites by 439 rows.
+$(TILE)/%: export CORE_SITES = 865
+$(TILE)/%: export CORE_ROWS = 439
 $(TILE)/%: export PIN_LAYER_SIDES = M4
 $(TILE)/%: export PIN_LAYER_CLOCK = M6
 $(TILE)/%: export PIN_LAYER_TOP = M5
 $(TILE)/%: export PIN_CORNER_CLEARANCE = 1.0
-TILE_FLOORPLAN_SETTINGS = LAYOUT_GROWTH CORE_UTILIZATION CORE_ASPECT CORE_MARGIN PIN_LAYER_SIDES PIN_LAYER_CLOCK PIN_LAYER_TOP \
+TILE_FLOORPLAN_SETTINGS = LAYOUT_GROWTH CORE_UTILIZATION CORE_ASPECT CORE_MARGIN CORE_SITES CORE_ROWS PIN_LAYER_SIDES PIN_LAYER_CLOCK PIN_LAYER_TOP \
   PIN_CORNER_CLEARANCE PDN_STRAP_PITCH PDN_UPPER_OFFSET
 
 # TILE POWER GRID
@@ -94,7 +97,9 @@ TILE_PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SCAN_COLUMN SCAN_INVERTER SCAN_E
 # The tree and every repair after it see the slow and the fast corner.
 $(TILE)/%: export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 $(TILE)/%: export CTS_MAX_SKEW = 30
-$(TILE)/%: export HOLD_MARGIN = 5
+# Flat timing reads hold inside the placed tiles 4 to 6 ps under the tile's own figure, and release 1.2's tile kept
+# +4.0 ps at FF with a margin of 5 ps, so the tile keeps the top's margin of 8 ps.
+$(TILE)/%: export HOLD_MARGIN = 8
 $(TILE)/%: export HOLD_AREA_LIMIT = 8
 TILE_CTS_SETTINGS = CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN HOLD_AREA_LIMIT
 # Each threshold voltage needs its own fillers, since a gap takes the implant of its neighbours.

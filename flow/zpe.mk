@@ -38,6 +38,8 @@ $(TOP)/%: export CONTROL_GROWTH = 1.4845
 $(TOP)/%: export CONTROL_UTILIZATION = 54
 $(TOP)/%: export WEST_GAP = 1.0
 $(TOP)/%: export LAUNCH_WIDTH = 6.0
+# Release 1.2's strip, which with the tile's outline gives the block's 525.150 x 259.470 um.
+$(TOP)/%: export STRIP_WIDTH = 68.160
 # Spare cells
 # About 1% of the strip's own routed cells, some 4,200 um2, is 42 um2, or 26 groups of 1.604 um2
 # (flow/common/spares.tcl). The strip's free rows, outside the SRAMs' halos, the blockage between them and the launch
@@ -46,7 +48,7 @@ $(TOP)/%: export LAUNCH_WIDTH = 6.0
 # it, and the SRAM columns take groups only in the strip's north and south ends. Ten rows at 26.325 um then give 28
 # groups, 44.9 um2, one for each 324 um2 of free rows, and no point at mid-height, where the strip's clock root stands.
 $(TOP)/%: export SPARE_GRID = 4 10
-TOP_FLOORPLAN_SETTINGS = CONTROL_GROWTH CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDTH SPARE_GRID
+TOP_FLOORPLAN_SETTINGS = CONTROL_GROWTH CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDTH STRIP_WIDTH SPARE_GRID
 
 # Placement
 $(TOP)/%: export PLACE_DENSITY = 0.60

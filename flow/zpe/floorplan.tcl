@@ -85,6 +85,10 @@ set layout_area [expr {$cell_area * $::env(CONTROL_GROWTH)}]
 set strip_needed [expr {($layout_area + $sram_area) / $utilization / $die_height}]
 set strip_least [expr {$::env(WEST_GAP) + 2 * $sram_width + $sram_channel + $::env(LAUNCH_WIDTH)}]
 set strip_width [expr {ceil(max($strip_needed, $strip_least) / $grid) * $grid}]
+# A given strip width wins over the derived one, so that the block keeps its outline.
+if {[info exists ::env(STRIP_WIDTH)]} {
+  set strip_width $::env(STRIP_WIDTH)
+}
 set die_width [expr {$strip_width + 7 * $column_pitch + $tile_width + $margin_east}]
 set die_width [expr {ceil($die_width / 0.054) * 0.054}]
 

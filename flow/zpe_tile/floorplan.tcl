@@ -25,6 +25,11 @@ set core_target [expr {$layout_area * 100.0 / $::env(CORE_UTILIZATION)}]
 set width [expr {sqrt($core_target / $::env(CORE_ASPECT))}]
 set sites [expr {int(ceil($width / $site_width))}]
 set rows [expr {int(ceil($width * $::env(CORE_ASPECT) / $row_height))}]
+# A given outline in sites and rows wins over the derived one, so that the top's array keeps its pitch.
+if {[info exists ::env(CORE_SITES)] && [info exists ::env(CORE_ROWS)]} {
+  set sites $::env(CORE_SITES)
+  set rows $::env(CORE_ROWS)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin $::env(CORE_MARGIN)
