@@ -35,6 +35,14 @@ HANDOFF_VIEWS = \
 HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
   sdc/$(level)_$(mode)_$(corner).sdc:constraints/$(level)_$(mode).sdc:$(corner):handoff-sdc)))
 
+# SPEED GRADES
+# The layout is signed off at the 1.25 GHz grade of the committed constraints. The 1.1 GHz grade takes the same
+# constraints with clk at 909.1 ps. Only func mode differs, since shift runs at 200 MHz in both grades.
+HANDOFF_GRADE = 1100mhz
+HANDOFF_GRADE_PERIOD = 909.1
+HANDOFF_SDC += $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
+  sdc/$(HANDOFF_GRADE)/$(level)_func_$(corner).sdc:constraints/$(level)_func.sdc:$(corner):handoff-sdc))
+
 # The flat reports count only if they passed and are newer than every final view that they read.
 HANDOFF_FLAT_INPUTS = $(TILE)/final/final.v $(TOP)/final/final.v \
   $(foreach corner,ss ff,$(TILE)/final/final_$(corner).spef $(TOP)/final/final_$(corner).spef)
@@ -61,7 +69,7 @@ handoff-views:
 # and both modes' constraints take them.
 handoff-sdc: handoff-views
 	rm -rf $(HANDOFF)/sdc $(HANDOFF_WORK)/sdc
-	mkdir -p $(HANDOFF)/sdc $(HANDOFF_WORK)/sdc
+	mkdir -p $(HANDOFF)/sdc/$(HANDOFF_GRADE) $(HANDOFF_WORK)/sdc
 	for level in $(HANDOFF_LEVELS); do \
 	  python3 scripts/handoff_sdc.py head constraints/$${level}_func.sdc -o $(HANDOFF_WORK)/sdc/$${level}_head.sdc || exit 1; \
 	  if [ $$level = zpe ]; then database=$(TOP)/final/final.odb; else database=$(TILE)/final/final.odb; fi; \
@@ -80,6 +88,11 @@ handoff-sdc: handoff-views
 	        --spef $(HANDOFF)/spef/$${level}_$$corner.spef --spef-name spef/$${level}_$$corner.spef \
 	        -o $(HANDOFF)/sdc/$${level}_$${mode}_$$corner.sdc || exit 1; \
 	    done; \
+	    python3 scripts/handoff_sdc.py write constraints/$${level}_func.sdc --arrivals $(HANDOFF_WORK)/sdc/$${level}_$$corner.arrivals \
+	      --design $$level --mode func --corner $$(echo $$corner | tr a-z A-Z) --database $$database --period $(HANDOFF_GRADE_PERIOD) \
+	      --netlist $(HANDOFF)/netlist/$$level.v --netlist-name netlist/$$level.v \
+	      --spef $(HANDOFF)/spef/$${level}_$$corner.spef --spef-name spef/$${level}_$$corner.spef \
+	      -o $(HANDOFF)/sdc/$(HANDOFF_GRADE)/$${level}_func_$$corner.sdc || exit 1; \
 	  done; \
 	done
 
@@ -96,6 +109,7 @@ handoff: handoff-manifest
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_DEFS ?= zpe_tile=$(TILE)/final/final.def zpe=$(TOP)/final/final.def
 HANDOFF_TIMING_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(level):$(mode):$(corner))))
+HANDOFF_GRADE_RUNS = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(level):func:$(corner)))
 
 handoff-timing:
 	rm -rf $(HANDOFF_WORK)/timing
@@ -115,10 +129,27 @@ handoff-timing:
 	  result=$$?; \
 	  if [ $$result -ne 0 ]; then grep -v '^Warning 1212' $$dir/timing.log | tail -n 10; echo "handoff-timing: $$run exit $$result"; status=1; fi; \
 	done; \
+	for run in $(HANDOFF_GRADE_RUNS); do \
+	  level=$${run%%:*}; rest=$${run#*:}; mode=$${rest%%:*}; corner=$${rest#*:}; \
+	  dir=$(HANDOFF_WORK)/timing/$(HANDOFF_GRADE)/$${level}_$${mode}_$$corner; mkdir -p $$dir; \
+	  case $$corner in ss) libs="$(LIBS_SS)";; tt) libs="$(LIBS_TT)";; ff) libs="$(LIBS_FF)";; \
+	    *) echo "handoff-timing: no libraries for corner $$corner"; status=1; continue;; esac; \
+	  if [ $$level = zpe ]; then libs="$$libs $(HANDOFF)/lib/zpe_tile_$$corner.lib $(SRAM_LIB)"; fi; \
+	  sdc=$(HANDOFF)/sdc/$(HANDOFF_GRADE)/$${level}_func_$$corner.sdc; \
+	  test -s $$sdc || { echo "handoff-timing: $$sdc is missing, from make handoff"; status=1; continue; }; \
+	  LIB_FILES="$$libs" DESIGN=$$level NETLIST=$(HANDOFF)/netlist/$$level.v SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef \
+	    SDC_FILE=$$sdc REPORT_DIR=$$dir \
+	    $(call handoff_sta,scripts/handoff_timing.tcl,$$dir/timing.log); \
+	  result=$$?; \
+	  if [ $$result -ne 0 ]; then grep -v '^Warning 1212' $$dir/timing.log | tail -n 10; echo "handoff-timing: $(HANDOFF_GRADE) $$run exit $$result"; status=1; fi; \
+	done; \
 	python3 scripts/handoff_timing.py $(HANDOFF_WORK)/timing $(HANDOFF_TIMING_RUNS) --signoff $(HANDOFF_SIGNOFF) \
 	  $(addprefix --layout ,$(HANDOFF_DEFS)) > $(HANDOFF_WORK)/timing/slack.txt \
 	  || status=1; \
-	cat $(HANDOFF_WORK)/timing/slack.txt; \
+	python3 scripts/handoff_timing.py $(HANDOFF_WORK)/timing/$(HANDOFF_GRADE) $(HANDOFF_GRADE_RUNS) \
+	  > $(HANDOFF_WORK)/timing/$(HANDOFF_GRADE)/slack.txt || status=1; \
+	echo "1.25 GHz grade (the committed constraints):"; cat $(HANDOFF_WORK)/timing/slack.txt; \
+	echo "1.1 GHz grade (clk at $(HANDOFF_GRADE_PERIOD) ps):"; cat $(HANDOFF_WORK)/timing/$(HANDOFF_GRADE)/slack.txt; \
 	exit $$status
 
 # PIN MAP

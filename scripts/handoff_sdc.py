@@ -97,9 +97,29 @@ def rewrite_delay(match, clock, arrival, where):
     return lines
 
 
+PERIOD = re.compile(r"^(\s*set\s+clk_period\s+)(\S+)(.*)$")
+
+
+def with_period(lines, period, source):
+    """The lines with the compute clock's period set to PERIOD ps, where the SDC names it once."""
+    if period is None:
+        return lines
+    found = [index for index, (_, _, line) in enumerate(lines) if PERIOD.match(line)]
+    if len(found) != 1:
+        raise SdcError(f"{source}: {len(found)} lines set clk_period, so the period {period} ps has no single place")
+    index = found[0]
+    path, number, line = lines[index]
+    match = PERIOD.match(line)
+    if not NUMBER.match(match.group(2)):
+        raise SdcError(f"{path}:{number}: clk_period is not a number: {line.strip()}")
+    lines = list(lines)
+    lines[index] = (path, number, f"{match.group(1)}{period}{match.group(3)}")
+    return lines
+
+
 def write(args):
     source = Path(args.sdc)
-    lines = inlined(source)
+    lines = with_period(inlined(source), args.period, source)
     head, rest = split_head(lines)
     arrivals = read_arrivals(args.arrivals)
 
@@ -134,7 +154,8 @@ def write(args):
 
     text = [
         f"# Hand-off constraints of {args.design}, mode {args.mode}, corner {args.corner}, written by",
-        f"# scripts/handoff_sdc.py from {source}. They read without any other file.",
+        f"# scripts/handoff_sdc.py from {source}{'' if args.period is None else f', with clk at {args.period} ps'}. They read without",
+        "# any other file.",
         "#",
         "# The port budgets count from the mean clock arrival at the level's own registers (the macros aside), each",
         "# register at the middle of its early and late arrival. The means were measured by scripts/mean_arrival.tcl",
@@ -196,6 +217,7 @@ def main():
     whole.add_argument("--netlist-name", required=True, help="the netlist's name in the hand-off")
     whole.add_argument("--spef", required=True)
     whole.add_argument("--spef-name", required=True, help="the parasitics' name in the hand-off")
+    whole.add_argument("--period", help="the compute clock's period in ps, in place of the SDC's clk_period")
     whole.add_argument("-o", "--output", required=True)
 
     args = parser.parse_args()
