@@ -10,6 +10,11 @@ foreach lib $::env(LIB_FILES) {
 # DESIGN
 read_db $::env(DB_IN)
 read_sdc $::env(SDC_FILE)
+# The workload's period sets the compute clock, so one layout gives the power of either speed grade.
+set period [expr {$::env(CLOCK_PERIOD_NS) * 1000.0}]
+if {abs([get_property [get_clocks clk] period] - $period) > 0.05} {
+  create_clock -name clk -period $period [get_ports clk]
+}
 # Once the tree is built, its cells and the registers see the tree's own slews, not those of an ideal clock.
 if {$::env(CLOCK_TREE)} {
   set_propagated_clock [all_clocks]
