@@ -6,10 +6,11 @@ POWER_LEVEL ?= zpe_tile
 POWER_STAGE ?= cts
 POWER_BUILD ?= $(BUILD)
 POWER_FOLDER ?= $(POWER_LEVEL)
-POWER_NAME ?= $(POWER_LEVEL)_$(POWER_STAGE)
+POWER_NAME ?= $(POWER_LEVEL)_$(POWER_STAGE)_$(POWER_PERIOD_NS)
 POWER_THREADS = 4
 POWER_TIMEOUT = 3600
-POWER_PERIOD_NS = 0.9091
+# The 1.25 GHz grade by default; POWER_PERIOD_NS=0.9091 gives the 1.1 GHz grade on the same layout.
+POWER_PERIOD_NS ?= 0.8
 # The TT libraries' supply, for the switching power of single nets.
 POWER_VOLTAGE = 0.7
 
@@ -70,7 +71,7 @@ $(POWER_OUT)/activity.saif: $(POWER_OUT)/netlist.v $(POWER_RTL) $(POWER_BENCH) s
 	mv $@.part $@
 
 $(POWER_OUT)/instances.json: $(POWER_OUT)/activity.saif flow/power/power.tcl $(POWER_SDC) $(POWER_SPEF)
-	DB_IN=$(POWER_DB) SPEF="$(POWER_SPEF)" CLOCK_TREE=$(POWER_CLOCK_TREE) SDC_FILE=$(POWER_SDC) LIB_FILES="$(POWER_LIBS)" MACRO_LEFS="$(POWER_MACRO_LEFS)" \
+	DB_IN=$(POWER_DB) SPEF="$(POWER_SPEF)" CLOCK_TREE=$(POWER_CLOCK_TREE) SDC_FILE=$(POWER_SDC) CLOCK_PERIOD_NS=$(POWER_PERIOD_NS) LIB_FILES="$(POWER_LIBS)" MACRO_LEFS="$(POWER_MACRO_LEFS)" \
 	  SAIF=$< SAIF_SCOPE=$(POWER_SCOPE) REPORT_DIR=$(@D) $(call power_pnr,flow/power/power.tcl,$(@D)/power.log)
 
 $(POWER_OUT)/breakdown.txt: $(POWER_OUT)/instances.json scripts/power_breakdown.py
