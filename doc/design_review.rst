@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had not written it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second review of the plan added cases C1 to C5 later. Each finding is fixed in the plan and the interface note, and each has a test or a run that covers it. Bench runs are named by their plusargs (Groutite-ZPE verification note).
+The plan was reviewed before design work, independently of its writing and from the requirements and the plan alone. The review worked concrete cases through the plan and reported only faults that it could show. A second review of the plan added cases C1 to C5 later. Each finding is fixed in the plan and the interface note, and each has a test or a run that covers it. Bench runs are named by their plusargs (Groutite-ZPE verification note).
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ The plan was reviewed before design work by engineers who had not written it and
 Resized floorplan
 -----------------
 
-The outlines were sized again from routed areas (plan, sections Floorplan and Power grid). One reviewer who had no part in the change read the requirements and the new plan, and reported the cases below. Where a budget held, the reviewer's figures are kept in the last row.
+The outlines were sized again from routed areas (plan, sections Floorplan and Power grid). A review independent of the change read the requirements and the new plan, and reported the cases below. Where a budget held, the review's figures are kept in the last row.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ The outlines were sized again from routed areas (plan, sections Floorplan and Po
 Release 1.1
 -----------
 
-The byte-lane change of the register slave and its ECO plan were reviewed by an engineer who had no part in them and read only the requirements, the interface note's section Register slave and the plan's section Release 1.1 ECO. The review stopped at five serious findings. Each is entered below with its fix and the test or run that covers it.
+The byte-lane change of the register slave and its ECO plan were reviewed independently of the change, from nothing but the requirements, the interface note's section Register slave and the plan's section Release 1.1 ECO. The review stopped at five serious findings. Each is entered below with its fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ The byte-lane change of the register slave and its ECO plan were reviewed by an 
 Release 1.2
 -----------
 
-The re-spin's RTL and flow changes were reviewed by an engineer who had no part in them: the tile's deskew ring and the registered column strap, the SRAMs' clock gates and their handling in the top's tree stage, the fold of the byte-lane change into ``rtl/``, and the spare cells of both levels. The review worked cases at limits, resets and mode changes: every column from 0 to 7, the write pointer's wrap, a beat in every cycle against gaps, a chain reset with results in flight, the first cycle after each reset, the clock gates' enables across ``rst_n`` and ``hresetn``, scan shift through the gated registers, and an SRAM enabled in consecutive cycles or after idle ones. It found one minor fault and no serious one.
+The re-spin's RTL and flow changes were reviewed independently of the change: the tile's deskew ring and the registered column strap, the SRAMs' clock gates and their handling in the top's tree stage, the fold of the byte-lane change into ``rtl/``, and the spare cells of both levels. The review worked cases at limits, resets and mode changes: every column from 0 to 7, the write pointer's wrap, a beat in every cycle against gaps, a chain reset with results in flight, the first cycle after each reset, the clock gates' enables across ``rst_n`` and ``hresetn``, scan shift through the gated registers, and an SRAM enabled in consecutive cycles or after idle ones. It found one minor fault and no serious one.
 
 .. list-table::
    :header-rows: 1

@@ -249,7 +249,7 @@ The change
 
 * ``rtl/`` keeps the released RTL. The change is the patch ``eco/register_byte_lanes.patch`` to ``zpe_ahb`` and its connection in ``zpe``, which make applies to a copy. The RTL freeze otherwise stands.
 * The bench gained ``test=byte_lanes``. It fails on the release 1.0 RTL and passes on the patched RTL and on both netlists (run bench-byte-lanes, and the bench and gate-level checks of run signoff-05).
-* A reviewer who had no part in the change reported five serious and two minor findings (E1 to E7 in the design review). Each has its fix and the test or run that covers it.
+* A review independent of the change reported five serious and two minor findings (E1 to E7 in the design review). Each has its fix and the test or run that covers it.
 
 The ECO
 ~~~~~~~

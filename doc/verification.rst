@@ -6,7 +6,7 @@ The design is checked against a bit-exact reference model in Python (``model/zpe
 Testbench
 ---------
 
-The self-checking testbench ``tb/zpe_tb.sv`` was written from the interface note and the plan by an engineer who did not write the RTL. It drives the block only at its ports and models the bins, the configuration bound to each bin, the credits and the registers itself. Every beat is checked whole, must leave exactly 17 cycles after its request, and the result outputs must hold between beats.
+The self-checking testbench ``tb/zpe_tb.sv`` was written from the interface note and the plan, apart from the RTL and without reading it. It drives the block only at its ports and models the bins, the configuration bound to each bin, the credits and the registers itself. Every beat is checked whole, must leave exactly 17 cycles after its request, and the result outputs must hold between beats.
 
 The bench carries its own copy of the lane and bias arithmetic (64-bit integers for the lanes and a 360-bit fixed-point sum for the bias). That copy is checked against vectors that the model writes (``tests/cases/gen_cases.py``) in ``test=formats`` and ``test=bias``, where every beat of the model-written bins is compared with the design and with the copy. The other runs draw random traffic from ``+seed`` and check it with the copy.
 
