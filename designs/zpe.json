@@ -72,7 +72,8 @@
       "+test=reset_compute",
       "+test=reset_fabric",
       "+test=ahb",
-      "+test=byte_lanes"
+      "+test=byte_lanes",
+      "+test=ahb +period_ns=0.9091"
     ],
     "timescale": "1ns/1ps"
   },
