@@ -97,8 +97,8 @@ TILE_PLACE_SETTINGS = PLACE_DENSITY SCAN_CHAINS SCAN_COLUMN SCAN_INVERTER SCAN_E
 # The tree and every repair after it see the slow and the fast corner.
 $(TILE)/%: export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 $(TILE)/%: export CTS_MAX_SKEW = 30
-# Flat timing reads hold inside the placed tiles 4 to 6 ps under the tile's own figure, and release 1.2's tile kept
-# +4.0 ps at FF with a margin of 5 ps, so the tile keeps the top's margin of 8 ps.
+# Release 1.2's tile kept +4.0 ps of hold at FF with a margin of 5 ps (run signoff-06), on its input ports' paths, so
+# the tile keeps the top's margin of 8 ps.
 $(TILE)/%: export HOLD_MARGIN = 8
 $(TILE)/%: export HOLD_AREA_LIMIT = 8
 TILE_CTS_SETTINGS = CTS_BUFFERS CTS_MAX_SKEW HOLD_MARGIN HOLD_AREA_LIMIT

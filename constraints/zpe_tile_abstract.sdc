@@ -20,7 +20,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PORT BUDGETS
-# Facing ports of two tiles share one period, 396 + 404 ps along the chain and 272 + 528 ps down a column.
+# Facing ports of two tiles share the 1.25 GHz period, 396 + 404 ps along the chain and 272 + 528 ps down a column.
+# The 1.1 GHz grade keeps these budgets, which leaves 109 ps of its period to neither tile.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -36,8 +36,9 @@ HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(fore
   sdc/$(level)_$(mode)_$(corner).sdc:constraints/$(level)_$(mode).sdc:$(corner):handoff-sdc)))
 
 # SPEED GRADES
-# The layout is signed off at the 1.25 GHz grade of the committed constraints. The 1.1 GHz grade takes the same
-# constraints with clk at 909.1 ps. Only func mode differs, since shift runs at 200 MHz in both grades.
+# The layout is signed off at the 1.25 GHz grade of the committed constraints. The 1.1 GHz grade takes them with clk
+# at 909.1 ps and every port budget as it is, the tile's own budgets included. Only func mode differs, since shift
+# runs at 200 MHz in both grades.
 HANDOFF_GRADE = 1100mhz
 HANDOFF_GRADE_PERIOD = 909.1
 HANDOFF_SDC += $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \

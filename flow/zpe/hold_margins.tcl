@@ -6,7 +6,9 @@
 set sram_clocks [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128"] -filter "name == clk"]
 set_clock_uncertainty -hold [expr {8 + $::env(SRAM_HOLD_MARGIN)}] $sram_clocks
 
-set compute_inputs [get_ports {prim_valid prim_data[*] quad_valid quad_data[*] res_credit res_idle scan_in[*]}]
+# The strip's two compute chains enter at scan_in[8] and scan_in[9], where flat timing read +1.0 ps of hold in run
+# power-05. The tile rows' scan inputs reach only tile pins, and scan_in[10] is on hclk.
+set compute_inputs [get_ports {prim_valid prim_data[*] quad_valid quad_data[*] res_credit res_idle scan_in[8] scan_in[9]}]
 set input_registers [get_cells -of_objects [get_fanout -from $compute_inputs -endpoints_only] -filter "ref_name =~ SDF*"]
 set input_clocks [get_pins -of_objects $input_registers -filter "name == CLK"]
 set_clock_uncertainty -hold [expr {8 + $::env(INPUT_HOLD_MARGIN)}] $input_clocks
