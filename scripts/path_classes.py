@@ -20,6 +20,7 @@ TILE_CLASSES = [
     ("pass-through", r"", r"pass_"),
     ("chain register", r"(chain_|tile_column)", r""),
     ("chain register", r"", r"(chain_|range_inverted_q|_valid_q)"),
+    ("result outputs", r"", r"^own_"),
 ]
 TOP_CLASSES = [
     ("input ports into the bin control", r"^(prim_valid|prim_data|quad_valid|quad_data)(\[|$)", r"^u_bins\."),
@@ -30,6 +31,7 @@ TOP_CLASSES = [
     ("bias unit", r"u_prim\.u_bias", r""),
     ("primitive path", r"u_prim\.", r""),
     ("status counters", r"u_status\.", r"u_status\."),
+    ("launch and sideband", r"", r"(u_launch|u_sideband)\."),
     ("result launch", r"(u_launch|u_sideband|u_credit)", r""),
     ("request", r"u_request", r""),
 ]
@@ -40,7 +42,7 @@ def classify(start, end, tile):
     for name, start_pattern, end_pattern in TILE_CLASSES if tile else TOP_CLASSES:
         if re.search(start_pattern, start) and re.search(end_pattern, end):
             return name
-    return "other (tile)" if tile else "other (top)"
+    return "other"
 
 
 def main():
