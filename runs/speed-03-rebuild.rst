@@ -1,0 +1,95 @@
+Rebuild at 800 ps
+=================
+
+Both levels were rebuilt through the main flow with the compute clock at 800 ps in the func constraints and the
+design files. The RTL is release 1.2's. Each step below is one complete build from synthesis to the final views with
+8 threads, judged by the flow's final report and flat timing (``make check-timing``), and the kept layout also by
+sign-off's slack check (``signoff run --only slack,electrical,clocks``). Slacks are in ps, setup at SS and hold at
+FF. A whole build of both levels took 5 minutes 21 seconds.
+
+.. code-block:: text
+
+   step                                 tile setup  hold  top setup  hold  flat setup  hold  tile hold cells
+   release 1.2 at 800 ps (speed-01)        -65.5      -      -80.3     -      -76.3      -     1,280
+   e1  constraints at 800 ps               +33.5    +7.9      +0.2   +8.1        -       -     1,497
+   e2  and release 1.2's outline           +34.5    +5.1      +6.7   +8.2     +16.7   +2.3    1,157
+   e3  and the hold margins                +29.8    +8.2     +14.8   +8.0     +20.4   +4.7    1,306
+   e5  kept, sign-off's slack check        +34.9    +7.8     +16.7   +5.2     +20.4   +5.0    1,306
+
+The constraints were the cause of every class of run speed-01: synthesis had built the lanes, the bias unit and the
+bin control for 909 ps, and the repairs stopped at that period's margin. With the clock at 800 ps, synthesis
+estimated a miss of 44 ps at the tile and the repairs after placement and the tree closed it. They chose faster
+threshold voltages by path and upsized cells, so the tile's LVT share went from 22.7% to 36.6% and its SLVT share from
+11.1% to 11.5%, while the top's SLVT share went from 5.8% to 10.8%, well within the bar of 35%.
+
+Step e1 let the outlines follow the synthesized area, as the floorplan scripts derive them. The tile grew to
+47.952 x 120.150 um and the block to 526.662 x 260.550 um, so the step was not kept. From e2 on, the tile's core is
+given as release 1.2's 865 sites by 439 rows and the strip as 68.160 um. The tile's routed cell area rose by
+0.7%, from 3,380.2 to 3,404.3 um2 in the flow's final report.
+
+Step e2 left the tile's hold at FF at +5.1 ps in the flow, and flat timing at +2.3 ps, on the strip's compute scan
+input ``scan_in[9]`` into ``u_apply.applied[195]``. In e3 the tile's hold repair keeps the top's margin of 8 ps
+instead of 5 ps, and the strip's two compute scan inputs join the input ports whose registers keep a hold margin of
+12 ps. Tile hold rose to +8.2 ps for 149 hold buffers (2.86% to 3.18% of the tile's cell area) and 4.7 ps of the
+tile's setup, and flat hold to +4.7 ps. The top's setup rose by 8.1 ps with the new tile views. Step e5 differs from
+e3 only in comments and in naming the two scan inputs alone, and gave the same tile and a top within 0.1 ps.
+
+Path classes of the kept layout (e5), as ``scripts/path_classes.py`` prints them:
+
+.. code-block:: text
+
+   class                                   worst ps
+   lane final adder                           +29.8
+   lane rounding                              +32.9
+   lane clamp and leading zeros               +33.5
+   pass-through                               +34.3
+   configuration format into the rounding     +36.8
+   lane partial products and tree             +37.4
+   configuration into the lanes               +39.0
+   chain register                             +39.2
+   result outputs                             +62.4
+   lane positions                            +103.7
+   other                                     +121.6
+   deskew ring                               +132.8
+
+.. code-block:: text
+
+   class                                 worst ps
+   input ports, other                       +14.5
+   input ports into the bin control         +20.1
+   bias unit                                +20.4
+   input ports into the status counters     +66.7
+   other                                    +86.4
+   SRAM paths                              +115.0
+   launch and sideband                     +118.8
+   primitive path                          +144.7
+   request                                 +162.4
+   result launch                           +217.1
+   status counters                         +223.2
+
+.. code-block:: text
+
+   class                                              worst ps
+   bias unit (top)                                       +20.4
+   input ports, other (top)                              +23.4
+   input ports into the bin control (top)                +29.0
+   lane final adder (in tiles)                           +29.9
+   lane rounding (in tiles)                              +32.9
+   lane clamp and leading zeros (in tiles)               +33.5
+   configuration format into the rounding (in tiles)     +36.8
+   lane partial products and tree (in tiles)             +37.4
+   configuration into the lanes (in tiles)               +39.0
+   chain register (in tiles)                             +39.2
+   other (top)                                           +65.9
+   input ports into the status counters (top)            +75.5
+   lane positions (in tiles)                            +103.7
+   SRAM paths (top)                                     +115.0
+   launch and sideband (top)                            +118.8
+   between the top and a tile                           +124.1
+   deskew ring (in tiles)                               +132.5
+   primitive path (top)                                 +144.7
+
+No class fails. The top's own timing is bound by the input ports into the request and bin registers, whose setup
+paths carry the hold buffers that the input ports' margin asks for (three buffers of 108 ps at SS on
+``quad_valid`` into ``u_bins.read_bin`` in e2, with +33.9 ps of hold left at FF). Flat timing is bound by the bias
+unit's product stage. Inside the tiles flat timing equals the tile alone to 0.1 ps (run speed-02).
