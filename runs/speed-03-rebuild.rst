@@ -89,6 +89,11 @@ Path classes of the kept layout (e5), as ``scripts/path_classes.py`` prints them
    deskew ring (in tiles)                               +132.5
    primitive path (top)                                 +144.7
 
+Synthesis at high effort was tried once on the kept tile (e6), since synthesis estimated a miss of 44 ps at medium
+effort. It gave 464 cells and 29 um2 less at synthesis and an estimated miss of 41 ps, but after layout the tile's
+setup moved only from +29.8 to +30.0 ps, its hold at FF fell from +8.2 to +3.9 ps and its hold buffers rose from
+1,306 to 1,543 (3.91% of its cell area). It was not kept.
+
 No class fails. The top's own timing is bound by the input ports into the request and bin registers, whose setup
 paths carry the hold buffers that the input ports' margin asks for (three buffers of 108 ps at SS on
 ``quad_valid`` into ``u_bins.read_bin`` in e2, with +33.9 ps of hold left at FF). Flat timing is bound by the bias
