@@ -27,6 +27,14 @@ files = ["tb/zpe_tb_pkg.sv", "tb/zpe_tile_tb.sv"]
 plusargs = ["+test=reset +column=0", "+test=reset +column=4 +seed=2", "+test=reset +column=7 +seed=3"]
 timescale = "1ns/1ps"
 
+# A reset beat that meets requests in flight must lose every result due after it and leave own_* as they were. At
+# the block's ports the results that a compute reset cuts may still move res_depth, so only the tile shows it.
+[[extra_bench]]
+top = "zpe_tile_flight_tb"
+files = ["tb/zpe_tb_pkg.sv", "tb/zpe_tile_flight_tb.sv"]
+plusargs = ["+test=flight +column=0 +seed=4", "+test=flight +column=3 +seed=5", "+test=flight +column=7 +seed=6"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
