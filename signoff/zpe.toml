@@ -31,6 +31,14 @@ gds = "build/zpe_tile/final/final.gds"
 lib = { slow = "build/zpe_tile/abstract/zpe_tile_ss.lib", typical = "build/zpe_tile/abstract/zpe_tile_tt.lib", fast = "build/zpe_tile/abstract/zpe_tile_ff.lib" }
 report = "build/signoff/zpe_tile/report.json"
 
+# Cases that the locked testbench does not reach: a bin closed by a marker alone that takes its next record before
+# the close lands, subnormal slope scales at ties, and the primitive counter past 2^16.
+[[extra_bench]]
+top = "zpe_cases_tb"
+files = ["tb/zpe_tb_pkg.sv", "tb/zpe_cases_tb.sv"]
+plusargs = ["+test=marker", "+test=slope", "+test=prim_count"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
