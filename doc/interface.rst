@@ -16,7 +16,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Compute clock, 1.1 GHz. Every port but the register slave is synchronous to its rising edge.
+     - Compute clock, 1.25 GHz (800 ps) or 1.1 GHz (909.1 ps), by speed grade. Every port but the register slave is synchronous to its rising edge.
    * - ``rst_n``
      - in
      - Compute reset, active low. May be asserted and released at any time, but must stay low for at least 3 ``clk`` cycles.

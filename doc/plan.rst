@@ -1,7 +1,7 @@
 Groutite-ZPE plan
 =================
 
-Groutite-ZPE is the depth plane evaluator of one raster partition. Triangle setup writes one plane record per primitive into a double-buffered store of four 256 x 128 SRAMs. Quad requests then name a record and give one position to each of 16 evaluation tiles. Each tile evaluates ``SAMPLES`` samples exactly, clamps them to the viewport depth range and rounds them once into D16, D24 or FP32. All 16 results of a request leave in one cycle towards the depth test unit, 96 samples a cycle at 1.1 GHz. The ports and registers are in the Groutite-ZPE interface note. This plan is the specification of everything behind them.
+Groutite-ZPE is the depth plane evaluator of one raster partition. Triangle setup writes one plane record per primitive into a double-buffered store of four 256 x 128 SRAMs. Quad requests then name a record and give one position to each of 16 evaluation tiles. Each tile evaluates ``SAMPLES`` samples exactly, clamps them to the viewport depth range and rounds them once into D16, D24 or FP32. All 16 results of a request leave in one cycle towards the depth test unit, 96 samples a cycle at 1.25 GHz or 1.1 GHz, by speed grade. The ports and registers are in the Groutite-ZPE interface note. This plan is the specification of everything behind them.
 
 Levels
 ------
@@ -221,7 +221,7 @@ Clocks and resets
      - Domain
    * - ``clk``
      - northeast corner
-     - 909.09 ps
+     - 800 ps (1.25 GHz), or 909.09 ps (1.1 GHz) for the slower grade
      - compute: everything but the register slave
    * - ``hclk``
      - west edge
