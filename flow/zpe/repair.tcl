@@ -16,7 +16,7 @@ source flow/zpe/hold_margins.tcl
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_hold $::env(HOLD_MARGIN)
 source flow/zpe/port_buffers.tcl
 buffer_bare_ports $::env(PORT_BUFFER)
 detailed_placement
