@@ -14,7 +14,8 @@ FF. A whole build of both levels took 5 minutes 21 seconds.
    e1  constraints at 800 ps               +33.5    +7.9      +0.2   +8.1        -       -     1,497
    e2  and release 1.2's outline           +34.5    +5.1      +6.7   +8.2     +16.7   +2.3    1,157
    e3  and the hold margins                +29.8    +8.2     +14.8   +8.0     +20.4   +4.7    1,306
-   e5  kept, sign-off's slack check        +34.9    +7.8     +16.7   +5.2     +20.4   +5.0    1,306
+   e5  sign-off's slack check              +34.9    +7.8     +16.7   +5.2     +20.4   +5.0    1,306
+   e7  and SLVT hold buffers at the top    +29.8    +8.2     +24.5   +8.1     +24.5   +4.4    1,306
 
 The constraints were the cause of every class of run speed-01: synthesis had built the lanes, the bias unit and the
 bin control for 909 ps, and the repairs stopped at that period's margin. With the clock at 800 ps, synthesis
@@ -93,6 +94,18 @@ Synthesis at high effort was tried once on the kept tile (e6), since synthesis e
 effort. It gave 464 cells and 29 um2 less at synthesis and an estimated miss of 41 ps, but after layout the tile's
 setup moved only from +29.8 to +30.0 ps, its hold at FF fell from +8.2 to +3.9 ps and its hold buffers rose from
 1,306 to 1,543 (3.91% of its cell area). It was not kept.
+
+The input ports' registers of the top take their hold delay from buffers on their own setup paths, since the input
+delay's reference register shares no credit for the common clock path with them. On ``quad_data[199]`` into
+``u_request.input_data[199]`` in e5 the path held the port buffer (46.7 ps) and four RVT hold buffers (157 ps at SS),
+and no logic. The kit's buffers grow 1.95 times in delay from FF to SS in RVT (BUFx2 20.8 to 41.2 ps, BUFx4 26.8 to
+51.5 ps at the table's middle), 1.8 times in LVT and 1.7 times in SLVT. For the same hold delay at FF an SLVT chain
+thus costs about 13% less at SS. In e7 the top's hold repairs take SLVT buffers alone (``repair_hold`` in
+``flow/zpe/hold_margins.tcl``). The request port's inputs went from +14.5 to +47.3 ps and the bin control's from +20.1
+to +24.7 ps, and the top is now bound by the bias unit at +24.5 ps. The hold buffers rose by about 37%, the top's
+SLVT share from 10.8% to 19.2% (bar 35%), its cell area by 85 um2 and its power at 1.1 GHz from 19.81 to 20.49 mW
+(``make power-estimate``). The fix was kept. Flat hold at FF moved from +5.0 to +4.4 ps, on ``scan_in[3]`` into the
+first scan flop of tile r0_c0, which the top's timing reads through the tile's view.
 
 No class fails. The top's own timing is bound by the input ports into the request and bin registers, whose setup
 paths carry the hold buffers that the input ports' margin asks for (three buffers of 108 ps at SS on
