@@ -35,7 +35,7 @@ instead of 5 ps, and the strip's two compute scan inputs join the input ports wh
 tile's setup, and flat hold to +4.7 ps. The top's setup rose by 8.1 ps with the new tile views. Step e5 differs from
 e3 only in comments and in naming the two scan inputs alone, and gave the same tile and a top within 0.1 ps.
 
-Path classes of the kept layout (e5), as ``scripts/path_classes.py`` prints them:
+Path classes of the kept layout (e7), as ``scripts/path_classes.py`` prints them:
 
 .. code-block:: text
 
@@ -56,39 +56,39 @@ Path classes of the kept layout (e5), as ``scripts/path_classes.py`` prints them
 .. code-block:: text
 
    class                                 worst ps
-   input ports, other                       +14.5
-   input ports into the bin control         +20.1
-   bias unit                                +20.4
-   input ports into the status counters     +66.7
-   other                                    +86.4
-   SRAM paths                              +115.0
-   launch and sideband                     +118.8
-   primitive path                          +144.7
-   request                                 +162.4
-   result launch                           +217.1
-   status counters                         +223.2
+   bias unit                                +24.5
+   input ports into the bin control         +24.7
+   input ports into the status counters     +43.4
+   input ports, other                       +47.3
+   other                                   +109.9
+   SRAM paths                              +110.2
+   launch and sideband                     +123.4
+   primitive path                          +136.8
+   request                                 +171.7
+   status counters                         +212.2
+   result launch                           +216.8
 
 .. code-block:: text
 
    class                                              worst ps
-   bias unit (top)                                       +20.4
-   input ports, other (top)                              +23.4
-   input ports into the bin control (top)                +29.0
+   bias unit (top)                                       +24.5
    lane final adder (in tiles)                           +29.9
    lane rounding (in tiles)                              +32.9
+   input ports into the bin control (top)                +33.4
    lane clamp and leading zeros (in tiles)               +33.5
    configuration format into the rounding (in tiles)     +36.8
    lane partial products and tree (in tiles)             +37.4
    configuration into the lanes (in tiles)               +39.0
    chain register (in tiles)                             +39.2
-   other (top)                                           +65.9
-   input ports into the status counters (top)            +75.5
+   input ports into the status counters (top)            +52.1
+   input ports, other (top)                              +56.0
+   other (top)                                           +83.2
    lane positions (in tiles)                            +103.7
-   SRAM paths (top)                                     +115.0
-   launch and sideband (top)                            +118.8
-   between the top and a tile                           +124.1
+   SRAM paths (top)                                     +110.2
+   launch and sideband (top)                            +123.4
+   between the top and a tile                           +123.6
    deskew ring (in tiles)                               +132.5
-   primitive path (top)                                 +144.7
+   primitive path (top)                                 +136.8
 
 Synthesis at high effort was tried once on the kept tile (e6), since synthesis estimated a miss of 44 ps at medium
 effort. It gave 464 cells and 29 um2 less at synthesis and an estimated miss of 41 ps, but after layout the tile's
@@ -107,7 +107,6 @@ SLVT share from 10.8% to 19.2% (bar 35%), its cell area by 85 um2 and its power 
 (``make power-estimate``). The fix was kept. Flat hold at FF moved from +5.0 to +4.4 ps, on ``scan_in[3]`` into the
 first scan flop of tile r0_c0, which the top's timing reads through the tile's view.
 
-No class fails. The top's own timing is bound by the input ports into the request and bin registers, whose setup
-paths carry the hold buffers that the input ports' margin asks for (three buffers of 108 ps at SS on
-``quad_valid`` into ``u_bins.read_bin`` in e2, with +33.9 ps of hold left at FF). Flat timing is bound by the bias
-unit's product stage. Inside the tiles flat timing equals the tile alone to 0.1 ps (run speed-02).
+No class fails. Both the top's own timing and flat timing are now bound by the bias unit's product stage
+(``s2_steep`` into ``s3_product_low``), the tile by its final adder. Inside the tiles flat timing equals the tile
+alone to 0.1 ps (run speed-02).
