@@ -300,3 +300,4 @@ FORCE:
 -include flow/zpe.mk
 -include flow/handoff.mk
 -include tools/power.mk
+include formal/ring.mk
