@@ -57,28 +57,34 @@ tile-equivalence: $(TILE_LEC)/verdict.txt
 # register. points lists the differing registers in FOLDER/report.json, prove passes only on a proof.
 compare_netlists = THREADS=$(THREADS) bash tools/compare_netlists.sh $(1) $(2) $(3) $(4) $(5)
 
-# UNIT EQUIVALENCE WITH RELEASE 1.1
-# Each unit that the re-spin changes is compared with release 1.1's RTL, read from git. The tile's registers do not
-# pair, so it is compared from its chain reset on. The top pairs register by register, with the tiles and SRAMs
-# compared at their pins.
+# UNIT EQUIVALENCE
+# Each unit that the re-spin changes is compared with the RTL of RELEASE_REVISION, read from git: release 1.1
+# (1e7b22a) by default, and release 1.2 (5219e65) for the changes after it. The tile's registers need not pair, so it
+# is compared from its chain reset on. The top pairs register by register, with the tiles and SRAMs compared at their
+# pins, so it reads their Liberty views, which flow/zpe.mk names.
 RELEASE_REVISION ?= 1e7b22a
+UNIT_LEC = $(BUILD)/unit_equivalence/$(RELEASE_REVISION)
 
 # The tile is proved once for each column, with its strap held, since the strap is tied at the top and the two
 # designs need not agree while it moves.
 TILE_COLUMNS = 0 1 2 3 4 5 6 7
 column_constants = $(foreach bit,0 1 2,, 'tile_column[$(bit)]': $(shell echo $$(( ($(1) >> $(bit)) & 1 ))))
 
-$(BUILD)/unit_equivalence/zpe_tile/column_%/verdict.txt: $(BUILD)/zpe_tile/synth/synth.v tools/unit_equivalence.sh
+$(UNIT_LEC)/zpe_tile/column_%/verdict.txt: $(BUILD)/zpe_tile/synth/synth.v tools/unit_equivalence.sh scripts/golden_rtl.py
 	THREADS=$(THREADS) bash tools/unit_equivalence.sh zpe_tile $(RELEASE_REVISION) $< $(@D) 'chain_in[0]' \
 	  "$(call column_constants,$*)"
 	echo "zpe_tile column $* equivalent to $(RELEASE_REVISION)" > $@
 
-$(BUILD)/unit_equivalence/zpe_tile/verdict.txt: $(foreach column,$(TILE_COLUMNS),$(BUILD)/unit_equivalence/zpe_tile/column_$(column)/verdict.txt)
+$(UNIT_LEC)/zpe_tile/verdict.txt: $(foreach column,$(TILE_COLUMNS),$(UNIT_LEC)/zpe_tile/column_$(column)/verdict.txt)
 	cat $^ > $@
 
-$(BUILD)/unit_equivalence/zpe/verdict.txt: $(BUILD)/zpe/synth/synth.v tools/unit_equivalence.sh
-	THREADS=$(THREADS) bash tools/unit_equivalence.sh zpe $(RELEASE_REVISION) $< $(@D) paired
+$(UNIT_LEC)/zpe/verdict.txt: $(BUILD)/zpe/synth/synth.v tools/unit_equivalence.sh scripts/golden_rtl.py \
+  tests/cases/r11_sram_clock_gate.patch
+	THREADS=$(THREADS) LIBS_SS="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" \
+	  bash tools/unit_equivalence.sh zpe $(RELEASE_REVISION) $< $(@D) paired
 	echo "zpe equivalent to $(RELEASE_REVISION)" > $@
 
-.PHONY: unit-equivalence
-unit-equivalence: $(BUILD)/unit_equivalence/zpe_tile/verdict.txt $(BUILD)/unit_equivalence/zpe/verdict.txt
+.PHONY: unit-equivalence unit-equivalence-tile unit-equivalence-top
+unit-equivalence: unit-equivalence-tile unit-equivalence-top
+unit-equivalence-tile: $(UNIT_LEC)/zpe_tile/verdict.txt
+unit-equivalence-top: $(UNIT_LEC)/zpe/verdict.txt

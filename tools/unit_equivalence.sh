@@ -14,20 +14,25 @@ rm -rf "$dir"
 mkdir -p "$dir/golden_rtl" "$dir/in"
 
 # GOLDEN
-# The unit as the given revision has it, read from git, so the reference needs no checkout of its own.
-# Release 1.1 kept its change as patches under eco/, which make applied to a copy of rtl/, so they are applied here too.
-for file in $(git ls-tree --name-only "$revision" rtl/ | grep '\.sv$'); do
-  git show "$revision:$file" > "$dir/golden_rtl/$(basename "$file")"
-done
-for file in $(git ls-tree --name-only "$revision" eco/ | grep '\.patch$'); do
-  git show "$revision:$file" | patch -s -p2 -d "$dir/golden_rtl" || { echo "unit_equivalence: $file does not apply"; exit 1; }
-done
+# The unit as the given revision has it, read from git with its eco/ patches, so the reference needs no checkout of
+# its own.
+python3 scripts/golden_rtl.py "$revision" "$dir/golden_rtl"
 
+# Release 1.2 clocks each SRAM through a gate on its enable, as intended, and the tool stops at the first point that
+# differs, the SRAM's clock pin. A golden without the gate is given the same gate, with its scan enable tied low as the
+# proof holds it, so that every other point is proved. The SRAM's clock pin is then proved to be gated by the enable
+# that the older release gives the macro. Cutting the clock pins on both sides would leave that enable unchecked.
+if [ "$unit" = zpe ] && ! grep -q zpe_clock_gate "$dir/golden_rtl/zpe_sram.sv"; then
+  patch -s -p2 -d "$dir/golden_rtl" < tests/cases/r11_sram_clock_gate.patch \
+    || { echo "unit_equivalence: the SRAM clock gate does not apply to $revision"; exit 1; }
+fi
+
+# The job names the libraries by their real paths, since eqcheck runs in the unit's folder.
 lib_options=()
 lib_list=()
 for lib in $LIBS_SS; do
   lib_options+=(--lib "$lib")
-  lib_list+=("'$lib'")
+  lib_list+=("'$(realpath "$lib")'")
 done
 libraries=$(IFS=,; echo "${lib_list[*]}")
 
