@@ -90,3 +90,6 @@ signoff-06,2026-12-21,tile,final,52.9,0.0,4.0,,0,21401,3348.2,make signoff at 52
 signoff-06,2026-12-21,top,final,29.0,0.0,6.9,,0,32779,4294.4,SIGNOFF PASS with the release bars in 2754 s; block 243.39 mW against the goal of 256 mW; make checks 9 of 9
 handoff-05,2026-12-21,tile,handoff,46.4,,5.2,,,,,make handoff and handoff-timing on the layouts of signoff-06 at SS TT and FF: 38 views; tile GDS 0cef50fa624c
 handoff-05,2026-12-21,top,handoff,28.9,,7.1,,,,,make handoff-timing on the top of signoff-06: GDS 0084d8839409; every slack within 19.2 ps of sign-off's
+ring-01,2026-12-21,tile,rtl,,,,,,,,make ring-proof: the deskew ring proved equal to release 1.1's line at columns 0 to 7 in 18.6 minutes at 4 threads; a ring that wraps at 8 fails at column 0 in 20 s
+unit-eq-01,2026-12-21,top,synth,,,,,,,,make unit-equivalence-top: equivalent to release 1.1 with the SRAM gate in its golden (7.4 s) and to release 1.2 (8.3 s) on 11521 points; one AND2 changed to an OR2 fails
+unit-eq-01,2026-12-21,tile,synth,,,,,,,,make unit-equivalence-tile RELEASE_REVISION=5219e65: equivalent to release 1.2 at all 8 columns in 58 s; one AND2 changed to an OR2 fails at column 0
