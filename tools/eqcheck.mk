@@ -85,6 +85,7 @@ $(UNIT_LEC)/zpe/verdict.txt: $(BUILD)/zpe/synth/synth.v tools/unit_equivalence.s
 	echo "zpe equivalent to $(RELEASE_REVISION)" > $@
 
 .PHONY: unit-equivalence unit-equivalence-tile unit-equivalence-top
-unit-equivalence: unit-equivalence-tile unit-equivalence-top
+# The top runs first, since the tile against release 1.1 ends undecided after its budget.
+unit-equivalence: unit-equivalence-top unit-equivalence-tile
 unit-equivalence-tile: $(UNIT_LEC)/zpe_tile/verdict.txt
 unit-equivalence-top: $(UNIT_LEC)/zpe/verdict.txt
