@@ -93,3 +93,4 @@ handoff-05,2026-12-21,top,handoff,28.9,,7.1,,,,,make handoff-timing on the top o
 ring-01,2026-12-21,tile,rtl,,,,,,,,make ring-proof: the deskew ring proved equal to release 1.1's line at columns 0 to 7 in 18.6 minutes at 4 threads; a ring that wraps at 8 fails at column 0 in 20 s
 unit-eq-01,2026-12-21,top,synth,,,,,,,,make unit-equivalence-top: equivalent to release 1.1 with the SRAM gate in its golden (7.4 s) and to release 1.2 (8.3 s) on 11521 points; one AND2 changed to an OR2 fails
 unit-eq-01,2026-12-21,tile,synth,,,,,,,,make unit-equivalence-tile RELEASE_REVISION=5219e65: equivalent to release 1.2 at all 8 columns in 58 s; one AND2 changed to an OR2 fails at column 0
+ring-02,2026-12-21,tile,rtl,,,,,,,,make ring-proof with the survivor patches of tile mutants 102 and 109: both proved equal to release 1.1's line at columns 0 to 7 in 20.0 and 24.7 minutes
