@@ -171,20 +171,86 @@ The ring replaces release 1.1's deskew line, so mutant 93 of the tile and its pa
 
 The tile's figures count both its benches. The top's testbench alone catches 96.7% and 80% of the tile's default draw and 83.3% and 60% of the second, so the second draw would miss the bar for all mutants at a release.
 
-* Tile 102 and 97 write a ring entry in every cycle in which the pointer stands at it, valid beat or not, and tile 109, 106 and 107 write the entries in column 7, which reads none. An entry is read only with its delayed valid bit, and the read of column 0 happens on the edge that rewrites the entry, so no output changes. The check's own proof was undecided within its minute. A bounded-width proof of the two enable changes passed in the review of the re-spin (design review, finding G2). The patches of 102 and 109 are kept as ``survivor_tile_102.patch`` and ``survivor_tile_109.patch``. ``make THREADS=3 build/mutants/survivor_tile_102/verdict.txt`` proved the patched tile's netlist equal to the patched RTL and then ended INCONCLUSIVE (exit 2) at column 0, with no relation found between the registers, since the mutant's entries hold other values than the original's. Mutant 109 was not run.
+* Tile 102 and 97 write a ring entry in every cycle in which the pointer stands at it, valid beat or not, and tile 109, 106 and 107 write the entries in column 7, which reads none. An entry is read only with its delayed valid bit, and the read of column 0 happens on the edge that rewrites the entry, so no output changes. The check's own proof was undecided within its minute. A bounded-width proof of the two enable changes passed in the review of the re-spin (design review, finding G2). The patches of 102 and 109 are kept as ``survivor_tile_102.patch`` and ``survivor_tile_109.patch``. ``make THREADS=3 build/mutants/survivor_tile_102/verdict.txt`` proved the patched tile's netlist equal to the patched RTL and then ended INCONCLUSIVE (exit 2) at column 0, with no relation found between the registers, since the mutant's entries hold other values than the original's. Mutant 109 was not run in the equivalence tool. The ring proof of release 1.3 decides both (section Comparison with releases 1.1 and 1.2).
 * Tile 4 and 27 make a Booth digit of -0 negative, as top mutant 0 does (below). No test can see them.
 * Top 104 keeps the south launch register's gate open in every cycle. An idle beat's payload reaches the tiles, whose chain registers load it only with a valid, configuration or reset bit, so no output of the block changes.
-* Tile 105 leaves ``clamp_valid_q`` out of the chain reset, so a beat in the clamp stage at a reset still reaches ``own_*``. Top 1 inverts a bit of the bias unit's normalizing shift for subnormal slope scales, top 112 returns a bin that was closed without records to empty even when it has taken a new record meanwhile, and top 15 holds bit 16 of the primitive counter. Each needs a test that the locked benches lack, and each stands in ``tb/pending`` with its case.
+* Tile 105 leaves ``clamp_valid_q`` out of the chain reset, so a beat in the clamp stage at a reset still reaches ``own_*``. Top 1 inverts a bit of the bias unit's normalizing shift for subnormal slope scales, top 112 returns a bin that was closed without records to empty even when it has taken a new record meanwhile, and top 15 holds bit 16 of the primitive counter. Each needed a test that the locked benches lack. Release 1.3 adds them (section Tests for the second draw's survivors).
 
-Comparison with release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Comparison with releases 1.1 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make unit-equivalence`` compares each unit that release 1.2 changes with release 1.1's RTL in the equivalence tool (tool notes, section Unit equivalence with release 1.1). Neither comparison is a proof:
+We prove the deskew ring equal to release 1.1's deskew line with ``make ring-proof``, a sequential proof in SymbiYosys, because the equivalence tool finds no relation between the ring's seven entries and the line's eight stages. Release 1.1's tile is read from git at 1e7b22a with its ``eco/`` patch, and both tiles are cut at the lanes' outputs, which become free inputs. The rest of the tile is the same source in both releases. The miter holds the strap at one column, ``scan_en`` low and the chain reset for the first two cycles from registers at 0, and asserts that ``own_*``, ``pass_*`` and ``chain_out`` agree in every cycle. The clock gates are modelled as latches, and the gated clocks stay clocks. Only the two end bits of each word are free, which is enough because results are only moved, never combined. ABC's ``pdr`` proved all eight columns in 18.6 minutes at 4 threads, with column 0 the longest at 383 s (run ring-01). A ring whose pointer wraps at 8 (``RING_PATCH=tests/cases/ring_wraps_at_8.patch``) fails at column 0 after 20 s with a counterexample, and a time-out also fails the target. With the kept patches of tile mutants 102 and 109 the same target proves both mutants equal to the line at every column (run ring-02).
 
-* The tile, from its chain reset on with the strap held at column 0, ended INCONCLUSIVE (exit 2) when its 1,200 s budget ran out, with "no relation between the registers was found", since the ring's entries do not pair with the deskew stages. The other columns were not run, since the target stops at the first. A first run with the strap free found a difference at ``own_depth[0]`` in frame 20 by moving the strap mid-run, which the top never does.
-* The top, register by register with the tiles and SRAMs at their pins, ended NOT-EQUIVALENT (exit 1) at ``u_sram_1.u_macro.clk`` in frame 1: the SRAM's clock is now gated, as intended. The tool stops at that first difference, so it proves no other point of the top.
+``make unit-equivalence`` takes the revision to compare against as ``RELEASE_REVISION``, release 1.1 by default and ``5219e65`` for release 1.2 (tool notes, section Unit equivalence). At the top, release 1.1's golden is given release 1.2's SRAM clock gate (``tests/cases/r11_sram_clock_gate.patch``), so the tool no longer stops at the intended change on ``u_sram_N.u_macro.clk``, and the gate's enable is checked with everything else. The top is equivalent to release 1.1 and to release 1.2 on all 11,521 compare points (7.4 s and 8.3 s), and the tile is equivalent to release 1.2 at every column (58 s for the eight). Both comparisons fail on a netlist with one AND2 changed to an OR2 (run unit-eq-01). Against release 1.1 the tile stays undecided in the equivalence tool, and the ring proof covers that difference at RTL.
 
-The review of the re-spin ran release 1.1's tile and the new one side by side for 1.6 million cycles without a mismatch, and proved the two deskew sections equal at reduced width, outside the project (design review, finding G2). The register slave of the fold is release 1.1's patched RTL, line for line (finding G6).
+The ring proof also took the two kept survivors of the ring's enables, ``survivor_tile_102.patch`` and ``survivor_tile_109.patch``, in place of the RTL. Both are equal to release 1.1's line at every column (20.0 and 24.7 minutes, run ring-02), and so to the RTL, where the equivalence tool had given no answer.
+
+Release 1.3 changes no RTL. Its units were compared with release 1.2 all the same (``RELEASE_REVISION=5219e65``), and both are equivalent, so every change of release 1.3 lies in the constraints and the flow.
+
+Tests for the second draw's survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We answered the four survivors of the second draw that needed a test with two extra benches, written from the interface note, the plan and the testbench package. Both check only at the ports. ``tb/zpe_tile_flight_tb.sv`` drives one tile and sends reset beats of one to four cycles after bursts of requests, at every gap from 0 to the tile's latency plus two, in columns 0, 3 and 7. The reset bit clears the valid bits on the edge after the one that registers it, so a result due on that edge still leaves, every later one is lost, and ``own_*`` must hold. ``tb/zpe_cases_tb.sv`` drives the block with its own bin model and checks every beat against the package's arithmetic. Its ``+test=marker`` closes a bin with a marker alone and sends the next record 0 to 20 cycles later, with the other bin empty or full, and reads ``STATUS`` at every quiet point. ``+test=slope`` puts the leading one of a subnormal ``SLOPE_SCALE`` at every bit, alone and with random bits below it, in both signs, at a ``CONST_BIAS`` whose term lies halfway between two units of 2^-32, so that only the slope term decides the rounding. ``+test=prim_count`` writes 65,539 records in 128 full bins and reads ``PRIM_COUNT`` below and past 2^16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 20 35
+
+   * - Mutant
+     - Change
+     - Test
+     - Outcome
+   * - tile 105
+     - ``clamp_valid_q`` left out of the chain reset
+     - ``zpe_tile_flight_tb``
+     - Caught. A request in the clamp stage at the reset beat still reaches ``own_*``.
+   * - top 112
+     - a bin closed by a marker alone returns to empty when the close lands, also after a new record
+     - ``zpe_cases_tb +test=marker``
+     - Caught. ``STATUS`` shows the bin empty while it fills.
+   * - top 15
+     - bit 16 of ``PRIM_COUNT`` stuck at 0
+     - ``zpe_cases_tb +test=prim_count``
+     - Caught. ``PRIM_COUNT`` reads 0 after 65,536 records.
+   * - top 1
+     - the slope scale's normalizing shift for a leading one at bit 8 is 13 instead of 15
+     - ``zpe_cases_tb +test=slope``
+     - Not caught, and no test can catch it (below).
+
+Mutant 1 leaves the mantissa two places short of normalized, with its exponent two higher, so the slope term keeps its value. A subnormal slope scale times the steepest gradient is below 2^-120, more than 63 binades below any term that rounds to a whole unit of 2^-32. There the sum keeps only the sign of the smaller term and whether it is zero, and both are unchanged. The same change at bit 7 raises the shift to 18 and loses the leading one, and ``+test=slope`` fails on it. The mutant stays a survivor in ``tb/pending``.
+
+``make mutant-tests`` applies each patch (``seed2_tile_105``, ``seed2_top_112``, ``seed2_top_15`` and ``bias_slope_shift_bit7`` in ``tests/cases/mutants/``) to a copy of ``rtl/`` and runs the bench's runs in the simulator. Every run passed on ``rtl/`` and failed on its copy. ``survivor_top_1`` is run by name and fails, as its test passes on the mutant. The new runs take 0.03 s a run at the tile and 0.3, 0.8 and 2.6 s at the top in Verilator, well within the 40 s of each bench. The mutants check after the change gave these figures (``signoff run CONFIG --only mutants -j 4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - All
+     - Control
+     - Survivors
+   * - tile
+     - default
+     - 30 of 30
+     - 18 of 20
+     - 102, 109
+   * - tile
+     - seed 2
+     - 28 of 30
+     - 17 of 20 (16 before)
+     - 4, 27, 97, 106, 107
+   * - top
+     - default
+     - 29 of 30
+     - 20 of 20
+     - 0
+   * - top
+     - seed 2
+     - 29 of 30 (28 before)
+     - 19 of 20 (18 before)
+     - 1, 104
+
+The release bars bind the design's own bench alone, so these benches change no figure at a release. Coverage stays at 100% of lines and branches at the tile, and 100% of lines and 98.8% of branches at the top.
 
 Sign-off checks
 ---------------
