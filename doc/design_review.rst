@@ -239,3 +239,60 @@ The re-spin's RTL and flow changes were reviewed independently of the change: th
      - ``test=byte_lanes``
 
 Two observations were not faults. The top's spare flops are joined to the chains by leaf, and a spare on the earliest leaf could stand ahead of a later leaf, which did not happen in the built chains. In four-state RTL the ring's read multiplexer gives 0 instead of X before the first chain reset, where release 1.1 gave X, and the interface calls these outputs unknown then. Not reviewed: the layouts' timing, extraction, gate-level simulation and sign-off, and any power figure.
+
+Release 1.3
+-----------
+
+Release 1.3 changes no RTL. Its constraint and flow changes were reviewed independently of the change, from the interface and integration notes and the change itself: the compute clock at 800 ps, the tile's port budgets, the crossings' bounds, the hand-off constraints of the 1.1 GHz grade, the fixed outlines, the hold margins and the power goal and estimate. The review traced every crossing bound through the RTL in both grades, compared the 1.1 GHz hand-off constraints of the top with release 1.2's, and ran the design and bench checks of both levels. It found one serious fault and seven minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - The locked testbench sets ``hclk`` to 2.002 times the ``+period_ns`` clock. At 800 ps every run applied ``hclk`` at 1.602 ns, 11.9% off the design's 1.8182 ns, and the top's ``bench`` check failed on ``clock/hclk``, so neither CI nor ``make signoff`` could pass.
+     - serious
+     - One more run of the register slave's test at the 1.1 GHz grade (``+test=ahb +period_ns=0.9091``), where the bench gives the fabric clock its own period. The bench is locked and unchanged. No run applies the 1.25 GHz grade's two clocks together, which stands in ``tb/pending``.
+     - ``bench`` of the top: ``clock/hclk`` applied 1.602 and 1.82 ns (run signoff-07)
+   * - H2
+     - The 1.1 GHz hand-off constraints replace only ``clk_period``, so the tile's facing port budgets still add up to 800 ps, not release 1.2's 450 + 459 and 309 + 600 ps, while two comments said that they share one period.
+     - minor
+     - The comments and the integration notes say that the 1.1 GHz grade keeps the tile's 800 ps budgets, which leaves 109 ps of its period to neither tile and errs on the safe side.
+     - hand-off timing of the 1.1 GHz grade (run handoff-06)
+   * - H3
+     - ``scan_in[*]`` in the input registers' hold margin also reached ``scan_in[10]``, whose first flop is an ``hclk`` register of the commit buffer, and the comment named only the compute ports.
+     - minor
+     - The margin names ``scan_in[8]`` and ``scan_in[9]``, the strip's compute chains, with the run that asked for it.
+     - run speed-03, e5
+   * - H4
+     - The tile's hold margin was justified by flat timing reading hold inside the tiles 4 to 6 ps under the tile's own figure, which no run showed.
+     - minor
+     - The comment gives release 1.2's tile hold of +4.0 ps at FF with a margin of 5 ps, on its input ports' paths.
+     - run signoff-06
+   * - H5
+     - The power goal's comment said that the 1.1 GHz grade stays under 256 mW by ``make power-estimate``, with no run behind it.
+     - minor
+     - Both levels were estimated at both grades on the final layouts.
+     - run power-07
+   * - H6
+     - The power estimate re-creates only ``clk`` at the workload's period, while the bench's ``hclk`` follows ``clk`` at 2.002 times, so at 800 ps the register slave's activity is about 13.5% high.
+     - minor
+     - None. The register slave takes 0.34 mW, so the error is about 0.05 mW at 1.25 GHz, and the 1.1 GHz estimate runs the fabric clock at its own period.
+     - run power-07
+   * - H7
+     - Run speed-01's tables named classes that ``scripts/path_classes.py`` did not have, and flat timing printed "other (top) (top)".
+     - minor
+     - The script has the classes, and the tables are its output.
+     - run speed-01
+   * - H8
+     - The README, the integration notes and the interface note still gave only 1.1 GHz, 909 ps and 256 mW.
+     - minor
+     - The documents give both grades.
+     - README, integration notes
+
+Checked and found correct: one ``clk`` period bounds every crossing in both grades (the commit buffer is held for at least two periods before the compute side copies it, the status snapshot for more than two ``hclk`` periods, ``rst_n`` reaches only its synchronizer's first flop, and the fabric side's synchronizers take single-bit handshakes), the top's 1.1 GHz hand-off constraints equal release 1.2's func constraints but for the measured arrivals, every setup-type check is looser at 909.1 ps with hold and the port budgets unchanged, the tile's budgets against the top's result and scan ports and its constant column straps, the case analysis of both modes, the fixed outlines against what the floorplan scripts derive, and the power goal of 290 mW (2.305 pJ a sample plus 5% at 1.25 GHz gives 290.4 mW). Not reviewed: the SLVT hold buffers of the top (step e7 of run speed-03), which came after the review, the layouts and sign-off itself.

@@ -16,15 +16,15 @@ zpe,timed_endpoints,40736
 zpe,wire_length_um,291528
 zpe_tile,bench_latency_cycles,17
 zpe_tile,bench_samples_per_cycle,96
-zpe_tile,cell_area_um2,3348.15
+zpe_tile,cell_area_um2,3372.28
 zpe_tile,core_area_um2,5536.54
 zpe_tile,die_area_um2,5716.16
 zpe_tile,excepted_endpoints,0
 zpe_tile,exceptions,2
-zpe_tile,hold_slack_ns,0.003992
-zpe_tile,period_ns,0.90909
-zpe_tile,power_mw,12.5706
-zpe_tile,setup_slack_ns,0.052925
-zpe_tile,synth_cells,17708
+zpe_tile,hold_slack_ns,0.007791
+zpe_tile,period_ns,0.8
+zpe_tile,power_mw,14.5114
+zpe_tile,setup_slack_ns,0.03486
+zpe_tile,synth_cells,17881
 zpe_tile,timed_endpoints,15806
-zpe_tile,wire_length_um,139469
+zpe_tile,wire_length_um,141131
