@@ -15,11 +15,31 @@ set_clock_uncertainty -hold [expr {8 + $::env(INPUT_HOLD_MARGIN)}] $input_clocks
 puts "hold margins: [llength $sram_clocks] SRAM clock pins, [llength $input_clocks] input register clock pins"
 
 # HOLD BUFFERS
-# The input ports' setup paths carry the hold buffers that their margin asks for, four of 157 ps at SS on quad_data
-# in run speed-03. A buffer's delay grows 1.7 times from FF to SS in SLVT and 1.95 times in RVT (the kit's BUFx2 and
-# BUFx4), so hold repair takes SLVT buffers, for about 13% less setup at SS for the same hold at FF.
+# The input ports' setup paths carry the hold buffers that their margin asks for, four of 157 ps together at SS on
+# quad_data[199] in run speed-03. The kit's BUFx2 and BUFx4 grow 1.7 times in delay from FF to SS in SLVT and 1.95
+# times in RVT, so the same hold delay at FF puts about 13% less delay on the setup path in SLVT. Setup repair also
+# repairs hold, in cells of any threshold, and swaps hold buffers between thresholds, so every hold buffer first takes
+# its twin of HOLD_BUFFER_VT, and the hold repair then may use no other buffers.
 proc repair_hold {margin} {
-  set others [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+  set vt $::env(HOLD_BUFFER_VT)
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    if {[regexp "^(BUF.*_ASAP7_75t_)(\\w+)\$" [[$inst getMaster] getName] -> stem own] && $own ne $vt} {
+      set twin [$db findMaster $stem$vt]
+      if {$twin eq "NULL"} {
+        error "repair_hold: no $vt twin of [[$inst getMaster] getName]"
+      }
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+  puts "repair_hold: $swapped hold buffers moved to $vt"
+
+  set others [get_lib_cells -quiet [lmap other {L R SL} {if {$other eq $vt} continue; string cat BUF*_ASAP7_75t_ $other}]]
   set_dont_use $others
   repair_timing -hold -hold_margin $margin -hold_missed_only
   unset_dont_use $others
