@@ -85,7 +85,8 @@ $(TOP)/%: export SRAM_HOLD_MARGIN = 0
 # Flat timing read the request port's registers of run top-14 at -3.8 ps, where the top's own timing read +5.1 ps.
 $(TOP)/%: export INPUT_HOLD_MARGIN = 12
 # Hold buffers in SLVT, whose delay spreads least between FF and SS (flow/zpe/hold_margins.tcl).
-$(TOP)/%: export HOLD_BUFFER_VT = SL
+TOP_HOLD_BUFFER_VT = SL
+$(TOP)/%: export HOLD_BUFFER_VT = $(TOP_HOLD_BUFFER_VT)
 TOP_REPAIR_SETTINGS = SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_MARGIN INPUT_HOLD_MARGIN PORT_BUFFER HOLD_BUFFER_VT
 
 # Routing

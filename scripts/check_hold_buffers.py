@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--level", default="tile", help="name of the level in the report")
     parser.add_argument("--macros", nargs="*", default=[], help="masters of macros, which are left out")
     parser.add_argument("--limit", type=float, help="hold buffer area must stay under this percent; none to report")
+    parser.add_argument("--vt", help="every hold buffer must be of this threshold voltage (L, R or SL)")
     args = parser.parse_args()
 
     try:
@@ -66,6 +67,11 @@ def main():
         faults.append(f"{len(named_before)} cells before the clock tree already carry hold names, such as {named_before[0]}")
     if not set(before) & set(logic):
         faults.append(f"the two DEFs share no cell, so they are not of one {args.level}")
+    if args.vt is not None:
+        others = sorted(name for name, master in hold.items() if not master.endswith(f"_ASAP7_75t_{args.vt}"))
+        print(f"hold buffers of other thresholds than {args.vt}: {len(others)}")
+        if others:
+            faults.append(f"{len(others)} hold buffers are not {args.vt}, such as {others[0]} ({hold[others[0]]})")
     if args.limit is not None and share >= args.limit:
         faults.append(f"hold buffers take {share:.2f}% of the {args.level}'s cell area")
     for fault in faults:
