@@ -140,7 +140,7 @@ check-reset-x-netlist: check-models
 check-hold-buffers:
 	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(TILE_DEF) $(TILE_PRE_CTS_DEF) $(SC_LEFS) --limit 8
 	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(TOP_DEF) $(TOP_PRE_CTS_DEF) $(SC_LEFS) --level top \
-	  --macros zpe_tile fakeram_256x128
+	  --macros zpe_tile fakeram_256x128 --vt $(TOP_HOLD_BUFFER_VT)
 
 # Each level's own cells, the tiles and SRAMs aside.
 check-vt:
