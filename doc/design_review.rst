@@ -295,4 +295,51 @@ Release 1.3 changes no RTL. Its constraint and flow changes were reviewed indepe
      - The documents give both grades.
      - README, integration notes
 
-Checked and found correct: one ``clk`` period bounds every crossing in both grades (the commit buffer is held for at least two periods before the compute side copies it, the status snapshot for more than two ``hclk`` periods, ``rst_n`` reaches only its synchronizer's first flop, and the fabric side's synchronizers take single-bit handshakes), the top's 1.1 GHz hand-off constraints equal release 1.2's func constraints but for the measured arrivals, every setup-type check is looser at 909.1 ps with hold and the port budgets unchanged, the tile's budgets against the top's result and scan ports and its constant column straps, the case analysis of both modes, the fixed outlines against what the floorplan scripts derive, and the power goal of 290 mW (2.305 pJ a sample plus 5% at 1.25 GHz gives 290.4 mW). Not reviewed: the SLVT hold buffers of the top (step e7 of run speed-03), which came after the review, the layouts and sign-off itself.
+Checked and found correct: one ``clk`` period bounds every crossing in both grades (the commit buffer is held for at least two periods before the compute side copies it, the status snapshot for more than two ``hclk`` periods, ``rst_n`` reaches only its synchronizer's first flop, and the fabric side's synchronizers take single-bit handshakes), the top's 1.1 GHz hand-off constraints equal release 1.2's func constraints but for the measured arrivals, every setup-type check is looser at 909.1 ps with hold and the port budgets unchanged, the tile's budgets against the top's result and scan ports and its constant column straps, the case analysis of both modes, the fixed outlines against what the floorplan scripts derive, and the power goal of 290 mW (2.305 pJ a sample plus 5% at 1.25 GHz gives 290.4 mW). The first review did not cover the top's SLVT hold buffers, which came after it (step e7 of run speed-03). A second review, also independent of the change, read that commit, its record and the built layouts, and timed the changed paths again. It found one serious fault and six minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - J1
+     - The bar on RVT and LVT buffers held only during the hold repair. The router's setup repair also repairs hold and swaps cells between thresholds, so in e7 it added 719 RVT hold buffers in the route stage and moved 192 SLVT ones back, and 921 of the top's 3,664 hold buffers stayed RVT, 159 of their chains on the request port's registers.
+     - serious
+     - ``repair_hold`` first moves every hold buffer to its twin of ``HOLD_BUFFER_VT`` (SLVT), then repairs hold with SLVT buffers alone (step e8).
+     - every hold buffer of e8's top is SLVT, 3,419 of them (run speed-03)
+   * - J2
+     - The Liberty figures were quoted as the tables' middle, where they are the entry at 10 ps and 5.76 fF. At the middle the ratios are 1.9 and 1.7, about 10% less delay, and in the built chains 2.5 and 2.0.
+     - minor
+     - The record gives the entry and the range of 10 to 13%.
+     - run speed-03
+   * - J3
+     - Part of e7's gain on ``quad_data[199]`` came from a smaller port buffer (11.4 ps) and less hold padding, and the like-for-like worst input gained 14.7 ps. The bias unit moved by 4.1 ps between builds with no change of its own.
+     - minor
+     - The record says so and gives e8's figures.
+     - run speed-03
+   * - J4
+     - The comment's "four of 157 ps" read as 157 ps each, and "13% less setup" as slack.
+     - minor
+     - Reworded: 157 ps together, and less delay on the setup path.
+     - ``flow/zpe/hold_margins.tcl``
+   * - J5
+     - The power comparison named e5 for a figure of build e4, and left out the 1.25 GHz grade.
+     - minor
+     - The record names e4 and gives both grades.
+     - run speed-03
+   * - J6
+     - The record claimed a sign-off check of the kept layout that had not run.
+     - minor
+     - Sign-off's figures of the kept layout come from the record run and the release run.
+     - runs speed-03 and signoff-07
+   * - J7
+     - The barred cells were written out in the script, where the top's other cell choices are settings.
+     - minor
+     - The threshold is the setting ``HOLD_BUFFER_VT`` in ``flow/zpe.mk``.
+     - ``flow/zpe.mk``
+
+Checked and found correct in the second review: ``unset_dont_use`` lifts none of the platform's bars, the bar ends with the procedure, the patterns catch no SLVT cell, the hold repair under the bar chose SLVT every time (2,857 buffers at the repair stage and 78 at the ECO stage), no logic gate's sizing is barred, the three stages' stamps include the script, and shift mode and the SRAM and input-port margins are not affected. Not reviewed: the layouts beyond the changed paths, and sign-off itself.

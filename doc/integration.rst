@@ -59,7 +59,7 @@ The static IR-drop limit of 2% is shared as 1.5% at the top and 0.5% inside each
 Clocks and resets
 -----------------
 
-* ``clk`` (1.1 GHz) enters at the northeast corner from the GPU's clock spine. ``hclk`` (550 MHz) enters on the west edge and is asynchronous to ``clk``.
+* ``clk`` enters at the northeast corner from the GPU's clock spine, at 1.25 GHz (800 ps) in the faster speed grade or 1.1 GHz (909.1 ps) in the slower one. One layout serves both. ``hclk`` (550 MHz) enters on the west edge and is asynchronous to ``clk`` in both grades.
 * ``rst_n`` may be asserted and released at any time, asynchronously, but must stay low for at least 3 ``clk`` cycles. The block synchronizes both of its edges.
 * ``hresetn`` must be asserted and released synchronously to ``hclk``, as AMBA requires. The block uses it as it arrives.
 * Either domain can be reset alone. The interface note says what each reset does.
@@ -88,6 +88,18 @@ The port budgets are taken from the requirements: 410 ps on the primitive port, 
 The re-spin's top is a new layout with its own tree, so both means moved. The registers on port paths lie within 12.3 ps of these means (sign-off's port skew). The hand-off constraints carry the means measured on the hand-off netlist and SPEF (section Hand-off views).
 
 The ready outputs come straight from flops and take the budget of their port's inputs.
+
+Speed grades
+------------
+
+The block is signed off at 1.25 GHz, with ``clk`` at 800 ps in the committed constraints of both levels. The 1.1 GHz grade takes the same constraints with ``clk`` at 909.1 ps, which the hand-off writes under ``sdc/1100mhz`` (section Hand-off views). The two grades differ only in the period of ``clk``:
+
+* The port budgets above are the neighbours' share and hold in both grades, so at 1.1 GHz the block's own part of each port path grows by 109 ps.
+* The crossings are bounded by one ``clk`` period, 800 or 909.1 ps.
+* The tile's own port budgets split 800 ps between facing tiles (396 + 404 ps along the chain, 272 + 528 ps down a column), and the 1.1 GHz grade keeps them.
+* ``hclk`` stays at 550 MHz, and shift mode at 200 MHz.
+
+Every setup check is looser at 1.1 GHz and every hold check the same, so the layout that meets 1.25 GHz meets 1.1 GHz. ``make handoff-timing`` times both grades (section Hand-off views).
 
 Depth test unit
 ---------------
@@ -174,10 +186,14 @@ Hand-off views
      - ``spef/zpe_tile_{ss,tt,ff}.spef``, ``spef/zpe_{ss,tt,ff}.spef``
      - each
      - Extracted from each level's final database. ASAP7 has one set of RC rules, so the three corners' files are the same.
-   * - Constraints
+   * - Constraints, 1.25 GHz grade
      - ``sdc/{zpe_tile,zpe}_{func,shift}_{ss,tt,ff}.sdc``
      - each
      - Written from the committed constraints with the mean clock arrivals as numbers (see below).
+   * - Constraints, 1.1 GHz grade
+     - ``sdc/1100mhz/{zpe_tile,zpe}_func_{ss,tt,ff}.sdc``
+     - each
+     - The same with ``clk`` at 909.1 ps. Shift mode runs at 200 MHz in both grades and takes the files above.
    * - Flat timing
      - ``timing/zpe_flat_{func,shift}_{ss,ff}_{setup.rpt,hold.rpt,metrics.txt}``
      - SS, FF

@@ -15,7 +15,8 @@ FF. A whole build of both levels took 5 minutes 21 seconds.
    e2  and release 1.2's outline           +34.5    +5.1      +6.7   +8.2     +16.7   +2.3    1,157
    e3  and the hold margins                +29.8    +8.2     +14.8   +8.0     +20.4   +4.7    1,306
    e5  sign-off's slack check              +34.9    +7.8     +16.7   +5.2     +20.4   +5.0    1,306
-   e7  and SLVT hold buffers at the top    +29.8    +8.2     +24.5   +8.1     +24.5   +4.4    1,306
+   e7  SLVT in the top's hold repair       +29.8    +8.2     +24.5   +8.1     +24.5   +4.4    1,306
+   e8  every top hold buffer in SLVT       +29.8    +8.2     +20.8   +8.2     +20.8   +4.2    1,306
 
 The constraints were the cause of every class of run speed-01: synthesis had built the lanes, the bias unit and the
 bin control for 909 ps, and the repairs stopped at that period's margin. With the clock at 800 ps, synthesis
@@ -35,7 +36,7 @@ instead of 5 ps, and the strip's two compute scan inputs join the input ports wh
 tile's setup, and flat hold to +4.7 ps. The top's setup rose by 8.1 ps with the new tile views. Step e5 differs from
 e3 only in comments and in naming the two scan inputs alone, and gave the same tile and a top within 0.1 ps.
 
-Path classes of the kept layout (e7), as ``scripts/path_classes.py`` prints them:
+Path classes of the kept layout (e8), as ``scripts/path_classes.py`` prints them:
 
 .. code-block:: text
 
@@ -56,39 +57,40 @@ Path classes of the kept layout (e7), as ``scripts/path_classes.py`` prints them
 .. code-block:: text
 
    class                                 worst ps
-   bias unit                                +24.5
-   input ports into the bin control         +24.7
-   input ports into the status counters     +43.4
-   input ports, other                       +47.3
-   other                                   +109.9
-   SRAM paths                              +110.2
-   launch and sideband                     +123.4
-   primitive path                          +136.8
-   request                                 +171.7
-   status counters                         +212.2
-   result launch                           +216.8
+   bias unit                                +20.8
+   input ports into the bin control         +27.2
+   input ports, other                       +41.2
+   input ports into the status counters     +71.0
+   SRAM paths                              +113.6
+   request                                 +128.0
+   other                                   +134.3
+   primitive path                          +138.6
+   launch and sideband                     +146.2
+   result launch                           +217.2
+   status counters                         +223.3
 
 .. code-block:: text
 
    class                                              worst ps
-   bias unit (top)                                       +24.5
+   bias unit (top)                                       +20.8
    lane final adder (in tiles)                           +29.9
    lane rounding (in tiles)                              +32.9
-   input ports into the bin control (top)                +33.4
    lane clamp and leading zeros (in tiles)               +33.5
+   input ports into the bin control (top)                +35.3
    configuration format into the rounding (in tiles)     +36.8
    lane partial products and tree (in tiles)             +37.4
    configuration into the lanes (in tiles)               +39.0
    chain register (in tiles)                             +39.2
-   input ports into the status counters (top)            +52.1
-   input ports, other (top)                              +56.0
-   other (top)                                           +83.2
+   input ports, other (top)                              +49.2
+   input ports into the status counters (top)            +79.0
    lane positions (in tiles)                            +103.7
-   SRAM paths (top)                                     +110.2
-   launch and sideband (top)                            +123.4
-   between the top and a tile                           +123.6
+   other (top)                                          +107.0
+   SRAM paths (top)                                     +113.6
+   between the top and a tile                           +123.9
+   request (top)                                        +128.0
    deskew ring (in tiles)                               +132.5
-   primitive path (top)                                 +136.8
+   primitive path (top)                                 +138.6
+   launch and sideband (top)                            +146.2
 
 Synthesis at high effort was tried once on the kept tile (e6), since synthesis estimated a miss of 44 ps at medium
 effort. It gave 464 cells and 29 um2 less at synthesis and an estimated miss of 41 ps, but after layout the tile's
@@ -97,15 +99,25 @@ setup moved only from +29.8 to +30.0 ps, its hold at FF fell from +8.2 to +3.9 p
 
 The input ports' registers of the top take their hold delay from buffers on their own setup paths, since the input
 delay's reference register shares no credit for the common clock path with them. On ``quad_data[199]`` into
-``u_request.input_data[199]`` in e5 the path held the port buffer (46.7 ps) and four RVT hold buffers (157 ps at SS),
-and no logic. The kit's buffers grow 1.95 times in delay from FF to SS in RVT (BUFx2 20.8 to 41.2 ps, BUFx4 26.8 to
-51.5 ps at the table's middle), 1.8 times in LVT and 1.7 times in SLVT. For the same hold delay at FF an SLVT chain
-thus costs about 13% less at SS. In e7 the top's hold repairs take SLVT buffers alone (``repair_hold`` in
-``flow/zpe/hold_margins.tcl``). The request port's inputs went from +14.5 to +47.3 ps and the bin control's from +20.1
-to +24.7 ps, and the top is now bound by the bias unit at +24.5 ps. The hold buffers rose by about 37%, the top's
-SLVT share from 10.8% to 19.2% (bar 35%), its cell area by 85 um2 and its power at 1.1 GHz from 19.81 to 20.49 mW
-(``make power-estimate``). The fix was kept. Flat hold at FF moved from +5.0 to +4.4 ps, on ``scan_in[3]`` into the
-first scan flop of tile r0_c0, which the top's timing reads through the tile's view.
+``u_request.input_data[199]`` in e5 the path held the port buffer (46.7 ps) and four RVT hold buffers (157 ps together
+at SS), and no logic. The kit's buffers grow 1.95 times in delay from FF to SS in RVT (BUFx2 20.8 to 41.2 ps and
+BUFx4 26.8 to 51.5 ps, rising at 10 ps of slew and 5.76 fF), 1.8 times in LVT and 1.7 times in SLVT, and 1.9 against
+1.7 at the tables' middle. For the same hold delay at FF an SLVT chain thus puts 10 to 13% less delay on the setup
+path. In e7 the top's hold repairs took SLVT buffers alone (``repair_hold`` in ``flow/zpe/hold_margins.tcl``).
+
+The review of e7 (design review, section Release 1.3) found that this held for only three quarters of the hold
+buffers. The router's setup repair also repairs hold, in RVT, and swaps hold buffers between thresholds: in the route
+stage it added 719 RVT hold buffers and moved 192 SLVT ones back, so 921 of 3,664 stayed RVT. Part of e7's gain on
+``quad_data[199]`` (+14.5 to +47.3 ps) also came from a smaller port buffer (11.4 ps) and less hold padding, and the
+bias unit moved from +20.4 to +24.5 ps between the two builds with no change of its own, which shows the spread from
+build to build. In e8 ``repair_hold`` first moves every hold buffer to its SLVT twin (``HOLD_BUFFER_VT``) and then
+repairs hold with SLVT buffers alone. It moved 10 buffers at the repair stage and 457 at the route stage, and all
+3,419 hold buffers of e8's top are SLVT. The request port's inputs went from +14.5 (e5) to +41.2 ps and the bin
+control's from +20.1 to +27.2 ps, and the top is bound by the bias unit at +20.8 ps. The top's SLVT share rose from
+10.8% to 23.1% (bar 35%), and ``make power-estimate`` gives the top 19.81 mW at 1.1 GHz in e4, whose top e5 repeats to
+within 0.1 ps, and 20.64 mW in e8 (22.41 and 23.35 mW at 1.25 GHz), of which the hold buffers take 0.87 and 1.60 mW at
+1.1 GHz. The fix was kept. Flat hold at FF moved from +5.0 to +4.2 ps, on ``scan_in[3]`` into the first scan flop of
+tile r0_c0, which the top's timing reads through the tile's view.
 
 No class fails. Both the top's own timing and flat timing are now bound by the bias unit's product stage
 (``s2_steep`` into ``s3_product_low``), the tile by its final adder. Inside the tiles flat timing equals the tile
