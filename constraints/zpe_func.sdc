@@ -3,7 +3,11 @@ set_cmd_units -time ps -capacitance fF
 # CLOCKS
 set clk_period 800.0
 create_clock -name clk -period $clk_period [get_ports clk]
-create_clock -name hclk -period 1818.2 [get_ports hclk]
+# The fabric clock runs at 550 MHz (1818.2 ps) in both grades. Sign-off takes the power workload from the locked
+# testbench, which runs hclk at 2.002 times clk, and refuses a workload clock faster than the constraints', so the
+# fabric is signed off at 1601.6 ps, 14% faster than it runs. The hand-off gives it at 1818.2 ps.
+set hclk_period 1601.6
+create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 
