@@ -39,8 +39,11 @@ HANDOFF_SDC = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,func shift,$(fore
 # The layout is signed off at the 1.25 GHz grade of the committed constraints. The 1.1 GHz grade takes them with clk
 # at 909.1 ps and every port budget as it is, the tile's own budgets included. Only func mode differs, since shift
 # runs at 200 MHz in both grades.
+# Sign-off judges the fabric clock at 1601.6 ps, for the power workload's sake (constraints/zpe_func.sdc), and the
+# hand-off gives it at the 1818.2 ps at which it runs, in both grades.
 HANDOFF_GRADE = 1100mhz
 HANDOFF_GRADE_PERIOD = 909.1
+HANDOFF_FABRIC = --set hclk_period=1818.2
 HANDOFF_SDC += $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
   sdc/$(HANDOFF_GRADE)/$(level)_func_$(corner).sdc:constraints/$(level)_func.sdc:$(corner):handoff-sdc))
 
@@ -83,14 +86,17 @@ handoff-sdc: handoff-views
 	      $(call handoff_sta,scripts/mean_arrival.tcl,$$log) \
 	      || { grep -v '^Warning 1212' $$log | tail -n 20; echo "handoff: $$level $$corner: arrivals not measured"; exit 1; }; \
 	    for mode in func shift; do \
+	      case $$level:$$mode in zpe:func) fabric="$(HANDOFF_FABRIC)";; *) fabric="";; esac; \
 	      python3 scripts/handoff_sdc.py write constraints/$${level}_$$mode.sdc --arrivals $(HANDOFF_WORK)/sdc/$${level}_$$corner.arrivals \
-	        --design $$level --mode $$mode --corner $$(echo $$corner | tr a-z A-Z) --database $$database \
+	        --design $$level --mode $$mode $$fabric --corner $$(echo $$corner | tr a-z A-Z) --database $$database \
 	        --netlist $(HANDOFF)/netlist/$$level.v --netlist-name netlist/$$level.v \
 	        --spef $(HANDOFF)/spef/$${level}_$$corner.spef --spef-name spef/$${level}_$$corner.spef \
 	        -o $(HANDOFF)/sdc/$${level}_$${mode}_$$corner.sdc || exit 1; \
 	    done; \
+	    if [ $$level = zpe ]; then fabric="$(HANDOFF_FABRIC)"; else fabric=""; fi; \
 	    python3 scripts/handoff_sdc.py write constraints/$${level}_func.sdc --arrivals $(HANDOFF_WORK)/sdc/$${level}_$$corner.arrivals \
-	      --design $$level --mode func --corner $$(echo $$corner | tr a-z A-Z) --database $$database --period $(HANDOFF_GRADE_PERIOD) \
+	      --design $$level --mode func --corner $$(echo $$corner | tr a-z A-Z) --database $$database \
+	      --set clk_period=$(HANDOFF_GRADE_PERIOD) $$fabric \
 	      --netlist $(HANDOFF)/netlist/$$level.v --netlist-name netlist/$$level.v \
 	      --spef $(HANDOFF)/spef/$${level}_$$corner.spef --spef-name spef/$${level}_$$corner.spef \
 	      -o $(HANDOFF)/sdc/$(HANDOFF_GRADE)/$${level}_func_$$corner.sdc || exit 1; \

@@ -97,29 +97,28 @@ def rewrite_delay(match, clock, arrival, where):
     return lines
 
 
-PERIOD = re.compile(r"^(\s*set\s+clk_period\s+)(\S+)(.*)$")
-
-
-def with_period(lines, period, source):
-    """The lines with the compute clock's period set to PERIOD ps, where the SDC names it once."""
-    if period is None:
-        return lines
-    found = [index for index, (_, _, line) in enumerate(lines) if PERIOD.match(line)]
-    if len(found) != 1:
-        raise SdcError(f"{source}: {len(found)} lines set clk_period, so the period {period} ps has no single place")
-    index = found[0]
-    path, number, line = lines[index]
-    match = PERIOD.match(line)
-    if not NUMBER.match(match.group(2)):
-        raise SdcError(f"{path}:{number}: clk_period is not a number: {line.strip()}")
+def with_settings(lines, settings, source):
+    """The lines with each NAME=VALUE of settings in place of the value of the one line 'set NAME VALUE'."""
     lines = list(lines)
-    lines[index] = (path, number, f"{match.group(1)}{period}{match.group(3)}")
+    for setting in settings:
+        name, equals, value = setting.partition("=")
+        if not equals or not NUMBER.match(value):
+            raise SdcError(f"--set {setting}: not NAME=NUMBER")
+        pattern = re.compile(r"^(\s*set\s+" + re.escape(name) + r"\s+)(\S+)(.*)$")
+        found = [index for index, (_, _, line) in enumerate(lines) if pattern.match(line)]
+        if len(found) != 1:
+            raise SdcError(f"{source}: {len(found)} lines set {name}, so {value} has no single place")
+        path, number, line = lines[found[0]]
+        match = pattern.match(line)
+        if not NUMBER.match(match.group(2)):
+            raise SdcError(f"{path}:{number}: {name} is not a number: {line.strip()}")
+        lines[found[0]] = (path, number, f"{match.group(1)}{value}{match.group(3)}")
     return lines
 
 
 def write(args):
     source = Path(args.sdc)
-    lines = with_period(inlined(source), args.period, source)
+    lines = with_settings(inlined(source), args.settings, source)
     head, rest = split_head(lines)
     arrivals = read_arrivals(args.arrivals)
 
@@ -154,8 +153,8 @@ def write(args):
 
     text = [
         f"# Hand-off constraints of {args.design}, mode {args.mode}, corner {args.corner}, written by",
-        f"# scripts/handoff_sdc.py from {source}{'' if args.period is None else f', with clk at {args.period} ps'}. They read without",
-        "# any other file.",
+        f"# scripts/handoff_sdc.py from {source}{''.join(f', with {item}' for item in args.settings)}. They read",
+        "# without any other file.",
         "#",
         "# The port budgets count from the mean clock arrival at the level's own registers (the macros aside), each",
         "# register at the middle of its early and late arrival. The means were measured by scripts/mean_arrival.tcl",
@@ -217,7 +216,8 @@ def main():
     whole.add_argument("--netlist-name", required=True, help="the netlist's name in the hand-off")
     whole.add_argument("--spef", required=True)
     whole.add_argument("--spef-name", required=True, help="the parasitics' name in the hand-off")
-    whole.add_argument("--period", help="the compute clock's period in ps, in place of the SDC's clk_period")
+    whole.add_argument("--set", dest="settings", action="append", default=[], metavar="NAME=VALUE",
+                       help="a value in place of the SDC's own 'set NAME VALUE', such as a clock's period in ps")
     whole.add_argument("-o", "--output", required=True)
 
     args = parser.parse_args()
