@@ -17,6 +17,7 @@ FF. A whole build of both levels took 5 minutes 21 seconds.
    e5  sign-off's slack check              +34.9    +7.8     +16.7   +5.2     +20.4   +5.0    1,306
    e7  SLVT in the top's hold repair       +29.8    +8.2     +24.5   +8.1     +24.5   +4.4    1,306
    e8  every top hold buffer in SLVT       +29.8    +8.2     +20.8   +8.2     +20.8   +4.2    1,306
+   e9  and hclk signed off at 1601.6 ps    +29.8    +8.2     +17.7   +8.2     +21.5   +8.0    1,306
 
 The constraints were the cause of every class of run speed-01: synthesis had built the lanes, the bias unit and the
 bin control for 909 ps, and the repairs stopped at that period's margin. With the clock at 800 ps, synthesis
@@ -36,7 +37,7 @@ instead of 5 ps, and the strip's two compute scan inputs join the input ports wh
 tile's setup, and flat hold to +4.7 ps. The top's setup rose by 8.1 ps with the new tile views. Step e5 differs from
 e3 only in comments and in naming the two scan inputs alone, and gave the same tile and a top within 0.1 ps.
 
-Path classes of the kept layout (e8), as ``scripts/path_classes.py`` prints them:
+Path classes of the kept layout (e9), as ``scripts/path_classes.py`` prints them:
 
 .. code-block:: text
 
@@ -57,40 +58,40 @@ Path classes of the kept layout (e8), as ``scripts/path_classes.py`` prints them
 .. code-block:: text
 
    class                                 worst ps
-   bias unit                                +20.8
-   input ports into the bin control         +27.2
-   input ports, other                       +41.2
-   input ports into the status counters     +71.0
-   SRAM paths                              +113.6
-   request                                 +128.0
-   other                                   +134.3
-   primitive path                          +138.6
-   launch and sideband                     +146.2
-   result launch                           +217.2
-   status counters                         +223.3
+   input ports into the bin control         +17.5
+   input ports, other                       +37.7
+   bias unit                                +65.5
+   input ports into the status counters     +69.6
+   SRAM paths                               +91.6
+   primitive path                           +93.9
+   status counters                          +96.5
+   launch and sideband                     +115.7
+   other                                   +119.7
+   request                                 +150.4
+   result launch                           +222.6
 
 .. code-block:: text
 
    class                                              worst ps
-   bias unit (top)                                       +20.8
+   input ports into the bin control (top)                +21.5
    lane final adder (in tiles)                           +29.9
    lane rounding (in tiles)                              +32.9
    lane clamp and leading zeros (in tiles)               +33.5
-   input ports into the bin control (top)                +35.3
    configuration format into the rounding (in tiles)     +36.8
    lane partial products and tree (in tiles)             +37.4
    configuration into the lanes (in tiles)               +39.0
    chain register (in tiles)                             +39.2
-   input ports, other (top)                              +49.2
-   input ports into the status counters (top)            +79.0
+   input ports, other (top)                              +41.8
+   bias unit (top)                                       +65.5
+   input ports into the status counters (top)            +73.6
+   SRAM paths (top)                                      +91.6
+   primitive path (top)                                  +93.9
+   status counters (top)                                 +96.5
    lane positions (in tiles)                            +103.7
-   other (top)                                          +107.0
-   SRAM paths (top)                                     +113.6
-   between the top and a tile                           +123.9
-   request (top)                                        +128.0
+   launch and sideband (top)                            +115.7
+   other (top)                                          +116.6
+   between the top and a tile                           +129.9
    deskew ring (in tiles)                               +132.5
-   primitive path (top)                                 +138.6
-   launch and sideband (top)                            +146.2
 
 Synthesis at high effort was tried once on the kept tile (e6), since synthesis estimated a miss of 44 ps at medium
 effort. It gave 464 cells and 29 um2 less at synthesis and an estimated miss of 41 ps, but after layout the tile's
@@ -119,6 +120,14 @@ within 0.1 ps, and 20.64 mW in e8 (22.41 and 23.35 mW at 1.25 GHz), of which the
 1.1 GHz. The fix was kept. Flat hold at FF moved from +5.0 to +4.2 ps, on ``scan_in[3]`` into the first scan flop of
 tile r0_c0, which the top's timing reads through the tile's view.
 
-No class fails. Both the top's own timing and flat timing are now bound by the bias unit's product stage
-(``s2_steep`` into ``s3_product_low``), the tile by its final adder. Inside the tiles flat timing equals the tile
+Step e9 is e8 with the fabric clock at 1601.6 ps in the func constraints, which sign-off's power check needs (design
+review, finding H1, and the release notes). Synthesis and every repair of the top ran again on the tighter
+``hclk``, so the top came out as another draw of the same flow: the bias unit rose to +65.5 ps, and the top is now
+bound by ``quad_valid`` into ``u_bins.beat_pending`` at +17.5 ps, through seven gates of the bin control's next-state
+logic (138 ps at SS) and two SLVT hold buffers. Taking the port bits last in that logic is the next fix, and was not
+made, since setup is met. The top's SLVT share rose to 27.3%, its hold buffers to 3,711, and its power by
+``make power-estimate`` to 21.29 mW at 1.1 GHz and 24.07 mW at 1.25 GHz. Flat hold at FF rose to +8.0 ps.
+
+No class fails. The top's own timing is bound by the bin control's port path above, flat timing by the same path
+(+21.5 ps), and the tile by its final adder. Inside the tiles flat timing equals the tile
 alone to 0.1 ps (run speed-02).
