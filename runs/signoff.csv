@@ -1,19 +1,19 @@
 name,figure,value
 zpe,bench_latency_cycles,17
 zpe,bench_samples_per_cycle,96
-zpe,cell_area_um2,4294.42
+zpe,cell_area_um2,4442.06
 zpe,core_area_um2,136261
 zpe,die_area_um2,136261
 zpe,excepted_endpoints,1260
 zpe,exceptions,22
-zpe,hold_slack_ns,0.006901
-zpe,max_delays_ns,15.2282
-zpe,period_ns,0.9091
-zpe,power_mw,243.393
-zpe,setup_slack_ns,0.028966
-zpe,synth_cells,17473
+zpe,hold_slack_ns,0.008156
+zpe,max_delays_ns,15.01
+zpe,period_ns,0.8
+zpe,power_mw,278.132
+zpe,setup_slack_ns,0.018059
+zpe,synth_cells,17756
 zpe,timed_endpoints,40736
-zpe,wire_length_um,291528
+zpe,wire_length_um,311149
 zpe_tile,bench_latency_cycles,17
 zpe_tile,bench_samples_per_cycle,96
 zpe_tile,cell_area_um2,3372.28
