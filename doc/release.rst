@@ -1,6 +1,155 @@
 Groutite-ZPE releases
 =====================
 
+Release 1.3
+-----------
+
+Release 1.3 closes release 1.2's function at a compute clock of 800 ps, so that one layout serves a 1.25 GHz speed grade and the specification's 1.1 GHz with the margin that follows. The RTL, the latency, the outlines and every target of the specification stay as they were, and both levels are rebuilt through the main flow. Release 1.2 stays buildable from commit 5219e65.
+
+The change
+~~~~~~~~~~
+
+* ``clk`` is 800 ps in the func constraints of both levels and in both design files, set once as ``clk_period``. The crossings' bounds follow it. The locked period of 909 ps is a ceiling.
+* The tile's facing port budgets share 800 ps: 396 + 404 ps along the chain and 272 + 528 ps down a column, release 1.2's split scaled by 800/909.09.
+* The fabric clock is signed off at 1601.6 ps, 14% faster than the 550 MHz at which it runs, because sign-off's power check runs the locked testbench's workload, which ties ``hclk`` to 2.002 times ``clk`` (design review, finding H1). The hand-off gives it at 1818.2 ps.
+* The floorplans take release 1.2's outlines as given (the tile's core of 865 sites by 439 rows, the strip of 68.160 um), instead of deriving them from the synthesized area.
+* The tile's hold repair keeps the top's margin of 8 ps, and the strip's two compute scan inputs keep the input ports' hold margin.
+* Every hold buffer of the top is SLVT (``HOLD_BUFFER_VT``).
+* The power goal is 290 mW at 1.25 GHz, release 1.2's 2.30 pJ a sample plus 5%.
+* The hand-off carries the constraints of both grades, and ``make handoff-timing`` times both.
+* The RTL is release 1.2's. The locked testbench passes unchanged, with one more run of the register slave's test at the 1.1 GHz grade, the only run in which it gives the fabric clock its own period.
+
+Baseline
+~~~~~~~~
+
+Release 1.2's signed-off layouts, timed at 800 ps with no rebuild, failed at both levels and flat (run speed-01). The worst classes of failing paths at SS were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst
+     - Failing endpoints
+     - Leading classes
+   * - tile
+     - -65.5 ps
+     - 541
+     - the lanes' partial products and tree (-65.5), the format register into the rounding (-58.4), the configuration into the lanes (-57.5), the final adder (-51.9), clamp and leading zeros (-46.6), rounding (-39.2), chain register (-32.1)
+   * - top
+     - -80.3 ps
+     - 278
+     - the input ports into the bin control (``prim_valid`` into ``u_bins.fill_open``, -80.3; ``quad_valid`` into ``u_bins.quad_ready``, -76.1), into the status counters (-78.4), the bias unit (-70.4), the status counters (-62.9)
+   * - flat
+     - -76.3 ps
+     - 8,933
+     - the same classes, each inside the tiles exactly as in the tile alone
+
+The deskew ring (+41.4 ps), the pass-through (+40.2 ps), the SRAM paths (+42.9 ps), the result launch and every path between tiles passed.
+
+Tile against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's tile read +52.9 ps at sign-off and flat timing +32.8 ps (run speed-02). Flat timing's worst path was a top port path, not one inside a tile, and inside the tiles flat timing read the tile alone exactly, to 0.1 ps, with the same parasitics. The top tree's insertion and derate lie on the common part of each path inside a tile and cancel. The remaining 9.3 ps come from the extraction: the flow's parasitics hold 9.7% more capacitance than sign-off's over the tile's nets, so flat timing errs on the safe side. At 800 ps the tile alone and flat timing inside the tiles agree to 0.1 ps again (+29.8 and +29.9 ps), and sign-off reads +34.9 ps. The constraints were kept, and the tile's setup margin of 25 ps covers the difference.
+
+Fixes
+~~~~~
+
+Each step is a complete build of both levels, judged by the flow's final report and flat timing (run speed-03). Slacks are setup at SS and hold at FF, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cause
+     - Tile
+     - Top
+     - Flat
+     - Kept
+   * - constraints at 800 ps (e1, e2)
+     - synthesis and the repairs had built every class for 909 ps
+     - +34.5, +5.1
+     - +6.7, +8.2
+     - +16.7, +2.3
+     - yes, with the outline held (e2); e1 let the outlines grow to 47.952 x 120.150 and 526.662 x 260.550 um
+   * - hold margins (e3)
+     - tile hold +5.1 ps, flat hold +2.3 ps on a strip scan input
+     - +29.8, +8.2
+     - +14.8, +8.0
+     - +20.4, +4.7
+     - yes
+   * - synthesis at high effort (e6)
+     - synthesis estimated a miss of 44 ps
+     - +30.0, +3.9
+     - not built
+     - not built
+     - no: hold fell and 237 more hold buffers
+   * - SLVT hold buffers at the top (e7, e8)
+     - the input ports' setup paths carry their hold buffers, whose delay grows 1.95 times from FF to SS in RVT and 1.7 times in SLVT
+     - as e3
+     - +20.8, +8.2
+     - +20.8, +4.2
+     - yes, as e8; e7 left 921 hold buffers RVT (design review, finding J1)
+   * - fabric clock at 1601.6 ps (e9)
+     - sign-off's power check, not timing
+     - as e3
+     - +17.7, +8.2
+     - +21.5, +8.0
+     - yes, as the constraint it needs
+
+The repairs at 800 ps closed every class by sizing and by faster thresholds, path by path. No RTL change was needed. The top's worst path at the release is ``quad_valid`` into ``u_bins.beat_pending`` through seven gates of the bin control's next-state logic, and taking the port bits last there would be the next fix.
+
+Vt mix, hold buffers and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - tile LVT, RVT, SLVT share of cells
+     - 22.7%, 66.3%, 11.1%
+     - 36.6%, 51.9%, 11.5%
+   * - top LVT, RVT, SLVT share of cells
+     - 14.8%, 79.3%, 5.8%
+     - 11.1%, 61.5%, 27.3%
+   * - tile hold buffers
+     - 1,280, 3.27% of its cell area
+     - 1,306, 3.18%
+   * - top hold buffers
+     - 3,343, 6.36% of its cell area
+     - 3,711, 7.11%, all SLVT
+   * - tile placed cells and utilization
+     - 21,401, 61.1%
+     - 21,703, 61.5%
+   * - block power on the workload at TT, sign-off
+     - 243.4 mW at 1.1 GHz
+     - 278.1 mW at 1.25 GHz (goal 290 mW); 2.32 pJ a sample against 2.30
+   * - tile power, sign-off
+     - 12.57 mW at 1.1 GHz
+     - 14.51 mW at 1.25 GHz
+   * - block power at 1.1 GHz, ``make power-estimate``
+     - 249.2 mW (16 x 12.81 + 20.22 + 24)
+     - 253.5 mW (16 x 13.01 + 21.29 + 24), at most 256 mW
+   * - block power at 1.25 GHz, ``make power-estimate``
+     -
+     - 284.8 mW (16 x 14.80 + 24.07 + 24)
+
+The estimates count each tile at the estimate of column 0, the top with its SRAMs from their Liberty, and the specification's 6 mW allowance for each SRAM, as sign-off does, and they run about 2.4% above sign-off at 1.25 GHz (run power-07).
+
+Verification
+~~~~~~~~~~~~
+
+* ``make unit-equivalence RELEASE_REVISION=5219e65`` proves the tile at every column and the whole top equal to release 1.2 (run unit-eq-01). The top's comparison with release 1.1 now proves every point, with release 1.2's SRAM clock gate given to release 1.1's side, and fails on a netlist with one gate changed.
+* ``make ring-proof`` proves the deskew ring equal to release 1.1's deskew line at every column in 18.6 minutes, and fails on a ring whose pointer wraps at 8 (run ring-01). It also proves the surviving enable mutants 102 and 109 equal to the line (run ring-02).
+* Two extra benches catch the second draw's survivors tile 105, top 112 and top 15, and ``make mutant-tests`` shows each failing on its mutant and passing on ``rtl/`` (verification notes, section Tests for the second draw's survivors). Top 1 changes no output by reasoning, and its test passes on it. The second draws now catch 28 of 30 and 17 of 20 at the tile, and 29 of 30 and 19 of 20 at the top.
+* DRC ran once more at each level with ``--seed 2`` on the release layouts (run drc-02).
+
+Review
+~~~~~~
+
+A review independent of the change read the constraint and flow changes at limits, resets and mode changes, and a second one the top's SLVT hold buffers, which came later (design review, section Release 1.3). The first found that the locked testbench's fabric clock fails the bench check at 800 ps (H1), and seven minor faults. The second found that setup repair left a quarter of the hold buffers RVT (J1), and six minor faults. Each has its fix and its test or run.
+
 Release 1.2
 -----------
 

@@ -94,3 +94,10 @@ ring-01,2026-12-21,tile,rtl,,,,,,,,make ring-proof: the deskew ring proved equal
 unit-eq-01,2026-12-21,top,synth,,,,,,,,make unit-equivalence-top: equivalent to release 1.1 with the SRAM gate in its golden (7.4 s) and to release 1.2 (8.3 s) on 11521 points; one AND2 changed to an OR2 fails
 unit-eq-01,2026-12-21,tile,synth,,,,,,,,make unit-equivalence-tile RELEASE_REVISION=5219e65: equivalent to release 1.2 at all 8 columns in 58 s; one AND2 changed to an OR2 fails at column 0
 ring-02,2026-12-21,tile,rtl,,,,,,,,make ring-proof with the survivor patches of tile mutants 102 and 109: both proved equal to release 1.1's line at columns 0 to 7 in 20.0 and 24.7 minutes
+speed-01,2026-12-21,tile,final,-65.5,-13041.3,,,,21401,3348.2,release 1.2's tile timed at 800 ps with no rebuild: 541 failing endpoints led by the lanes' partial products and tree
+speed-01,2026-12-21,top,final,-80.3,-10178.8,,,,32799,4294.4,release 1.2's top timed at 800 ps: 278 failing endpoints led by the input ports into the bin control and the bias unit
+speed-01,2026-12-21,block,final,-76.3,-218655.2,,,,,,flat timing of release 1.2 at 800 ps: 8933 failing endpoints; inside the tiles equal to the tile alone
+speed-02,2026-12-21,tile,final,43.6,0.0,,,,,,release 1.2 at 909 ps: flat timing inside the tiles +43.6 ps equals the tile alone on the flow's parasitics; sign-off +52.9 ps on its own extraction with 9.7% less capacitance
+speed-03,2026-12-21,tile,final,29.8,0.0,8.2,,0,21703,3372.3,rebuild at 800 ps with release 1.2's outline and a hold margin of 8 ps (e3 to e9); sign-off +34.9 and +7.8 ps
+speed-03,2026-12-21,top,final,17.7,0.0,8.2,,0,33881,4442.1,rebuild at 800 ps with SLVT hold buffers and hclk signed off at 1601.6 ps (e9); sign-off +18.1 and +8.2 ps; SLVT 27.3%
+speed-03,2026-12-21,block,final,21.5,0.0,8.0,,,,,flat timing of e9 at 800 ps: bound by quad_valid into u_bins.beat_pending
