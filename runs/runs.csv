@@ -101,3 +101,12 @@ speed-02,2026-12-21,tile,final,43.6,0.0,,,,,,release 1.2 at 909 ps: flat timing 
 speed-03,2026-12-21,tile,final,29.8,0.0,8.2,,0,21703,3372.3,rebuild at 800 ps with release 1.2's outline and a hold margin of 8 ps (e3 to e9); sign-off +34.9 and +7.8 ps
 speed-03,2026-12-21,top,final,17.7,0.0,8.2,,0,33881,4442.1,rebuild at 800 ps with SLVT hold buffers and hclk signed off at 1601.6 ps (e9); sign-off +18.1 and +8.2 ps; SLVT 27.3%
 speed-03,2026-12-21,block,final,21.5,0.0,8.0,,,,,flat timing of e9 at 800 ps: bound by quad_valid into u_bins.beat_pending
+power-07,2026-12-21,block,final,,,,,,,,make power-estimate on the final layouts: block 284.8 mW at 1.25 GHz (sign-off 278.1 mW) and 253.5 mW at 1.1 GHz
+drc-02,2026-12-21,tile,final,,,,,0,,,signoff --only drc --seed 2 on the release layout: 36 of 60 windows clean; 18614 markers in 11 rules not judged
+drc-02,2026-12-21,top,final,,,,,0,,,signoff --only drc --seed 2 -j 4 on the release layout: 276 of 1378 windows clean in 4429 s; 172101 markers in 14 rules not judged
+signoff-07,2026-12-21,tile,final,34.9,0.0,7.8,,0,21703,3372.3,make signoff at 545c226 in a fresh clone: SIGNOFF PASS with the release bars in 1471 s; 14.51 mW at 1.25 GHz
+signoff-07,2026-12-21,top,final,18.1,0.0,8.2,,0,33881,4442.1,SIGNOFF PASS with the release bars in 2966 s; block 278.13 mW against the goal of 290 mW; make checks 9 of 9
+signoff-07,2026-12-21,block,final,21.5,0.0,8.0,,,,,make checks after both sign-off runs: flat clk insertion 391.7 to 494.7 ps and skew 38.1 ps at SS
+handoff-06,2026-12-21,tile,handoff,29.9,,7.8,,,,,make handoff and handoff-timing on the layouts of signoff-07: 44 files; 1.1 GHz grade setup +139.0 ps at SS
+handoff-06,2026-12-21,top,handoff,17.6,,6.0,,,,,make handoff-timing on the top of signoff-07: within 12.2 ps of sign-off; 1.1 GHz grade setup +126.7 ps at SS
+ci-08,2026-12-21,all,ci,,,,,,,,.ci/run in a fresh clone at ef30d40 with an empty home folder: 9 of 9 checks in 13.9 minutes
