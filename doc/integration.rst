@@ -67,7 +67,7 @@ Clocks and resets
 Port timing
 -----------
 
-The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the block's own registers, not from the clock pin. Each register counts at the middle of its early and late arrival, and the tiles and SRAMs are left out. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured by sign-off's timing on the routed top of release 1.2 (run signoff-06), with its own extraction and 5% derates. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
+The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the block's own registers, not from the clock pin. Each register counts at the middle of its early and late arrival, and the tiles and SRAMs are left out. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured on the routed top of release 1.3 by the hand-off's session (run handoff-06), on the hand-off netlist and SPEF with 5% derates, each register at the middle of its early and late arrival. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -77,15 +77,15 @@ The port budgets are taken from the requirements: 410 ps on the primitive port, 
      - TT
      - FF
    * - ``clk``, from the northeast corner pin
-     - 441.0 ps (457.1 ps in release 1.1)
-     - 346.6 ps (359.0 ps)
-     - 296.4 ps (306.7 ps)
+     - 446.3 ps (442.5 ps in release 1.2)
+     - 349.9 ps (346.9 ps)
+     - 298.9 ps (296.3 ps)
    * - ``hclk``, from its west-edge pin
-     - 122.9 ps (113.9 ps)
-     - 92.2 ps (85.2 ps)
-     - 75.9 ps (70.4 ps)
+     - 147.6 ps (123.6 ps)
+     - 110.5 ps (92.6 ps)
+     - 90.9 ps (76.2 ps)
 
-The re-spin's top is a new layout with its own tree, so both means moved. The registers on port paths lie within 12.3 ps of these means (sign-off's port skew). The hand-off constraints carry the means measured on the hand-off netlist and SPEF (section Hand-off views).
+Release 1.3's top is a new layout with its own tree, so both means moved. The registers on port paths lie within 17.2 ps of sign-off's means (sign-off's port skew). The hand-off constraints carry these means (section Hand-off views). The means and the budgets are the same in both speed grades.
 
 The ready outputs come straight from flops and take the budget of their port's inputs.
 
@@ -97,7 +97,7 @@ The block is signed off at 1.25 GHz, with ``clk`` at 800 ps in the committed con
 * The port budgets above are the neighbours' share and hold in both grades, so at 1.1 GHz the block's own part of each port path grows by 109 ps.
 * The crossings are bounded by one ``clk`` period, 800 or 909.1 ps.
 * The tile's own port budgets split 800 ps between facing tiles (396 + 404 ps along the chain, 272 + 528 ps down a column), and the 1.1 GHz grade keeps them.
-* ``hclk`` stays at 550 MHz, and shift mode at 200 MHz.
+* ``hclk`` stays at 550 MHz, and shift mode at 200 MHz. The committed func constraints sign ``hclk`` off at 1601.6 ps, faster than it runs, because sign-off's power check takes the locked testbench's workload, which runs it at 2.002 times ``clk``. The hand-off constraints of both grades give it at 1818.2 ps.
 
 Every setup check is looser at 1.1 GHz and every hold check the same, so the layout that meets 1.25 GHz meets 1.1 GHz. ``make handoff-timing`` times both grades (section Hand-off views).
 
@@ -205,7 +205,7 @@ The committed constraints place the port budgets through a procedure of the sign
 
 ``make handoff-timing`` reads each level's hand-off constraints with its hand-off netlist and SPEF in OpenSTA, at SS, TT and FF in both modes, and prints the worst setup and hold slack beside sign-off's. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode the session moves that constant from ``scan_en`` to the pins that it reaches, the gates' own aside.
 
-Read on sign-off's own netlists and parasitics, the hand-off constraints gave sign-off's slacks within 0.3 ps, but for setup into the ``hclk`` outputs in shift mode, which came out 40 ps better at SS (run handoff-01). Sign-off counts the budgets from one reference register, and the one that it takes for ``hclk``, a flop of the register slave, is clocked about 40 ps before the mean, which the later flops of the gated commit buffer pull up. On the hand-off views the slacks differ further by the parasitics, because sign-off extracts its own. On the layout of release 1.2 the hand-off views give these worst slacks beside sign-off's, whose layouts they are (run handoff-05):
+Read on sign-off's own netlists and parasitics, the hand-off constraints gave sign-off's slacks within 0.3 ps, but for setup into the ``hclk`` outputs in shift mode, which came out 40 ps better at SS (run handoff-01). Sign-off counts the budgets from one reference register, and the one that it takes for ``hclk``, a flop of the register slave, is clocked about 40 ps before the mean, which the later flops of the gated commit buffer pull up. On the hand-off views the slacks differ further by the parasitics, because sign-off extracts its own. On the layout of release 1.3 the hand-off views give these worst slacks beside sign-off's, whose layouts they are (run handoff-06):
 
 .. list-table::
    :header-rows: 1
@@ -216,26 +216,36 @@ Read on sign-off's own netlists and parasitics, the hand-off constraints gave si
      - Sign-off setup SS / TT / FF
      - Sign-off hold SS / TT / FF
    * - tile, func
-     - +46.4 / +145.9 / +171.0
-     - +19.8 / +12.7 / +5.2
-     - +52.9 / +147.7 / +172.0
-     - +18.3 / +12.1 / +4.0
+     - +29.9 / +104.3 / +130.5
+     - +25.7 / +14.7 / +7.8
+     - +34.9 / +108.2 / +132.9
+     - +25.1 / +14.3 / +7.8
    * - tile, shift
-     - +2161.8 / +2252.8 / +2301.6
-     - +19.8 / +12.7 / +5.2
-     - +2165.0 / +2254.5 / +2302.6
-     - +18.3 / +12.1 / +4.0
+     - +2177.5 / +2261.6 / +2307.9
+     - +25.7 / +14.7 / +7.8
+     - +2178.8 / +2261.2 / +2307.7
+     - +25.1 / +14.3 / +7.8
    * - top, func
-     - +28.9 / +152.3 / +211.9
-     - +22.3 / +13.7 / +7.1
-     - +29.0 / +152.7 / +212.0
-     - +24.0 / +15.0 / +6.9
+     - +17.6 / +101.7 / +143.8
+     - +31.9 / +16.0 / +6.0
+     - +18.1 / +101.7 / +143.9
+     - +31.5 / +17.8 / +8.2
    * - top, shift
-     - +1831.9 / +2041.2 / +2159.0
-     - +22.3 / +13.7 / +7.1
-     - +1851.1 / +2053.7 / +2166.8
-     - +24.0 / +15.0 / +6.9
+     - +1854.3 / +2054.0 / +2166.9
+     - +31.9 / +16.0 / +6.0
+     - +1866.5 / +2066.0 / +2176.0
+     - +31.5 / +17.8 / +8.2
+   * - tile, func, 1.1 GHz
+     - +139.0 / +213.4 / +239.6
+     - +25.7 / +14.7 / +7.8
+     - not judged
+     - not judged
+   * - top, func, 1.1 GHz
+     - +126.7 / +210.8 / +252.9
+     - +31.9 / +16.0 / +6.0
+     - not judged
+     - not judged
 
-The mean arrivals written into the hand-off constraints at SS, TT and FF were 442.5, 346.9 and 296.3 ps for ``clk`` and 123.6, 92.6 and 76.2 ps for ``hclk`` at the top, and sign-off's 441.0, 346.6 and 296.4 ps and 122.9, 92.2 and 75.9 ps (runs handoff-05 and signoff-06).
+Release 1.3 changes the layouts of both levels and keeps both outlines. The tile's LEF has release 1.2's size and every pin in release 1.2's place, and its Liberty views are new. The block's ports keep their edges and order, but the placer moved those of the west edge, so the pin map above is regenerated from the new DEF. The netlists differ by the repairs. The GDS of the tile has SHA-256 ``7a365ce51fec...`` and that of the block ``15170c46b841...``, equal in the development build and in the clean build of run signoff-07.
 
 Release 1.2 changes every view against release 1.1. The tile's outline is 47.790 x 119.610 um (48.492 x 121.500 um before), so its LEF, its pin places, its Liberty views and the block's outline of 525.150 x 259.470 um differ, and the pin map above is regenerated from the new LEF and DEF. The netlists hold the spare cells, the deskew ring and the SRAMs' clock gates. The GDS of the tile has SHA-256 ``0cef50fa624c...`` and that of the block ``0084d8839409...``, equal in the development build and in the clean build of run signoff-06.

@@ -112,7 +112,7 @@ Vt mix, hold buffers and power
      - 36.6%, 51.9%, 11.5%
    * - top LVT, RVT, SLVT share of cells
      - 14.8%, 79.3%, 5.8%
-     - 11.1%, 61.5%, 27.3%
+     - 11.1%, 61.5%, 27.4%
    * - tile hold buffers
      - 1,280, 3.27% of its cell area
      - 1,306, 3.18%
@@ -149,6 +149,87 @@ Review
 ~~~~~~
 
 A review independent of the change read the constraint and flow changes at limits, resets and mode changes, and a second one the top's SLVT hold buffers, which came later (design review, section Release 1.3). The first found that the locked testbench's fabric clock fails the bench check at 800 ps (H1), and seven minor faults. The second found that setup repair left a quarter of the hold buffers RVT (J1), and six minor faults. Each has its fix and its test or run.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` at 545c226 ran in a fresh clone with an empty build and the specification's lock beside it, and judged both levels with the release bars (run signoff-07). Every later commit changes only documents, run records and pictures. The main figures were recorded beforehand in runs of their own on the development build, whose layouts the clean build repeats byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+   * - ``signoff run signoff/zpe_tile.toml --release``
+     - SIGNOFF PASS, 28 checks passed, in 1,471 s
+   * - ``signoff run signoff/zpe.toml --release``
+     - SIGNOFF PASS, 30 checks passed, DRC, LVS, levels, the goals (power 278.1 mW against at most 290 mW), the lock and the record among them, in 2,966 s
+   * - ``make checks``
+     - 9 of 9 passed in 120 s
+   * - ``signoff run CONFIG --only drc --seed 2`` at each level
+     - PASS: 36 of the tile's 60 windows and 276 of the top's 1,378, other draws than the release runs' (run drc-02)
+   * - ``make handoff`` and ``make handoff-timing``
+     - 44 files and their manifest in 193 s; every slack positive at SS, TT and FF in both grades, and at 1.25 GHz within 12.2 ps of sign-off's (run handoff-06)
+   * - ``.ci/run`` in a fresh clone at ef30d40 with an empty home folder
+     - 9 of 9 passed in 13.9 minutes (run ci-08)
+
+Slack in ps at SS, TT and FF, TNS 0 everywhere (signoff-07 at 800 ps, and the hand-off constraints at 909.1 ps in run handoff-06):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup at 800 ps
+     - Hold
+     - Setup at 909.1 ps, hand-off
+   * - tile, func
+     - +34.9, +108.2, +132.9
+     - +25.1, +14.3, +7.8
+     - +139.0, +213.4, +239.6
+   * - tile, shift
+     - +2178.8, +2261.2, +2307.7
+     - as func
+     - as at 800 ps
+   * - top, func
+     - +18.1, +101.7, +143.9
+     - +31.5, +17.8, +8.2
+     - +126.7, +210.8, +252.9
+   * - top, shift
+     - +1866.5, +2066.0, +2176.0
+     - as func
+     - as at 800 ps
+   * - flat (``make checks``), func, SS and FF only
+     - +21.5 at SS, +156.0 at FF
+     - +25.7 at SS, +8.0 at FF
+     - not run
+   * - flat, shift, SS and FF only
+     - +1842.9 at SS, +2160.0 at FF
+     - +25.7 at SS, +8.0 at FF
+     - not run
+
+Clock insertion from the corner pin reaches 494.7 ps at SS (limit 595 ps) with 38.1 ps of skew, IR drop is 0.43% at the tile and 0.93% at the top, the strip's routed utilization is 55.5% and the tile's 61.5%, and the spare cells are release 1.2's, 252 a tile and 336 in the strip.
+
+Closed since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The 1.25 GHz grade, at SIGNOFF PASS with the release bars, and the 1.1 GHz grade in the hand-off.
+* The deskew ring against release 1.1's line, by a sequential proof in the project at every column (``make ring-proof``), which also decides the ring's surviving enable mutants 102 and 109.
+* The top's unit comparison proves every point against releases 1.1 and 1.2.
+* Tests for the second draw's survivors tile 105, top 112 and top 15.
+* A second draw of DRC windows at both levels.
+* The documents say what the reviews and the testbench were, without naming a person.
+
+Open
+~~~~
+
+* The locked testbench ties ``hclk`` to 2.002 times ``clk``, right only at 909.1 ps. At 800 ps the fabric runs at 624 MHz in every run but one, so the func constraints sign it off at 1601.6 ps, the power workload counts the register slave about 13.5% high, and no run applies both clocks of the 1.25 GHz grade together (``tb/pending``).
+* The SRAM's typical-only model makes power, IR drop and the SRAM paths' timing estimates, and sign-off counts every tile at the power of column 0.
+* The 1.1 GHz grade's power is an estimate (``make power-estimate``, 253.5 mW, run power-07); sign-off judges the committed grade alone.
+* Top mutant 1 of the second draw changes no output by reasoning and a random comparison, not by a proof, and top mutant 0 survives (carried from release 1.0). The second draws' other survivors change no output by reasoning.
+* ``equiv`` and ``rtl`` compare with ``scan_en`` at 0, the top's ``rtl`` check settles 70 of 27,412 compare points on random cycles, and DRC reads two sampled draws of windows.
+* Input ports take hold buffers by design. The top's worst path is an input port's path through the bin control's next-state logic (+18.1 ps), and taking the port bits last there is not done.
+* The equivalence tool still leaves the tile undecided against release 1.1, which the ring proof covers at RTL.
+* Not run: sign-off on the hand-off constraints, and flat timing at 909.1 ps.
 
 Release 1.2
 -----------

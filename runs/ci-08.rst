@@ -2,7 +2,7 @@ CI of release 1.3
 =================
 
 ``.ci/run`` in a fresh clone at ef30d40, with an empty build and an empty home folder, and ``THREADS=6`` beside the
-clean build's sign-off run of the top and the top's second DRC draw. All nine checks passed in 13.9 minutes.
+clean build's sign-off run of the top. All nine checks passed in 13.9 minutes.
 
 .. code-block:: text
 

@@ -12,25 +12,25 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 |---|---|---|---|
 | Compute clock, setup at SS, 5% OCV, 27 ps uncertainty | 800 ps (1.25 GHz), slack >= 0; the specification's 909 ps is a ceiling | tile +34.9 ps; top +18.1 ps; flat +21.5 ps | signoff-07 |
 | Hold at FF, 8 ps uncertainty | slack > 0 | tile +7.8 ps; top +8.2 ps; flat +8.0 ps | signoff-07 |
-| The 1.1 GHz grade (909.1 ps), from the hand-off constraints | slack >= 0 | tile setup +143.5 ps; top +127.2 ps; hold as at 1.25 GHz | handoff-06 |
+| The 1.1 GHz grade (909.1 ps), from the hand-off constraints | slack >= 0 | tile setup +139.0 ps; top +126.7 ps at SS; hold as at 1.25 GHz | handoff-06 |
 | Shift mode at 200 MHz, SS and FF | slack >= 0 | tile +2178.8 ps; top +1866.5 ps; hold as in func | signoff-07 |
 | Power on the workload at TT | at most 290 mW at 1.25 GHz; at most 256 mW at 1.1 GHz | 278.1 mW at 1.25 GHz: 16 x 14.51 mW of tiles, 17.4 mW of the top's own cells and 28.5 mW of SRAMs; 253.5 mW at 1.1 GHz by `make power-estimate` (release 1.2: 243.4 mW at 1.1 GHz) | signoff-07, power-07 |
-| Clock insertion from the corner pin to any flop | <= 595 ps | 491.4 ps at SS | signoff-07 |
-| Clock skew across the block | <= 100 ps | 38.6 ps (late arrivals) | signoff-07 |
+| Clock insertion from the corner pin to any flop | <= 595 ps | 494.7 ps at SS (flat timing) | signoff-07 |
+| Clock skew across the block | <= 100 ps | 38.1 ps (late arrivals) | signoff-07 |
 | Hold buffers | < 8% of tile cell area | tile 3.18% (1,306 buffers); top, which has no limit, 3,711 SLVT buffers and 7.11% of its cell area | signoff-07 |
-| SLVT share at each level | <= 35% of cells | tile 11.5%, top 27.3% | signoff-07 |
-| Utilization, routed | tile 60% of its core, top 54% of the control strip, within 2 points | tile 61.5%; strip 55.6%, spare cells included | signoff-07 |
+| SLVT share at each level | <= 35% of cells | tile 11.5%, top 27.4% | signoff-07 |
+| Utilization, routed | tile 60% of its core, top 54% of the control strip, within 2 points | tile 61.5%; strip 55.5%, spare cells included | signoff-07 |
 | Outline | tile at most 6,150 um2, block at most 147,000 um2 | release 1.2's: tile 47.790 x 119.610 um (5,716.2 um2); block 525.150 x 259.470 um (136,261 um2) | signoff-07 |
 | Channels between tiles | <= 10 um | 9.810 um and 9.990 um | signoff-07 |
 | Nets between neighbouring tiles | straight, within 2 um | 5,534 nets, at most 0.036 um over | signoff-07 |
-| Static IR drop | tile 0.5%, top 1.5% | tile 0.43%; top 1.0% | signoff-07 |
+| Static IR drop | tile 0.5%, top 1.5% | tile 0.43%; top 0.93% | signoff-07 |
 | Throughput | >= 64 samples a cycle | 96.00 samples a cycle | bench `test=workload`, signoff-07 |
 | Latency, request to result | <= 20 cycles | 17 cycles | bench `test=workload`, signoff-07 |
 | Bit-exact against the reference model | every beat | every beat of every run, at RTL and on both levels' netlists | signoff-07 |
 | Coverage of lines and branches | >= 90% | tile 100% and 100%; top 100% and 98.8% | signoff-07 |
 | Mutants caught, all and control | >= 85% and 70% | tile 96.7% and 80% by the top's bench alone, which binds at a release; top 96.7% and 100% | signoff-07 |
 | DRC, LVS and routing | clean | 0 markers outside the rules that stock blocks break, on two draws of windows at each level; LVS passes; 0 router violations | signoff-07, drc-02 |
-| Spare cells | about 1% of each level's cell area | tile 252 cells in 21 groups; strip 336 cells in 28 groups | signoff-07 |
+| Spare cells | about 1% of each level's cell area | tile 252 cells in 21 groups (0.99%); strip 336 cells in 28 groups (1.07%) | signoff-07 |
 | Cells | about 415,000 placed | 16 x 21,703 + 33,881 = 381,129 placed; 16 x 17,881 + 17,756 = 303,852 at synthesis | signoff-07 |
 
 Power, the timing of every path into and out of the SRAMs, and the IR drop, which models each SRAM at 6 mW, rest on the SRAM's typical-only model, so they are estimates. The plan (`doc/plan.rst`) derives the sizes from routed areas, and the release notes give what each check left out.
@@ -58,7 +58,7 @@ Everything is built by `make` from this checkout and the installed tools. `build
 | `make power-estimate` | the power at TT of one level at one stage (`POWER_LEVEL=zpe_tile` or `zpe`, `POWER_STAGE=place`, `cts`, `route` or `final`, and `POWER_PERIOD_NS=0.8` or `0.9091` for the speed grade) on the bench's workload, by group, unit, net and clock gate, in `build/power/` |
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 
-`make ci` runs the reference model's tests, runs `signoff run --only lock,design,bench,mutants` at both levels, the tile flow through global placement and scan stitching with a gate that fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply pin, the tile's clock tree stage with the floorplan, utilization and scan check, the equivalence proof of the stitched tile against the RTL, `signoff run --early` at both levels (the top's on its synthesized netlist), and prints one line per check and a count of passed and failed checks. `.ci/run` in a fresh clone at commit 527824e, with an empty build and an empty home folder, passed all nine checks in 12.7 minutes on this machine, beside a sign-off run on 6 cores (run ci-07).
+`make ci` runs the reference model's tests, runs `signoff run --only lock,design,bench,mutants` at both levels, the tile flow through global placement and scan stitching with a gate that fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or a floating supply pin, the tile's clock tree stage with the floorplan, utilization and scan check, the equivalence proof of the stitched tile against the RTL, `signoff run --early` at both levels (the top's on its synthesized netlist), and prints one line per check and a count of passed and failed checks. `.ci/run` in a fresh clone at commit ef30d40, with an empty build and an empty home folder, passed all nine checks in 13.9 minutes on this machine at 6 threads, beside a sign-off run (run ci-08).
 
 The project needs these installed tools: the `signoff` command, which is the project's sign-off (only `SIGNOFF PASS` is signed off), and the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, which also says which tool runs each step. The flow scripts are plain OpenROAD Tcl. Python 3 with pytest runs the model's tests.
 
