@@ -246,6 +246,6 @@ Read on sign-off's own netlists and parasitics, the hand-off constraints gave si
      - not judged
      - not judged
 
-Release 1.3 changes the layouts of both levels and keeps both outlines. The tile's LEF has release 1.2's size and every pin in release 1.2's place, and its Liberty views are new. The block's ports keep their edges and order, but the placer moved those of the west edge, so the pin map above is regenerated from the new DEF. The netlists differ by the repairs. The GDS of the tile has SHA-256 ``7a365ce51fec...`` and that of the block ``15170c46b841...``, equal in the development build and in the clean build of run signoff-07.
+Release 1.3 changes the layouts of both levels and keeps both outlines. The tile's LEF has release 1.2's size and every pin in release 1.2's place, and its Liberty views are new. The block's ports keep their edges, but the pin placement moved those of the west edge along it, so the pin map above is regenerated from the new DEF. The netlists differ by the repairs. The GDS of the tile has SHA-256 ``7a365ce51fec...`` and that of the block ``15170c46b841...``, equal in the development build and in the clean build of run signoff-07.
 
 Release 1.2 changes every view against release 1.1. The tile's outline is 47.790 x 119.610 um (48.492 x 121.500 um before), so its LEF, its pin places, its Liberty views and the block's outline of 525.150 x 259.470 um differ, and the pin map above is regenerated from the new LEF and DEF. The netlists hold the spare cells, the deskew ring and the SRAMs' clock gates. The GDS of the tile has SHA-256 ``0cef50fa624c...`` and that of the block ``0084d8839409...``, equal in the development build and in the clean build of run signoff-06.

@@ -257,7 +257,7 @@ Sign-off checks
 
 The project's sign-off is the installed ``signoff`` command, configured in ``signoff/zpe.toml`` and ``signoff/zpe_tile.toml``. The tile's ``bench`` check runs the top's testbench, which tests all 16 instances where they stand. The tile's own testbench adds to its coverage and mutants checks. CI runs ``lock``, ``design``, ``bench`` and ``mutants`` at both levels. The tile's testbench adds no time there that could be measured: the tile's set took 193 s at 8ffa9cc and 199 s at bdded63, run back to back at 3 cores (run mutants-01). The figures of each run are in ``runs/``.
 
-In the whole run of ``make signoff`` of release 1.0 (run signoff-04) every check passed at both levels, and so did every check of release 1.1 and of release 1.2 under the release bars (runs signoff-05 and signoff-06). There the top's ``equiv`` compares the ECO's layout with the resynthesized patched RTL, and its ``frozen`` check compares it with the released layout. What those checks leave out, as they print it:
+In the whole run of ``make signoff`` of release 1.0 (run signoff-04) every check passed at both levels, and so did every check of releases 1.1, 1.2 and 1.3 under the release bars (runs signoff-05, signoff-06 and signoff-07). There the top's ``equiv`` compares the ECO's layout with the resynthesized patched RTL, and its ``frozen`` check compares it with the released layout. What those checks leave out, as they print it:
 
 * The top's ``rtl`` comparison settles 27,321 of its 27,391 compare points by proof in release 1.1 (27,306 of 27,376 in release 1.0). The other 70, the high bits of
   the bias unit's product register (``u_prim.u_bias.s3_product_high``), rest on 20,000 random cycles. The bench's
@@ -267,5 +267,5 @@ In the whole run of ``make signoff`` of release 1.0 (run signoff-04) every check
   by ``make checks`` instead.
 * The top's timing reads the tiles through their Liberty views, and the SRAMs through a typical-only view. Flat
   timing in ``make checks`` reads each tile's netlist and SPEF instead.
-* DRC reads a fifth of the top's 10 um windows (292 of 1,458), chosen by the check, and 36 of the tile's 65.
+* DRC reads a fifth of the top's 10 um windows, chosen by the check, and 36 of the tile's 60. In release 1.3 each level also ran with ``--seed 2``, so two draws of 276 of the top's 1,378 windows and of 36 of the tile's windows passed (run drc-02).
 
