@@ -3,8 +3,8 @@ Rebuild at 800 ps
 
 Both levels were rebuilt through the main flow with the compute clock at 800 ps in the func constraints and the
 design files. The RTL is release 1.2's. Each step below is one complete build from synthesis to the final views with
-8 threads, judged by the flow's final report and flat timing (``make check-timing``), and the kept layout also by
-sign-off's slack check (``signoff run --only slack,electrical,clocks``). Slacks are in ps, setup at SS and hold at
+8 threads, judged by the flow's final report and flat timing (``make check-timing``), e5 also by sign-off's slack check
+(``signoff run --only slack,electrical,clocks``), and the kept layout e9 by the release run. Slacks are in ps, setup at SS and hold at
 FF. A whole build of both levels took 5 minutes 21 seconds.
 
 .. code-block:: text
@@ -18,6 +18,7 @@ FF. A whole build of both levels took 5 minutes 21 seconds.
    e7  SLVT in the top's hold repair       +29.8    +8.2     +24.5   +8.1     +24.5   +4.4    1,306
    e8  every top hold buffer in SLVT       +29.8    +8.2     +20.8   +8.2     +20.8   +4.2    1,306
    e9  and hclk signed off at 1601.6 ps    +29.8    +8.2     +17.7   +8.2     +21.5   +8.0    1,306
+   e9  sign-off, run signoff-07            +34.9    +7.8     +18.1   +8.2     +21.5   +8.0    1,306
 
 The constraints were the cause of every class of run speed-01: synthesis had built the lanes, the bias unit and the
 bin control for 909 ps, and the repairs stopped at that period's margin. With the clock at 800 ps, synthesis
