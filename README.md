@@ -4,7 +4,7 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 
 <img src="runs/signoff-07-block.png" width="640" alt="The block drawn from its merged GDS: the control strip with its four SRAMs on the west edge, the 2 by 8 tile array with its channels, the clock trunk from the northeast corner with a tap in each vertical channel, the port rows on the edges, and the spare cells of both levels in red">
 
-**Release 1.3.** Release 1.3 closes release 1.2's function at a compute clock of 800 ps, so that one layout serves a 1.25 GHz speed grade and the specification's 1.1 GHz. The RTL, the latency of 17 cycles, the outlines and every target of the specification are those of release 1.2, and both levels are rebuilt from the RTL through the main flow with the clock at 800 ps. The repairs closed every path by sizing and faster thresholds, and every hold buffer of the top is SLVT. `make signoff` in a fresh clone with an empty build and the specification's lock beside it gave SIGNOFF PASS for the tile and then for the top with the release bars (`signoff run --release`), the power goal of 290 mW at 1.25 GHz included, and the project's own checks passed (run signoff-07 at commit 545c226). The figures below come from that run unless the table says otherwise. Later commits change only documents and run records. The release notes (`doc/release.rst`) give the baseline by path class, each fix with its gain, and what is open. Release 1.2 builds from commit 5219e65, release 1.1 and its ECO flow from 1e7b22a.
+**Release 1.3.** Release 1.3 closes release 1.2's function at a compute clock of 800 ps, so that one layout serves a 1.25 GHz speed grade and the specification's 1.1 GHz. The RTL, the latency of 17 cycles, the outlines and every target of the specification are those of release 1.2, and both levels are rebuilt from the RTL through the main flow with the clock at 800 ps. The repairs closed every path by sizing and faster thresholds, and every hold buffer of the top is SLVT. `make signoff` in a fresh clone with an empty build and the specification's lock beside it gave SIGNOFF PASS for the tile and then for the top with the release bars (`signoff run --release`), the power goal of 290 mW at 1.25 GHz included, and the project's own checks passed (run signoff-07 at commit 545c226). The figures below come from that run unless the table says otherwise. Later commits change only documents, run records, the pictures and the generated pin map. The release notes (`doc/release.rst`) give the baseline by path class, each fix with its gain, and what is open. Release 1.2 builds from commit 5219e65, release 1.1 and its ECO flow from 1e7b22a.
 
 ## Targets and results
 
