@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, independently of its writing and from the requirements and the plan alone. The review worked concrete cases through the plan and reported only faults that it could show. A second review of the plan added cases C1 to C5 later. Each finding is fixed in the plan and the interface note, and each has a test or a run that covers it. Bench runs are named by their plusargs (Groutite-ZPE verification note).
+The plan was reviewed before design work, independently of its writing and from the requirements and the plan alone. The review worked concrete cases through the plan and reported only faults that it could show. A second review of the plan added cases C1 to C5 later, and a review of the register slave and the crossings against the interface note, independent of the RTL, added R11 after release 1.3. Each finding is fixed in the plan and the interface note, and each has a test or a run that covers it. Bench runs are named by their plusargs (Groutite-ZPE verification note).
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +62,11 @@ The plan was reviewed before design work, independently of its writing and from 
      - serious
      - Budgets of 300 ps in the top tree and 240 ps in the tile.
      - flat timing of the routed block: 491.0 ps from the corner pin at SS (run checks-02)
+   * - R11
+     - A one-cycle ``hresetn`` clears ``request`` or ``status_request`` while the compute domain's acknowledge is still on its way back, and nothing records it. At 909.1 and 1818.2 ps a ``COMMIT`` write in the first cycle after release then starts a second commit, whose request the late acknowledge clears, so ``COMMIT`` reads 0, 1, 0 for one commit. A counter read cut off the same way lets the next one complete on the old acknowledge while the compute domain takes the snapshot again, so the read can be torn.
+     - serious
+     - The register slave takes both handshakes as busy during ``hresetn`` and for two ``hclk`` cycles after it. Staging accesses keep taking no wait states.
+     - ``zpe_fabric_reset_tb``: ``hresetn`` of 1 to 4 cycles at many phases, a ``COMMIT`` write or a counter read in each of the first cycles after release, counters moving, at both grades' clock pairs; it fails on release 1.3's RTL
    * - C1
      - A compute reset restores 32 credits while the depth test unit, which is not reset, still holds results, so later beats overflow it.
      - serious

@@ -292,7 +292,19 @@ The AHB-Lite slave has a 12-bit address space of 32-bit registers. Byte, halfwor
 
 The default offsets, in 1/16 pixel, are (6, 2), (14, 6), (2, 10), (10, 14), (4, 5) and (12, 11) for the pixel table. For the quad table they are the four pixel centres (8, 8), (24, 8), (8, 24), (24, 24) of the 2 x 2 quad, then the midpoints (16, 8) and (16, 24) of its top and bottom pixel pairs.
 
-The registers from ``FORMAT`` to ``OFFSET[SAMPLES-1]`` are staging registers. A write of ``COMMIT`` with bit 0 or bit 1 set starts one handshake to the compute domain. With bit 0 set, the staging registers are copied into a commit buffer and become the applied configuration when the handshake lands. With bit 1 set, the sticky errors are cleared on that same edge. While the commit is in flight, ``COMMIT`` reads 1, and a further write of ``COMMIT`` is held in wait states until it has landed. ``config_lost`` is set by every compute reset and cleared by the next commit that lands.
+The registers from ``FORMAT`` to ``OFFSET[SAMPLES-1]`` are staging registers. A write of ``COMMIT`` with bit 0 or bit 1 set starts one handshake to the compute domain. With bit 0 set, the staging registers are copied into a commit buffer and become the applied configuration when the handshake lands. With bit 1 set, the sticky errors are cleared on that same edge. While the commit is in flight, ``COMMIT`` reads 1, and a further write of ``COMMIT`` is held in wait states until it has landed. ``config_lost`` is set by every compute reset and cleared by the next commit with bit 0 set that lands. A commit with bit 1 alone clears the sticky errors and leaves ``config_lost`` and the applied configuration as they are.
+
+After ``hresetn``
+~~~~~~~~~~~~~~~~~
+
+A fabric reset ends a commit or a compute read on the fabric side at once, but the compute domain may still answer it, and its acknowledge then comes back after the reset. So that no new handshake meets such an acknowledge, the slave takes both handshakes as busy while ``hresetn`` is low and for the first two ``hclk`` cycles after it is released:
+
+- ``COMMIT`` read in the first cycle after release gives 1.
+- A ``COMMIT`` write that starts a commit takes two wait states in the first cycle after release and one in the second. It then waits for any commit in flight as usual.
+- A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` raises its request at the end of the third cycle at the earliest, so one in the first cycle after release takes one wait state more than it would otherwise.
+- Every other transfer, the staging registers' writes and reads included, answers without wait states from the first cycle after release.
+
+The first cycle after release is the one whose address phase the slave samples on the first edge at which ``hresetn`` is high. Two cycles outlast an acknowledge that a reset of one cycle or more cut off while the ``hclk`` period is at least 1.5 ``clk`` periods plus 100 ps, which covers the clock-to-output and setup times of the synchronizer flops on the way. Both speed grades run ``hclk`` at 1818.2 ps, 2.27 and 2.00 ``clk`` periods. A commit that the reset cut off may still land once, with the values that its write gave.
 
 Byte lanes
 ~~~~~~~~~~
@@ -382,8 +394,8 @@ Where requests meet
      - ``quad_ready`` goes to 0, the tiles drain, one configuration beat is sent, then requests resume. Commits are told apart by their landing, not by their values, so a commit of unchanged values also costs a drain. The drain also happens before the first request after a compute reset. The beat enters the first tile 17 cycles or more after the last request was accepted, so it never meets a request in a tile.
    * - ``res_credit`` and an accepted request on one edge
      - The count is unchanged.
-   * - ``hresetn`` during a commit
-     - The commit buffer is not reset and the compute domain applies it. The fabric side waits for the acknowledge to fall before it accepts the next commit.
+   * - ``hresetn`` during a commit or a compute read
+     - The commit buffer is not reset and the compute domain applies it if it has seen the request. The slave takes both handshakes as busy for two ``hclk`` cycles after the reset (see "After ``hresetn``"), so the next commit or compute read starts only after the cut-off handshake's acknowledge has fallen.
    * - ``rst_n`` during a commit
      - The applied configuration returns to the defaults, and the commit lands after the reset ends.
 
@@ -395,6 +407,14 @@ A compute reset (``rst_n``) empties both bins and the pipelines, clears the resu
 A fabric reset (``hresetn``) returns every register to its reset value and ends any access in progress. The compute domain keeps running with the configuration that it has applied. The slave takes a transfer in the first cycle after ``hresetn`` is released.
 
 No port accepts a transfer while the logic behind it is in reset.
+
+Three outcomes of a compute reset that meets a handshake in its acknowledge phase differ from the above, and are open in release 1.4:
+
+- A commit that the compute domain landed in the last cycles before ``rst_n``, while ``COMMIT`` still read 1, is erased by the reset and not applied again. ``config_lost`` then reads 1.
+- The commit's acknowledge falls in the reset and a second one follows it, so ``COMMIT`` can read 1, 0 and 1 again for one commit.
+- The compute domain can take the snapshot again after the reset while the slave completes a read on the earlier acknowledge, so the read data of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` can change in the last cycle of the transfer.
+
+Software that resets the compute domain alone should wait for ``COMMIT`` to read 0, commit again if ``config_lost`` reads 1, and read the counters once more.
 
 Scan
 ----

@@ -73,6 +73,22 @@ module zpe_ahb
     .data_out ({acknowledge_sync, compute_in_reset})
   );
 
+  // OWED ACKNOWLEDGES
+  // A fabric reset can cut off a commit or a compute read whose acknowledge is still on its way back. During hresetn
+  // and for two cycles after it, both handshakes read as busy, which outlasts an owed acknowledge, so neither a commit
+  // nor a compute read starts on one.
+
+  logic [1:0] settle;
+  logic       acknowledge_seen;
+  logic       commit_waits;
+
+  always_ff @(posedge hclk) begin
+    settle <= {settle[0] | !hresetn, !hresetn};
+  end
+
+  assign acknowledge_seen = acknowledge_sync | settle[1];
+  assign commit_waits = commit_busy | settle[1];
+
   // BYTE LANES
   // A halfword takes its lanes from address bit 1 alone, and a size wider than the bus is taken as a word.
 
@@ -115,7 +131,7 @@ module zpe_ahb
   assign commit_clear = ahb_hwdata[1];
 
   // A commit write that follows one that starts a commit on this edge must wait as well
-  assign commit_hold = commit_busy | commit_start;
+  assign commit_hold = commit_waits | commit_start;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -128,14 +144,14 @@ module zpe_ahb
       if (ahb_hresp) begin
         ahb_hreadyout <= 1'b1;
       end else if (commit_write) begin
-        ahb_hreadyout <= !commit_busy;
-      end else if (status_request & acknowledge_sync) begin
+        ahb_hreadyout <= !commit_waits;
+      end else if (status_request & acknowledge_seen) begin
         ahb_hreadyout <= 1'b1;
         status_request <= 1'b0;
       end else if (compute_in_reset) begin
         ahb_hresp <= 1'b1;
         status_request <= 1'b0;
-      end else if (!acknowledge_sync) begin
+      end else if (!acknowledge_seen) begin
         status_request <= 1'b1;
       end
     end else if (ahb_hready) begin
@@ -247,7 +263,7 @@ module zpe_ahb
       ADDR_SLOPE:      ahb_hrdata = slope_q;
       ADDR_CONST:      ahb_hrdata = const_q;
       ADDR_CLAMP:      ahb_hrdata = clamp_q;
-      ADDR_COMMIT:     ahb_hrdata[0] = commit_busy;
+      ADDR_COMMIT:     ahb_hrdata[0] = commit_waits;
       ADDR_STATUS:     ahb_hrdata[7:0] = {snapshot[6:3], 1'b0, snapshot[2:0]};
       ADDR_PRIM_COUNT: ahb_hrdata = snapshot[38:7];
       ADDR_QUAD_COUNT: ahb_hrdata = snapshot[70:39];
