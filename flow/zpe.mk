@@ -1,4 +1,5 @@
-.PHONY: top top-check top-synth top-floorplan top-place top-cts top-repair top-route top-eco top-final top-image top-clean
+.PHONY: top top-check top-synth top-floorplan top-place top-cts top-repair top-route top-eco top-base top-metal
+.PHONY: top-resynth top-final top-image top-clean
 
 TOP = $(BUILD)/zpe
 TOP_SDC = constraints/zpe_func.sdc constraints/zpe_shift.sdc
@@ -27,7 +28,13 @@ TOP_SETTINGS = THREADS DESIGN SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_C
 # Synthesis
 # The tile's RTL stays out and no folder is searched for modules, so the tile is the macro of its
 # Liberty view. Macro views are read last.
-$(TOP)/%: export RTL_FILES = rtl/zpe_pkg.sv $(filter-out rtl/zpe_pkg.sv rtl/zpe_tile.sv,$(sort $(wildcard rtl/*.sv)))
+# Release 1.4 changes release 1.3's layout in metal alone, so the base layout is built from release 1.3's register
+# slave, kept in rtl/base, and rtl/ as it stands is synthesized apart, for sign-off's gate runs and equivalence.
+TOP_RTL = rtl/zpe_pkg.sv $(filter-out rtl/zpe_pkg.sv rtl/zpe_tile.sv,$(sort $(wildcard rtl/*.sv)))
+BASE_RTL = $(foreach file,$(TOP_RTL),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
+$(TOP)/%: export RTL_FILES = $(BASE_RTL)
+$(TOP)/resynth/%: export RTL_FILES = $(TOP_RTL)
+$(TOP)/stamps/resynth.stamp: export RTL_FILES = $(TOP_RTL)
 $(TOP)/%: export RTL_DIRS =
 $(TOP)/%: export SYNTH_EFFORT = medium
 TOP_SYNTH_SETTINGS = RTL_FILES RTL_DIRS SYNTH_EFFORT
@@ -102,6 +109,14 @@ $(TOP)/synth/synth.v: $(TOP)/stamps/synth.stamp
 	SYNTH_DIR=$(@D) LIB_FILES="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" LEF_FILES="$$TECH_LEF $$SC_LEFS" $(call run_synth,$(@D))
 	python3 scripts/cell_stats.py $(SC_LEFS) --netlist $@ > $(@D)/cell_stats.txt
 
+$(TOP)/stamps/resynth.stamp: $(TILE_LIB_SS) FORCE
+	@$(call stamp,$(RTL_FILES) tools/synth.tcl $(TOP_SDC) $(TILE_LIB_SS),$(TOP_SETTINGS) $(TOP_SYNTH_SETTINGS),$(synth_version))
+
+$(TOP)/resynth/synth.v: $(TOP)/stamps/resynth.stamp
+	mkdir -p $(@D)
+	SYNTH_DIR=$(@D) LIB_FILES="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" LEF_FILES="$$TECH_LEF $$SC_LEFS" $(call run_synth,$(@D))
+	python3 scripts/cell_stats.py $(SC_LEFS) --netlist $@ > $(@D)/cell_stats.txt
+
 $(TOP)/stamps/floorplan.stamp: $(TOP)/synth/synth.v $(TILE_LEF) FORCE
 	@$(call stamp,$< $(TILE_LEF) $(TILE_LIB_SS) flow/zpe/floorplan.tcl flow/zpe/ports.tcl flow/zpe/grid.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_FLOORPLAN_SETTINGS),$(pnr_version))
 
@@ -163,14 +178,11 @@ $(TOP)/eco/eco.odb: $(TOP)/stamps/eco.stamp
 	mkdir -p $(@D)
 	STAGE_DIR=$(@D) DB_IN=$(TOP)/route/route.odb TILE_LIB_SS=$(TILE_LIB_SS) $(TOP_CORNERS) $(call run_pnr,flow/zpe/eco.tcl,$(@D),eco)
 
-$(TOP)/stamps/final.stamp: $(TOP)/eco/eco.odb $(TILE_LIB_TT) FORCE
-	@$(call stamp,$< $(TOP_VIEWS) $(TILE_LIB_TT) flow/zpe/final.tcl flow/zpe/report.tcl flow/zpe/clock_report.tcl flow/zpe/tile_clock.tcl $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
-
 # The final layout is timed at every corner, the clock report at the slow one, and shift mode in a
-# session of its own.
-$(TOP)/final/final.odb: $(TOP)/stamps/final.stamp
+# session of its own. $(call final_stage,DB_IN) writes the final stage of the layout DB_IN into the target's folder.
+define final_stage
 	mkdir -p $(@D)/shift
-	STAGE_DIR=$(@D) DB_IN=$(TOP)/eco/eco.odb CORNERS="ss tt ff" LIBS_SS="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" \
+	STAGE_DIR=$(@D) DB_IN=$(1) CORNERS="ss tt ff" LIBS_SS="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" \
 	  LIBS_TT="$$LIBS_TT $(TILE_LIB_TT) $(SRAM_LIB)" LIBS_FF="$$LIBS_FF $(TILE_LIB_FF) $(SRAM_LIB)" \
 	  $(call run_pnr,flow/zpe/final.tcl,$(@D),final)
 	STAGE_DIR=$(@D) DB_IN=$@ SPEF=$(@D)/final_ss.spef TILE_LIB_SS=$(TILE_LIB_SS) LIB_FILES="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" \
@@ -178,20 +190,65 @@ $(TOP)/final/final.odb: $(TOP)/stamps/final.stamp
 	STAGE_DIR=$(@D)/shift DB_IN=$@ CLOCK_TREE=1 SDC_FILE=constraints/zpe_shift.sdc SPEF_FILES="ss $(@D)/final_ss.spef ff $(@D)/final_ff.spef" \
 	  $(TOP_CORNERS) $(call run_pnr,flow/zpe/report.tcl,$(@D)/shift,report)
 	python3 scripts/cell_stats.py $(SC_LEFS) $(TILE_LEF) $(SRAM_LEF) --def $(@D)/final.def > $(@D)/cell_stats.txt
+endef
+
+# The SRAMs have no layout and stay empty cells.
+define gds_stage
+	$(PYTHON_EXE) scripts/top_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(SC_LEFS) $(TILE_LEF) $(SRAM_LEF) \
+	  --cells $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds) --blocks $(TILE_GDS) --black-boxes fakeram_256x128 \
+	  --def $(@D)/final.def --out $@ > $(@D)/gds.log 2>&1 || { tail -n 30 $(@D)/gds.log; exit 1; }
+endef
+
+FINAL_INPUTS = $(TOP_VIEWS) $(TILE_LIB_TT) flow/zpe/final.tcl flow/zpe/report.tcl flow/zpe/clock_report.tcl \
+  flow/zpe/tile_clock.tcl $(COMMON_TCL) $(TOP_SDC)
+
+# Base
+# Release 1.3's routed layout, which release 1.4 changes in metal alone.
+$(TOP)/stamps/base.stamp: $(TOP)/eco/eco.odb $(TILE_LIB_TT) FORCE
+	@$(call stamp,$< $(FINAL_INPUTS),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
+
+$(TOP)/base/final.odb: $(TOP)/stamps/base.stamp
+	$(call final_stage,$(TOP)/eco/eco.odb)
+
+$(TOP)/base/final.def $(TOP)/base/final.v $(TOP)/base/final_ss.spef $(TOP)/base/final_tt.spef $(TOP)/base/final_ff.spef: $(TOP)/base/final.odb
+
+$(TOP)/base/final.gds: $(TOP)/base/final.odb $(TILE_GDS) scripts/top_gds.py
+	$(gds_stage)
+
+# Metal ECO
+# The spare cells take the change of rtl/ against release 1.3, as flow/zpe/spare_edits.txt lists it, on new wires
+# alone. Every cell keeps its master, place and orientation, so timing closes by the wiring.
+$(TOP)/stamps/metal.stamp: $(TOP)/base/final.odb FORCE
+	@$(call stamp,$< flow/zpe/metal.tcl flow/zpe/spare_edits.txt $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
+
+$(TOP)/metal/metal.odb: $(TOP)/stamps/metal.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TOP)/base/final.odb EDITS=flow/zpe/spare_edits.txt $(TOP_CORNERS) \
+	  $(call run_pnr,flow/zpe/metal.tcl,$(@D),metal)
+
+# Final
+$(TOP)/stamps/final.stamp: $(TOP)/metal/metal.odb $(TILE_LIB_TT) FORCE
+	@$(call stamp,$< $(FINAL_INPUTS),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
+
+$(TOP)/final/final.odb: $(TOP)/stamps/final.stamp
+	$(call final_stage,$(TOP)/metal/metal.odb)
 
 $(TOP)/final/final.def $(TOP)/final/final.v $(TOP)/final/final_ss.spef $(TOP)/final/final_tt.spef $(TOP)/final/final_ff.spef: $(TOP)/final/final.odb
 
-# The SRAMs have no layout and stay empty cells.
 $(TOP)/final/final.gds: $(TOP)/final/final.odb $(TILE_GDS) scripts/top_gds.py
-	$(PYTHON_EXE) scripts/top_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lefs $(TECH_LEF) $(SC_LEFS) $(TILE_LEF) $(SRAM_LEF) \
-	  --cells $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds) --blocks $(TILE_GDS) --black-boxes fakeram_256x128 \
-	  --def $(TOP)/final/final.def --out $@ > $(TOP)/final/gds.log 2>&1 || { tail -n 30 $(TOP)/final/gds.log; exit 1; }
+	$(gds_stage)
 
 # The picture shows the cells, the macros, the clock trunk with its taps and strip buffers, and the ports, but no signal
 # wire, which would hide the strip. The spare cells of the strip and of every tile are marked.
 $(TOP)/final/final.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
 	  --spares '^spare_' --width 1200 --out $@ > $(TOP)/final/image.log 2>&1 || { tail -n 30 $(TOP)/final/image.log; exit 1; }
+
+# The control strip alone, with the spare cells that flow/zpe/spare_edits.txt connects marked in green.
+$(TOP)/final/strip.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) flow/zpe/spare_edits.txt scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
+	  --spares '^spare_' --used $$(awk '$$1 == "connect" && $$2 ~ /^spare_/ { print "^" $$2 "$$" }' flow/zpe/spare_edits.txt | sort -u) \
+	  --window 0 0 68.16 259.47 --width 600 --out $@ > $(TOP)/final/strip.log 2>&1 || { tail -n 30 $(TOP)/final/strip.log; exit 1; }
 
 # The spare cells' tables of the integration notes, from the final DEFs of both levels, which it does not build.
 .PHONY: spare-map
@@ -210,9 +267,12 @@ top-cts: $(TOP)/cts/cts.odb
 top-repair: $(TOP)/repair/repair.odb
 top-route: $(TOP)/route/route.odb
 top-eco: $(TOP)/eco/eco.odb
+top-base: $(TOP)/base/final.odb $(TOP)/base/final.gds
+top-metal: $(TOP)/metal/metal.odb
+top-resynth: $(TOP)/resynth/synth.v
 top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds
-top-image: $(TOP)/final/final.png
-top: top-final top-image top-check
+top-image: $(TOP)/final/final.png $(TOP)/final/strip.png
+top: top-final top-resynth top-image top-check
 
 top-clean:
 	rm -rf $(TOP)
