@@ -23,9 +23,11 @@ BLOCK = (0xe0e0e0, 1, 1)
 BLACK_BOX = (0x3070ff, 2, 2)
 CLOCK = (0xffc000, 0, 2)
 SPARES = (0xff2020, 0, 2)
+USED_SPARES = (0x40ff40, 0, 0)
 PORTS = (0xff40c0, 0, 0)
 WIRES = {"M2": 0x4f81bd, "M3": 0xc06040, "M4": 0x9370db, "M5": 0x3cb371, "M6": 0x1e90ff, "M7": 0xc05a80}
 TEXT = (0xe0e0e0, 1, 0)
+MASK = (0x000000, 0, 0)
 
 
 def fail(message):
@@ -54,6 +56,10 @@ def main():
     parser.add_argument("--wires", nargs="*", default=[], choices=WIRES, help="metal layers whose signal wires are drawn")
     parser.add_argument("--spares", help="pattern of the spare cells' instance names, whose outlines are marked at "
                         "every level drawn")
+    parser.add_argument("--used", nargs="+", help="patterns or instance names of the used spare cells of the top cell, "
+                        "which are marked in a colour of their own above the other spare cells")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("XL", "YL", "XH", "YH"),
+                        help="part of the die to draw, in um")
     parser.add_argument("--width", type=int, required=True, help="width of the picture in pixels")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -71,7 +77,17 @@ def main():
     if die_layer is None:
         fail(f"{args.gds} has no die area")
     die = top.dbbox_per_layer(die_layer)
-    pixel = die.width() / args.width
+    shown = die
+    if args.window:
+        if args.window[0] >= args.window[2] or args.window[1] >= args.window[3]:
+            fail(f"window {' '.join(f'{value:g}' for value in args.window)} is not given as XL YL XH YH")
+        window = db.DBox(*args.window)
+        shown = window & die
+        if shown.empty() or shown.area() == 0:
+            fail(f"window {window} lies outside the die {die}")
+        if shown != window:
+            print(f"layout_image: window cut to the die, {shown}")
+    pixel = shown.width() / args.width
 
     # Each picture layer has a style and, but for the die and the labels, an entry in the legend. They are
     # numbered from 1000, above every layer of the platform.
@@ -145,6 +161,25 @@ def main():
             fail(f"no instance of {top.name} matches {args.spares}")
         print("layout_image: spare cells marked: " + ", ".join(f"{count} in {name}" for name, count in counts.items()))
 
+    # USED SPARE CELLS
+    # A metal change is made on one level, so only the top cell's own instances are marked, and the macros' spare cells
+    # of the same names stay red. Every pattern must match, to catch a misspelt name. The marks keep the cells' own
+    # outlines, so that the grown red marks of the unused cells beside them still show.
+    if args.used:
+        used_marks = top.shapes(picture_layer("used spare cells", USED_SPARES))
+        names = [str(instance.property(NAME)).replace("\\", "") for instance in top.each_inst()]
+        matched = set()
+        for pattern in args.used:
+            used = re.compile(pattern)
+            hits = {index for index, name in enumerate(names) if used.search(name)}
+            if not hits:
+                fail(f"no instance of {top.name} matches the used spare cells' pattern {pattern}")
+            matched |= hits
+        for index, instance in enumerate(top.each_inst()):
+            if index in matched:
+                used_marks.insert(instance.dbbox())
+        print(f"layout_image: used spare cells marked: {len(matched)} in {top.name}")
+
     # CLOCK NETS AND BUFFERS
     clock_shapes = top.shapes(picture_layer("clock nets and buffers", CLOCK))
     for number in METALS.values():
@@ -169,23 +204,45 @@ def main():
     if ports.is_empty():
         fail(f"{top.name} has no signal pins")
 
-    # LEGEND AND SCALE BELOW THE DIE
-    # A character of the legend's font is about 0.9 of the text size wide.
+    # LEGEND AND SCALE BELOW THE PICTURE
+    # A character of the legend's font is about 0.9 of the text size wide. The legend has layers of its own, 1000
+    # above those of the picture, so that a window's mask can lie between them.
     size = 12 * pixel
     scale = min((factor * 10 ** power for power in range(-1, 4) for factor in (1, 2, 5)),
-                key=lambda length: abs(length - die.width() / 8))
-    entries = [(label, styles[label][0], db.DBox(0, 0, size, size)) for label in styles if label not in ("die", "labels")]
-    entries.append((f"{scale:g} um", styles["die"][0], db.DBox(0, 0.3 * size, scale, 0.6 * size)))
-    x, y = die.left, die.bottom - 2.5 * size
-    for label, number, swatch in entries:
-        width = swatch.width() + size * (0.5 + 0.9 * len(label))
-        if x + width > die.right:
-            x, y = die.left, y - 1.8 * size
-        top.shapes(layout.layer(number, 0)).insert(swatch.moved(x, y))
-        labels.insert(db.DText(label, db.DTrans(db.DVector(x + swatch.width() + 0.5 * size, y))))
+                key=lambda length: abs(length - shown.width() / 8))
+
+    def legend_shapes(label):
+        return top.shapes(layout.layer(styles[label][0] + 1000, 0))
+
+    # A window's legend leaves out what it does not show.
+    def is_shown(label):
+        layer = layout.layer(styles[label][0], 0)
+        return not top.begin_shapes_rec_touching(layer, shown.to_itype(layout.dbu)).at_end()
+
+    entries = [(label, label, db.DBox(0, 0, size, size)) for label in styles
+               if label not in ("die", "labels") and is_shown(label)]
+    entries.append((f"{scale:g} um", "die", db.DBox(0, 0.3 * size, scale, 0.6 * size)))
+    x, y = shown.left, shown.bottom - 2.5 * size
+    for text, label, swatch in entries:
+        width = swatch.width() + size * (0.5 + 0.9 * len(text))
+        if x + width > shown.right:
+            x, y = shown.left, y - 1.8 * size
+        legend_shapes(label).insert(swatch.moved(x, y))
+        legend_shapes("labels").insert(db.DText(text, db.DTrans(db.DVector(x + swatch.width() + 0.5 * size, y))))
         x += width + 2 * size
+    area = shown.enlarged(4 * pixel, 4 * pixel)
+    area += db.DPoint(shown.left, y - size)
+
+    # A window's picture takes the layout around it too, so a black mask is drawn over all but the window, under the
+    # legend.
+    mask_number = 1000 + len(styles)
+    if args.window:
+        mask = db.Region(area.to_itype(layout.dbu)) - db.Region(shown.to_itype(layout.dbu))
+        top.shapes(layout.layer(mask_number, 0)).insert(mask)
 
     # DRAWING
+    # Layers are painted in the order of the list, so the used spare cells go last of the picture's to stay above the
+    # clock wires.
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.set_config("drawing-workers", "2")
@@ -198,7 +255,12 @@ def main():
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    for number, (colour, stipple, frame) in styles.values():
+    order = sorted(styles, key=lambda label: label == "used spare cells")
+    drawn = [(styles[label][0], styles[label][1]) for label in order]
+    if args.window:
+        drawn.append((mask_number, MASK))
+    drawn += [(number + 1000, style) for number, style in styles.values()]
+    for number, (colour, stipple, frame) in drawn:
         node = lay.LayerPropertiesNode()
         node.source = f"{number}/0"
         node.fill_color = colour
@@ -206,8 +268,6 @@ def main():
         node.dither_pattern = stipple
         node.width = frame
         view.insert_layer(view.end_layers(), node)
-    area = die.enlarged(4 * pixel, 4 * pixel)
-    area += db.DPoint(die.left, y - size)
     view.zoom_box(area)
     height = round(args.width * area.height() / area.width())
     view.save_image(args.out, args.width, height)
