@@ -59,6 +59,12 @@ check-views:
 # FLAT TIMING
 # Both modes at both corners, each in a session of its own. Every session is run, and the check fails if any does.
 FLAT_RUNS = func:SS func:FF shift:SS shift:FF
+# FLAT_GRADE=CLK_PS:HCLK_PS times func mode alone, from a copy of its constraints with both periods set, for the
+# slower speed grade (FLAT_GRADE=909.1:1818.2).
+FLAT_GRADE ?=
+ifneq ($(FLAT_GRADE),)
+FLAT_RUNS = func:SS func:FF
+endif
 CHECK_CLOCKS ?= propagated
 
 .PHONY: check-timing
@@ -72,7 +78,15 @@ check-timing:
 	  else \
 	    libs="$(LIBS_FF) $(SRAM_LIB)"; tile_spef=$(TILE_SPEF_FF); top_spef=$(TOP_SPEF_FF); \
 	  fi; \
-	  MODE=$$mode CORNER=$$corner REPORT_DIR=$$dir SDC_FILE=constraints/zpe_$$mode.sdc LIB_FILES="$$libs" \
+	  sdc=constraints/zpe_$$mode.sdc; \
+	  if [ -n "$(FLAT_GRADE)" ]; then \
+	    sdc=$$dir/zpe_$$mode.sdc; \
+	    sed -e 's/^set clk_period .*/set clk_period $(word 1,$(subst :, ,$(FLAT_GRADE)))/' \
+	      -e 's/^set hclk_period .*/set hclk_period $(word 2,$(subst :, ,$(FLAT_GRADE)))/' constraints/zpe_$$mode.sdc > $$sdc; \
+	    test $$(grep -c -e '^set clk_period $(word 1,$(subst :, ,$(FLAT_GRADE)))$$' -e '^set hclk_period $(word 2,$(subst :, ,$(FLAT_GRADE)))$$' $$sdc) = 2 \
+	      || { echo "check-timing: no period to set in constraints/zpe_$$mode.sdc"; status=1; continue; }; \
+	  fi; \
+	  MODE=$$mode CORNER=$$corner REPORT_DIR=$$dir SDC_FILE=$$sdc LIB_FILES="$$libs" \
 	    TILE_NETLIST=$(TILE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) TILE_SPEF=$$tile_spef TOP_SPEF=$$top_spef \
 	    CLOCKS=$(CHECK_CLOCKS) INSERTION_LIMIT_PS=595 SKEW_LIMIT_PS=100 \
 	    $(call check_pnr,scripts/flat_timing.tcl,$$dir/flat_timing.log); \
@@ -154,10 +168,48 @@ check-utilization:
 check-tile-links:
 	$(CHECK_PYTHON) scripts/check_tile_links.py $(TOP_DEF) $(TILE_CHECK_LEF)
 
+# METAL ECO
+# The final layout against the base on every layer below M1, every cell's own layout and every cell's place, and its
+# netlist against the base's, which may differ only by the edit list.
+TOP_BASE_GDS ?= $(BUILD)/zpe/base/final.gds
+TOP_BASE_NETLIST ?= $(BUILD)/zpe/base/final.v
+TOP_FINAL_GDS ?= $(BUILD)/zpe/final/final.gds
+TOP_FINAL_NETLIST ?= $(BUILD)/zpe/final/final.v
+TOP_EDITS ?= flow/zpe/spare_edits.txt
+CHECK_KLAYOUT = THREADS=$(THREADS) timeout $(CHECK_TIMEOUT) $(PYTHON_EXE)
+
+check-base-layers:
+	mkdir -p $(CHECKS)/eco
+	$(CHECK_KLAYOUT) scripts/compare_base_layers.py --base $(TOP_BASE_GDS) --new $(TOP_FINAL_GDS) --top zpe \
+	  --out $(CHECKS)/eco/base_layers.txt
+
+check-eco-netlist:
+	mkdir -p $(CHECKS)/eco
+	$(CHECK_PYTHON) scripts/compare_eco_netlist.py --base $(TOP_BASE_NETLIST) --new $(TOP_FINAL_NETLIST) --edits $(TOP_EDITS) \
+	  --lefs $(SC_LEFS) --out $(CHECKS)/eco/eco_netlist.txt
+
+# Both checks on bad inputs, which they must fail: the base with one buffer moved by a site, and the final netlist
+# against the edit list without its last line.
+check-eco-faults:
+	rm -rf $(CHECKS)/eco_faults
+	mkdir -p $(CHECKS)/eco_faults
+	$(CHECK_KLAYOUT) scripts/move_one_cell.py --gds $(TOP_BASE_GDS) --out $(CHECKS)/eco_faults/moved_cell.gds --top zpe \
+	  --cell BUFx2_ASAP7_75t_R > $(CHECKS)/eco_faults/moved_cell.log
+	! $(CHECK_KLAYOUT) scripts/compare_base_layers.py --base $(TOP_BASE_GDS) --new $(CHECKS)/eco_faults/moved_cell.gds \
+	  --top zpe --out $(CHECKS)/eco_faults/base_layers.txt > /dev/null
+	grep -q '^  only in the new file: BUFx2_ASAP7_75t_R' $(CHECKS)/eco_faults/base_layers.txt
+	grep '^base layers: FAIL, differences' $(CHECKS)/eco_faults/base_layers.txt
+	grep -v '^ *$$' $(TOP_EDITS) | grep -v '^#' | head -n -1 > $(CHECKS)/eco_faults/short_edits.txt
+	! $(CHECK_PYTHON) scripts/compare_eco_netlist.py --base $(TOP_BASE_NETLIST) --new $(TOP_FINAL_NETLIST) \
+	  --edits $(CHECKS)/eco_faults/short_edits.txt --lefs $(SC_LEFS) --out $(CHECKS)/eco_faults/eco_netlist.txt > /dev/null
+	grep -q 'not in the edit list' $(CHECKS)/eco_faults/eco_netlist.txt
+	grep '^netlist: FAIL' $(CHECKS)/eco_faults/eco_netlist.txt
+
 # ALL CHECKS
 # One pass or fail line each, and every log under $(CHECKS)/logs.
-CHECK_NAMES = timing hold-buffers vt utilization tile-links scan-tile scan-top reset-x reset-x-netlist
+CHECK_NAMES = timing hold-buffers vt utilization tile-links scan-tile scan-top reset-x reset-x-netlist base-layers eco-netlist \
+  eco-faults
 
-.PHONY: checks
+.PHONY: checks check-base-layers check-eco-netlist check-eco-faults
 checks: $(CHECK_VIEWS)
 	python3 scripts/run_checks.py --logs $(CHECKS)/logs $(foreach name,$(CHECK_NAMES),"$(name)=$(MAKE) -s check-$(name)")

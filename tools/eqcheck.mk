@@ -58,11 +58,15 @@ tile-equivalence: $(TILE_LEC)/verdict.txt
 compare_netlists = THREADS=$(THREADS) bash tools/compare_netlists.sh $(1) $(2) $(3) $(4) $(5)
 
 # UNIT EQUIVALENCE
-# Each unit that the re-spin changes is compared with the RTL of RELEASE_REVISION, read from git: release 1.1
-# (1e7b22a) by default, and release 1.2 (5219e65) for the changes after it. The tile's registers need not pair, so it
-# is compared from its chain reset on. The top pairs register by register, with the tiles and SRAMs compared at their
-# pins, so it reads their Liberty views, which flow/zpe.mk names.
-RELEASE_REVISION ?= 1e7b22a
+# The units are compared with the RTL of RELEASE_REVISION, read from git: release 1.3 (545c226) by default, release 1.2
+# (5219e65) or 1.1 (1e7b22a) for earlier changes. The units in CHANGED_UNITS, release 1.4's register slave by default,
+# are taken from rtl/ into the golden, so that the proof shows every other unit unchanged. The tile's registers need not
+# pair, so it is compared from its chain reset on. The top pairs register by register, with the tiles and SRAMs
+# compared at their pins, so it reads their Liberty views, which flow/zpe.mk names. The top's netlist is rtl/ as
+# synthesized apart from the base layout.
+RELEASE_REVISION ?= 545c226
+CHANGED_UNITS ?= zpe_ahb
+export CHANGED_UNITS
 UNIT_LEC = $(BUILD)/unit_equivalence/$(RELEASE_REVISION)
 
 # The tile is proved once for each column, with its strap held, since the strap is tied at the top and the two
@@ -78,11 +82,23 @@ $(UNIT_LEC)/zpe_tile/column_%/verdict.txt: $(BUILD)/zpe_tile/synth/synth.v tools
 $(UNIT_LEC)/zpe_tile/verdict.txt: $(foreach column,$(TILE_COLUMNS),$(UNIT_LEC)/zpe_tile/column_$(column)/verdict.txt)
 	cat $^ > $@
 
-$(UNIT_LEC)/zpe/verdict.txt: $(BUILD)/zpe/synth/synth.v tools/unit_equivalence.sh scripts/golden_rtl.py \
+$(UNIT_LEC)/zpe/verdict.txt: $(BUILD)/zpe/resynth/synth.v tools/unit_equivalence.sh scripts/golden_rtl.py \
   tests/cases/r11_sram_clock_gate.patch
 	THREADS=$(THREADS) LIBS_SS="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" \
 	  bash tools/unit_equivalence.sh zpe $(RELEASE_REVISION) $< $(@D) paired
-	echo "zpe equivalent to $(RELEASE_REVISION)" > $@
+	echo "zpe equivalent to $(RELEASE_REVISION) with $(or $(CHANGED_UNITS),no unit) taken from rtl/" > $@
+
+# TOP EQUIVALENCE
+# The final netlist, after the metal ECO, against rtl/ as it stands.
+TOP_LEC = $(BUILD)/zpe/eqcheck
+
+$(TOP_LEC)/verdict.txt: $(BUILD)/zpe/final/final.v tools/unit_equivalence.sh
+	THREADS=$(THREADS) LIBS_SS="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" \
+	  bash tools/unit_equivalence.sh zpe worktree $< $(@D) paired
+	echo "zpe final netlist equivalent to rtl/" > $@
+
+.PHONY: top-equivalence
+top-equivalence: $(TOP_LEC)/verdict.txt
 
 .PHONY: unit-equivalence unit-equivalence-tile unit-equivalence-top
 # The top runs first, since the tile against release 1.1 ends undecided after its budget.

@@ -35,3 +35,44 @@ $(BUILD)/mutant_tests/%/verdict.txt: tests/cases/mutants/%.patch $(wildcard rtl/
 mutant-tests: $(foreach entry,$(filter-out $(addsuffix :%,$(MUTANT_TESTS_OPEN)),$(MUTANT_TESTS)), \
   $(BUILD)/mutant_tests/$(firstword $(subst :, ,$(entry)))/verdict.txt)
 	@cat $^
+
+# RELEASE 1.3'S REGISTER SLAVE
+# The fabric reset bench on rtl/ and on a copy with release 1.3's register slave (rtl/base), which it must fail.
+FABRIC_RESET_TEST = $(BUILD)/fabric_reset_test
+
+$(FABRIC_RESET_TEST)/verdict.txt: rtl/zpe_ahb.sv rtl/base/zpe_ahb.sv $(wildcard rtl/*.sv) $(wildcard tb/*.sv) signoff/zpe.toml \
+  tools/mutant_test.sh
+	mkdir -p $(BUILD)
+	diff -u --label a/rtl/zpe_ahb.sv --label b/rtl/zpe_ahb.sv rtl/zpe_ahb.sv rtl/base/zpe_ahb.sv > $(BUILD)/release_1_3_slave.patch \
+	  || test $$? -eq 1
+	test -s $(BUILD)/release_1_3_slave.patch
+	bash tools/mutant_test.sh $(BUILD)/release_1_3_slave.patch $(@D) zpe zpe_fabric_reset_tb
+
+.PHONY: fabric-reset-test
+fabric-reset-test: $(FABRIC_RESET_TEST)/verdict.txt
+	@cat $<
+
+# COMPUTE RESET PROBE
+# The fabric reset bench's run of short compute resets against commits and compute reads, at both speed grades'
+# clock pairs. It fails on rtl/, as tb/pending lists, and is not a sign-off run.
+COMPUTE_RESET_PROBE = $(BUILD)/compute_reset_probe
+
+.PHONY: compute-reset-probe
+compute-reset-probe:
+	rm -rf $(COMPUTE_RESET_PROBE)
+	mkdir -p $(COMPUTE_RESET_PROBE)
+	python3 -c 'import json; design = json.load(open("designs/zpe.json")); print("\n".join(design["files"] + \
+	  ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram_256x128.sv", "tb/zpe_tb_pkg.sv", "tb/zpe_fabric_reset_tb.sv"]))' \
+	  > $(COMPUTE_RESET_PROBE)/files.f
+	status=0; \
+	for period in 0.8 0.9091; do \
+	  log=$(COMPUTE_RESET_PROBE)/compute_cut_$$period.log; \
+	  timeout 300 $(SIM) sim -f $(COMPUTE_RESET_PROBE)/files.f --top zpe_fabric_reset_tb --seed 1 --timescale 1ns/1ps \
+	    +test=compute_cut +period_ns=$$period +hclk_period_ns=1.8182 +seed=1 > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "compute-reset-probe: passes at $$period ns"; \
+	  else \
+	    echo "compute-reset-probe: fails at $$period ns"; grep -h -m 3 -e 'BENCH FAIL' -e 'ERROR' $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -15,8 +15,17 @@ mkdir -p "$dir/golden_rtl" "$dir/in"
 
 # GOLDEN
 # The unit as the given revision has it, read from git with its eco/ patches, so the reference needs no checkout of
-# its own.
-python3 scripts/golden_rtl.py "$revision" "$dir/golden_rtl"
+# its own. The revision 'worktree' is rtl/ as it stands. Units named in CHANGED_UNITS are taken from rtl/ into an older
+# golden, so that the proof covers every other unit.
+if [ "$revision" = worktree ]; then
+  cp rtl/*.sv "$dir/golden_rtl/"
+else
+  python3 scripts/golden_rtl.py "$revision" "$dir/golden_rtl"
+  for changed in ${CHANGED_UNITS:-}; do
+    cp "rtl/$changed.sv" "$dir/golden_rtl/$changed.sv"
+    echo "unit_equivalence: $changed taken from rtl/"
+  done
+fi
 
 # Release 1.2 clocks each SRAM through a gate on its enable, as intended, and the tool stops at the first point that
 # differs, the SRAM's clock pin. A golden without the gate is given the same gate, with its scan enable tied low as the
