@@ -205,11 +205,40 @@ check-eco-faults:
 	grep -q 'not in the edit list' $(CHECKS)/eco_faults/eco_netlist.txt
 	grep '^netlist: FAIL' $(CHECKS)/eco_faults/eco_netlist.txt
 
+# FABRIC RESET BENCH ON THE NETLISTS
+# The runs of zpe_fabric_reset_tb's [[extra_bench]] entry on the final netlists of both levels, which must pass, and on
+# the base's, release 1.3's, which must fail each of them.
+check-fabric-reset-netlist: check-models
+	rm -rf $(CHECKS)/fabric_reset
+	mkdir -p $(CHECKS)/fabric_reset
+	python3 -c 'import tomllib; config = tomllib.load(open("signoff/zpe.toml", "rb")); \
+	  print("\n".join(run for entry in config["extra_bench"] if entry["top"] == "zpe_fabric_reset_tb" for run in entry["plusargs"]))' \
+	  > $(CHECKS)/fabric_reset/runs.txt
+	test -s $(CHECKS)/fabric_reset/runs.txt
+	for netlist in final base; do \
+	  { echo rtl/zpe_pkg.sv; ls $(CHECKS)/models/*.v; echo tb/models/fakeram_256x128.sv; echo $(TILE_NETLIST); \
+	    echo $(BUILD)/zpe/$$netlist/final.v; echo tb/zpe_tb_pkg.sv; echo tb/zpe_fabric_reset_tb.sv; } > $(CHECKS)/fabric_reset/$$netlist.f; \
+	done
+	status=0; number=0; \
+	while read -r plusargs; do \
+	  number=$$((number + 1)); \
+	  for netlist in final base; do \
+	    log=$(CHECKS)/fabric_reset/$$netlist.$$number.log; \
+	    timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(CHECKS)/fabric_reset/$$netlist.f --top zpe_fabric_reset_tb --seed 1 -nospecify \
+	      --timescale 1ns/1ps $$plusargs > $$log 2>&1; result=$$?; \
+	    if [ $$result -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=fail; fi; \
+	    echo "$$plusargs: $$netlist netlist $$verdict"; \
+	    if [ $$netlist = final ] && [ $$verdict != pass ]; then grep -h -m 3 ERROR $$log; status=1; fi; \
+	    if [ $$netlist = base ] && [ $$verdict = pass ]; then echo "check-fabric-reset-netlist: release 1.3 passes"; status=1; fi; \
+	  done; \
+	done < $(CHECKS)/fabric_reset/runs.txt; \
+	exit $$status
+
 # ALL CHECKS
 # One pass or fail line each, and every log under $(CHECKS)/logs.
 CHECK_NAMES = timing hold-buffers vt utilization tile-links scan-tile scan-top reset-x reset-x-netlist base-layers eco-netlist \
-  eco-faults
+  eco-faults fabric-reset-netlist
 
-.PHONY: checks check-base-layers check-eco-netlist check-eco-faults
+.PHONY: checks check-base-layers check-eco-netlist check-eco-faults check-fabric-reset-netlist
 checks: $(CHECK_VIEWS)
 	python3 scripts/run_checks.py --logs $(CHECKS)/logs $(foreach name,$(CHECK_NAMES),"$(name)=$(MAKE) -s check-$(name)")
