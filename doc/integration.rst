@@ -62,6 +62,7 @@ Clocks and resets
 * ``clk`` enters at the northeast corner from the GPU's clock spine, at 1.25 GHz (800 ps) in the faster speed grade or 1.1 GHz (909.1 ps) in the slower one. One layout serves both. ``hclk`` (550 MHz) enters on the west edge and is asynchronous to ``clk`` in both grades.
 * ``rst_n`` may be asserted and released at any time, asynchronously, but must stay low for at least 3 ``clk`` cycles. The block synchronizes both of its edges.
 * ``hresetn`` must be asserted and released synchronously to ``hclk``, as AMBA requires. The block uses it as it arrives.
+* From release 1.4 the register slave takes a commit and a compute read as busy for two ``hclk`` cycles after ``hresetn`` is released, so that an acknowledge that the reset cut off cannot meet the next handshake. A ``COMMIT`` write then takes up to two wait states and a compute read one more, and other transfers none (interface note, section After ``hresetn``). This bound holds for any ``hclk`` period of at least 1.5 ``clk`` periods plus 100 ps, which both grades meet with ``hclk`` at 1818.2 ps.
 * Either domain can be reset alone. The interface note says what each reset does.
 
 Port timing
@@ -147,10 +148,15 @@ Register slave
 
 From release 1.1 the register slave takes byte and halfword writes and merges only the byte lanes that the transfer's size and address select. Release 1.0 took every write as a full word, so software that used byte or halfword stores there overwrote the other bytes of the register with whatever the master drove on the inactive lanes of ``ahb_hwdata``. Word accesses and all reads behave as before. The interface note (section Byte lanes) gives the outcome for each register and for the transfers that AHB-Lite does not allow.
 
+Masks of release 1.4
+--------------------
+
+Release 1.4 is a metal-only change of release 1.3's top: every cell, its master, place and orientation, the fillers included, and every layer below M1 are release 1.3's, and the tile is unchanged. Only the metal and via layers from M1 up differ, so the masks below M1 of release 1.3 serve release 1.4. The pins, the outline and the views' timing are release 1.3's within the slacks that the release notes give.
+
 Spare cells
 -----------
 
-Both levels hold spare cells, so that a fault in a tile, or in the top's own logic, can be mended in metal alone. The main flow places them in groups on a regular grid, fixed before placement: 21 groups over the whole core of the tile, in 3 columns and 7 rows at pitches of 15.804 and 17.203 um, in each of the 16 tiles, and 28 groups over the control strip, in 4 columns and 10 rows at 16.752 and 26.325 um, where the SRAMs and the launch regions leave rows. Each group has two scan flops (``SDFHx1``), a ``NAND2x1``, a ``NOR2x1``, two ``INVx2``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1``, which serves as a multiplexer with one of the inverters, a ``BUFx2``, a ``TIEHIx1`` and a ``TIELOx1``, all RVT, 1.604 um2. The logic cells' inputs and the flops' data inputs are tied to the group's ``TIELOx1`` output (net ``spare_GROUP_low``), the outputs are open, and every cell but the flops is dont_touch. The flops are clocked from a free-running net and sit on the scan chains, stitched by place like every other flop: in the tile on ``clk`` ahead of its clock gates, in the tile's chains, and at the top on ``clk``, in chains 8 and 9, or, in the two groups among the register slave's flops (``c1r3`` and ``c1r4``), on ``hclk``, in chain 10. No chain ends on a spare flop. A spare flop that is used therefore needs no new clock wire, only its data input and output in metal, and keeps its place in its chain. The tile holds 252 spare cells, 33.7 um2 or 0.98% of its cells, and the strip 336, 44.9 um2 or 1.1%. ``make spare-map`` writes the tables below from both levels' final DEFs, and the pictures of ``make tile-image`` and ``make top-image`` mark the spare cells in red.
+Both levels hold spare cells, so that a fault in a tile, or in the top's own logic, can be mended in metal alone. The main flow places them in groups on a regular grid, fixed before placement: 21 groups over the whole core of the tile, in 3 columns and 7 rows at pitches of 15.804 and 17.203 um, in each of the 16 tiles, and 28 groups over the control strip, in 4 columns and 10 rows at 16.752 and 26.325 um, where the SRAMs and the launch regions leave rows. Each group has two scan flops (``SDFHx1``), a ``NAND2x1``, a ``NOR2x1``, two ``INVx2``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1``, which serves as a multiplexer with one of the inverters, a ``BUFx2``, a ``TIEHIx1`` and a ``TIELOx1``, all RVT, 1.604 um2. The logic cells' inputs and the flops' data inputs are tied to the group's ``TIELOx1`` output (net ``spare_GROUP_low``), the outputs are open, and every cell but the flops is dont_touch. The flops are clocked from a free-running net and sit on the scan chains, stitched by place like every other flop: in the tile on ``clk`` ahead of its clock gates, in the tile's chains, and at the top on ``clk``, in chains 8 and 9, or, in the group among the register slave's flops (``c1r3``), on ``hclk``, in chain 10. No chain ends on a spare flop. A spare flop that is used therefore needs no new clock wire, only its data input and output in metal, and keeps its place in its chain. The tile holds 252 spare cells, 33.7 um2 or 0.98% of its cells, and the strip 336, 44.9 um2 or 1.1%. Release 1.4 uses six cells of group ``c1r3`` for the register slave's settle register and its gates, and the other 330 cells of the strip and every tile's cells are still free. ``make spare-map`` writes the tables below from both levels' final DEFs, with the used cells marked, and the pictures of ``make tile-image`` and ``make top-image`` mark the spare cells in red and the used ones in green (``build/zpe/final/strip.png`` draws the control strip alone).
 
 .. include:: spares.rst
 
