@@ -272,7 +272,7 @@ top-metal: $(TOP)/metal/metal.odb
 top-resynth: $(TOP)/resynth/synth.v
 top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds
 top-image: $(TOP)/final/final.png $(TOP)/final/strip.png
-top: top-final top-resynth top-image top-check
+top: top-base top-final top-resynth top-image top-check
 
 top-clean:
 	rm -rf $(TOP)
