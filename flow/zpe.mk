@@ -215,11 +215,20 @@ $(TOP)/base/final.def $(TOP)/base/final.v $(TOP)/base/final_ss.spef $(TOP)/base/
 $(TOP)/base/final.gds: $(TOP)/base/final.odb $(TILE_GDS) scripts/top_gds.py
 	$(gds_stage)
 
+# The base must be release 1.3's layout. flow/zpe/release-1.3.sha256 holds the SHA-256 sums of the top's DEF, GDS and
+# netlist and the tile's layout and views in release 1.3's clean build (run signoff-07), as sha256sum wrote them, with
+# the top's files under base/, and the metal stage starts only when the base matches them.
+$(TOP)/base/release-1.3.txt: $(TOP)/base/final.odb $(TOP)/base/final.gds $(TILE_GDS) $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) \
+  $(TILE_LIB_FF) flow/zpe/release-1.3.sha256
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/flow/zpe/release-1.3.sha256 > $(CURDIR)/$@.partial \
+	  || { cat $(CURDIR)/$@.partial; echo "base: the rebuilt base is not release 1.3's layout"; exit 1; }
+	mv $@.partial $@
+
 # Metal ECO
 # The spare cells take the change of rtl/ against release 1.3, as flow/zpe/spare_edits.txt lists it, on new wires
 # alone. Every cell keeps its master, place and orientation, so timing closes by the wiring.
-$(TOP)/stamps/metal.stamp: $(TOP)/base/final.odb FORCE
-	@$(call stamp,$< flow/zpe/metal.tcl flow/zpe/spare_edits.txt $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
+$(TOP)/stamps/metal.stamp: $(TOP)/base/final.odb $(TOP)/base/release-1.3.txt FORCE
+	@$(call stamp,$< $(TOP)/base/release-1.3.txt flow/zpe/metal.tcl flow/zpe/spare_edits.txt $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
 
 $(TOP)/metal/metal.odb: $(TOP)/stamps/metal.stamp
 	mkdir -p $(@D)
@@ -267,7 +276,7 @@ top-cts: $(TOP)/cts/cts.odb
 top-repair: $(TOP)/repair/repair.odb
 top-route: $(TOP)/route/route.odb
 top-eco: $(TOP)/eco/eco.odb
-top-base: $(TOP)/base/final.odb $(TOP)/base/final.gds
+top-base: $(TOP)/base/final.odb $(TOP)/base/final.gds $(TOP)/base/release-1.3.txt
 top-metal: $(TOP)/metal/metal.odb
 top-resynth: $(TOP)/resynth/synth.v
 top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds

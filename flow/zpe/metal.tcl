@@ -47,8 +47,12 @@ while {[gets $file line] >= 0} {
   if {$iterm eq "NULL"} {
     error "metal: line $number, $name has no pin $pin"
   }
+  # Only a net named eco_* is new. Any other name must be the base's, so an edit list written for another base fails.
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
+    if {![string match eco_* $net_name]} {
+      error "metal: line $number names no net $net_name of the base, and a new net's name starts with eco_"
+    }
     set net [odb::dbNet_create $block $net_name]
     $net setSigType SIGNAL
     puts $record "new net $net_name"
@@ -90,6 +94,25 @@ foreach name [dict keys $touched] {
   }
 }
 puts $record "edits: $edits, nets rewired: [dict size $touched]"
+
+# Each rewired net keeps exactly one driver, a cell output or an input port.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      incr drivers
+    }
+  }
+  if {$drivers != 1} {
+    error "metal: net $name has $drivers drivers after the edits"
+  }
+}
 
 # ROUTING
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
