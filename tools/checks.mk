@@ -204,6 +204,25 @@ check-eco-faults:
 	  --edits $(CHECKS)/eco_faults/short_edits.txt --lefs $(SC_LEFS) --out $(CHECKS)/eco_faults/eco_netlist.txt > /dev/null
 	grep -q 'not in the edit list' $(CHECKS)/eco_faults/eco_netlist.txt
 	grep '^netlist: FAIL' $(CHECKS)/eco_faults/eco_netlist.txt
+	! $(MAKE) -s check-crossing-bound CROSSING_HCLK_PS=1300 CHECKS=$(CHECKS)/eco_faults > $(CHECKS)/eco_faults/crossings.log 2>&1
+	grep 'crossing bound: FAIL' $(CHECKS)/eco_faults/crossings/bound.txt
+
+# The handshakes' crossing delays on the final layout at SS against the bound of the settle register, at both
+# grades' clk periods with hclk at 1818.2 ps. CROSSING_HCLK_PS sets another hclk period.
+CROSSING_HCLK_PS ?= 1818.2
+check-crossing-bound:
+	mkdir -p $(CHECKS)/crossings
+	LIB_FILES="$(LIBS_SS) $(BUILD)/zpe_tile/abstract/zpe_tile_ss.lib $(SRAM_LIB)" TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	  TOP_SPEF=$(BUILD)/zpe/final/final_ss.spef SDC_FILE=constraints/zpe_func.sdc HCLK_PERIOD_PS=$(CROSSING_HCLK_PS) \
+	  CLK_PERIODS_PS="800.0 909.1" REPORT=$(CHECKS)/crossings/bound.txt \
+	  $(call check_pnr,scripts/crossing_bound.tcl,$(CHECKS)/crossings/bound.log); \
+	  status=$$?; cat $(CHECKS)/crossings/bound.txt; grep -h -e '^Error' -e 'crossing_bound:' $(CHECKS)/crossings/bound.log; \
+	  test $$status -eq 0 && tail -n 1 $(CHECKS)/crossings/bound.txt | grep -qx 'crossing bound: PASS'
+
+# The final netlist against rtl/ in the equivalence tool, each time, since rtl/ may change after the layout.
+check-top-equivalence:
+	THREADS=$(THREADS) LIBS_SS="$(LIBS_SS) $(BUILD)/zpe_tile/abstract/zpe_tile_ss.lib $(SRAM_LIB)" timeout $(CHECK_TIMEOUT) \
+	  bash tools/unit_equivalence.sh zpe worktree $(TOP_FINAL_NETLIST) $(CHECKS)/top_equivalence paired
 
 # FABRIC RESET BENCH ON THE NETLISTS
 # The runs of zpe_fabric_reset_tb's [[extra_bench]] entry on the final netlists of both levels, which must pass, and on
@@ -237,8 +256,9 @@ check-fabric-reset-netlist: check-models
 # ALL CHECKS
 # One pass or fail line each, and every log under $(CHECKS)/logs.
 CHECK_NAMES = timing hold-buffers vt utilization tile-links scan-tile scan-top reset-x reset-x-netlist base-layers eco-netlist \
-  eco-faults fabric-reset-netlist
+  eco-faults fabric-reset-netlist top-equivalence crossing-bound
 
-.PHONY: checks check-base-layers check-eco-netlist check-eco-faults check-fabric-reset-netlist
+.PHONY: checks check-base-layers check-eco-netlist check-eco-faults check-fabric-reset-netlist check-top-equivalence \
+  check-crossing-bound
 checks: $(CHECK_VIEWS)
 	python3 scripts/run_checks.py --logs $(CHECKS)/logs $(foreach name,$(CHECK_NAMES),"$(name)=$(MAKE) -s check-$(name)")

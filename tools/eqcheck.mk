@@ -92,7 +92,8 @@ $(UNIT_LEC)/zpe/verdict.txt: $(BUILD)/zpe/resynth/synth.v tools/unit_equivalence
 # The final netlist, after the metal ECO, against rtl/ as it stands.
 TOP_LEC = $(BUILD)/zpe/eqcheck
 
-$(TOP_LEC)/verdict.txt: $(BUILD)/zpe/final/final.v tools/unit_equivalence.sh
+$(TOP_LEC)/verdict.txt: $(BUILD)/zpe/final/final.v $(wildcard rtl/*.sv) $(BUILD)/zpe_tile/abstract/zpe_tile_ss.lib \
+  tools/unit_equivalence.sh scripts/remove_ports.py
 	THREADS=$(THREADS) LIBS_SS="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" \
 	  bash tools/unit_equivalence.sh zpe worktree $< $(@D) paired
 	echo "zpe final netlist equivalent to rtl/" > $@
