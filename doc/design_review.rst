@@ -63,7 +63,7 @@ The plan was reviewed before design work, independently of its writing and from 
      - Budgets of 300 ps in the top tree and 240 ps in the tile.
      - flat timing of the routed block: 491.0 ps from the corner pin at SS (run checks-02)
    * - R11
-     - A one-cycle ``hresetn`` clears ``request`` or ``status_request`` while the compute domain's acknowledge is still on its way back, and nothing records it. At 909.1 and 1818.2 ps a ``COMMIT`` write in the first cycle after release then starts a second commit, whose request the late acknowledge clears, so ``COMMIT`` reads 0, 1, 0 for one commit. A counter read cut off the same way lets the next one complete on the old acknowledge while the compute domain takes the snapshot again, so the read can be torn.
+     - A one-cycle ``hresetn`` clears ``request`` or ``status_request`` while the compute domain's acknowledge is still on its way back, and nothing records it. At 800 or 909.1 ps against 1818.2 ps a ``COMMIT`` write in the first cycle after release then starts a second commit, whose request the late acknowledge clears, so ``COMMIT`` reads 0, 1, 0 for one commit. A counter read cut off the same way lets the next one complete on the old acknowledge while the compute domain takes the snapshot again, so the read can be torn.
      - serious
      - The register slave takes both handshakes as busy during ``hresetn`` and for two ``hclk`` cycles after it. Staging accesses keep taking no wait states.
      - ``zpe_fabric_reset_tb``: ``hresetn`` of 1 to 4 cycles at many phases, a ``COMMIT`` write or a counter read in each of the first cycles after release, counters moving, at both grades' clock pairs; it fails on release 1.3's RTL
@@ -348,3 +348,75 @@ Checked and found correct: one ``clk`` period bounds every crossing in both grad
      - ``flow/zpe.mk``
 
 Checked and found correct in the second review: ``unset_dont_use`` lifts none of the platform's bars, the bar ends with the procedure, the patterns catch no SLVT cell, the hold repair under the bar chose SLVT every time (2,857 buffers at the repair stage and 78 at the ECO stage), no logic gate's sizing is barred, the three stages' stamps include the script, and shift mode and the SRAM and input-port margins are not affected. Not reviewed: the layouts beyond the changed paths, and sign-off itself.
+
+Release 1.4
+-----------
+
+Release 1.4's change was reviewed independently of its writing: the settle register of the register slave against R11 at both grades' clock pairs, cycle by cycle with metastability, the edit list against release 1.3's netlist and the fixed RTL, the metal stage and its make rules, the new testbench against the interface note, and the documents. The review built altered copies of the RTL to see what the testbench catches, and timed the four handshake crossings of the final layout. It found three serious faults and eight minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - The testbench never read ``COMMIT`` in the first three cycles after release. A slave that held the commit busy for one cycle only, or that read ``COMMIT`` from ``commit_busy``, read 0 and then 1 right after release and passed every run.
+     - serious
+     - A third of the commit trials read ``COMMIT`` three times right after release. The bench checks that such a read in the first cycle gives 1, and that a ``COMMIT`` write takes at least two wait states in the first cycle and one in the second.
+     - ``zpe_fabric_reset_tb``: both altered copies and one holding both handshakes for one cycle fail at both clock pairs, ``rtl/`` passes at seeds 1 to 6 (run bench-fabric-reset)
+   * - K2
+     - Nothing failed when the rebuilt base was not release 1.3: another file of ``rtl/``, new tile views or another thread count gave another base, and every comparison, being against that base, still passed. The metal stage also made any net that it did not find, so a renamed net of the edit list would have left a pin undriven.
+     - serious
+     - ``flow/zpe/release-1.3.sha256`` holds release 1.3's sums of the top's DEF, GDS and netlist and the tile's layout and views, and the metal stage starts only when the base matches them. The stage takes only ``eco_*`` names as new nets and fails on a rewired net without exactly one driver.
+     - ``make top-metal``; the sum check fails on a changed sum
+   * - K3
+     - ``make top-equivalence`` depended on the final netlist alone, so a change of ``rtl/`` left its pass standing.
+     - serious
+     - The target also depends on ``rtl/`` and the tile's view, and ``make checks`` runs the proof each time (``check-top-equivalence``).
+     - ``make checks``
+   * - K4
+     - The interface note gave the bound as 1.5 ``clk`` periods plus 100 ps for the synchronizers' clock-to-output and setup times. The crossings of this layout take 361.1 ps (commit) and 321.1 ps (status) with setup, and the derivation needs half their sum.
+     - minor
+     - The note gives the bound as 2 T(hclk) >= 3 T(clk) + r + a, with the layout's figures. The bound is conservative: the review's phase sweep found the first failing ``clk`` period at about 1.27 ns with hclk at 1818.2 ps.
+     - ``check-crossing-bound``: +548.0 ps at 909.1 ps, +875.3 ps at 800 ps
+   * - K5
+     - The crossings are bounded by one ``clk`` period each, which allows more than the settle register outlasts, so another layout that meets the constraints could break R11 again.
+     - minor
+     - ``make checks`` measures the four crossings on every layout and fails when the bound is not met at either grade. The constraints stay as they are, since a change would redraw the base.
+     - ``check-crossing-bound``, which fails at an ``hclk`` of 1300 ps (``check-eco-faults``)
+   * - K6
+     - The interface note's wait-state counts were not checked, and a slave holding three cycles passed.
+     - minor
+     - The bench checks the counts as lower bounds, which is what the note now states. A slave that waits longer is not caught.
+     - ``zpe_fabric_reset_tb``
+   * - K7
+     - A ``COMMIT`` write of 0 with lane 0 also takes the wait states, against the note's bullet on other transfers, and the integration notes' "up to two" missed the wait on a late acknowledge.
+     - minor
+     - Both notes say "with lane 0 active, whatever its data" and "at least".
+     - none needed
+   * - K8
+     - R11's row named only the 1.1 GHz grade's clock pair, though release 1.3 fails at 800 ps as well.
+     - minor
+     - The row names both pairs.
+     - run bench-fabric-reset
+   * - K9
+     - Neither the metal stage nor the netlist comparison caught a new net without a driver.
+     - minor
+     - The metal stage fails on a rewired net without exactly one driver.
+     - ``make top-metal``
+   * - K10
+     - ``make fabric-reset-test`` gets the bench's clock period only because a repeated plusarg takes its first match, as in the tests of the earlier draws.
+     - minor
+     - Noted here. Both the simulator and Verilator take the first match.
+     - ``make fabric-reset-test``
+   * - K11
+     - ``tb/pending`` said that the new bench settles the fabric clock row for the register slave, the integration notes pointed to slacks that the release notes did not yet give, and their scan table gave release 1.2's chain lengths.
+     - minor
+     - The row names what the bench runs at the 1.25 GHz grade's ratio and what it does not, the integration notes point to the release notes' timing table, and the scan table gives 2,399, 2,400 and 570 flops.
+     - ``make checks``, scan shift
+
+Checked and found correct: the settle register closes R11 at both clock pairs, the owed acknowledge reaching the fabric's synchronizer 548 ps (909.1 ps) and 875 ps (800 ps) before the first edge after release; every use of ``commit_busy`` and ``acknowledge_sync`` in the slave moved, while the commit request's own logic keeps the raw synchronizer; staging transfers keep taking no wait state, ERROR responses during a compute reset are unchanged, and a cut-off commit still lands once with its own values; every connection of the edit list has the right net and polarity, both loads of each replaced net moved and the scan load of ``_05207_`` stayed; chain 10 is unchanged and flushes; timing is met through every edited pin, and the new paths into ``ahb_hrdata[0]`` and ``ahb_hreadyout`` start only at ``hclk`` flops of one leaf; the bench cuts handshakes in their acknowledge phase in about 60% of its trials and checks only at the ports. Not reviewed: the locked testbench's rerun, the gate-level runs of the new bench, sign-off's checks, the compute reset outcomes left open, the layer comparison and spare map scripts beyond their logs, and capture-mode test patterns for the spare flops, which now capture logic and for which the project keeps no patterns.

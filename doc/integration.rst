@@ -62,7 +62,7 @@ Clocks and resets
 * ``clk`` enters at the northeast corner from the GPU's clock spine, at 1.25 GHz (800 ps) in the faster speed grade or 1.1 GHz (909.1 ps) in the slower one. One layout serves both. ``hclk`` (550 MHz) enters on the west edge and is asynchronous to ``clk`` in both grades.
 * ``rst_n`` may be asserted and released at any time, asynchronously, but must stay low for at least 3 ``clk`` cycles. The block synchronizes both of its edges.
 * ``hresetn`` must be asserted and released synchronously to ``hclk``, as AMBA requires. The block uses it as it arrives.
-* From release 1.4 the register slave takes a commit and a compute read as busy for two ``hclk`` cycles after ``hresetn`` is released, so that an acknowledge that the reset cut off cannot meet the next handshake. A ``COMMIT`` write then takes up to two wait states and a compute read one more, and other transfers none (interface note, section After ``hresetn``). This bound holds for any ``hclk`` period of at least 1.5 ``clk`` periods plus 100 ps, which both grades meet with ``hclk`` at 1818.2 ps.
+* From release 1.4 the register slave takes a commit and a compute read as busy for two ``hclk`` cycles after ``hresetn`` is released, so that an acknowledge that the reset cut off cannot meet the next handshake. A ``COMMIT`` write with lane 0 then takes at least two wait states in the first cycle and one in the second, a compute read at least one more, and other transfers none (interface note, section After ``hresetn``). The two cycles hold while two ``hclk`` periods cover three ``clk`` periods and the handshakes' two crossing delays, 361.1 ps at most on this layout, which leaves 548.0 ps at the 1.1 GHz grade with ``hclk`` at 1818.2 ps. The crossings' constraints alone do not keep this, so a partition that changes the block's clocks should keep the ratio of ``hclk`` to ``clk`` periods at 2 or more.
 * Either domain can be reset alone. The interface note says what each reset does.
 
 Port timing
@@ -114,7 +114,7 @@ Scan
 
 ``scan_en`` is 1 while shifting, with both clocks at 200 MHz, and it also opens every clock gate. Chains 0 to 7 run through the eight tiles of a row, each chain through the same tile chain of every tile, chains 8 and 9 hold the top's ``clk`` flops, and chain 10 its ``hclk`` flops. ASAP7's scan flop has only an inverted output, so a chain may invert its data. The inversion of each chain is recorded by the stitching step of the flow, and ``make checks`` flushes every chain on both levels' netlists.
 
-.. list-table:: Scan chains, with the spare flops (run signoff-06)
+.. list-table:: Scan chains, with the spare flops, in releases 1.3 and 1.4 (make checks, run eco-02)
    :header-rows: 1
 
    * - Chains
@@ -135,12 +135,12 @@ Scan
    * - 8 and 9
      - the top's compute domain
      - ``clk``
-     - 2,397 and 2,398 (2,372 and 2,377 in release 1.1)
+     - 2,399 and 2,400 (2,397 and 2,398 in release 1.2, 2,372 and 2,377 in release 1.1)
      - not inverted
    * - 10
      - the top's fabric domain
      - ``hclk``
-     - 574 (570 in release 1.1)
+     - 570 (574 in release 1.2, 570 in release 1.1)
      - not inverted
 
 Register slave
@@ -151,7 +151,7 @@ From release 1.1 the register slave takes byte and halfword writes and merges on
 Masks of release 1.4
 --------------------
 
-Release 1.4 is a metal-only change of release 1.3's top: every cell, its master, place and orientation, the fillers included, and every layer below M1 are release 1.3's, and the tile is unchanged. Only the metal and via layers from M1 up differ, so the masks below M1 of release 1.3 serve release 1.4. The pins, the outline and the views' timing are release 1.3's within the slacks that the release notes give.
+Release 1.4 is a metal-only change of release 1.3's top: every cell, its master, place and orientation, the fillers included, and every layer below M1 are release 1.3's, and the tile is unchanged. Only the metal and via layers from M1 up differ, so the masks below M1 of release 1.3 serve release 1.4. The pins and the outline are release 1.3's, and the views' slacks are within 0.1 ps of release 1.3's (release notes, section Release 1.4).
 
 Spare cells
 -----------

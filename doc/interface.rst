@@ -300,11 +300,15 @@ After ``hresetn``
 A fabric reset ends a commit or a compute read on the fabric side at once, but the compute domain may still answer it, and its acknowledge then comes back after the reset. So that no new handshake meets such an acknowledge, the slave takes both handshakes as busy while ``hresetn`` is low and for the first two ``hclk`` cycles after it is released:
 
 - ``COMMIT`` read in the first cycle after release gives 1.
-- A ``COMMIT`` write that starts a commit takes two wait states in the first cycle after release and one in the second. It then waits for any commit in flight as usual.
-- A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` raises its request at the end of the third cycle at the earliest, so one in the first cycle after release takes one wait state more than it would otherwise.
+- A ``COMMIT`` write with lane 0 active, whatever its data, takes at least two wait states in the first cycle after release and at least one in the second. It takes more while an acknowledge that the reset cut off is still high, or while a commit is in flight, as usual.
+- A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` raises its request at the end of the third cycle at the earliest, so one in the first cycle after release takes at least one wait state more than it would otherwise.
 - Every other transfer, the staging registers' writes and reads included, answers without wait states from the first cycle after release.
 
-The first cycle after release is the one whose address phase the slave samples on the first edge at which ``hresetn`` is high. Two cycles outlast an acknowledge that a reset of one cycle or more cut off while the ``hclk`` period is at least 1.5 ``clk`` periods plus 100 ps, which covers the clock-to-output and setup times of the synchronizer flops on the way. Both speed grades run ``hclk`` at 1818.2 ps, 2.27 and 2.00 ``clk`` periods. A commit that the reset cut off may still land once, with the values that its write gave.
+The first cycle after release is the one whose address phase the slave samples on the first edge at which ``hresetn`` is high. Two cycles outlast an acknowledge that a reset of one cycle or more cut off while
+
+   2 T(hclk) >= 3 T(clk) + r + a
+
+where r is the request's crossing delay into the compute domain's synchronizer and a the acknowledge's back, each from the launching flop's clock pin to the capturing flop's data pin, setup included. On this layout r + a is 361.1 ps for the commit and 321.1 ps for the status read at SS, which leaves 548.0 ps at the 1.1 GHz grade and 875.3 ps at the 1.25 GHz grade (``make checks``, ``check-crossing-bound``). The crossings' constraints allow each delay one ``clk`` period, more than the bound does, so the check is run on every layout. A commit that the reset cut off may still land once, with the values that its write gave.
 
 Byte lanes
 ~~~~~~~~~~

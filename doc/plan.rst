@@ -238,7 +238,7 @@ Crossings
 * Commit: a four-phase request and acknowledge through ``zpe_sync`` in each direction. The commit buffer is loaded from the staging registers in the fabric domain, has no reset, and is held until the acknowledge rises. The compute domain copies it into the applied configuration when the synchronized request rises.
 * Status read: the same handshake. The compute domain copies ``STATUS``, ``PRIM_COUNT`` and ``QUAD_COUNT`` into a snapshot, which the fabric domain reads after the synchronized acknowledge rises.
 * Compute reset: the second reset stage is synchronized into the fabric domain, where it ends a waiting status read with ERROR.
-* Fabric reset: ``hresetn`` clears both requests at once, while an acknowledge of the compute domain may still be on its way back. The register slave takes both handshakes as busy during ``hresetn`` and for two ``hclk`` cycles after it, which outlasts such an acknowledge for any ``hclk`` period of at least 1.5 ``clk`` periods plus 100 ps (Groutite-ZPE interface, section "After ``hresetn``").
+* Fabric reset: ``hresetn`` clears both requests at once, while an acknowledge of the compute domain may still be on its way back. The register slave takes both handshakes as busy during ``hresetn`` and for two ``hclk`` cycles after it, which outlasts such an acknowledge while two ``hclk`` periods cover three ``clk`` periods and the two crossings' delays (Groutite-ZPE interface, section "After ``hresetn``").
 
 All crossings are bounded in the constraints by ``set_max_delay`` of one ``clk`` period with ``set_false_path -hold``.
 

@@ -1,6 +1,65 @@
 Groutite-ZPE releases
 =====================
 
+Release 1.4
+-----------
+
+Release 1.4 mends one fault of the register slave at the fabric reset (design review, finding R11) in metal alone, on release 1.3's top. Every cell of release 1.3, its master, place and orientation, the fillers included, and every layer below M1 stay as they were. The change is made by six spare cells of the strip and new wiring on M1 and above, and the tile does not change. Release 1.3 stays buildable from commit 545c226.
+
+The defect
+~~~~~~~~~~
+
+``hresetn`` resets the commit request (``u_commit.request``) and the status request (``u_ahb.status_request``), while the synchronized acknowledges rightly have no reset, and nothing recorded that an acknowledge was still on its way back. With ``clk`` at 909.1 ps and ``hclk`` at 1818.2 ps, a ``COMMIT`` write raises the request, the compute domain sees it, and ``hresetn`` falls for one cycle. A ``COMMIT`` write in the first cycle after release then takes no wait state and starts a second commit, and the first commit's acknowledge clears the second's request before its own acknowledge comes. ``COMMIT`` reads 0, 1 and 0 for one commit, and the four-phase handshake becomes a pulse handshake. A counter read cut off the same way lets the next read complete on the old acknowledge while the compute domain takes the snapshot again inside the data cycle, so the read data can change within about 912 ps of the edge at which the master samples it. The interface note (sections "Where requests meet" and "Register slave") and the plan (section "Crossings") promised otherwise, and the testbench had waited 60 cycles after cutting off a commit, with no counter moving when it cut off a read.
+
+The test
+~~~~~~~~
+
+A new extra bench of the top, ``zpe_fabric_reset_tb``, drives ``hresetn`` low for 1 to 4 cycles at many phases of ``clk`` against ``hclk``, with a ``COMMIT`` write or a counter read in each of the first cycles after release and the counters moving under traffic, and checks at the ports alone (run bench-fabric-reset). Its four runs, both sign-off grades' clock pairs as the block runs them (800 or 909.1 ps against 1818.2 ps), fail on release 1.3's RTL and on its netlist, and pass on ``rtl/`` and on release 1.4's final netlists (``make fabric-reset-test``, ``make checks``). The locked testbench passes unchanged.
+
+The fix
+~~~~~~~
+
+A settle register of two flops in the register slave (``u_ahb.settle``) is loaded while ``hresetn`` is low and clears over the two cycles after it. While ``settle[1]`` is set, the slave takes the commit as busy (``commit_waits``) and the status acknowledge as high (``acknowledge_seen``). A ``COMMIT`` write therefore waits, ``COMMIT`` reads 1, and a compute read does not raise its request, until an owed acknowledge has fallen. The old acknowledge must have fallen at the fabric's synchronizer two ``hclk`` edges after the reset edge, which is three ``clk`` cycles and the two crossings' delays after the request fell, so the bound is 2 T(hclk) >= 3 T(clk) + r + a. On this layout r + a is at most 361.1 ps at SS, which leaves 548.0 ps at the 1.1 GHz grade and 875.3 ps at the 1.25 GHz grade. The crossings' constraints allow each delay a ``clk`` period, so ``make checks`` measures them on every layout (design review, K4 and K5). Staging writes and reads keep taking no wait state in the first cycle after release. The interface note gives the outcomes in its new section "After ``hresetn``", and also what a ``COMMIT`` with bit 1 alone does to ``config_lost``.
+
+The other handshakes between the domains were read for the same pattern, an acknowledge owed across a reset of one side. The commit and status handshakes under ``hresetn`` are the two above. The compute reset's state crosses as a level through its own synchronizer, with no acknowledge, and the commit buffer and the snapshot are held data. A compute reset in a handshake's acknowledge phase does show the pattern from the other side, and a probe of the new bench (``make compute-reset-probe``) finds three outcomes on ``rtl/`` at both clock pairs: a commit landed just before ``rst_n`` is erased and not applied again while ``COMMIT`` still read 1, ``COMMIT`` reads 1, 0, 1 for one commit, and a read's data can change in its last cycle. The fix needs the compute side's acknowledge to outlast its reset, in the compute domain, and release 1.4 leaves it open (``tb/pending``, row ``compute-reset-cut``; interface note, section "Reset of one domain").
+
+The metal ECO
+~~~~~~~~~~~~~
+
+The base is release 1.3's top, rebuilt from the committed files with release 1.3's register slave (``rtl/base/zpe_ahb.sv``); its DEF and GDS have release 1.3's SHA-256 sums. ``flow/zpe/metal.tcl`` reads the base's routed database and ``flow/zpe/spare_edits.txt``, 17 connections, routes the changed nets incrementally, and fails on a router violation or on any cell added, removed, moved or resized (run eco-02).
+
+The whole change sits in group ``c1r3``, the only group of the strip whose flops are clocked by ``hclk``, 3 to 4 um from the status acknowledge's synchronizer and 14 um from the commit busy gate. The settle register is therefore shared by both handshakes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Function
+     - Connections
+   * - ``spare_c1r3_flop0``
+     - ``settle[0] <= !hresetn``
+     - D from ``net16265``, an inverted ``hresetn`` branch
+   * - ``spare_c1r3_nand``, ``spare_c1r3_flop1``
+     - ``settle[1] <= settle[0] | !hresetn``
+     - NAND of ``net1487``, a true ``hresetn`` branch, and flop0's QN, new net ``eco_settle_next`` to flop1's D
+   * - ``spare_c1r3_mux`` (AO22, B1 and B2 on the tie)
+     - ``!acknowledge_seen``
+     - ``_05207_``, the status synchronizer's QN, and flop1's QN, new net ``eco_acknowledge_seen_n`` to ``_38009_/A`` and ``_38146_/A1``
+   * - ``spare_c1r3_aoi`` (B1 and B2 on the tie), ``spare_c1r3_inv0``
+     - ``!commit_waits``
+     - ``_13458_`` (``!commit_busy``) and flop1's QN, new nets ``eco_commit_waits`` and ``eco_commit_waits_n`` to ``_26084_/A`` and ``_38016_/A``
+
+The nets whose pins changed are ``_05207_`` and ``_13458_`` (their loads moved behind the spares), ``net16265``, ``net1487``, ``spare_c1r3_flop0_scan_qn`` and ``spare_c1r3_flop1_scan_qn`` (a load more each), ``spare_c1r3_low`` (nine spare inputs fewer), and the four new nets. The router also rerouted one neighbour, ``net6443``. The group's NOR2, second inverter, OAI22, buffer and TIEHI stay free, as do the strip's other 27 groups and every tile's spares.
+
+The spare flops have been clocked from the free ``hclk`` leaf and stitched on chain 10 since release 1.2, so no chain changes: chain 10 keeps its 570 flops, chains 8 and 9 their 2,399 and 2,400, and the scan check of ``make checks`` flushes all 11 chains through the final netlist. Their QN nets now carry the function as well as the scan path.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+* Layers: ``scripts/compare_base_layers.py`` finds the final GDS equal to release 1.3's on all 19 layers below M1 (XOR of the flattened top), on every one of the 263 cells' own layouts on every layer, and in all 146,789 cell placements. The final layout adds 54 via placements. On the base with one ``BUFx2`` moved by a site it fails with 14 differences on 12 layers (``make check-eco-faults``).
+* Netlist: ``scripts/compare_eco_netlist.py`` finds the final netlist equal to release 1.3's but for the 17 pins of the edit list, with the same instances, cells and ports. It fails on the edit list without its last line.
+* Equivalence: ``make top-equivalence`` proves the final netlist equal to ``rtl/``. ``make unit-equivalence`` proves ``rtl/``, synthesized, equal to release 1.3 with the register slave taken from ``rtl/``, so every other unit is unchanged, and the tile equal to release 1.3 at each of its 8 columns. Against release 1.3's own register slave the top's proof fails at ``ahb_hrdata[0]``. The changed unit rests on the new bench and the top's proof against ``rtl/``.
+* Sign-off's ``frozen`` check compares the final layout with the base: ports, pins and their order, outline, placement, base layers and clock tree.
 Release 1.3
 -----------
 
