@@ -60,6 +60,88 @@ Checks of the change
 * Netlist: ``scripts/compare_eco_netlist.py`` finds the final netlist equal to release 1.3's but for the 17 pins of the edit list, with the same instances, cells and ports. It fails on the edit list without its last line.
 * Equivalence: ``make top-equivalence`` proves the final netlist equal to ``rtl/``. ``make unit-equivalence`` proves ``rtl/``, synthesized, equal to release 1.3 with the register slave taken from ``rtl/``, so every other unit is unchanged, and the tile equal to release 1.3 at each of its 8 columns. Against release 1.3's own register slave the top's proof fails at ``ahb_hrdata[0]``. The changed unit rests on the new bench and the top's proof against ``rtl/``.
 * Sign-off's ``frozen`` check compares the final layout with the base: ports, pins and their order, outline, placement, base layers and clock tree.
+Timing and power against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal stage rerouted the 7 nets whose pins changed and one neighbour and gave the 4 new nets 24.7 um of wire. Every path through an edited pin keeps at least 274.5 ps of setup and 37.4 ps of hold (run eco-02). Sign-off reads the top's slacks within 0.3 ps of release 1.3's (run signoff-08):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (signoff-07)
+     - Release 1.4 (signoff-08)
+   * - Top, setup at SS, TT and FF, func at 800 ps
+     - +18.1, +101.7, +143.9 ps
+     - +18.1, +101.9, +143.9 ps
+   * - Top, hold at SS, TT and FF
+     - +31.5, +17.8, +8.2 ps
+     - +31.5, +17.8, +8.1 ps
+   * - Top, shift setup at SS, TT and FF
+     - +1866.5, +2066.0, +2176.0 ps
+     - +1866.5, +2065.9, +2176.0 ps
+   * - Tile, setup and hold
+     - +34.9, +108.2, +132.9 ps; +25.1, +14.3, +7.8 ps
+     - unchanged, the same layout
+   * - Flat at 800 ps, setup at SS and hold at FF (``make checks``)
+     - +21.5 and +8.0 ps
+     - +21.5 and +8.0 ps
+   * - Flat at 909.1 ps with ``hclk`` at 1818.2 ps, setup and hold at SS and FF (``make check-timing FLAT_GRADE=909.1:1818.2``)
+     - not run
+     - setup +130.6 and +265.1 ps, hold +25.7 and +8.0 ps
+   * - Hand-off at 909.1 ps, setup at SS, tile and top
+     - +139.0 and +126.7 ps
+     - +139.0 and +126.7 ps (run handoff-07)
+   * - Power at 1.25 GHz, TT, workload
+     - 278.132 mW
+     - 278.133 mW
+   * - Power at 1.1 GHz, ``make power-estimate``
+     - 253.5 mW (top 21.294 mW)
+     - 253.5 mW (top 21.294 mW)
+   * - Wire length of the top
+     - 311,149 um
+     - 311,191 um
+
+The top's worst setup path is still ``quad_valid`` into ``u_bins.beat_pending``, and its worst hold path ``ahb_haddr[2]`` into ``u_ahb.data_address[0]``, 0.008 ps tighter than in release 1.3.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` at d2194fc ran in a fresh clone with an empty build and the specification's lock beside it, and judged both levels with the release bars (run signoff-08). Every later commit changes only documents, run records and pictures. The base's sums matched release 1.3's in that build, and its final DEF and GDS equal the development build's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+   * - ``signoff run signoff/zpe_tile.toml --release``
+     - SIGNOFF PASS, 28 checks passed, in 1,514 s
+   * - ``signoff run signoff/zpe.toml --release``
+     - SIGNOFF PASS, 31 checks passed, in 3,160 s: the frozen check against the base, DRC, LVS, levels, the goals (power 278.1 mW against at most 290 mW), the lock and the record among them
+   * - ``make checks``
+     - 15 of 15 passed in 411 s, the metal ECO's own checks among them
+   * - ``make handoff`` and ``make handoff-timing``
+     - 44 files and their manifest from a clean checkout; every slack positive at SS, TT and FF in both grades, equal to release 1.3's (run handoff-07)
+   * - ``.ci/run`` in a fresh clone at d2194fc with an empty home folder
+     - 9 of 9 passed in 15.5 minutes (run ci-09)
+
+Closed since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* R11, the acknowledge owed across a fabric reset, at both grades' clock pairs, by a metal-only change.
+* The register slave's handshakes, fabric resets and counter reads run at the 1.25 GHz grade's clock pair as the block runs it (``zpe_fabric_reset_tb``).
+* Flat timing at 909.1 ps.
+* The interface note says what a ``COMMIT`` with bit 1 alone does to ``config_lost``.
+
+Open
+~~~~
+
+* A compute reset in a handshake's acknowledge phase: a commit landed just before ``rst_n`` is erased and not applied again, ``COMMIT`` can read 1, 0, 1 for one commit, and a compute read's data can change in its last cycle (``make compute-reset-probe`` fails; ``tb/pending``, row ``compute-reset-cut``). The fix needs the compute domain's acknowledge to outlast its reset.
+* The crossings' constraints allow more delay than the settle register outlasts. ``make checks`` measures every layout against the bound (548.0 ps to spare here) instead, since a constraint change would redraw the base.
+* The new bench checks the wait states after ``hresetn`` as lower bounds, so a slave that waits longer than the note states passes.
+* The spare flops now capture logic. The project keeps no capture-mode test patterns for them or for any other flop, and scan is checked by shifting alone.
+* Carried from release 1.3: the locked testbench's fabric clock at 800 ps outside the register slave's handshakes, the SRAM's typical-only model, the 1.1 GHz power as an estimate, top mutants 0 and 1, ``equiv`` and ``rtl`` with ``scan_en`` at 0, DRC on sampled windows (the second draw, run drc-02, read release 1.3's layouts and was not repeated on the changed metal), hold buffers on the input ports, and the top's worst path through the bin control.
+
 Release 1.3
 -----------
 

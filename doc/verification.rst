@@ -252,12 +252,17 @@ Mutant 1 leaves the mantissa two places short of normalized, with its exponent t
 
 The release bars bind the design's own bench alone, so these benches change no figure at a release. Coverage stays at 100% of lines and branches at the tile, and 100% of lines and 98.8% of branches at the top.
 
+Fabric reset testbench
+~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/zpe_fabric_reset_tb.sv`` tests design review finding R11 at the ports, from the interface note's sections "Register slave", "After ``hresetn``" and "Where requests meet". Each run makes 200 trials with ``hclk`` shifted against ``clk`` by a random part of a ``clk`` cycle. In each, ``hresetn`` falls for 1 to 4 cycles, most often one cycle after a commit or compute read has raised its request, and a ``COMMIT`` write, a second one behind it, three ``COMMIT`` reads, a counter or ``STATUS`` read or a staging access follows in cycle 0 to 3 after release, while records and requests keep the counters moving. It checks that ``COMMIT`` never reads 0 then 1 for one commit and reads 1 in the first cycle after release, that a ``COMMIT`` write takes at least the note's wait states, that every bin takes a started commit in order, that a counter read returns a count of one ``clk`` edge in its window and does not change in the transfer's last cycle, and that staging accesses take no wait state. Its four sign-off runs, ``test=commit`` and ``test=counter`` at ``clk`` 800 and 909.1 ps with ``hclk`` at 1818.2 ps, take about 4 s in Verilator. They fail on release 1.3's RTL and netlist and pass on ``rtl/`` and on the final netlists (runs bench-fabric-reset and signoff-08). ``+test=compute_cut`` runs the same trials with a short ``rst_n`` in place of ``hresetn``, and fails on ``rtl/`` as ``tb/pending`` lists. A slave that waits longer after ``hresetn`` than the note states is not caught, since the wait states are checked as lower bounds.
+
 Sign-off checks
 ---------------
 
 The project's sign-off is the installed ``signoff`` command, configured in ``signoff/zpe.toml`` and ``signoff/zpe_tile.toml``. The tile's ``bench`` check runs the top's testbench, which tests all 16 instances where they stand. The tile's own testbench adds to its coverage and mutants checks. CI runs ``lock``, ``design``, ``bench`` and ``mutants`` at both levels. The tile's testbench adds no time there that could be measured: the tile's set took 193 s at 8ffa9cc and 199 s at bdded63, run back to back at 3 cores (run mutants-01). The figures of each run are in ``runs/``.
 
-In the whole run of ``make signoff`` of release 1.0 (run signoff-04) every check passed at both levels, and so did every check of releases 1.1, 1.2 and 1.3 under the release bars (runs signoff-05, signoff-06 and signoff-07). There the top's ``equiv`` compares the ECO's layout with the resynthesized patched RTL, and its ``frozen`` check compares it with the released layout. What those checks leave out, as they print it:
+In the whole run of ``make signoff`` of release 1.0 (run signoff-04) every check passed at both levels, and so did every check of releases 1.1, 1.2, 1.3 and 1.4 under the release bars (runs signoff-05, signoff-06, signoff-07 and signoff-08). There the top's ``equiv`` compares the ECO's layout with the resynthesized patched RTL, and its ``frozen`` check compares it with the released layout. What those checks leave out, as they print it:
 
 * The top's ``rtl`` comparison settles 27,321 of its 27,391 compare points by proof in release 1.1 (27,306 of 27,376 in release 1.0). The other 70, the high bits of
   the bias unit's product register (``u_prim.u_bias.s3_product_high``), rest on 20,000 random cycles. The bench's

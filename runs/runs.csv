@@ -113,3 +113,9 @@ ci-08,2026-12-21,all,ci,,,,,,,,.ci/run in a fresh clone at ef30d40 with an empty
 bench-fabric-reset,2026-12-21,top,bench,,,,,,,,zpe_fabric_reset_tb: 4 runs fail on release 1.3's RTL and netlist and pass on rtl/ and the final netlists; make compute-reset-probe fails on rtl/ (open)
 eco-02,2026-12-21,top,metal,17.5,0.0,8.2,,0,33881,4442.1,metal ECO on release 1.3's top: 17 edits on spare group c1r3 in 23 s; 0 router violations; 0 cells changed; base layers and netlist checks pass
 eco-02,2026-12-22,top,final,18.1,0.0,8.1,,0,33881,4442.1,signoff --record on the ECO: power 278.13 mW; setup and hold as release 1.3 within 0.01 ps
+ci-09,2026-12-22,all,ci,,,,,,,,.ci/run in a fresh clone at d2194fc with an empty home folder: 9 of 9 checks in 15.5 minutes
+signoff-08,2026-12-22,tile,final,34.9,0.0,7.8,,0,21703,3372.3,SIGNOFF PASS with the release bars in 1514 s; the layout of release 1.3
+signoff-08,2026-12-22,top,final,18.1,0.0,8.1,,0,33881,4442.1,SIGNOFF PASS with the release bars in 3160 s; frozen check against release 1.3's base; block 278.13 mW; make checks 15 of 15
+signoff-08,2026-12-22,block,final,21.5,0.0,8.0,,,,,make checks after both sign-off runs: flat clk insertion 391.7 to 494.7 ps and skew 38.1 ps at SS
+handoff-07,2026-12-22,tile,handoff,29.9,,7.8,,,,,make handoff and handoff-timing on the layouts of signoff-08: 44 files; 1.1 GHz grade setup +139.0 ps at SS
+handoff-07,2026-12-22,top,handoff,17.6,,6.0,,,,,make handoff-timing on the top of signoff-08; 1.1 GHz grade setup +126.7 ps at SS; flat at 909.1 ps +130.6 ps setup at SS and +8.0 ps hold at FF
