@@ -51,6 +51,23 @@ The same runs in Verilator, as sign-off builds the bench, fail on release 1.3 in
 
 The bench's other checks were seen to fail on three altered copies of the RTL, outside the repository: a counter read two low, a staging access held in wait states after release, and every other commit dropped, which the count window, the wait-state check and the commit order caught. The ``config_lost`` check fired in the probe below. ``make checks`` runs the four sign-off runs on the final netlists with the kit's cell models (``check-fabric-reset-netlist``): each passes in about 5 s, and each fails on the base's netlist, release 1.3's, with the errors above.
 
+After the review
+----------------
+
+The review of the change found that no trial read ``COMMIT`` in the first three cycles after release, so a slave that held the commit busy for one cycle passed (design review, K1). A third of the commit trials now read ``COMMIT`` three times right behind the release, a read in the first cycle must give 1, and a ``COMMIT`` write must take at least two wait states in the first cycle and one in the second. ``make fabric-reset-test`` again passes every run on ``rtl/`` and fails every run on release 1.3's register slave, now first on these checks, since release 1.3 answers at once:
+
+.. code-block:: text
+
+   +test=commit +period_ns=0.8 +hclk_period_ns=1.8182 +seed=1: rtl pass, mutant fail (exit 1)
+   ERROR at 73.869 ns: read of 080 in the first cycle after hresetn gives 00000000
+   +test=counter +period_ns=0.8 +hclk_period_ns=1.8182 +seed=1: rtl pass, mutant fail (exit 1)
+   ERROR at 690.171 ns: write of 080 in cycle 1 after hresetn took 0 wait states
+   +test=commit +period_ns=0.9091 +hclk_period_ns=1.8182 +seed=1: rtl pass, mutant fail (exit 1)
+   +test=counter +period_ns=0.9091 +hclk_period_ns=1.8182 +seed=1: rtl pass, mutant fail (exit 1)
+   ERROR at 359.328 ns: read of 08c: ahb_hrdata moved from 000000be to 000000c0 in the last cycle of the transfer, ending at 359.328 ns
+
+``rtl/`` passed all four runs at seeds 1 to 6. The review's altered slaves, holding the commit busy for one cycle, reading ``COMMIT`` from ``commit_busy``, or holding both handshakes for one cycle, each fail at both clock pairs. One holding three cycles passes. The final netlists pass and release 1.3's netlist fails each run in ``make checks`` of run signoff-08.
+
 Compute reset probe
 -------------------
 
