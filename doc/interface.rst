@@ -299,7 +299,7 @@ After ``hresetn``
 
 A fabric reset ends a commit or a compute read on the fabric side at once, but the compute domain may still answer it, and its acknowledge then comes back after the reset. So that no new handshake meets such an acknowledge, the slave takes both handshakes as busy while ``hresetn`` is low and for the first two ``hclk`` cycles after it is released:
 
-- ``COMMIT`` read in the first cycle after release gives 1.
+- A read of ``COMMIT`` in the first cycle after release gives 1, and a later one gives 1 while a cut-off acknowledge is still high.
 - A ``COMMIT`` write with lane 0 active, whatever its data, takes at least two wait states in the first cycle after release and at least one in the second. It takes more while an acknowledge that the reset cut off is still high, or while a commit is in flight, as usual.
 - A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` raises its request at the end of the third cycle at the earliest, so one in the first cycle after release takes at least one wait state more than it would otherwise.
 - Every other transfer, the staging registers' writes and reads included, answers without wait states from the first cycle after release.
