@@ -401,7 +401,7 @@ Where requests meet
    * - ``hresetn`` during a commit or a compute read
      - The commit buffer is not reset and the compute domain applies it if it has seen the request. The slave takes both handshakes as busy for two ``hclk`` cycles after the reset (see "After ``hresetn``"), so the next commit or compute read starts only after the cut-off handshake's acknowledge has fallen.
    * - ``rst_n`` during a commit
-     - The applied configuration returns to the defaults, and the commit lands after the reset ends.
+     - The applied configuration returns to the defaults and ``config_lost`` is set. A commit that the compute domain has not landed when the reset starts lands after it ends. One that it has landed is erased with the rest and is not landed again, so ``config_lost`` reads 1 once ``COMMIT`` reads 0 (see "A compute reset and the handshakes").
 
 Reset of one domain
 -------------------
@@ -412,13 +412,39 @@ A fabric reset (``hresetn``) returns every register to its reset value and ends 
 
 No port accepts a transfer while the logic behind it is in reset.
 
-Three outcomes of a compute reset that meets a handshake in its acknowledge phase differ from the above, and are open in release 1.4:
+A compute reset and the handshakes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A commit that the compute domain landed in the last cycles before ``rst_n``, while ``COMMIT`` still read 1, is erased by the reset and not applied again. ``config_lost`` then reads 1.
-- The commit's acknowledge falls in the reset and a second one follows it, so ``COMMIT`` can read 1, 0 and 1 again for one commit.
-- The compute domain can take the snapshot again after the reset while the slave completes a read on the earlier acknowledge, so the read data of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` can change in the last cycle of the transfer.
+A commit and a compute read each cross to the compute domain as a request, which the compute domain answers with an acknowledge when it lands the commit or takes the snapshot. The acknowledge falls once the request has fallen. A compute reset never clears an acknowledge that is owed. While the compute domain is in reset an acknowledge can fall with its request, but none rises, and a request that the compute domain sees during the reset is answered once the reset ends. So every commit and every compute read gets exactly one acknowledge.
 
-Software that resets the compute domain alone should wait for ``COMMIT`` to read 0, commit again if ``config_lost`` reads 1, and read the counters once more.
+The outcome depends on where the handshake stands at the first ``clk`` edge of the synchronized reset, the edge from which ``prim_ready`` and ``quad_ready`` are 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase at that edge
+     - Commit
+     - Read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT``
+   * - Request not yet seen by the compute domain
+     - The commit lands on the first ``clk`` edge after the reset ends. Its configuration is applied and ``config_lost`` is cleared if bit 0 is set, and the sticky errors are cleared if bit 1 is set. ``COMMIT`` reads 1 until that landing's acknowledge has come back.
+     - The read ends with the two-cycle ERROR response. No snapshot is taken for it.
+   * - Landed or taken, acknowledge high
+     - The reset erases the commit with the rest of the applied configuration, and the commit is not landed again. ``COMMIT`` reads 0 once the acknowledge has fallen, and ``config_lost`` then reads 1.
+     - The read ends with OKAY and returns the snapshot taken before the reset.
+   * - Acknowledge falling
+     - The commit has landed and ends as usual. The reset erases its configuration, as above.
+     - The read has ended.
+
+The following holds in every phase and for resets of any length from 3 ``clk`` cycles:
+
+- ``COMMIT`` reads 1 and then 0 exactly once for each commit.
+- Once ``COMMIT`` reads 0, the commit's configuration is applied, or ``config_lost`` reads 1. A commit is never lost with ``config_lost`` at 0.
+- A compute read returns a single snapshot and its data never changes in the last cycle of the transfer, or it ends with ERROR. The snapshot is taken on one ``clk`` edge, either before the reset or after it.
+- A ``COMMIT`` write is taken during a compute reset, because the commit buffer and the handshake's request are in the fabric domain. It gets no wait state unless a commit is in flight, as at any other time.
+
+A reset of 3 ``clk`` cycles keeps the synchronized reset high for 3 ``clk`` cycles (2.4 ns at the 1.25 GHz grade), longer than an ``hclk`` cycle at both speed grades, so the slave sees it before any acknowledge that follows it. Where ``rst_n`` changes on a ``clk`` edge, the synchronizer can take one cycle less. Should such a reset pass between two ``hclk`` edges, a read in the first phase ends with OKAY and the snapshot taken after the reset. A compute read in the first ``hclk`` cycle after the slave sees the compute domain leave reset ends with OKAY after its usual wait states. Its snapshot is the state after the reset, with both counters counting from 0, the sticky errors at 0 and ``config_lost`` at 1 unless a commit with bit 0 set has landed since. A ``COMMIT`` write in that cycle gets no wait state unless a commit is in flight, and then it waits until ``COMMIT`` would read 0, as usual.
+
+Software that resets the compute domain alone waits for ``COMMIT`` to read 0, reads ``STATUS``, and commits again if ``config_lost`` reads 1. A compute read that ends with ERROR can be repeated.
 
 Scan
 ----
