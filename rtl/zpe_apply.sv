@@ -43,12 +43,10 @@ module zpe_apply
     .data_out (request_sync)
   );
 
+  // An acknowledge owed to the fabric side outlasts a reset: during rst it may fall with the request but not rise, so
+  // the compute side never lands twice for one request. A request that arrives during rst is taken once rst ends.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_sync;
-    end
+    acknowledge <= request_sync & (!rst | acknowledge);
   end
 
   assign land = request_sync & !acknowledge & !rst;
