@@ -1,4 +1,5 @@
 .PHONY: top top-check top-synth top-floorplan top-place top-cts top-repair top-route top-eco top-base top-metal
+.PHONY: top-release-1.4
 .PHONY: top-resynth top-final top-image top-clean
 
 TOP = $(BUILD)/zpe
@@ -28,8 +29,9 @@ TOP_SETTINGS = THREADS DESIGN SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_C
 # Synthesis
 # The tile's RTL stays out and no folder is searched for modules, so the tile is the macro of its
 # Liberty view. Macro views are read last.
-# Release 1.4 changes release 1.3's layout in metal alone, so the base layout is built from release 1.3's register
-# slave, kept in rtl/base, and rtl/ as it stands is synthesized apart, for sign-off's gate runs and equivalence.
+# Releases 1.4 and 1.5 change release 1.3's layout in metal alone, so the base layout is built from release 1.3's
+# units, kept in rtl/base where they have changed since, and rtl/ as it stands is synthesized apart, for sign-off's gate
+# runs and equivalence.
 TOP_RTL = rtl/zpe_pkg.sv $(filter-out rtl/zpe_pkg.sv rtl/zpe_tile.sv,$(sort $(wildcard rtl/*.sv)))
 BASE_RTL = $(foreach file,$(TOP_RTL),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
 $(TOP)/%: export RTL_FILES = $(BASE_RTL)
@@ -235,12 +237,42 @@ $(TOP)/metal/metal.odb: $(TOP)/stamps/metal.stamp
 	STAGE_DIR=$(@D) DB_IN=$(TOP)/base/final.odb EDITS=flow/zpe/spare_edits.txt $(TOP_CORNERS) \
 	  $(call run_pnr,flow/zpe/metal.tcl,$(@D),metal)
 
+# Release 1.4
+$(TOP)/stamps/release-1.4.stamp: $(TOP)/metal/metal.odb $(TILE_LIB_TT) FORCE
+	@$(call stamp,$< $(FINAL_INPUTS),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
+
+$(TOP)/release-1.4/final.odb: $(TOP)/stamps/release-1.4.stamp
+	$(call final_stage,$(TOP)/metal/metal.odb)
+
+$(TOP)/release-1.4/final.def $(TOP)/release-1.4/final.v $(TOP)/release-1.4/final_ss.spef $(TOP)/release-1.4/final_tt.spef \
+  $(TOP)/release-1.4/final_ff.spef: $(TOP)/release-1.4/final.odb
+
+$(TOP)/release-1.4/final.gds: $(TOP)/release-1.4/final.odb $(TILE_GDS) scripts/top_gds.py
+	$(gds_stage)
+
+# The second metal revision starts from release 1.4's layout alone. flow/zpe/release-1.4.sha256 holds the SHA-256 sums
+# of the top's DEF, GDS and netlist in release 1.4's clean build (run signoff-08).
+$(TOP)/release-1.4/release-1.4.txt: $(TOP)/release-1.4/final.odb $(TOP)/release-1.4/final.gds flow/zpe/release-1.4.sha256
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/flow/zpe/release-1.4.sha256 > $(CURDIR)/$@.partial \
+	  || { cat $(CURDIR)/$@.partial; echo "release 1.4: the rebuilt layout is not release 1.4's"; exit 1; }
+	mv $@.partial $@
+
+# Metal ECO of release 1.5
+# flow/zpe/spare_edits_1.5.txt takes the change of rtl/ against release 1.4 onto spare cells, again on new wires alone.
+$(TOP)/stamps/metal-1.5.stamp: $(TOP)/release-1.4/final.odb $(TOP)/release-1.4/release-1.4.txt FORCE
+	@$(call stamp,$< $(TOP)/release-1.4/release-1.4.txt flow/zpe/metal.tcl flow/zpe/spare_edits_1.5.txt $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
+
+$(TOP)/metal-1.5/metal.odb: $(TOP)/stamps/metal-1.5.stamp
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$(TOP)/release-1.4/final.odb EDITS=flow/zpe/spare_edits_1.5.txt $(TOP_CORNERS) \
+	  $(call run_pnr,flow/zpe/metal.tcl,$(@D),metal)
+
 # Final
-$(TOP)/stamps/final.stamp: $(TOP)/metal/metal.odb $(TILE_LIB_TT) FORCE
+$(TOP)/stamps/final.stamp: $(TOP)/metal-1.5/metal.odb $(TILE_LIB_TT) FORCE
 	@$(call stamp,$< $(FINAL_INPUTS),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
 
 $(TOP)/final/final.odb: $(TOP)/stamps/final.stamp
-	$(call final_stage,$(TOP)/metal/metal.odb)
+	$(call final_stage,$(TOP)/metal-1.5/metal.odb)
 
 $(TOP)/final/final.def $(TOP)/final/final.v $(TOP)/final/final_ss.spef $(TOP)/final/final_tt.spef $(TOP)/final/final_ff.spef: $(TOP)/final/final.odb
 
@@ -253,10 +285,15 @@ $(TOP)/final/final.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) scripts/l
 	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
 	  --spares '^spare_' --width 1200 --out $@ > $(TOP)/final/image.log 2>&1 || { tail -n 30 $(TOP)/final/image.log; exit 1; }
 
-# The control strip alone, with the spare cells that flow/zpe/spare_edits.txt connects marked in green.
-$(TOP)/final/strip.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) flow/zpe/spare_edits.txt scripts/layout_image.py
+# The control strip alone, with the spare cells that each metal revision's edit list connects marked apart: release
+# 1.4's in green and release 1.5's in cyan.
+used_spares = $$(awk '$$1 == "connect" && $$2 ~ /^spare_/ { print "^" $$2 "$$" }' $(1) | sort -u)
+
+$(TOP)/final/strip.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) flow/zpe/spare_edits.txt flow/zpe/spare_edits_1.5.txt \
+  scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
-	  --spares '^spare_' --used $$(awk '$$1 == "connect" && $$2 ~ /^spare_/ { print "^" $$2 "$$" }' flow/zpe/spare_edits.txt | sort -u) \
+	  --spares '^spare_' --used 'release 1.4' $(call used_spares,flow/zpe/spare_edits.txt) \
+	  --used 'release 1.5' $(call used_spares,flow/zpe/spare_edits_1.5.txt) \
 	  --window 0 0 68.16 259.47 --width 600 --out $@ > $(TOP)/final/strip.log 2>&1 || { tail -n 30 $(TOP)/final/strip.log; exit 1; }
 
 # The spare cells' tables of the integration notes, from the final DEFs of both levels, which it does not build.
@@ -277,11 +314,12 @@ top-repair: $(TOP)/repair/repair.odb
 top-route: $(TOP)/route/route.odb
 top-eco: $(TOP)/eco/eco.odb
 top-base: $(TOP)/base/final.odb $(TOP)/base/final.gds $(TOP)/base/release-1.3.txt
-top-metal: $(TOP)/metal/metal.odb
+top-metal: $(TOP)/metal/metal.odb $(TOP)/metal-1.5/metal.odb
+top-release-1.4: $(TOP)/release-1.4/final.odb $(TOP)/release-1.4/final.gds $(TOP)/release-1.4/release-1.4.txt
 top-resynth: $(TOP)/resynth/synth.v
 top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds
 top-image: $(TOP)/final/final.png $(TOP)/final/strip.png
-top: top-base top-final top-resynth top-image top-check
+top: top-base top-release-1.4 top-final top-resynth top-image top-check
 
 top-clean:
 	rm -rf $(TOP)

@@ -23,7 +23,7 @@ BLOCK = (0xe0e0e0, 1, 1)
 BLACK_BOX = (0x3070ff, 2, 2)
 CLOCK = (0xffc000, 0, 2)
 SPARES = (0xff2020, 0, 2)
-USED_SPARES = (0x40ff40, 0, 0)
+USED_SPARES = ((0x40ff40, 0, 0), (0x00d0ff, 0, 0), (0xffff40, 0, 0))
 PORTS = (0xff40c0, 0, 0)
 WIRES = {"M2": 0x4f81bd, "M3": 0xc06040, "M4": 0x9370db, "M5": 0x3cb371, "M6": 0x1e90ff, "M7": 0xc05a80}
 TEXT = (0xe0e0e0, 1, 0)
@@ -56,8 +56,10 @@ def main():
     parser.add_argument("--wires", nargs="*", default=[], choices=WIRES, help="metal layers whose signal wires are drawn")
     parser.add_argument("--spares", help="pattern of the spare cells' instance names, whose outlines are marked at "
                         "every level drawn")
-    parser.add_argument("--used", nargs="+", help="patterns or instance names of the used spare cells of the top cell, "
-                        "which are marked in a colour of their own above the other spare cells")
+    parser.add_argument("--used", nargs="+", action="append", metavar=("LABEL", "PATTERN"),
+                        help="a label and the patterns or instance names of the spare cells of the top cell that one "
+                        "change uses, marked in a colour of each change's own above the other spare cells; repeated "
+                        "for each change")
     parser.add_argument("--window", nargs=4, type=float, metavar=("XL", "YL", "XH", "YH"),
                         help="part of the die to draw, in um")
     parser.add_argument("--width", type=int, required=True, help="width of the picture in pixels")
@@ -165,11 +167,18 @@ def main():
     # A metal change is made on one level, so only the top cell's own instances are marked, and the macros' spare cells
     # of the same names stay red. Every pattern must match, to catch a misspelt name. The marks keep the cells' own
     # outlines, so that the grown red marks of the unused cells beside them still show.
-    if args.used:
-        used_marks = top.shapes(picture_layer("used spare cells", USED_SPARES))
-        names = [str(instance.property(NAME)).replace("\\", "") for instance in top.each_inst()]
+    used_labels = []
+    if len(args.used or []) > len(USED_SPARES):
+        fail(f"at most {len(USED_SPARES)} changes' used spare cells can be marked")
+    names = [str(instance.property(NAME)).replace("\\", "") for instance in top.each_inst()]
+    for (change, *patterns), style in zip(args.used or [], USED_SPARES):
+        if not patterns:
+            fail(f"no used spare cell given for {change}")
+        label = f"spare cells used by {change}"
+        used_labels.append(label)
+        used_marks = top.shapes(picture_layer(label, style))
         matched = set()
-        for pattern in args.used:
+        for pattern in patterns:
             used = re.compile(pattern)
             hits = {index for index, name in enumerate(names) if used.search(name)}
             if not hits:
@@ -178,7 +187,7 @@ def main():
         for index, instance in enumerate(top.each_inst()):
             if index in matched:
                 used_marks.insert(instance.dbbox())
-        print(f"layout_image: used spare cells marked: {len(matched)} in {top.name}")
+        print(f"layout_image: spare cells used by {change} marked: {len(matched)} in {top.name}")
 
     # CLOCK NETS AND BUFFERS
     clock_shapes = top.shapes(picture_layer("clock nets and buffers", CLOCK))
@@ -255,7 +264,7 @@ def main():
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    order = sorted(styles, key=lambda label: label == "used spare cells")
+    order = sorted(styles, key=lambda label: label in used_labels)
     drawn = [(styles[label][0], styles[label][1]) for label in order]
     if args.window:
         drawn.append((mask_number, MASK))
