@@ -58,14 +58,14 @@ tile-equivalence: $(TILE_LEC)/verdict.txt
 compare_netlists = THREADS=$(THREADS) bash tools/compare_netlists.sh $(1) $(2) $(3) $(4) $(5)
 
 # UNIT EQUIVALENCE
-# The units are compared with the RTL of RELEASE_REVISION, read from git: release 1.3 (545c226) by default, release 1.2
-# (5219e65) or 1.1 (1e7b22a) for earlier changes. The units in CHANGED_UNITS, release 1.4's register slave by default,
-# are taken from rtl/ into the golden, so that the proof shows every other unit unchanged. The tile's registers need not
-# pair, so it is compared from its chain reset on. The top pairs register by register, with the tiles and SRAMs
+# The units are compared with the RTL of RELEASE_REVISION, read from git: release 1.4 (d2194fc) by default, release 1.3
+# (545c226), 1.2 (5219e65) or 1.1 (1e7b22a) for earlier changes. The units in CHANGED_UNITS, release 1.5's compute
+# sides of the two handshakes by default, are taken from rtl/ into the golden, so that the proof shows every other unit
+# unchanged. The tile's registers need not pair, so it is compared from its chain reset on. The top pairs register by register, with the tiles and SRAMs
 # compared at their pins, so it reads their Liberty views, which flow/zpe.mk names. The top's netlist is rtl/ as
 # synthesized apart from the base layout.
-RELEASE_REVISION ?= 545c226
-CHANGED_UNITS ?= zpe_ahb
+RELEASE_REVISION ?= d2194fc
+CHANGED_UNITS ?= zpe_apply zpe_status
 export CHANGED_UNITS
 UNIT_LEC = $(BUILD)/unit_equivalence/$(RELEASE_REVISION)
 
