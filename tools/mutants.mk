@@ -52,27 +52,24 @@ $(FABRIC_RESET_TEST)/verdict.txt: rtl/zpe_ahb.sv rtl/base/zpe_ahb.sv $(wildcard 
 fabric-reset-test: $(FABRIC_RESET_TEST)/verdict.txt
 	@cat $<
 
-# COMPUTE RESET PROBE
-# The fabric reset bench's run of short compute resets against commits and compute reads, at both speed grades'
-# clock pairs. It fails on rtl/, as tb/pending lists, and is not a sign-off run.
-COMPUTE_RESET_PROBE = $(BUILD)/compute_reset_probe
+# RELEASE 1.4'S COMPUTE SIDES
+# The compute reset runs of the fabric reset bench on rtl/ and on a copy with release 1.4's compute sides of both
+# handshakes (rtl/base), which must fail at least one run of each test.
+COMPUTE_RESET_TEST = $(BUILD)/compute_reset_test
+COMPUTE_RESET_RUNS = compute_commit compute_counter
 
-.PHONY: compute-reset-probe
-compute-reset-probe:
-	rm -rf $(COMPUTE_RESET_PROBE)
-	mkdir -p $(COMPUTE_RESET_PROBE)
-	python3 -c 'import json; design = json.load(open("designs/zpe.json")); print("\n".join(design["files"] + \
-	  ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram_256x128.sv", "tb/zpe_tb_pkg.sv", "tb/zpe_fabric_reset_tb.sv"]))' \
-	  > $(COMPUTE_RESET_PROBE)/files.f
-	status=0; \
-	for period in 0.8 0.9091; do \
-	  log=$(COMPUTE_RESET_PROBE)/compute_cut_$$period.log; \
-	  timeout 300 $(SIM) sim -f $(COMPUTE_RESET_PROBE)/files.f --top zpe_fabric_reset_tb --seed 1 --timescale 1ns/1ps \
-	    +test=compute_cut +period_ns=$$period +hclk_period_ns=1.8182 +seed=1 > $$log 2>&1; \
-	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
-	    echo "compute-reset-probe: passes at $$period ns"; \
-	  else \
-	    echo "compute-reset-probe: fails at $$period ns"; grep -h -m 3 -e 'BENCH FAIL' -e 'ERROR' $$log; status=1; \
-	  fi; \
-	done; \
-	exit $$status
+$(COMPUTE_RESET_TEST)/release_1_4_compute.patch: rtl/zpe_apply.sv rtl/zpe_status.sv rtl/base/zpe_apply.sv rtl/base/zpe_status.sv
+	mkdir -p $(@D)
+	for unit in zpe_apply zpe_status; do \
+	  diff -u --label a/rtl/$$unit.sv --label b/rtl/$$unit.sv rtl/$$unit.sv rtl/base/$$unit.sv || test $$? -eq 1; \
+	done > $@.partial
+	test -s $@.partial
+	mv $@.partial $@
+
+$(COMPUTE_RESET_TEST)/%/verdict.txt: $(COMPUTE_RESET_TEST)/release_1_4_compute.patch $(wildcard rtl/*.sv) $(wildcard tb/*.sv) \
+  signoff/zpe.toml tools/mutant_test.sh
+	bash tools/mutant_test.sh $< $(@D) zpe zpe_fabric_reset_tb +test=$*
+
+.PHONY: compute-reset-test
+compute-reset-test: $(foreach run,$(COMPUTE_RESET_RUNS),$(COMPUTE_RESET_TEST)/$(run)/verdict.txt)
+	@cat $^
