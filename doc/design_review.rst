@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work, independently of its writing and from the requirements and the plan alone. The review worked concrete cases through the plan and reported only faults that it could show. A second review of the plan added cases C1 to C5 later, and a review of the register slave and the crossings against the interface note, independent of the RTL, added R11 after release 1.3. Each finding is fixed in the plan and the interface note, and each has a test or a run that covers it. Bench runs are named by their plusargs (Groutite-ZPE verification note).
+The plan was reviewed before design work, independently of its writing and from the requirements and the plan alone. The review worked concrete cases through the plan and reported only faults that it could show. A second review of the plan added cases C1 to C5 later, and a review of the register slave and the crossings against the interface note, independent of the RTL, added R11 after release 1.3. R12 was found by a probe of release 1.4's testbench, which cut the handshakes with a compute reset. Each finding is fixed in the plan and the interface note, and each has a test or a run that covers it. Bench runs are named by their plusargs (Groutite-ZPE verification note).
 
 .. list-table::
    :header-rows: 1
@@ -67,6 +67,11 @@ The plan was reviewed before design work, independently of its writing and from 
      - serious
      - The register slave takes both handshakes as busy during ``hresetn`` and for two ``hclk`` cycles after it. Staging accesses keep taking no wait states.
      - ``zpe_fabric_reset_tb``: ``hresetn`` of 1 to 4 cycles at many phases, a ``COMMIT`` write or a counter read in each of the first cycles after release, counters moving, at both grades' clock pairs; it fails on release 1.3's RTL
+   * - R12
+     - A compute reset clears the commit's or the status read's acknowledge while the slave's request is still high or its fall is still crossing. Once the reset ends, the compute side lands or takes again and raises a second acknowledge, so ``COMMIT`` reads 1, 0, 1 for one commit, a compute read's data can change in the last cycle of the transfer, and a commit that landed just before the reset is erased while ``COMMIT`` still reads 1.
+     - serious
+     - During a compute reset an acknowledge can fall with its request but not rise. The interface note states the outcome at each phase of each handshake.
+     - ``zpe_fabric_reset_tb``: ``test=compute_commit`` and ``test=compute_counter``, ``rst_n`` of 3 to 40 cycles at many phases of each handshake, accesses in the first cycles after the reset, counters moving, at both grades' clock pairs; they fail on release 1.4's RTL and final netlist
    * - C1
      - A compute reset restores 32 credits while the depth test unit, which is not reset, still holds results, so later beats overflow it.
      - serious

@@ -179,7 +179,7 @@ The depth test unit must keep ``res_idle`` at 0 while it holds a result or owes 
 Register slave
 --------------
 
-The AHB-Lite slave has a 12-bit address space of 32-bit registers. Byte, halfword and word writes are taken, and a write updates only the byte lanes that its size and address select (see "Byte lanes" below). A read returns the whole word, whatever its size and address bits 1:0. ``ahb_hburst`` and ``ahb_hprot`` are not decoded. Reads of unmapped addresses return 0, and writes to them are ignored, both with an OKAY response. Registers in the fabric domain answer without wait states. A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` fetches the compute domain's state through a handshake and takes several wait states. Such a read while the compute domain is in reset ends with a two-cycle ERROR response, and so does one that is waiting when the compute domain enters reset.
+The AHB-Lite slave has a 12-bit address space of 32-bit registers. Byte, halfword and word writes are taken, and a write updates only the byte lanes that its size and address select (see "Byte lanes" below). A read returns the whole word, whatever its size and address bits 1:0. ``ahb_hburst`` and ``ahb_hprot`` are not decoded. Reads of unmapped addresses return 0, and writes to them are ignored, both with an OKAY response. Registers in the fabric domain answer without wait states. A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` fetches the compute domain's state through a handshake and takes several wait states. Such a read while the compute domain is in reset ends with a two-cycle ERROR response, and so does one whose request the compute domain has not taken when it enters reset (see "A compute reset and the handshakes").
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +300,11 @@ After ``hresetn``
 A fabric reset ends a commit or a compute read on the fabric side at once, but the compute domain may still answer it, and its acknowledge then comes back after the reset. So that no new handshake meets such an acknowledge, the slave takes both handshakes as busy while ``hresetn`` is low and for the first two ``hclk`` cycles after it is released:
 
 - A read of ``COMMIT`` in the first cycle after release gives 1, and a later one gives 1 while a cut-off acknowledge is still high.
-- A ``COMMIT`` write with lane 0 active, whatever its data, takes at least two wait states in the first cycle after release and at least one in the second. It takes more while an acknowledge that the reset cut off is still high, or while a commit is in flight, as usual.
-- A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` raises its request at the end of the third cycle at the earliest, so one in the first cycle after release takes at least one wait state more than it would otherwise.
+- A ``COMMIT`` write with lane 0 active, whatever its data, takes exactly two wait states in the first cycle after release, one in the second and none later, when the reset cut off no handshake. When it cut one off, the write also waits for that acknowledge to fall and pass the slave's two-flop synchronizer. A write in cycle n after a reset of L ``hclk`` cycles then takes from max(3 - n, 0) to max(3 - n, 5 - L - n) wait states, by the phase of ``clk`` against ``hclk``: at most one more than otherwise, and only after a reset of one cycle.
+- A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` raises its request at the end of the third cycle at the earliest, so one in the first cycle after release takes at least one wait state more than it would otherwise. Its count depends on the phase of ``clk`` against ``hclk``, so only this lower bound is fixed.
 - Every other transfer, the staging registers' writes and reads included, answers without wait states from the first cycle after release.
 
-The first cycle after release is the one whose address phase the slave samples on the first edge at which ``hresetn`` is high. Two cycles outlast an acknowledge that a reset of one cycle or more cut off while
+The first cycle after release is the one whose address phase the slave samples on the first edge at which ``hresetn`` is high. Any acknowledge that a reset of one cycle or more cut off has fallen at the slave's synchronizer input by the second edge after the first one that samples ``hresetn`` low, so the synchronizer shows it as high, or as fallen, before the settle register lets a new handshake start, while
 
    2 T(hclk) >= 3 T(clk) + r + a
 
@@ -417,7 +417,7 @@ A compute reset and the handshakes
 
 A commit and a compute read each cross to the compute domain as a request, which the compute domain answers with an acknowledge when it lands the commit or takes the snapshot. The acknowledge falls once the request has fallen. A compute reset never clears an acknowledge that is owed. While the compute domain is in reset an acknowledge can fall with its request, but none rises, and a request that the compute domain sees during the reset is answered once the reset ends. So every commit and every compute read gets exactly one acknowledge.
 
-The outcome depends on where the handshake stands at the first ``clk`` edge of the synchronized reset, the edge from which ``prim_ready`` and ``quad_ready`` are 0:
+The outcome depends on where the handshake stands at the first ``clk`` edge of the synchronized reset, the edge from which ``prim_ready`` and ``quad_ready`` are 0. A commit or snapshot taken on that edge itself counts as landed or taken:
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +442,7 @@ The following holds in every phase and for resets of any length from 3 ``clk`` c
 - A compute read returns a single snapshot and its data never changes in the last cycle of the transfer, or it ends with ERROR. The snapshot is taken on one ``clk`` edge, either before the reset or after it.
 - A ``COMMIT`` write is taken during a compute reset, because the commit buffer and the handshake's request are in the fabric domain. It gets no wait state unless a commit is in flight, as at any other time.
 
-A reset of 3 ``clk`` cycles keeps the synchronized reset high for 3 ``clk`` cycles (2.4 ns at the 1.25 GHz grade), longer than an ``hclk`` cycle at both speed grades, so the slave sees it before any acknowledge that follows it. Where ``rst_n`` changes on a ``clk`` edge, the synchronizer can take one cycle less. Should such a reset pass between two ``hclk`` edges, a read in the first phase ends with OKAY and the snapshot taken after the reset. A compute read in the first ``hclk`` cycle after the slave sees the compute domain leave reset ends with OKAY after its usual wait states. Its snapshot is the state after the reset, with both counters counting from 0, the sticky errors at 0 and ``config_lost`` at 1 unless a commit with bit 0 set has landed since. A ``COMMIT`` write in that cycle gets no wait state unless a commit is in flight, and then it waits until ``COMMIT`` would read 0, as usual.
+The slave sees a compute reset begin at most 4 ``clk`` cycles, the crossing delay and 3 ``hclk`` cycles after ``rst_n`` falls, and sees it end as long after ``rst_n`` rises. A reset of 3 ``clk`` cycles keeps the synchronized reset high for 3 ``clk`` cycles (2.4 ns at the 1.25 GHz grade), longer than an ``hclk`` cycle at both speed grades, so the slave sees it before any acknowledge that follows it. Where ``rst_n`` changes on a ``clk`` edge, the synchronizer can take one cycle less. Should such a reset pass between two ``hclk`` edges, a read in the first phase ends with OKAY and the snapshot taken after the reset. A compute read in the first ``hclk`` cycle after the slave sees the compute domain leave reset ends with OKAY after its usual wait states. Its snapshot is the state after the reset, with both counters counting from 0, the sticky errors at 0 and ``config_lost`` at 1 unless a commit with bit 0 set has landed since. A ``COMMIT`` write in that cycle gets no wait state unless a commit is in flight, and then it waits until ``COMMIT`` would read 0, as usual.
 
 Software that resets the compute domain alone waits for ``COMMIT`` to read 0, reads ``STATUS``, and commits again if ``config_lost`` reads 1. A compute read that ends with ERROR can be repeated.
 
