@@ -43,8 +43,8 @@ module zpe_apply
     .data_out (request_sync)
   );
 
-  // An acknowledge owed to the fabric side outlasts a reset: during rst it may fall with the request but not rise, so
-  // the compute side never lands twice for one request. A request that arrives during rst is taken once rst ends.
+  // An owed acknowledge must outlast a reset, or the compute side lands twice for one request. During rst it
+  // can fall with the request but not rise, and a request still high when rst ends is answered then.
   always_ff @(posedge clk) begin
     acknowledge <= request_sync & (!rst | acknowledge);
   end
