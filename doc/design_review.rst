@@ -425,3 +425,70 @@ Release 1.4's change was reviewed independently of its writing: the settle regis
      - ``make checks``, scan shift
 
 Checked and found correct: the settle register closes R11 at both clock pairs, the owed acknowledge reaching the fabric's synchronizer 548 ps (909.1 ps) and 875 ps (800 ps) before the first edge after release; every use of ``commit_busy`` and ``acknowledge_sync`` in the slave moved, while the commit request's own logic keeps the raw synchronizer; staging transfers keep taking no wait state, ERROR responses during a compute reset are unchanged, and a cut-off commit still lands once with its own values; every connection of the edit list has the right net and polarity, both loads of each replaced net moved and the scan load of ``_05207_`` stayed; chain 10 is unchanged and flushes; timing is met through every edited pin, and the new paths into ``ahb_hrdata[0]`` and ``ahb_hreadyout`` start only at ``hclk`` flops of one leaf; the bench cuts handshakes in their acknowledge phase in about 60% of its trials and checks only at the ports. Not reviewed: the locked testbench's rerun, the gate-level runs of the new bench, sign-off's checks, the compute reset outcomes left open, the layer comparison and spare map scripts beyond their logs, and capture-mode test patterns for the spare flops, which now capture logic and for which the project keeps no patterns.
+
+Release 1.5
+-----------
+
+Release 1.5's change was reviewed independently of its writing: the compute sides of both handshakes against the interface note's new outcomes, cycle by cycle at both grades' clock pairs, with compute resets of 3 and 4 cycles and longer at each phase, asynchronous and on a ``clk`` edge, both resets together and in either order, ``rst_n`` released as a request rises and a commit written right behind a cut one; reset from X; every other piece of compute-side state that the fabric side or the tiles wait on; the edit list against release 1.4's netlist; the second metal stage and its make rules; and the documents. The review ran about 31,000 trials of a scratch bench of the handshake subsystem with random crossing delays and synchronizer captures that resolve either way, and ran the same bench on release 1.4's compute sides, where it found 373 failures in 1,500 trials. It found two serious faults and eight minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The note took the handshake's phase at the edge from which ``prim_ready`` and ``quad_ready`` are 0, but the handshakes are held by the second reset stage, one cycle later. A request in the compute side's synchronizer at the first edge lands or is taken on the next one, so a commit the note said would land after the reset was erased with ``config_lost`` at 1, and a read it said would end with ERROR ended with OKAY (all 120 and 139 such commits, 184 and 185 such reads, at 800 and 909.1 ps).
+     - serious
+     - The note takes the phase at the edge on which the compute logic enters reset, and a request presented on that edge counts as landed or taken. The row on ``rst_n`` during a commit says the same.
+     - ``test=compute_commit`` and ``test=compute_counter`` accept either outcome only for commits written within two ``clk`` cycles of that edge; ``make handshake-delay-test``
+   * - L2
+     - A read that ends with ERROR after a short compute reset still gets a snapshot and a late acknowledge, since its dropped request can still be high at the compute side when the reset ends. With the status crossings above 2 T(hclk) - 3 T(clk) in total (0.45 ns each at 909.1 ps, 0.65 ns at 800 ps), the next read raised its request before the late acknowledge was seen, ended on it, and its data changed in the last cycle. The note said no snapshot is taken. This was already so in release 1.4, and this layout's crossings (356.6 ps in total) are well inside the bound.
+     - serious
+     - The note states the late snapshot, that the slave starts no compute read while its acknowledge is high, and the bound under which that holds, which is the bound of "After ``hresetn``" and is measured on every layout.
+     - ``check-crossing-bound`` in ``make checks``; ``make handshake-delay-test``, which passes at the bound and fails 100 ps above it
+   * - L3
+     - The edit list and its commit message called the new AO22 input ``rst & acknowledge``. It is ``rst & !acknowledge``, from the flop's QN.
+     - minor
+     - The edit list's comment is corrected.
+     - ``make checks``, ``check-top-equivalence``
+   * - L4
+     - "A request that the compute domain sees during the reset is answered once the reset ends" does not hold for a read that ends with ERROR during a long reset, whose request is gone by then.
+     - minor
+     - The note and the RTL comments say that a request still high when the reset ends is answered then.
+     - none needed
+   * - L5
+     - At an acknowledge falling, a read can still be in its last cycle, with its data stable.
+     - minor
+     - The row says "is in its last cycle or has ended".
+     - ``test=compute_counter``
+   * - L6
+     - A commit written in the last cycles of a reset lands once its request has crossed, later than the first edge after the reset.
+     - minor
+     - The row says so.
+     - ``test=compute_commit``
+   * - L7
+     - A compute read right after the slave sees the compute domain leave reset can wait for a late acknowledge of L2, so it can take more than its usual wait states.
+     - minor
+     - The note says so.
+     - ``test=compute_counter``
+   * - L8
+     - ``check-reset-x-netlist`` ran on the base's synthesis, whose acknowledge flops have release 1.4's logic, so the gate-level check never saw the new acknowledge.
+     - minor
+     - The check runs on the final netlist.
+     - ``make checks``, ``check-reset-x-netlist``
+   * - L9
+     - Only the DEF and GDS sums of release 1.4 appeared in a run record, and the database that the metal stage reads is not summed itself.
+     - minor
+     - The run record of the metal stage gives all three sums, and states that one final stage writes the database and the summed files.
+     - run eco-03
+   * - L10
+     - The new RTL comments strung clauses with colons, and one line ran past the file's width.
+     - minor
+     - Reworded.
+     - none needed
+
+Checked and found correct: in every trial a commit lands at most once, a snapshot is taken at most once for one request, and no acknowledge rises while the compute logic is in reset; ``COMMIT`` reads 1 then 0 once for each commit, and once it reads 0 the commit is applied or ``config_lost`` reads 1; commits and reads whose acknowledge is high at the reset are erased with ``config_lost`` at 1 and end with OKAY and the earlier snapshot; a reset of 3 cycles is seen by the slave before any acknowledge that follows it; with both resets asserted every handshake flop is known, and with ``rst_n`` alone and ``hresetn`` never applied both acknowledges stay unknown, as in release 1.4; the configuration beat, the chain's reset bit, ``beat_pending``, the sideband's valid bits and the credits hold no answer owed across a reset; every pin of the edit list is on the right net (``net1438`` and ``net1445`` are ``u_reset.rst``, ``_05270_`` and ``_05269_`` the acknowledge flops' QN), the snapshot gate's enable keeps its function, and the final and release 1.4 netlists differ in exactly these 8 pins; both groups' flops are on the ``clk`` strip tree, and every path through an edited pin keeps +243.5 ps of setup and +72.9 ps of hold; the second metal stage cannot start without the sum check of release 1.4's layout, and sign-off's frozen check starts from it. Not reviewed: the layout picture and its script, the metal stage's script beyond its record, the equivalence runs, gate-level simulation of the final netlist, sign-off's checks, and the testbench changes made after the review began.

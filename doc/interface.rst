@@ -27,7 +27,7 @@ Clocks and resets
      - in
      - Fabric reset, active low. It must be asserted and released synchronously to ``hclk``, as AMBA requires.
 
-``rst_n`` is synchronized into the compute domain on both edges, so its assertion also takes effect on a ``clk`` edge. From the cycle in which the synchronized reset is seen, ``prim_ready`` and ``quad_ready`` are 0, and they stay 0 until the logic behind them has left reset. A transfer completed on the edge at which ``prim_ready`` or ``quad_ready`` first falls is taken by the logic and then discarded by the reset.
+Both resets must be asserted at power-up. The compute side of each handshake takes its value from the fabric side's request, so ``rst_n`` alone brings it to a known value only once ``hresetn`` has been applied. ``rst_n`` is synchronized into the compute domain on both edges, so its assertion also takes effect on a ``clk`` edge. From the cycle in which the synchronized reset is seen, ``prim_ready`` and ``quad_ready`` are 0, and they stay 0 until the logic behind them has left reset. A transfer completed on the edge at which ``prim_ready`` or ``quad_ready`` first falls is taken by the logic and then discarded by the reset.
 
 Primitive port
 --------------
@@ -308,7 +308,7 @@ The first cycle after release is the one whose address phase the slave samples o
 
    2 T(hclk) >= 3 T(clk) + r + a
 
-where r is the request's crossing delay into the compute domain's synchronizer and a the acknowledge's back, each from the launching flop's clock pin to the capturing flop's data pin, setup included. On this layout r + a is 361.1 ps for the commit and 321.1 ps for the status read at SS, which leaves 548.0 ps at the 1.1 GHz grade and 875.3 ps at the 1.25 GHz grade (``make checks``, ``check-crossing-bound``). The crossings' constraints allow each delay one ``clk`` period, more than the bound does, so the check is run on every layout. A commit that the reset cut off may still land once, with the values that its write gave.
+where r is the request's crossing delay into the compute domain's synchronizer and a the acknowledge's back, each from the launching flop's clock pin to the capturing flop's data pin, setup included. On this layout r + a is 391.7 ps for the commit and 356.6 ps for the status read at SS, which leaves 517.3 ps at the 1.1 GHz grade and 844.6 ps at the 1.25 GHz grade (``make checks``, ``check-crossing-bound``). The crossings' constraints allow each delay one ``clk`` period, more than the bound does, so the check is run on every layout. A commit that the reset cut off may still land once, with the values that its write gave.
 
 Byte lanes
 ~~~~~~~~~~
@@ -401,7 +401,7 @@ Where requests meet
    * - ``hresetn`` during a commit or a compute read
      - The commit buffer is not reset and the compute domain applies it if it has seen the request. The slave takes both handshakes as busy for two ``hclk`` cycles after the reset (see "After ``hresetn``"), so the next commit or compute read starts only after the cut-off handshake's acknowledge has fallen.
    * - ``rst_n`` during a commit
-     - The applied configuration returns to the defaults and ``config_lost`` is set. A commit that the compute domain has not landed when the reset starts lands after it ends. One that it has landed is erased with the rest and is not landed again, so ``config_lost`` reads 1 once ``COMMIT`` reads 0 (see "A compute reset and the handshakes").
+     - The applied configuration returns to the defaults and ``config_lost`` is set. A commit that the compute domain has not landed by the edge on which its logic enters reset lands after the reset ends. One that it has landed is erased with the rest and is not landed again, so ``config_lost`` reads 1 once ``COMMIT`` reads 0 (see "A compute reset and the handshakes").
 
 Reset of one domain
 -------------------
@@ -415,9 +415,9 @@ No port accepts a transfer while the logic behind it is in reset.
 A compute reset and the handshakes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A commit and a compute read each cross to the compute domain as a request, which the compute domain answers with an acknowledge when it lands the commit or takes the snapshot. The acknowledge falls once the request has fallen. A compute reset never clears an acknowledge that is owed. While the compute domain is in reset an acknowledge can fall with its request, but none rises, and a request that the compute domain sees during the reset is answered once the reset ends. So every commit and every compute read gets exactly one acknowledge.
+A commit and a compute read each cross to the compute domain as a request, which the compute domain answers with an acknowledge when it lands the commit or takes the snapshot. The acknowledge falls once the request has fallen. A compute reset never clears an acknowledge that is owed. While the compute domain is in reset an acknowledge can fall with its request, but none rises, and a request that is still high when the reset ends is answered then. So the compute domain never answers one request twice.
 
-The outcome depends on where the handshake stands at the first ``clk`` edge of the synchronized reset, the edge from which ``prim_ready`` and ``quad_ready`` are 0. A commit or snapshot taken on that edge itself counts as landed or taken:
+The outcome depends on where the handshake stands at the ``clk`` edge on which the compute logic enters reset, one cycle after the edge from which ``prim_ready`` and ``quad_ready`` are 0. A request that the compute domain's synchronizer presents on that edge is landed or taken on it, and counts as landed or taken:
 
 .. list-table::
    :header-rows: 1
@@ -426,14 +426,14 @@ The outcome depends on where the handshake stands at the first ``clk`` edge of t
      - Commit
      - Read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT``
    * - Request not yet seen by the compute domain
-     - The commit lands on the first ``clk`` edge after the reset ends. Its configuration is applied and ``config_lost`` is cleared if bit 0 is set, and the sticky errors are cleared if bit 1 is set. ``COMMIT`` reads 1 until that landing's acknowledge has come back.
-     - The read ends with the two-cycle ERROR response. No snapshot is taken for it.
+     - The commit lands once the reset has ended and its request has crossed, on the first ``clk`` edge after the reset at the earliest. Its configuration is applied and ``config_lost`` is cleared if bit 0 is set, and the sticky errors are cleared if bit 1 is set. ``COMMIT`` reads 1 until that landing's acknowledge has come back.
+     - The read ends with the two-cycle ERROR response.
    * - Landed or taken, acknowledge high
      - The reset erases the commit with the rest of the applied configuration, and the commit is not landed again. ``COMMIT`` reads 0 once the acknowledge has fallen, and ``config_lost`` then reads 1.
      - The read ends with OKAY and returns the snapshot taken before the reset.
    * - Acknowledge falling
      - The commit has landed and ends as usual. The reset erases its configuration, as above.
-     - The read has ended.
+     - The read is in its last cycle or has ended.
 
 The following holds in every phase and for resets of any length from 3 ``clk`` cycles:
 
@@ -442,7 +442,15 @@ The following holds in every phase and for resets of any length from 3 ``clk`` c
 - A compute read returns a single snapshot and its data never changes in the last cycle of the transfer, or it ends with ERROR. The snapshot is taken on one ``clk`` edge, either before the reset or after it.
 - A ``COMMIT`` write is taken during a compute reset, because the commit buffer and the handshake's request are in the fabric domain. It gets no wait state unless a commit is in flight, as at any other time.
 
-The slave sees a compute reset begin at most 4 ``clk`` cycles, the crossing delay and 3 ``hclk`` cycles after ``rst_n`` falls, and sees it end as long after ``rst_n`` rises. A reset of 3 ``clk`` cycles keeps the synchronized reset high for 3 ``clk`` cycles (2.4 ns at the 1.25 GHz grade), longer than an ``hclk`` cycle at both speed grades, so the slave sees it before any acknowledge that follows it. Where ``rst_n`` changes on a ``clk`` edge, the synchronizer can take one cycle less. Should such a reset pass between two ``hclk`` edges, a read in the first phase ends with OKAY and the snapshot taken after the reset. A compute read in the first ``hclk`` cycle after the slave sees the compute domain leave reset ends with OKAY after its usual wait states. Its snapshot is the state after the reset, with both counters counting from 0, the sticky errors at 0 and ``config_lost`` at 1 unless a commit with bit 0 set has landed since. A ``COMMIT`` write in that cycle gets no wait state unless a commit is in flight, and then it waits until ``COMMIT`` would read 0, as usual.
+The slave sees a compute reset begin at most 4 ``clk`` cycles, the crossing delay and 3 ``hclk`` cycles after ``rst_n`` falls, and sees it end as long after ``rst_n`` rises. A reset of 3 ``clk`` cycles keeps the synchronized reset high for 3 ``clk`` cycles (2.4 ns at the 1.25 GHz grade), longer than an ``hclk`` cycle at both speed grades, so the slave sees it before any acknowledge that follows it. Where ``rst_n`` changes on a ``clk`` edge, the synchronizer can take one cycle less. Should such a reset pass between two ``hclk`` edges, a read in the first phase ends with OKAY and the snapshot taken after the reset.
+
+The slave drops the request of a read that ends with ERROR. After a short reset that request can still be high at the compute domain's synchronizer when the reset ends, and the compute domain then takes a snapshot that no read returns. Its acknowledge comes back after the ERROR, and the slave starts no further compute read while it is high. The acknowledge has fallen at the slave's synchronizer by the second ``hclk`` edge after the one that dropped the request, so that no later read can end on it, while
+
+   2 T(hclk) >= 3 T(clk) + r + a
+
+for the status read's crossing delays r and a, which is the bound of "After ``hresetn``" and is measured on every layout. A compute read right behind a read that ended with ERROR can therefore take more wait states than usual.
+
+A compute read in the first ``hclk`` cycle after the slave sees the compute domain leave reset ends with OKAY after its usual wait states, or more while such an acknowledge is still high. Its snapshot is the state after the reset, with both counters counting from 0, the sticky errors at 0 and ``config_lost`` at 1 unless a commit with bit 0 set has landed since. A ``COMMIT`` write in that cycle gets no wait state unless a commit is in flight, and then it waits until ``COMMIT`` would read 0, as usual.
 
 Software that resets the compute domain alone waits for ``COMMIT`` to read 0, reads ``STATUS``, and commits again if ``config_lost`` reads 1. A compute read that ends with ERROR can be repeated.
 
