@@ -48,8 +48,9 @@ files = ["tb/zpe_tb_pkg.sv", "tb/zpe_cases_tb.sv"]
 plusargs = ["+test=marker", "+test=slope", "+test=prim_count"]
 timescale = "1ns/1ps"
 
-# Short fabric resets (Groutite-ZPE design review, R11) and short compute resets (R12) against commits and compute reads
-# in flight, with the counters moving, at both speed grades' clock pairs as the block runs them.
+# Short fabric resets (Groutite-ZPE design review, R11), short compute resets (R12) and both together against commits
+# and compute reads in flight, with the counters moving, and the sticky errors across both kinds of clearing, at both
+# speed grades' clock pairs as the block runs them.
 [[extra_bench]]
 top = "zpe_fabric_reset_tb"
 files = ["tb/zpe_tb_pkg.sv", "tb/zpe_fabric_reset_tb.sv"]
@@ -61,7 +62,11 @@ plusargs = [
   "+test=compute_commit +period_ns=0.8 +hclk_period_ns=1.8182 +seed=1",
   "+test=compute_counter +period_ns=0.8 +hclk_period_ns=1.8182 +seed=1",
   "+test=compute_commit +period_ns=0.9091 +hclk_period_ns=1.8182 +seed=1",
-  "+test=compute_counter +period_ns=0.9091 +hclk_period_ns=1.8182 +seed=1"
+  "+test=compute_counter +period_ns=0.9091 +hclk_period_ns=1.8182 +seed=1",
+  "+test=both_resets +period_ns=0.8 +hclk_period_ns=1.8182 +seed=1",
+  "+test=sticky +period_ns=0.8 +hclk_period_ns=1.8182 +seed=1",
+  "+test=both_resets +period_ns=0.9091 +hclk_period_ns=1.8182 +seed=1",
+  "+test=sticky +period_ns=0.9091 +hclk_period_ns=1.8182 +seed=1"
 ]
 timescale = "1ns/1ps"
 
