@@ -132,22 +132,43 @@ check-scan-top: check-models
 	  -nospecify +chains=$(CHECKS)/scan/top_chains.txt)
 
 # RESET FROM X
-# The top's RTL from power-up X through both resets, with the bench's models of the clock gate and the SRAM, and then
-# the synthesized netlists of both levels with the kit's cell models.
+# The top from power-up X through both resets in either order and through rst_n alone after hresetn, seen at the ports:
+# its RTL with the bench's models of the clock gate and the SRAM, then the netlists with the kit's cell models.
 TILE_SYNTH_NETLIST ?= $(BUILD)/zpe_tile/synth/synth.v
+TOP_RESYNTH_NETLIST ?= $(BUILD)/zpe/resynth/synth.v
+
+# $(call reset_x_trials,FILE_LIST,LOG_DIR,OPTIONS): the bench's required trials, each a simulation of its own from
+# power-up X, and one line for all of them.
+reset_x_trials = failed=0; \
+  for trial in $$(seq 0 21); do \
+    log=$(2)/$$trial.log; \
+    timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(1) --top zpe_reset_x_tb --seed 1 --threads 1 $(3) +trial=$$trial > $$log 2>&1; \
+    status=$$?; \
+    if [ $$status -ne 0 ] || ! grep -q "reset_x: PASS, trial $$trial " $$log; then \
+      failed=$$((failed + 1)); grep -h -m 4 -e 'reset_x:' -e 'rror' $$log; echo "trial $$trial: exit $$status"; \
+    fi; \
+  done; \
+  if [ $$failed -ne 0 ]; then echo "reset_x: FAIL, $$failed of 22 trials"; exit 1; fi; \
+  echo "reset_x: PASS, 22 trials"
 
 .PHONY: check-reset-x check-reset-x-netlist
 check-reset-x:
-	mkdir -p $(CHECKS)/reset_x
+	rm -rf $(CHECKS)/reset_x/rtl
+	mkdir -p $(CHECKS)/reset_x/rtl
 	python3 -c "import json; print('\n'.join(json.load(open('designs/zpe.json'))['files']))" > $(CHECKS)/reset_x/rtl.f
 	printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/zpe_reset_x_tb.sv >> $(CHECKS)/reset_x/rtl.f
-	$(call check_sim,$(CHECKS)/reset_x/rtl.f,zpe_reset_x_tb,$(CHECKS)/reset_x/rtl.log,reset_x: PASS,)
+	$(call reset_x_trials,$(CHECKS)/reset_x/rtl.f,$(CHECKS)/reset_x/rtl,)
 
+# The netlists: rtl/ as synthesized apart, which the RTL run checks too, and the final netlists of both levels.
 check-reset-x-netlist: check-models
-	mkdir -p $(CHECKS)/reset_x
+	rm -rf $(CHECKS)/reset_x/resynth $(CHECKS)/reset_x/final
+	mkdir -p $(CHECKS)/reset_x/resynth $(CHECKS)/reset_x/final
 	{ echo rtl/zpe_pkg.sv; ls $(CHECKS)/models/*.v; echo tb/models/fakeram_256x128.sv; echo $(TILE_SYNTH_NETLIST); \
-	  echo $(TOP_SYNTH_NETLIST); echo tb/zpe_reset_x_tb.sv; } > $(CHECKS)/reset_x/netlist.f
-	$(call check_sim,$(CHECKS)/reset_x/netlist.f,zpe_reset_x_tb,$(CHECKS)/reset_x/netlist.log,reset_x: PASS,-nospecify)
+	  echo $(TOP_RESYNTH_NETLIST); echo tb/zpe_reset_x_tb.sv; } > $(CHECKS)/reset_x/resynth.f
+	{ echo rtl/zpe_pkg.sv; ls $(CHECKS)/models/*.v; echo tb/models/fakeram_256x128.sv; echo $(TILE_NETLIST); \
+	  echo $(TOP_FINAL_NETLIST); echo tb/zpe_reset_x_tb.sv; } > $(CHECKS)/reset_x/final.f
+	$(call reset_x_trials,$(CHECKS)/reset_x/resynth.f,$(CHECKS)/reset_x/resynth,-nospecify)
+	$(call reset_x_trials,$(CHECKS)/reset_x/final.f,$(CHECKS)/reset_x/final,-nospecify)
 
 # LAYOUT FIGURES
 .PHONY: check-hold-buffers check-vt check-utilization check-tile-links
@@ -169,13 +190,16 @@ check-tile-links:
 	$(CHECK_PYTHON) scripts/check_tile_links.py $(TOP_DEF) $(TILE_CHECK_LEF)
 
 # METAL ECO
-# The final layout against the base on every layer below M1, every cell's own layout and every cell's place, and its
-# netlist against the base's, which may differ only by the edit list.
+# The final layout against the base, release 1.3's, on every layer below M1, every cell's own layout and every cell's
+# place. Release 1.4's netlist against the base's and the final one against release 1.4's, each of which may differ only
+# by its edit list.
 TOP_BASE_GDS ?= $(BUILD)/zpe/base/final.gds
 TOP_BASE_NETLIST ?= $(BUILD)/zpe/base/final.v
 TOP_FINAL_GDS ?= $(BUILD)/zpe/final/final.gds
 TOP_FINAL_NETLIST ?= $(BUILD)/zpe/final/final.v
-TOP_EDITS ?= flow/zpe/spare_edits.txt
+TOP_RELEASE_1_4_NETLIST ?= $(BUILD)/zpe/release-1.4/final.v
+TOP_EDITS_1_4 ?= flow/zpe/spare_edits.txt
+TOP_EDITS ?= flow/zpe/spare_edits_1.5.txt
 CHECK_KLAYOUT = THREADS=$(THREADS) timeout $(CHECK_TIMEOUT) $(PYTHON_EXE)
 
 check-base-layers:
@@ -185,11 +209,13 @@ check-base-layers:
 
 check-eco-netlist:
 	mkdir -p $(CHECKS)/eco
-	$(CHECK_PYTHON) scripts/compare_eco_netlist.py --base $(TOP_BASE_NETLIST) --new $(TOP_FINAL_NETLIST) --edits $(TOP_EDITS) \
-	  --lefs $(SC_LEFS) --out $(CHECKS)/eco/eco_netlist.txt
+	$(CHECK_PYTHON) scripts/compare_eco_netlist.py --base $(TOP_BASE_NETLIST) --new $(TOP_RELEASE_1_4_NETLIST) \
+	  --edits $(TOP_EDITS_1_4) --lefs $(SC_LEFS) --out $(CHECKS)/eco/eco_netlist_1.4.txt
+	$(CHECK_PYTHON) scripts/compare_eco_netlist.py --base $(TOP_RELEASE_1_4_NETLIST) --new $(TOP_FINAL_NETLIST) \
+	  --edits $(TOP_EDITS) --lefs $(SC_LEFS) --out $(CHECKS)/eco/eco_netlist.txt
 
 # Both checks on bad inputs, which they must fail: the base with one buffer moved by a site, and the final netlist
-# against the edit list without its last line.
+# against release 1.4's with the edit list short of its last line.
 check-eco-faults:
 	rm -rf $(CHECKS)/eco_faults
 	mkdir -p $(CHECKS)/eco_faults
@@ -200,7 +226,7 @@ check-eco-faults:
 	grep -q '^  only in the new file: BUFx2_ASAP7_75t_R' $(CHECKS)/eco_faults/base_layers.txt
 	grep '^base layers: FAIL, differences' $(CHECKS)/eco_faults/base_layers.txt
 	grep -v '^ *$$' $(TOP_EDITS) | grep -v '^#' | head -n -1 > $(CHECKS)/eco_faults/short_edits.txt
-	! $(CHECK_PYTHON) scripts/compare_eco_netlist.py --base $(TOP_BASE_NETLIST) --new $(TOP_FINAL_NETLIST) \
+	! $(CHECK_PYTHON) scripts/compare_eco_netlist.py --base $(TOP_RELEASE_1_4_NETLIST) --new $(TOP_FINAL_NETLIST) \
 	  --edits $(CHECKS)/eco_faults/short_edits.txt --lefs $(SC_LEFS) --out $(CHECKS)/eco_faults/eco_netlist.txt > /dev/null
 	grep -q 'not in the edit list' $(CHECKS)/eco_faults/eco_netlist.txt
 	grep '^netlist: FAIL' $(CHECKS)/eco_faults/eco_netlist.txt
@@ -225,8 +251,10 @@ check-top-equivalence:
 	  bash tools/unit_equivalence.sh zpe worktree $(TOP_FINAL_NETLIST) $(CHECKS)/top_equivalence paired
 
 # FABRIC RESET BENCH ON THE NETLISTS
-# The runs of zpe_fabric_reset_tb's [[extra_bench]] entry on the final netlists of both levels, which must pass, and on
-# the base's, release 1.3's, which must fail each of them.
+# The runs of zpe_fabric_reset_tb's [[extra_bench]] entry on the final netlists of both levels, which must pass each of
+# them. Release 1.4's netlist must fail every compute reset run (+test=compute_*), and the base's, release 1.3's, every
+# fabric reset run (+test=commit and +test=counter). The remaining runs on the older netlists are listed without a
+# verdict.
 check-fabric-reset-netlist: check-models
 	rm -rf $(CHECKS)/fabric_reset
 	mkdir -p $(CHECKS)/fabric_reset
@@ -234,21 +262,23 @@ check-fabric-reset-netlist: check-models
 	  print("\n".join(run for entry in config["extra_bench"] if entry["top"] == "zpe_fabric_reset_tb" for run in entry["plusargs"]))' \
 	  > $(CHECKS)/fabric_reset/runs.txt
 	test -s $(CHECKS)/fabric_reset/runs.txt
-	for netlist in final base; do \
+	grep -q '+test=compute_' $(CHECKS)/fabric_reset/runs.txt
+	for netlist in final release-1.4 base; do \
 	  { echo rtl/zpe_pkg.sv; ls $(CHECKS)/models/*.v; echo tb/models/fakeram_256x128.sv; echo $(TILE_NETLIST); \
 	    echo $(BUILD)/zpe/$$netlist/final.v; echo tb/zpe_tb_pkg.sv; echo tb/zpe_fabric_reset_tb.sv; } > $(CHECKS)/fabric_reset/$$netlist.f; \
 	done
 	status=0; number=0; \
 	while read -r plusargs; do \
 	  number=$$((number + 1)); \
-	  for netlist in final base; do \
+	  case "$$plusargs" in *+test=compute_*) failing=release-1.4;; *+test=commit\ *|*+test=counter\ *) failing=base;; *) failing=none;; esac; \
+	  for netlist in final release-1.4 base; do \
 	    log=$(CHECKS)/fabric_reset/$$netlist.$$number.log; \
-	    timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(CHECKS)/fabric_reset/$$netlist.f --top zpe_fabric_reset_tb --seed 1 -nospecify \
+	    timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(CHECKS)/fabric_reset/$$netlist.f --top zpe_fabric_reset_tb --seed 1 --threads 1 -nospecify \
 	      --timescale 1ns/1ps $$plusargs > $$log 2>&1; result=$$?; \
 	    if [ $$result -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=fail; fi; \
 	    echo "$$plusargs: $$netlist netlist $$verdict"; \
 	    if [ $$netlist = final ] && [ $$verdict != pass ]; then grep -h -m 3 ERROR $$log; status=1; fi; \
-	    if [ $$netlist = base ] && [ $$verdict = pass ]; then echo "check-fabric-reset-netlist: release 1.3 passes"; status=1; fi; \
+	    if [ $$netlist = $$failing ] && [ $$verdict = pass ]; then echo "check-fabric-reset-netlist: $$netlist passes"; status=1; fi; \
 	  done; \
 	done < $(CHECKS)/fabric_reset/runs.txt; \
 	exit $$status
