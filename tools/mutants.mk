@@ -73,3 +73,57 @@ $(COMPUTE_RESET_TEST)/%/verdict.txt: $(COMPUTE_RESET_TEST)/release_1_4_compute.p
 .PHONY: compute-reset-test
 compute-reset-test: $(foreach run,$(COMPUTE_RESET_RUNS),$(COMPUTE_RESET_TEST)/$(run)/verdict.txt)
 	@cat $^
+
+# HANDSHAKE CROSSING DELAYS
+# The handshake bench with a crossing delay in every synchronizer, at both clock pairs. It must pass at the final
+# layout's delays and at the bound 2 T(hclk) >= 3 T(clk) + r + a less 50 ps, and fail 100 ps over the bound and with
+# release 1.4's compute sides (rtl/base) at the layout's delays. A run that ends without BENCH PASS or BENCH FAIL
+# meets no expectation.
+HANDSHAKE_DELAY_TEST = $(BUILD)/handshake_delay_test
+HANDSHAKE_DELAY_RUNS = measured_800 measured_909 bound_800 bound_909 over_800 over_909 release_800 release_909
+HANDSHAKE_HCLK_NS = 1.8182
+HANDSHAKE_TRIALS = 10000
+HANDSHAKE_LIMIT = 120
+HANDSHAKE_FILES = rtl/zpe_pkg.sv rtl/zpe_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/models/zpe_sync_delay.sv \
+  rtl/zpe_reset.sv rtl/zpe_ahb.sv rtl/zpe_commit.sv rtl/zpe_apply.sv rtl/zpe_status.sv tb/zpe_tb_pkg.sv \
+  tb/zpe_handshake_tb.sv
+
+# The final layout's crossing delays at SS, as check-crossing-bound reports them
+HANDSHAKE_MEASURED = +commit_request_ns=0.1576 +commit_acknowledge_ns=0.2341 +status_request_ns=0.1623 \
+  +status_acknowledge_ns=0.1943
+
+handshake_clk_800 = 0.8
+handshake_clk_909 = 0.9091
+handshake_case = $(word 1,$(subst _, ,$(1)))
+handshake_clk = $(handshake_clk_$(word 2,$(subst _, ,$(1))))
+handshake_expect = $(if $(filter measured bound,$(call handshake_case,$(1))),pass,fail)
+handshake_files = $(if $(filter release,$(call handshake_case,$(1))),$(subst rtl/zpe_status.sv,rtl/base/zpe_status.sv,$(subst \
+  rtl/zpe_apply.sv,rtl/base/zpe_apply.sv,$(HANDSHAKE_FILES))),$(HANDSHAKE_FILES))
+
+# r and a set equal on both handshakes, with r + a the bound less MARGIN_NS: $(call handshake_even,CLK_NS,MARGIN_NS)
+handshake_even = $(shell awk 'BEGIN { d = (2 * $(HANDSHAKE_HCLK_NS) - 3 * $(1) - $(2)) / 2; \
+  printf "+request_ns=%.5f +acknowledge_ns=%.5f", d, d }')
+handshake_delays = $(if $(filter bound,$(call handshake_case,$(1))),$(call handshake_even,$(call handshake_clk,$(1)),0.05),$(if \
+  $(filter over,$(call handshake_case,$(1))),$(call handshake_even,$(call handshake_clk,$(1)),-0.1),$(HANDSHAKE_MEASURED)))
+
+$(HANDSHAKE_DELAY_TEST)/%.txt: $(HANDSHAKE_FILES) rtl/base/zpe_apply.sv rtl/base/zpe_status.sv tools/mutants.mk
+	@test -n "$(call handshake_clk,$*)" || { echo "handshake-delay-test: no clock pair in $*"; exit 1; }
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call handshake_files,$*) > $(@D)/$*.f
+	@start=$$(date +%s.%N); status=0; \
+	timeout $(HANDSHAKE_LIMIT) $(SIM) sim -f $(@D)/$*.f --top zpe_handshake_tb --seed 1 --threads 1 --timescale 1ns/1ps \
+	  +period_ns=$(call handshake_clk,$*) +hclk_period_ns=$(HANDSHAKE_HCLK_NS) +trials=$(HANDSHAKE_TRIALS) +seed=1 \
+	  $(call handshake_delays,$*) > $(@D)/$*.log 2>&1 || status=$$?; \
+	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	last=$$(tail -n 1 $(@D)/$*.log); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^ERROR' $(@D)/$*.log; then verdict=pass; \
+	elif [ $$status -eq 1 ] && [ "$${last#BENCH FAIL }" != "$$last" ] && grep -q '^ERROR at' $(@D)/$*.log; then verdict=fail; \
+	else verdict="no verdict (exit $$status)"; fi; \
+	first=$$(grep -m 1 '^ERROR at' $(@D)/$*.log || true); \
+	line="$*: $$verdict, expected $(call handshake_expect,$*), $$seconds s$${first:+; $$first}"; \
+	if [ "$$verdict" != "$(call handshake_expect,$*)" ]; then echo "$$line"; tail -n 3 $(@D)/$*.log; exit 1; fi; \
+	echo "$$line" > $@
+
+.PHONY: handshake-delay-test
+handshake-delay-test: $(foreach run,$(HANDSHAKE_DELAY_RUNS),$(HANDSHAKE_DELAY_TEST)/$(run).txt)
+	@cat $^
