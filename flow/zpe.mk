@@ -296,6 +296,14 @@ $(TOP)/final/strip.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) flow/zpe/
 	  --used 'release 1.5' $(call used_spares,flow/zpe/spare_edits_1.5.txt) \
 	  --window 0 0 68.16 259.47 --width 600 --out $@ > $(TOP)/final/strip.log 2>&1 || { tail -n 30 $(TOP)/final/strip.log; exit 1; }
 
+# Groups c1r2 to c1r4 of the strip, closer, with the same marks.
+$(TOP)/final/groups.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) flow/zpe/spare_edits.txt flow/zpe/spare_edits_1.5.txt \
+  scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
+	  --spares '^spare_' --used 'release 1.4' $(call used_spares,flow/zpe/spare_edits.txt) \
+	  --used 'release 1.5' $(call used_spares,flow/zpe/spare_edits_1.5.txt) \
+	  --window 14 58 38 124 --width 500 --out $@ > $(TOP)/final/groups.log 2>&1 || { tail -n 30 $(TOP)/final/groups.log; exit 1; }
+
 # The spare cells' tables of the integration notes, from the final DEFs of both levels, which it does not build.
 .PHONY: spare-map
 spare-map:
@@ -318,7 +326,7 @@ top-metal: $(TOP)/metal/metal.odb $(TOP)/metal-1.5/metal.odb
 top-release-1.4: $(TOP)/release-1.4/final.odb $(TOP)/release-1.4/final.gds $(TOP)/release-1.4/release-1.4.txt
 top-resynth: $(TOP)/resynth/synth.v
 top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds
-top-image: $(TOP)/final/final.png $(TOP)/final/strip.png
+top-image: $(TOP)/final/final.png $(TOP)/final/strip.png $(TOP)/final/groups.png
 top: top-base top-release-1.4 top-final top-resynth top-image top-check
 
 top-clean:
