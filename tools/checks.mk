@@ -233,8 +233,9 @@ check-eco-faults:
 	! $(MAKE) -s check-crossing-bound CROSSING_HCLK_PS=1300 CHECKS=$(CHECKS)/eco_faults > $(CHECKS)/eco_faults/crossings.log 2>&1
 	grep 'crossing bound: FAIL' $(CHECKS)/eco_faults/crossings/bound.txt
 
-# The handshakes' crossing delays on the final layout at SS against the bound of the settle register, at both
-# grades' clk periods with hclk at 1818.2 ps. CROSSING_HCLK_PS sets another hclk period.
+# The handshakes' crossing delays on the final layout at SS against the bound that the settle register and a read
+# behind an ERROR both rest on, at both grades' clk periods with hclk at 1818.2 ps. CROSSING_HCLK_PS sets another
+# hclk period.
 CROSSING_HCLK_PS ?= 1818.2
 check-crossing-bound:
 	mkdir -p $(CHECKS)/crossings
@@ -283,12 +284,18 @@ check-fabric-reset-netlist: check-models
 	done < $(CHECKS)/fabric_reset/runs.txt; \
 	exit $$status
 
+# HANDSHAKE CROSSING DELAYS
+# The handshake bench at the layout's crossing delays and at the bound must pass, and over the bound and on release
+# 1.4's compute sides must fail (tools/mutants.mk).
+check-handshake-delay:
+	$(MAKE) -s -j4 handshake-delay-test
+
 # ALL CHECKS
 # One pass or fail line each, and every log under $(CHECKS)/logs.
 CHECK_NAMES = timing hold-buffers vt utilization tile-links scan-tile scan-top reset-x reset-x-netlist base-layers eco-netlist \
-  eco-faults fabric-reset-netlist top-equivalence crossing-bound
+  eco-faults fabric-reset-netlist top-equivalence crossing-bound handshake-delay
 
 .PHONY: checks check-base-layers check-eco-netlist check-eco-faults check-fabric-reset-netlist check-top-equivalence \
-  check-crossing-bound
+  check-crossing-bound check-handshake-delay
 checks: $(CHECK_VIEWS)
 	python3 scripts/run_checks.py --logs $(CHECKS)/logs $(foreach name,$(CHECK_NAMES),"$(name)=$(MAKE) -s check-$(name)")
