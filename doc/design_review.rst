@@ -444,7 +444,7 @@ Release 1.5's change was reviewed independently of its writing: the compute side
      - The note took the handshake's phase at the edge from which ``prim_ready`` and ``quad_ready`` are 0, but the handshakes are held by the second reset stage, one cycle later. A request in the compute side's synchronizer at the first edge lands or is taken on the next one, so a commit the note said would land after the reset was erased with ``config_lost`` at 1, and a read it said would end with ERROR ended with OKAY (all 120 and 139 such commits, 184 and 185 such reads, at 800 and 909.1 ps).
      - serious
      - The note takes the phase at the edge on which the compute logic enters reset, and a request presented on that edge counts as landed or taken. The row on ``rst_n`` during a commit says the same.
-     - ``test=compute_commit`` and ``test=compute_counter`` accept either outcome only for commits written within two ``clk`` cycles of that edge; ``make handshake-delay-test``
+     - ``make handshake-delay-test``: the bench sorts each handshake by its phase at the edge on which ``rst`` rises and checks the row's outcome, and fails on a copy whose commit is held off one edge early; ``test=compute_commit`` and ``test=compute_counter`` at the ports
    * - L2
      - A read that ends with ERROR after a short compute reset still gets a snapshot and a late acknowledge, since its dropped request can still be high at the compute side when the reset ends. With the status crossings above 2 T(hclk) - 3 T(clk) in total (0.45 ns each at 909.1 ps, 0.65 ns at 800 ps), the next read raised its request before the late acknowledge was seen, ended on it, and its data changed in the last cycle. The note said no snapshot is taken. This was already so in release 1.4, and this layout's crossings (356.6 ps in total) are well inside the bound.
      - serious

@@ -62,8 +62,9 @@ Clocks and resets
 * ``clk`` enters at the northeast corner from the GPU's clock spine, at 1.25 GHz (800 ps) in the faster speed grade or 1.1 GHz (909.1 ps) in the slower one. One layout serves both. ``hclk`` (550 MHz) enters on the west edge and is asynchronous to ``clk`` in both grades.
 * ``rst_n`` may be asserted and released at any time, asynchronously, but must stay low for at least 3 ``clk`` cycles. The block synchronizes both of its edges.
 * ``hresetn`` must be asserted and released synchronously to ``hclk``, as AMBA requires. The block uses it as it arrives.
-* From release 1.4 the register slave takes a commit and a compute read as busy for two ``hclk`` cycles after ``hresetn`` is released, so that an acknowledge that the reset cut off cannot meet the next handshake. A ``COMMIT`` write with lane 0 then takes at least two wait states in the first cycle and one in the second, a compute read at least one more, and other transfers none (interface note, section After ``hresetn``). The two cycles hold while two ``hclk`` periods cover three ``clk`` periods and the handshakes' two crossing delays, 361.1 ps at most on this layout, which leaves 548.0 ps at the 1.1 GHz grade with ``hclk`` at 1818.2 ps. The crossings' constraints alone do not keep this, so a partition that changes the block's clocks should keep the ratio of ``hclk`` to ``clk`` periods at 2 or more.
-* Either domain can be reset alone. The interface note says what each reset does.
+* From release 1.4 the register slave takes a commit and a compute read as busy for two ``hclk`` cycles after ``hresetn`` is released, so that an acknowledge that the reset cut off cannot meet the next handshake. A ``COMMIT`` write with lane 0 then takes two wait states in the first cycle and one in the second, or one more after a one-cycle reset that cut off a handshake, a compute read at least one more, and other transfers none (interface note, section After ``hresetn``). The two cycles hold while two ``hclk`` periods cover three ``clk`` periods and the handshakes' two crossing delays, 391.7 ps at most on this layout, which leaves 517.3 ps at the 1.1 GHz grade with ``hclk`` at 1818.2 ps. From release 1.5 the same bound also keeps a compute read that follows one ended with ERROR off that read's late acknowledge. The crossings' constraints alone do not keep this, so a partition that changes the block's clocks should keep the ratio of ``hclk`` to ``clk`` periods at 2 or more.
+* Both resets must be asserted at power-up. After that either domain can be reset alone. The interface note says what each reset does.
+* From release 1.5 a compute reset never answers one commit or compute read twice, so software sees each commit end once. After a compute reset alone, software waits for ``COMMIT`` to read 0 and reads ``STATUS``. If ``config_lost`` reads 1, the applied configuration is the register defaults and the staging registers, which the reset leaves as they are, are committed again. A commit that the compute domain had landed just before the reset is among those erased, and one that it had not yet seen lands after the reset. A compute read during the reset ends with ERROR and can be repeated, and one whose snapshot was taken just before the reset returns that snapshot (interface note, section A compute reset and the handshakes). Release 1.4 could show ``COMMIT`` reading 1, 0 and 1 for one commit, and a compute read whose data changed in its last cycle.
 
 Port timing
 -----------
@@ -114,7 +115,7 @@ Scan
 
 ``scan_en`` is 1 while shifting, with both clocks at 200 MHz, and it also opens every clock gate. Chains 0 to 7 run through the eight tiles of a row, each chain through the same tile chain of every tile, chains 8 and 9 hold the top's ``clk`` flops, and chain 10 its ``hclk`` flops. ASAP7's scan flop has only an inverted output, so a chain may invert its data. The inversion of each chain is recorded by the stitching step of the flow, and ``make checks`` flushes every chain on both levels' netlists.
 
-.. list-table:: Scan chains, with the spare flops, in releases 1.3 and 1.4 (make checks, run eco-02)
+.. list-table:: Scan chains, with the spare flops, in releases 1.3 to 1.5 (make checks, runs eco-02 and eco-03)
    :header-rows: 1
 
    * - Chains
@@ -148,15 +149,15 @@ Register slave
 
 From release 1.1 the register slave takes byte and halfword writes and merges only the byte lanes that the transfer's size and address select. Release 1.0 took every write as a full word, so software that used byte or halfword stores there overwrote the other bytes of the register with whatever the master drove on the inactive lanes of ``ahb_hwdata``. Word accesses and all reads behave as before. The interface note (section Byte lanes) gives the outcome for each register and for the transfers that AHB-Lite does not allow.
 
-Masks of release 1.4
---------------------
+Masks of releases 1.4 and 1.5
+-----------------------------
 
-Release 1.4 is a metal-only change of release 1.3's top: every cell, its master, place and orientation, the fillers included, and every layer below M1 are release 1.3's, and the tile is unchanged. Only the metal and via layers from M1 up differ, so the masks below M1 of release 1.3 serve release 1.4. The pins and the outline are release 1.3's, and the views' slacks are within 0.1 ps of release 1.3's (release notes, section Release 1.4).
+Release 1.4 is a metal-only change of release 1.3's top, and release 1.5 a second one, of release 1.4's top. In both every cell, its master, place and orientation, the fillers included, and every layer below M1 are release 1.3's, and the tile is unchanged. Only the metal and via layers from M1 up differ, so the masks below M1 of release 1.3 serve both, and release 1.5 changes the metal and via masks again. The pins and the outline are release 1.3's, and the views' slacks are within 0.1 ps of release 1.4's (release notes, section Release 1.5).
 
 Spare cells
 -----------
 
-Both levels hold spare cells, so that a fault in a tile, or in the top's own logic, can be mended in metal alone. The main flow places them in groups on a regular grid, fixed before placement: 21 groups over the whole core of the tile, in 3 columns and 7 rows at pitches of 15.804 and 17.203 um, in each of the 16 tiles, and 28 groups over the control strip, in 4 columns and 10 rows at 16.752 and 26.325 um, where the SRAMs and the launch regions leave rows. Each group has two scan flops (``SDFHx1``), a ``NAND2x1``, a ``NOR2x1``, two ``INVx2``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1``, which serves as a multiplexer with one of the inverters, a ``BUFx2``, a ``TIEHIx1`` and a ``TIELOx1``, all RVT, 1.604 um2. The logic cells' inputs and the flops' data inputs are tied to the group's ``TIELOx1`` output (net ``spare_GROUP_low``), the outputs are open, and every cell but the flops is dont_touch. The flops are clocked from a free-running net and sit on the scan chains, stitched by place like every other flop: in the tile on ``clk`` ahead of its clock gates, in the tile's chains, and at the top on ``clk``, in chains 8 and 9, or, in the group among the register slave's flops (``c1r3``), on ``hclk``, in chain 10. No chain ends on a spare flop. A spare flop that is used therefore needs no new clock wire, only its data input and output in metal, and keeps its place in its chain. The tile holds 252 spare cells, 33.7 um2 or 0.98% of its cells, and the strip 336, 44.9 um2 or 1.1%. Release 1.4 uses six cells of group ``c1r3`` for the register slave's settle register and its gates, and the other 330 cells of the strip and every tile's cells are still free. ``make spare-map`` writes the tables below from both levels' final DEFs, with the used cells marked, and the pictures of ``make tile-image`` and ``make top-image`` mark the spare cells in red and the used ones in green (``build/zpe/final/strip.png`` draws the control strip alone).
+Both levels hold spare cells, so that a fault in a tile, or in the top's own logic, can be mended in metal alone. The main flow places them in groups on a regular grid, fixed before placement: 21 groups over the whole core of the tile, in 3 columns and 7 rows at pitches of 15.804 and 17.203 um, in each of the 16 tiles, and 28 groups over the control strip, in 4 columns and 10 rows at 16.752 and 26.325 um, where the SRAMs and the launch regions leave rows. Each group has two scan flops (``SDFHx1``), a ``NAND2x1``, a ``NOR2x1``, two ``INVx2``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1``, which serves as a multiplexer with one of the inverters, a ``BUFx2``, a ``TIEHIx1`` and a ``TIELOx1``, all RVT, 1.604 um2. The logic cells' inputs and the flops' data inputs are tied to the group's ``TIELOx1`` output (net ``spare_GROUP_low``), the outputs are open, and every cell but the flops is dont_touch. The flops are clocked from a free-running net and sit on the scan chains, stitched by place like every other flop: in the tile on ``clk`` ahead of its clock gates, in the tile's chains, and at the top on ``clk``, in chains 8 and 9, or, in the group among the register slave's flops (``c1r3``), on ``hclk``, in chain 10. No chain ends on a spare flop. A spare flop that is used therefore needs no new clock wire, only its data input and output in metal, and keeps its place in its chain. The tile holds 252 spare cells, 33.7 um2 or 0.98% of its cells, and the strip 336, 44.9 um2 or 1.1%. Release 1.4 uses six cells of group ``c1r3`` for the register slave's settle register and its gates, and release 1.5 the AO22 of groups ``c1r2`` and ``c1r4``, on ``clk``, for the compute sides' acknowledges. The other 328 cells of the strip, the 54 spare flops among them, and every tile's cells are still free. ``make spare-map`` writes the tables below from both levels' final DEFs, with the used cells marked, and the pictures of ``make tile-image`` and ``make top-image`` mark the spare cells in red and the used ones in green, or in cyan for release 1.5's (``build/zpe/final/strip.png`` draws the control strip alone, and ``groups.png`` groups ``c1r2`` to ``c1r4``).
 
 .. include:: spares.rst
 

@@ -430,7 +430,7 @@ The outcome depends on where the handshake stands at the ``clk`` edge on which t
      - The read ends with the two-cycle ERROR response.
    * - Landed or taken, acknowledge high
      - The reset erases the commit with the rest of the applied configuration, and the commit is not landed again. ``COMMIT`` reads 0 once the acknowledge has fallen, and ``config_lost`` then reads 1.
-     - The read ends with OKAY and returns the snapshot taken before the reset.
+     - The read ends with OKAY and returns the snapshot taken before the reset. One taken on that edge itself can instead end with ERROR, where the reset reaches the slave an ``hclk`` cycle before the acknowledge, since both rise on one ``clk`` edge.
    * - Acknowledge falling
      - The commit has landed and ends as usual. The reset erases its configuration, as above.
      - The read is in its last cycle or has ended.

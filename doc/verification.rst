@@ -255,7 +255,36 @@ The release bars bind the design's own bench alone, so these benches change no f
 Fabric reset testbench
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``tb/zpe_fabric_reset_tb.sv`` tests design review finding R11 at the ports, from the interface note's sections "Register slave", "After ``hresetn``" and "Where requests meet". Each run makes 200 trials with ``hclk`` shifted against ``clk`` by a random part of a ``clk`` cycle. In each, ``hresetn`` falls for 1 to 4 cycles, most often one cycle after a commit or compute read has raised its request, and a ``COMMIT`` write, a second one behind it, three ``COMMIT`` reads, a counter or ``STATUS`` read or a staging access follows in cycle 0 to 3 after release, while records and requests keep the counters moving. It checks that ``COMMIT`` never reads 0 then 1 for one commit and reads 1 in the first cycle after release, that a ``COMMIT`` write takes at least the note's wait states, that every bin takes a started commit in order, that a counter read returns a count of one ``clk`` edge in its window and does not change in the transfer's last cycle, and that staging accesses take no wait state. Its four sign-off runs, ``test=commit`` and ``test=counter`` at ``clk`` 800 and 909.1 ps with ``hclk`` at 1818.2 ps, take about 4 s in Verilator. They fail on release 1.3's RTL and netlist and pass on ``rtl/`` and on the final netlists (runs bench-fabric-reset and signoff-08). ``+test=compute_cut`` runs the same trials with a short ``rst_n`` in place of ``hresetn``, and fails on ``rtl/`` as ``tb/pending`` lists. A slave that waits longer after ``hresetn`` than the note states is not caught, since the wait states are checked as lower bounds.
+``tb/zpe_fabric_reset_tb.sv`` tests design review findings R11 and R12 at the ports, from the interface note's sections "Register slave", "After ``hresetn``", "Where requests meet" and "A compute reset and the handshakes". Every run shifts ``hclk`` against ``clk`` by a random part of a ``clk`` cycle for each trial, keeps records and requests moving the counters, and runs at ``clk`` 800 and 909.1 ps with ``hclk`` at 1818.2 ps, the two grades' clock pairs as the block runs them. Its twelve sign-off runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - ``test=commit``, ``test=counter``
+     - 200 trials of ``hresetn`` low for 1 to 4 cycles, most often one cycle after a commit or compute read has raised its request, with a ``COMMIT`` write, a second one behind it, three ``COMMIT`` reads, a counter or ``STATUS`` read or a staging access in cycle 0 to 3 after release. ``COMMIT`` never reads 0 then 1 for one commit and reads 1 in the first cycle after release, a ``COMMIT`` write takes exactly 2 and 1 wait states in the first two cycles when no handshake was cut and the note's range when one was, every bin takes a started commit in order, a counter read returns a count of one ``clk`` edge in its window, and staging accesses take no wait state.
+   * - ``test=compute_commit``
+     - 1,000 trials of ``rst_n`` low for 3, 4, 5 to 8, 9 to 16 or 20 to 40 cycles, a fifth of them changing on a ``clk`` edge, aimed from 8 ``clk`` cycles before a commit's write ends to 26 after it, so that every phase of the handshake is met, with a second commit right behind the cut one in a quarter of the trials and byte and halfword writes of ``COMMIT`` with and without lane 0. ``COMMIT`` reads 1 then 0 once for each commit, a commit met by the reset is settled by the first ``STATUS`` read after ``COMMIT`` reads 0 (with ``config_lost`` at 0 every later bin takes it, with 1 none does), ``config_lost`` follows a model of resets and landings, and a ``COMMIT`` write takes no wait state with no commit in flight, also during and right after the reset.
+   * - ``test=compute_counter``
+     - 1,000 trials of compute reads back to back with ``rst_n`` aimed from 4 cycles before the first read to 22 after it, and a ``COMMIT`` write among the reads near the end of the reset. A read returns one snapshot whose data holds in the last cycle, ERROR comes only around a compute reset and never after a read behind it has ended with OKAY, and a count read returns a tally of its window or the value that the reset cleared.
+   * - ``test=both_resets``
+     - 1,000 trials of ``hresetn`` for 1 or 2 to 8 cycles and ``rst_n`` for 3 to 40 cycles, falling together or in either order and released together or in either order, against a commit, two compute reads or both in each phase, with a ``COMMIT`` write, a ``COMMIT`` read, a compute read and staging accesses in each of the first cycles after the later release. The checks of the runs above hold throughout.
+   * - ``test=sticky``
+     - 300 trials that set ``quad_range`` by a request past its bin's records, and ``prim_overflow`` in a third of them, then clear them by a compute reset (sticky bits 0, ``config_lost`` 1, both bins empty, counts 0), by a commit with bit 1 alone (``config_lost`` and the applied configuration unchanged), or keep them through a commit with bit 0 alone or a ``COMMIT`` write without lane 0.
+
+In every run ``prim_ready`` and ``quad_ready`` are 0 from the 5th ``clk`` edge after ``rst_n`` is first sampled low. The compute runs take about 30 to 40 s each in Verilator, the others a few seconds. ``test=commit`` and ``test=counter`` fail on release 1.3's RTL and netlist, ``test=compute_commit`` and ``test=compute_counter`` on release 1.4's RTL and final netlist, and all twelve pass on ``rtl/`` (seeds 1 to 3) and on the final netlists (run bench-compute-reset, ``make compute-reset-test``, ``make checks``). ``test=both_resets`` and ``test=sticky`` pass on release 1.4 as well, since ``hresetn`` mostly cuts the handshake first there. Known limits: the phases are placed by port timing, so neighbouring phases spill into each other; a commit met by a reset is judged by its own ``config_lost`` reading and the depth results, and the bench does not predict which way it goes; the STATUS bin-state bits are checked only after a compute reset with traffic held; after a long ``rst_n`` the first cycles after it are counted from the pin, not from the moment the slave sees the release.
+
+Handshake bench with crossing delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RTL simulation has no wire delay, so the benches above cannot reach a fault that needs a crossing delay, such as the late acknowledge of a read that ended with ERROR (design review, L2). ``tb/zpe_handshake_tb.sv`` runs the handshake subsystem alone (the reset synchronizer, the register slave, the commit buffer and both compute sides, wired as the top wires them) with ``tb/models/zpe_sync_delay.sv`` in place of every synchronizer. The model delays each bit by a crossing delay that the run sets and resolves a capture within 15 ps of the clock edge to the old or the new value at random. Each run makes 10,000 trials of traffic, ``rst_n`` of 3 to 12 cycles, ``hresetn`` of 1 to 4 cycles, or both, half of them aimed at a compute read or commit in flight. It checks that ``COMMIT`` never reads 1 after 0 for one commit, that a commit lands at most once and with its own bits, that once ``COMMIT`` reads 0 the commit is applied or ``config_lost`` reads 1, that a compute read ending with OKAY took exactly one snapshot after its own request rose, and that its data holds in the last cycle, that every snapshot matches a model of the counters, and that ERROR comes only around a compute reset. On each edge on which the compute logic enters reset it sorts both handshakes by the interface note's phases, from the compute side's synchronizer output, its acknowledge and the fabric side's request, and checks each phase's outcome: a commit not yet seen lands once after the reset, one presented or landed is not landed again and leaves ``config_lost`` at 1, a read not yet seen ends with ERROR (or, after a reset that the slave missed, with a snapshot taken after it), and one presented or taken ends with OKAY and the earlier snapshot. Every phase is met in each passing run, 43 to 55 commits and 539 to 573 reads of them presented on the edge itself. ``make handshake-delay-test`` (also in ``make checks``) runs it at both clock pairs: it passes at the layout's delays and at the bound less 50 ps, and fails 100 ps over the bound, where a read behind one that ended with ERROR ends on the late acknowledge, and on release 1.4's compute sides, which take two snapshots for one read. Known limits: the subsystem alone, one fixed delay per synchronizer and run, the compute reset's crossing into the slave given the status acknowledge's delay, so a read taken on the reset's edge is required to end with OKAY where the note also allows ERROR, the layout's delays written into the make file rather than read from the layout, and no case above the bound after ``hresetn`` alone.
+
+Reset from X
+~~~~~~~~~~~~
+
+``tb/zpe_reset_x_tb.sv`` runs 22 trials from power-up with every flop unknown: both resets at both grades' clock periods, ``hresetn`` asserted up to 4 cycles before or after ``rst_n`` at the minimum lengths and longer, and ``rst_n`` alone after ``hresetn`` has been applied and released with the compute domain left unknown. After the resets it reads ``COMMIT`` until it gives 0, reads ``STATUS`` (0x1, ``config_lost``), commits, and reads ``STATUS`` again, and checks that every AHB output and the ready and valid outputs are known on every edge, except the read data of a compute read before it ends. ``make checks`` runs it on ``rtl/``, on ``rtl/`` as synthesized apart and on the final netlists. It fails on a copy whose commit acknowledge holds its value through reset, which the earlier bench passed. After a one-cycle ``hresetn`` the commit acknowledge's state may be unknown at ``COMMIT`` up to the third ``hclk`` edge, which the note's range of wait states allows, so the bench accepts it there, and a fault that is unknown only in that cycle is not caught. The same fault in the status acknowledge is caught only on a netlist, since RTL simulation takes an unknown condition as false.
 
 Sign-off checks
 ---------------
