@@ -137,12 +137,12 @@ check-scan-top: check-models
 TILE_SYNTH_NETLIST ?= $(BUILD)/zpe_tile/synth/synth.v
 TOP_RESYNTH_NETLIST ?= $(BUILD)/zpe/resynth/synth.v
 
-# $(call reset_x_trials,FILE_LIST,LOG_DIR,OPTIONS): the bench's required trials, each a simulation of its own from
-# power-up X, and one line for all of them.
+# $(call reset_x_trials,FILE_LIST,LOG_DIR,OPTIONS): the trials bench's 22 required trials, each a simulation of its own
+# from power-up X, and one line for all of them.
 reset_x_trials = failed=0; \
   for trial in $$(seq 0 21); do \
     log=$(2)/$$trial.log; \
-    timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(1) --top zpe_reset_x_tb --seed 1 --threads 1 $(3) +trial=$$trial > $$log 2>&1; \
+    timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(1) --top zpe_reset_trials_tb --seed 1 --threads 1 $(3) +trial=$$trial > $$log 2>&1; \
     status=$$?; \
     if [ $$status -ne 0 ] || ! grep -q "reset_x: PASS, trial $$trial " $$log; then \
       failed=$$((failed + 1)); grep -h -m 4 -e 'reset_x:' -e 'rror' $$log; echo "trial $$trial: exit $$status"; \
@@ -151,22 +151,32 @@ reset_x_trials = failed=0; \
   if [ $$failed -ne 0 ]; then echo "reset_x: FAIL, $$failed of 22 trials"; exit 1; fi; \
   echo "reset_x: PASS, 22 trials"
 
+# The specification's bench (tb/zpe_reset_x_tb.sv) and the trials bench (tb/zpe_reset_trials_tb.sv), which also sees
+# both handshakes reach known values, through both resets in either order and rst_n alone.
 .PHONY: check-reset-x check-reset-x-netlist
 check-reset-x:
 	rm -rf $(CHECKS)/reset_x/rtl
 	mkdir -p $(CHECKS)/reset_x/rtl
-	python3 -c "import json; print('\n'.join(json.load(open('designs/zpe.json'))['files']))" > $(CHECKS)/reset_x/rtl.f
-	printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/zpe_reset_x_tb.sv >> $(CHECKS)/reset_x/rtl.f
-	$(call reset_x_trials,$(CHECKS)/reset_x/rtl.f,$(CHECKS)/reset_x/rtl,)
+	python3 -c "import json; print('\n'.join(json.load(open('designs/zpe.json'))['files']))" > $(CHECKS)/reset_x/design.f
+	{ cat $(CHECKS)/reset_x/design.f; printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/zpe_reset_x_tb.sv; } \
+	  > $(CHECKS)/reset_x/rtl.f
+	{ cat $(CHECKS)/reset_x/design.f; printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv tb/zpe_reset_trials_tb.sv; } \
+	  > $(CHECKS)/reset_x/rtl_trials.f
+	$(call check_sim,$(CHECKS)/reset_x/rtl.f,zpe_reset_x_tb,$(CHECKS)/reset_x/rtl.log,reset_x: PASS,)
+	$(call reset_x_trials,$(CHECKS)/reset_x/rtl_trials.f,$(CHECKS)/reset_x/rtl,)
 
-# The netlists: rtl/ as synthesized apart, which the RTL run checks too, and the final netlists of both levels.
+# The netlists: the specification's bench on rtl/ as synthesized apart, and the trials bench on that and on the final
+# netlists of both levels.
 check-reset-x-netlist: check-models
 	rm -rf $(CHECKS)/reset_x/resynth $(CHECKS)/reset_x/final
 	mkdir -p $(CHECKS)/reset_x/resynth $(CHECKS)/reset_x/final
 	{ echo rtl/zpe_pkg.sv; ls $(CHECKS)/models/*.v; echo tb/models/fakeram_256x128.sv; echo $(TILE_SYNTH_NETLIST); \
-	  echo $(TOP_RESYNTH_NETLIST); echo tb/zpe_reset_x_tb.sv; } > $(CHECKS)/reset_x/resynth.f
+	  echo $(TOP_RESYNTH_NETLIST); } > $(CHECKS)/reset_x/resynth_design.f
 	{ echo rtl/zpe_pkg.sv; ls $(CHECKS)/models/*.v; echo tb/models/fakeram_256x128.sv; echo $(TILE_NETLIST); \
-	  echo $(TOP_FINAL_NETLIST); echo tb/zpe_reset_x_tb.sv; } > $(CHECKS)/reset_x/final.f
+	  echo $(TOP_FINAL_NETLIST); echo tb/zpe_reset_trials_tb.sv; } > $(CHECKS)/reset_x/final.f
+	{ cat $(CHECKS)/reset_x/resynth_design.f; echo tb/zpe_reset_x_tb.sv; } > $(CHECKS)/reset_x/netlist.f
+	{ cat $(CHECKS)/reset_x/resynth_design.f; echo tb/zpe_reset_trials_tb.sv; } > $(CHECKS)/reset_x/resynth.f
+	$(call check_sim,$(CHECKS)/reset_x/netlist.f,zpe_reset_x_tb,$(CHECKS)/reset_x/netlist.log,reset_x: PASS,-nospecify)
 	$(call reset_x_trials,$(CHECKS)/reset_x/resynth.f,$(CHECKS)/reset_x/resynth,-nospecify)
 	$(call reset_x_trials,$(CHECKS)/reset_x/final.f,$(CHECKS)/reset_x/final,-nospecify)
 
