@@ -284,7 +284,7 @@ RTL simulation has no wire delay, so the benches above cannot reach a fault that
 Reset from X
 ~~~~~~~~~~~~
 
-``tb/zpe_reset_x_tb.sv`` runs 22 trials from power-up with every flop unknown: both resets at both grades' clock periods, ``hresetn`` asserted up to 4 cycles before or after ``rst_n`` at the minimum lengths and longer, and ``rst_n`` alone after ``hresetn`` has been applied and released with the compute domain left unknown. After the resets it reads ``COMMIT`` until it gives 0, reads ``STATUS`` (0x1, ``config_lost``), commits, and reads ``STATUS`` again, and checks that every AHB output and the ready and valid outputs are known on every edge, except the read data of a compute read before it ends. ``make checks`` runs it on ``rtl/``, on ``rtl/`` as synthesized apart and on the final netlists. It fails on a copy whose commit acknowledge holds its value through reset, which the earlier bench passed. After a one-cycle ``hresetn`` the commit acknowledge's state may be unknown at ``COMMIT`` up to the third ``hclk`` edge, which the note's range of wait states allows, so the bench accepts it there, and a fault that is unknown only in that cycle is not caught. The same fault in the status acknowledge is caught only on a netlist, since RTL simulation takes an unknown condition as false.
+The specification's bench ``tb/zpe_reset_x_tb.sv`` checks that the control outputs, ``ahb_hreadyout`` and ``ahb_hresp`` are known after one power-up through both resets, and stays as it is. ``tb/zpe_reset_trials_tb.sv`` goes further and runs 22 trials from power-up with every flop unknown: both resets at both grades' clock periods, ``hresetn`` asserted up to 4 cycles before or after ``rst_n`` at the minimum lengths and longer, and ``rst_n`` alone after ``hresetn`` has been applied and released with the compute domain left unknown. After the resets it reads ``COMMIT`` until it gives 0, reads ``STATUS`` (0x1, ``config_lost``), commits, and reads ``STATUS`` again, and checks that every AHB output and the ready and valid outputs are known on every edge, except the read data of a compute read before it ends. ``make checks`` runs it on ``rtl/``, on ``rtl/`` as synthesized apart and on the final netlists, beside the specification's bench on the first two. It fails on a copy whose commit acknowledge holds its value through reset, which the specification's bench passes. After a one-cycle ``hresetn`` the commit acknowledge's state may be unknown at ``COMMIT`` up to the third ``hclk`` edge, which the note's range of wait states allows, so the bench accepts it there, and a fault that is unknown only in that cycle is not caught. The same fault in the status acknowledge is caught only on a netlist, since RTL simulation takes an unknown condition as false.
 
 Sign-off checks
 ---------------

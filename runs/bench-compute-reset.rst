@@ -51,7 +51,7 @@ Each new check was seen to fail on a scratch copy of ``rtl/`` with one fault:
    bit 1 does not clear:                             STATUS reads 00000054 after a commit with bit 1 alone, quad_range should be 0 ...
    quad_range never set:                             STATUS reads 00000010 after a request past the records, quad_range should be 1 ...
 
-The reset-from-X bench (``tb/zpe_reset_x_tb.sv``) fails on a copy whose commit acknowledge holds its value through reset, in 14 of 22 trials (``X on ahb_hrdata 0000000X, address phase 080``), where the earlier bench passed.
+The reset trials bench (``tb/zpe_reset_trials_tb.sv``) fails on a copy whose commit acknowledge holds its value through reset, in 14 of 22 trials (``X on ahb_hrdata 0000000X, address phase 080``), where the specification's reset-from-X bench passes.
 
 Handshake bench with crossing delays
 ------------------------------------
