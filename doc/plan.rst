@@ -237,7 +237,7 @@ Crossings
 
 * Commit: a four-phase request and acknowledge through ``zpe_sync`` in each direction. The commit buffer is loaded from the staging registers in the fabric domain, has no reset, and is held until the acknowledge rises. The compute domain copies it into the applied configuration when the synchronized request rises.
 * Status read: the same handshake. The compute domain copies ``STATUS``, ``PRIM_COUNT`` and ``QUAD_COUNT`` into a snapshot, which the fabric domain reads after the synchronized acknowledge rises.
-* Compute reset: the second reset stage is synchronized into the fabric domain, where it ends a waiting status read with ERROR.
+* Compute reset: the second reset stage is synchronized into the fabric domain, where it ends a waiting status read with ERROR. It does not clear the compute side's acknowledges: during a compute reset an acknowledge can fall with its request but not rise, so no request is answered twice (Groutite-ZPE interface, section "A compute reset and the handshakes"). A read that ended with ERROR after a short reset can still be answered late, and the bound of the fabric reset below keeps that answer from the next read.
 * Fabric reset: ``hresetn`` clears both requests at once, while an acknowledge of the compute domain may still be on its way back. The register slave takes both handshakes as busy during ``hresetn`` and for two ``hclk`` cycles after it, which outlasts such an acknowledge while two ``hclk`` periods cover three ``clk`` periods and the two crossings' delays (Groutite-ZPE interface, section "After ``hresetn``").
 
 All crossings are bounded in the constraints by ``set_max_delay`` of one ``clk`` period with ``set_false_path -hold``.
