@@ -6,14 +6,14 @@ zpe,core_area_um2,136261
 zpe,die_area_um2,136261
 zpe,excepted_endpoints,1260
 zpe,exceptions,22
-zpe,hold_slack_ns,0.008148
+zpe,hold_slack_ns,0.008147
 zpe,max_delays_ns,15.01
 zpe,period_ns,0.8
 zpe,power_mw,278.133
 zpe,setup_slack_ns,0.018059
-zpe,synth_cells,17611
+zpe,synth_cells,17758
 zpe,timed_endpoints,40740
-zpe,wire_length_um,311191
+zpe,wire_length_um,311284
 zpe_tile,bench_latency_cycles,17
 zpe_tile,bench_samples_per_cycle,96
 zpe_tile,cell_area_um2,3372.28
