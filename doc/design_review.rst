@@ -492,3 +492,62 @@ Release 1.5's change was reviewed independently of its writing: the compute side
      - none needed
 
 Checked and found correct: in every trial a commit lands at most once, a snapshot is taken at most once for one request, and no acknowledge rises while the compute logic is in reset; ``COMMIT`` reads 1 then 0 once for each commit, and once it reads 0 the commit is applied or ``config_lost`` reads 1; commits and reads whose acknowledge is high at the reset are erased with ``config_lost`` at 1 and end with OKAY and the earlier snapshot; a reset of 3 cycles is seen by the slave before any acknowledge that follows it; with both resets asserted every handshake flop is known, and with ``rst_n`` alone and ``hresetn`` never applied both acknowledges stay unknown, as in release 1.4; the configuration beat, the chain's reset bit, ``beat_pending``, the sideband's valid bits and the credits hold no answer owed across a reset; every pin of the edit list is on the right net (``net1438`` and ``net1445`` are ``u_reset.rst``, ``_05270_`` and ``_05269_`` the acknowledge flops' QN), the snapshot gate's enable keeps its function, and the final and release 1.4 netlists differ in exactly these 8 pins; both groups' flops are on the ``clk`` strip tree, and every path through an edited pin keeps +243.5 ps of setup and +72.9 ps of hold; the second metal stage cannot start without the sum check of release 1.4's layout, and sign-off's frozen check starts from it. Not reviewed: the layout picture and its script, the metal stage's script beyond its record, the equivalence runs, gate-level simulation of the final netlist, sign-off's checks, and the testbench changes made after the review began.
+
+A second review, of the testbenches against the interface note, was made after the first review's fixes, independently of the benches' writing. It read the fabric reset bench, the handshake bench with crossing delays and the reset trials bench against the note, built 33 altered copies of the RTL that each break one stated outcome, and ran every bench on each. 29 were caught. It found four serious faults and five minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The handshake bench failed the correct design at seed 10 at 800 ps: ``rst_n`` low for exactly 3 cycles, both edges 6 ps after a ``clk`` edge, was taken one cycle short by the synchronizer, the slave never saw it, and the read ended with OKAY, as the note allows. The bench exempted only resets that its driver had placed on an edge.
+     - serious
+     - The exemption follows what happened: a reset that held the compute logic for fewer than 3 edges and that the slave never saw.
+     - the handshake bench at seeds 1 to 40 at both clock pairs on ``rtl/``
+   * - M2
+     - The handshake bench required a read taken on the reset's own edge to end with OKAY, which the note does not promise. With a wider capture window the correct design failed.
+     - serious
+     - Such a read may end with ERROR, and one ending with OKAY must return the snapshot taken on or before the edge.
+     - the handshake bench with ``+window_ns=0.2`` at seeds 1 to 10
+   * - M3
+     - No run checked the wait states of a ``COMMIT`` write of 0, which the note fixes whatever the data. A slave that let a write of 0 through after one wait state passed every bench.
+     - serious
+     - The fabric reset bench writes 0 in a quarter of the first ``COMMIT`` writes after ``hresetn``, and writes 0 while a commit is in flight, which must wait until ``COMMIT`` would read 0 and start nothing.
+     - ``test=commit`` and ``test=compute_commit``; the altered slave fails six runs
+   * - M4
+     - No run checked the note's lower bound for a compute read in the first cycle after ``hresetn``. A slave that held the status handshake after ``hresetn`` only when a read had been cut passed every bench.
+     - serious
+     - Every such read must take at least one wait state more than the fewest of any compute read away from resets, at the same clock pair.
+     - ``test=commit``, ``test=counter``, ``test=both_resets``; the altered slave fails six runs
+   * - M5
+     - The fabric reset bench requires ERROR only for a read whose address phase lies well inside a long compute reset, so a slave that gives ERROR a cycle late passed it.
+     - minor
+     - Stated as a limit of that bench. The handshake bench, which checks each phase at the reset edge, catches it, and ``make checks`` runs it.
+     - ``make handshake-delay-test``
+   * - M6
+     - The fabric reset bench's ready check could not fire for resets of 3 to 5 cycles and did not check that ready stays 0 until the logic behind it has left reset.
+     - minor
+     - The check covers every compute reset from the 5th edge after ``rst_n`` is first sampled low to the edge on which the ready flops leave reset.
+     - all twelve runs; two altered ready stages fail all twelve
+   * - M7
+     - The shortest reset, 3 cycles with ``rst_n`` changing on ``clk`` edges, met each commit phase of the handshake bench at most once.
+     - minor
+     - Some commit trials are aimed at such resets.
+     - the handshake bench's phase counts
+   * - M8
+     - Trials 22 to 25 of the reset trials bench, ``rst_n`` alone with a handshake in flight in a compute domain that was never reset, are run by no check, and two of them leave ``ahb_hreadyout`` unknown.
+     - minor
+     - Stated as outside the note, which asks for both resets at power-up, in the verification note.
+     - none
+   * - M9
+     - "A request still high when the reset ends is answered then" and "on the first ``clk`` edge after the reset at the earliest" disagreed, and a compute side that answered one edge late passed every bench.
+     - minor
+     - The note says the first ``clk`` edge after the reset, and the handshake bench checks that edge.
+     - the handshake bench; a copy that lands one edge late fails it
+
+Checked and found correct: every altered copy that lets an acknowledge rise during a reset, takes a snapshot twice, keeps ``config_lost`` when a landed commit is erased, shortens or lengthens the settle register, reads ``COMMIT`` 0 too early, drops or delays a ``COMMIT`` write during a reset, or lets bit 1 alone clear ``config_lost``, was caught; the fabric reset bench's exact wait states and the range where a handshake was cut, with an overlapping ``rst_n``; all nine orders of the two resets are met in ``test=both_resets``; the fabric reset bench passes seeds 4 to 7. Not reviewed: the netlist runs, the handshake bench's runs at and over the bound and on release 1.4, the locked testbench's own reset tests, and the mutant test script.

@@ -415,7 +415,7 @@ No port accepts a transfer while the logic behind it is in reset.
 A compute reset and the handshakes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A commit and a compute read each cross to the compute domain as a request, which the compute domain answers with an acknowledge when it lands the commit or takes the snapshot. The acknowledge falls once the request has fallen. A compute reset never clears an acknowledge that is owed. While the compute domain is in reset an acknowledge can fall with its request, but none rises, and a request that is still high when the reset ends is answered then. So the compute domain never answers one request twice.
+A commit and a compute read each cross to the compute domain as a request, which the compute domain answers with an acknowledge when it lands the commit or takes the snapshot. The acknowledge falls once the request has fallen. A compute reset never clears an acknowledge that is owed. While the compute domain is in reset an acknowledge can fall with its request, but none rises, and a request that is still high when the reset ends is answered on the first ``clk`` edge after it. So the compute domain never answers one request twice.
 
 The outcome depends on where the handshake stands at the ``clk`` edge on which the compute logic enters reset, one cycle after the edge from which ``prim_ready`` and ``quad_ready`` are 0. A request that the compute domain's synchronizer presents on that edge is landed or taken on it, and counts as landed or taken:
 
@@ -426,7 +426,7 @@ The outcome depends on where the handshake stands at the ``clk`` edge on which t
      - Commit
      - Read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT``
    * - Request not yet seen by the compute domain
-     - The commit lands once the reset has ended and its request has crossed, on the first ``clk`` edge after the reset at the earliest. Its configuration is applied and ``config_lost`` is cleared if bit 0 is set, and the sticky errors are cleared if bit 1 is set. ``COMMIT`` reads 1 until that landing's acknowledge has come back.
+     - The commit lands on the first ``clk`` edge after the reset, or, while its request is still crossing, on the first edge on which the compute domain's synchronizer presents it. Its configuration is applied and ``config_lost`` is cleared if bit 0 is set, and the sticky errors are cleared if bit 1 is set. ``COMMIT`` reads 1 until that landing's acknowledge has come back.
      - The read ends with the two-cycle ERROR response.
    * - Landed or taken, acknowledge high
      - The reset erases the commit with the rest of the applied configuration, and the commit is not landed again. ``COMMIT`` reads 0 once the acknowledge has fallen, and ``config_lost`` then reads 1.

@@ -274,17 +274,17 @@ Fabric reset testbench
    * - ``test=sticky``
      - 300 trials that set ``quad_range`` by a request past its bin's records, and ``prim_overflow`` in a third of them, then clear them by a compute reset (sticky bits 0, ``config_lost`` 1, both bins empty, counts 0), by a commit with bit 1 alone (``config_lost`` and the applied configuration unchanged), or keep them through a commit with bit 0 alone or a ``COMMIT`` write without lane 0.
 
-In every run ``prim_ready`` and ``quad_ready`` are 0 from the 5th ``clk`` edge after ``rst_n`` is first sampled low. The compute runs take about 30 to 40 s each in Verilator, the others a few seconds. ``test=commit`` and ``test=counter`` fail on release 1.3's RTL and netlist, ``test=compute_commit`` and ``test=compute_counter`` on release 1.4's RTL and final netlist, and all twelve pass on ``rtl/`` (seeds 1 to 3) and on the final netlists (run bench-compute-reset, ``make compute-reset-test``, ``make checks``). ``test=both_resets`` and ``test=sticky`` pass on release 1.4 as well, since ``hresetn`` mostly cuts the handshake first there. Known limits: the phases are placed by port timing, so neighbouring phases spill into each other; a commit met by a reset is judged by its own ``config_lost`` reading and the depth results, and the bench does not predict which way it goes; the STATUS bin-state bits are checked only after a compute reset with traffic held; after a long ``rst_n`` the first cycles after it are counted from the pin, not from the moment the slave sees the release.
+In every run ``prim_ready`` and ``quad_ready`` are 0 from the 5th ``clk`` edge after ``rst_n`` is first sampled low until the 3rd edge after it is first sampled high, where the ready flops leave reset, whatever the reset's length. A quarter of the first ``COMMIT`` writes after ``hresetn`` write 0, which takes the same wait states, and writes of 0 while a commit is in flight must wait until ``COMMIT`` would read 0 and start nothing. A compute read in the first cycle after ``hresetn`` must take at least one wait state more than the fewest of any compute read away from resets in the same run. The compute runs take about 30 to 40 s each in Verilator, the others a few seconds. ``test=commit`` and ``test=counter`` fail on release 1.3's RTL and netlist, ``test=compute_commit`` and ``test=compute_counter`` on release 1.4's RTL and final netlist, and all twelve pass on ``rtl/`` (seeds 1 to 3) and on the final netlists (run bench-compute-reset, ``make compute-reset-test``, ``make checks``). ``test=both_resets`` and ``test=sticky`` pass on release 1.4 as well, since ``hresetn`` mostly cuts the handshake first there. Known limits: the phases are placed by port timing, so neighbouring phases spill into each other; ERROR is required only for a read whose address phase lies well inside a long compute reset, so the exact phase of ERROR is left to the handshake bench; the lower bound after ``hresetn`` is taken against the fewest wait states over every phase of the clocks, so a fault smaller than that spread passes; a commit met by a reset is judged by its own ``config_lost`` reading and the depth results, and the bench does not predict which way it goes; the STATUS bin-state bits are checked only after a compute reset with traffic held; after a long ``rst_n`` the first cycles after it are counted from the pin, not from the moment the slave sees the release.
 
 Handshake bench with crossing delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-RTL simulation has no wire delay, so the benches above cannot reach a fault that needs a crossing delay, such as the late acknowledge of a read that ended with ERROR (design review, L2). ``tb/zpe_handshake_tb.sv`` runs the handshake subsystem alone (the reset synchronizer, the register slave, the commit buffer and both compute sides, wired as the top wires them) with ``tb/models/zpe_sync_delay.sv`` in place of every synchronizer. The model delays each bit by a crossing delay that the run sets and resolves a capture within 15 ps of the clock edge to the old or the new value at random. Each run makes 10,000 trials of traffic, ``rst_n`` of 3 to 12 cycles, ``hresetn`` of 1 to 4 cycles, or both, half of them aimed at a compute read or commit in flight. It checks that ``COMMIT`` never reads 1 after 0 for one commit, that a commit lands at most once and with its own bits, that once ``COMMIT`` reads 0 the commit is applied or ``config_lost`` reads 1, that a compute read ending with OKAY took exactly one snapshot after its own request rose, and that its data holds in the last cycle, that every snapshot matches a model of the counters, and that ERROR comes only around a compute reset. On each edge on which the compute logic enters reset it sorts both handshakes by the interface note's phases, from the compute side's synchronizer output, its acknowledge and the fabric side's request, and checks each phase's outcome: a commit not yet seen lands once after the reset, one presented or landed is not landed again and leaves ``config_lost`` at 1, a read not yet seen ends with ERROR (or, after a reset that the slave missed, with a snapshot taken after it), and one presented or taken ends with OKAY and the earlier snapshot. Every phase is met in each passing run, 43 to 55 commits and 539 to 573 reads of them presented on the edge itself. ``make handshake-delay-test`` (also in ``make checks``) runs it at both clock pairs: it passes at the layout's delays and at the bound less 50 ps, and fails 100 ps over the bound, where a read behind one that ended with ERROR ends on the late acknowledge, and on release 1.4's compute sides, which take two snapshots for one read. Known limits: the subsystem alone, one fixed delay per synchronizer and run, the compute reset's crossing into the slave given the status acknowledge's delay, so a read taken on the reset's edge is required to end with OKAY where the note also allows ERROR, the layout's delays written into the make file rather than read from the layout, and no case above the bound after ``hresetn`` alone.
+RTL simulation has no wire delay, so the benches above cannot reach a fault that needs a crossing delay, such as the late acknowledge of a read that ended with ERROR (design review, L2). ``tb/zpe_handshake_tb.sv`` runs the handshake subsystem alone (the reset synchronizer, the register slave, the commit buffer and both compute sides, wired as the top wires them) with ``tb/models/zpe_sync_delay.sv`` in place of every synchronizer. The model delays each bit by a crossing delay that the run sets and resolves a capture within 15 ps of the clock edge to the old or the new value at random. Each run makes 10,000 trials of traffic, ``rst_n`` of 3 to 12 cycles, ``hresetn`` of 1 to 4 cycles, or both, half of them aimed at a compute read or commit in flight. It checks that ``COMMIT`` never reads 1 after 0 for one commit, that a commit lands at most once and with its own bits, that once ``COMMIT`` reads 0 the commit is applied or ``config_lost`` reads 1, that a compute read ending with OKAY took exactly one snapshot after its own request rose, and that its data holds in the last cycle, that every snapshot matches a model of the counters, and that ERROR comes only around a compute reset. On each edge on which the compute logic enters reset it sorts both handshakes by the interface note's phases, from the compute side's synchronizer output, its acknowledge and the fabric side's request, and checks each phase's outcome: a commit not yet seen lands once after the reset, one presented or landed is not landed again and leaves ``config_lost`` at 1, a read not yet seen ends with ERROR (or, after a reset that the slave missed, with a snapshot taken after it), and one presented or taken ends with OKAY and the earlier snapshot. A read presented on that edge may end with ERROR, and one ending with OKAY returns the snapshot of that edge; a read not seen may end with OKAY only after a reset that held the compute logic for fewer than 3 edges and that the slave never saw. A commit or read not yet seen is answered exactly on the first ``clk`` edge after the reset on which the compute side's synchronizer presents it. A fifth of the trials aim a 3-cycle ``rst_n`` on a ``clk`` edge at the commit handshake, and a run fails unless every commit phase is met at least 12 times with the compute logic in reset for 2 edges and for 3. ``make handshake-delay-test`` (also in ``make checks``) runs it at both clock pairs: it passes at the layout's delays and at the bound less 50 ps, and fails 100 ps over the bound, where a read behind one that ended with ERROR ends on the late acknowledge, and on release 1.4's compute sides, which take two snapshots for one read. Known limits: the subsystem alone, one fixed delay per synchronizer and run, the compute reset's crossing into the slave given the status acknowledge's delay, so a read presented on the reset's edge ended with ERROR only in runs with a wider capture window, the layout's delays written into the make file rather than read from the layout, and no case above the bound after ``hresetn`` alone.
 
 Reset from X
 ~~~~~~~~~~~~
 
-The specification's bench ``tb/zpe_reset_x_tb.sv`` checks that the control outputs, ``ahb_hreadyout`` and ``ahb_hresp`` are known after one power-up through both resets, and stays as it is. ``tb/zpe_reset_trials_tb.sv`` goes further and runs 22 trials from power-up with every flop unknown: both resets at both grades' clock periods, ``hresetn`` asserted up to 4 cycles before or after ``rst_n`` at the minimum lengths and longer, and ``rst_n`` alone after ``hresetn`` has been applied and released with the compute domain left unknown. After the resets it reads ``COMMIT`` until it gives 0, reads ``STATUS`` (0x1, ``config_lost``), commits, and reads ``STATUS`` again, and checks that every AHB output and the ready and valid outputs are known on every edge, except the read data of a compute read before it ends. ``make checks`` runs it on ``rtl/``, on ``rtl/`` as synthesized apart and on the final netlists, beside the specification's bench on the first two. It fails on a copy whose commit acknowledge holds its value through reset, which the specification's bench passes. After a one-cycle ``hresetn`` the commit acknowledge's state may be unknown at ``COMMIT`` up to the third ``hclk`` edge, which the note's range of wait states allows, so the bench accepts it there, and a fault that is unknown only in that cycle is not caught. The same fault in the status acknowledge is caught only on a netlist, since RTL simulation takes an unknown condition as false.
+The specification's bench ``tb/zpe_reset_x_tb.sv`` checks that the control outputs, ``ahb_hreadyout`` and ``ahb_hresp`` are known after one power-up through both resets, and stays as it is. ``tb/zpe_reset_trials_tb.sv`` goes further and runs 22 trials from power-up with every flop unknown: both resets at both grades' clock periods, ``hresetn`` asserted up to 4 cycles before or after ``rst_n`` at the minimum lengths and longer, and ``rst_n`` alone after ``hresetn`` has been applied and released with the compute domain left unknown. After the resets it reads ``COMMIT`` until it gives 0, reads ``STATUS`` (0x1, ``config_lost``), commits, and reads ``STATUS`` again, and checks that every AHB output and the ready and valid outputs are known on every edge, except the read data of a compute read before it ends. ``make checks`` runs it on ``rtl/``, on ``rtl/`` as synthesized apart and on the final netlists, beside the specification's bench on the first two. It fails on a copy whose commit acknowledge holds its value through reset, which the specification's bench passes. After a one-cycle ``hresetn`` the commit acknowledge's state may be unknown at ``COMMIT`` up to the third ``hclk`` edge, which the note's range of wait states allows, so the bench accepts it there, and a fault that is unknown only in that cycle is not caught. The same fault in the status acknowledge is caught only on a netlist, since RTL simulation takes an unknown condition as false. Trials 22 to 25, ``rst_n`` alone with a commit or a read in flight in a compute domain that was never reset, are outside the note, which asks for both resets at power-up, and no check runs them.
 
 Sign-off checks
 ---------------
