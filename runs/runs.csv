@@ -119,3 +119,10 @@ signoff-08,2026-12-22,top,final,18.1,0.0,8.1,,0,33881,4442.1,SIGNOFF PASS with t
 signoff-08,2026-12-22,block,final,21.5,0.0,8.0,,,,,make checks after both sign-off runs: flat clk insertion 391.7 to 494.7 ps and skew 38.1 ps at SS
 handoff-07,2026-12-22,tile,handoff,29.9,,7.8,,,,,make handoff and handoff-timing on the layouts of signoff-08: 44 files; 1.1 GHz grade setup +139.0 ps at SS
 handoff-07,2026-12-22,top,handoff,17.6,,6.0,,,,,make handoff-timing on the top of signoff-08; 1.1 GHz grade setup +126.7 ps at SS; flat at 909.1 ps +130.6 ps setup at SS and +8.0 ps hold at FF
+eco-03,2026-12-22,top,metal,17.5,0.0,8.2,,0,33881,4442.1,second metal ECO on release 1.4's top: 8 edits on the AO22 spares of c1r2 and c1r4 in 12 s; 0 router violations; 0 cells changed; base layers and both netlist checks pass
+eco-03,2026-12-22,top,final,18.1,0.0,8.1,,0,33881,4442.1,signoff --record on the ECO: power 278.13 mW; setup and hold as release 1.4 within 0.01 ps
+bench-compute-reset,2026-12-22,top,bench,,,,,,,,zpe_fabric_reset_tb: 12 runs pass on rtl/ and the final netlists; the compute runs fail on release 1.4's RTL and netlist; handshake-delay-test: passes at the layout's delays and the bound and fails over it and on release 1.4
+ci-10,2026-12-22,all,ci,,,,,,,,.ci/run in a fresh clone at 5280af0 with an empty home folder: 9 of 9 checks in 26.1 minutes
+signoff-09,2026-12-22,tile,final,34.9,0.0,7.8,,0,21703,3372.3,SIGNOFF PASS with the release bars in 1761 s; the layout of release 1.3
+signoff-09,2026-12-22,top,final,18.1,0.0,8.1,,0,33881,4442.1,SIGNOFF PASS with the release bars in 2886 s; frozen check against release 1.4's layout; block 278.13 mW; make checks 16 of 16
+signoff-09,2026-12-22,block,final,24.3,0.0,7.7,,,,,make checks after both sign-off runs: flat clk insertion 391.7 to 494.7 ps and skew 38.2 ps at SS
