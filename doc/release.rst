@@ -1,6 +1,154 @@
 Groutite-ZPE releases
 =====================
 
+Release 1.5
+-----------
+
+Release 1.5 mends the compute sides of the commit and status handshakes at a compute reset (design review, finding R12) in metal alone, on release 1.4's top. Every cell of release 1.3, its master, place and orientation, the fillers included, and every layer below M1 stay as they were, and release 1.4's metal stays under the new wiring. The change is made by two spare AO22 cells of the strip and new wiring on M1 and above, so the metal and via masks change again, and the tile does not change. Releases 1.3 and 1.4 stay buildable from commits 545c226 and d2194fc.
+
+The defect
+~~~~~~~~~~
+
+A compute reset cleared the acknowledge of the commit (``u_apply.acknowledge``) and of the status read (``u_status.acknowledge``), while the landing and the snapshot were gated by ``request_sync & !acknowledge & !rst``. A reset while an acknowledge was high dropped it while the fabric side's request was still high or its fall was still crossing. Once the reset ended, ``request_sync`` was still high, so the compute side landed the commit or took the snapshot a second time and raised a second acknowledge, after the slave had finished on the first. ``COMMIT`` then read 1, 0 and 1 for one commit, a compute read's data could change in the last cycle of the transfer, and a commit landed just before the reset was erased while ``COMMIT`` still read 1. Release 1.4's probe of its new bench found this at both clock pairs and left it open (``tb/pending``, row ``compute-reset-cut``).
+
+Every other piece of compute-side state that the fabric side or the tiles wait on across a reset was read for the same pattern, an answer owed across the reset or a one-shot action done twice: the chain's reset bit and the configuration beat (``zpe_launch``, ``zpe_tile``), ``beat_pending`` and the bins' configuration identity (``zpe_bins``), the credits (``zpe_credit``), the sideband's valid bits (``zpe_sideband``), ``config_lost``, the counters and the sticky errors. None has it. The chain's reset bit and a beat are levels that the tiles take as they pass, with no answer, a beat cut by the reset is followed by the reset bit and the bins' identity is cleared so that a new beat follows, and the credits reload on ``res_idle`` as the interface note already states. The review read them again and agreed.
+
+The outcomes
+~~~~~~~~~~~~
+
+The interface note, section "A compute reset and the handshakes", was written ahead of the fix and corrected after the review. It states the outcome of a commit and a compute read at each phase of the handshake on the edge on which the compute logic enters reset (request not yet seen, landed or taken with the acknowledge high, acknowledge falling), for resets of 3 cycles and longer, and what holds in every phase: ``COMMIT`` reads 1 then 0 exactly once for each commit, once it reads 0 the commit is applied or ``config_lost`` reads 1, and a compute read returns one snapshot whose data holds in the last cycle, or ends with ERROR. It also gives when the slave sees a compute reset, what a ``COMMIT`` write and a compute read do right after it, and the late snapshot of a read that ended with ERROR after a short reset (design review, L2), which the crossing bound keeps away from the next read. The paragraph that listed the three outcomes as open, and its advice to software, gave way to these. The note's section "After ``hresetn``" now gives the wait states of a ``COMMIT`` write exactly, and the range where a handshake was cut.
+
+The test
+~~~~~~~~
+
+The fabric reset bench's compute reset trials became sign-off runs, ``test=compute_commit`` and ``test=compute_counter`` at both grades' clock pairs, and two more runs cover both resets together and in either order and the sticky errors (``test=both_resets``, ``test=sticky``). They check the note's outcomes at the ports, and the wait states after ``hresetn`` exactly where the note fixes them (run bench-compute-reset, verification note). The compute runs fail on release 1.4's RTL and on its final netlist, with the errors of the defect (``COMMIT reads 1 after 0 with no commit written in between``, ``ahb_hrdata moved ... in the last cycle of the transfer``), and all twelve runs pass on ``rtl/`` and on release 1.5's final netlists. A bench of the handshake subsystem with a crossing delay in every synchronizer (``make handshake-delay-test``) checks each phase's outcome exactly and the bound, and the reset-from-X bench now sees every handshake flop reach a known value through the ports.
+
+The fix
+~~~~~~~
+
+``acknowledge <= request_sync & (!rst | acknowledge)`` in ``rtl/zpe_apply.sv`` and ``rtl/zpe_status.sv``, in place of a clear by ``rst``. During a reset an acknowledge can fall with its request but not rise, and a request still high when the reset ends is answered on the first ``clk`` edge after it, so the compute side never answers one request twice. Landing and taking are unchanged. The fix rests on no new crossing delay: the slave sees a reset of 3 ``clk`` cycles before any acknowledge that follows it, by the clocks alone, and the late acknowledge of a read that ended with ERROR rests on the bound of release 1.4's settle register, 2 T(hclk) >= 3 T(clk) + r + a, which ``check-crossing-bound`` already measures on every layout and ``make handshake-delay-test`` shows failing 100 ps over. With both resets asserted at power-up every handshake flop reaches a known value, and with ``rst_n`` alone too once ``hresetn`` has been applied.
+
+Spares and nets
+~~~~~~~~~~~~~~~
+
+The base is release 1.4's final top, rebuilt from the committed files through release 1.3's base and release 1.4's metal stage, and ``flow/zpe/release-1.4.sha256`` holds the SHA-256 sums of its DEF, GDS and netlist from release 1.4's clean build; the second metal stage starts only when they match. ``flow/zpe/spare_edits_1.5.txt`` holds 8 connections (run eco-03):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Function
+     - Connections
+   * - ``spare_c1r4_mux`` (AO22, B1 and B2 on the tie)
+     - ``rst & !acknowledge`` of the commit
+     - ``net1438`` (``rst``) and ``_05270_`` (the flop's QN), new net ``eco_apply_acknowledge_hold`` to ``_38121_/B`` in place of ``rst``
+   * - ``spare_c1r2_mux`` (AO22, B1 and B2 on the tie)
+     - ``rst & !acknowledge`` of the status read
+     - ``net1445`` (``rst``) and ``_05269_`` (the flop's QN), new net ``eco_status_acknowledge_hold`` to ``_27500_/A`` in place of ``rst``
+
+Each acknowledge flop's D comes from a NOR of ``!request_sync`` and ``rst``, which now takes ``rst & !acknowledge``. The snapshot gate's enable is the AND of the same NOR with QN, which keeps its function. Both groups are clocked by ``clk``: ``c1r4`` is 9.5 um from the commit's flop, and ``c1r2`` 26.8 um from the status flop, the nearest group on ``clk``, since ``c1r3`` between them is the strip's only group on ``hclk`` and holds release 1.4's cells. The nets whose pins changed are ``net1438`` and ``net1445`` (a load moved to the spare), ``_05270_`` and ``_05269_`` (a load more), ``spare_c1r4_low`` and ``spare_c1r2_low`` (two spare inputs fewer), and the two new nets. The router rerouted exactly these 8 nets, and the stage changed no cell.
+
+No spare flop is used, so no scan chain changes: chains 0 to 7 keep 7,264 and 7,272 flops, 8 and 9 keep 2,399 and 2,400, and 10 keeps 570, and ``make checks`` flushes all 11 through the final netlist.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+* Layers: ``scripts/compare_base_layers.py`` finds the final GDS equal to release 1.3's base on all 19 layers below M1, on the 263 cells' own layouts and in all 146,789 placements; on the base with one ``BUFx2`` moved by a site it fails with 14 differences.
+* Netlists: ``scripts/compare_eco_netlist.py`` finds release 1.4's netlist equal to the base's but for its 17 edits, and the final netlist equal to release 1.4's but for the 8 edits of release 1.5, with the same instances, cells and ports; it fails on the edit list without its last line.
+* Equivalence: ``make top-equivalence`` proves the final netlist equal to ``rtl/``. ``make unit-equivalence`` proves ``rtl/``, synthesized, equal to release 1.4 (d2194fc) with ``zpe_apply`` and ``zpe_status`` taken from ``rtl/``, so every other unit is unchanged, and the tile equal to release 1.4 at each of its 8 columns. Against release 1.4's own two units the top's proof fails at ``ahb_hrdata[0]``. The two changed units rest on the benches and the top's proof against ``rtl/``.
+* Crossing bound: r + a is 391.7 ps for the commit and 356.6 ps for the status read at SS (361.1 and 321.1 ps in release 1.4, the commit's QN carrying a new load), which leaves +517.3 ps at 909.1 ps and +844.6 ps at 800 ps; it fails with ``hclk`` at 1300 ps.
+* Sign-off's ``frozen`` check compares the final layout with release 1.4's: ports, pins and their order, outline, placement, base layers and clock tree.
+* Every path through an edited pin keeps at least +243.5 ps of setup at SS and +72.9 ps of hold at FF (run eco-03).
+
+Review
+~~~~~~
+
+Two reviews were made independently of the change's writing (design review, section Release 1.5). The first worked the fix, the note's outcomes, the edit list and the second metal stage through about 31,000 trials of a scratch bench with random crossing delays, and found two serious faults, both in the note: the phase was taken one edge too early (L1), and a read that ended with ERROR after a short reset still gets a late snapshot, which the bound keeps from the next read (L2). The second read the benches against the note and ran them on 33 altered copies of the RTL, 29 of which were caught. Its four serious findings were a false failure and a too strict check of the handshake bench (M1, M2) and two outcomes that no run checked, the wait states of a ``COMMIT`` write of 0 and a compute read right after ``hresetn`` (M3, M4). Each serious finding has its test, and the minor ones are fixed or stated.
+
+Timing and power against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal stage rerouted the 8 nets whose pins changed and no neighbour, and gave the 2 new nets 35.9 um of wire. Sign-off reads the top's slacks within 0.1 ps of release 1.4's (run signoff-09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (signoff-08)
+     - Release 1.5 (signoff-09)
+   * - Top, setup at SS, TT and FF, func at 800 ps
+     - +18.1, +101.9, +143.9 ps
+     - +18.1, +101.9, +144.0 ps
+   * - Top, hold at SS, TT and FF
+     - +31.5, +17.8, +8.1 ps
+     - +31.5, +17.8, +8.1 ps
+   * - Top, shift setup at SS, TT and FF
+     - +1866.5, +2065.9, +2176.0 ps
+     - +1866.4, +2066.0, +2176.0 ps
+   * - Tile, setup and hold
+     - +34.9, +108.2, +132.9 ps; +25.1, +14.3, +7.8 ps
+     - unchanged, the same layout
+   * - Flat at 800 ps, setup at SS and hold at FF (``make checks``)
+     - +21.5 and +8.0 ps
+     - +24.3 and +7.7 ps
+   * - Flat at 909.1 ps with ``hclk`` at 1818.2 ps, setup and hold at SS and FF (``make check-timing FLAT_GRADE=909.1:1818.2``)
+     - setup +130.6 and +265.1 ps, hold +25.7 and +8.0 ps
+     - setup +133.4 and +264.8 ps, hold +25.7 and +7.7 ps
+   * - Hand-off at 909.1 ps, setup at SS, tile and top
+     - +139.0 and +126.7 ps
+     - +139.0 and +126.6 ps (run handoff-08)
+   * - Power at 1.25 GHz, TT, workload
+     - 278.133 mW
+     - 278.133 mW
+   * - Power at 1.1 GHz, ``make power-estimate``
+     - 253.5 mW (top 21.294 mW)
+     - 253.5 mW (top 21.294 mW)
+   * - Wire length of the top
+     - 311,191 um
+     - 311,284 um
+
+The top's worst setup path is still ``quad_valid`` into ``u_bins.beat_pending``, and its worst hold path ``ahb_haddr[2]`` into ``u_ahb.data_address[0]``. Flat timing moved on its own worst paths, ``quad_valid`` into ``u_bins.beat_pending`` for setup and ``scan_in[3]`` into the chain of tile r0 c0 for hold, the same as in release 1.4, with no change to their cells or wires: the register that the flat check takes as the ports' clock reference, the one nearest the mean arrival, moved from 473.8 to 471.0 ps at SS and from 267.6 to 267.3 ps at FF, so flat setup rose by 2.8 ps and flat hold fell by 0.3 ps.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` at 5280af0 ran in a fresh clone with an empty build and the specification's lock beside it, and judged both levels with the release bars (run signoff-09). Every later commit changes only documents, run records and pictures. In that build the base matched release 1.3's sums and the release 1.4 stage release 1.4's, and the final DEF, GDS and netlist equal the development build's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+   * - ``signoff run signoff/zpe_tile.toml --release``
+     - SIGNOFF PASS, 28 checks passed, in 1,761 s
+   * - ``signoff run signoff/zpe.toml --release``
+     - SIGNOFF PASS, 31 checks passed, in 2,886 s: the frozen check against release 1.4's layout (0 changes, 8 nets rerouted, no cell added, removed, resized or moved), DRC, LVS, levels, the goals (power 278.1 mW against at most 290 mW), the lock and the record among them
+   * - ``make checks``
+     - 16 of 16 passed in 749 s, the two metal revisions' checks, the benches on three netlists and the handshake bench with crossing delays among them
+   * - ``make handoff`` and ``make handoff-timing``
+     - 44 files and their manifest from a clean checkout; every slack positive at SS, TT and FF in both grades, within 0.1 ps of release 1.4's (run handoff-08)
+   * - ``.ci/run`` in a fresh clone at 5280af0 with an empty home folder
+     - 9 of 9 passed in 26.1 minutes (run ci-10)
+
+The whole ``make signoff`` call took 6,042 s. ``signoff lock`` passes.
+
+Closed since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* R12, the acknowledge owed across a compute reset, at both grades' clock pairs, by a second metal-only change, with the outcome of each phase stated in the interface note and checked at the ports, with both resets together and in either order, and with crossing delays in a bench of the handshakes.
+* The wait states of a ``COMMIT`` write after ``hresetn``, now checked as exact counts, and as the note's range where a handshake was cut.
+* The reset from X of both handshakes, through both resets in either order and through ``rst_n`` alone after ``hresetn``.
+* ``COMMIT`` writes of 0, narrow ``COMMIT`` writes and the sticky errors around both resets, which no run had checked.
+
+Open
+~~~~
+
+* The crossings' constraints allow more delay than the bound 2 T(hclk) >= 3 T(clk) + r + a, on which the settle register and a read behind an ERROR both rest. ``make checks`` measures every layout against it (517.3 ps to spare here), and ``make handshake-delay-test`` shows the failure over it.
+* The benches' limits, which the verification note lists: the fabric reset bench places phases by port timing and leaves the exact phase of ERROR to the handshake bench; the handshake bench runs the subsystem alone with one fixed delay per synchronizer; the reset trials bench accepts an unknown ``COMMIT`` state in one cycle after a one-cycle ``hresetn``, where the note's range allows either value.
+* The spare flops capture logic since release 1.4. The project keeps no capture-mode test patterns for them or for any other flop, and scan is checked by shifting alone.
+* Carried from release 1.4: the locked testbench's fabric clock at 800 ps outside the register slave's handshakes, the SRAM's typical-only model, the 1.1 GHz power as an estimate, top mutants 0 and 1, ``equiv`` and ``rtl`` with ``scan_en`` at 0, DRC on sampled windows (the second draw, run drc-02, read release 1.3's layouts and was not repeated on the changed metal), hold buffers on the input ports, and the top's worst path through the bin control.
+
+
 Release 1.4
 -----------
 

@@ -126,3 +126,5 @@ ci-10,2026-12-22,all,ci,,,,,,,,.ci/run in a fresh clone at 5280af0 with an empty
 signoff-09,2026-12-22,tile,final,34.9,0.0,7.8,,0,21703,3372.3,SIGNOFF PASS with the release bars in 1761 s; the layout of release 1.3
 signoff-09,2026-12-22,top,final,18.1,0.0,8.1,,0,33881,4442.1,SIGNOFF PASS with the release bars in 2886 s; frozen check against release 1.4's layout; block 278.13 mW; make checks 16 of 16
 signoff-09,2026-12-22,block,final,24.3,0.0,7.7,,,,,make checks after both sign-off runs: flat clk insertion 391.7 to 494.7 ps and skew 38.2 ps at SS
+handoff-08,2026-12-22,tile,handoff,29.9,,7.8,,,,,make handoff and handoff-timing on the layouts of signoff-09: 44 files; 1.1 GHz grade setup +139.0 ps at SS
+handoff-08,2026-12-22,top,handoff,17.5,,6.0,,,,,make handoff-timing on the top of signoff-09; 1.1 GHz grade setup +126.6 ps at SS; flat at 909.1 ps +133.4 ps setup at SS and +7.7 ps hold at FF
