@@ -283,8 +283,8 @@ ci:
 	  "tile_floorplan=$(MAKE) tile-check" \
 	  "tile_equivalence=$(MAKE) tile-equivalence" \
 	  "tile_early=signoff run signoff/zpe_tile.toml --early $(TILE)/stitch/stitch.def --out $(SIGNOFF_OUT)/ci_zpe_tile_early" \
-	  "top_synth=$(MAKE) tile-abstract top-synth top-resynth" \
-	  "top_early=signoff run signoff/zpe.toml --early $(BUILD)/zpe/resynth/synth.v --out $(SIGNOFF_OUT)/ci_zpe_early"
+	  "top_synth=$(MAKE) tile-abstract top-synth" \
+	  "top_early=signoff run signoff/zpe.toml --early $(BUILD)/zpe/synth/synth.v --out $(SIGNOFF_OUT)/ci_zpe_early"
 
 # SIGN-OFF
 # Every level from the sources to GDS, then one whole sign-off run at a time with the release

@@ -1,6 +1,4 @@
-.PHONY: top top-check top-synth top-floorplan top-place top-cts top-repair top-route top-eco top-base top-metal
-.PHONY: top-release-1.4
-.PHONY: top-resynth top-final top-image top-clean
+.PHONY: top top-check top-synth top-floorplan top-place top-cts top-repair top-route top-eco top-final top-image top-clean
 
 TOP = $(BUILD)/zpe
 TOP_SDC = constraints/zpe_func.sdc constraints/zpe_shift.sdc
@@ -29,14 +27,8 @@ TOP_SETTINGS = THREADS DESIGN SDC_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_C
 # Synthesis
 # The tile's RTL stays out and no folder is searched for modules, so the tile is the macro of its
 # Liberty view. Macro views are read last.
-# Releases 1.4 and 1.5 change release 1.3's layout in metal alone, so the base layout is built from release 1.3's
-# units, kept in rtl/base where they have changed since, and rtl/ as it stands is synthesized apart, for sign-off's gate
-# runs and equivalence.
 TOP_RTL = rtl/zpe_pkg.sv $(filter-out rtl/zpe_pkg.sv rtl/zpe_tile.sv,$(sort $(wildcard rtl/*.sv)))
-BASE_RTL = $(foreach file,$(TOP_RTL),$(or $(wildcard rtl/base/$(notdir $(file))),$(file)))
-$(TOP)/%: export RTL_FILES = $(BASE_RTL)
-$(TOP)/resynth/%: export RTL_FILES = $(TOP_RTL)
-$(TOP)/stamps/resynth.stamp: export RTL_FILES = $(TOP_RTL)
+$(TOP)/%: export RTL_FILES = $(TOP_RTL)
 $(TOP)/%: export RTL_DIRS =
 $(TOP)/%: export SYNTH_EFFORT = medium
 TOP_SYNTH_SETTINGS = RTL_FILES RTL_DIRS SYNTH_EFFORT
@@ -47,8 +39,12 @@ $(TOP)/%: export CONTROL_GROWTH = 1.4845
 $(TOP)/%: export CONTROL_UTILIZATION = 54
 $(TOP)/%: export WEST_GAP = 1.0
 $(TOP)/%: export LAUNCH_WIDTH = 6.0
-# Release 1.2's strip, which with the tile's outline gives the block's 525.150 x 259.470 um.
-$(TOP)/%: export STRIP_WIDTH = 68.160
+# Rows outside the tiles' halos, and the vertical channels' width, as the plan's floorplan table derives them.
+$(TOP)/%: export SOUTH_ROWS = 5
+$(TOP)/%: export CHANNEL_ROWS = 3
+$(TOP)/%: export NORTH_ROWS = 4
+$(TOP)/%: export EAST_SITES = 22
+$(TOP)/%: export VERTICAL_CHANNEL = 1.0
 # Spare cells
 # About 1% of the strip's own routed cells, some 4,200 um2, is 42 um2, or 26 groups of 1.604 um2
 # (flow/common/spares.tcl). The strip's free rows, outside the SRAMs' halos, the blockage between them and the launch
@@ -57,7 +53,8 @@ $(TOP)/%: export STRIP_WIDTH = 68.160
 # it, and the SRAM columns take groups only in the strip's north and south ends. Ten rows at 26.325 um then give 28
 # groups, 44.9 um2, one for each 324 um2 of free rows, and no point at mid-height, where the strip's clock root stands.
 $(TOP)/%: export SPARE_GRID = 4 10
-TOP_FLOORPLAN_SETTINGS = CONTROL_GROWTH CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDTH STRIP_WIDTH SPARE_GRID
+TOP_FLOORPLAN_SETTINGS = CONTROL_GROWTH CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDTH SOUTH_ROWS CHANNEL_ROWS NORTH_ROWS EAST_SITES \
+  VERTICAL_CHANNEL SPARE_GRID
 
 # Placement
 $(TOP)/%: export PLACE_DENSITY = 0.60
@@ -83,7 +80,10 @@ $(TOP)/%: export SCAN_COLUMN = 5.0
 $(TOP)/%: export SCAN_INVERTER = INVx2_ASAP7_75t_R
 # The tile's own tree, from its clock tree report, stands in until its view carries it.
 $(TOP)/%: export TILE_CLOCK_ESTIMATE = 165
-TOP_CTS_SETTINGS = SCAN_LEAF_STEP SCAN_COLUMN SCAN_INVERTER CLOCK_BUFFER CLOCK_DELAY_BUFFER CLOCK_BUFFER_SPACING CLOCK_MAX_SKEW CLOCK_GATE CLOCK_TREE_BUFFERS TILE_CLOCK_ESTIMATE
+# The input port registers' gates: the plan's clock section gives the advance and its bound.
+$(TOP)/%: export CLOCK_ADVANCE_GROUPS ?=
+$(TOP)/%: export CLOCK_ADVANCE ?= 0
+TOP_CTS_SETTINGS = CLOCK_ADVANCE CLOCK_ADVANCE_GROUPS SCAN_LEAF_STEP SCAN_COLUMN SCAN_INVERTER CLOCK_BUFFER CLOCK_DELAY_BUFFER CLOCK_BUFFER_SPACING CLOCK_MAX_SKEW CLOCK_GATE CLOCK_TREE_BUFFERS TILE_CLOCK_ESTIMATE
 
 # Repair behind the tree
 # Sign-off's hold slack at FF lay at most 6.1 ps under the flow's extracted figure on any endpoint of signoff-01's
@@ -107,14 +107,6 @@ $(TOP)/stamps/synth.stamp: $(TILE_LIB_SS) FORCE
 	@$(call stamp,$(RTL_FILES) tools/synth.tcl $(TOP_SDC) $(TILE_LIB_SS),$(TOP_SETTINGS) $(TOP_SYNTH_SETTINGS),$(synth_version))
 
 $(TOP)/synth/synth.v: $(TOP)/stamps/synth.stamp
-	mkdir -p $(@D)
-	SYNTH_DIR=$(@D) LIB_FILES="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" LEF_FILES="$$TECH_LEF $$SC_LEFS" $(call run_synth,$(@D))
-	python3 scripts/cell_stats.py $(SC_LEFS) --netlist $@ > $(@D)/cell_stats.txt
-
-$(TOP)/stamps/resynth.stamp: $(TILE_LIB_SS) FORCE
-	@$(call stamp,$(RTL_FILES) tools/synth.tcl $(TOP_SDC) $(TILE_LIB_SS),$(TOP_SETTINGS) $(TOP_SYNTH_SETTINGS),$(synth_version))
-
-$(TOP)/resynth/synth.v: $(TOP)/stamps/resynth.stamp
 	mkdir -p $(@D)
 	SYNTH_DIR=$(@D) LIB_FILES="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" LEF_FILES="$$TECH_LEF $$SC_LEFS" $(call run_synth,$(@D))
 	python3 scripts/cell_stats.py $(SC_LEFS) --netlist $@ > $(@D)/cell_stats.txt
@@ -204,75 +196,12 @@ endef
 FINAL_INPUTS = $(TOP_VIEWS) $(TILE_LIB_TT) flow/zpe/final.tcl flow/zpe/report.tcl flow/zpe/clock_report.tcl \
   flow/zpe/tile_clock.tcl $(COMMON_TCL) $(TOP_SDC)
 
-# Base
-# Release 1.3's routed layout, which release 1.4 changes in metal alone.
-$(TOP)/stamps/base.stamp: $(TOP)/eco/eco.odb $(TILE_LIB_TT) FORCE
-	@$(call stamp,$< $(FINAL_INPUTS),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
-
-$(TOP)/base/final.odb: $(TOP)/stamps/base.stamp
-	$(call final_stage,$(TOP)/eco/eco.odb)
-
-$(TOP)/base/final.def $(TOP)/base/final.v $(TOP)/base/final_ss.spef $(TOP)/base/final_tt.spef $(TOP)/base/final_ff.spef: $(TOP)/base/final.odb
-
-$(TOP)/base/final.gds: $(TOP)/base/final.odb $(TILE_GDS) scripts/top_gds.py
-	$(gds_stage)
-
-# The base must be release 1.3's layout. flow/zpe/release-1.3.sha256 holds the SHA-256 sums of the top's DEF, GDS and
-# netlist and the tile's layout and views in release 1.3's clean build (run signoff-07), as sha256sum wrote them, with
-# the top's files under base/, and the metal stage starts only when the base matches them.
-$(TOP)/base/release-1.3.txt: $(TOP)/base/final.odb $(TOP)/base/final.gds $(TILE_GDS) $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) \
-  $(TILE_LIB_FF) flow/zpe/release-1.3.sha256
-	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/flow/zpe/release-1.3.sha256 > $(CURDIR)/$@.partial \
-	  || { cat $(CURDIR)/$@.partial; echo "base: the rebuilt base is not release 1.3's layout"; exit 1; }
-	mv $@.partial $@
-
-# Metal ECO
-# The spare cells take the change of rtl/ against release 1.3, as flow/zpe/spare_edits.txt lists it, on new wires
-# alone. Every cell keeps its master, place and orientation, so timing closes by the wiring.
-$(TOP)/stamps/metal.stamp: $(TOP)/base/final.odb $(TOP)/base/release-1.3.txt FORCE
-	@$(call stamp,$< $(TOP)/base/release-1.3.txt flow/zpe/metal.tcl flow/zpe/spare_edits.txt $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
-
-$(TOP)/metal/metal.odb: $(TOP)/stamps/metal.stamp
-	mkdir -p $(@D)
-	STAGE_DIR=$(@D) DB_IN=$(TOP)/base/final.odb EDITS=flow/zpe/spare_edits.txt $(TOP_CORNERS) \
-	  $(call run_pnr,flow/zpe/metal.tcl,$(@D),metal)
-
-# Release 1.4
-$(TOP)/stamps/release-1.4.stamp: $(TOP)/metal/metal.odb $(TILE_LIB_TT) FORCE
-	@$(call stamp,$< $(FINAL_INPUTS),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
-
-$(TOP)/release-1.4/final.odb: $(TOP)/stamps/release-1.4.stamp
-	$(call final_stage,$(TOP)/metal/metal.odb)
-
-$(TOP)/release-1.4/final.def $(TOP)/release-1.4/final.v $(TOP)/release-1.4/final_ss.spef $(TOP)/release-1.4/final_tt.spef \
-  $(TOP)/release-1.4/final_ff.spef: $(TOP)/release-1.4/final.odb
-
-$(TOP)/release-1.4/final.gds: $(TOP)/release-1.4/final.odb $(TILE_GDS) scripts/top_gds.py
-	$(gds_stage)
-
-# The second metal revision starts from release 1.4's layout alone. flow/zpe/release-1.4.sha256 holds the SHA-256 sums
-# of the top's DEF, GDS and netlist in release 1.4's clean build (run signoff-08).
-$(TOP)/release-1.4/release-1.4.txt: $(TOP)/release-1.4/final.odb $(TOP)/release-1.4/final.gds flow/zpe/release-1.4.sha256
-	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/flow/zpe/release-1.4.sha256 > $(CURDIR)/$@.partial \
-	  || { cat $(CURDIR)/$@.partial; echo "release 1.4: the rebuilt layout is not release 1.4's"; exit 1; }
-	mv $@.partial $@
-
-# Metal ECO of release 1.5
-# flow/zpe/spare_edits_1.5.txt takes the change of rtl/ against release 1.4 onto spare cells, again on new wires alone.
-$(TOP)/stamps/metal-1.5.stamp: $(TOP)/release-1.4/final.odb $(TOP)/release-1.4/release-1.4.txt FORCE
-	@$(call stamp,$< $(TOP)/release-1.4/release-1.4.txt flow/zpe/metal.tcl flow/zpe/spare_edits_1.5.txt $(COMMON_TCL) $(TOP_SDC),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
-
-$(TOP)/metal-1.5/metal.odb: $(TOP)/stamps/metal-1.5.stamp
-	mkdir -p $(@D)
-	STAGE_DIR=$(@D) DB_IN=$(TOP)/release-1.4/final.odb EDITS=flow/zpe/spare_edits_1.5.txt $(TOP_CORNERS) \
-	  $(call run_pnr,flow/zpe/metal.tcl,$(@D),metal)
-
 # Final
-$(TOP)/stamps/final.stamp: $(TOP)/metal-1.5/metal.odb $(TILE_LIB_TT) FORCE
+$(TOP)/stamps/final.stamp: $(TOP)/eco/eco.odb $(TILE_LIB_TT) FORCE
 	@$(call stamp,$< $(FINAL_INPUTS),$(TOP_SETTINGS) $(TOP_ROUTE_SETTINGS),$(pnr_version))
 
 $(TOP)/final/final.odb: $(TOP)/stamps/final.stamp
-	$(call final_stage,$(TOP)/metal-1.5/metal.odb)
+	$(call final_stage,$(TOP)/eco/eco.odb)
 
 $(TOP)/final/final.def $(TOP)/final/final.v $(TOP)/final/final_ss.spef $(TOP)/final/final_tt.spef $(TOP)/final/final_ff.spef: $(TOP)/final/final.odb
 
@@ -285,24 +214,12 @@ $(TOP)/final/final.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) scripts/l
 	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
 	  --spares '^spare_' --width 1200 --out $@ > $(TOP)/final/image.log 2>&1 || { tail -n 30 $(TOP)/final/image.log; exit 1; }
 
-# The control strip alone, with the spare cells that each metal revision's edit list connects marked apart: release
-# 1.4's in green and release 1.5's in cyan.
-used_spares = $$(awk '$$1 == "connect" && $$2 ~ /^spare_/ { print "^" $$2 "$$" }' $(1) | sort -u)
-
-$(TOP)/final/strip.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) flow/zpe/spare_edits.txt flow/zpe/spare_edits_1.5.txt \
-  scripts/layout_image.py
+# The control strip alone, closer.
+$(TOP)/final/strip.png: $(TOP)/final/final.gds $(TOP)/final/final.def $(TILE_LEF) $(SRAM_LEF) scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
-	  --spares '^spare_' --used 'release 1.4' $(call used_spares,flow/zpe/spare_edits.txt) \
-	  --used 'release 1.5' $(call used_spares,flow/zpe/spare_edits_1.5.txt) \
-	  --window 0 0 68.16 259.47 --width 600 --out $@ > $(TOP)/final/strip.log 2>&1 || { tail -n 30 $(TOP)/final/strip.log; exit 1; }
-
-# Groups c1r2 to c1r4 of the strip, closer, with the same marks.
-$(TOP)/final/groups.png: $(TOP)/final/final.gds $(TILE_LEF) $(SRAM_LEF) flow/zpe/spare_edits.txt flow/zpe/spare_edits_1.5.txt \
-  scripts/layout_image.py
-	$(PYTHON_EXE) scripts/layout_image.py --gds $< --lefs $(TILE_LEF) $(SRAM_LEF) --clock '^clk$$|^clk_(trunk|tap|strip)_' \
-	  --spares '^spare_' --used 'release 1.4' $(call used_spares,flow/zpe/spare_edits.txt) \
-	  --used 'release 1.5' $(call used_spares,flow/zpe/spare_edits_1.5.txt) \
-	  --window 14 58 38 124 --width 500 --out $@ > $(TOP)/final/groups.log 2>&1 || { tail -n 30 $(TOP)/final/groups.log; exit 1; }
+	  --spares '^spare_' --window 0 0 $$(awk '$$2 == "u_tile_r1_c0" { for (i = 1; i <= NF; i++) if ($$i == "(") { print $$(i + 1) / 1000; exit } }' \
+	  $(TOP)/final/final.def) $$(awk '/^DIEAREA/ { print $$8 / 1000 }' $(TOP)/final/final.def) \
+	  --width 600 --out $@ > $(TOP)/final/strip.log 2>&1 || { tail -n 30 $(TOP)/final/strip.log; exit 1; }
 
 # The spare cells' tables of the integration notes, from the final DEFs of both levels, which it does not build.
 .PHONY: spare-map
@@ -321,13 +238,9 @@ top-cts: $(TOP)/cts/cts.odb
 top-repair: $(TOP)/repair/repair.odb
 top-route: $(TOP)/route/route.odb
 top-eco: $(TOP)/eco/eco.odb
-top-base: $(TOP)/base/final.odb $(TOP)/base/final.gds $(TOP)/base/release-1.3.txt
-top-metal: $(TOP)/metal/metal.odb $(TOP)/metal-1.5/metal.odb
-top-release-1.4: $(TOP)/release-1.4/final.odb $(TOP)/release-1.4/final.gds $(TOP)/release-1.4/release-1.4.txt
-top-resynth: $(TOP)/resynth/synth.v
 top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds
-top-image: $(TOP)/final/final.png $(TOP)/final/strip.png $(TOP)/final/groups.png
-top: top-base top-release-1.4 top-final top-resynth top-image top-check
+top-image: $(TOP)/final/final.png $(TOP)/final/strip.png
+top: top-final top-image top-check
 
 top-clean:
 	rm -rf $(TOP)

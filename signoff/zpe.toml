@@ -3,17 +3,9 @@ design = "designs/zpe.json"
 patience = 4
 
 [files]
-synth = "build/zpe/resynth/synth.v"
+synth = "build/zpe/synth/synth.v"
 def = "build/zpe/final/final.def"
 gds = "build/zpe/final/final.gds"
-
-# METAL ECO
-# Release 1.5 changes release 1.4's layout in metal alone, as release 1.4 changed release 1.3's: the spare cells take
-# the change, every cell keeps its place, and the clock tree keeps its cells and sinks.
-[frozen]
-start = "build/zpe/release-1.4/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "a metal-only ECO on release 1.4's top, which build/zpe/release-1.4 rebuilds from the committed sources"
 
 # POWER
 # The block's power on the workload at TT and 1.25 GHz, the tiles' own runs included: release 1.2's 2.30 pJ a sample

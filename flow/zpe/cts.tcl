@@ -54,7 +54,10 @@ set channel [microns [expr {[$second xMin] - [$north xMax]}]]
 set channel_y [microns [expr {([$south yMax] + [$north yMin]) / 2}]]
 set east_tile [[dict get $tiles 0,[expr {$columns - 1}]] getBBox]
 set die [$block getDieArea]
-set margin_x [microns [expr {([$east_tile xMax] + [$die xMax]) / 2}]]
+set cell $::env(CLOCK_BUFFER)
+set cell_width [microns [[[ord::get_db] findMaster $cell] getWidth]]
+set row_height [microns [[[ord::get_db] findMaster $cell] getHeight]]
+set endcap_width [microns [[[ord::get_db] findMaster $::env(TAP_CELL)] getWidth]]
 
 # SRAM CLOCK GATES
 # Each SRAM is clocked through a gate of its own, which the tree builder would take for the root of a macro tree,
@@ -87,8 +90,9 @@ foreach inst [$block getInsts] {
 set clock_net [[$block findBTerm clk] getNet]
 set sinks [$clock_net getITerms]
 lassign [centre [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] port_x port_y
-set cell $::env(CLOCK_BUFFER)
 
+# The east margin's rows hold one clock buffer between their endcaps.
+set margin_x [expr {[microns [$die xMax]] - $endcap_width - $cell_width}]
 set trunk_points [list [list $margin_x [expr {$port_y - 3.0}]]]
 set drop [expr {$port_y - 3.0 - $channel_y}]
 set steps [expr {int(ceil($drop / $::env(CLOCK_BUFFER_SPACING)))}]
@@ -104,14 +108,15 @@ foreach point $trunk_points {
 
 # TAPS
 # One tap a column drives the clock pins of both its tiles, which lie at the same distance north
-# and south of the channel.
+# and south of the channel. The trunk's buffer and the tap stand in rows of their own, one above
+# the other, at the mouth of the column's vertical channel.
 set taps [dict create]
 for {set column [expr {$columns - 1}]} {$column >= 0} {incr column -1} {
   set tile_x [microns [[[dict get $tiles 0,$column] getBBox] xMin]]
-  set x [expr {$tile_x - $channel / 2}]
-  set net [clock_buffer $cell clk_trunk_$index $x [expr {$channel_y - 1.5}] $net]
+  set x [expr {$tile_x - $channel / 2 - $cell_width / 2}]
+  set net [clock_buffer $cell clk_trunk_$index $x [expr {$channel_y - $row_height}] $net]
   incr index
-  set tap_net [clock_buffer $cell clk_tap_$column $x [expr {$channel_y + 1.5}] $net]
+  set tap_net [clock_buffer $cell clk_tap_$column $x $channel_y $net]
   dict set taps $column [$block findInst clk_tap_$column]
   foreach row {0 1} {
     set pin [[dict get $tiles $row,$column] findITerm clk]
@@ -287,6 +292,28 @@ proc group_arrival {group} {
   return [mean $arrivals]
 }
 
+# CLOCK_ADVANCE_GROUPS names the root pins (glob patterns) of groups that are clocked CLOCK_ADVANCE ps
+# ahead of the others, the input port registers' gates, so that their hold comes from the tree in place
+# of buffers. The plan's clock section bounds the advance by sign-off's clocks check.
+proc group_advance {group} {
+  foreach pattern [split [string trim $::env(CLOCK_ADVANCE_GROUPS)]] {
+    if {$pattern ne "" && [string match $pattern [lindex $group 0]]} {
+      return $::env(CLOCK_ADVANCE)
+    }
+  }
+  return 0.0
+}
+set advanced 0
+foreach pattern [split [string trim $::env(CLOCK_ADVANCE_GROUPS)]] {
+  if {$pattern eq ""} continue
+  set matched [llength [lsearch -all -inline -glob [lmap group $groups {lindex $group 0}] $pattern]]
+  if {$matched == 0} {
+    error "cts: CLOCK_ADVANCE_GROUPS pattern $pattern matches no group"
+  }
+  incr advanced $matched
+}
+puts "cts: $advanced groups are clocked $::env(CLOCK_ADVANCE) ps ahead"
+
 # Arrivals are read from global routes, which come nearer the routed clock than placement does.
 global_route -allow_congestion
 estimate_parasitics -global_routing
@@ -294,6 +321,7 @@ set arrivals [lmap group $groups {group_arrival $group}]
 set targets [dict create]
 foreach group $groups arrival $arrivals {
   set clock [lindex $group 3]
+  set arrival [expr {$arrival + [group_advance $group]}]
   if {![dict exists $targets $clock] || $arrival > [dict get $targets $clock]} {
     dict set targets $clock $arrival
   }
@@ -310,7 +338,7 @@ for {set round 0} {$round < 400} {incr round} {
     if {$index in $settled} {
       continue
     }
-    set gap [expr {[dict get $targets [lindex $groups $index 3]] - [lindex $arrivals $index]}]
+    set gap [expr {[dict get $targets [lindex $groups $index 3]] - [group_advance [lindex $groups $index]] - [lindex $arrivals $index]}]
     if {$gap > $worst_gap} {
       set worst_gap $gap
       set worst $index

@@ -57,18 +57,33 @@ set sram_height [microns [$sram_master getHeight]]
 
 # GEOMETRY
 # Macro origins sit on a 0.192 um grid, a common multiple of the M4, M5, M6 and M7 track
-# pitches, so that the tiles' and SRAMs' pins land on the top's tracks.
+# pitches, so that the tiles' and SRAMs' pins land on the top's tracks. Each channel and margin is
+# the least width on that grid that gives the rows it must hold outside the tiles' halos, in
+# which the tap stage cuts every row.
 set grid 0.192
-set channel 10.0
-set margin_north 5.0
-set margin_south 5.0
-set margin_east 6.0
+set row_height 0.27
+set site 0.054
+set halo 2.0
 set sram_channel 20.0
 
-set column_pitch [snap [expr {$tile_width + $channel}] $grid]
-set row_pitch [snap [expr {$tile_height + $channel}] $grid]
-set array_south [expr {ceil($margin_south / $grid) * $grid}]
-set die_height [expr {ceil(($array_south + $row_pitch + $tile_height + $margin_north) / 0.27) * 0.27}]
+# Full rows between Y0 and Y1.
+proc rows_between {y0 y1} {
+  return [expr {int(floor($y1 / $::row_height + 1e-6)) - int(ceil($y0 / $::row_height - 1e-6))}]
+}
+
+set column_pitch [expr {ceil(($tile_width + $::env(VERTICAL_CHANNEL)) / $grid - 1e-6) * $grid}]
+set array_south $grid
+while {[rows_between 0 [expr {$array_south - $halo}]] < $::env(SOUTH_ROWS)} {
+  set array_south [expr {$array_south + $grid}]
+}
+set row_pitch [expr {ceil($tile_height / $grid - 1e-6) * $grid}]
+while {[rows_between [expr {$array_south + $tile_height + $halo}] [expr {$array_south + $row_pitch - $halo}]] < $::env(CHANNEL_ROWS)} {
+  set row_pitch [expr {$row_pitch + $grid}]
+}
+set array_north [expr {$array_south + $row_pitch + $tile_height}]
+set die_height [expr {(ceil(($array_north + $halo) / $row_height - 1e-6) + $::env(NORTH_ROWS)) * $row_height}]
+set margin_south $array_south
+set margin_north [expr {$die_height - $array_north}]
 
 # The strip's width follows from its utilization: routed cells and taps and the SRAMs over the strip's area. The
 # synthesized cells are scaled by the growth that an earlier routed strip showed.
@@ -89,12 +104,14 @@ set strip_width [expr {ceil(max($strip_needed, $strip_least) / $grid) * $grid}]
 if {[info exists ::env(STRIP_WIDTH)]} {
   set strip_width $::env(STRIP_WIDTH)
 }
-set die_width [expr {$strip_width + 7 * $column_pitch + $tile_width + $margin_east}]
-set die_width [expr {ceil($die_width / 0.054) * 0.054}]
+set array_east [expr {$strip_width + 7 * $column_pitch + $tile_width}]
+set die_width [expr {(ceil(($array_east + $halo) / $site - 1e-6) + $::env(EAST_SITES)) * $site}]
+set margin_east [expr {$die_width - $array_east}]
 
 puts "FLOORPLAN cell area [format %.1f $cell_area] um2, [format %.1f $layout_area] um2 laid out, strip needs [format %.2f $strip_needed] um, at least [format %.2f $strip_least] um"
 puts "FLOORPLAN strip [format %.3f $strip_width] um, die [format %.3f $die_width] x [format %.3f $die_height] um"
 puts "FLOORPLAN tile pitch [format %.3f $column_pitch] x [format %.3f $row_pitch] um, channels [format %.3f [expr {$column_pitch - $tile_width}]] x [format %.3f [expr {$row_pitch - $tile_height}]] um"
+puts "FLOORPLAN margins [format %.3f $margin_south] south, [format %.3f $margin_north] north, [format %.3f $margin_east] east um"
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] \
@@ -124,7 +141,6 @@ for {set column 0} {$column < 7} {incr column} {
 }
 set channel_south [expr {$array_south + $tile_height}]
 set channel_north [expr {$array_south + $row_pitch}]
-set array_east [expr {$strip_width + 7 * $column_pitch + $tile_width}]
 [odb::dbBlockage_create $block [dbu $strip_width] [dbu $channel_south] [dbu $array_east] [dbu $channel_north]] setSoft
 
 # SRAMS
@@ -154,7 +170,35 @@ foreach inst [concat [dict values $tiles] $srams] {
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL) \
   -endcap_master $::env(TAP_CELL) \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x $halo -halo_width_y $halo
+
+# ROW CHECK
+# The tap stage cuts the rows around the macros, and drops a band of fewer than four rows between
+# a macro's halo and the core's edge, so the rows that each band holds are counted.
+proc band_rows {x0 x1 y0 y1} {
+  set count 0
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[microns [$box xMin]] <= $x0 + 1e-3 && [microns [$box xMax]] >= $x1 - 1e-3 &&
+        [microns [$box yMin]] >= $y0 - 1e-3 && [microns [$box yMax]] <= $y1 + 1e-3} {
+      incr count
+    }
+  }
+  return $count
+}
+set array_west [expr {$strip_width + $halo}]
+set array_end [expr {$array_east - $halo}]
+foreach {name needed x0 x1 y0 y1} [list \
+  south $::env(SOUTH_ROWS) $array_west $array_end 0 $array_south \
+  channel $::env(CHANNEL_ROWS) $array_west $array_end $channel_south $channel_north \
+  north $::env(NORTH_ROWS) $array_west $array_end $array_north $die_height \
+  east [rows_between $halo [expr {$die_height - $halo}]] [expr {$die_width - $::env(EAST_SITES) * $site}] $die_width $halo [expr {$die_height - $halo}]] {
+  set found [band_rows $x0 $x1 $y0 $y1]
+  puts "FLOORPLAN $name band: $found rows, $needed needed"
+  if {$found < $needed} {
+    error "floorplan: the $name band holds $found rows, fewer than $needed"
+  }
+}
 
 # POWER GRID
 # The grid comes before the ports, so that the pin placer keeps them off the straps.
