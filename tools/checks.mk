@@ -135,7 +135,7 @@ check-scan-top: check-models
 # The top from power-up X through both resets in either order and through rst_n alone after hresetn, seen at the ports:
 # its RTL with the bench's models of the clock gate and the SRAM, then the netlists with the kit's cell models.
 TILE_SYNTH_NETLIST ?= $(BUILD)/zpe_tile/synth/synth.v
-TOP_RESYNTH_NETLIST ?= $(BUILD)/zpe/resynth/synth.v
+TOP_RESYNTH_NETLIST ?= $(BUILD)/zpe/synth/synth.v
 
 # $(call reset_x_trials,FILE_LIST,LOG_DIR,OPTIONS): the trials bench's 22 required trials, each a simulation of its own
 # from power-up X, and one line for all of them.
@@ -199,49 +199,16 @@ check-utilization:
 check-tile-links:
 	$(CHECK_PYTHON) scripts/check_tile_links.py $(TOP_DEF) $(TILE_CHECK_LEF)
 
-# METAL ECO
-# The final layout against the base, release 1.3's, on every layer below M1, every cell's own layout and every cell's
-# place. Release 1.4's netlist against the base's and the final one against release 1.4's, each of which may differ only
-# by its edit list.
-TOP_BASE_GDS ?= $(BUILD)/zpe/base/final.gds
-TOP_BASE_NETLIST ?= $(BUILD)/zpe/base/final.v
+# FINAL LAYOUT
 TOP_FINAL_GDS ?= $(BUILD)/zpe/final/final.gds
 TOP_FINAL_NETLIST ?= $(BUILD)/zpe/final/final.v
-TOP_RELEASE_1_4_NETLIST ?= $(BUILD)/zpe/release-1.4/final.v
-TOP_EDITS_1_4 ?= flow/zpe/spare_edits.txt
-TOP_EDITS ?= flow/zpe/spare_edits_1.5.txt
-CHECK_KLAYOUT = THREADS=$(THREADS) timeout $(CHECK_TIMEOUT) $(PYTHON_EXE)
 
-check-base-layers:
-	mkdir -p $(CHECKS)/eco
-	$(CHECK_KLAYOUT) scripts/compare_base_layers.py --base $(TOP_BASE_GDS) --new $(TOP_FINAL_GDS) --top zpe \
-	  --out $(CHECKS)/eco/base_layers.txt
-
-check-eco-netlist:
-	mkdir -p $(CHECKS)/eco
-	$(CHECK_PYTHON) scripts/compare_eco_netlist.py --base $(TOP_BASE_NETLIST) --new $(TOP_RELEASE_1_4_NETLIST) \
-	  --edits $(TOP_EDITS_1_4) --lefs $(SC_LEFS) --out $(CHECKS)/eco/eco_netlist_1.4.txt
-	$(CHECK_PYTHON) scripts/compare_eco_netlist.py --base $(TOP_RELEASE_1_4_NETLIST) --new $(TOP_FINAL_NETLIST) \
-	  --edits $(TOP_EDITS) --lefs $(SC_LEFS) --out $(CHECKS)/eco/eco_netlist.txt
-
-# Both checks on bad inputs, which they must fail: the base with one buffer moved by a site, and the final netlist
-# against release 1.4's with the edit list short of its last line.
-check-eco-faults:
-	rm -rf $(CHECKS)/eco_faults
-	mkdir -p $(CHECKS)/eco_faults
-	$(CHECK_KLAYOUT) scripts/move_one_cell.py --gds $(TOP_BASE_GDS) --out $(CHECKS)/eco_faults/moved_cell.gds --top zpe \
-	  --cell BUFx2_ASAP7_75t_R > $(CHECKS)/eco_faults/moved_cell.log
-	! $(CHECK_KLAYOUT) scripts/compare_base_layers.py --base $(TOP_BASE_GDS) --new $(CHECKS)/eco_faults/moved_cell.gds \
-	  --top zpe --out $(CHECKS)/eco_faults/base_layers.txt > /dev/null
-	grep -q '^  only in the new file: BUFx2_ASAP7_75t_R' $(CHECKS)/eco_faults/base_layers.txt
-	grep '^base layers: FAIL, differences' $(CHECKS)/eco_faults/base_layers.txt
-	grep -v '^ *$$' $(TOP_EDITS) | grep -v '^#' | head -n -1 > $(CHECKS)/eco_faults/short_edits.txt
-	! $(CHECK_PYTHON) scripts/compare_eco_netlist.py --base $(TOP_RELEASE_1_4_NETLIST) --new $(TOP_FINAL_NETLIST) \
-	  --edits $(CHECKS)/eco_faults/short_edits.txt --lefs $(SC_LEFS) --out $(CHECKS)/eco_faults/eco_netlist.txt > /dev/null
-	grep -q 'not in the edit list' $(CHECKS)/eco_faults/eco_netlist.txt
-	grep '^netlist: FAIL' $(CHECKS)/eco_faults/eco_netlist.txt
-	! $(MAKE) -s check-crossing-bound CROSSING_HCLK_PS=1300 CHECKS=$(CHECKS)/eco_faults > $(CHECKS)/eco_faults/crossings.log 2>&1
-	grep 'crossing bound: FAIL' $(CHECKS)/eco_faults/crossings/bound.txt
+# The crossing bound on a bad input, which it must fail: hclk at 1300 ps.
+check-crossing-faults:
+	rm -rf $(CHECKS)/crossing_faults
+	mkdir -p $(CHECKS)/crossing_faults
+	! $(MAKE) -s check-crossing-bound CROSSING_HCLK_PS=1300 CHECKS=$(CHECKS)/crossing_faults > $(CHECKS)/crossing_faults/crossings.log 2>&1
+	grep 'crossing bound: FAIL' $(CHECKS)/crossing_faults/crossings/bound.txt
 
 # The handshakes' crossing delays on the final layout at SS against the bound that the settle register and a read
 # behind an ERROR both rest on, at both grades' clk periods with hclk at 1818.2 ps. CROSSING_HCLK_PS sets another
@@ -263,9 +230,7 @@ check-top-equivalence:
 
 # FABRIC RESET BENCH ON THE NETLISTS
 # The runs of zpe_fabric_reset_tb's [[extra_bench]] entry on the final netlists of both levels, which must pass each of
-# them. Release 1.4's netlist must fail every compute reset run (+test=compute_*), and the base's, release 1.3's, every
-# fabric reset run (+test=commit and +test=counter). The remaining runs on the older netlists are listed without a
-# verdict.
+# them. The runs on release 1.3's and 1.4's netlists, which failed them, stay with those releases' records.
 check-fabric-reset-netlist: check-models
 	rm -rf $(CHECKS)/fabric_reset
 	mkdir -p $(CHECKS)/fabric_reset
@@ -274,22 +239,20 @@ check-fabric-reset-netlist: check-models
 	  > $(CHECKS)/fabric_reset/runs.txt
 	test -s $(CHECKS)/fabric_reset/runs.txt
 	grep -q '+test=compute_' $(CHECKS)/fabric_reset/runs.txt
-	for netlist in final release-1.4 base; do \
+	for netlist in final; do \
 	  { echo rtl/zpe_pkg.sv; ls $(CHECKS)/models/*.v; echo tb/models/fakeram_256x128.sv; echo $(TILE_NETLIST); \
 	    echo $(BUILD)/zpe/$$netlist/final.v; echo tb/zpe_tb_pkg.sv; echo tb/zpe_fabric_reset_tb.sv; } > $(CHECKS)/fabric_reset/$$netlist.f; \
 	done
 	status=0; number=0; \
 	while read -r plusargs; do \
 	  number=$$((number + 1)); \
-	  case "$$plusargs" in *+test=compute_*) failing=release-1.4;; *+test=commit\ *|*+test=counter\ *) failing=base;; *) failing=none;; esac; \
-	  for netlist in final release-1.4 base; do \
+	  for netlist in final; do \
 	    log=$(CHECKS)/fabric_reset/$$netlist.$$number.log; \
 	    timeout $(CHECK_TIMEOUT) $(SIM) sim -f $(CHECKS)/fabric_reset/$$netlist.f --top zpe_fabric_reset_tb --seed 1 --threads 1 -nospecify \
 	      --timescale 1ns/1ps $$plusargs > $$log 2>&1; result=$$?; \
 	    if [ $$result -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=pass; else verdict=fail; fi; \
 	    echo "$$plusargs: $$netlist netlist $$verdict"; \
 	    if [ $$netlist = final ] && [ $$verdict != pass ]; then grep -h -m 3 ERROR $$log; status=1; fi; \
-	    if [ $$netlist = $$failing ] && [ $$verdict = pass ]; then echo "check-fabric-reset-netlist: $$netlist passes"; status=1; fi; \
 	  done; \
 	done < $(CHECKS)/fabric_reset/runs.txt; \
 	exit $$status
@@ -302,10 +265,10 @@ check-handshake-delay:
 
 # ALL CHECKS
 # One pass or fail line each, and every log under $(CHECKS)/logs.
-CHECK_NAMES = timing hold-buffers vt utilization tile-links scan-tile scan-top reset-x reset-x-netlist base-layers eco-netlist \
-  eco-faults fabric-reset-netlist top-equivalence crossing-bound handshake-delay
+CHECK_NAMES = timing hold-buffers vt utilization tile-links scan-tile scan-top reset-x reset-x-netlist \
+  crossing-faults fabric-reset-netlist top-equivalence crossing-bound handshake-delay
 
-.PHONY: checks check-base-layers check-eco-netlist check-eco-faults check-fabric-reset-netlist check-top-equivalence \
+.PHONY: checks check-crossing-faults check-fabric-reset-netlist check-top-equivalence \
   check-crossing-bound check-handshake-delay
 checks: $(CHECK_VIEWS)
 	python3 scripts/run_checks.py --logs $(CHECKS)/logs $(foreach name,$(CHECK_NAMES),"$(name)=$(MAKE) -s check-$(name)")

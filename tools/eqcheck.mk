@@ -64,8 +64,8 @@ compare_netlists = THREADS=$(THREADS) bash tools/compare_netlists.sh $(1) $(2) $
 # unchanged. The tile's registers need not pair, so it is compared from its chain reset on. The top pairs register by register, with the tiles and SRAMs
 # compared at their pins, so it reads their Liberty views, which flow/zpe.mk names. The top's netlist is rtl/ as
 # synthesized apart from the base layout.
-RELEASE_REVISION ?= d2194fc
-CHANGED_UNITS ?= zpe_apply zpe_status
+RELEASE_REVISION ?= 5280af0
+CHANGED_UNITS ?=
 export CHANGED_UNITS
 UNIT_LEC = $(BUILD)/unit_equivalence/$(RELEASE_REVISION)
 
@@ -82,14 +82,14 @@ $(UNIT_LEC)/zpe_tile/column_%/verdict.txt: $(BUILD)/zpe_tile/synth/synth.v tools
 $(UNIT_LEC)/zpe_tile/verdict.txt: $(foreach column,$(TILE_COLUMNS),$(UNIT_LEC)/zpe_tile/column_$(column)/verdict.txt)
 	cat $^ > $@
 
-$(UNIT_LEC)/zpe/verdict.txt: $(BUILD)/zpe/resynth/synth.v tools/unit_equivalence.sh scripts/golden_rtl.py \
+$(UNIT_LEC)/zpe/verdict.txt: $(BUILD)/zpe/synth/synth.v tools/unit_equivalence.sh scripts/golden_rtl.py \
   tests/cases/r11_sram_clock_gate.patch
 	THREADS=$(THREADS) LIBS_SS="$$LIBS_SS $(TILE_LIB_SS) $(SRAM_LIB)" \
 	  bash tools/unit_equivalence.sh zpe $(RELEASE_REVISION) $< $(@D) paired
 	echo "zpe equivalent to $(RELEASE_REVISION) with $(or $(CHANGED_UNITS),no unit) taken from rtl/" > $@
 
 # TOP EQUIVALENCE
-# The final netlist, after the metal ECO, against rtl/ as it stands.
+# The final netlist against rtl/ as it stands.
 TOP_LEC = $(BUILD)/zpe/eqcheck
 
 $(TOP_LEC)/verdict.txt: $(BUILD)/zpe/final/final.v $(wildcard rtl/*.sv) $(BUILD)/zpe_tile/abstract/zpe_tile_ss.lib \
