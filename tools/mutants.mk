@@ -37,13 +37,13 @@ mutant-tests: $(foreach entry,$(filter-out $(addsuffix :%,$(MUTANT_TESTS_OPEN)),
 	@cat $^
 
 # RELEASE 1.3'S REGISTER SLAVE
-# The fabric reset bench on rtl/ and on a copy with release 1.3's register slave (rtl/base), which it must fail.
+# The fabric reset bench on rtl/ and on a copy with release 1.3's register slave (tests/regression), which it must fail.
 FABRIC_RESET_TEST = $(BUILD)/fabric_reset_test
 
-$(FABRIC_RESET_TEST)/verdict.txt: rtl/zpe_ahb.sv rtl/base/zpe_ahb.sv $(wildcard rtl/*.sv) $(wildcard tb/*.sv) signoff/zpe.toml \
+$(FABRIC_RESET_TEST)/verdict.txt: rtl/zpe_ahb.sv tests/regression/zpe_ahb.sv $(wildcard rtl/*.sv) $(wildcard tb/*.sv) signoff/zpe.toml \
   tools/mutant_test.sh
 	mkdir -p $(BUILD)
-	diff -u --label a/rtl/zpe_ahb.sv --label b/rtl/zpe_ahb.sv rtl/zpe_ahb.sv rtl/base/zpe_ahb.sv > $(BUILD)/release_1_3_slave.patch \
+	diff -u --label a/rtl/zpe_ahb.sv --label b/rtl/zpe_ahb.sv rtl/zpe_ahb.sv tests/regression/zpe_ahb.sv > $(BUILD)/release_1_3_slave.patch \
 	  || test $$? -eq 1
 	test -s $(BUILD)/release_1_3_slave.patch
 	bash tools/mutant_test.sh $(BUILD)/release_1_3_slave.patch $(@D) zpe zpe_fabric_reset_tb
@@ -54,14 +54,14 @@ fabric-reset-test: $(FABRIC_RESET_TEST)/verdict.txt
 
 # RELEASE 1.4'S COMPUTE SIDES
 # The compute reset runs of the fabric reset bench on rtl/ and on a copy with release 1.4's compute sides of both
-# handshakes (rtl/base), which must fail at least one run of each test.
+# handshakes (tests/regression), which must fail at least one run of each test.
 COMPUTE_RESET_TEST = $(BUILD)/compute_reset_test
 COMPUTE_RESET_RUNS = compute_commit compute_counter
 
-$(COMPUTE_RESET_TEST)/release_1_4_compute.patch: rtl/zpe_apply.sv rtl/zpe_status.sv rtl/base/zpe_apply.sv rtl/base/zpe_status.sv
+$(COMPUTE_RESET_TEST)/release_1_4_compute.patch: rtl/zpe_apply.sv rtl/zpe_status.sv tests/regression/zpe_apply.sv tests/regression/zpe_status.sv
 	mkdir -p $(@D)
 	for unit in zpe_apply zpe_status; do \
-	  diff -u --label a/rtl/$$unit.sv --label b/rtl/$$unit.sv rtl/$$unit.sv rtl/base/$$unit.sv || test $$? -eq 1; \
+	  diff -u --label a/rtl/$$unit.sv --label b/rtl/$$unit.sv rtl/$$unit.sv tests/regression/$$unit.sv || test $$? -eq 1; \
 	done > $@.partial
 	test -s $@.partial
 	mv $@.partial $@
@@ -77,7 +77,7 @@ compute-reset-test: $(foreach run,$(COMPUTE_RESET_RUNS),$(COMPUTE_RESET_TEST)/$(
 # HANDSHAKE CROSSING DELAYS
 # The handshake bench with a crossing delay in every synchronizer, at both clock pairs. It must pass at the final
 # layout's delays and at the bound 2 T(hclk) >= 3 T(clk) + r + a less 50 ps, and fail 100 ps over the bound and with
-# release 1.4's compute sides (rtl/base) at the layout's delays. A run that ends without BENCH PASS or BENCH FAIL
+# release 1.4's compute sides (tests/regression) at the layout's delays. A run that ends without BENCH PASS or BENCH FAIL
 # meets no expectation.
 HANDSHAKE_DELAY_TEST = $(BUILD)/handshake_delay_test
 HANDSHAKE_DELAY_RUNS = measured_800 measured_909 bound_800 bound_909 over_800 over_909 release_800 release_909
@@ -97,8 +97,8 @@ handshake_clk_909 = 0.9091
 handshake_case = $(word 1,$(subst _, ,$(1)))
 handshake_clk = $(handshake_clk_$(word 2,$(subst _, ,$(1))))
 handshake_expect = $(if $(filter measured bound,$(call handshake_case,$(1))),pass,fail)
-handshake_files = $(if $(filter release,$(call handshake_case,$(1))),$(subst rtl/zpe_status.sv,rtl/base/zpe_status.sv,$(subst \
-  rtl/zpe_apply.sv,rtl/base/zpe_apply.sv,$(HANDSHAKE_FILES))),$(HANDSHAKE_FILES))
+handshake_files = $(if $(filter release,$(call handshake_case,$(1))),$(subst rtl/zpe_status.sv,tests/regression/zpe_status.sv,$(subst \
+  rtl/zpe_apply.sv,tests/regression/zpe_apply.sv,$(HANDSHAKE_FILES))),$(HANDSHAKE_FILES))
 
 # r and a set equal on both handshakes, with r + a the bound less MARGIN_NS: $(call handshake_even,CLK_NS,MARGIN_NS)
 handshake_even = $(shell awk 'BEGIN { d = (2 * $(HANDSHAKE_HCLK_NS) - 3 * $(1) - $(2)) / 2; \
@@ -106,7 +106,7 @@ handshake_even = $(shell awk 'BEGIN { d = (2 * $(HANDSHAKE_HCLK_NS) - 3 * $(1) -
 handshake_delays = $(if $(filter bound,$(call handshake_case,$(1))),$(call handshake_even,$(call handshake_clk,$(1)),0.05),$(if \
   $(filter over,$(call handshake_case,$(1))),$(call handshake_even,$(call handshake_clk,$(1)),-0.1),$(HANDSHAKE_MEASURED)))
 
-$(HANDSHAKE_DELAY_TEST)/%.txt: $(HANDSHAKE_FILES) rtl/base/zpe_apply.sv rtl/base/zpe_status.sv tools/mutants.mk
+$(HANDSHAKE_DELAY_TEST)/%.txt: $(HANDSHAKE_FILES) tests/regression/zpe_apply.sv tests/regression/zpe_status.sv tools/mutants.mk
 	@test -n "$(call handshake_clk,$*)" || { echo "handshake-delay-test: no clock pair in $*"; exit 1; }
 	@mkdir -p $(@D)
 	@printf '%s\n' $(call handshake_files,$*) > $(@D)/$*.f
