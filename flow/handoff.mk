@@ -23,6 +23,7 @@ HANDOFF_VIEWS = \
   gds/zpe_tile.gds:$(TILE)/final/final.gds:all:tile-final \
   gds/zpe.gds:$(TOP)/final/final.gds:all:top-final \
   lef/zpe_tile.lef:$(TILE)/abstract/zpe_tile.lef:all:tile-abstract \
+  lef/zpe.lef:$(TOP)/abstract/zpe.lef:all:top-abstract \
   netlist/zpe_tile.v:$(TILE)/final/final.v:all:tile-final \
   netlist/zpe.v:$(TOP)/final/final.v:all:top-final \
   $(foreach corner,$(HANDOFF_CORNERS), \

@@ -1,4 +1,4 @@
-.PHONY: top top-check top-synth top-floorplan top-place top-cts top-repair top-route top-eco top-final top-image top-clean
+.PHONY: top top-check top-synth top-floorplan top-place top-cts top-repair top-route top-eco top-final top-image top-abstract top-clean
 
 TOP = $(BUILD)/zpe
 TOP_SDC = constraints/zpe_func.sdc constraints/zpe_shift.sdc
@@ -34,8 +34,8 @@ $(TOP)/%: export SYNTH_EFFORT = medium
 TOP_SYNTH_SETTINGS = RTL_FILES RTL_DIRS SYNTH_EFFORT
 
 # Floorplan
-# Routed cells and taps in the strip over synthesized cells, 3,883.6 over 2,616.1 um2 in run top-13.
-$(TOP)/%: export CONTROL_GROWTH = 1.4845
+# Routed cells and taps in the strip over synthesized cells, 3,881.5 over 2,664.6 um2 in run top-17.
+$(TOP)/%: export CONTROL_GROWTH = 1.4567
 $(TOP)/%: export CONTROL_UTILIZATION = 54
 $(TOP)/%: export WEST_GAP = 1.0
 $(TOP)/%: export LAUNCH_WIDTH = 6.0
@@ -46,12 +46,11 @@ $(TOP)/%: export NORTH_ROWS = 4
 $(TOP)/%: export EAST_SITES = 22
 $(TOP)/%: export VERTICAL_CHANNEL = 1.0
 # Spare cells
-# About 1% of the strip's own routed cells, some 4,200 um2, is 42 um2, or 26 groups of 1.604 um2
-# (flow/common/spares.tcl). The strip's free rows, outside the SRAMs' halos, the blockage between them and the launch
-# regions, cover about 9,080 um2, some 350 um2 or 18.7 um square a group. Four columns at 16.752 um put one in each
-# lane of the strip: the west SRAM column, the channel between the columns, the east SRAM column and the band east of
-# it, and the SRAM columns take groups only in the strip's north and south ends. Ten rows at 26.325 um then give 28
-# groups, 44.9 um2, one for each 324 um2 of free rows, and no point at mid-height, where the strip's clock root stands.
+# About 1% of the strip's own routed cells, 3,889.8 um2 in run top-18, is 38.9 um2, or 24 groups of 1.604 um2
+# (flow/common/spares.tcl). Four columns put one in each lane of the strip: the west SRAM column, the channel between
+# the columns, the east SRAM column and the band east of it, and the SRAM columns take groups only in the strip's north
+# and south ends. Ten rows then give 28 groups, 44.9 um2 (1.15%), and no point at mid-height, where the strip's clock
+# root stands.
 $(TOP)/%: export SPARE_GRID = 4 10
 TOP_FLOORPLAN_SETTINGS = CONTROL_GROWTH CONTROL_UTILIZATION WEST_GAP LAUNCH_WIDTH SOUTH_ROWS CHANNEL_ROWS NORTH_ROWS EAST_SITES \
   VERTICAL_CHANNEL SPARE_GRID
@@ -221,6 +220,11 @@ $(TOP)/final/strip.png: $(TOP)/final/final.gds $(TOP)/final/final.def $(TILE_LEF
 	  $(TOP)/final/final.def) $$(awk '/^DIEAREA/ { print $$8 / 1000 }' $(TOP)/final/final.def) \
 	  --width 600 --out $@ > $(TOP)/final/strip.log 2>&1 || { tail -n 30 $(TOP)/final/strip.log; exit 1; }
 
+# The block's LEF for chip integration.
+$(TOP)/abstract/zpe.lef: $(TOP)/final/final.odb flow/zpe/abstract.tcl
+	mkdir -p $(@D)
+	STAGE_DIR=$(@D) DB_IN=$< $(call run_pnr,flow/zpe/abstract.tcl,$(@D),abstract)
+
 # The spare cells' tables of the integration notes, from the final DEFs of both levels, which it does not build.
 .PHONY: spare-map
 spare-map:
@@ -240,7 +244,8 @@ top-route: $(TOP)/route/route.odb
 top-eco: $(TOP)/eco/eco.odb
 top-final: $(TOP)/final/final.odb $(TOP)/final/final.gds
 top-image: $(TOP)/final/final.png $(TOP)/final/strip.png
-top: top-final top-image top-check
+top-abstract: $(TOP)/abstract/zpe.lef
+top: top-final top-image top-check top-abstract
 
 top-clean:
 	rm -rf $(TOP)

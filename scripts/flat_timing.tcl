@@ -85,6 +85,50 @@ if {[llength $unannotated]} {
   lappend faults "[llength $unannotated] loaded nets without parasitics, such as [lindex $unannotated 0]"
 }
 
+# BOUNDARY HOPS
+# The worst setup and hold slack through each tile's receiving pins, by class: the chain from the west neighbour (or
+# the strip's launch flops), the north row's results into the south row, the south row's results to the ports, and
+# the scan chains from the west neighbour in shift mode. Column 7 is nearest the clock corner, column 0 farthest.
+proc hop_slack {pins path_delay {to {}}} {
+  set options [list -through $pins -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+  if {$to ne ""} {
+    lappend options -to $to
+  }
+  set paths [find_timing_paths {*}$options]
+  if {![llength $paths]} {
+    return [list none -]
+  }
+  set path [lindex $paths 0]
+  return [list [format %.1f [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
+}
+
+if {$mode eq "func"} {
+  set hop_classes {chain {0 1} chain_in* {} pass {1} up_* {} result {1} {own_* pass_*} outputs}
+} else {
+  set hop_classes {scan {0 1} scan_in* {}}
+}
+set hops [open $reports/hops.txt w]
+puts $hops "class tile setup_ps hold_ps setup_endpoint hold_endpoint"
+foreach {class rows patterns to} $hop_classes {
+  foreach row $rows {
+    foreach column {0 1 2 3 4 5 6 7} {
+      set tile u_tile_r${row}_c${column}
+      set pins [get_pins [lmap pattern $patterns {string cat $tile/ $pattern}]]
+      if {![llength $pins]} {
+        error "flat_timing: no $class pins on $tile"
+      }
+      set endpoints [expr {$to eq "outputs" ? [all_outputs] : {}}]
+      lassign [hop_slack $pins max $endpoints] hop_setup setup_end
+      lassign [hop_slack $pins min $endpoints] hop_hold hold_end
+      if {$hop_setup eq "none" || $hop_hold eq "none"} {
+        lappend faults "$class hop into $tile has no timed path"
+      }
+      puts $hops "$class $tile $hop_setup $hop_hold $setup_end $hold_end"
+    }
+  }
+}
+close $hops
+
 # CLOCK INSERTION
 # The arrival at each flop's clock pin, early and late, from the report of that pin. Macros are not flops. A flop
 # whose clock a constant stops (a deskew stage that the column strap leaves unused) has no arrival in func mode.
