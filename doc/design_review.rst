@@ -551,3 +551,67 @@ A second review, of the testbenches against the interface note, was made after t
      - the handshake bench; a copy that lands one edge late fails it
 
 Checked and found correct: every altered copy that lets an acknowledge rise during a reset, takes a snapshot twice, keeps ``config_lost`` when a landed commit is erased, shortens or lengthens the settle register, reads ``COMMIT`` 0 too early, drops or delays a ``COMMIT`` write during a reset, or lets bit 1 alone clear ``config_lost``, was caught; the fabric reset bench's exact wait states and the range where a handshake was cut, with an overlapping ``rst_n``; all nine orders of the two resets are met in ``test=both_resets``; the fabric reset bench passes seeds 4 to 7. Not reviewed: the netlist runs, the handshake bench's runs at and over the bound and on release 1.4, the locked testbench's own reset tests, and the mutant test script.
+
+Release 2.0
+-----------
+
+Release 2.0 re-lays the top on channels and margins sized from what they hold. Its plan (sections Floorplan, Power grid and Clock) was reviewed independently, with the requirements, against the routed layouts of runs top-17 and top-18, by recomputing every width, area and bound and working cases at the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - The plan dropped the input ports' clock advance for its 9.5 ps of setup at sign-off. That loss lies on ``quad_valid`` into ``u_bins.drain[4]``, which the advance does not touch, and the same ``u_bins`` endpoints moved both ways between the two layouts (``bin_count[2]`` from +20.5 to +68.8 ps). The paths into and out of the advanced registers kept more than 50 ps. The stated bound on setup was also wrong: an earlier launch gains setup and loses hold.
+     - serious
+     - The bound reads setup into the advanced registers and hold out of them. The decision rests on the gain (222 buffers, 19 um2 of cells, no change in the strip's width, and the power) and on the skew counted with OCV, which the advance takes over 100 ps. The setup figure is kept as spread between layouts.
+     - run top-17, both layouts through sign-off's slack, clocks, power and IR
+   * - N2
+     - The plan said the buffers would move only where a port register feeds a register or an SRAM with no logic between. 326 of the 345 that came back lie on paths through logic, and the table left out the flop-to-flop, scan shift and output port classes.
+     - minor
+     - The prediction and the table are corrected, and the output ports' 48 fewer buffers are marked as spread between layouts.
+     - ``scripts/hold_classes.py`` on both final netlists of run top-17
+   * - N3
+     - The plan counted the 100 ps skew only as the spread of late arrivals (45.2 ps with the advance) and did not say which measure the limit uses. Counted latest late against earliest early, the advance gives 104.0 ps.
+     - minor
+     - The plan gives both counts, and the advance's cap under the stricter one (about 12 ps on the kept layout).
+     - the flow's clock report and ``make checks`` flat timing, run top-18
+   * - N4
+     - The block is 1.85 to 1, against "about 2:1". The plan put this down to the 2-by-8 array, which holds only for the tile's aspect of 2.537. A tile of the same area with another aspect would give 2:1 at about the same block area.
+     - minor
+     - The tile is kept unchanged, as release 2.0 requires, so the ratio stands at 1.85 to 1 and the plan and the integration notes say so. A new tile aspect is left to a tile re-spin.
+     - none
+   * - N5
+     - The clock section still gave release 1.0's insertion figures (400.1 to 500.8 ps, about 340 ps in the top tree) and release 1.3's mean arrivals.
+     - minor
+     - Replaced by run top-18's figures.
+     - run top-18, flat timing and sign-off's clocks check
+   * - N6
+     - The two-row horizontal channel was cited to run top-18's layout, which has three rows. The zero-row result came from a separate two-row floorplan.
+     - minor
+     - The table cites the two-row trial.
+     - run top-18, the two-row floorplan's row check
+   * - N7
+     - The south margin's derivation over the 35.6 um pin span gave 5.006 rows, which the table's own rule rounds to 6, while over the tile pitch the buffers need 3.6.
+     - minor
+     - The table gives both counts, and the plan says why 5 rows are kept over 4: the strip would take the next grid step and the block would shrink by 71 um2 only.
+     - computed with the floorplan's rules, not laid out
+   * - N8
+     - The grid table gave one position for both supplies on M8 and M9. VDD lies at 14.8 + 21.6k.
+     - minor
+     - Corrected.
+     - the routed DEF
+   * - N9
+     - The strip's 60.44 um floor left out the west gap and the launch regions, and the advance table labelled the whole block's cell area as the top's own.
+     - minor
+     - Corrected.
+     - none
+
+Checking the same sections against the routed layout found two more claims that did not hold. The plan said the 1.170 um vertical channels carry no clock track, but where an M7 strap stands over a tile's west edge the router takes M5 inside the channel (``clk_tap_6_out`` in run top-18). One track fits, and the plan now says so. The plan also gave the strip's routed utilization alone, while ``make top`` checks it at the repair stage, where it is 52.8%, 0.8 points inside the band. The plan gives both.
+
+Checked and found correct: the die of 463.806 x 251.100 um (116,461.7 um2) and every channel, margin and band row count against the floorplan script; the strip's width and its 54.0% routed; the top's spare grid (28 groups, 1.15%, no point at mid-height); the strap offsets and the bands that they join; the port edges; the trunk buffer spacing; the clocks check's bound of about 35 ps, with SS binding; every boundary hop's hold at FF. Not reviewed: the power comparison, the tile, and scan stitching with an advance in shift mode, which was never built.

@@ -286,22 +286,58 @@ Routed, the tile's cells and taps fill 60.4% of its core (run tile-10). The cloc
 
 In release 1.2 the deskew ring takes the tile's synthesized area to 2,751.1 um2, and the same rule gives a core of 46.710 x 118.530 um and a die of 47.790 x 119.610 um, 5,716.2 um2. Routed, its cells and taps fill 61.1% of the core, and 60.7% at the clock tree stage (run signoff-06).
 
-The top follows the data flow from west to east (run top-14):
+The top follows the data flow from west to east. Release 2.0 keeps the tile of releases 1.3 to 1.5 (47.790 x 119.610 um) and sets every channel and margin from what it holds, where releases 1.2 to 1.5 gave each channel the 10 um ceiling and the margins 5 to 6 um. Each width below is the least that holds its row's contents, rounded up to the floorplan's grid: macro origins lie on a 0.192 um grid (a common multiple of the M4 to M7 track pitches), rows are 0.27 um high and sites 0.054 um wide, and the tap stage keeps rows 2 um off every macro. The contents are counted on the routed layouts of runs top-17 and top-18.
 
-* Two rows of 121.500 um tiles with a 9.828 um channel, and margins of 5.184 um south and 5.238 um north, give a die height of 263.250 um.
-* The control strip holds the top's routed cells and the four SRAMs at 54%. In run top-13 the strip's routed cells and taps came to 3,883.6 um2 for 2,616.1 um2 synthesized, a growth of 1.4845, so (3,883.6 + 4 x 1,404.5) / (0.54 x 263.25) = 66.84 um, and the strip is 67.008 um wide. Its floor is 60.44 um, two SRAM columns of 16.72 um with a channel of about 20 um between them. Routed, the strip holds 3,954.4 um2 of cells and taps, 54.3% with the SRAMs, and 53.8% at the repair stage, which ``make top`` checks (run top-15).
-* Eight columns of 48.492 um tiles at a pitch of 58.368 um (channels of 9.876 um) and an east margin of 6.042 um give a die width of 530.118 um, so the block is 530.118 x 263.250 um, 139,553.6 um2 and 2.01 to 1.
-* With the release 1.2 tile the same steps give a block of 525.150 x 259.470 um, 136,261 um2 and 2.02 to 1, with channels of 9.810 and 9.990 um. The strip holds 54.1% at the repair stage and 54.7% routed (run signoff-06).
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - What it holds
+     - Width it needs
+     - Width chosen
+   * - Each of the 7 vertical channels
+     - No rows, since the tap stage's 2 um halos of both tiles overlap. The chain links and the scan and enable links cross it straight on M4, pin to pin (284 chain bits, 4 scan bits and the enable a tile). The clock branch of the column runs on M7 over the tiles' edge and drops to each ``clk`` pin on M6, or on M5 inside the channel where an M7 strap stands over the edge (column 6 in run top-18), one track. The top's grid keeps 0.5 um off each tile.
+     - 1.0 um (the grid's keep-out on both sides)
+     - 1.170 um, a tile pitch of 48.960 um on the 0.192 um grid
+   * - Horizontal channel
+     - 2 um halos on both sides. Rows for each column's trunk buffer and tap (``BUFx12f``, 18 sites), one above the other at the mouth of its vertical channel, 28 delay buffers of the tree (``BUFx4``), 18 buffers from timing repair, 24 ties of the south row's ``tile_column`` pins and 40 taps: 10.2 um2 in all, 3.3% of the rows. The 186 pass-through bits of each column cross it straight on M5, and one M6 strap pair runs along it.
+     - 4 um of halo and 2 rows for the trunk buffer and the tap. With 2 rows the tap stage removed the band between the two rows of tiles' halos (the floorplan of a two-row trial in run top-18, at a die of 464.022 x 250.830 um, found 0 rows), so 3.
+     - 3 rows, 5.190 um (tile row pitch 124.800 um)
+   * - South margin
+     - A 2 um halo and the result ports' buffers below the south tiles. Each south tile drives 372 result pins (``own_*`` and ``pass_*``) over 35.6 um of its south edge, and each bit leaves the block straight below its pin through a ``BUFx2`` (5 sites, 0.27 um), with 24 more buffers for the tied bits 31:30. That is 396 buffers, 106.9 um of row, under 35.6 um of edge.
+     - At the placement density of 0.60, 106.9 / (48.96 x 0.60) = 3.6 rows over the tile pitch, and 5.0 over the pin span alone; 4 rows and 2 um of halo are 3.080 um
+     - 5 rows, 3.456 um (the first tile row at y = 3.456 on the 0.192 um grid)
+   * - North margin
+     - A 2 um halo and the ties of the north row's ``up_*`` and ``tile_column`` pins: 189 ``TIELOx1`` or ``TIEHIx1`` (3 sites each) a tile, 30.6 um of row under 35.6 um of edge, 1.4 rows at a density of 0.60. The tap stage drops a band of fewer than 4 rows between a macro's halo and the core's edge, so the floorplan's row check fails at 3.
+     - 4 rows (the tap stage's least band) and 2 um of halo: 3.080 um
+     - 4 rows, 3.234 um with the die height rounded to whole rows
+   * - East margin
+     - A 2 um halo east of column 7 and one column of rows for the trunk: a ``BUFx12f`` (18 sites) between two endcaps of 2 sites, at most every 60 um from the ``clk`` pin down to the channel (4 buffers), and the 8 scan output buffers. An M5 strap pair at the core's edge joins these rows.
+     - 22 sites (1.188 um) and 2 um of halo: 3.188 um
+     - 22 sites, 3.216 um with the die width rounded to whole sites
+   * - Strip's edge against column 0
+     - Column 0 abuts the strip, whose east 2 um are the tap stage's halo. The chain launch regions (6 um) and column 0's tap stand in the strip's rows west of it, as in release 1.5.
+     - 2 um inside the strip's width
+     - no channel; the strip's width follows from its utilization
+
+The south margin has one row more than its buffers need over the tile pitch. With 4 rows the die would lose one row, 0.27 um, but the strip would then need 70.133 um for its 54% and take the next grid step, 70.272 um, so the block would be 464.022 x 250.830 um, 116,390.6 um2, 71 um2 (0.06%) less, with the result buffers packed at 0.55 over each tile pitch. We kept 5 rows. The 4-row outline was computed with the floorplan's rules and not laid out.
+
+The control strip holds the top's routed cells and the four SRAMs at 54%. Its width is (cells x growth + 4 x 1,404.5) / (0.54 x die height), where the growth is what the routed strip of the previous run showed over its own synthesized cells, 1.4567 in run top-17 (3,881.5 um2 of routed cells and taps for 2,664.6 um2 synthesized), which gives 70.080 um. Routed, the strip then holds 9,507.7 um2 of cells, taps and SRAMs, 54.0% (run top-18), and 52.8% at the repair stage, which ``make top`` checks against the same band, 0.8 points inside it. The floor is 60.44 um: the 1.0 um gap at the west edge, two SRAM columns of 16.72 um with a channel of 20 um between them, and the 6.0 um launch regions.
+
+The widths give a block of 463.806 x 251.100 um, 116,461.7 um2 (run top-18), against the specification's 125,000 um2 and release 1.5's 525.150 x 259.470 um, 136,261 um2. The tiles take 91,458.6 um2 of it and the strip 17,597.1 um2, so the channels and margins take 7,405.9 um2, against 27,117.0 um2 in release 1.5. The block is 1.85 to 1, where release 1.5 was 2.02 to 1: the 2-by-8 array of tiles sets the ratio once the channels carry no slack, and the width lost the most, 8.6 um at each of seven channels.
+
+Releases 1.0 to 1.5 derived the die from 10 um channels (run top-14): 530.118 x 263.250 um with the first tile, and 525.150 x 259.470 um, 136,261 um2 with the release 1.2 tile, whose strip was 68.160 um wide.
+
 * The SRAMs stand in two columns of two in the strip. The west column is mirrored so that both columns' pins face the channel between them, where the request path and bin control sit. Port flops, the register slave and the bias unit fill the strip's north and south ends.
 * The chain launch flops are held in regions at the strip's east side, level with each row's ``chain_in`` pins.
-* The result ports leave the south edge straight below the tile pin that drives each bit, and ``res_valid``, ``res_tag``, ``res_attr``, ``res_credit`` and ``res_idle`` at the south end of the strip. The register slave, primitive and request ports are on the west edge, ``clk`` at the northeast corner and the scan outputs on the east edge.
+* The result ports leave the south edge straight below the tile pin that drives each bit, and ``res_valid``, ``res_tag``, ``res_attr``, ``res_credit`` and ``res_idle`` at the south end of the strip. The register slave, primitive and request ports are on the west edge, ``clk`` on the north edge over the east margin and the scan outputs on the east edge.
 
 Both levels carry spare cells, so that a fault in a tile or in the top's own logic can be mended in metal alone. The main flow places them ahead of global placement (``flow/common/spares.tcl``), the tile's at its scan stage and the top's at its floorplan, in groups on a regular grid, fixed, so that placement and repair work around them. A group holds what a typical metal fix takes, all RVT: two scan flops (``SDFHx1``, as the scan swap gives), a ``NAND2x1``, a ``NOR2x1``, two ``INVx2``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1``, which serves with an inverter as the multiplexer that the kit lacks (its LEFs hold no MUX2), a ``BUFx2``, a ``TIEHIx1`` and the ``TIELOx1`` that holds every logic input of the group low. That is 110 sites, 5.94 um of row, 1.604 um2, laid out in two neighbouring rows. The budget is about 1% of each level's cell area, and the grid follows from it:
 
 * Tile: 1% of the 3,420.5 um2 of routed cells and taps is 34.2 um2, 21 groups. A grid of 3 columns by 7 rows over the whole core of 47.412 x 120.420 um has pitches of 15.804 and 17.203 um, near square, and gives 21 groups, 252 cells and 33.7 um2 (0.98%), so that every point of the core lies within 7.9 um across and 8.6 um up of a group's grid point.
-* Top: 1% of the strip's own 4,200 um2 is 42 um2, 26 groups. The strip's free rows, outside the SRAMs' halos, the blockage between them and the launch regions, cover about 9,080 um2, some 350 um2 or 18.7 um square a group. Four columns at a pitch of 16.752 um put one in each lane of the strip: the west SRAM column, the channel between the columns, the east SRAM column and the band east of it, and the SRAM columns take groups only at the strip's north and south ends. Ten rows at 26.325 um then give 28 groups, 336 cells and 44.9 um2 (1.07%), one for each 324 um2 of free rows, and no grid point at mid-height, where the strip's clock root stands.
+* Top: 1% of the strip's own routed cells and taps, 3,889.8 um2 in run top-18, is 38.9 um2, 24 groups. Points inside the SRAMs' halos, the blockage between them and the launch regions get no group. Four columns at a pitch of 17.520 um put one in each lane of the strip: the west SRAM column, the channel between the columns, the east SRAM column and the band east of it, and the SRAM columns take groups only at the strip's north and south ends. Ten rows at 25.110 um then give 28 groups, 336 cells and 44.9 um2 (1.15%), and no grid point at mid-height, where the strip's clock root stands. Nine rows would put a point there.
 
-The logic cells, the ties and the tie nets are dont_touch, so that repair neither uses nor removes them. The flops are left free, since the tree builder must connect their clock pins. They are clocked from a free-running net, since a flop on a gated leaf would hold its power-up value until its gate first opened: in the tile the clock port's net, ahead of every clock gate, and at the top the port net of the clock that most of the group's 32 nearest flops are on after global placement, which gives ``hclk`` to the two groups among the register slave's flops and ``clk`` to the rest. They take the scan enable and join the chains like any other flop, the tile's stitched by place after global placement and the top's leaf by leaf behind the tree. No chain ends on a spare flop, whose tied data input would hold its scan output in functional mode. The utilization figures count the spare cells like any other: they take 0.59 points of the tile's core and 0.25 points of the strip. With them the release 1.2 tile holds 60.7% at the clock tree stage and 61.1% routed, and the strip 54.1% at the repair stage and 54.7% routed, all within 2 points of the targets (run signoff-06). The integration notes list every spare cell.
+The logic cells, the ties and the tie nets are dont_touch, so that repair neither uses nor removes them. The flops are left free, since the tree builder must connect their clock pins. They are clocked from a free-running net, since a flop on a gated leaf would hold its power-up value until its gate first opened: in the tile the clock port's net, ahead of every clock gate, and at the top the port net of the clock that most of the group's 32 nearest flops are on after global placement, which gives ``hclk`` to the two groups among the register slave's flops and ``clk`` to the rest. They take the scan enable and join the chains like any other flop, the tile's stitched by place after global placement and the top's leaf by leaf behind the tree. No chain ends on a spare flop, whose tied data input would hold its scan output in functional mode. The utilization figures count the spare cells like any other: they take 0.59 points of the tile's core and 0.26 points of the strip. With them the release 1.2 tile holds 60.7% at the clock tree stage and 61.1% routed, and the strip 54.1% at the repair stage and 54.7% routed, all within 2 points of the targets (run signoff-06). The integration notes list every spare cell.
 
 RTL freeze
 ----------
@@ -313,18 +349,95 @@ The outlines are derived from routed areas (section Floorplan), which needs no R
 Power grid
 ----------
 
-The tile has M1 and M2 rails under every row, M5 and M6 straps at a pitch of 5.4 um, and its supply pins on the M6 straps, so it uses no layer above M6. The top has the same rails and M5 and M6 straps over the control strip and the channels, M7 straps at 10.8 um that join its own M6 straps and the tiles' M6 pins, and a mesh of 1.6 um straps on M8 and M9 at 21.6 um. The M5 straps reach the SRAMs' supply pins on M4 and are joined to M6 at every crossing, every 5.4 um. The tile pitch of 58.368 um is not a multiple of the M7 pitch, so the M7 straps fall at a different offset over each column, and the top's drop is taken from the sign-off analysis of the whole block rather than from one tile. The static drop limit of 2% is shared as 0.5% inside the tile and 1.5% at the top, since the drops add.
+The tile has M1 and M2 rails under every row, M5 and M6 straps at a pitch of 5.4 um, and its supply pins on the M6 straps, so it uses no layer above M6. The top has the same rails and M5 and M6 straps over the control strip and the channels, M7 straps at 10.8 um that join its own M6 straps and the tiles' M6 pins, and a mesh of 1.6 um straps on M8 and M9 at 21.6 um. The M5 straps reach the SRAMs' supply pins on M4 and are joined to M6 at every crossing, every 5.4 um. The tile pitch is not a multiple of the M7 pitch, so the M7 straps fall at a different offset over each column, and the top's drop is taken from the sign-off analysis of the whole block rather than from one tile. The static drop limit of 2% is shared as 0.5% inside the tile and 1.5% at the top, since the drops add.
+
+Every strap is placed from the die's origin, and pdngen cuts the top's straps 0.5 um short of each tile. In release 2.0 the channels and margins are narrow, so each band of rows must still cross a strap of each supply, or its rails would be fed only from their ends, up to 390 um away. The offsets and the bands are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - VSS and VDD positions (um)
+     - Bands that they join
+   * - M5, vertical, 0.12 um
+     - x = 0.300 + 5.4k and 0.492 + 5.4k, and a pair at the core's east edge
+     - every row of the strip, the channel and the south and north margins, every 5.4 um; the east margin's rows only through the edge pair
+   * - M6, horizontal, 0.288 um
+     - y = 0.513 + 5.4k and 0.897 + 5.4k
+     - the south margin at 0.513 and 0.897, the channel (y 123.066 to 128.256) at 124.713 and 125.097, the north margin at 248.913 and 249.297
+   * - M7, vertical, 0.544 um
+     - x = 2.0 + 10.8k and 7.4 + 10.8k, and a pair at the core's east edge
+     - the M6 straps, and the tiles' M6 supply pins at four or five pairs a tile
+   * - M8 and M9, 1.6 um
+     - 4.0 + 21.6k and 14.8 + 21.6k
+     - the mesh, joined to M7
+
+The channel's M6 pair lies 1.6 um above the south tiles' top edge and 3.1 um below the north tiles' bottom edge, inside the grid's keep-out on both sides, so the channel's three rows reach M6 and M7 through the M5 straps every 5.4 um. A channel pitch that put the pair within 0.5 um of a tile would lose it, and the floorplan would then need another offset. The grid's connectivity check in the layout tool finds every shape of VDD and VSS connected (run top-17), and sign-off's grid check passes on run top-18.
 
 Clock
 -----
 
-The compute clock enters at the northeast corner. Its trunk runs down the east margin to the horizontal channel between the rows and west along it, with a buffer 3 um from the pin and then at most every 60 um, and taps in the vertical channels reach each tile's clock pin at mid-height, so both rows lie at the same distance from the trunk. Column 0 abuts the strip, so its tap stands in the strip's east side, 4.9 um west of the tiles. The control strip gets a branch balanced to the tiles. We budget at most 300 ps of insertion in the top tree and 240 ps inside the tile, so that the late arrival with 5% OCV stays within the limit of 595 ps, with skew within 100 ps (design review finding R10).
+The compute clock enters on the north edge over the east margin, at the northeast corner. Its trunk runs down the east margin to the horizontal channel between the rows and west along it, with a buffer 3 um below the pin and then at most every 60 um. At the mouth of each vertical channel a trunk buffer and the column's tap stand one above the other in the horizontal channel, and the tap drives the clock pins of both tiles of its column, at the middle of their west edges, so both rows lie at the same distance from the trunk. The branch to each pin runs on M7 over the tile's west edge and drops to the pin on M6. Where an M7 strap stands over that edge, the router takes M5 inside the vertical channel instead (column 6 in run top-18), one track of the channel's 1.170 um. Column 0 abuts the strip, so its tap stands in the strip's east side.
 
 Inside the tile the tree starts at the west-edge pin and is built from SLVT buffers of BUFx12f to BUFx24 only, in six levels. The tree builder's own choice of RVT cells gave 267 ps of late insertion at SS, over the budget, and twice the hold buffers. The SLVT tree gives 173 ps at SS with OCV (run tile-05). On the resized tile, sign-off measures a mean arrival of 160.3 ps at SS over the tile's registers, with 14.7 ps of skew (run signoff-04).
 
 At the top the trunk is built by the flow's own script from SLVT BUFx12f buffers, one at the mouth of every vertical channel, and one tap a column drives both tiles of the column. The tree builder works only below the roots of the strip's groups. It does not balance gated branches against free ones, so every column, every clock gate, the free flops and each SRAM form a group with a root of its own, and delay buffers ahead of the roots bring each group's mean arrival to that of the latest. ``hclk`` is built the same way from a root at the middle of its flops, with its free flops and its clock gate as groups of their own. Each SRAM is clocked through a clock gate of its own on its enable, because the macro's Liberty charges 1.35 pJ on every clock edge, enabled or not. The tree stage places each gate beside its SRAM's clock pin, feeds the four from a root of their own beside the strip's root, so that their long wires load no flop group's root net, builds no tree below them and puts one buffer between each gate and its pin. Each SRAM is balanced as a group from its gate's clock pin.
 
 Port budgets count from the mean arrival at the level's registers, with the launching register taken at its early arrival and the capturing one at its late arrival. An input path therefore needs about 5% of the clock's latency on each side as minimum delay, some 30 ps at FF, even at a register clocked exactly at the mean, and these paths take hold buffers by design. Flat timing takes the mean over the tiles' registers as well, and its reference register reaches the request port's registers up to 9 ps shorter than the top's own, so the repairs give the registers of the compute clock's input ports 12 ps more hold margin (run top-15).
+
+Port registers' clock schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.5 most of the top's hold buffers sat on the 515 input-port endpoints: 3,103 of 3,711, 2,409 of them on ``quad_data`` and 694 on ``prim_data``. These registers (``u_request`` and ``u_prim``, each behind its own input clock gate ``u_gate_input``) capture the port directly, and their hold at FF needs the minimum delay that the port budget leaves: the input changes at the early mean arrival plus 0 ps, the register is clocked at its late arrival, and the hold margin of 12 ps and the 8 ps uncertainty come on top. A register whose group is clocked earlier needs less delay, and the tree stage can give a group an earlier arrival (``CLOCK_ADVANCE`` ps at SS on the named gates' roots, ``CLOCK_ADVANCE_GROUPS``) in place of the buffers.
+
+The advance is bounded three ways:
+
+* Sign-off's clocks check holds every register on a port path within 5% of the period of the mean port arrival, 40 ps at 800 ps, at every corner. SS binds, since the tree's delays there are about 1.5 times those at FF. In run top-17 without an advance the earliest port register, ``u_launch.north_payload[187]``, lies 15.9 ps before the mean at SS, and the input registers about 5 ps before it (24.8 ps with an advance of 20 ps), so an advance can reach about 35 ps.
+* The skew across the block stays within 100 ps. ``make checks`` counts it as the spread of the late arrivals over every flop of the block in flat timing, which reads 45.2 ps with an advance of 20 ps (run top-17). Counted with OCV, latest late against earliest early, the flow's clock report reads 93.2 ps without an advance and 104.0 ps with it, since the advanced registers become the earliest. On that count the skew caps the advance at about 17 ps on run top-17's layout and 12 ps on run top-18's, whose earliest register, ``u_request.request_slots[126]``, arrives at 392.8 ps against a latest of 481.2 ps.
+* A port path into an advanced register loses the advance, less the hold delay that comes off it, and a path out of it gains the advance, less any hold delay that repair adds. In run top-17 the worst ``quad_data`` path into ``u_request.input_data`` went from +53.5 to +56.3 ps at SS and the worst path out of ``u_prim.input_word`` from +95.4 to +83.7 ps, both far above the 20 ps that the top keeps (section Timing margins of the release notes).
+
+Each port register passes the advance on to the registers and SRAM inputs that it feeds, whose hold paths become shorter by as much. We predicted that the buffers would move where a port register feeds another register or an SRAM with no logic between. In run top-17 they moved mostly to paths through logic. The input port endpoints behind logic, such as ``quad_valid`` and ``prim_valid`` into ``u_bins.beat_pending``, ``u_bins.bin_state`` and ``u_bins.drain``, are not advanced and keep the buffers that their hold needs (100 in run top-17), since those paths also carry the top's worst setup.
+
+Run top-17 routed the same floorplan twice, without an advance and with 20 ps on both input gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - No advance
+     - 20 ps advance
+   * - hold buffers, all
+     - 3,362
+     - 3,140
+   * - input port (``quad_data``, ``prim_data``, others)
+     - 2,634 (1,961, 668, 5)
+     - 2,089 (1,560, 525, 4)
+   * - flop to flop through logic
+     - 203
+     - 529
+   * - SRAM input
+     - 283
+     - 302
+   * - flop to flop, scan shift, output port
+     - 45, 40, 57
+     - 75, 36, 9
+   * - cells, cell area of the block's netlist (tiles and SRAMs included)
+     - 30,385, 101,172.0 um2
+     - 30,233, 101,152.7 um2
+   * - strip's cells, taps and SRAMs
+     - 9,499.4 um2
+     - 9,484.3 um2
+   * - setup at SS, sign-off
+     - +20.5 ps (``prim_valid`` to ``u_bins.bin_count[2]``)
+     - +11.0 ps (``quad_valid`` to ``u_bins.drain[4]``)
+   * - power on the workload at TT
+     - 277.4 mW
+     - TRIAL_POWER
+   * - port registers at SS, sign-off's clocks check
+     - 15.9 ps from the mean
+     - 24.8 ps from the mean (``u_prim.input_word[103]``)
+
+The advance removed 545 input-port buffers, and 326 came back on flop-to-flop paths through logic, 30 on paths with no logic between and 19 at SRAM inputs. The output ports' 48 fewer buffers lie on paths that the advance does not touch, and we take them, with the setup at sign-off, for the spread between two layouts: the same ``u_bins`` endpoints moved both ways between the runs (``drain[4]`` from +28.8 to +11.0 ps, ``bin_count[2]`` from +20.5 to +68.8 ps). In all the advance saved 222 buffers and 19 um2 of cells, which leave the strip's width on its 0.192 um grid unchanged, and TRIAL_POWER_DELTA of power. It takes the clock's spread counted with OCV over 100 ps, and at the 12 ps that this count allows on the kept layout it would save about half as much. It is not kept: ``CLOCK_ADVANCE`` stays 0, and the input ports keep their hold buffers.
 
 Routed and extracted, flat timing reaches the flops from the corner pin in 400.1 to 500.8 ps at SS, the tiles' flops included, against the limit of 595 ps, with 37.2 ps between the late arrivals (run signoff-04). The top tree thus takes about 340 ps, over its budget of 300 ps, which the tile's 160 ps leave room for. Sign-off measures mean arrivals at the top's own registers of 456.3 ps for ``clk`` and 109.7 ps for ``hclk`` at SS.
 
