@@ -1,12 +1,14 @@
 Groutite-ZPE integration notes
 ==============================
 
-Groutite-ZPE is one hard block of 525.150 x 259.470 um for each raster partition (530.118 x 263.250 um in releases 1.0 and 1.1). It is placed with its long side along the partition's depth test unit, which takes the results on the block's south edge. Inside, a control strip with the four SRAMs lies along the west edge, and a 2 by 8 array of evaluation tiles fills the rest. These notes give what the partition must provide around the block. The ports and registers are in the interface note, and the sizes are derived in the plan.
+Groutite-ZPE is one hard block of 463.806 x 251.100 um (116,461.7 um2, 1.85 to 1) for each raster partition. Releases 1.2 to 1.5 were 525.150 x 259.470 um, and releases 1.0 and 1.1 530.118 x 263.250 um, so the partition places release 2.0 anew. It is placed with its long side along the partition's depth test unit, which takes the results on the block's south edge. Inside, a control strip with the four SRAMs lies along the west edge, and a 2 by 8 array of evaluation tiles fills the rest. These notes give what the partition must provide around the block. The ports and registers are in the interface note, and the sizes are derived in the plan.
 
 Outline and pins
 ----------------
 
-Every pin lies on the outline. The register slave, the primitive port, the request port, ``hclk``, both resets and the scan inputs are on the west edge, on M6. The result ports are on the south edge, on M5, each depth and mask bit below the tile that produces it, with ``res_valid``, ``res_tag``, ``res_attr``, ``res_credit`` and ``res_idle`` at the south end of the control strip. ``clk`` is on M5 at the northeast corner, and the scan outputs are on the east edge. The tile's pins are listed as well, for the flat views and the tile's own GDS.
+Every pin lies on the outline. The register slave, the primitive port, the request port, ``hclk``, both resets and the scan inputs are on the west edge, on M6. The result ports are on the south edge, on M5, each depth and mask bit below the tile that produces it, with ``res_valid``, ``res_tag``, ``res_attr``, ``res_credit`` and ``res_idle`` at the south end of the control strip. ``clk`` is on M5 on the north edge at x 462.204 um, over the east margin at the northeast corner, and the scan outputs are on the east edge. The tile's pins are listed as well, for the flat views and the tile's own GDS.
+
+The tables below give each bus's span and pitch. ``doc/block_pins.csv`` gives the centre of every one of the block's 3,818 signal pins, with its edge, direction and layer, and the block's LEF in the hand-off (``lef/zpe.lef``) gives each pin's shape. Both are generated from the final DEF by ``make pin-map`` and ``make top-abstract``.
 
 .. include:: pin_map.rst
 
@@ -16,7 +18,7 @@ Keep-outs and channels
 * The block's wiring and grid take every layer from M1 to M9 inside its outline. Signals run on M1 to M7, and M8 and M9 carry power only. The partition places no cell and routes no wire inside the outline.
 * The block's rows reach the outline on every edge, so its cells can stand right at it. The partition must keep its own cells far enough from the outline to meet the kit's spacing rules across the edge, since the block's own DRC does not check them.
 * Every pin is reached from outside on its own layer, in that layer's direction: M6 westwards, M5 southwards, M4 and M6 eastwards, and M5 northwards for ``clk``. The west pins stand at least two M6 tracks apart (0.128 um), and the result bits on neighbouring M5 tracks (0.048 um), so the result wires must leave the edge straight, one track each.
-* The result bits on the south edge lie below the tiles that drive them, from x 73.5 to 517.6 um. The depth test unit takes them straight south, so the partition keeps its M5 tracks below that span free of other wiring.
+* The result bits on the south edge lie below the tiles that drive them, from x 76.2 to 454.5 um. The depth test unit takes them straight south, so the partition keeps its M5 tracks below that span free of other wiring.
 
 Supply
 ------
@@ -181,6 +183,10 @@ Hand-off views
      - ``lef/zpe_tile.lef``
      - all
      - Abstract of the routed tile.
+   * - LEF of the block
+     - ``lef/zpe.lef``
+     - all
+     - Abstract of the routed top, with its outline, every pin's shape and every layer that it uses blocked, for placing the block in the partition. New in release 2.0.
    * - Liberty of the tile
      - ``lib/zpe_tile_{ss,tt,ff}.lib``
      - each

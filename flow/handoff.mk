@@ -164,4 +164,5 @@ handoff-timing:
 # The integration notes include the pin map, which is written from the final views and committed.
 .PHONY: pin-map
 pin-map:
-	python3 scripts/pin_map.py --tile-lef $(TILE)/abstract/zpe_tile.lef --block-def $(TOP)/final/final.def -o doc/pin_map.rst
+	python3 scripts/pin_map.py --tile-lef $(TILE)/abstract/zpe_tile.lef --block-def $(TOP)/final/final.def -o doc/pin_map.rst \
+	  --pins-csv doc/block_pins.csv
