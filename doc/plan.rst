@@ -432,12 +432,12 @@ Run top-17 routed the same floorplan twice, without an advance and with 20 ps on
      - +11.0 ps (``quad_valid`` to ``u_bins.drain[4]``)
    * - power on the workload at TT
      - 277.4 mW
-     - TRIAL_POWER
+     - 277.1 mW
    * - port registers at SS, sign-off's clocks check
      - 15.9 ps from the mean
      - 24.8 ps from the mean (``u_prim.input_word[103]``)
 
-The advance removed 545 input-port buffers, and 326 came back on flop-to-flop paths through logic, 30 on paths with no logic between and 19 at SRAM inputs. The output ports' 48 fewer buffers lie on paths that the advance does not touch, and we take them, with the setup at sign-off, for the spread between two layouts: the same ``u_bins`` endpoints moved both ways between the runs (``drain[4]`` from +28.8 to +11.0 ps, ``bin_count[2]`` from +20.5 to +68.8 ps). In all the advance saved 222 buffers and 19 um2 of cells, which leave the strip's width on its 0.192 um grid unchanged, and TRIAL_POWER_DELTA of power. It takes the clock's spread counted with OCV over 100 ps, and at the 12 ps that this count allows on the kept layout it would save about half as much. It is not kept: ``CLOCK_ADVANCE`` stays 0, and the input ports keep their hold buffers.
+The advance removed 545 input-port buffers, and 326 came back on flop-to-flop paths through logic, 30 on paths with no logic between and 19 at SRAM inputs. The output ports' 48 fewer buffers lie on paths that the advance does not touch, and we take them, with the setup at sign-off, for the spread between two layouts: the same ``u_bins`` endpoints moved both ways between the runs (``drain[4]`` from +28.8 to +11.0 ps, ``bin_count[2]`` from +20.5 to +68.8 ps). In all the advance saved 222 buffers and 19 um2 of cells, which leave the strip's width on its 0.192 um grid unchanged, and 0.3 mW of power at TT on the workload (277.4 to 277.1 mW). It takes the clock's spread counted with OCV over 100 ps, and at the 12 ps that this count allows on the kept layout it would save about half as much. It is not kept: ``CLOCK_ADVANCE`` stays 0, and the input ports keep their hold buffers.
 
 Routed and extracted, flat timing reaches the flops from the corner pin in 400.1 to 500.8 ps at SS, the tiles' flops included, against the limit of 595 ps, with 37.2 ps between the late arrivals (run signoff-04). The top tree thus takes about 340 ps, over its budget of 300 ps, which the tile's 160 ps leave room for. Sign-off measures mean arrivals at the top's own registers of 456.3 ps for ``clk`` and 109.7 ps for ``hclk`` at SS.
 
