@@ -579,7 +579,7 @@ Release 2.0 re-lays the top on channels and margins sized from what they hold. I
    * - N3
      - The plan counted the 100 ps skew only as the spread of late arrivals (45.2 ps with the advance) and did not say which measure the limit uses. Counted latest late against earliest early, the advance gives 104.0 ps.
      - minor
-     - The plan gives both counts, and the advance's cap under the stricter one (about 12 ps on the kept layout).
+     - The plan gives both counts and says that the limit is held on the late arrivals. Flat timing now also prints the stricter count, which reads 98.2 ps on the kept layout without an advance, so under it no advance fits.
      - the flow's clock report and ``make checks`` flat timing, run top-18
    * - N4
      - The block is 1.85 to 1, against "about 2:1". The plan put this down to the 2-by-8 array, which holds only for the tile's aspect of 2.537. A tile of the same area with another aspect would give 2:1 at about the same block area.

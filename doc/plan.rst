@@ -383,7 +383,7 @@ Inside the tile the tree starts at the west-edge pin and is built from SLVT buff
 
 At the top the trunk is built by the flow's own script from SLVT BUFx12f buffers, one at the mouth of every vertical channel, and one tap a column drives both tiles of the column. The tree builder works only below the roots of the strip's groups. It does not balance gated branches against free ones, so every column, every clock gate, the free flops and each SRAM form a group with a root of its own, and delay buffers ahead of the roots bring each group's mean arrival to that of the latest. ``hclk`` is built the same way from a root at the middle of its flops, with its free flops and its clock gate as groups of their own. Each SRAM is clocked through a clock gate of its own on its enable, because the macro's Liberty charges 1.35 pJ on every clock edge, enabled or not. The tree stage places each gate beside its SRAM's clock pin, feeds the four from a root of their own beside the strip's root, so that their long wires load no flop group's root net, builds no tree below them and puts one buffer between each gate and its pin. Each SRAM is balanced as a group from its gate's clock pin.
 
-Port budgets count from the mean arrival at the level's registers, with the launching register taken at its early arrival and the capturing one at its late arrival. An input path therefore needs about 5% of the clock's latency on each side as minimum delay, some 30 ps at FF, even at a register clocked exactly at the mean, and these paths take hold buffers by design. Flat timing takes the mean over the tiles' registers as well, and its reference register reaches the request port's registers up to 9 ps shorter than the top's own, so the repairs give the registers of the compute clock's input ports 12 ps more hold margin (run top-15).
+Port budgets count from the mean arrival at the level's registers, with the launching register taken at its early arrival and the capturing one at its late arrival. An input path therefore needs about 5% of the clock's latency on each side as minimum delay, some 30 ps at FF, even at a register clocked exactly at the mean, and these paths take hold buffers by design. Flat timing takes the mean over the tiles' registers as well, and its reference register reaches the request port's registers up to 9 ps shorter than the top's own, so the repairs give the registers of the compute clock's input ports 12 ps more hold margin (run top-15). On the release 2.0 layout the gap is larger: ``quad_data[258]`` into ``u_request.input_data[258]`` holds by +20.7 ps at FF in the top's sign-off and by +6.0 ps in flat timing, 14.7 ps apart, so the flat slack there rests on the 8 ps hold margin alone (run top-18).
 
 Port registers' clock schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -393,7 +393,7 @@ In release 1.5 most of the top's hold buffers sat on the 515 input-port endpoint
 The advance is bounded three ways:
 
 * Sign-off's clocks check holds every register on a port path within 5% of the period of the mean port arrival, 40 ps at 800 ps, at every corner. SS binds, since the tree's delays there are about 1.5 times those at FF. In run top-17 without an advance the earliest port register, ``u_launch.north_payload[187]``, lies 15.9 ps before the mean at SS, and the input registers about 5 ps before it (24.8 ps with an advance of 20 ps), so an advance can reach about 35 ps.
-* The skew across the block stays within 100 ps. ``make checks`` counts it as the spread of the late arrivals over every flop of the block in flat timing, which reads 45.2 ps with an advance of 20 ps (run top-17). Counted with OCV, latest late against earliest early, the flow's clock report reads 93.2 ps without an advance and 104.0 ps with it, since the advanced registers become the earliest. On that count the skew caps the advance at about 17 ps on run top-17's layout and 12 ps on run top-18's, whose earliest register, ``u_request.request_slots[126]``, arrives at 392.8 ps against a latest of 481.2 ps.
+* The skew across the block stays within 100 ps. ``make checks`` counts it as the spread of the late arrivals over every flop of the block in flat timing, which reads 45.2 ps with an advance of 20 ps (run top-17). Counted with OCV, latest late against earliest early, the flow's clock report reads 93.2 ps without an advance and 104.0 ps with it, since the advanced registers become the earliest. On that count the top's own report caps the advance at about 17 ps on run top-17's layout and 12 ps on run top-18's, whose earliest register, ``u_request.request_slots[126]``, arrives at 392.8 ps against a latest of 481.2 ps. Flat timing also counts the tiles' own flops, the earliest at 383.0 ps, and reads 98.2 ps on run top-18 without an advance, so on the stricter count no advance fits at all. The limit is held on the late arrivals, as in every release since 1.0.
 * A port path into an advanced register loses the advance, less the hold delay that comes off it, and a path out of it gains the advance, less any hold delay that repair adds. In run top-17 the worst ``quad_data`` path into ``u_request.input_data`` went from +53.5 to +56.3 ps at SS and the worst path out of ``u_prim.input_word`` from +95.4 to +83.7 ps, both far above the 20 ps that the top keeps (section Timing margins of the release notes).
 
 Each port register passes the advance on to the registers and SRAM inputs that it feeds, whose hold paths become shorter by as much. We predicted that the buffers would move where a port register feeds another register or an SRAM with no logic between. In run top-17 they moved mostly to paths through logic. The input port endpoints behind logic, such as ``quad_valid`` and ``prim_valid`` into ``u_bins.beat_pending``, ``u_bins.bin_state`` and ``u_bins.drain``, are not advanced and keep the buffers that their hold needs (100 in run top-17), since those paths also carry the top's worst setup.
@@ -418,6 +418,9 @@ Run top-17 routed the same floorplan twice, without an advance and with 20 ps on
    * - SRAM input
      - 283
      - 302
+   * - input port behind logic
+     - 100
+     - 100
    * - flop to flop, scan shift, output port
      - 45, 40, 57
      - 75, 36, 9
@@ -437,9 +440,9 @@ Run top-17 routed the same floorplan twice, without an advance and with 20 ps on
      - 15.9 ps from the mean
      - 24.8 ps from the mean (``u_prim.input_word[103]``)
 
-The advance removed 545 input-port buffers, and 326 came back on flop-to-flop paths through logic, 30 on paths with no logic between and 19 at SRAM inputs. The output ports' 48 fewer buffers lie on paths that the advance does not touch, and we take them, with the setup at sign-off, for the spread between two layouts: the same ``u_bins`` endpoints moved both ways between the runs (``drain[4]`` from +28.8 to +11.0 ps, ``bin_count[2]`` from +20.5 to +68.8 ps). In all the advance saved 222 buffers and 19 um2 of cells, which leave the strip's width on its 0.192 um grid unchanged, and 0.3 mW of power at TT on the workload (277.4 to 277.1 mW). It takes the clock's spread counted with OCV over 100 ps, and at the 12 ps that this count allows on the kept layout it would save about half as much. It is not kept: ``CLOCK_ADVANCE`` stays 0, and the input ports keep their hold buffers.
+The advance removed 545 input-port buffers, and 326 came back on flop-to-flop paths through logic, 30 on paths with no logic between and 19 at SRAM inputs. The output ports' 48 fewer buffers lie on paths that the advance does not touch, and we take them, with the setup at sign-off, for the spread between two layouts: the same ``u_bins`` endpoints moved both ways between the runs (``drain[4]`` from +28.8 to +11.0 ps, ``bin_count[2]`` from +20.5 to +68.8 ps). In all the advance saved 222 buffers and 19 um2 of cells, which leave the strip's width on its 0.192 um grid unchanged, and 0.3 mW of power at TT on the workload (277.4 to 277.1 mW). It takes the clock's spread counted with OCV over 100 ps, and on the kept layout the stricter count leaves no room for it. It is not kept: ``CLOCK_ADVANCE`` stays 0, and the input ports keep their hold buffers.
 
-Routed and extracted, flat timing reaches the flops from the corner pin in 400.1 to 500.8 ps at SS, the tiles' flops included, against the limit of 595 ps, with 37.2 ps between the late arrivals (run signoff-04). The top tree thus takes about 340 ps, over its budget of 300 ps, which the tile's 160 ps leave room for. Sign-off measures mean arrivals at the top's own registers of 456.3 ps for ``clk`` and 109.7 ps for ``hclk`` at SS.
+Routed and extracted, flat timing on release 2.0 reaches the flops from the corner pin in 383.0 to 481.2 ps at SS, the tiles' flops included, against the limit of 595 ps, with 34.3 ps between the late arrivals (run top-18). The taps fire at 284.5 to 287.4 ps and the tiles' clock pins lie near 300 ps, so the top tree now takes about its budget of 300 ps, and the tile's 160 ps come on top. Sign-off measures mean arrivals at the top's own registers of 438.1 ps for ``clk`` and 121.9 ps for ``hclk`` at SS. Release 1.0's wider block took about 340 ps in the top tree (run signoff-04).
 
 Release 1.1 ECO
 ---------------

@@ -1,19 +1,19 @@
 name,figure,value
 zpe,bench_latency_cycles,17
 zpe,bench_samples_per_cycle,96
-zpe,cell_area_um2,4442.06
-zpe,core_area_um2,136261
-zpe,die_area_um2,136261
+zpe,cell_area_um2,4100.92
+zpe,core_area_um2,116462
+zpe,die_area_um2,116462
 zpe,excepted_endpoints,1260
 zpe,exceptions,22
-zpe,hold_slack_ns,0.008147
+zpe,hold_slack_ns,0.007772
 zpe,max_delays_ns,15.01
 zpe,period_ns,0.8
-zpe,power_mw,278.133
-zpe,setup_slack_ns,0.018059
+zpe,power_mw,277.445
+zpe,setup_slack_ns,0.020819
 zpe,synth_cells,17758
-zpe,timed_endpoints,40740
-zpe,wire_length_um,311284
+zpe,timed_endpoints,40744
+zpe,wire_length_um,249633
 zpe_tile,bench_latency_cycles,17
 zpe_tile,bench_samples_per_cycle,96
 zpe_tile,cell_area_um2,3372.28

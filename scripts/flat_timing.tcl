@@ -183,6 +183,7 @@ foreach clock {clk hclk} {
   puts $metrics [format "${clock}_insertion_max_ps %.1f" $latest]
   puts $metrics [format "${clock}_insertion_min_ps %.1f" $earliest]
   puts $metrics [format "${clock}_skew_ps %.1f" $skew]
+  puts $metrics [format "${clock}_spread_ocv_ps %.1f" [expr {$latest - $earliest}]]
   if {$clock eq "clk" && $latest > $insertion_limit} {
     lappend faults [format "clk insertion %.1f ps over %s ps" $latest $insertion_limit]
   }
