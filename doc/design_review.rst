@@ -615,3 +615,45 @@ Release 2.0 re-lays the top on channels and margins sized from what they hold. I
 Checking the same sections against the routed layout found two more claims that did not hold. The plan said the 1.170 um vertical channels carry no clock track, but where an M7 strap stands over a tile's west edge the router takes M5 inside the channel (``clk_tap_6_out`` in run top-18). One track fits, and the plan now says so. The plan also gave the strip's routed utilization alone, while ``make top`` checks it at the repair stage, where it is 52.8%, 0.8 points inside the band. The plan gives both.
 
 Checked and found correct: the die of 463.806 x 251.100 um (116,461.7 um2) and every channel, margin and band row count against the floorplan script; the strip's width and its 54.0% routed; the top's spare grid (28 groups, 1.15%, no point at mid-height); the strap offsets and the bands that they join; the port edges; the trunk buffer spacing; the clocks check's bound of about 35 ps, with SS binding; every boundary hop's hold at FF. Not reviewed: the power comparison, the tile, and scan stitching with an advance in shift mode, which was never built.
+
+Release 2.0, review of the results
+----------------------------------
+
+A second review, with no part in the change, read the floorplan table, the port registers' clock schedule, the constraints and flat timing on run top-18's routed layout, and worked cases at the limits: hold at FF on the shortest hop, column 7 against column 0, shift mode, hold out of the port registers, IR drop over the narrow channels and margins, and the strip's utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Q1
+     - Counted latest late against earliest early in flat timing, which sees the tiles' own flops, the clock spreads 98.2 ps (481.2 against 383.0 ps at SS), 1.8 ps inside 100 ps. The plan quoted 88.4 ps from the top's own report, which sees the tiles only at their pins, and ``make checks`` prints only the late spread (34.3 ps).
+     - minor
+     - Flat timing now prints both counts. The plan says that the limit is held on the late arrivals, as in every release, and that on the stricter count no clock advance fits.
+     - ``make checks``, ``check-timing`` (``clk_spread_ocv_ps``)
+   * - Q2
+     - The request port's registers hold by +20.7 ps at FF in the top's sign-off and by +6.0 ps in flat timing (``quad_data[258]``), 14.7 ps apart, more than the 12 ps of extra hold margin meant to cover the gap, so the flat slack rests on the 8 ps hold margin alone.
+     - serious
+     - Not changed in release 2.0, whose flat hold passes. The gap is stated in the plan and the release notes, and the input hold margin is left open for the next layout of the top.
+     - ``make checks`` flat timing on every layout
+   * - Q3
+     - Finding N5 was recorded as fixed, but the plan's last clock paragraph still gave release 1.0's insertion and release 1.3's mean arrivals.
+     - minor
+     - The paragraph now gives run top-18's figures: 383.0 to 481.2 ps, 34.3 ps, taps at 284.5 to 287.4 ps, means of 438.1 and 121.9 ps.
+     - run top-18
+   * - Q4
+     - The advance table's classes did not add up to its totals: the 100 buffers on input ports behind logic had no row.
+     - minor
+     - The row is added.
+     - ``scripts/hold_classes.py``
+   * - Q5
+     - Flat timing had been read before a rebuild rewrote the final views, so it was not shown to belong to the layout under sign-off, and ``make handoff`` refuses flat reports older than the views.
+     - minor
+     - The rebuild gave the same final DEF (SHA-256 ``dc528c71d2da...``). ``make signoff`` in a fresh clone rebuilds every view and reruns ``make checks`` on them, and the hand-off is taken from that build.
+     - the release run
+
+Checked and found correct: the width table and each region's contents, the M5 clock track in column 6's channel, every boundary hop's hold at FF (worst +24.8 ps, the result hop of column 7), the port registers in shift mode (worst scan hold out of one +10.1 ps), IR drop (0.94% and 0.86%, at most 0.73% over the narrow channels and margins), the strip's 54.0% routed and 52.8% at the repair stage, insertion of 481.2 ps, and the constraints, which have no multicycle or false path inside one clock. Not reviewed: DRC beyond the windows drawn, the mutants, an advanced clock in shift mode, which was never built, and flat timing at TT.
