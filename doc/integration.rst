@@ -151,15 +151,15 @@ Register slave
 
 From release 1.1 the register slave takes byte and halfword writes and merges only the byte lanes that the transfer's size and address select. Release 1.0 took every write as a full word, so software that used byte or halfword stores there overwrote the other bytes of the register with whatever the master drove on the inactive lanes of ``ahb_hwdata``. Word accesses and all reads behave as before. The interface note (section Byte lanes) gives the outcome for each register and for the transfers that AHB-Lite does not allow.
 
-Masks of releases 1.4 and 1.5
------------------------------
+Masks of releases 1.4, 1.5 and 2.0
+----------------------------------
 
-Release 1.4 is a metal-only change of release 1.3's top, and release 1.5 a second one, of release 1.4's top. In both every cell, its master, place and orientation, the fillers included, and every layer below M1 are release 1.3's, and the tile is unchanged. Only the metal and via layers from M1 up differ, so the masks below M1 of release 1.3 serve both, and release 1.5 changes the metal and via masks again. The pins and the outline are release 1.3's, and the views' slacks are within 0.1 ps of release 1.4's (release notes, section Release 1.5).
+Release 2.0 is a new layout of the top, so every mask of the block changes, while the tile's layout, and so its part of every mask, is release 1.3's. Release 1.4 is a metal-only change of release 1.3's top, and release 1.5 a second one, of release 1.4's top. In both every cell, its master, place and orientation, the fillers included, and every layer below M1 are release 1.3's, and the tile is unchanged. Only the metal and via layers from M1 up differ, so the masks below M1 of release 1.3 serve both, and release 1.5 changes the metal and via masks again. The pins and the outline are release 1.3's, and the views' slacks are within 0.1 ps of release 1.4's (release notes, section Release 1.5).
 
 Spare cells
 -----------
 
-Both levels hold spare cells, so that a fault in a tile, or in the top's own logic, can be mended in metal alone. The main flow places them in groups on a regular grid, fixed before placement: 21 groups over the whole core of the tile, in 3 columns and 7 rows at pitches of 15.804 and 17.203 um, in each of the 16 tiles, and 28 groups over the control strip, in 4 columns and 10 rows at 16.752 and 26.325 um, where the SRAMs and the launch regions leave rows. Each group has two scan flops (``SDFHx1``), a ``NAND2x1``, a ``NOR2x1``, two ``INVx2``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1``, which serves as a multiplexer with one of the inverters, a ``BUFx2``, a ``TIEHIx1`` and a ``TIELOx1``, all RVT, 1.604 um2. The logic cells' inputs and the flops' data inputs are tied to the group's ``TIELOx1`` output (net ``spare_GROUP_low``), the outputs are open, and every cell but the flops is dont_touch. The flops are clocked from a free-running net and sit on the scan chains, stitched by place like every other flop: in the tile on ``clk`` ahead of its clock gates, in the tile's chains, and at the top on ``clk``, in chains 8 and 9, or, in the group among the register slave's flops (``c1r3``), on ``hclk``, in chain 10. No chain ends on a spare flop. A spare flop that is used therefore needs no new clock wire, only its data input and output in metal, and keeps its place in its chain. The tile holds 252 spare cells, 33.7 um2 or 0.98% of its cells, and the strip 336, 44.9 um2 or 1.1%. Release 1.4 uses six cells of group ``c1r3`` for the register slave's settle register and its gates, and release 1.5 the AO22 of groups ``c1r2`` and ``c1r4``, on ``clk``, for the compute sides' acknowledges. The other 328 cells of the strip, the 54 spare flops among them, and every tile's cells are still free. ``make spare-map`` writes the tables below from both levels' final DEFs, with the used cells marked, and the pictures of ``make tile-image`` and ``make top-image`` mark the spare cells in red and the used ones in green, or in cyan for release 1.5's (``build/zpe/final/strip.png`` draws the control strip alone, and ``groups.png`` groups ``c1r2`` to ``c1r4``).
+Both levels hold spare cells, so that a fault in a tile, or in the top's own logic, can be mended in metal alone. The main flow places them in groups on a regular grid, fixed before placement: 21 groups over the whole core of the tile, in 3 columns and 7 rows at pitches of 15.804 and 17.203 um, in each of the 16 tiles, and 28 groups over the control strip, in 4 columns and 10 rows at 17.520 and 25.110 um, where the SRAMs and the launch regions leave rows. Each group has two scan flops (``SDFHx1``), a ``NAND2x1``, a ``NOR2x1``, two ``INVx2``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x1``, which serves as a multiplexer with one of the inverters, a ``BUFx2``, a ``TIEHIx1`` and a ``TIELOx1``, all RVT, 1.604 um2. The logic cells' inputs and the flops' data inputs are tied to the group's ``TIELOx1`` output (net ``spare_GROUP_low``), the outputs are open, and every cell but the flops is dont_touch. The flops are clocked from a free-running net and sit on the scan chains, stitched by place like every other flop: in the tile on ``clk`` ahead of its clock gates, in the tile's chains, and at the top on the port net of the clock that most of the group's neighbouring flops are on, in chains 8 and 9 for ``clk`` and chain 10 for ``hclk``. No chain ends on a spare flop. A spare flop that is used therefore needs no new clock wire, only its data input and output in metal, and keeps its place in its chain. The tile holds 252 spare cells, 33.7 um2 or 0.99% of its cells and taps, and the strip 336, 44.9 um2 or 1.15%. In release 2.0 every spare cell is free: the changes of releases 1.4 and 1.5, which used eight of release 1.3's spare cells, are in ``rtl/`` and synthesized like the rest of the top. ``make spare-map`` writes the tables below from both levels' final DEFs, and the pictures of ``make tile-image`` and ``make top-image`` mark the spare cells in red (``build/zpe/final/strip.png`` draws the control strip alone).
 
 .. include:: spares.rst
 
@@ -258,6 +258,8 @@ Read on sign-off's own netlists and parasitics, the hand-off constraints gave si
      - +31.9 / +16.0 / +6.0
      - not judged
      - not judged
+
+Release 2.0 changes the top's layout and outline and keeps the tile. The block is 463.806 x 251.100 um, every pin of the block moved, and the hand-off adds the block's LEF (``lef/zpe.lef``), so the partition places and connects the block anew from the pin map, ``doc/block_pins.csv`` and that LEF. The tile's LEF, Liberty views, netlist and GDS are release 1.3's, equal by SHA-256 (GDS ``7a365ce51fec...``). The block's netlist, SPEF, constraints' mean arrivals and GDS (SHA-256 ``3a3db7589735...``) are new, equal in the development build and in the clean build of run signoff-10.
 
 Release 1.3 changes the layouts of both levels and keeps both outlines. The tile's LEF has release 1.2's size and every pin in release 1.2's place, and its Liberty views are new. The block's ports keep their edges, but the pin placement moved those of the west edge along it, so the pin map above is regenerated from the new DEF. The netlists differ by the repairs. The GDS of the tile has SHA-256 ``7a365ce51fec...`` and that of the block ``15170c46b841...``, equal in the development build and in the clean build of run signoff-07.
 

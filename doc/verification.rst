@@ -181,11 +181,13 @@ Comparison with releases 1.1 and 1.2
 
 We prove the deskew ring equal to release 1.1's deskew line with ``make ring-proof``, a sequential proof in SymbiYosys, because the equivalence tool finds no relation between the ring's seven entries and the line's eight stages. Release 1.1's tile is read from git at 1e7b22a with its ``eco/`` patch, and both tiles are cut at the lanes' outputs, which become free inputs. The rest of the tile is the same source in both releases. The miter holds the strap at one column, ``scan_en`` low and the chain reset for the first two cycles from registers at 0, and asserts that ``own_*``, ``pass_*`` and ``chain_out`` agree in every cycle. The clock gates are modelled as latches, and the gated clocks stay clocks. Only the two end bits of each word are free, which is enough because results are only moved, never combined. ABC's ``pdr`` proved all eight columns in 18.6 minutes at 4 threads, with column 0 the longest at 383 s (run ring-01). A ring whose pointer wraps at 8 (``RING_PATCH=tests/cases/ring_wraps_at_8.patch``) fails at column 0 after 20 s with a counterexample, and a time-out also fails the target. With the kept patches of tile mutants 102 and 109 the same target proves both mutants equal to the line at every column (run ring-02).
 
-``make unit-equivalence`` takes the revision to compare against as ``RELEASE_REVISION``, release 1.1 by default and ``5219e65`` for release 1.2 (tool notes, section Unit equivalence). At the top, release 1.1's golden is given release 1.2's SRAM clock gate (``tests/cases/r11_sram_clock_gate.patch``), so the tool no longer stops at the intended change on ``u_sram_N.u_macro.clk``, and the gate's enable is checked with everything else. The top is equivalent to release 1.1 and to release 1.2 on all 11,521 compare points (7.4 s and 8.3 s), and the tile is equivalent to release 1.2 at every column (58 s for the eight). Both comparisons fail on a netlist with one AND2 changed to an OR2 (run unit-eq-01). Against release 1.1 the tile stays undecided in the equivalence tool, and the ring proof covers that difference at RTL.
+``make unit-equivalence`` takes the revision to compare against as ``RELEASE_REVISION``, release 1.5 (``5280af0``) by default, ``5219e65`` for release 1.2 and ``1e7b22a`` for release 1.1 (tool notes, section Unit equivalence). At the top, release 1.1's golden is given release 1.2's SRAM clock gate (``tests/cases/r11_sram_clock_gate.patch``), so the tool no longer stops at the intended change on ``u_sram_N.u_macro.clk``, and the gate's enable is checked with everything else. The top is equivalent to release 1.1 and to release 1.2 on all 11,521 compare points (7.4 s and 8.3 s), and the tile is equivalent to release 1.2 at every column (58 s for the eight). Both comparisons fail on a netlist with one AND2 changed to an OR2 (run unit-eq-01). Against release 1.1 the tile stays undecided in the equivalence tool, and the ring proof covers that difference at RTL.
 
 The ring proof also took the two kept survivors of the ring's enables, ``survivor_tile_102.patch`` and ``survivor_tile_109.patch``, in place of the RTL. Both are equal to release 1.1's line at every column (20.0 and 24.7 minutes, run ring-02), and so to the RTL, where the equivalence tool had given no answer.
 
 Release 1.3 changes no RTL. Its units were compared with release 1.2 all the same (``RELEASE_REVISION=5219e65``), and both are equivalent, so every change of release 1.3 lies in the constraints and the flow.
+
+Release 2.0 changes no RTL either. ``make unit-equivalence`` with release 1.5 (5280af0) as the default revision and no unit taken from ``rtl/`` found the top and all eight columns of the tile equivalent, so every change of release 2.0 lies in the floorplan, the flow's settings and the layout.
 
 Tests for the second draw's survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,5 +303,5 @@ In the whole run of ``make signoff`` of release 1.0 (run signoff-04) every check
   by ``make checks`` instead.
 * The top's timing reads the tiles through their Liberty views, and the SRAMs through a typical-only view. Flat
   timing in ``make checks`` reads each tile's netlist and SPEF instead.
-* DRC reads a fifth of the top's 10 um windows, chosen by the check, and 36 of the tile's 60. In release 1.3 each level also ran with ``--seed 2``, so two draws of 276 of the top's 1,378 windows and of 36 of the tile's windows passed (run drc-02).
+* DRC reads a fifth of the top's 10 um windows, chosen by the check, and 36 of the tile's 60. In release 1.3 each level also ran with ``--seed 2``, so two draws of 276 of the top's 1,378 windows and of 36 of the tile's windows passed (run drc-02). Release 2.0's smaller top has 1,222 windows, and two draws of 245 passed on it (runs signoff-10 and drc-03).
 

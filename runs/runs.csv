@@ -128,3 +128,12 @@ signoff-09,2026-12-22,top,final,18.1,0.0,8.1,,0,33881,4442.1,SIGNOFF PASS with t
 signoff-09,2026-12-22,block,final,24.3,0.0,7.7,,,,,make checks after both sign-off runs: flat clk insertion 391.7 to 494.7 ps and skew 38.2 ps at SS
 handoff-08,2026-12-22,tile,handoff,29.9,,7.8,,,,,make handoff and handoff-timing on the layouts of signoff-09: 44 files; 1.1 GHz grade setup +139.0 ps at SS
 handoff-08,2026-12-22,top,handoff,17.5,,6.0,,,,,make handoff-timing on the top of signoff-09; 1.1 GHz grade setup +126.6 ps at SS; flat at 909.1 ps +133.4 ps setup at SS and +7.7 ps hold at FF
+top-16,2026-12-22,top,final,18.5,0.0,8.1,,0,30385,4095.5,channels and margins set in rows: 464.400 x 251.100 um (116,611 um2); 3362 hold buffers
+top-16,2026-12-22,top,signoff,20.5,0.0,5.4,,0,30385,4095.5,signoff without --release: 25 checks passed; power ir and levels not run without the tile's report; record failed on the new outline
+top-17,2026-12-22,top,final,18.5,0.0,8.1,,0,30385,4095.5,top-16 rebuilt to the same layout; sign-off setup +20.5 ps; 277.4 mW; IR 0.95%
+top-17,2026-12-22,top,final,10.8,0.0,8.0,,0,30233,4076.2,input port gates clocked 20 ps early: 3140 hold buffers (-222); sign-off setup +11.0 ps; 277.1 mW; spread with OCV 104.0 ps; not kept
+top-18,2026-12-22,top,floorplan,,,,,,,,two-row horizontal channel: the tap stage removed the band and the row check stopped the run
+top-18,2026-12-22,top,final,19.8,0.0,8.4,,0,30364,4100.9,strip re-sized from top-17 (growth 1.4567): 463.806 x 251.100 um (116,461.7 um2); 3314 hold buffers
+top-18,2026-12-22,top,signoff,20.8,0.0,7.8,,0,30364,4100.9,signoff --record: SIGNOFF PASS; 277.4 mW; IR 0.94%; DRC on 245 of 1222 windows
+top-18,2026-12-22,block,final,29.8,0.0,6.0,,,,,make checks 14 of 14; flat clk insertion 383.0 to 481.2 ps and skew 34.3 ps at SS; 909.1 ps setup +138.9 ps
+drc-03,2026-12-22,top,signoff,,,,,0,,,second DRC draw (--seed 2) of top-18's layout: 245 of 1222 windows and no judged marker

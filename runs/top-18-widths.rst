@@ -106,4 +106,4 @@ The tile's final DEF and GDS and its LEF and Liberty views have release 1.3's SH
 
 The region and hold-class reports were each seen to fail on a bad input: ``scripts/region_report.py`` on a copy of the DEF with one hold buffer's placement removed (``component without a placement '- hold10000 ...'``, exit 1), and ``scripts/hold_classes.py`` on a copy of the netlist with one hold buffer's output renamed (``hold9997 drives nothing``, exit 1).
 
-A whole sign-off run of the top on this layout, ``signoff run signoff/zpe.toml -j 4 --record``, gave SIGNOFF PASS with 29 checks in 3,240 s, beside other runs, and wrote the new outline's figures into ``runs/signoff.csv``: die 116,462 um2 against the goal of 125,000, setup +20.8 ps at SS (``quad_data[9]`` into ``u_bins.read_bin``), hold +7.8 ps at FF, power 277.4 mW on the workload, IR drop 0.94% on VDD and 0.86% on VSS, port registers within 14.6 ps of the mean arrival (438.1 ps at SS), DRC on 245 of 1,222 windows with no judged marker, LVS, coverage (100% of lines, 99.2% of branches) and mutants (29 of 30) among them.
+A whole sign-off run of the top on this layout, ``signoff run signoff/zpe.toml -j 4 --record``, gave SIGNOFF PASS with 29 checks in about 53 minutes, beside other runs, and wrote the new outline's figures into ``runs/signoff.csv``: die 116,462 um2 against the goal of 125,000, setup +20.8 ps at SS (``quad_data[9]`` into ``u_bins.read_bin``), hold +7.8 ps at FF, power 277.4 mW on the workload, IR drop 0.94% on VDD and 0.86% on VSS, port registers within 14.6 ps of the mean arrival (438.1 ps at SS), DRC on 245 of 1,222 windows with no judged marker, LVS, coverage (100% of lines, 99.2% of branches) and mutants (29 of 30) among them.
