@@ -137,3 +137,4 @@ top-18,2026-12-22,top,final,19.8,0.0,8.4,,0,30364,4100.9,strip re-sized from top
 top-18,2026-12-22,top,signoff,20.8,0.0,7.8,,0,30364,4100.9,signoff --record: SIGNOFF PASS; 277.4 mW; IR 0.94%; DRC on 245 of 1222 windows
 top-18,2026-12-22,block,final,29.8,0.0,6.0,,,,,make checks 14 of 14; flat clk insertion 383.0 to 481.2 ps and skew 34.3 ps at SS; 909.1 ps setup +138.9 ps
 drc-03,2026-12-22,top,signoff,,,,,0,,,second DRC draw (--seed 2) of top-18's layout: 245 of 1222 windows and no judged marker
+ci-11,2026-12-22,block,ci,,,,,,,,.ci/run in a fresh clone at 693e8d9 with an empty home folder at 6 threads: 9 of 9 passed in 801 s
