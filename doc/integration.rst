@@ -71,7 +71,7 @@ Clocks and resets
 Port timing
 -----------
 
-The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the block's own registers, not from the clock pin. Each register counts at the middle of its early and late arrival, and the tiles and SRAMs are left out. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured on the routed top of release 1.3 by the hand-off's session (run handoff-06), on the hand-off netlist and SPEF with 5% derates, each register at the middle of its early and late arrival. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
+The port budgets are taken from the requirements: 410 ps on the primitive port, 455 ps on the request port, 365 ps on the result port in both directions, and 910 ps on the register slave in both directions, on ``hclk``. Every budget counts from the mean arrival of the block's clock at the block's own registers, not from the clock pin. Each register counts at the middle of its early and late arrival, and the tiles and SRAMs are left out. A neighbour meets the budget only if its own port registers are clocked at that same mean arrival, within the tolerance that sign-off allows (5% of the period or 30 ps on ASAP7). The mean arrivals below were measured on the routed top of release 2.0 by the hand-off's session (run handoff-09), on the hand-off netlist and SPEF with 5% derates, each register at the middle of its early and late arrival. A neighbour's port registers must be clocked at these arrivals, counted from the same clock source at the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -81,15 +81,15 @@ The port budgets are taken from the requirements: 410 ps on the primitive port, 
      - TT
      - FF
    * - ``clk``, from the northeast corner pin
-     - 446.3 ps (442.5 ps in release 1.2)
-     - 349.9 ps (346.9 ps)
-     - 298.9 ps (296.3 ps)
+     - 434.6 ps (446.3 ps in releases 1.3 to 1.5)
+     - 339.9 ps (349.9 ps)
+     - 289.4 ps (298.9 ps)
    * - ``hclk``, from its west-edge pin
-     - 147.6 ps (123.6 ps)
-     - 110.5 ps (92.6 ps)
-     - 90.9 ps (76.2 ps)
+     - 123.0 ps (147.6 ps)
+     - 92.6 ps (110.5 ps)
+     - 76.7 ps (90.9 ps)
 
-Release 1.3's top is a new layout with its own tree, so both means moved. The registers on port paths lie within 17.2 ps of sign-off's means (sign-off's port skew). The hand-off constraints carry these means (section Hand-off views). The means and the budgets are the same in both speed grades.
+Release 2.0's top is a new layout with its own tree, so both means moved again. The registers on port paths lie within 14.6 ps of sign-off's means (sign-off's port skew). The hand-off constraints carry these means (section Hand-off views). The means and the budgets are the same in both speed grades.
 
 The ready outputs come straight from flops and take the budget of their port's inputs.
 
@@ -218,7 +218,7 @@ The committed constraints place the port budgets through a procedure of the sign
 
 ``make handoff-timing`` reads each level's hand-off constraints with its hand-off netlist and SPEF in OpenSTA, at SS, TT and FF in both modes, and prints the worst setup and hold slack beside sign-off's. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so in shift mode the session moves that constant from ``scan_en`` to the pins that it reaches, the gates' own aside.
 
-Read on sign-off's own netlists and parasitics, the hand-off constraints gave sign-off's slacks within 0.3 ps, but for setup into the ``hclk`` outputs in shift mode, which came out 40 ps better at SS (run handoff-01). Sign-off counts the budgets from one reference register, and the one that it takes for ``hclk``, a flop of the register slave, is clocked about 40 ps before the mean, which the later flops of the gated commit buffer pull up. On the hand-off views the slacks differ further by the parasitics, because sign-off extracts its own. On the layout of release 1.3 the hand-off views give these worst slacks beside sign-off's, whose layouts they are (run handoff-06):
+Read on sign-off's own netlists and parasitics, the hand-off constraints gave sign-off's slacks within 0.3 ps, but for setup into the ``hclk`` outputs in shift mode, which came out 40 ps better at SS (run handoff-01). Sign-off counts the budgets from one reference register, and the one that it takes for ``hclk``, a flop of the register slave, is clocked about 40 ps before the mean, which the later flops of the gated commit buffer pull up. On the hand-off views the slacks differ further by the parasitics, because sign-off extracts its own. On the layout of release 2.0 the hand-off views give these worst slacks beside sign-off's, whose layouts they are (run handoff-09). The tile's are release 1.3's:
 
 .. list-table::
    :header-rows: 1
@@ -239,23 +239,23 @@ Read on sign-off's own netlists and parasitics, the hand-off constraints gave si
      - +2178.8 / +2261.2 / +2307.7
      - +25.1 / +14.3 / +7.8
    * - top, func
-     - +17.6 / +101.7 / +143.8
-     - +31.9 / +16.0 / +6.0
-     - +18.1 / +101.7 / +143.9
-     - +31.5 / +17.8 / +8.2
+     - +20.0 / +101.1 / +141.8
+     - +25.6 / +14.7 / +8.3
+     - +20.8 / +99.8 / +139.9
+     - +25.2 / +14.5 / +7.8
    * - top, shift
-     - +1854.3 / +2054.0 / +2166.9
-     - +31.9 / +16.0 / +6.0
-     - +1866.5 / +2066.0 / +2176.0
-     - +31.5 / +17.8 / +8.2
+     - +1893.6 / +2082.8 / +2188.1
+     - +25.6 / +14.7 / +8.3
+     - +1903.9 / +2096.1 / +2196.0
+     - +25.2 / +14.5 / +7.8
    * - tile, func, 1.1 GHz
      - +139.0 / +213.4 / +239.6
      - +25.7 / +14.7 / +7.8
      - not judged
      - not judged
    * - top, func, 1.1 GHz
-     - +126.7 / +210.8 / +252.9
-     - +31.9 / +16.0 / +6.0
+     - +129.1 / +210.2 / +250.9
+     - +25.6 / +14.7 / +8.3
      - not judged
      - not judged
 

@@ -1,6 +1,270 @@
 Groutite-ZPE releases
 =====================
 
+Release 2.0
+-----------
+
+Release 2.0 recovers area at the top. The tiles, the RTL and the testbench are release 1.5's, and the top is laid out again from ``rtl/`` on channels and margins that are each sized from what they hold, where releases 1.2 to 1.5 gave every channel the 10 um ceiling and the margins 5 to 6 um. The block shrinks from 525.150 x 259.470 um (136,261 um2) to 463.806 x 251.100 um (116,461.7 um2), 14.5% less and 6.8% under the specification's 125,000 um2. The outline and every pin's position change, so chip integration places the block anew. Releases 1.3 to 1.5 stay buildable from their commits.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+* ``rtl/`` is release 1.5's. ``make unit-equivalence`` proves every unit of both levels equal to release 1.5 (5280af0) with no unit taken as changed, and the final netlist is proved equal to ``rtl/`` (``make checks``).
+* The testbench under ``tb/`` and ``tests/cases/`` is release 1.5's, and ``signoff lock`` passes.
+* The tile is release 1.3's layout, rebuilt from the committed files: its final DEF and GDS and its LEF and Liberty views have release 1.3's SHA-256 sums (``9b08cb544f52...``, ``7a365ce51fec...``, ``4ad400ab73db...``).
+
+Main builds the top from ``rtl/`` alone. Release 1.3's base, the two metal ECO stages, their SHA-256 sums, the edit lists and the ``[frozen]`` section are gone from main, and their records stay in runs eco-02, eco-03 and signoff-07 to signoff-09. Release 1.3's register slave and release 1.4's compute sides, which the fabric reset, compute reset and handshake benches must fail on, stand in ``tests/regression``.
+
+Area by region
+~~~~~~~~~~~~~~
+
+The plan (section Floorplan) gives the width table: what each channel and margin holds, the width it needs and the width chosen. Areas from ``scripts/region_report.py`` on the final DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Release 1.5 (signoff-09)
+     - Release 2.0
+   * - die
+     - 525.150 x 259.470 um, 136,261 um2, 2.02 to 1
+     - 463.806 x 251.100 um, 116,461.7 um2, 1.85 to 1
+   * - tiles, 16 of 47.790 x 119.610 um
+     - 91,458.6 um2
+     - 91,458.6 um2
+   * - control strip
+     - 68.160 um, 17,685.5 um2, 55.5% routed
+     - 70.080 um, 17,597.1 um2, 54.0% routed
+   * - each of the 7 vertical channels
+     - 9.810 um, 2,444.8 um2
+     - 1.170 um, 286.0 um2
+   * - horizontal channel
+     - 9.990 um, 4,505.4 um2
+     - 5.190 um (3 rows), 2,026.7 um2
+   * - south margin
+     - 5.184 um, 2,337.9 um2
+     - 3.456 um (5 rows), 1,349.6 um2
+   * - north margin
+     - 5.076 um, 2,289.2 um2
+     - 3.234 um (4 rows), 1,262.9 um2
+   * - east margin
+     - 6.000 um, 1,556.8 um2
+     - 3.216 um (22 sites), 807.5 um2
+   * - channels and margins together
+     - 27,117.0 um2
+     - 7,405.9 um2
+
+The vertical channels hold no rows: the chain links cross them straight on M4, and each column's clock branch runs on M7 over the tiles' edge, or on one M5 track inside the channel. Their width is the top grid's 0.5 um keep-out on both sides, rounded up to the 0.192 um grid. The horizontal channel needs two rows for each column's trunk buffer and tap, and the tap stage removes a band of two rows, so it has three. The south margin holds the result ports' 3,168 buffers and 24 ties under the south tiles, the north margin the north row's 1,512 ties in the tap stage's least band of four rows, and the east margin one clock trunk buffer between endcaps. The block is 1.85 to 1, where the architecture asks for about 2:1: with the tile unchanged the 2-by-8 array sets the ratio once the channels carry no slack.
+
+Hold buffers
+~~~~~~~~~~~~
+
+By class in the final netlists (``scripts/hold_classes.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.5
+     - Release 2.0
+   * - input port (``quad_data``, ``prim_data``, others)
+     - 3,103 (2,409, 694)
+     - 2,770 (2,063, 705, 2)
+   * - input port behind logic
+     - 71
+     - 142
+   * - SRAM input
+     - 77
+     - 153
+   * - flop to flop through logic
+     - 85
+     - 137
+   * - flop to flop
+     - 14
+     - 40
+   * - scan shift
+     - 34
+     - 49
+   * - output port
+     - 327
+     - 23
+   * - total
+     - 3,711
+     - 3,314
+
+Every class moved with the new layout's clock arrivals and wire lengths. We traced only the input ports', which keep most of their buffers, since the budget counts from the mean clock arrival and these registers capture the port directly (plan, section Port registers' clock schedule). Clocking the two input gates 20 ps early removed 545 of them, but 345 came back on the paths out of the advanced registers, and the gain (222 buffers, 19 um2, 0.3 mW, no change to the strip's width) did not justify the clock's spread with OCV of 104 ps that it caused (run top-17).
+
+Tried and not kept
+~~~~~~~~~~~~~~~~~~
+
+* The input port registers clocked 20 ps early (run top-17), as above.
+* A horizontal channel of two rows (run top-18): the tap stage removed the band and the floorplan's row check stopped the run.
+* A south margin of four rows, computed with the floorplan's rules and not laid out: the die would lose one row, but the strip would take the next grid step, for 71 um2 (0.06%) less.
+
+Timing, power and IR drop against release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (signoff-09)
+     - Release 2.0
+   * - Top, setup at SS, TT and FF, func at 800 ps
+     - +18.1, +101.9, +144.0 ps
+     - +20.8, +99.8, +139.9 ps
+   * - Top, hold at SS, TT and FF
+     - +31.5, +17.8, +8.1 ps
+     - +25.2, +14.5, +7.8 ps
+   * - Top, shift setup at SS, TT and FF
+     - +1866.4, +2066.0, +2176.0 ps
+     - +1921.0, +2096.1, +2198.5 ps
+   * - Tile
+     - +34.9 ps setup at SS, +7.8 ps hold at FF
+     - unchanged, the same layout
+   * - Flat at 800 ps, setup at SS and hold at FF (``make checks``)
+     - +24.3 and +7.7 ps
+     - +29.8 and +6.0 ps
+   * - Flat at 909.1 ps with ``hclk`` at 1818.2 ps, setup at SS and FF, hold at SS and FF
+     - +133.4 and +264.8 ps, +25.7 and +7.7 ps
+     - +138.9 and +264.0 ps, +25.6 and +6.0 ps
+   * - Hand-off at 909.1 ps, setup at SS, tile and top
+     - +139.0 and +126.6 ps (run handoff-08)
+     - +139.0 and +129.1 ps (run handoff-09)
+   * - Clock insertion at SS, flat, earliest early to latest late
+     - 391.7 to 494.7 ps
+     - 383.0 to 481.2 ps
+   * - Skew, spread of the late arrivals (flat)
+     - 38.2 ps
+     - 34.3 ps
+   * - Spread with OCV, latest late against earliest early (flat)
+     - 103.0 ps
+     - 98.2 ps
+   * - Port registers from sign-off's mean at SS, ``clk``
+     - 17.2 ps at most
+     - 14.6 ps (mean 438.1 ps)
+   * - Power at 1.25 GHz, TT, workload (sign-off)
+     - 278.133 mW
+     - 277.445 mW
+   * - Power at 1.1 GHz (``make power-estimate``, 16 tiles at 208.22 mW, 24 mW of SRAM allowance)
+     - 253.5 mW (top 21.294 mW)
+     - 252.5 mW (top 20.257 mW)
+   * - Static IR drop at the top, VDD and VSS
+     - 0.93%
+     - 0.94% and 0.86%
+   * - Top's cells and cell area, SLVT share
+     - 33,881, 4,442.1 um2, 27.4%
+     - 30,344, 4,100.9 um2, 26.9%
+   * - Top's hold buffers and their share of its cell area
+     - 3,711, 7.11%
+     - 3,314, 6.91%
+   * - Top's wire length
+     - 311,284 um
+     - 249,633 um
+
+The top's worst setup path at SS is a request port path into the bin control (``quad_data[9]`` into ``u_bins.read_bin``), as in every release since 1.2, and its worst hold path at FF lies inside the bias unit (``u_prim.u_bias.s6_word[62]`` into ``s7_word[62]``). Flat hold falls to +6.0 ps, on the request port's registers: their flat reference reaches them 14.7 ps shorter than the top's own, more than the 12 ps of extra hold margin that the repairs give them, so the flat slack there rests on the 8 ps hold margin alone. The top's estimate at 1.25 GHz is 22.906 mW against 24.071 mW, and at 1.1 GHz the block's estimate is 208.22 + 20.26 + 24 = 252.5 mW against the 256 mW limit. The power and every path into and out of the SRAMs rest on their typical-only model, so they are estimates.
+
+Boundary hops
+~~~~~~~~~~~~~
+
+Flat timing reports the worst setup at SS and hold at FF through each tile's receiving pins, by class (``make checks``, ``hops.txt``). Column 7 is nearest the clock corner and column 0 farthest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst setup at SS
+     - Worst hold at FF
+     - Column 7, setup and hold
+     - Column 0, setup and hold
+   * - chain, from the west neighbour or the strip
+     - +139.1 ps, strip into r0 c0
+     - +49.6 ps, into r0 c6
+     - +242.7 and +50.5 ps (r0), +243.3 and +50.2 ps (r1)
+     - +139.1 and +66.4 ps (r0), +250.4 and +71.1 ps (r1)
+   * - pass-through, north row into south row
+     - +475.3 ps, column 6
+     - +57.6 ps
+     - +476.1 and +57.6 ps
+     - +476.0 and +57.8 ps
+   * - result, south row to the ports
+     - +140.0 ps, column 7
+     - +24.8 ps, column 7
+     - +140.0 and +24.8 ps
+     - +151.6 and +45.0 ps
+   * - scan, shift mode
+     - +2159.5 ps, strip into r0 c0
+     - +13.3 ps, strip into r0 c0
+     - +4602.4 and +58.8 ps (r0)
+     - +2159.5 and +13.3 ps (r0), +2193.8 and +15.3 ps (r1)
+
+At 909.1 ps every setup slack grows by the 109.1 ps of period and the hold slacks are the same (``make check-timing FLAT_GRADE=909.1:1818.2``).
+
+The tightest hop is the scan hop from the strip into column 0 at FF, +13.3 ps in shift mode, and in func mode the result hop of column 7 at FF, +24.8 ps.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched after the tree as before. Chains 0 to 7 run through the eight tiles of a row, 7,264 or 7,272 flops each. Chains 8 and 9 hold the strip's ``clk`` flops, 2,399 and 2,400, and chain 10 its ``hclk`` flops, 572, two more than in release 1.5, since release 1.4's settle register is now built from RTL in place of two spare flops. ``make checks`` flushes all 11 chains of the top and the tile's 4 through the final netlists.
+
+Spare cells
+~~~~~~~~~~~
+
+The strip's spare grid is placed anew on the new strip: 4 columns and 10 rows at 17.520 and 25.110 um, 28 groups, 336 cells and 44.9 um2, 1.15% of the strip's routed cells and taps, all free. Releases 1.4 and 1.5 used eight of release 1.3's spare cells; their functions are in ``rtl/`` and synthesized like the rest. The tile's 21 groups are release 1.3's. ``make spare-map`` regenerated the tables of the integration notes.
+
+Checks of the re-spin
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``make unit-equivalence`` against release 1.5 (5280af0), with no unit taken from ``rtl/``: the top and all 8 columns of the tile EQUIVALENT.
+* ``make checks``, 14 of 14: flat timing at both corners in both modes, hold buffers, Vt mix, utilization, straight tile links (5,534 nets, none routed beyond its pin-to-pin distance), the scan shift of every chain, reset from X on the synthesis and final netlists, the crossing bound's bad input, the fabric reset bench on the final netlists at both grades' clock pairs, the final netlist against ``rtl/`` (EQUIVALENT), the crossing bound at the layout's delays (+557.1 ps at least, the commit handshake at 909.1 ps, against 517.3 ps in release 1.5) and the handshake bench at those delays, at the bound and over it.
+* Sign-off's ``gatesim`` runs the locked testbench on the final netlists of both levels, at 800 ps with ``hclk`` at 1.602 ns and, in its ``test=ahb,period_ns=0.9091`` run, at the 1.1 GHz grade's pair.
+* A second DRC draw of the top (``--seed 2``) on 245 of its 1,222 windows, with no judged marker (run drc-03).
+* ``scripts/region_report.py`` and ``scripts/hold_classes.py``, which gave the tables above, each failed on a bad input (run top-18).
+
+Reviews
+~~~~~~~
+
+The plan's floorplan, power grid and clock sections were reviewed independently against the requirements before the release build (design review, findings N1 to N9). The serious one, N1, found that the first reason for dropping the input ports' early clock rested on setup changes between two layouts on paths that the advance does not touch. The decision now rests on the gain and on the clock's spread. A second review read the routed results (Q1 to Q5). Its serious finding, Q2, is that flat hold on the request port's registers rests on the 8 ps hold margin alone, since the flat reference reaches them 14.7 ps shorter than the top's own, more than the 12 ps of extra margin that the repairs give them. Flat hold passes at +6.0 ps, and the margin is left open for the next layout of the top. Checking the plan against the layout also found that column 6's clock branch takes one M5 track in its vertical channel, which the plan had said carries none.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` at 693e8d9 ran in a fresh clone with an empty build and the specification's lock beside it, and judged both levels with the release bars (run signoff-10). Its final DEF, GDS and netlist equal the development build's of run top-18, whose whole sign-off run had recorded the top's figures beforehand. Every later commit changes only documents, run records and pictures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+   * - ``signoff run signoff/zpe_tile.toml --release``
+     - SIGNOFF PASS, 28 checks passed, in 1,259 s
+   * - ``signoff run signoff/zpe.toml --release``
+     - SIGNOFF PASS, 30 checks passed, in 1,225 s: DRC, LVS, levels, the goals (die 116,462 um2 against at most 125,000, power 277.4 mW against at most 290 mW), the lock and the record among them
+   * - ``make checks``
+     - 14 of 14 passed in 203 s
+   * - ``make handoff`` and ``make handoff-timing``
+     - 45 files and their manifest from a clean checkout; every slack positive at SS, TT and FF in both grades (run handoff-09)
+   * - ``.ci/run`` in a fresh clone at 693e8d9 with an empty home folder
+     - 9 of 9 passed in 801 s (run ci-11)
+
+The whole ``make signoff`` call took 2,924 s. ``signoff lock`` passes. The area goal is met, so release 2.0 is signed off and takes the place of release 1.5.
+
+Closed since release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The block's area goal of 125,000 um2: 116,461.7 um2.
+* The channels and margins sized from what they hold, with the plan's width table.
+* Main builds from ``rtl/`` alone, with no stage that only an earlier release needs.
+* The block's own LEF and the position of every pin for chip integration.
+
+Open
+~~~~
+
+* The block is 1.85 to 1, where the architecture asks for about 2:1. With the tile kept, the array sets the ratio. A tile of another aspect would restore it at about the same area (design review, N4).
+* Flat hold on the request port's registers rests on the 8 ps hold margin alone (design review, Q2).
+* Hold buffers on the input ports by design: the earlier clock for their registers saved too little and was not kept (run top-17). The clock's spread counted latest late against earliest early is 98.2 ps, while the limit is held on the late arrivals (34.3 ps), so that count leaves no room for such an advance.
+* Carried from release 1.5: the crossings' constraints looser than the bound 2 T(hclk) >= 3 T(clk) + r + a, which ``make checks`` measures on every layout (557.1 ps to spare); the benches' limits that the verification note lists; no capture-mode test patterns; the locked testbench's fabric clock at 800 ps outside the register slave's handshakes; the SRAM's typical-only model and the 1.1 GHz power as an estimate; top mutants 0 and 1 (``tb/pending``); ``equiv`` and ``rtl`` with ``scan_en`` at 0, and 70 of the top's register compare points settled on random cycles; DRC on sampled windows, with two draws of the top (runs signoff-10 and drc-03).
+
 Release 1.5
 -----------
 
@@ -208,6 +472,7 @@ Checks of the change
 * Netlist: ``scripts/compare_eco_netlist.py`` finds the final netlist equal to release 1.3's but for the 17 pins of the edit list, with the same instances, cells and ports. It fails on the edit list without its last line.
 * Equivalence: ``make top-equivalence`` proves the final netlist equal to ``rtl/``. ``make unit-equivalence`` proves ``rtl/``, synthesized, equal to release 1.3 with the register slave taken from ``rtl/``, so every other unit is unchanged, and the tile equal to release 1.3 at each of its 8 columns. Against release 1.3's own register slave the top's proof fails at ``ahb_hrdata[0]``. The changed unit rests on the new bench and the top's proof against ``rtl/``.
 * Sign-off's ``frozen`` check compares the final layout with the base: ports, pins and their order, outline, placement, base layers and clock tree.
+
 Timing and power against release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

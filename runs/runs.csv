@@ -138,3 +138,8 @@ top-18,2026-12-22,top,signoff,20.8,0.0,7.8,,0,30364,4100.9,signoff --record: SIG
 top-18,2026-12-22,block,final,29.8,0.0,6.0,,,,,make checks 14 of 14; flat clk insertion 383.0 to 481.2 ps and skew 34.3 ps at SS; 909.1 ps setup +138.9 ps
 drc-03,2026-12-22,top,signoff,,,,,0,,,second DRC draw (--seed 2) of top-18's layout: 245 of 1222 windows and no judged marker
 ci-11,2026-12-22,block,ci,,,,,,,,.ci/run in a fresh clone at 693e8d9 with an empty home folder at 6 threads: 9 of 9 passed in 801 s
+signoff-10,2026-12-22,tile,final,34.9,0.0,7.8,,0,21703,3372.3,SIGNOFF PASS with the release bars in 1259 s; the layout of release 1.3
+signoff-10,2026-12-22,top,final,20.8,0.0,7.8,,0,30344,4100.9,SIGNOFF PASS with the release bars in 1225 s; 463.806 x 251.100 um (116462 um2 against 125000); 277.4 mW; make checks 14 of 14
+signoff-10,2026-12-22,block,final,29.8,0.0,6.0,,,,,make checks after both sign-off runs: flat clk insertion 383.0 to 481.2 ps and skew 34.3 ps at SS
+handoff-09,2026-12-22,tile,handoff,29.9,,7.8,,,,,make handoff and handoff-timing on the layouts of signoff-10: 45 files; 1.1 GHz grade setup +139.0 ps at SS
+handoff-09,2026-12-22,top,handoff,20.0,,8.3,,,,,make handoff-timing on the top of signoff-10; 1.1 GHz grade setup +129.1 ps at SS; flat at 909.1 ps +138.9 ps setup at SS and +6.0 ps hold at FF
