@@ -229,7 +229,7 @@ The plan's floorplan, power grid and clock sections were reviewed independently 
 Sign-off
 ~~~~~~~~
 
-``make signoff`` at 693e8d9 ran in a fresh clone with an empty build and the specification's lock beside it, and judged both levels with the release bars (run signoff-10). Its final DEF, GDS and netlist equal the development build's of run top-18, whose whole sign-off run had recorded the top's figures beforehand. Every later commit changes only documents, run records and pictures.
+``make signoff`` at 693e8d9 ran in a fresh clone with an empty build and the specification's lock beside it, and judged both levels with the release bars (run signoff-10). Its final DEF, GDS and netlist equal the development build's of run top-18, whose whole sign-off run had recorded the top's figures beforehand. Every later commit changes only documents, run records and pictures, and removes the metal ECO's two comparison scripts, which no make target runs.
 
 .. list-table::
    :header-rows: 1
