@@ -63,9 +63,9 @@ Clocks and resets
 
 * ``clk`` enters at the northeast corner from the GPU's clock spine, at 1.25 GHz (800 ps) in the faster speed grade or 1.1 GHz (909.1 ps) in the slower one. One layout serves both. ``hclk`` (550 MHz) enters on the west edge and is asynchronous to ``clk`` in both grades.
 * ``rst_n`` may be asserted and released at any time, asynchronously, but must stay low for at least 3 ``clk`` cycles. The block synchronizes both of its edges.
-* ``hresetn`` must be asserted and released synchronously to ``hclk``, as AMBA requires. The block uses it as it arrives.
-* From release 1.4 the register slave takes a commit and a compute read as busy for two ``hclk`` cycles after ``hresetn`` is released, so that an acknowledge that the reset cut off cannot meet the next handshake. A ``COMMIT`` write with lane 0 then takes two wait states in the first cycle and one in the second, or one more after a one-cycle reset that cut off a handshake, a compute read at least one more, and other transfers none (interface note, section After ``hresetn``). The two cycles hold while two ``hclk`` periods cover three ``clk`` periods and the handshakes' two crossing delays, 391.7 ps at most on this layout, which leaves 517.3 ps at the 1.1 GHz grade with ``hclk`` at 1818.2 ps. From release 1.5 the same bound also keeps a compute read that follows one ended with ERROR off that read's late acknowledge. The crossings' constraints alone do not keep this, so a partition that changes the block's clocks should keep the ratio of ``hclk`` to ``clk`` periods at 2 or more.
-* Both resets must be asserted at power-up. After that either domain can be reset alone. The interface note says what each reset does.
+* ``hresetn`` may be asserted between ``hclk`` edges, as AMBA allows, and then acts from the next rising edge of ``hclk`` and must stay low over the one after. It is released synchronously to ``hclk``, as AMBA requires. The block uses it as it arrives, as a synchronous reset of the fabric domain.
+* From release 1.4 the register slave takes a commit and a compute read as busy for two ``hclk`` cycles after ``hresetn`` is released, so that an acknowledge that the reset cut off cannot meet the next handshake. A ``COMMIT`` write with lane 0 then takes two wait states in the first cycle and one in the second, or one more after a one-cycle reset that cut off a handshake, a compute read at least one more, and other transfers none (interface note, section After ``hresetn``). The two cycles hold while two ``hclk`` periods cover three ``clk`` periods and the handshakes' two crossing delays, 352.0 ps at most on release 2.0's layout (the commit's; the status read's are 333.9 ps), which leaves 557.1 ps at the 1.1 GHz grade with ``hclk`` at 1818.2 ps (``make checks``, ``check-crossing-bound``). From release 1.5 the same bound also keeps a compute read that follows one ended with ERROR off that read's late acknowledge. The crossings' constraints alone do not keep this, so a partition that changes the block's clocks should keep the ratio of ``hclk`` to ``clk`` periods at 2 or more.
+* Both resets must be asserted at power-up, and at power-up neither reset may be released before both have acted: ``hresetn`` sampled low on a rising edge of ``hclk``, and ``rst_n`` low for 3 ``clk`` cycles. Until ``hclk`` has given ``hresetn`` an edge, the fabric sides of the handshakes hold their power-up values, so a compute domain released first can land the commit buffer's power-up contents as a commit. After that either domain can be reset alone. The interface note says what each reset does.
 * From release 1.5 a compute reset never answers one commit or compute read twice, so software sees each commit end once. After a compute reset alone, software waits for ``COMMIT`` to read 0 and reads ``STATUS``. If ``config_lost`` reads 1, the applied configuration is the register defaults and the staging registers, which the reset leaves as they are, are committed again. A commit that the compute domain had landed just before the reset is among those erased, and one that it had not yet seen lands after the reset. A compute read during the reset ends with ERROR and can be repeated, and one whose snapshot was taken just before the reset returns that snapshot (interface note, section A compute reset and the handshakes). Release 1.4 could show ``COMMIT`` reading 1, 0 and 1 for one commit, and a compute read whose data changed in its last cycle.
 
 Port timing
@@ -117,7 +117,7 @@ Scan
 
 ``scan_en`` is 1 while shifting, with both clocks at 200 MHz, and it also opens every clock gate. Chains 0 to 7 run through the eight tiles of a row, each chain through the same tile chain of every tile, chains 8 and 9 hold the top's ``clk`` flops, and chain 10 its ``hclk`` flops. ASAP7's scan flop has only an inverted output, so a chain may invert its data. The inversion of each chain is recorded by the stitching step of the flow, and ``make checks`` flushes every chain on both levels' netlists.
 
-.. list-table:: Scan chains, with the spare flops, in releases 1.3 to 1.5 (make checks, runs eco-02 and eco-03)
+.. list-table:: Scan chains, with the spare flops, in release 2.0 (make checks, run top-18)
    :header-rows: 1
 
    * - Chains
@@ -128,22 +128,22 @@ Scan
    * - 0 to 3
      - the north row of tiles
      - ``clk``
-     - 7,264 (chain 0) and 7,272 (chains 1 to 3), 7,168 and 7,176 in release 1.1
+     - 7,264 (chain 0) and 7,272 (chains 1 to 3), as in releases 1.3 to 1.5 (7,168 and 7,176 in release 1.1)
      - not inverted
    * - 4 to 7
      - the south row of tiles
      - ``clk``
-     - 7,264 (chain 4) and 7,272 (chains 5 to 7), 7,168 and 7,176 in release 1.1
+     - 7,264 (chain 4) and 7,272 (chains 5 to 7), as in releases 1.3 to 1.5 (7,168 and 7,176 in release 1.1)
      - not inverted
    * - 8 and 9
      - the top's compute domain
      - ``clk``
-     - 2,399 and 2,400 (2,397 and 2,398 in release 1.2, 2,372 and 2,377 in release 1.1)
+     - 2,399 and 2,400, as in releases 1.3 to 1.5 (2,397 and 2,398 in release 1.2, 2,372 and 2,377 in release 1.1)
      - not inverted
    * - 10
      - the top's fabric domain
      - ``hclk``
-     - 570 (574 in release 1.2, 570 in release 1.1)
+     - 572 (570 in releases 1.3 to 1.5, 574 in release 1.2, 570 in release 1.1)
      - not inverted
 
 Register slave

@@ -25,9 +25,9 @@ Clocks and resets
      - Fabric clock, 550 MHz, asynchronous to ``clk``. The register slave is synchronous to its rising edge.
    * - ``hresetn``
      - in
-     - Fabric reset, active low. It must be asserted and released synchronously to ``hclk``, as AMBA requires.
+     - Fabric reset, active low. It may be asserted between ``hclk`` edges, as AMBA allows, and then acts from the next rising edge of ``hclk`` and must stay low over the one after. It is released synchronously to ``hclk``, as AMBA requires.
 
-Both resets must be asserted at power-up. The compute side of each handshake takes its value from the fabric side's request, so ``rst_n`` alone brings it to a known value only once ``hresetn`` has been applied. ``rst_n`` is synchronized into the compute domain on both edges, so its assertion also takes effect on a ``clk`` edge. From the cycle in which the synchronized reset is seen, ``prim_ready`` and ``quad_ready`` are 0, and they stay 0 until the logic behind them has left reset. A transfer completed on the edge at which ``prim_ready`` or ``quad_ready`` first falls is taken by the logic and then discarded by the reset.
+Both resets must be asserted at power-up. At power-up neither reset may be released before both have acted: ``hresetn`` sampled low on a rising edge of ``hclk``, and ``rst_n`` low for 3 ``clk`` cycles. The fabric domain takes ``hresetn`` as a synchronous reset, so until ``hclk`` has given it an edge the fabric sides of both handshakes hold their power-up values, and the compute side of each handshake takes its value from the fabric side's request. A compute side released first can therefore land the commit buffer's power-up contents as a commit, and a fabric side released first can answer a compute read with a snapshot of the compute domain's power-up state. ``rst_n`` is synchronized into the compute domain on both edges, so its assertion also takes effect on a ``clk`` edge. From the cycle in which the synchronized reset is seen, ``prim_ready`` and ``quad_ready`` are 0, and they stay 0 until the logic behind them has left reset. ``prim_ready`` is 1 again from the third ``clk`` edge after the first edge that samples ``rst_n`` high. A transfer completed on the edge at which ``prim_ready`` or ``quad_ready`` first falls is taken by the logic and then discarded by the reset.
 
 Primitive port
 --------------
@@ -132,7 +132,7 @@ Slot k (0 to 15) is evaluated by the tile in row k / 8 and column k mod 8, and i
 
 A request always reads the bin that is being read, which is the oldest full bin. A request whose index is not below the bin's record count returns zero coverage on every slot, is evaluated as a record of all zeros (zero gradients, ``z0`` of 0 and ``attr`` of 0), and sets ``STATUS.quad_range``.
 
-A request takes one result credit when it is accepted. ``quad_ready`` is 0 when no bin is full or being read, when no credit is left, while a configuration beat waits for the tiles to drain, and during a compute reset.
+A request takes one result credit when it is accepted. ``quad_ready`` is 0 when no bin is full or being read, when no credit is left, while a configuration beat waits for the tiles to drain, and during a compute reset, and 1 otherwise.
 
 Result port
 -----------
@@ -179,7 +179,7 @@ The depth test unit must keep ``res_idle`` at 0 while it holds a result or owes 
 Register slave
 --------------
 
-The AHB-Lite slave has a 12-bit address space of 32-bit registers. Byte, halfword and word writes are taken, and a write updates only the byte lanes that its size and address select (see "Byte lanes" below). A read returns the whole word, whatever its size and address bits 1:0. ``ahb_hburst`` and ``ahb_hprot`` are not decoded. Reads of unmapped addresses return 0, and writes to them are ignored, both with an OKAY response. Registers in the fabric domain answer without wait states. A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` fetches the compute domain's state through a handshake and takes several wait states. Such a read while the compute domain is in reset ends with a two-cycle ERROR response, and so does one whose request the compute domain has not taken when it enters reset (see "A compute reset and the handshakes").
+The AHB-Lite slave has a 12-bit address space of 32-bit registers. Byte, halfword and word writes are taken, and a write updates only the byte lanes that its size and address select (see "Byte lanes" below). A read returns the whole word, whatever its size and address bits 1:0. ``ahb_hburst`` and ``ahb_hprot`` are not decoded. Reads of unmapped addresses return 0, and bits that a register does not implement read 0. Writes to unmapped addresses are ignored. Both get an OKAY response. Registers in the fabric domain answer without wait states. A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` fetches the compute domain's state through a handshake and takes wait states. With both clocks at their ratings and 2 T(hclk) >= 3 T(clk) + r + a (see "After ``hresetn``"), away from resets, a compute read takes at most 6 wait states, or 9 right behind another compute read. Such a read while the compute domain is in reset ends with a two-cycle ERROR response, and so does one whose request the compute domain has not taken when it enters reset (see "A compute reset and the handshakes").
 
 .. list-table::
    :header-rows: 1
@@ -278,7 +278,7 @@ The AHB-Lite slave has a 12-bit address space of 32-bit registers. Byte, halfwor
      - ``STATUS``
      - RO
      - (compute)
-     - bit 0 ``config_lost``, bit 1 ``prim_overflow``, bit 2 ``quad_range``, bits 5:4 state of bin 0, bits 7:6 state of bin 1 (0 empty, 1 filling, 2 full, 3 reading; the oldest full bin shows reading as soon as the read side is free)
+     - bit 0 ``config_lost``, bit 1 ``prim_overflow``, bit 2 ``quad_range``, bits 5:4 state of bin 0, bits 7:6 state of bin 1 (0 empty, 1 filling, 2 full, 3 reading; the oldest full bin shows reading as soon as the read side is free, from the edge that accepts the last request of the bin being read, so at a switch both bins show reading for one cycle)
    * - 0x088
      - ``PRIM_COUNT``
      - RO
@@ -292,7 +292,7 @@ The AHB-Lite slave has a 12-bit address space of 32-bit registers. Byte, halfwor
 
 The default offsets, in 1/16 pixel, are (6, 2), (14, 6), (2, 10), (10, 14), (4, 5) and (12, 11) for the pixel table. For the quad table they are the four pixel centres (8, 8), (24, 8), (8, 24), (24, 24) of the 2 x 2 quad, then the midpoints (16, 8) and (16, 24) of its top and bottom pixel pairs.
 
-The registers from ``FORMAT`` to ``OFFSET[SAMPLES-1]`` are staging registers. A write of ``COMMIT`` with bit 0 or bit 1 set starts one handshake to the compute domain. With bit 0 set, the staging registers are copied into a commit buffer and become the applied configuration when the handshake lands. With bit 1 set, the sticky errors are cleared on that same edge. While the commit is in flight, ``COMMIT`` reads 1, and a further write of ``COMMIT`` is held in wait states until it has landed. ``config_lost`` is set by every compute reset and cleared by the next commit with bit 0 set that lands. A commit with bit 1 alone clears the sticky errors and leaves ``config_lost`` and the applied configuration as they are.
+The registers from ``FORMAT`` to ``OFFSET[SAMPLES-1]`` are staging registers. A write of ``COMMIT`` with bit 0 or bit 1 set starts one handshake to the compute domain. With bit 0 set, the staging registers are copied into a commit buffer and become the applied configuration when the handshake lands. With bit 1 set, the sticky errors are cleared on that same edge; an error raised on that edge stays set. While the commit is in flight, ``COMMIT`` reads 1, and a further write of ``COMMIT`` is held in wait states until it has landed. A commit lands and ``COMMIT`` reads 0 again within 9 ``hclk`` cycles of the end of its write. ``config_lost`` is set by every compute reset and cleared by the next commit with bit 0 set that lands. A commit with bit 1 alone clears the sticky errors and leaves ``config_lost`` and the applied configuration as they are.
 
 After ``hresetn``
 ~~~~~~~~~~~~~~~~~
@@ -300,7 +300,7 @@ After ``hresetn``
 A fabric reset ends a commit or a compute read on the fabric side at once, but the compute domain may still answer it, and its acknowledge then comes back after the reset. So that no new handshake meets such an acknowledge, the slave takes both handshakes as busy while ``hresetn`` is low and for the first two ``hclk`` cycles after it is released:
 
 - A read of ``COMMIT`` in the first cycle after release gives 1, and a later one gives 1 while a cut-off acknowledge is still high.
-- A ``COMMIT`` write with lane 0 active, whatever its data, takes exactly two wait states in the first cycle after release, one in the second and none later, when the reset cut off no handshake. When it cut one off, the write also waits for that acknowledge to fall and pass the slave's two-flop synchronizer. A write in cycle n after a reset of L ``hclk`` cycles then takes from max(3 - n, 0) to max(3 - n, 5 - L - n) wait states, by the phase of ``clk`` against ``hclk``: at most one more than otherwise, and only after a reset of one cycle.
+- A ``COMMIT`` write with lane 0 active, whatever its data, takes exactly two wait states in the first cycle after release, one in the second and none later, when the reset cut off no handshake. When it cut one off, the write also waits for that acknowledge to fall and pass the slave's two-flop synchronizer. A write in cycle n after a reset of L ``hclk`` cycles then takes from max(3 - n, 0) to max(3 - n, 5 - L - n, 0) wait states, by the phase of ``clk`` against ``hclk``: at most one more than otherwise, and only after a reset of one cycle.
 - A read of ``STATUS``, ``PRIM_COUNT`` or ``QUAD_COUNT`` raises its request at the end of the third cycle at the earliest, so one in the first cycle after release takes at least one wait state more than it would otherwise. Its count depends on the phase of ``clk`` against ``hclk``, so only this lower bound is fixed.
 - Every other transfer, the staging registers' writes and reads included, answers without wait states from the first cycle after release.
 
@@ -308,7 +308,7 @@ The first cycle after release is the one whose address phase the slave samples o
 
    2 T(hclk) >= 3 T(clk) + r + a
 
-where r is the request's crossing delay into the compute domain's synchronizer and a the acknowledge's back, each from the launching flop's clock pin to the capturing flop's data pin, setup included. On this layout r + a is 391.7 ps for the commit and 356.6 ps for the status read at SS, which leaves 517.3 ps at the 1.1 GHz grade and 844.6 ps at the 1.25 GHz grade (``make checks``, ``check-crossing-bound``). The crossings' constraints allow each delay one ``clk`` period, more than the bound does, so the check is run on every layout. A commit that the reset cut off may still land once, with the values that its write gave.
+where r is the request's crossing delay into the compute domain's synchronizer and a the acknowledge's back, each from the launching flop's clock pin to the capturing flop's data pin, setup included. On release 2.0's layout r + a is 352.0 ps for the commit and 333.9 ps for the status read at SS, which leaves 557.1 ps at the 1.1 GHz grade and 884.4 ps at the 1.25 GHz grade (``make checks``, ``check-crossing-bound``). The crossings' constraints allow each delay one ``clk`` period, more than the bound does, so the check is run on every layout. A commit that the reset cut off may still land once, with the values that its write gave.
 
 Byte lanes
 ~~~~~~~~~~
@@ -385,7 +385,7 @@ Where requests meet
    * - A record for a bin whose last request is in flight
      - ``prim_ready`` stays 0 until the bin is released, one cycle after its last request is accepted.
    * - A request to a bin whose closing record is still in the bias pipeline
-     - ``quad_ready`` stays 0 until the closing write has landed and the bin is full.
+     - ``quad_ready`` stays 0 until the closing write has landed and the bin is full. The closing record or marker of a bin is written on the 8th edge after the one that accepts it, and the bin can take its first request from the 10th.
    * - A commit landing on the edge that starts a bin
      - The bin takes the configuration that was applied before that edge. The commit applies to the next bin.
    * - A write to a staging register while a commit is in flight
@@ -406,9 +406,9 @@ Where requests meet
 Reset of one domain
 -------------------
 
-A compute reset (``rst_n``) empties both bins and the pipelines, clears the result credits, the counters and the sticky errors, sets ``config_lost`` and returns the applied configuration to the register defaults. Results in flight are lost, and no ``res_valid`` is given for them. It does not change the fabric registers. The tiles are reset through the chain's reset bit, and take a configuration beat before the first request after the reset.
+A compute reset (``rst_n``) empties both bins, and the fill side starts again at bin 0. It empties the pipelines, clears the result credits, the counters and the sticky errors, sets ``config_lost`` and returns the applied configuration to the register defaults. It does not change the fabric registers. A beat due on or before the edge at which ``prim_ready`` and ``quad_ready`` fall still leaves, with correct data. Later beats are lost, and no ``res_valid`` is given for them. The tiles are reset through the chain's reset bit, and take a configuration beat before the first request after the reset.
 
-A fabric reset (``hresetn``) returns every register to its reset value and ends any access in progress. The compute domain keeps running with the configuration that it has applied. The slave takes a transfer in the first cycle after ``hresetn`` is released.
+A fabric reset (``hresetn``) returns every register to its reset value and ends any access in progress. A ``COMMIT`` write held in wait states is dropped and starts no commit. The compute domain keeps running with the configuration that it has applied. The slave takes a transfer in the first cycle after ``hresetn`` is released.
 
 No port accepts a transfer while the logic behind it is in reset.
 

@@ -230,7 +230,7 @@ Clocks and resets
 
 The clocks are asynchronous. In mode ``func``, ``scan_en`` is 0. In mode ``shift``, ``scan_en`` is 1 and both clocks run at 5 ns.
 
-``rst_n`` is asynchronous at the pin. It passes a two-flop synchronizer built from plain scannable flops, so its assertion and its release both reach the logic on ``clk`` edges, and then two reset stages. The ready flops are reset from the first stage and the rest of the compute logic from the second, so ``prim_ready`` and ``quad_ready`` are 0 at every edge at which the logic behind them is in reset. ``hresetn`` is asserted and released on ``hclk`` edges, and the fabric domain uses it directly as a synchronous reset. Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset.
+``rst_n`` is asynchronous at the pin. It passes a two-flop synchronizer built from plain scannable flops, so its assertion and its release both reach the logic on ``clk`` edges, and then two reset stages. The ready flops are reset from the first stage and the rest of the compute logic from the second, so ``prim_ready`` and ``quad_ready`` are 0 at every edge at which the logic behind them is in reset. ``hresetn`` is released on an ``hclk`` edge, and the fabric domain uses it directly as a synchronous reset. Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset.
 
 Crossings
 ~~~~~~~~~
