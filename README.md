@@ -93,3 +93,4 @@ The project needs these installed tools: the `signoff` command, which is the pro
 | `tools/` | the tool layer: synthesis script, make include and tool notes |
 | `signoff/`, `designs/` | the sign-off configuration of each level and the specification's limits |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/` | the scripts, patches and edit lists of the ECO flows of releases 1.1, 1.4 and 1.5, outside the build and CI; they run from a checkout of commit 1e7b22a (release 1.1) or 5280af0 (releases 1.4 and 1.5), at the paths that `eco/README.rst` gives |
