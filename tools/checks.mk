@@ -258,10 +258,12 @@ check-fabric-reset-netlist: check-models
 	exit $$status
 
 # HANDSHAKE CROSSING DELAYS
-# The handshake bench at the layout's crossing delays and at the bound must pass, and over the bound and on release
-# 1.4's compute sides must fail (tools/mutants.mk).
+# The handshake bench at the layout's crossing delays, read from check-crossing-bound's report, and at the bound must
+# pass, and over the bound and on release 1.4's compute sides must fail; the layout's runs must fail on bad reports
+# (tools/mutants.mk). Runs after check-crossing-bound.
 check-handshake-delay:
 	$(MAKE) -s -j4 handshake-delay-test
+	$(MAKE) -s handshake-delay-faults
 
 # ALL CHECKS
 # One pass or fail line each, and every log under $(CHECKS)/logs.

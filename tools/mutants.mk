@@ -78,7 +78,9 @@ compute-reset-test: $(foreach run,$(COMPUTE_RESET_RUNS),$(COMPUTE_RESET_TEST)/$(
 # The handshake bench with a crossing delay in every synchronizer, at both clock pairs. It must pass at the final
 # layout's delays and at the bound 2 T(hclk) >= 3 T(clk) + r + a less 50 ps, and fail 100 ps over the bound and with
 # release 1.4's compute sides (tests/regression) at the layout's delays. A run that ends without BENCH PASS or BENCH FAIL
-# meets no expectation.
+# meets no expectation. The layout's delays, each handshake's r and a, are read from the crossing-bound report of the
+# final layout (make check-crossing-bound), or from HANDSHAKE_REPORT; a missing or unreadable report fails the runs
+# that need it.
 HANDSHAKE_DELAY_TEST = $(BUILD)/handshake_delay_test
 HANDSHAKE_DELAY_RUNS = measured_800 measured_909 bound_800 bound_909 over_800 over_909 release_800 release_909
 HANDSHAKE_HCLK_NS = 1.8182
@@ -88,9 +90,8 @@ HANDSHAKE_FILES = rtl/zpe_pkg.sv rtl/zpe_clock_gate.sv tb/models/ICGx1_ASAP7_75t
   rtl/zpe_reset.sv rtl/zpe_ahb.sv rtl/zpe_commit.sv rtl/zpe_apply.sv rtl/zpe_status.sv tb/zpe_tb_pkg.sv \
   tb/zpe_handshake_tb.sv
 
-# The final layout's crossing delays at SS, as check-crossing-bound reports them
-HANDSHAKE_MEASURED = +commit_request_ns=0.1576 +commit_acknowledge_ns=0.2341 +status_request_ns=0.1623 \
-  +status_acknowledge_ns=0.1943
+HANDSHAKE_REPORT ?= $(CHECKS)/crossings/bound.txt
+HANDSHAKE_LAYOUT_DELAYS = $(HANDSHAKE_DELAY_TEST)/layout_delays.txt
 
 handshake_clk_800 = 0.8
 handshake_clk_909 = 0.9091
@@ -104,7 +105,15 @@ handshake_files = $(if $(filter release,$(call handshake_case,$(1))),$(subst rtl
 handshake_even = $(shell awk 'BEGIN { d = (2 * $(HANDSHAKE_HCLK_NS) - 3 * $(1) - $(2)) / 2; \
   printf "+request_ns=%.5f +acknowledge_ns=%.5f", d, d }')
 handshake_delays = $(if $(filter bound,$(call handshake_case,$(1))),$(call handshake_even,$(call handshake_clk,$(1)),0.05),$(if \
-  $(filter over,$(call handshake_case,$(1))),$(call handshake_even,$(call handshake_clk,$(1)),-0.1),$(HANDSHAKE_MEASURED)))
+  $(filter over,$(call handshake_case,$(1))),$(call handshake_even,$(call handshake_clk,$(1)),-0.1),$$(cat $(HANDSHAKE_LAYOUT_DELAYS))))
+
+# The layout's delays as plusargs, read from the report each time and rewritten only when they change.
+$(HANDSHAKE_LAYOUT_DELAYS): FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/crossing_delays.py --report $(HANDSHAKE_REPORT) --out $@
+
+$(foreach run,$(filter measured_% release_%,$(HANDSHAKE_DELAY_RUNS)),$(HANDSHAKE_DELAY_TEST)/$(run).txt): \
+  $(HANDSHAKE_LAYOUT_DELAYS)
 
 $(HANDSHAKE_DELAY_TEST)/%.txt: $(HANDSHAKE_FILES) tests/regression/zpe_apply.sv tests/regression/zpe_status.sv tools/mutants.mk
 	@test -n "$(call handshake_clk,$*)" || { echo "handshake-delay-test: no clock pair in $*"; exit 1; }
@@ -120,10 +129,31 @@ $(HANDSHAKE_DELAY_TEST)/%.txt: $(HANDSHAKE_FILES) tests/regression/zpe_apply.sv 
 	elif [ $$status -eq 1 ] && [ "$${last#BENCH FAIL }" != "$$last" ] && grep -q '^ERROR at' $(@D)/$*.log; then verdict=fail; \
 	else verdict="no verdict (exit $$status)"; fi; \
 	first=$$(grep -m 1 '^ERROR at' $(@D)/$*.log || true); \
-	line="$*: $$verdict, expected $(call handshake_expect,$*), $$seconds s$${first:+; $$first}"; \
+	line="$*: $$verdict, expected $(call handshake_expect,$*), $$seconds s, $(call handshake_delays,$*)$${first:+; $$first}"; \
 	if [ "$$verdict" != "$(call handshake_expect,$*)" ]; then echo "$$line"; tail -n 3 $(@D)/$*.log; exit 1; fi; \
 	echo "$$line" > $@
 
 .PHONY: handshake-delay-test
 handshake-delay-test: $(foreach run,$(HANDSHAKE_DELAY_RUNS),$(HANDSHAKE_DELAY_TEST)/$(run).txt)
 	@cat $^
+
+# The measured runs on bad reports, which they must fail: a report whose status handshake is 104 ps over the bound at
+# 800 ps and 431 ps over at 909.1 ps (the bench fails), a report with a line that does not parse, and no report (the
+# delays are not read). Each case runs in a folder of its own.
+HANDSHAKE_FAULTS = $(HANDSHAKE_DELAY_TEST)_faults
+handshake_fault = rm -rf $(HANDSHAKE_FAULTS)/$(1); mkdir -p $(HANDSHAKE_FAULTS)/$(1); \
+  ! $(MAKE) -s -k $(HANDSHAKE_FAULTS)/$(1)/measured_800.txt $(HANDSHAKE_FAULTS)/$(1)/measured_909.txt \
+    HANDSHAKE_DELAY_TEST=$(HANDSHAKE_FAULTS)/$(1) HANDSHAKE_REPORT=$(2) > $(HANDSHAKE_FAULTS)/$(1).log 2>&1
+
+.PHONY: handshake-delay-faults
+handshake-delay-faults:
+	$(call handshake_fault,over_bound,tests/cases/crossings/over_bound.txt)
+	grep -q '^measured_800: fail, expected pass' $(HANDSHAKE_FAULTS)/over_bound.log
+	grep -q '^measured_909: fail, expected pass' $(HANDSHAKE_FAULTS)/over_bound.log
+	$(call handshake_fault,unparsed,tests/cases/crossings/unparsed.txt)
+	grep -q 'crossing_delays: .*unparsed line' $(HANDSHAKE_FAULTS)/unparsed.log
+	$(call handshake_fault,missing,$(HANDSHAKE_FAULTS)/missing/bound.txt)
+	grep -q 'crossing_delays: cannot read' $(HANDSHAKE_FAULTS)/missing.log
+	! ls $(HANDSHAKE_FAULTS)/unparsed/measured_*.txt $(HANDSHAKE_FAULTS)/missing/measured_*.txt 2> /dev/null
+	@grep -h -e '^measured_' -e 'crossing_delays:' $(HANDSHAKE_FAULTS)/over_bound.log $(HANDSHAKE_FAULTS)/unparsed.log \
+	  $(HANDSHAKE_FAULTS)/missing.log
