@@ -13,7 +13,7 @@ What did not change
 * The testbench under ``tb/`` and ``tests/cases/`` is release 1.5's, and ``signoff lock`` passes.
 * The tile is release 1.3's layout, rebuilt from the committed files: its final DEF and GDS and its LEF and Liberty views have release 1.3's SHA-256 sums (``9b08cb544f52...``, ``7a365ce51fec...``, ``4ad400ab73db...``).
 
-Main builds the top from ``rtl/`` alone. Release 1.3's base, the two metal ECO stages, their SHA-256 sums, the edit lists and the ``[frozen]`` section are gone from main, and their records stay in runs eco-02, eco-03 and signoff-07 to signoff-09. Release 1.3's register slave and release 1.4's compute sides, which the fabric reset, compute reset and handshake benches must fail on, stand in ``tests/regression``.
+Main builds the top from ``rtl/`` alone. Release 1.3's base, the two metal ECO stages, their SHA-256 sums, the edit lists and the ``[frozen]`` section are out of main's build. The stage, the sums, the edit lists and the comparison scripts are kept in ``eco/``, outside the build and CI, and run from a checkout of 5280af0, and their records stay in runs eco-02, eco-03 and signoff-07 to signoff-09. Release 1.3's register slave and release 1.4's compute sides, which the fabric reset, compute reset and handshake benches must fail on, stand in ``tests/regression``.
 
 Area by region
 ~~~~~~~~~~~~~~
@@ -216,7 +216,8 @@ Checks of the re-spin
 ~~~~~~~~~~~~~~~~~~~~~
 
 * ``make unit-equivalence`` against release 1.5 (5280af0), with no unit taken from ``rtl/``: the top and all 8 columns of the tile EQUIVALENT.
-* ``make checks``, 14 of 14: flat timing at both corners in both modes, hold buffers, Vt mix, utilization, straight tile links (5,534 nets, none routed beyond its pin-to-pin distance), the scan shift of every chain, reset from X on the synthesis and final netlists, the crossing bound's bad input, the fabric reset bench on the final netlists at both grades' clock pairs, the final netlist against ``rtl/`` (EQUIVALENT), the crossing bound at the layout's delays (+557.1 ps at least, the commit handshake at 909.1 ps, against 517.3 ps in release 1.5) and the handshake bench at those delays, at the bound and over it.
+* ``make checks``, 14 of 14: flat timing at both corners in both modes, hold buffers, Vt mix, utilization, straight tile links (5,534 nets, none routed beyond its pin-to-pin distance), the scan shift of every chain, reset from X on the synthesis and final netlists, the crossing bound's bad input, the fabric reset bench on the final netlists at both grades' clock pairs, the final netlist against ``rtl/`` (EQUIVALENT), the crossing bound at the layout's delays (+557.1 ps at least, the commit handshake at 909.1 ps, against 517.3 ps in release 1.5), and the handshake bench at the bound and over it.
+* The handshake bench at the layout's own crossing delays, read from its crossing-bound report (commit 169.9 + 182.1 ps, status 175.1 + 158.8 ps): it passes at both clock pairs and fails on release 1.4's compute sides, and the layout's runs fail on a report with the status read over the bound, on one that does not parse and without one (``make checks``, 14 of 14, on a rebuild of this layout with the same SHA-256 sums, run checks-03).
 * Sign-off's ``gatesim`` runs the locked testbench on the final netlists of both levels, at 800 ps with ``hclk`` at 1.602 ns and, in its ``test=ahb,period_ns=0.9091`` run, at the 1.1 GHz grade's pair.
 * A second DRC draw of the top (``--seed 2``) on 245 of its 1,222 windows, with no judged marker (run drc-03).
 * ``scripts/region_report.py`` and ``scripts/hold_classes.py``, which gave the tables above, each failed on a bad input (run top-18).
@@ -229,7 +230,7 @@ The plan's floorplan, power grid and clock sections were reviewed independently 
 Sign-off
 ~~~~~~~~
 
-``make signoff`` at 693e8d9 ran in a fresh clone with an empty build and the specification's lock beside it, and judged both levels with the release bars (run signoff-10). Its final DEF, GDS and netlist equal the development build's of run top-18, whose whole sign-off run had recorded the top's figures beforehand. Every later commit changes only documents, run records and pictures, and removes the metal ECO's two comparison scripts, which no make target runs.
+``make signoff`` at 693e8d9 ran in a fresh clone with an empty build and the specification's lock beside it, and judged both levels with the release bars (run signoff-10). Its final DEF, GDS and netlist equal the development build's of run top-18, whose whole sign-off run had recorded the top's figures beforehand. Later commits change documents, run records and pictures, keep the files of the ECO flows of releases 1.1, 1.4 and 1.5 in ``eco/`` outside the build, and have the handshake bench read the layout's crossing delays from its crossing-bound report. None changes ``rtl/``, the constraints or the layout's flow: a rebuild of main gave this layout's final DEF, GDS and netlist by SHA-256 (run checks-03).
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +264,7 @@ Open
 * The block is 1.85 to 1, where the architecture asks for about 2:1. With the tile kept, the array sets the ratio. A tile of another aspect would restore it at about the same area (design review, N4).
 * Flat hold on the request port's registers rests on the 8 ps hold margin alone (design review, Q2).
 * Hold buffers on the input ports by design: the earlier clock for their registers saved too little and was not kept (run top-17). The clock's spread counted latest late against earliest early is 98.2 ps, while the limit is held on the late arrivals (34.3 ps), so that count leaves no room for such an advance.
+* The handshake bench does not fail with the commit handshake alone over the bound 2 T(hclk) >= 3 T(clk) + r + a: its layout's runs pass with the commit's r and a at 750 ps each, 264 ps over at 800 ps, and fail first at 790 ps each (run checks-03, ``tb/pending``). This layout's commit handshake is 557.1 ps under the bound at 909.1 ps.
 * Carried from release 1.5: the crossings' constraints looser than the bound 2 T(hclk) >= 3 T(clk) + r + a, which ``make checks`` measures on every layout (557.1 ps to spare); the benches' limits that the verification note lists; no capture-mode test patterns; the locked testbench's fabric clock at 800 ps outside the register slave's handshakes; the SRAM's typical-only model and the 1.1 GHz power as an estimate; top mutants 0 and 1 (``tb/pending``); ``equiv`` and ``rtl`` with ``scan_en`` at 0, and 70 of the top's register compare points settled on random cycles; DRC on sampled windows, with two draws of the top (runs signoff-10 and drc-03).
 
 Release 1.5

@@ -281,7 +281,7 @@ In every run ``prim_ready`` and ``quad_ready`` are 0 from the 5th ``clk`` edge a
 Handshake bench with crossing delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-RTL simulation has no wire delay, so the benches above cannot reach a fault that needs a crossing delay, such as the late acknowledge of a read that ended with ERROR (design review, L2). ``tb/zpe_handshake_tb.sv`` runs the handshake subsystem alone (the reset synchronizer, the register slave, the commit buffer and both compute sides, wired as the top wires them) with ``tb/models/zpe_sync_delay.sv`` in place of every synchronizer. The model delays each bit by a crossing delay that the run sets and resolves a capture within 15 ps of the clock edge to the old or the new value at random. Each run makes 10,000 trials of traffic, ``rst_n`` of 3 to 12 cycles, ``hresetn`` of 1 to 4 cycles, or both, half of them aimed at a compute read or commit in flight. It checks that ``COMMIT`` never reads 1 after 0 for one commit, that a commit lands at most once and with its own bits, that once ``COMMIT`` reads 0 the commit is applied or ``config_lost`` reads 1, that a compute read ending with OKAY took exactly one snapshot after its own request rose, and that its data holds in the last cycle, that every snapshot matches a model of the counters, and that ERROR comes only around a compute reset. On each edge on which the compute logic enters reset it sorts both handshakes by the interface note's phases, from the compute side's synchronizer output, its acknowledge and the fabric side's request, and checks each phase's outcome: a commit not yet seen lands once after the reset, one presented or landed is not landed again and leaves ``config_lost`` at 1, a read not yet seen ends with ERROR (or, after a reset that the slave missed, with a snapshot taken after it), and one presented or taken ends with OKAY and the earlier snapshot. A read presented on that edge may end with ERROR, and one ending with OKAY returns the snapshot of that edge; a read not seen may end with OKAY only after a reset that held the compute logic for fewer than 3 edges and that the slave never saw. A commit or read not yet seen is answered exactly on the first ``clk`` edge after the reset on which the compute side's synchronizer presents it. A fifth of the trials aim a 3-cycle ``rst_n`` on a ``clk`` edge at the commit handshake, and a run fails unless every commit phase is met at least 12 times with the compute logic in reset for 2 edges and for 3. ``make handshake-delay-test`` (also in ``make checks``) runs it at both clock pairs: it passes at the layout's delays and at the bound less 50 ps, and fails 100 ps over the bound, where a read behind one that ended with ERROR ends on the late acknowledge, and on release 1.4's compute sides, which take two snapshots for one read. Known limits: the subsystem alone, one fixed delay per synchronizer and run, the compute reset's crossing into the slave given the status acknowledge's delay, so a read presented on the reset's edge ended with ERROR only in runs with a wider capture window, the layout's delays written into the make file rather than read from the layout, and no case above the bound after ``hresetn`` alone.
+RTL simulation has no wire delay, so the benches above cannot reach a fault that needs a crossing delay, such as the late acknowledge of a read that ended with ERROR (design review, L2). ``tb/zpe_handshake_tb.sv`` runs the handshake subsystem alone (the reset synchronizer, the register slave, the commit buffer and both compute sides, wired as the top wires them) with ``tb/models/zpe_sync_delay.sv`` in place of every synchronizer. The model delays each bit by a crossing delay that the run sets and resolves a capture within 15 ps of the clock edge to the old or the new value at random. Each run makes 10,000 trials of traffic, ``rst_n`` of 3 to 12 cycles, ``hresetn`` of 1 to 4 cycles, or both, half of them aimed at a compute read or commit in flight. It checks that ``COMMIT`` never reads 1 after 0 for one commit, that a commit lands at most once and with its own bits, that once ``COMMIT`` reads 0 the commit is applied or ``config_lost`` reads 1, that a compute read ending with OKAY took exactly one snapshot after its own request rose, and that its data holds in the last cycle, that every snapshot matches a model of the counters, and that ERROR comes only around a compute reset. On each edge on which the compute logic enters reset it sorts both handshakes by the interface note's phases, from the compute side's synchronizer output, its acknowledge and the fabric side's request, and checks each phase's outcome: a commit not yet seen lands once after the reset, one presented or landed is not landed again and leaves ``config_lost`` at 1, a read not yet seen ends with ERROR (or, after a reset that the slave missed, with a snapshot taken after it), and one presented or taken ends with OKAY and the earlier snapshot. A read presented on that edge may end with ERROR, and one ending with OKAY returns the snapshot of that edge; a read not seen may end with OKAY only after a reset that held the compute logic for fewer than 3 edges and that the slave never saw. A commit or read not yet seen is answered exactly on the first ``clk`` edge after the reset on which the compute side's synchronizer presents it. A fifth of the trials aim a 3-cycle ``rst_n`` on a ``clk`` edge at the commit handshake, and a run fails unless every commit phase is met at least 12 times with the compute logic in reset for 2 edges and for 3. ``make handshake-delay-test`` (also in ``make checks``) runs it at both clock pairs: it passes at the layout's delays and at the bound less 50 ps, and fails 100 ps over the bound, where a read behind one that ended with ERROR ends on the late acknowledge, and on release 1.4's compute sides, which take two snapshots for one read. The layout's delays, each handshake's r and a, are read from the crossing-bound report of the final layout that ``check-crossing-bound`` writes, so the runs follow the layout: on release 2.0's layout they are 169.9 and 182.1 ps for the commit and 175.1 and 158.8 ps for the status read (run checks-03). ``make handshake-delay-faults`` (also in ``make checks``) shows that the layout's runs fail on a report whose status handshake is 104 ps over the bound at 800 ps, where the bench fails, and on a report with a line that does not parse or no report at all, where the delays are not read. Known limits: the subsystem alone, one fixed delay per synchronizer and run, the compute reset's crossing into the slave given the status acknowledge's delay, so a read presented on the reset's edge ended with ERROR only in runs with a wider capture window, and no case above the bound after ``hresetn`` alone. The commit handshake alone over the bound is not caught: with the status read at the layout's delays, the layout's runs pass at both clock pairs with the commit's r and a at 750 ps each (264 ps over the bound at 800 ps, seeds 1 to 7, ``tests/cases/crossings/commit_over_bound.txt``) and at 1000 and 340 ps (seed 1), and fail first with both at 790 ps (run checks-03, ``tb/pending``). Whether the bench misses the phase that needs the bound or the bound is loose for the commit was not traced.
 
 Reset from X
 ~~~~~~~~~~~~

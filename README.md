@@ -6,7 +6,7 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 
 <img src="runs/signoff-10-strip.png" width="160" alt="The control strip of release 2.0 alone, drawn from its merged GDS: the four SRAMs, the strip's cells and clock branch, and the 28 spare groups in red, all free">
 
-**Release 2.0.** Release 2.0 recovers area at the top, on release 1.5's RTL, testbench and tile. The top is laid out again from `rtl/` on channels and margins that are each sized from what they hold (plan, section Floorplan), where releases 1.2 to 1.5 gave every channel the 10 um ceiling. The vertical channels shrink from 9.810 to 1.170 um, the horizontal channel from 9.990 to 5.190 um, and the margins to whole rows of what they carry, so the block goes from 525.150 x 259.470 um (136,261 um2) to 463.806 x 251.100 um (116,461.7 um2), 14.5% less and under the specification's 125,000 um2. The strip was re-sized from its routed cells to 54.0%, its spare grid was placed anew, and the top's hold buffers fell from 3,711 to 3,314. Clocking the input port registers early in place of their hold buffers was tried and not kept (run top-17). The outline and every pin's position change, so chip integration places the block anew: the integration notes give the outline, the pin map and every pin's centre, and the hand-off now holds the block's LEF. The tile is release 1.3's layout, equal by SHA-256. `make signoff` in a fresh clone at commit 693e8d9, with an empty build and the specification's lock beside it, gave SIGNOFF PASS for the tile and then for the top with the release bars (`signoff run --release`), the area goal of 125,000 um2 and the power goal included, and the project's own checks passed (run signoff-10). The figures below come from that run unless the table says otherwise, and later commits change only documents, run records and pictures, and remove two scripts of the metal ECO that no make target runs. The release notes (`doc/release.rst`, section Release 2.0) give the area by region, the hold buffers by class, timing, power and IR drop against release 1.5, the hops, the chains, the reviews and what was tried. Release 2.0 builds from commit 693e8d9, release 1.5 from 5280af0, release 1.4 from d2194fc, release 1.3 from 545c226, release 1.2 from 5219e65, release 1.1 and its ECO flow from 1e7b22a.
+**Release 2.0.** Release 2.0 recovers area at the top, on release 1.5's RTL, testbench and tile. The top is laid out again from `rtl/` on channels and margins that are each sized from what they hold (plan, section Floorplan), where releases 1.2 to 1.5 gave every channel the 10 um ceiling. The vertical channels shrink from 9.810 to 1.170 um, the horizontal channel from 9.990 to 5.190 um, and the margins to whole rows of what they carry, so the block goes from 525.150 x 259.470 um (136,261 um2) to 463.806 x 251.100 um (116,461.7 um2), 14.5% less and under the specification's 125,000 um2. The strip was re-sized from its routed cells to 54.0%, its spare grid was placed anew, and the top's hold buffers fell from 3,711 to 3,314. Clocking the input port registers early in place of their hold buffers was tried and not kept (run top-17). The outline and every pin's position change, so chip integration places the block anew: the integration notes give the outline, the pin map and every pin's centre, and the hand-off now holds the block's LEF. The tile is release 1.3's layout, equal by SHA-256. `make signoff` in a fresh clone at commit 693e8d9, with an empty build and the specification's lock beside it, gave SIGNOFF PASS for the tile and then for the top with the release bars (`signoff run --release`), the area goal of 125,000 um2 and the power goal included, and the project's own checks passed (run signoff-10). The figures below come from that run unless the table says otherwise. Later commits change documents, run records and pictures, keep the ECO flows' files of releases 1.1, 1.4 and 1.5 in `eco/` outside the build, and have the handshake bench read the layout's crossing delays from its crossing-bound report; none changes `rtl/`, the constraints or the layout's flow, and a rebuild of main gave release 2.0's final DEF, GDS and netlist by SHA-256, on which `make checks` passed 14 of 14 (run checks-03). The release notes (`doc/release.rst`, section Release 2.0) give the area by region, the hold buffers by class, timing, power and IR drop against release 1.5, the hops, the chains, the reviews and what was tried. Release 2.0 builds from commit 693e8d9, release 1.5 from 5280af0, release 1.4 from d2194fc, release 1.3 from 545c226, release 1.2 from 5219e65, release 1.1 and its ECO flow from 1e7b22a.
 
 **Release 1.5.** Release 1.5 mended the compute sides of the commit and status handshakes at a compute reset (design review, finding R12) as a second metal-only change of release 1.4's top, with two spare AO22 cells (run signoff-09).
 
@@ -42,13 +42,13 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 | Spare cells | about 1% of each level's cell area | tile 252 cells in 21 groups (0.99%); strip 336 cells in 28 groups (1.15%), all free | signoff-10 |
 | Cells | about 415,000 placed | 16 x 21,703 + 30,344 = 377,592 placed; 16 x 17,881 + 17,758 = 303,854 at synthesis | signoff-10 |
 | Same function as release 1.5 | every unit | `make unit-equivalence` against 5280af0: the top and all 8 tile columns equivalent, no unit changed; the final netlist equivalent to `rtl/` | top-18, signoff-10 |
-| Fabric and compute resets (design review R11 and R12) | no acknowledge owed across either reset | `zpe_fabric_reset_tb` passes at both grades' clock pairs on `rtl/` and on the final netlists; the crossing bound holds with 557.1 ps to spare at 909.1 ps; the handshake bench passes at the layout's delays and at the bound and fails over it and on release 1.4's compute sides | signoff-10 |
+| Fabric and compute resets (design review R11 and R12) | no acknowledge owed across either reset | `zpe_fabric_reset_tb` passes at both grades' clock pairs on `rtl/` and on the final netlists; the crossing bound holds with 557.1 ps to spare at 909.1 ps; the handshake bench passes at the layout's delays, read from the crossing-bound report (commit 169.9 + 182.1 ps, status 175.1 + 158.8 ps), and at the bound, and fails over it, on release 1.4's compute sides and on a report with the status read over the bound; it does not fail with the commit handshake alone 264 ps over the bound, see Still open | signoff-10, checks-03 |
 
 Power, the timing of every path into and out of the SRAMs, and the IR drop, which models each SRAM at 6 mW, rest on the SRAM's typical-only model, so they are estimates. The plan (`doc/plan.rst`) derives the sizes from routed areas, and the release notes give what each check left out.
 
 Closed in release 2.0: the block's area goal (116,461.7 um2 against 125,000); every channel and margin sized from what it holds, with the plan's width table, reviewed independently before the release build (design review, N1 to N9) and again on the routed results (Q1 to Q5); the strip re-sized to 54.0% from its routed cells; the spare grid placed anew, all free; a main flow that builds the top from `rtl/` alone; the block's LEF and every pin's position for chip integration; and flat timing by class of boundary hop.
 
-Still open, with their reasons in the release notes and `tb/pending`: the block is 1.85 to 1 where the architecture asks for about 2:1, since the unchanged tile's aspect sets the ratio; hold buffers on the input ports by design, after an earlier clock for their registers was tried and not kept (run top-17); flat hold on the request port's registers rests on the 8 ps hold margin alone, since the flat reference reaches them 14.7 ps shorter than the top's own; the clock's spread counted latest late against earliest early is 98.2 ps, while the limit is held on the late arrivals (34.3 ps); crossing constraints looser than the bound that the settle register and a read behind an ERROR rest on, which `make checks` measures on every layout instead (557.1 ps to spare); the estimates above; top mutant 1 of the second draw, which changes no output by reasoning, and top mutant 0; the locked testbench's fabric clock at 800 ps outside the register slave's handshakes; 70 compare points of the top's `rtl` check settled on random cycles; equivalence with `scan_en` held at 0 and no capture-mode test patterns; DRC on sampled windows; and the benches' own limits, which the verification note lists.
+Still open, with their reasons in the release notes and `tb/pending`: the block is 1.85 to 1 where the architecture asks for about 2:1, since the unchanged tile's aspect sets the ratio; hold buffers on the input ports by design, after an earlier clock for their registers was tried and not kept (run top-17); flat hold on the request port's registers rests on the 8 ps hold margin alone, since the flat reference reaches them 14.7 ps shorter than the top's own; the clock's spread counted latest late against earliest early is 98.2 ps, while the limit is held on the late arrivals (34.3 ps); crossing constraints looser than the bound that the settle register and a read behind an ERROR rest on, which `make checks` measures on every layout instead (557.1 ps to spare); the handshake bench, which does not fail with the commit handshake alone 264 ps over that bound (run checks-03); the estimates above; top mutant 1 of the second draw, which changes no output by reasoning, and top mutant 0; the locked testbench's fabric clock at 800 ps outside the register slave's handshakes; 70 compare points of the top's `rtl` check settled on random cycles; equivalence with `scan_en` held at 0 and no capture-mode test patterns; DRC on sampled windows; and the benches' own limits, which the verification note lists.
 
 ## Building
 
@@ -59,13 +59,14 @@ Everything is built by `make` from this checkout and the installed tools. `build
 | `make tile` | the tile through synthesis, floorplan, power grid, scan and spare cells, placement, clock tree, routing, routed repair, GDS and its views |
 | `make top` | the top from `rtl/` on the tile's views through synthesis, floorplan, power grid, scan flops, spare cells, placement, clock tree with the chains stitched behind it, repair, routing, routed repair, extraction and the merged GDS, its pictures, the strip check, and the block's LEF |
 | `make spare-map` | the spare cells' tables of the integration notes (`doc/spares.rst`), from the final DEFs of both levels |
-| `make checks` | the project's own checks: flat timing with clock insertion and skew and the boundary hops by class, hold buffers, Vt mix, utilization, straight tile links, scan shift, reset from X, the crossing bound and its bad input, the fabric reset bench on the final netlists, the final netlist's proof against `rtl/` and the handshake bench with crossing delays |
+| `make checks` | the project's own checks: flat timing with clock insertion and skew and the boundary hops by class, hold buffers, Vt mix, utilization, straight tile links, scan shift, reset from X, the crossing bound and its bad input, the fabric reset bench on the final netlists, the final netlist's proof against `rtl/`, and the handshake bench with the crossing delays of the layout's crossing-bound report and on bad reports |
 | `make mutant-equivalence` | the equivalence proofs of the tile's surviving mutants named `tile_*.patch` in `tests/cases/mutants/` (not part of `make ci`); it fails while none is listed, as now |
 | `make unit-equivalence` | each unit against an earlier release's RTL in the equivalence tool (`RELEASE_REVISION`, release 1.5's 5280af0 by default), with the units in `CHANGED_UNITS` (none by default) taken from `rtl/` |
 | `make top-equivalence` | the top's final netlist against `rtl/` in the equivalence tool |
 | `make fabric-reset-test` | the fabric reset bench on `rtl/` and on a copy with release 1.3's register slave (`tests/regression`), which it must fail |
 | `make compute-reset-test` | the compute reset runs of the fabric reset bench on `rtl/` and on a copy with release 1.4's compute sides (`tests/regression`), which must fail them |
-| `make handshake-delay-test` | the handshake bench with a crossing delay in every synchronizer: passes at the layout's delays and at the bound, fails over it and on release 1.4's compute sides |
+| `make handshake-delay-test` | the handshake bench with a crossing delay in every synchronizer: passes at the layout's delays, read from the crossing-bound report that `make check-crossing-bound` writes (`HANDSHAKE_REPORT=` names another) and failing without one, and at the bound, fails over it and on release 1.4's compute sides |
+| `make handshake-delay-faults` | the layout's runs of the handshake bench on bad reports, which they must fail: the status read over the bound, a line that does not parse, no report |
 | `make ring-proof` | the sequential proof of the tile's deskew ring against release 1.1's deskew line at every column (`RING_PATCH=` a patch gives a wrong version, on which it must fail) |
 | `make mutant-tests` | each test written for a surviving mutant, on `rtl/` and on the mutant's patched copy, which it must fail |
 | `make signoff` | both levels from the sources, then one whole sign-off run at a time with the release bars (`--release`), tile first, and `make checks` |
