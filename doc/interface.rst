@@ -413,7 +413,7 @@ A fabric reset (``hresetn``) returns every register to its reset value and ends 
 No port accepts a transfer while the logic behind it is in reset.
 
 A compute reset and the handshakes
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A commit and a compute read each cross to the compute domain as a request, which the compute domain answers with an acknowledge when it lands the commit or takes the snapshot. The acknowledge falls once the request has fallen. A compute reset never clears an acknowledge that is owed. While the compute domain is in reset an acknowledge can fall with its request, but none rises, and a request that is still high when the reset ends is answered on the first ``clk`` edge after it. So the compute domain never answers one request twice.
 

@@ -1,5 +1,5 @@
 Own checks on release 2.0's layout, with the handshake bench at its own crossing delays
-=====================================================================================
+=======================================================================================
 
 Run on 2026-12-23 on a new machine. ``build/`` was a link to an empty folder. ``make tile THREADS=8`` and ``make top THREADS=8`` rebuilt both levels from main at c7e660b, in 63 s and 121 s. The rebuilt final DEF, GDS and netlist of the top have release 2.0's SHA-256 sums (``dc528c71d2da...``, ``3a3db7589735...``, ``7b396bb35e3c...``; run signoff-10), and the tile's GDS has release 1.3's (``7a365ce51fec...``). So the checks below ran on release 2.0's layout.
 
