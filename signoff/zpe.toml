@@ -40,6 +40,13 @@ files = ["tb/zpe_tb_pkg.sv", "tb/zpe_cases_tb.sv"]
 plusargs = ["+test=marker", "+test=slope", "+test=prim_count"]
 timescale = "1ns/1ps"
 
+# Subnormal constant biases at ties of the slope term, where the constant term decides the rounding.
+[[extra_bench]]
+top = "zpe_bias_ties_tb"
+files = ["tb/zpe_tb_pkg.sv", "tb/zpe_bias_ties_tb.sv"]
+plusargs = ["+test=constant +seed=1", "+test=constant +seed=2"]
+timescale = "1ns/1ps"
+
 # Short fabric resets (Groutite-ZPE design review, R11), short compute resets (R12) and both together against commits
 # and compute reads in flight, with the counters moving, and the sticky errors across both kinds of clearing, at both
 # speed grades' clock pairs as the block runs them.
