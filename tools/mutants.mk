@@ -20,7 +20,7 @@ endif
 # written only when every run passes on rtl/ and one fails on the copy.
 MUTANT_TESTS = seed2_tile_105:zpe_tile:zpe_tile_flight_tb seed2_top_112:zpe:zpe_cases_tb:+test=marker \
   seed2_top_15:zpe:zpe_cases_tb:+test=prim_count bias_slope_shift_bit7:zpe:zpe_cases_tb:+test=slope \
-  survivor_top_1:zpe:zpe_cases_tb:+test=slope
+  survivor_top_1:zpe:zpe_cases_tb:+test=slope bias_const_shift_right:zpe:zpe_bias_ties_tb:+test=constant
 # Run by name only: a survivor that the test does not catch.
 MUTANT_TESTS_OPEN = survivor_top_1
 
