@@ -221,7 +221,7 @@ We answered the four survivors of the second draw that needed a test with two ex
 
 Mutant 1 leaves the mantissa two places short of normalized, with its exponent two higher, so the slope term keeps its value. A subnormal slope scale times the steepest gradient is below 2^-120, more than 63 binades below any term that rounds to a whole unit of 2^-32. There the sum keeps only the sign of the smaller term and whether it is zero, and both are unchanged. The same change at bit 7 raises the shift to 18 and loses the leading one, and ``+test=slope`` fails on it. The mutant stays a survivor in ``tb/pending``.
 
-``make mutant-tests`` applies each patch (``seed2_tile_105``, ``seed2_top_112``, ``seed2_top_15`` and ``bias_slope_shift_bit7`` in ``tests/cases/mutants/``) to a copy of ``rtl/`` and runs the bench's runs in the simulator. Every run passed on ``rtl/`` and failed on its copy. ``survivor_top_1`` is run by name and fails, as its test passes on the mutant. The new runs take 0.03 s a run at the tile and 0.3, 0.8 and 2.6 s at the top in Verilator, well within the 40 s of each bench. The mutants check after the change gave these figures (``signoff run CONFIG --only mutants -j 4``):
+``make mutant-tests`` applies each patch (``seed2_tile_105``, ``seed2_top_112``, ``seed2_top_15``, ``bias_slope_shift_bit7`` and ``bias_const_shift_right`` in ``tests/cases/mutants/``, the last from the next section) to a copy of ``rtl/`` and runs the bench's runs in the simulator. Every run passed on ``rtl/`` and failed on its copy. ``survivor_top_1`` is run by name and fails, as its test passes on the mutant. The new runs take 0.03 s a run at the tile and 0.3, 0.8 and 2.6 s at the top in Verilator, well within the 40 s of each bench. The mutants check after the change gave these figures (``signoff run CONFIG --only mutants -j 4``):
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +253,23 @@ Mutant 1 leaves the mantissa two places short of normalized, with its exponent t
      - 1, 104
 
 The release bars bind the design's own bench alone, so these benches change no figure at a release. Coverage stays at 100% of lines and branches at the tile, and 100% of lines and 98.8% of branches at the top.
+
+Subnormal constant biases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change of the bias unit's normalizing shift for the constant bias from a left shift to a right shift (``const_normal = s1_const_mantissa >> s1_const_shift``, kept as ``tests/cases/mutants/bias_const_shift_right.patch``) passed every test of ``make ci``. The shift is nonzero only for a subnormal ``CONST_BIAS``, whose term times r is below 2^-142. Like a subnormal slope scale, that term reaches the rounding only through its sign and through being nonzero, so it shows only where the slope term lies exactly halfway between two units of 2^-32. No run of the testbenches had such a tie with a subnormal constant. The wrong shift keeps the exponent and shifts the mantissa right by its leading zeros. With the leading one at bit 12 to 22 the term stays nonzero and keeps its sign, and no output changes. With the leading one at bit 0 to 11 the term becomes zero, so the tie rounds to even instead of toward the constant's sign, and the biased z0 is one unit of 2^-32 off.
+
+``tb/zpe_bias_ties_tb.sv`` tests this at the block's ports. It is a bench of its own because ``zpe_cases_tb`` is part of the specification's lock and stays as it is. It uses the testbench package's register map, configuration image and arithmetic, and drives the ports as the interface note describes them. ``+test=constant`` puts the leading one of a subnormal ``CONST_BIAS`` at every bit, alone and with random bits below it, in both signs: 92 cases. ``SLOPE_SCALE`` is a 2^-5 for an odd a up to 255, and every record's steepest gradient is an odd g up to 255 units of 2^-28, so the slope term (a g) 2^-33 lies at a tie. a is drawn so that the tie goes the other way without the constant term. Each case commits the configuration and sends one bin: four biased records at one ``zexp``, one at another, and one record without bias, read by requests in random order. The bench checks each result beat whole, in order, against the package's arithmetic. Before it sends a record, it checks with the same arithmetic that the constant term decides that record's rounding. The planes stay below 2^-8, where FP32 depths hold every unit of 2^-32. ``hclk`` runs at 1818.2 ps, as the block runs it at both grades. ``signoff/zpe.toml`` lists two runs, seeds 1 and 2, as an extra bench. The ``mutants`` check, which CI runs, therefore runs them on ``rtl/`` as it stands, and fails if either fails.
+
+Known limits: the bench sends one bin at a time and waits for its last beat, returns each credit on the second edge after its beat, and does not check the beats' latency or the result outputs between beats, which the other benches do. It tests FP32 depths alone, since the unit of 2^-32 is below the D16 and D24 results' resolution.
+
+These runs were made on this change:
+
+* ``signoff run signoff/zpe.toml --only mutants -j 4`` passed (2 of 2 items, 775 s) with the new bench among the extra benches: 29 of 30 of all mutants and 20 of 20 in control logic caught, the same as the default draw's figures in the table above, with top mutant 0 the survivor.
+* The same check on a copy of the tree with the patch applied to ``rtl/`` failed before drawing any mutant: "with no mutant on, run test=constant,seed=1 of zpe_bias_ties_tb does not pass on the RTL", at depth 0x38BBA880 against 0x38BBA8A0. This is the check that CI runs, so CI now fails on this change.
+* ``make mutant-tests``: every run passed on ``rtl/``, and both runs of ``+test=constant`` failed on the patched copy. The first error comes at the first case, ``CONST_BIAS`` 0x0000_0001 at ``SLOPE_SCALE`` 0xC0D7_0000 (-6.71875), where depth 0 reads 0x3917D7A0 against 0x3917D7B0, one unit of 2^-32.
+* Seeds 1 to 7 at ``clk`` 800 ps and at 909.1 ps: each passed on ``rtl/`` and failed on the patched copy. A run checks 552 beats in 11,026 ns of simulated time at 800 ps and 11,403.7 ns at 909.1 ps, under the bench's 30 us watchdog, and takes under a second in the simulator.
+* Probes on edited copies of the bench, not kept: with the leading one at bits 12 to 22 alone, the run passes on the patched copy (44 cases). At bit 11 alone it fails, as the reasoning above says. With the choice of a inverted, so that the tie goes the same way without the constant term, the run fails on ``rtl/`` with "CONST_BIAS 00000001 does not decide the tie".
 
 Fabric reset testbench
 ~~~~~~~~~~~~~~~~~~~~~~

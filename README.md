@@ -6,7 +6,7 @@ Groutite-ZPE is the depth plane evaluator of one raster partition of a desktop G
 
 <img src="runs/signoff-10-strip.png" width="160" alt="The control strip of release 2.0 alone, drawn from its merged GDS: the four SRAMs, the strip's cells and clock branch, and the 28 spare groups in red, all free">
 
-**Release 2.0.** Release 2.0 recovers area at the top, on release 1.5's RTL, testbench and tile. The top is laid out again from `rtl/` on channels and margins that are each sized from what they hold (plan, section Floorplan), where releases 1.2 to 1.5 gave every channel the 10 um ceiling. The vertical channels shrink from 9.810 to 1.170 um, the horizontal channel from 9.990 to 5.190 um, and the margins to whole rows of what they carry, so the block goes from 525.150 x 259.470 um (136,261 um2) to 463.806 x 251.100 um (116,461.7 um2), 14.5% less and under the specification's 125,000 um2. The strip was re-sized from its routed cells to 54.0%, its spare grid was placed anew, and the top's hold buffers fell from 3,711 to 3,314. Clocking the input port registers early in place of their hold buffers was tried and not kept (run top-17). The outline and every pin's position change, so chip integration places the block anew: the integration notes give the outline, the pin map and every pin's centre, and the hand-off now holds the block's LEF. The tile is release 1.3's layout, equal by SHA-256. `make signoff` in a fresh clone at commit 693e8d9, with an empty build and the specification's lock beside it, gave SIGNOFF PASS for the tile and then for the top with the release bars (`signoff run --release`), the area goal of 125,000 um2 and the power goal included, and the project's own checks passed (run signoff-10). The figures below come from that run unless the table says otherwise. Later commits change documents, run records and pictures, keep the ECO flows' files of releases 1.1, 1.4 and 1.5 in `eco/` outside the build, and have the handshake bench read the layout's crossing delays from its crossing-bound report; none changes `rtl/`, the constraints or the layout's flow, and a rebuild of main gave release 2.0's final DEF, GDS and netlist by SHA-256, on which `make checks` passed 14 of 14 (run checks-03). The release notes (`doc/release.rst`, section Release 2.0) give the area by region, the hold buffers by class, timing, power and IR drop against release 1.5, the hops, the chains, the reviews and what was tried. Release 2.0 builds from commit 693e8d9, release 1.5 from 5280af0, release 1.4 from d2194fc, release 1.3 from 545c226, release 1.2 from 5219e65, release 1.1 and its ECO flow from 1e7b22a.
+**Release 2.0.** Release 2.0 recovers area at the top, on release 1.5's RTL, testbench and tile. The top is laid out again from `rtl/` on channels and margins that are each sized from what they hold (plan, section Floorplan), where releases 1.2 to 1.5 gave every channel the 10 um ceiling. The vertical channels shrink from 9.810 to 1.170 um, the horizontal channel from 9.990 to 5.190 um, and the margins to whole rows of what they carry, so the block goes from 525.150 x 259.470 um (136,261 um2) to 463.806 x 251.100 um (116,461.7 um2), 14.5% less and under the specification's 125,000 um2. The strip was re-sized from its routed cells to 54.0%, its spare grid was placed anew, and the top's hold buffers fell from 3,711 to 3,314. Clocking the input port registers early in place of their hold buffers was tried and not kept (run top-17). The outline and every pin's position change, so chip integration places the block anew: the integration notes give the outline, the pin map and every pin's centre, and the hand-off now holds the block's LEF. The tile is release 1.3's layout, equal by SHA-256. `make signoff` in a fresh clone at commit 693e8d9, with an empty build and the specification's lock beside it, gave SIGNOFF PASS for the tile and then for the top with the release bars (`signoff run --release`), the area goal of 125,000 um2 and the power goal included, and the project's own checks passed (run signoff-10). The figures below come from that run unless the table says otherwise. Later commits change documents, run records and pictures, keep the ECO flows' files of releases 1.1, 1.4 and 1.5 in `eco/` outside the build, have the handshake bench read the layout's crossing delays from its crossing-bound report, and add a bench of subnormal constant biases at ties of the slope term (`zpe_bias_ties_tb`, verification note, section Subnormal constant biases); none changes `rtl/`, the constraints or the layout's flow, and a rebuild of main gave release 2.0's final DEF, GDS and netlist by SHA-256, on which `make checks` passed 14 of 14 (run checks-03). The release notes (`doc/release.rst`, section Release 2.0) give the area by region, the hold buffers by class, timing, power and IR drop against release 1.5, the hops, the chains, the reviews and what was tried. Release 2.0 builds from commit 693e8d9, release 1.5 from 5280af0, release 1.4 from d2194fc, release 1.3 from 545c226, release 1.2 from 5219e65, release 1.1 and its ECO flow from 1e7b22a.
 
 **Release 1.5.** Release 1.5 mended the compute sides of the commit and status handshakes at a compute reset (design review, finding R12) as a second metal-only change of release 1.4's top, with two spare AO22 cells (run signoff-09).
 
