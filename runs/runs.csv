@@ -146,3 +146,4 @@ handoff-09,2026-12-22,top,handoff,20.0,,8.3,,,,,make handoff-timing on the top o
 checks-03,2026-12-23,block,final,29.8,0.0,6.0,,,,,make checks 14 of 14 on a rebuild of release 2.0's layout (same SHA-256); handshake bench at the layout's delays read from the crossing-bound report (commit 169.9 + 182.1 ps; status 175.1 + 158.8 ps); fails on bad reports; passes with the commit alone 264 ps over the bound (open)
 ci-12,2026-12-23,block,ci,,,,,,,,.ci/run in a fresh clone at ce1caca with an empty build and an empty home folder and THREADS=8: 9 of 9 in 549 s
 bench-bias-ties,2026-12-23,block,rtl,,,,,,,,zpe_bias_ties_tb +test=constant (seeds 1 and 2) passes on rtl/ and fails on the constant bias's normalizing shift turned right; mutants check 29 of 30 and 20 of 20 with it; the same check fails on the patched rtl/
+ci-13,2026-12-23,block,ci,,,,,,,,.ci/run in a fresh clone at a7b3d11 with an empty build and an empty home folder and THREADS=8: 9 of 9 in 659 s; function_top 457 s with zpe_bias_ties_tb among the extra benches
